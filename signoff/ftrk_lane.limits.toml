@@ -1,0 +1,29 @@
+# stanchion-ftrk lane: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.5
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func", "shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
