@@ -54,7 +54,7 @@ Hessian and determinant, once per level::
     gxx = sum of tx * tx       gxy = sum of tx * ty       gyy = sum of ty * ty
     det = gxx * gyy - gxy * gxy
 
-If ``det < det_min * 2^20`` the level ends at once with status ``LOW_TEXTURE`` and 0 iterations.
+If ``det < det_min * 2^20``, or ``det`` is zero, the level ends at once with status ``LOW_TEXTURE``, 0 iterations and the start position.
 
 Window. The window is the 32 x 32 block of frame N-1's level *L* with its top-left at integer (``wx``, ``wy``), chosen by the fetch engine from the predicted patch position ``(px, py)`` in level coordinates::
 
@@ -89,7 +89,7 @@ Iteration. The lane holds the position ``(ux, uy)`` in window coordinates, start
 
 5. If ``epsilon`` is not zero, ``|dx| <= epsilon`` and ``|dy| <= epsilon``, the level ends with status ``CONVERGED``. An ``epsilon`` of zero disables convergence, so every level runs ``max_iterations`` iterations. Otherwise, after ``max_iterations`` iterations it ends with status ``ITER_LIMIT``, and else the next iteration starts at step 1.
 
-A level that ends with ``LEFT_WINDOW`` in step 1 of a later iteration returns the position that failed the test. The result carries the final ``(ux, uy)``, and the top turns it into level coordinates, ``qx = ux + 64 wx``.
+A level that ends with ``LEFT_WINDOW`` in step 1 of a later iteration returns the position that failed the test, and that iteration is not counted. The result carries the final ``(ux, uy)``, and the top turns it into level coordinates, ``qx = ux + 64 wx``. Start and result positions travel in 12-bit two's complement fields, so a value outside -2048 to 2047 wraps.
 
 The factor 2 in step 4 comes from the central differences, which are twice the gradient. The 6 fractional bits of the warp weights are the requirements' figure. The reference document (Requicha, *Digital Filtering Techniques for Broadband Beamforming*, section 1.2) treats a fractional shift as an FIR interpolation whose order is chosen to meet magnitude and phase tolerances, and bilinear interpolation is its two-tap case. It does not state a coefficient width. A 6-bit weight places the sample point within 1/128 pixel of its true place, below the 1/64 pixel step of the result.
 
@@ -123,7 +123,7 @@ Back substitution, for *k* = 7 down to 0::
     s = A[k][8] - sum over c = k+1..7 of ((A[k][c] * h[c]) >> 16)
     h[k] = (s * recip[k]) >> 16
 
-All entries are kept in 40-bit two's complement and wrap there. Products are exact before their shift.
+Matrix entries, ``f``, ``recip``, ``s`` and ``h`` are kept in 40-bit two's complement and wrap there, and so are ``den``, ``nu``, ``nv``, ``ex`` and ``ey`` in scoring. Products are exact before their shift, and ``|ex| + |ey|`` and the threshold product are exact. A zero pivot rejects the hypothesis whatever ``pivot_min`` is. The packet carries the low 32 bits of each ``h``.
 
 Scoring. For each valid correspondence, against the hypothesis ``h``::
 

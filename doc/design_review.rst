@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Findings R1 to R10 are those of the design review of the plan. The decisions taken since then were reviewed in the same way, and their findings are S1 to S6. Each row gives the failing case, its severity, the fix now in the design and the test or run that covers it. Bench runs are named by their plusargs (for example ``+test=workload``), and the decisions themselves are described in :doc:`specification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Test or run
+   * - R1
+     - With forward tracking, list N-1 is read until about 220,000 cycles after frame N ends, list N waits, and detection writes list N+1 about 33,000 cycles into frame N+1. Three lists are then alive in two table slots. With two frame buffers, frame N+1 also overwrites a frame that the round still reads.
+     - high
+     - Each frame is tracked back into the previous one, so two lists suffice and each round is self-contained. Frame buffers are stepped by the start-of-frame count. A busy tracker skips the round and counts an overrun.
+     - ``+test=workload`` (back-to-back frames of different known motion, a frame store written as the frames arrive, every packet and the overrun counter checked against the model), ``+test=frames512``
+   * - R2
+     - A corner at (40, 40) gets a level-2 window origin of (-8, -6), and a corner at x = 466 reads 8 bytes into the next row, which can cross a 4 KB boundary. The patch-exit test checked the window, not the image.
+     - high
+     - Window origins are clamped to each level's image, the patch is tested against the clamped window, and each pyramid plane is aligned to 4 KB.
+     - ``+test=edges`` (corners at (44, 44) and (466, rows - 44) moving outward, with an AXI monitor that fails on a 4 KB crossing or an address outside the plane)
+   * - R3
+     - Four draws from 128 repeat an index 4.6% of the time, so about 95% of 64-hypothesis rounds meet a repeat. Collinear samples are singular, and with fewer than four valid correspondences the redraw loop never ends.
+     - high
+     - Draws are bounded by ``max_draws`` and accept only distinct valid indices. A pivot below ``pivot_min`` rejects the hypothesis. With fewer than four valid correspondences no sample is drawn and the round status is 1.
+     - ``+test=degenerate`` (rounds with 0, 3 and 4 valid correspondences and a collinear sample, each ending within the RANSAC budget)
+   * - R4
+     - Waiting for 9 row pairs at a level switch costs 144 write cycles. With the chain, the read latency and contention this is about 220 cycles a switch, or 2,840 cycles a feature. The round start had no budget.
+     - high
+     - Window rows are fetched in first-iteration order and released to the warp as they are written. Level-switch reads go ahead of prefetches, and prefetches hold at most half of the outstanding bursts. The round start has a budget of 350 cycles, and the frame store latency is stated as at most 64 cycles.
+     - ``+test=workload`` (``epsilon`` 0, constant 64-cycle latency), reading ``FIGURE feature_cycles`` and ``FIGURE track_cycles``
+   * - R5
+     - SRAM clocks scheduled 0.3 ns early, 0.15 ns of tap spread and 0.27 to 0.33 ns for a gated tree of the lane's size add up to 0.72 ns against the 0.6 ns skew limit.
+     - high
+     - No early SRAM clocks. SRAM input hold is met by delay cells, about 1% of the lane area. The skew budget is 0.30 ns in the lane, 0.15 ns between taps and 0.10 ns for the top branch.
+     - Tap arrival report with the flat skew over all flops and SRAM clock pins at every corner, and the hold-buffer area report
+   * - R6
+     - With a ring reset synchronizer in each level, one lane can leave reset a cycle late. The first shift after release then drops a byte there, and each later stage holds its neighbour's byte.
+     - medium
+     - ``cfg_rst_n`` is synchronized once in the top and sent to the lanes as a timed signal, bypassed in test mode.
+     - ``+test=ring`` (a shift on the first ``cfg_clk`` edge after release and the whole ring read back), and the crossings check at both levels
+   * - R7
+     - At 128 rows a frame lasts 65,536 cycles, less than a round, and rounds are skipped. With forward tracking, the frame after a skipped round had no previous list.
+     - medium
+     - Backward tracking (R1) makes each round self-contained. The specification gives the output rate at 128, 256 and 512 rows.
+     - ``+test=workload`` (back-to-back 128-row frames, checking the overrun counter and each completed round against the model)
+   * - R8
+     - The north row of the west arm, the pixel line SRAM (402.61 um) and a tensor line SRAM (685.49 um), is 1,088 um long in a 980 um arm.
+     - medium
+     - The pixel line SRAM is rotated (R90) at the west end across both rows, so each row needs about 905 um plus halos.
+     - Macro placement of the top floorplan script, held by ``make floorplan-check`` in CI
+   * - R9
+     - A 16 x 8 grid laid over the whole frame puts 16 cells inside the 40-pixel border, so at most 112 features are found (56 at 128 rows).
+     - low
+     - The grid covers the area inside the border, with cells 27 pixels wide and (rows - 80)/8 rows tall.
+     - ``+test=frames512`` (textured 512 x 512 frames) and ``+test=workload`` (textured 128-row frames), with each feature entry compared with the model
+   * - R10
+     - TopMetal2 is horizontal in this PDK, so straps fed at the north and south edges cannot exist.
+     - low
+     - The TopMetal2 straps are fed at their west and east ends, and those points are the power sources in sign-off.
+     - The top's IR check with the west and east sources
+   * - S1
+     - At 128 rows with three frame buffers, frame N+2 starts to overwrite frame N-1 one frame time (65,536 cycles) after frame N ends, while round N reads windows from it for up to ``start_delay`` + 90,000 cycles.
+     - high
+     - Four frame buffers and four base addresses. The first frame to overwrite a buffer of round N is N+3, two frame times after frame N ends. The integration notes require ``start_delay`` + 90,000 cycles to be less than two frame times.
+     - The bench's frame store monitor, which fails on a read of any frame other than N and N-1, in every run and at 128 rows in ``+test=workload``
+   * - S2
+     - Counted from the ``clk`` pin, an AXI output must leave within 3.95 ns (8.5 ns less the 4.3 ns budget and 0.25 ns of uncertainty). The 3.8 ns insertion at the port registers and their clock to output already exceed this.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers, which is the sign-off convention. The integration notes require the chip to clock the partners with the block's reported port-register insertion. Open until the clock tree exists.
+     - Tap arrival report (insertion at the port registers), and the port budgets in sign-off
+   * - S3
+     - A level that converges early ends while the rest of its window is still being written. If the row flags were cleared when the next command starts, late writes of the old window would mark rows of the new window as written, and the warp would read stale pixels.
+     - high
+     - The first write of each window carries the ``first`` bit, which clears the row flags. Each lane's writes stay in fetch order.
+     - ``+test=frames512`` (early convergence, packets compared with the model), and an assertion in the lane
+   * - S4
+     - After a core reset alone the tracker restarts its frame count, while a writer that keeps counting puts the next frame in another buffer. The rounds then read the wrong frames.
+     - high
+     - The first start-of-frame marker after ``rst_n`` is released is frame 0 in buffer 0. The integration notes require the writer's count to restart with ``rst_n``.
+     - ``+test=reset_core``, which checks the buffer of every read after the reset
+   * - S5
+     - When the four lanes switch levels together, their warps ask for two beats a cycle from a port that delivers one. The first iteration after the switch waits for rows, which can break the iteration and feature bounds.
+     - high
+     - Level-switch reads go ahead of prefetches. Open until the workload run passes.
+     - ``+test=workload`` at a constant 64-cycle latency, reading ``FIGURE feature_cycles`` and ``FIGURE iteration_overhead_cycles``
+   * - S6
+     - With 16 outstanding bursts and half of them for prefetch, the prefetches of a round at the 90,000-cycle bound need 8.3 slots on average at 64-cycle latency, more than the 8 they may hold.
+     - high
+     - 24 outstanding bursts, of which prefetches hold at most 12.
+     - ``+test=workload`` at a constant 64-cycle latency, reading ``FIGURE track_cycles``

@@ -1,0 +1,496 @@
+Specification
+=============
+
+``ftrk`` is the feature tracker of a lander's terrain-relative navigation ASIC. It takes 8-bit frames 512 pixels wide and 128 to 512 rows tall on an AXI4-Stream input and finds up to 128 Harris corners in each frame. Four lanes track each frame's corners back into the previous frame with pyramidal Lucas-Kanade, reading both frames from an external frame store over a 64-bit AXI4 read port. A RANSAC unit then fits a homography to the correspondences, and the block sends correspondences, inlier mask and homography out as one packet for each tracking round. The block is built in IHP SG13G2 for a core clock of 117.6 MHz (8.5 ns) and holds about 80,000 cells and 18 SRAMs.
+
+Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against.
+
+Design
+------
+
+Levels and names
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 50 26
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Top
+     - ``ftrk``
+     - 1
+     - 16,000 of its own
+   * - Lane
+     - ``ftrk_lane``
+     - ``u_lane0`` (southwest, R0), ``u_lane1`` (northwest, MX), ``u_lane2`` (northeast, R180), ``u_lane3`` (southeast, MY)
+     - 16,000 each
+
+The lane is hardened once and placed four times. The mirrored orientations turn its pin edge towards the die centre in each quadrant. The top is implemented with the four lanes as macros, and the sign-off names are the module names. Flat timing across both levels is checked by the project's own script.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Source
+   * - ``clk``
+     - 8.5 ns (117.6 MHz)
+     - 40 ns
+     - Pin at the southwest corner, beside the chip's clock generator
+   * - ``cfg_clk``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - Pin on the west edge, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift at 25 MHz on both clocks
+
+Both modes are held by case analysis on the two pins and are signed off separately.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the ring domain. Both are active low and asserted asynchronously. ``rst_n`` is released through a synchronizer in each level. This is safe because each core interface between the levels is a handshake whose ready or valid is held low in reset. ``cfg_rst_n`` is synchronized once, in the top, and the released reset goes to the lanes' ``cfg_rst_n`` pins as a timed signal. Because the ring is a shift chain without a handshake, every stage of both levels must leave reset on the same ``cfg_clk`` edge. In test mode both synchronizers are bypassed so that the reset pins control the flops directly. What each reset does, and its minimum length, are given in :doc:`interface`.
+
+Configuration
+~~~~~~~~~~~~~
+
+Every level has its own ring stages, shadows and active configuration (``ftrk_ring``). An update copies the stages into the shadows in the ``cfg_clk`` domain and starts a request and acknowledge handshake into ``clk``, which copies all shadows of the level into the active configuration in one ``clk`` cycle. Status values cross the other way through the same kind of handshake, each field taken from one ``clk`` cycle. A core reset returns the active configuration to its reset values, while the ring keeps its stages and shadows.
+
+Frame sequence
+~~~~~~~~~~~~~~
+
+Each frame's corners are tracked back into the previous frame. A round is therefore self-contained, and only two feature lists are alive at any time. The correspondence table has two slots of 128 entries for them.
+
+#. Detection (``ftrk_harris``) writes the features of frame N into the detect slot while the frame arrives.
+#. When frame N ends and the tracker is idle and enabled, the slots swap. The round for frame N starts ``start_delay`` cycles later, which gives the frame store time to build the pyramid of frame N.
+#. The round takes templates from frame N and windows from frame N-1. Each correspondence is written over its own feature in the same slot.
+#. After the last feature's table write, RANSAC reads the slot and sends the result packet. The tracker stays busy until the packet is sent.
+#. Meanwhile detection writes frame N+1 into the other slot.
+
+If the tracker is still busy when a frame ends, that frame gets no round, its slot is reused for the next frame, and the ``overruns`` counter counts it. The first frame after a core reset has no previous frame and gets no round. The homography maps frame N to frame N-1.
+
+The frame store holds four frame buffers at the base addresses ``base0`` to ``base3``. Frame *f* is written to buffer *f* mod 4, and the first start-of-frame marker after ``rst_n`` is released is frame 0 on both the tracker's side and the writer's side. Round N reads buffers N and N-1 while frames N+1 and N+2 go to the other two. Frame N+3 is the first to overwrite a buffer that round N reads, and it starts two frame times after frame N ends. Three buffers would not be enough, because frame N+2 would then overwrite frame N-1 one frame time after frame N ends, inside a 128-row round (finding S1 in :doc:`design_review`).
+
+Tracking round
+~~~~~~~~~~~~~~
+
+The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. Templates and the next feature's coarsest window are fetched ahead into the lane's second buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. Template buffers alternate with every level command.
+
+The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. Window rows are fetched in the order the first iteration reads them, starting with the row pair that holds the patch's first row. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
+
+Level-switch reads go ahead of prefetches. The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+
+Units and memories
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 48 28
+
+   * - Unit
+     - Level
+     - Function
+     - Memories
+   * - ``ftrk_harris``
+     - top
+     - Sobel gradients, gradient products, 3 x 3 box sums, Harris response, non-maximum suppression, best corner per cell of a 16 x 8 grid inside a 40-pixel border
+     - pixel lines (2P 512x16), two tensor lines (2P 512x32), score lines (2P 512x32)
+   * - ``ftrk_table``
+     - top
+     - Two slots of 128 feature entries, used by detection, fetch engine and RANSAC
+     - correspondence table (1P 256x64)
+   * - ``ftrk_fetch``
+     - top
+     - Frame and round control, feature scheduling, window placement, AXI4 reads, row pairing and write pacing for each lane
+     -
+   * - ``ftrk_ransac``
+     - top
+     - Sampling, 8 x 8 DLT solve on one multiply-accumulate and one divider, scoring, inlier mask, result packet
+     - solver scratch (1P 64x64)
+   * - ``ftrk_ring``
+     - both
+     - Ring stages, shadows, status capture, handshakes into ``clk``
+     -
+   * - ``ftrk_lane``
+     - lane
+     - Lucas-Kanade for one level command at a time (next section)
+     - even rows, odd rows, template (2P 512x16 each)
+
+Every SRAM sits in a ``ftrk_sram_*`` wrapper that ties the BIST pins off, holds A_DLY and B_DLY at 1, and registers the read data at the macro. An address registered at edge 0 is sampled by the macro at edge 1, and its data is valid in the wrapper's register after edge 2. Clock gates are ``ftrk_clkgate`` cells around ``sg13g2_slgcp_1``, with the test enable on ``scan_en``, and register groups with a common enable are gated. Synchronizers are ``ftrk_sync`` and ``ftrk_rst_sync``.
+
+The lane
+~~~~~~~~
+
+A lane runs one level command at a time and holds at most two, the running one and the next. A command starts as soon as its template buffer is complete. Each iteration streams the 16 x 16 patch through the warp at P = 2 pixels per cycle with 6-bit bilinear weights. The gradient unit re-reads the template in step and supplies the template values and their central differences. The accumulator sums the three Hessian terms once per level and the two error products in each iteration. The solve unit computes the determinant once per level and, in each iteration, the two quotients, the clamped update and the convergence and exit tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - SRAM
+     - Address
+     - Contents
+   * - ``u_sram_even``
+     - {``wbuf``, pair, word}
+     - Even window rows of two windows
+   * - ``u_sram_odd``
+     - {``wbuf``, pair, word}
+     - Odd window rows of two windows
+   * - ``u_sram_tmpl``
+     - {``tbuf``, *j*}
+     - Two templates of 162 words each
+
+A patch row at a fractional x spans 9 words of a window row, and each output row needs one row from the even SRAM and the next from the odd SRAM. An iteration therefore reads 144 words from each window SRAM, and the gradient unit reads 162 template words. Port A streams 128 of these in the 128 cycles of the patch, and port B takes the rest. Port B also takes the writes, with a read first and the write held in a small write buffer. The fetch engine paces the writes so that the buffer drains in the idle cycles between write runs, because the write bus has no backpressure.
+
+The row scoreboard keeps one flag for each of the 16 row pairs of each window buffer. A window write with the ``first`` bit clears the buffer's flags, and the write of word 15 of a pair sets its flag once it has reached the SRAM. Because the clear travels on the write bus in fetch order, late writes of a window that finished early can only land before the next window's first write, and they cannot mark rows of the next window as written (finding S3). A template buffer is complete after 81 writes since its ``first`` write.
+
+Results leave on the result chain, one register stage per lane, in the order ``u_lane0``, ``u_lane1``, ``u_lane2``, ``u_lane3``, top. The ring passes through the top's configuration stages, lanes 0 to 3 and the top's status stages.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+Three status counters measure the cycle budgets below in the running design, and the testbench's workload run reads them through the ring. Their exact definitions are in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 34 28
+
+   * - Counter
+     - Level
+     - Printed by the workload run
+     - Limit
+   * - ``track_cycles``
+     - top
+     - ``FIGURE track_cycles``
+     - under 90,000
+   * - ``max_feature_cycles``
+     - top
+     - ``FIGURE feature_cycles``
+     - 2,800
+   * - ``max_iteration_cycles``
+     - lane
+     - ``FIGURE iteration_overhead_cycles`` (largest over the lanes, less 128)
+     - 32
+
+Cycle budgets
+-------------
+
+The budgets hold for a frame store read latency of at most 64 cycles and for all levels running five iterations, which is the case when ``epsilon`` is 0.
+
+Iteration
+~~~~~~~~~
+
+An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
+
+P is 2 because the neighbouring choices fail.
+
+* At P = 1 an iteration takes 288 cycles, and 15 iterations (4,320 cycles) break the feature budget on their own.
+* At P = 3 or 4 the warp needs both ports of each lane SRAM through the whole stream. The write bus, which has no backpressure, then has no port to land on.
+
+Feature
+~~~~~~~
+
+Three levels of five iterations take 3 x 5 x 160 = 2,400 cycles. Because the level-2 window is prefetched, only the switches to levels 1 and 0 wait for data. Each switch costs about 8 cycles on the result chain, 64 cycles of read latency and 20 cycles for the first row pair, or 92 cycles. This gives 2,584 cycles and leaves about 200 of the 2,800-cycle budget for contention on the read port.
+
+Round start
+~~~~~~~~~~~
+
+At the start of a round nothing has been prefetched. Each lane needs its first template and first row pair, about 64 beats, before it can start. Four lanes take 256 beats, and with 64 cycles of latency and some arbitration the round start is budgeted at 350 cycles.
+
+Round of 128 features
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane tracks 32 of the 128 features, so the worst case is 32 x 2,800 + 350 = 89,950 cycles, under the 90,000-cycle limit. The read port carries the following traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Reads for one feature
+     - Bursts
+     - Beats
+     - Prefetched
+   * - Windows, 3 levels of 32 rows of 4 beats
+     - 96
+     - 384
+     - level 2 only
+   * - Templates, 3 levels of 18 rows of 3 or 4 beats
+     - 54
+     - 169 (mean)
+     - all
+   * - Total
+     - 150
+     - 553
+     - 86 bursts, 297 beats
+
+A round of 128 features reads 70,752 beats, so the read port must be busy for at least 79% of 89,950 cycles. A burst holds an outstanding slot from its address handshake to its last beat, at most 64 cycles plus its beats. Over the round this averages 14.4 occupied slots, of which 8.3 are prefetches. Prefetches alone would therefore exceed the 8 slots that a limit of 16 outstanding with half for prefetch allows (finding S6). With 24 slots, 12 of them for prefetch, the average occupancy is 60% overall and 69% for prefetch, which leaves room for the bursts of level switches.
+
+The round budget assumes that the lanes' level switches are spread in time. If the four lanes switch together, their warps ask for two beats a cycle against the port's one, and the first iteration after the switch waits for rows (finding S5). Level-switch reads go ahead of prefetches to limit this. Whether the bounds still hold is measured by the workload run.
+
+RANSAC and output
+~~~~~~~~~~~~~~~~~
+
+A solve takes about 500 cycles, and scoring takes about 11 multiply-accumulate cycles for each of 128 correspondences. At 64 hypotheses this is 64 x (500 + 1,408) = 122,112 cycles. The remaining 7,888 cycles of the 130,000-cycle budget cover the draws (at most ``max_draws`` for each hypothesis) and the 135-word packet.
+
+Whole round
+~~~~~~~~~~~
+
+A round occupies the tracker for *T* = ``start_delay`` + tracking + RANSAC and output, at most 1,024 + 90,000 + 130,000 = 221,024 cycles with the reset value of ``start_delay``. A 512-row frame lasts 262,144 cycles at one pixel per cycle. A continuous 512-row stream therefore has no overruns while ``start_delay`` stays below 42,144 cycles.
+
+Output rate
+~~~~~~~~~~~
+
+A frame of R rows lasts F = 512 R cycles. A round starts at the end of a frame and occupies the tracker for *T* cycles, so the next frame that finds the tracker idle is the k-th one after it, with k = ceil(*T* / F). Rounds then run for every k-th frame, and the k - 1 frames in between are counted as overruns. The table assumes continuous frames without blanking, ``res_tready`` held high, all budgets used in full (*T* = 221,024 cycles) and the clock at 117.6 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Frame (cycles)
+     - Frames per second
+     - k
+     - Frames skipped
+     - Packets per second
+   * - 128
+     - 65,536
+     - 1,794.4
+     - 4
+     - 3 of every 4
+     - 448.6
+   * - 256
+     - 131,072
+     - 897.2
+     - 2
+     - every second
+     - 448.6
+   * - 512
+     - 262,144
+     - 448.6
+     - 1
+     - none
+     - 448.6
+
+The first frame after reset gets no round, so rounds run for frames 1, 1 + k, 1 + 2k and so on. Rounds that finish sooner, for example because features converge early, raise the packet rate at 128 and 256 rows.
+
+At 128 rows a round must also finish its reads before frame N+3 starts, two frame times after frame N ends. This needs ``start_delay`` + 90,000 cycles to be less than 131,072 cycles, or ``start_delay`` below 41,072 cycles.
+
+Timing budgets
+--------------
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The SRAMs are slow at the slow corner (1.08 V, 125 C). The figures below are the kit's Liberty values at a light load and the fastest input slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to output
+     - Address and data hold
+   * - 2P 512x16
+     - 6.36 ns
+     - 0.81 to 0.85 ns
+   * - 2P 512x32
+     - 6.56 ns
+     - 0.85 to 1.03 ns
+   * - 1P 256x64, 1P 64x64
+     - 5.15 ns
+     - 0.85 to 1.05 ns
+
+The 8.5 ns period less 0.25 ns of setup uncertainty leaves 1.69 ns after the slowest clock to output. The 5% derate, the setup time of the capturing flop and the wire take most of it, and about 0.75 ns of slack remains. Each SRAM output therefore goes straight into the wrapper's flop, which is placed at the macro's pins.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+A flop that drives an SRAM input cannot meet up to 1 ns of hold at the slow corner by its clock to output alone. Each driven SRAM input gets one or two delay cells (``sg13g2_dlygate4sd3_1``, about 0.65 ns each at the slow corner), about 240 cells or 1% of the area in a lane. The SRAM clocks are not scheduled early instead, because the skew budget below has no room for it.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Item, slow corner
+     - Budget
+     - Limit
+   * - ``clk`` pin to H-tree root (trunk, about 2.4 mm)
+     - 1.4 ns
+     -
+   * - Root to lane tap (about 0.9 mm)
+     - 0.6 ns
+     -
+   * - Tap to lane register, through a clock gate
+     - 1.8 ns
+     -
+   * - Insertion delay to any flop or SRAM
+     - 3.8 ns
+     - 5.1 ns
+   * - Spread of the four lane taps
+     - 0.15 ns
+     - 0.15 ns
+   * - Skew inside a lane
+     - 0.30 ns
+     -
+   * - Top branch against the lanes' median register arrival
+     - 0.10 ns
+     -
+   * - Skew over all flops and SRAM clock pins, flat
+     - 0.55 ns
+     - 0.6 ns
+
+The flat skew is the sum of the lane skew, the tap spread and the top branch's offset. The trunk spends more than a third of the insertion budget before the tree branches, and it drives no sink on the way.
+
+Hold across lane taps
+~~~~~~~~~~~~~~~~~~~~~
+
+The window buses, the level commands and the result chain cross between taps. On such a path about 2.4 ns of clock path on each side is not common to the two ends. The fast-corner hold margin it needs is the 0.15 ns tap spread, 0.05 ns of hold uncertainty and 5% of the unshared clock paths (about 0.24 ns), or about 0.4 ns. The lane's minimum input delay budgets this figure, and the top adds delay beside the receiving pins where a path lacks it. Hold buffers must stay under 10% of the cell area.
+
+Lane ports
+~~~~~~~~~~
+
+Every lane output is driven by a flop, and each lane input reaches a flop through at most one mux. The lane's port budgets are 5.0 ns of input delay and 5.0 ns of output delay, measured from the mean clock arrival at the lane's port registers. The top thus keeps at least 5 ns of each crossing between a lane and the top, and the result chain between two lanes keeps about 1.75 ns for its route across the arm (from 3.25 ns, when the sending lane's output must be valid, to the 5.0 ns input delay of the receiving lane).
+
+Floorplan
+---------
+
+The die is about 2,220 um wide and 2,530 um tall (aspect 1.14). The lanes sit in the quadrants, each about 980 um square, and the cross between them holds the top's logic and SRAMs. The width is two lanes and a 260 um vertical arm, and the height is two lanes, a 540 um horizontal arm and a 30 um clock corridor along the south edge. The sizes and utilizations in this section are the plan's until synthesis and placement report the cell areas.
+
+Utilization is the standard-cell area, fill excluded, over the core area not covered by SRAMs and their halos, on the final layout. In the lane it is 52%. The three row SRAMs cover 265,400 um² of the lane's 960,400 um², which at 52% leaves room for about 361,000 um² of cells, 22.6 um² for each of the 16,000 planned cells. If the first synthesis finds the lane far from 16,000 cells, the lane size is corrected. The top's 16,000 cells use about 35% of the roughly 1,024,000 um² that the cross leaves beside its SRAMs, because the cross is sized by the lanes and the SRAM rows rather than by the top's logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Region
+     - Size
+     - Contents
+   * - West half of the horizontal arm
+     - 540 x 980 um
+     - Detection. The pixel line SRAM is rotated (R90) at the west end across both rows. One tensor line SRAM is in the north row and one in the south row, pins facing the logic strip between them. Each row needs about 905 um plus halos. Pixel, ring and test pins on the west edge, above and below the pixel line SRAM.
+   * - South vertical arm
+     - 260 um wide
+     - Score line SRAM (R90), Harris scoring, relays of the south lanes' buses, clock trunk.
+   * - Centre
+     - 260 x 540 um
+     - H-tree root, feature scheduler, lane bus fan-out. No SRAM, which leaves room for the buses from north to south.
+   * - North vertical arm
+     - 260 um wide
+     - AXI read master and row buffers. AXI pins at its north end.
+   * - East half of the horizontal arm
+     - 540 x 980 um
+     - RANSAC, correspondence table, solver scratch, result formatter. Result pins at its east end.
+   * - South corridor
+     - 30 um tall
+     - Clock trunk from the ``clk`` pin at the southwest corner to the south vertical arm.
+
+Every arm holds top logic along its length. Any stretch between two lanes without top logic or SRAM must be at most 40 um wide.
+
+In the lane, the even and odd row SRAMs sit side by side along the edge that faces the horizontal arm, and the template SRAM along the edge that faces the vertical arm, all with their pins facing the datapath. In ``u_lane0`` (R0) these are the north and east edges. The signal pins lie on the edge facing the vertical arm, near the corner nearest the die centre, and the clock pin is at the middle of that edge.
+
+Clocking
+--------
+
+``clk`` is distributed by a scripted H-tree on Metal5 (horizontal) and TopMetal1 (vertical), with non-default width and spacing. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line 1,280 um above the south edge. The trunk is then about 1,110 um along the corridor and 1,265 um up the arm (2.4 mm), and each branch runs about 760 um along an arm and 130 um across it to its tap (0.9 mm). Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
+
+The top's registers and SRAMs are served by a separate branch from the root, built by the tree builder and delayed so that it arrives with the lanes' median register arrival. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps and the insertion at the port registers.
+
+``cfg_clk`` gets an ordinary tree from its pin on the west edge, at both levels.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Level
+     - Grid
+   * - Lane
+     - Metal1 rails. Metal5 straps across the SRAMs' Metal4 supply pins. TopMetal1 straps, which are the lane's supply pins.
+   * - Top
+     - The same grid below TopMetal1. TopMetal2 straps over the whole die, joining the lanes' TopMetal1 pins.
+
+TopMetal2 runs horizontally in this PDK, so the top is fed at the west and east ends of its TopMetal2 straps, where the chip grid joins. Those points are the power sources of the top's IR check. Signals stay at or below TopMetal1 at both levels.
+
+The static IR drop of a level adds to that of the level above. The 3% limit of each rail is therefore divided into 1.5% in the lane, measured from its TopMetal1 pins, and 1.5% at the top, measured from the west and east sources to the lane pins.
+
+Scan
+----
+
+Both levels have full scan, with chains ordered by placement and one clock domain to each chain. No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Top chains
+     - Clock
+     - Contents
+   * - 0 to 15
+     - ``clk``
+     - Chain *c* of lane *n* at index 4 *n* + *c*, each lane chain with its own pair of ports
+   * - 16 to 19
+     - ``clk``
+     - Top registers
+   * - 20
+     - ``cfg_clk``
+     - The top's ring flops and chain 4 of every lane, in ring order
+
+The lane has four chains on ``clk`` (0 to 3) and one on ``cfg_clk`` (4). Chain lengths are given in the scan report of each build.
+
+Known hazards
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Hazard
+     - Handled by
+   * - The clock enters at a corner, so the trunk spends over a third of the insertion budget before the tree branches, and the SRAMs on the cross could load it unevenly.
+     - Nothing hangs on the trunk. The top has its own branch from the root, and the tap arrival report checks the result.
+   * - SRAM reads leave under 1 ns of slack, and SRAM input hold is up to 1 ns at the slow corner.
+     - Read data registered in the wrappers at the macro pins, and delay cells on driven inputs.
+   * - Window buses, commands and the result chain cross between lane taps, where OCV on unshared branches can cause hold failures at the fast corner.
+     - The lane's 0.4 ns input hold budget, delay added at the top, and the flat hold check at the fast corner.
+   * - The read port must stay about 80% busy through a round.
+     - 24 outstanding bursts with 12 for prefetch, row buffers that pair even and odd rows, and level-switch reads ahead of prefetches.
+   * - Four lanes switching levels together ask for twice the port's bandwidth.
+     - Level-switch priority. Measured by the workload run.
+   * - The iteration is a loop from the displacement update to the next warp address.
+     - The 160-cycle bound, measured by ``max_iteration_cycles``.
+   * - Continuous frames could keep three feature lists alive, and a round could read a frame that is being overwritten.
+     - Backward tracking, two table slots and four frame buffers.
+   * - A window that finished early can still receive writes after the next window has been started.
+     - The ``first`` bit on the write bus clears the row flags, and each lane's writes stay in fetch order.
+   * - Coarse windows near the image edge would read outside the plane or across a 4 KB boundary.
+     - Window origins clamped for each level, planes aligned to 4 KB.
+   * - RANSAC samples can repeat an index or be collinear, and a round can have fewer than four valid correspondences.
+     - Bounded draws, the pivot threshold and round status 1.
+   * - A reset of one domain alone could corrupt the other, and the tracker and the frame store writer could disagree on the buffer after a core reset.
+     - The configuration handshake, ports held idle in reset, and frame 0 in buffer 0 on both sides after ``rst_n``.
