@@ -228,7 +228,7 @@ One write carries 32 bits. ``win_addr[10]`` selects the target.
 
 A window is 32 rows of 32 pixels at a level of the pyramid, and its even rows go to the even row SRAM, its odd rows to the odd row SRAM. A row pair is written as 16 writes in order *w* = 0 to 15, and becomes readable to the warp once its write with *w* = 15 has reached the SRAM. Row pairs of a window are written in the order the first iteration reads them, starting with the pair that holds the patch's first row and wrapping round to pair 0.
 
-A template is 18 rows of 18 pixels, stored as 162 16-bit words, word *j* = 9 *r* + *c* holding pixels 2\ *c* and 2\ *c*\ +1 of row *r*. It is written as 81 writes, *j* = 0, 2, ..., 160. A template buffer is complete when 81 writes have reached it since its ``first`` write.
+A template is 18 rows of 18 pixels, stored as 162 16-bit words, word *j* = 9 *r* + *c* holding pixels 2\ *c* and 2\ *c*\ +1 of row *r*. It is written as 81 writes, *j* = 0, 2, ..., 160. A template buffer is complete when 81 writes have reached it since its ``first`` write. When a command ends, the lane also clears the row flags of its window buffer and the write count of its template buffer, so that a later command naming the same buffer never sees the old contents as written.
 
 The fetch engine keeps each lane's writes in fetch order and paces them as follows, and the lane stores every write that keeps to this pacing:
 
@@ -440,7 +440,7 @@ The ring runs through the top's configuration stages, lanes 0 to 3 and the top's
    * - 39 + 8 *n*, 40 + 8 *n*
      - lane *n* ``max_iteration_cycles`` (status)
      - 0
-     - Longest iteration since reset, in cycles, from the iteration's first window read to the cycle its update is applied.
+     - Longest iteration since reset, in cycles, from the iteration's first window read to the cycle its update is applied, leaving out cycles in which the warp waits for a row pair that has not been written.
    * - 65, 66
      - ``frames`` (status)
      - 0

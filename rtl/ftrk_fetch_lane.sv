@@ -1,0 +1,516 @@
+// Lane feature control
+module ftrk_fetch_lane
+  import ftrk_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        round_start,
+  input  logic        round_running,
+  input  logic [9:0]  rows,
+  output logic        want,
+  input  logic        give,
+  input  logic [6:0]  offer_id,
+  input  logic [8:0]  offer_x,
+  input  logic [8:0]  offer_y,
+  input  logic        result_valid,
+  input  logic [63:0] result_data,
+  input  logic        unit_done,
+  input  logic        unit_window,
+  input  logic        unit_context,
+  input  logic        unit_generation,
+  input  logic [1:0]  unit_level,
+  input  logic        unit_error,
+  output logic        template_load,
+  output logic [1:0]  template_level,
+  output logic [8:0]  template_column,
+  output logic [8:0]  template_row,
+  output logic        template_buffer,
+  output logic        template_context,
+  output logic        template_generation,
+  output logic        template_critical,
+  input  logic        template_busy,
+  output logic        window_load,
+  output logic [1:0]  window_level,
+  output logic [8:0]  window_column,
+  output logic [8:0]  window_row,
+  output logic [3:0]  window_pair,
+  output logic        window_context,
+  output logic        window_generation,
+  output logic        oldest,
+  input  logic [1:0]  window_busy,
+  output logic        prefetch_hold,
+  input  logic        first_write,
+  input  logic        first_template,
+  input  logic        first_buffer,
+  output logic        feat_valid,
+  input  logic        feat_ready,
+  output logic [47:0] feat_data,
+  output logic        write_valid,
+  output logic [6:0]  write_id,
+  output logic [63:0] write_data,
+  input  logic        write_accept,
+  output logic        idle,
+  output logic [15:0] max_cycles
+);
+
+  typedef enum logic [2:0] {
+    CALC_IDLE,
+    WINDOW_OFFSET,
+    WINDOW_ORIGIN,
+    WINDOW_START,
+    RESULT_POSITION,
+    RESULT_APPLY
+  } calc_t;
+
+  // Feature contexts
+  logic [1:0]        active;
+  logic [1:0]        generation;
+  logic [1:0]        window_issued;
+  logic [1:0]        command_sent;
+  logic [1:0]        result_pending;
+  logic [1:0]        iteration_limit;
+  logic [1:0]        counting;
+  logic [1:0][6:0]   feature_id;
+  logic [1:0][8:0]   feature_x;
+  logic [1:0][8:0]   feature_y;
+  logic [1:0][1:0]   level;
+  logic [1:0][17:0]  predict_x;
+  logic [1:0][17:0]  predict_y;
+  logic [1:0][8:0]   origin_x;
+  logic [1:0][8:0]   origin_y;
+  logic [1:0][11:0]  start_x;
+  logic [1:0][11:0]  start_y;
+  logic [1:0][4:0]   units_out;
+  logic [1:0][2:0]   level_error;
+  logic [1:0][1:0]   templates_sent;
+  logic [1:0][1:0]   window_allocated;
+  logic [1:0][1:0]   window_written;
+  logic [1:0][2:0]   template_of;
+  logic [1:0][3:0]   result_status;
+  logic [1:0][11:0]  result_x;
+  logic [1:0][11:0]  result_y;
+  logic [1:0][15:0]  cycles;
+
+  // Buffer bookkeeping
+  logic              young;
+  logic              template_next;
+  logic [1:0]        buffer_busy;
+  logic [1:0]        buffer_owner;
+  logic [1:0][1:0]   template_allocated;
+  logic [1:0][1:0]   template_written;
+  logic              job_context;
+  logic              job_generation;
+  logic [1:0]        job_level;
+  logic              command_context;
+
+  // Arithmetic sequencer
+  calc_t             calc_state;
+  logic              calc_context;
+  logic signed [17:0] calc_x;
+  logic signed [17:0] calc_y;
+  logic [3:0]        calc_status;
+
+  // Selections
+  logic              load_context;
+  logic              template_pick;
+  logic              template_context_pick;
+  logic [1:0]        template_level_pick;
+  logic [8:0]        template_fx;
+  logic [8:0]        template_fy;
+  logic              window_ready_oldest;
+  logic              window_ready_young;
+  logic              result_ready;
+  logic              command_pick;
+  logic              command_context_pick;
+  logic              command_free;
+  logic [1:0]        command_written;
+  logic [6:0]        result_id;
+  logic [1:0]        result_level;
+  logic [3:0]        result_code;
+  logic [9:0]        level_rows;
+  logic [8:0]        origin_x_limit;
+  logic [9:0]        origin_y_limit;
+  logic signed [8:0]  column_quotient;
+  logic signed [11:0] row_quotient;
+  logic signed [11:0] column_candidate;
+  logic signed [17:0] start_x_full;
+  logic signed [17:0] start_y_full;
+  logic signed [11:0] start_row;
+  logic [4:0]        first_row;
+  logic              apply_ok;
+  logic              apply_final;
+  logic [1:0]        apply_level;
+  logic [3:0]        final_status;
+  logic [15:0]       final_u;
+  logic [15:0]       final_v;
+
+  assign young        = ~oldest;
+  assign result_id    = result_data[6:0];
+  assign result_level = result_data[8:7];
+  assign result_code  = result_data[12:9];
+
+  assign want = round_running && !(active[0] && active[1]);
+  assign idle = !active[0] && !active[1] && !write_valid;
+
+  // Pick the free context
+  assign load_context = active[oldest] ? young : oldest;
+
+  // Pick the next template
+  always_comb begin
+    template_pick         = 1'b0;
+    template_context_pick = oldest;
+    if (active[oldest] && templates_sent[oldest] != 2'd3) begin
+      template_pick         = 1'b1;
+      template_context_pick = oldest;
+    end else if (active[young] && templates_sent[young] != 2'd3) begin
+      template_pick         = 1'b1;
+      template_context_pick = young;
+    end
+    if (template_busy || template_load || buffer_busy[template_next]) begin
+      template_pick = 1'b0;
+    end
+  end
+
+  assign template_level_pick = 2'd2 - templates_sent[template_context_pick];
+  assign template_fx         = feature_x[template_context_pick] >> template_level_pick;
+  assign template_fy         = feature_y[template_context_pick] >> template_level_pick;
+
+  // Classify the template job
+  assign template_critical = template_busy && job_context == oldest && active[oldest] &&
+                             job_generation == generation[oldest] && job_level == level[oldest] &&
+                             !command_sent[oldest];
+
+  // Pick the next window
+  assign window_ready_oldest = active[oldest] && !window_issued[oldest] && !result_pending[oldest] && !window_busy[oldest];
+  assign window_ready_young  = active[young] && !window_issued[young] && !result_pending[young] && !window_busy[young];
+
+  // Hold this lane's prefetches while a level switch is pending. Writes keep fetch
+  // order, so a prefetch issued now would be written ahead of the switch window.
+  assign prefetch_hold = result_pending[oldest] || (calc_state != CALC_IDLE && calc_context == oldest) ||
+                         window_ready_oldest || (window_load && window_context == oldest) || window_busy[oldest];
+
+  // Apply a result only after every unit of its window has returned, because an
+  // error on a row the lane never read still ends the feature.
+  assign result_ready = active[oldest] && result_pending[oldest] && units_out[oldest] == '0 && !write_valid;
+
+  // Send a command only after the first writes of its window and template, since
+  // those clear the lane's row flags and template count. Stale flags would let a
+  // command start on the previous contents.
+  assign command_free = !feat_valid || feat_ready;
+
+  for (genvar c = 0; c < 2; c++) begin : g_written
+    assign command_written[c] = window_written[c] == window_allocated[c] &&
+                                template_written[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
+                                templates_sent[c] > 2'd2 - level[c];
+  end
+
+  always_comb begin
+    command_pick         = 1'b0;
+    command_context_pick = oldest;
+    if (active[oldest] && window_issued[oldest] && !command_sent[oldest] && command_written[oldest]) begin
+      command_pick = 1'b1;
+    end else if (active[young] && window_issued[young] && !command_sent[young] && command_written[young] &&
+                 (!active[oldest] || (level[oldest] == 2'd0 && command_sent[oldest]))) begin
+      command_pick         = 1'b1;
+      command_context_pick = young;
+    end
+  end
+
+  // Window arithmetic
+  assign level_rows       = rows >> level[calc_context];
+  assign origin_x_limit   = 9'(10'd512 >> level[calc_context]) - 9'd32;
+  assign origin_y_limit   = level_rows - 10'd32;
+  assign column_quotient  = 9'(calc_x >>> 9);
+  assign row_quotient     = 12'(calc_y >>> 6);
+  assign column_candidate = {column_quotient, 3'b000};
+  assign start_x_full     = predict_x[calc_context] - {3'b000, origin_x[calc_context], 6'd0};
+  assign start_y_full     = predict_y[calc_context] - {3'b000, origin_y[calc_context], 6'd0};
+  assign start_row        = 12'(start_y_full >>> 6);
+  assign first_row        = (start_row < 0) ? 5'd0 : (start_row > 12'sd31) ? 5'd31 : start_row[4:0];
+
+  // Result arithmetic
+  assign apply_level  = level[calc_context];
+  assign apply_ok     = calc_status == ST_CONVERGED || calc_status == ST_ITER_LIMIT;
+  assign apply_final  = !apply_ok || apply_level == 2'd0;
+  assign final_status = !apply_ok ? calc_status :
+                        (iteration_limit[calc_context] || calc_status == ST_ITER_LIMIT) ? ST_ITER_LIMIT : ST_CONVERGED;
+  assign final_u      = apply_ok ? 16'(calc_x + 18'sd512) : 16'd0;
+  assign final_v      = apply_ok ? 16'(calc_y + 18'sd512) : 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active          <= '0;
+      generation      <= '0;
+      window_issued   <= '0;
+      command_sent    <= '0;
+      result_pending  <= '0;
+      iteration_limit <= '0;
+      counting        <= '0;
+      feature_id      <= '0;
+      feature_x       <= '0;
+      feature_y       <= '0;
+      level           <= '0;
+      predict_x       <= '0;
+      predict_y       <= '0;
+      origin_x        <= '0;
+      origin_y        <= '0;
+      start_x         <= '0;
+      start_y         <= '0;
+      units_out       <= '0;
+      level_error     <= '0;
+      templates_sent  <= '0;
+      window_allocated <= '0;
+      window_written  <= '0;
+      template_allocated <= '0;
+      template_written   <= '0;
+      template_of     <= '0;
+      result_status   <= '0;
+      result_x        <= '0;
+      result_y        <= '0;
+      cycles          <= '0;
+      oldest          <= 1'b0;
+      template_next   <= 1'b0;
+      buffer_busy     <= '0;
+      buffer_owner    <= '0;
+      job_context     <= 1'b0;
+      job_generation  <= 1'b0;
+      job_level       <= '0;
+      command_context <= 1'b0;
+      calc_state      <= CALC_IDLE;
+      calc_context    <= 1'b0;
+      calc_x          <= '0;
+      calc_y          <= '0;
+      calc_status     <= '0;
+      template_load       <= 1'b0;
+      template_level      <= '0;
+      template_column     <= '0;
+      template_row        <= '0;
+      template_buffer     <= 1'b0;
+      template_context    <= 1'b0;
+      template_generation <= 1'b0;
+      window_load         <= 1'b0;
+      window_level        <= '0;
+      window_column       <= '0;
+      window_row          <= '0;
+      window_pair         <= '0;
+      window_context      <= 1'b0;
+      window_generation   <= 1'b0;
+      feat_valid      <= 1'b0;
+      feat_data       <= '0;
+      write_valid     <= 1'b0;
+      write_id        <= '0;
+      write_data      <= '0;
+      max_cycles      <= '0;
+    end else begin
+      template_load <= 1'b0;
+      window_load   <= 1'b0;
+
+      if (round_start) begin
+        max_cycles <= '0;
+      end
+
+      // Count feature cycles, excluding the wait behind the older feature
+      for (int c = 0; c < 2; c++) begin
+        if (counting[c] && oldest == 1'(c) && cycles[c] != 16'hFFFF) begin
+          cycles[c] <= cycles[c] + 1'b1;
+        end
+      end
+
+      // Load an offered feature
+      if (give) begin
+        active[load_context]          <= 1'b1;
+        generation[load_context]      <= ~generation[load_context];
+        feature_id[load_context]      <= offer_id;
+        feature_x[load_context]       <= offer_x;
+        feature_y[load_context]       <= offer_y;
+        level[load_context]           <= 2'd2;
+        window_issued[load_context]   <= 1'b0;
+        command_sent[load_context]    <= 1'b0;
+        result_pending[load_context]  <= 1'b0;
+        iteration_limit[load_context] <= 1'b0;
+        counting[load_context]        <= 1'b0;
+        cycles[load_context]          <= '0;
+        level_error[load_context]     <= '0;
+        templates_sent[load_context]  <= '0;
+        units_out[load_context]       <= '0;
+        predict_x[load_context]       <= {5'd0, offer_x[8:2] - 7'd8, 6'd0};
+        predict_y[load_context]       <= {5'd0, offer_y[8:2] - 7'd8, 6'd0};
+      end
+
+      // Start a template job
+      if (template_pick) begin
+        template_load       <= 1'b1;
+        template_level      <= template_level_pick;
+        template_column     <= template_fx - 9'd9;
+        template_row        <= template_fy - 9'd9;
+        template_buffer     <= template_next;
+        template_context    <= template_context_pick;
+        template_generation <= generation[template_context_pick];
+        job_context         <= template_context_pick;
+        job_generation      <= generation[template_context_pick];
+        job_level           <= template_level_pick;
+        template_next       <= ~template_next;
+        buffer_busy[template_next]  <= 1'b1;
+        buffer_owner[template_next] <= template_context_pick;
+        template_allocated[template_next] <= template_allocated[template_next] + 1'b1;
+        template_of[template_context_pick][template_level_pick] <= template_next;
+        templates_sent[template_context_pick] <= templates_sent[template_context_pick] + 1'b1;
+      end
+
+      // Count first writes
+      if (first_write) begin
+        if (first_template) begin
+          template_written[first_buffer] <= template_written[first_buffer] + 1'b1;
+        end else begin
+          window_written[first_buffer] <= window_written[first_buffer] + 1'b1;
+        end
+      end
+
+      // Count returned units
+      if (unit_done) begin
+        if (unit_window) begin
+          units_out[unit_context] <= units_out[unit_context] - 1'b1;
+        end
+        if (unit_error && active[unit_context] && generation[unit_context] == unit_generation) begin
+          level_error[unit_context][unit_level] <= 1'b1;
+        end
+      end
+
+      // Capture a level result
+      if (result_valid) begin
+        for (int c = 0; c < 2; c++) begin
+          if (active[c] && command_sent[c] && !result_pending[c] &&
+              feature_id[c] == result_id && level[c] == result_level) begin
+            result_pending[c] <= 1'b1;
+            result_status[c]  <= result_code;
+            result_x[c]       <= result_data[27:16];
+            result_y[c]       <= result_data[39:28];
+            if (result_level == 2'd0 || result_code > ST_ITER_LIMIT) begin
+              counting[c] <= 1'b0;
+            end
+          end
+        end
+      end
+
+      // Send the next level command
+      if (feat_valid && feat_ready && feat_data[8:7] == 2'd2) begin
+        counting[command_context] <= 1'b1;
+      end
+      if (command_free) begin
+        feat_valid <= command_pick;
+        if (command_pick) begin
+          command_context <= command_context_pick;
+          command_sent[command_context_pick] <= 1'b1;
+          feat_data <= {12'd0,
+                        start_y[command_context_pick],
+                        start_x[command_context_pick],
+                        1'b0,
+                        template_of[command_context_pick][level[command_context_pick]],
+                        command_context_pick,
+                        level[command_context_pick],
+                        feature_id[command_context_pick]};
+        end
+      end
+
+      if (write_accept) begin
+        write_valid <= 1'b0;
+      end
+
+      // Step the arithmetic
+      case (calc_state)
+        CALC_IDLE: begin
+          if (result_ready) begin
+            calc_state   <= RESULT_POSITION;
+            calc_context <= oldest;
+          end else if (window_ready_oldest || window_ready_young) begin
+            calc_state   <= WINDOW_OFFSET;
+            calc_context <= window_ready_oldest ? oldest : young;
+          end
+        end
+
+        WINDOW_OFFSET: begin
+          calc_state <= WINDOW_ORIGIN;
+          calc_x     <= predict_x[calc_context] - 18'sd256;
+          calc_y     <= predict_y[calc_context] - 18'sd480;
+        end
+
+        WINDOW_ORIGIN: begin
+          calc_state <= WINDOW_START;
+          if (column_candidate < 0) begin
+            origin_x[calc_context] <= '0;
+          end else if (column_candidate > $signed({3'b000, origin_x_limit})) begin
+            origin_x[calc_context] <= origin_x_limit;
+          end else begin
+            origin_x[calc_context] <= column_candidate[8:0];
+          end
+          if (row_quotient < 0) begin
+            origin_y[calc_context] <= '0;
+          end else if (row_quotient > $signed({2'b00, origin_y_limit})) begin
+            origin_y[calc_context] <= origin_y_limit[8:0];
+          end else begin
+            origin_y[calc_context] <= row_quotient[8:0];
+          end
+        end
+
+        WINDOW_START: begin
+          calc_state <= CALC_IDLE;
+          start_x[calc_context] <= (start_x_full > 18'sd2047) ? 12'h7FF : (start_x_full < -18'sd2048) ? 12'h800 : start_x_full[11:0];
+          start_y[calc_context] <= (start_y_full > 18'sd2047) ? 12'h7FF : (start_y_full < -18'sd2048) ? 12'h800 : start_y_full[11:0];
+          window_issued[calc_context] <= 1'b1;
+          units_out[calc_context]     <= 5'd16;
+          window_allocated[calc_context] <= window_allocated[calc_context] + 1'b1;
+          window_load       <= 1'b1;
+          window_level      <= level[calc_context];
+          window_column     <= origin_x[calc_context];
+          window_row        <= origin_y[calc_context];
+          window_pair       <= first_row[4:1];
+          window_context    <= calc_context;
+          window_generation <= generation[calc_context];
+        end
+
+        RESULT_POSITION: begin
+          calc_state  <= RESULT_APPLY;
+          calc_status <= level_error[calc_context][level[calc_context]] ? ST_AXI_ERROR : result_status[calc_context];
+          calc_x      <= 18'($signed(result_x[calc_context])) + $signed({3'b000, origin_x[calc_context], 6'd0});
+          calc_y      <= 18'($signed(result_y[calc_context])) + $signed({3'b000, origin_y[calc_context], 6'd0});
+        end
+
+        RESULT_APPLY: begin
+          calc_state <= CALC_IDLE;
+          result_pending[calc_context] <= 1'b0;
+          buffer_busy[template_of[calc_context][apply_level]] <= 1'b0;
+          if (!apply_final) begin
+            level[calc_context]         <= apply_level - 1'b1;
+            window_issued[calc_context] <= 1'b0;
+            command_sent[calc_context]  <= 1'b0;
+            predict_x[calc_context] <= {calc_x[16:0], 1'b0} + 18'sd512 + {11'd0, feature_x[calc_context][apply_level - 1'b1], 6'd0};
+            predict_y[calc_context] <= {calc_y[16:0], 1'b0} + 18'sd512 + {11'd0, feature_y[calc_context][apply_level - 1'b1], 6'd0};
+            if (calc_status == ST_ITER_LIMIT) begin
+              iteration_limit[calc_context] <= 1'b1;
+            end
+          end else begin
+            active[calc_context]   <= 1'b0;
+            counting[calc_context] <= 1'b0;
+            oldest                 <= ~calc_context;
+            for (int b = 0; b < 2; b++) begin
+              if (buffer_busy[b] && buffer_owner[b] == calc_context) begin
+                buffer_busy[b] <= 1'b0;
+              end
+            end
+            if (cycles[calc_context] > max_cycles) begin
+              max_cycles <= cycles[calc_context];
+            end
+            write_valid <= 1'b1;
+            write_id    <= feature_id[calc_context];
+            write_data  <= {10'd0, final_v, final_u, feature_y[calc_context], feature_x[calc_context], final_status};
+          end
+        end
+
+        default: begin
+          calc_state <= CALC_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

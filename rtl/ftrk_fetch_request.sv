@@ -1,0 +1,295 @@
+// AXI read requests
+module ftrk_fetch_request #(
+  parameter int ENTRIES        = 48,
+  parameter int UNITS          = 12,
+  parameter int PREFETCH_UNITS = 6,
+  parameter int LANE_ENTRIES   = 12
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [15:0]     template_base,
+  input  logic [15:0]     window_base,
+  input  logic [3:0]      template_load,
+  input  logic [3:0][1:0] template_level,
+  input  logic [3:0][8:0] template_column,
+  input  logic [3:0][8:0] template_row,
+  input  logic [3:0]      template_buffer,
+  input  logic [3:0]      template_context,
+  input  logic [3:0]      template_generation,
+  input  logic [3:0]      template_critical,
+  output logic [3:0]      template_busy,
+  input  logic [3:0]      window_load,
+  input  logic [3:0][1:0] window_level,
+  input  logic [3:0][8:0] window_column,
+  input  logic [3:0][8:0] window_row,
+  input  logic [3:0][3:0] window_pair,
+  input  logic [3:0]      window_context,
+  input  logic [3:0]      window_generation,
+  input  logic [3:0]      oldest,
+  output logic [3:0][1:0] window_busy,
+  input  logic [3:0]      prefetch_hold,
+  input  logic            entry_freed,
+  input  logic [1:0]      entry_freed_lane,
+  input  logic            unit_end,
+  input  logic            unit_end_prefetch,
+  output logic            tag_push,
+  output logic [16:0]     tag_data,
+  output logic [31:0]     m_axi_araddr,
+  output logic [7:0]      m_axi_arlen,
+  output logic            m_axi_arvalid,
+  input  logic            m_axi_arready
+);
+
+  typedef enum logic [1:0] {
+    AR_IDLE,
+    AR_ADDRESS,
+    AR_EVEN,
+    AR_ODD
+  } ar_state_t;
+
+  // Job slots
+  logic [3:0][1:0] t_level;
+  logic [3:0][8:0] t_column;
+  logic [3:0][8:0] t_row;
+  logic [3:0]      t_buffer;
+  logic [3:0]      t_context;
+  logic [3:0]      t_generation;
+  logic [3:0][3:0] t_count;
+  logic [3:0][1:0][1:0] w_level;
+  logic [3:0][1:0][8:0] w_column;
+  logic [3:0][1:0][8:0] w_row;
+  logic [3:0][1:0]      w_generation;
+  logic [3:0][1:0][3:0] w_pair;
+  logic [3:0][1:0][3:0] w_count;
+
+  // Read port state
+  ar_state_t   ar_state;
+  logic [$clog2(ENTRIES+1)-1:0]        credits;
+  logic [$clog2(UNITS+1)-1:0]          units_out;
+  logic [$clog2(PREFETCH_UNITS+1)-1:0] prefetch_out;
+  logic [3:0][$clog2(ENTRIES+1)-1:0]   lane_entries;
+  logic [3:0]                          lane_room;
+  logic [1:0]  pointer;
+  logic        grant;
+  logic [1:0]  grant_lane;
+  logic        grant_window;
+  logic        grant_context;
+  logic        grant_prefetch;
+  logic        ar_window;
+  logic [1:0]  ar_level;
+  logic [8:0]  ar_row;
+  logic [8:0]  ar_column;
+  logic [31:0] odd_address;
+  logic [31:0] even_address;
+  logic [31:0] next_address;
+  logic        ar_free;
+  logic        room_window;
+  logic        room_template;
+  logic        room_prefetch;
+  logic [1:0]  lane_k;
+  logic [8:0]  grant_row;
+  logic [3:0]  grant_index;
+
+  // Map plane row and column
+  function automatic logic [31:0] plane_address(input logic [15:0] base, input logic [1:0] level,
+                                                input logic [8:0] row, input logic [8:0] column);
+    logic [18:0] offset;
+    case (level)
+      2'd0:    offset = {1'b0, row, column[8:3], 3'b000};
+      2'd1:    offset = {3'b100, row[7:0], column[7:3], 3'b000};
+      default: offset = {3'b101, 2'b00, row[6:0], column[6:3], 3'b000};
+    endcase
+    plane_address = {base + {13'd0, offset[18:16]}, offset[15:0]};
+  endfunction
+
+  assign ar_free       = ar_state == AR_IDLE || (ar_state == AR_ODD && m_axi_arready);
+  assign room_window   = credits >= 4 && units_out < UNITS;
+  assign room_template = credits >= 3 && units_out < UNITS;
+  // Cap each lane's share of the pool near what its bus drains in one read latency
+  for (genvar lane = 0; lane < 4; lane++) begin : g_room
+    assign lane_room[lane] = lane_entries[lane] <= LANE_ENTRIES - 4;
+  end
+
+  assign room_prefetch = prefetch_out < PREFETCH_UNITS;
+
+  // Grant level switches before prefetches, lanes in turn. A lane's template goes
+  // ahead of a window that it would otherwise interleave with, because the lane
+  // cannot start a level before its template is complete.
+  always_comb begin
+    grant          = 1'b0;
+    grant_lane     = pointer;
+    grant_window   = 1'b0;
+    grant_context  = 1'b0;
+    grant_prefetch = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      lane_k = 2'(pointer + k);
+      if (!grant && lane_room[lane_k] && !(template_busy[lane_k] && template_critical[lane_k]) &&
+          window_busy[lane_k][oldest[lane_k]] && room_window) begin
+        grant         = 1'b1;
+        grant_lane    = lane_k;
+        grant_window  = 1'b1;
+        grant_context = oldest[lane_k];
+      end else if (!grant && lane_room[lane_k] && template_busy[lane_k] && template_critical[lane_k] && room_template) begin
+        grant      = 1'b1;
+        grant_lane = lane_k;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane_k = 2'(pointer + k);
+      if (!grant && room_prefetch && lane_room[lane_k] && !prefetch_hold[lane_k] && !template_busy[lane_k] &&
+          window_busy[lane_k][!oldest[lane_k]] && room_window) begin
+        grant          = 1'b1;
+        grant_lane     = lane_k;
+        grant_window   = 1'b1;
+        grant_context  = !oldest[lane_k];
+        grant_prefetch = 1'b1;
+      end else if (!grant && room_prefetch && lane_room[lane_k] && !prefetch_hold[lane_k] && template_busy[lane_k] && !template_critical[lane_k] && room_template) begin
+        grant          = 1'b1;
+        grant_lane     = lane_k;
+        grant_prefetch = 1'b1;
+      end
+    end
+    if (!ar_free) begin
+      grant = 1'b0;
+    end
+  end
+
+  assign grant_index = grant_window ? w_pair[grant_lane][grant_context] : t_count[grant_lane];
+  assign grant_row   = grant_window ? w_row[grant_lane][grant_context] + {4'd0, w_pair[grant_lane][grant_context], 1'b0} :
+                                      t_row[grant_lane] + {4'd0, t_count[grant_lane], 1'b0};
+
+  assign tag_push = grant;
+  assign tag_data = grant_window ?
+                    {grant_prefetch, w_level[grant_lane][grant_context], w_generation[grant_lane][grant_context], grant_context,
+                     3'b000, grant_index, w_count[grant_lane][grant_context] == '0, grant_context, 1'b0, grant_lane} :
+                    {grant_prefetch, t_level[grant_lane], t_generation[grant_lane], t_context[grant_lane],
+                     t_column[grant_lane][2:0], grant_index, t_count[grant_lane] == '0, t_buffer[grant_lane], 1'b1, grant_lane};
+
+  assign even_address = plane_address(ar_window ? window_base : template_base, ar_level, ar_row, ar_column);
+  assign next_address = plane_address(ar_window ? window_base : template_base, ar_level, ar_row + 1'b1, ar_column);
+
+  // Step jobs through row pairs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_busy <= '0;
+      window_busy   <= '0;
+      t_level       <= '0;
+      t_column      <= '0;
+      t_row         <= '0;
+      t_buffer      <= '0;
+      t_context     <= '0;
+      t_generation  <= '0;
+      t_count       <= '0;
+      w_level       <= '0;
+      w_column      <= '0;
+      w_row         <= '0;
+      w_generation  <= '0;
+      w_pair        <= '0;
+      w_count       <= '0;
+      pointer       <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (template_load[lane]) begin
+          template_busy[lane] <= 1'b1;
+          t_level[lane]       <= template_level[lane];
+          t_column[lane]      <= template_column[lane];
+          t_row[lane]         <= template_row[lane];
+          t_buffer[lane]      <= template_buffer[lane];
+          t_context[lane]     <= template_context[lane];
+          t_generation[lane]  <= template_generation[lane];
+          t_count[lane]       <= '0;
+        end
+        if (window_load[lane]) begin
+          window_busy[lane][window_context[lane]]  <= 1'b1;
+          w_level[lane][window_context[lane]]      <= window_level[lane];
+          w_column[lane][window_context[lane]]     <= window_column[lane];
+          w_row[lane][window_context[lane]]        <= window_row[lane];
+          w_generation[lane][window_context[lane]] <= window_generation[lane];
+          w_pair[lane][window_context[lane]]       <= window_pair[lane];
+          w_count[lane][window_context[lane]]      <= '0;
+        end
+      end
+      if (grant) begin
+        pointer <= grant_lane + 1'b1;
+        if (grant_window) begin
+          w_pair[grant_lane][grant_context]  <= w_pair[grant_lane][grant_context] + 1'b1;
+          w_count[grant_lane][grant_context] <= w_count[grant_lane][grant_context] + 1'b1;
+          if (w_count[grant_lane][grant_context] == 4'd15) begin
+            window_busy[grant_lane][grant_context] <= 1'b0;
+          end
+        end else begin
+          t_count[grant_lane] <= t_count[grant_lane] + 1'b1;
+          if (t_count[grant_lane] == 4'd8) begin
+            template_busy[grant_lane] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Count credits and units
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits      <= ($clog2(ENTRIES+1))'(ENTRIES);
+      units_out    <= '0;
+      prefetch_out <= '0;
+      lane_entries     <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_entries[lane] <= lane_entries[lane]
+                              + ((grant && grant_lane == 2'(lane)) ? (grant_window ? 3'd4 : 3'd3) : 3'd0)
+                              - ((entry_freed && entry_freed_lane == 2'(lane)) ? 1'b1 : 1'b0);
+      end
+      credits <= credits + (entry_freed ? 1'b1 : 1'b0) - (grant ? (grant_window ? 3'd4 : 3'd3) : 3'd0);
+      units_out <= units_out + (grant ? 1'b1 : 1'b0) - (unit_end ? 1'b1 : 1'b0);
+      prefetch_out <= prefetch_out + (grant && grant_prefetch ? 1'b1 : 1'b0) - (unit_end && unit_end_prefetch ? 1'b1 : 1'b0);
+    end
+  end
+
+  // Drive even then odd row
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_state      <= AR_IDLE;
+      ar_window     <= 1'b0;
+      ar_level      <= '0;
+      ar_row        <= '0;
+      ar_column     <= '0;
+      odd_address   <= '0;
+      m_axi_araddr  <= '0;
+      m_axi_arlen   <= '0;
+      m_axi_arvalid <= 1'b0;
+    end else begin
+      case (ar_state)
+        AR_ADDRESS: begin
+          ar_state      <= AR_EVEN;
+          m_axi_araddr  <= even_address;
+          odd_address   <= next_address;
+          m_axi_arvalid <= 1'b1;
+          m_axi_arlen   <= (ar_window || ar_column[2:0] == 3'd7) ? 8'd3 : 8'd2;
+        end
+        AR_EVEN: begin
+          if (m_axi_arready) begin
+            ar_state     <= AR_ODD;
+            m_axi_araddr <= odd_address;
+          end
+        end
+        AR_ODD: begin
+          if (m_axi_arready) begin
+            ar_state      <= AR_IDLE;
+            m_axi_arvalid <= 1'b0;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (grant) begin
+        ar_state  <= AR_ADDRESS;
+        ar_window <= grant_window;
+        ar_level  <= grant_window ? w_level[grant_lane][grant_context] : t_level[grant_lane];
+        ar_row    <= grant_row;
+        ar_column <= grant_window ? w_column[grant_lane][grant_context] : t_column[grant_lane];
+      end
+    end
+  end
+
+endmodule

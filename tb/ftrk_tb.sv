@@ -1,0 +1,924 @@
+// Feature tracker testbench
+`timescale 1ns / 1ps
+
+module ftrk_tb;
+
+  localparam int Stages = 78;
+  localparam real RingPeriod = 40.013;
+  localparam int ReleaseShifts = 8;
+
+  // Run settings
+  string       test_name;
+  int          seed;
+  real         clk_period;
+  string       case_dir;
+  logic [31:0] random_state;
+
+  // Case settings
+  logic [31:0] info [8];
+  logic [7:0]  case_image [Stages];
+  logic [7:0]  run_image [Stages];
+  logic [7:0]  reset_image [Stages];
+  int          frame_total;
+  int          rows;
+  int          start_delay;
+  int          hypotheses;
+  logic [31:0] bases [4];
+
+  // Clocks, resets and ports
+  logic        clk;
+  logic        cfg_clk;
+  logic        rst_n;
+  logic        cfg_rst_n;
+  logic [7:0]  pix_tdata;
+  logic        pix_tvalid;
+  logic        pix_tready;
+  logic        pix_tlast;
+  logic        pix_tuser;
+  logic [7:0]  ring_din;
+  logic [7:0]  ring_dout;
+  logic        ring_shift;
+  logic        ring_update;
+  logic        ring_capture;
+  logic [31:0] m_axi_araddr;
+  logic [7:0]  m_axi_arlen;
+  logic        m_axi_arvalid;
+  logic        m_axi_arready;
+  logic [63:0] m_axi_rdata;
+  logic [1:0]  m_axi_rresp;
+  logic        m_axi_rlast;
+  logic        m_axi_rvalid;
+  logic        m_axi_rready;
+  logic [63:0] res_tdata;
+  logic        res_tvalid;
+  logic        res_tready;
+  logic        res_tlast;
+  logic [20:0] scan_out;
+  int          file_frame;
+
+  int  errors;
+  real last_edge;
+
+  ftrk dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pix_tdata     (pix_tdata),
+    .pix_tvalid    (pix_tvalid),
+    .pix_tready    (pix_tready),
+    .pix_tlast     (pix_tlast),
+    .pix_tuser     (pix_tuser),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .ring_din      (ring_din),
+    .ring_dout     (ring_dout),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .ring_capture  (ring_capture),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .res_tdata     (res_tdata),
+    .res_tvalid    (res_tvalid),
+    .res_tready    (res_tready),
+    .res_tlast     (res_tlast),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (21'd0),
+    .scan_out      (scan_out)
+  );
+
+  ftrk_tb_camera camera (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pix_tdata  (pix_tdata),
+    .pix_tvalid (pix_tvalid),
+    .pix_tready (pix_tready),
+    .pix_tlast  (pix_tlast),
+    .pix_tuser  (pix_tuser),
+    .file_frame (file_frame)
+  );
+
+  ftrk_tb_frame_store frame_store (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pix_tdata     (pix_tdata),
+    .pix_tvalid    (pix_tvalid),
+    .pix_tready    (pix_tready),
+    .pix_tlast     (pix_tlast),
+    .pix_tuser     (pix_tuser),
+    .file_frame    (file_frame),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .res_tvalid    (res_tvalid),
+    .res_tready    (res_tready),
+    .res_tlast     (res_tlast)
+  );
+
+  ftrk_tb_ring ring (
+    .cfg_clk      (cfg_clk),
+    .ring_din     (ring_din),
+    .ring_dout    (ring_dout),
+    .ring_shift   (ring_shift),
+    .ring_update  (ring_update),
+    .ring_capture (ring_capture)
+  );
+
+  ftrk_tb_results results (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .res_tdata  (res_tdata),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready),
+    .res_tlast  (res_tlast),
+    .pix_tvalid (pix_tvalid),
+    .pix_tready (pix_tready),
+    .pix_tuser  (pix_tuser),
+    .file_frame (file_frame)
+  );
+
+  // Core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 8.5;
+    end
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  // Ring clock, drifting against the core clock
+  initial begin
+    cfg_clk = 1'b0;
+    #13.7;
+    forever begin
+      #(RingPeriod / 2.0) cfg_clk = ~cfg_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH FAIL %0t bench: %s", $time, message);
+    end
+  endtask
+
+  function automatic int total_errors();
+    return errors + camera.errors + frame_store.errors + results.errors;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    #(count * clk_period);
+  endtask
+
+  task automatic finish_run();
+    $display("[%0t] %0d packets received, %0d compared with the model, %0d matched, %0d reads, %0d with an error response",
+             $time, results.packets_total, results.checked_packets, results.matched_packets, frame_store.reads_total,
+             frame_store.error_reads);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total_errors());
+    end
+    $finish(0);
+  endtask
+
+  // Stop soon after the first failure
+  initial begin
+    forever begin
+      #100000;
+      if (total_errors() > 0) begin
+        #20000;
+        finish_run();
+      end
+    end
+  end
+
+  // Ring images
+
+  function automatic int field(input logic [7:0] image [Stages], input int first, input int count);
+    int value;
+
+    value = 0;
+    for (int k = count - 1; k >= 0; k--) begin
+      value = (value << 8) | int'(image[first + k]);
+    end
+    return value;
+  endfunction
+
+  function automatic bit is_config_stage(input int stage);
+    return stage <= 32 || (stage <= 64 && (stage - 33) % 8 < 4);
+  endfunction
+
+  task automatic set_reset_image();
+    logic [7:0] top_config [33];
+
+    top_config = '{8'h00, 8'h02, 8'd10, 8'd64, 8'h00, 8'h00, 8'h04, 8'h00,
+                   8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h10, 8'h00,
+                   8'h00, 8'h00, 8'h20, 8'h00, 8'h00, 8'h00, 8'h30, 8'h00,
+                   8'd64, 8'd32, 8'h80, 8'h00, 8'h10, 8'h00, 8'hE1, 8'hAC, 8'h01};
+    for (int s = 0; s < Stages; s++) begin
+      reset_image[s] = 8'h00;
+    end
+    for (int s = 0; s < 33; s++) begin
+      reset_image[s] = top_config[s];
+    end
+    for (int n = 0; n < 4; n++) begin
+      reset_image[33 + 8 * n] = 8'd16;
+      reset_image[35 + 8 * n] = 8'd2;
+      reset_image[36 + 8 * n] = 8'd5;
+    end
+  endtask
+
+  task automatic check_config(input logic [7:0] seen [Stages], input logic [7:0] image [Stages], input string label);
+    int wrong;
+
+    wrong = 0;
+    for (int s = 0; s < Stages; s++) begin
+      if (is_config_stage(s) && seen[s] !== image[s]) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: ring stage %0d reads %02h, expected %02h", label, s, seen[s], image[s]));
+        end
+      end
+    end
+    if (wrong > 0) begin
+      $display("  stages 0 to 77: %s", image_text(seen));
+    end
+  endtask
+
+  function automatic string image_text(input logic [7:0] image [Stages]);
+    string text;
+
+    text = "";
+    for (int s = 0; s < Stages; s++) begin
+      text = {text, $sformatf("%02h ", image[s])};
+    end
+    return text;
+  endfunction
+
+  // Check cleared status, where a frame may already have started
+  task automatic check_status_cleared(input logic [7:0] seen [Stages], input string label);
+    logic [7:0] expected;
+
+    for (int s = 0; s < Stages; s++) begin
+      expected = s == 65 ? 8'(results.frames_since_reset) : 8'h00;
+      if (!is_config_stage(s) && seen[s] !== expected) begin
+        fail($sformatf("%s: status stage %0d reads %02h, expected %02h", label, s, seen[s], expected));
+      end
+    end
+  endtask
+
+  // Check live counters.
+  // A capture can be eight ring cycles old, so the counts from before the read also pass.
+  task automatic check_status_live(input logic [7:0] seen [Stages], input int frames_before, input int packets_before,
+                                   input string label);
+    int frames;
+    int rounds;
+
+    frames = field(seen, 65, 2);
+    rounds = field(seen, 69, 2);
+    if (frames != (results.frames_since_reset & 16'hFFFF) && frames != (frames_before & 16'hFFFF)) begin
+      fail($sformatf("%s: frames reads %0d, %0d frames were sent", label, frames, results.frames_since_reset));
+    end
+    if (rounds != (results.packets & 16'hFFFF) && rounds != (packets_before & 16'hFFFF)) begin
+      fail($sformatf("%s: rounds reads %0d, %0d packets were received", label, rounds, results.packets));
+    end
+  endtask
+
+  task automatic read_ring(output logic [7:0] seen [Stages]);
+    ring.read(run_image, seen);
+  endtask
+
+  // Find the common release edge
+  function automatic int release_offset(input logic [7:0] pattern [Stages], input logic [7:0] seen [Stages]);
+    bit fits;
+    int shifted;
+
+    for (int d = 0; d < ReleaseShifts; d++) begin
+      fits = 1'b1;
+      shifted = ReleaseShifts - d;
+      for (int j = 0; j < Stages; j++) begin
+        fits &= seen[j] === (j < shifted ? pattern[j] : reset_image[j - shifted]);
+      end
+      if (fits) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Shift from the first edge after release.
+  // Only a few bytes go in, so the reset values stay in the ring and show any stage that left reset late.
+  task automatic shift_after_release(input bit core, input string label);
+    logic [7:0] pattern [Stages];
+    logic [7:0] seen [Stages];
+    int offset;
+
+    for (int s = 0; s < Stages; s++) begin
+      pattern[s] = 8'(8'hA3 + 7 * s);
+    end
+    // Release just before a shift edge
+    @(negedge cfg_clk);
+    #1.3;
+    if (core) begin
+      rst_n = 1'b0;
+    end else begin
+      hold_beats_past(4.0 * RingPeriod);
+    end
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        #(4.0 * RingPeriod);
+        cfg_rst_n = 1'b1;
+        if (core) begin
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        #(3.5 * RingPeriod);
+        ring.shift_in(pattern, ReleaseShifts);
+      end
+    join
+    // Read back and fit
+    ring.exchange(run_image, seen);
+    offset = release_offset(pattern, seen);
+    if (offset < 0) begin
+      fail($sformatf("%s: %0d bytes shifted from the first edge after release fit no common release edge", label,
+                     ReleaseShifts));
+      $display("  stages 0 to 77: %s", image_text(seen));
+    end else begin
+      $display("[%0t] ring: %s, every stage left reset %0d edges after its pin", $time, label, offset);
+    end
+  endtask
+
+  // Hold read data past a release
+  task automatic hold_beats_past(input real delay);
+    int edges;
+
+    edges = int'($floor(($realtime + delay - last_edge) / clk_period)) + 1;
+    frame_store.hold_data_until(frame_store.cycle + edges);
+  endtask
+
+  // Pulse resets at minimum length
+  task automatic pulse_reset(input bit core, input bit ring_domain);
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (ring_domain) begin
+      cfg_rst_n = 1'b0;
+    end
+    #(4.0 * RingPeriod);
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (ring_domain) begin
+      cfg_rst_n = 1'b1;
+    end
+  endtask
+
+  // Case files
+
+  task automatic load_case(input string name);
+    case_dir = {"tests/cases/", name, "/"};
+    $readmemh({case_dir, "info.hex"}, info);
+    $readmemh({case_dir, "ring.hex"}, case_image);
+    frame_total = int'(info[0]);
+    rows = int'(info[1]);
+    if (frame_total < 2 || frame_total > 16 || rows < 128 || rows > 512) begin
+      fail($sformatf("case %s: info.hex gives %0d frames of %0d rows", name, frame_total, rows));
+      finish_run();
+    end
+    for (int s = 0; s < Stages; s++) begin
+      run_image[s] = case_image[s];
+    end
+    if (field(case_image, 0, 2) != rows) begin
+      fail($sformatf("case %s: ring.hex sets %0d rows, info.hex %0d", name, field(case_image, 0, 2), rows));
+    end
+    camera.load({case_dir, "frames.hex"}, rows, seed);
+    $display("[%0t] bench: case %s, %0d frames of %0d rows", $time, name, frame_total, rows);
+  endtask
+
+  // Move frame buffers, low bits set
+  task automatic relocate_buffers();
+    logic [31:0] moved [4];
+
+    moved = '{32'h1234_ABCD, 32'h0800_0000, 32'h0055_00FF, 32'h7FA0_0000};
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        run_image[8 + 4 * b + k] = moved[b][8 * k +: 8];
+      end
+    end
+  endtask
+
+  // Set up bench units
+  task automatic setup_units(input bit compare_ransac);
+    start_delay = field(run_image, 5, 3);
+    hypotheses = int'(run_image[24]);
+    for (int b = 0; b < 4; b++) begin
+      bases[b] = 32'(field(run_image, 8 + 4 * b, 4));
+    end
+    frame_store.setup(rows, start_delay, bases, seed);
+    if (info[2] != 0) begin
+      frame_store.set_error_rule(int'(info[3]), int'(info[4]), int'(info[5]), int'(info[6]));
+    end
+    results.load({case_dir, "expected.hex"}, frame_total, rows, hypotheses, seed);
+    results.compare_ransac = compare_ransac;
+  endtask
+
+  // Sequences
+
+  task automatic start_up();
+    logic [7:0] seen [Stages];
+
+    #1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(4.0 * RingPeriod + random_range(0, 40));
+    cfg_rst_n = 1'b1;
+    #(random_range(1, 30));
+    rst_n = 1'b1;
+    #(9.0 * RingPeriod);
+    $display("[%0t] ring: writing the configuration", $time);
+    ring.write(run_image);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_config(seen, run_image, "after start-up");
+    check_status_cleared(seen, "after start-up");
+  endtask
+
+  // Stream frames back to back
+  task automatic stream(input int first, input int last);
+    camera.queue_frames(first, last);
+    camera.set_gate(1'b1);
+    while (!camera.idle()) begin
+      wait_cycles(100);
+    end
+  endtask
+
+  // Stream frames paced by rounds
+  task automatic stream_paced(input int first, input int last);
+    int budget;
+    int waited;
+
+    budget = start_delay + 90000 + 130000;
+    for (int f = first; f <= last; f++) begin
+      stream(f, f);
+      if (f > first) begin
+        waited = 0;
+        while (results.packets < f - first && waited < budget) begin
+          wait_cycles(1000);
+          waited += 1000;
+        end
+        if (results.packets < f - first) begin
+          fail($sformatf("no packet for frame %0d within %0d cycles of its end", f - first, budget));
+        end else begin
+          $display("[%0t] bench: round for frame %0d done within %0d cycles of its end", $time, f - first, waited);
+        end
+      end
+    end
+  endtask
+
+  // Settle and check counters
+  task automatic settle(input int limit, output logic [7:0] seen [Stages]);
+    int frames;
+    int rounds;
+    int overruns;
+    int waited;
+    int lane_results;
+    bit done;
+
+    waited = 0;
+    done = 1'b0;
+    while (!done) begin
+      wait_cycles(5000);
+      waited += 5000;
+      read_ring(seen);
+      frames = field(seen, 65, 2);
+      rounds = field(seen, 69, 2);
+      overruns = field(seen, 67, 2);
+      done = frames >= 1 && frames - 1 == rounds + overruns && rounds == results.packets && camera.idle();
+      if (!done && waited >= limit) begin
+        fail($sformatf("after %0d cycles: frames %0d, rounds %0d, overruns %0d, %0d packets received",
+                       waited, frames, rounds, overruns, results.packets));
+        done = 1'b1;
+      end
+    end
+    $display("[%0t] ring: frames %0d, rounds %0d, overruns %0d", $time, frames, rounds, overruns);
+
+    if (frames != results.frames_since_reset) begin
+      fail($sformatf("frames reads %0d, %0d frames were sent since reset", frames, results.frames_since_reset));
+    end
+    if (results.packets > 0
+        && (field(seen, 71, 1) != results.last_round_status || field(seen, 72, 1) != results.last_valid)) begin
+      fail($sformatf("last_status %0d and last_valid %0d, the last packet had %0d and %0d", field(seen, 71, 1),
+                     field(seen, 72, 1), results.last_round_status, results.last_valid));
+    end
+    lane_results = 0;
+    for (int n = 0; n < 4; n++) begin
+      lane_results += field(seen, 37 + 8 * n, 2);
+    end
+    if (lane_results < 3 * results.valid_total || lane_results > 3 * results.detected_total) begin
+      fail($sformatf("lanes sent %0d results for %0d valid of %0d detected features", lane_results, results.valid_total,
+                     results.detected_total));
+    end
+    check_config(seen, run_image, "after the rounds");
+  endtask
+
+  // Report figures
+  task automatic report_figures(input logic [7:0] seen [Stages]);
+    int track;
+    int feature;
+    int iteration;
+    int span;
+    int first_read;
+
+    track = field(seen, 73, 3);
+    feature = field(seen, 76, 2);
+    iteration = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (field(seen, 39 + 8 * n, 2) > iteration) begin
+        iteration = field(seen, 39 + 8 * n, 2);
+      end
+    end
+    $display("FIGURE track_cycles %0d", track);
+    $display("FIGURE feature_cycles %0d", feature);
+    $display("FIGURE iteration_overhead_cycles %0d", iteration - 128);
+
+    if (frame_store.last_span_frame != results.last_frame_number) begin
+      fail($sformatf("the last packet's round (frame %0d) made no reads", results.last_frame_number));
+    end else begin
+      span = frame_store.last_span_last - frame_store.last_span_first;
+      first_read = frame_store.last_span_first - frame_store.last_span_start;
+      $display("[%0t] bench: round %0d read from %0d to %0d cycles after its start", $time, frame_store.last_span_frame,
+               first_read, first_read + span);
+
+      // Allow for the level-0 iterations that follow the last read
+      if (track < span - 4 || track > first_read + span + 1500) begin
+        fail($sformatf("track_cycles %0d does not fit reads from %0d to %0d cycles after the round start", track,
+                       first_read, first_read + span));
+      end
+    end
+  endtask
+
+  // Tests
+
+  // R1, R4, R7: back-to-back workload frames.
+  // A round outlasts one 128-row frame but not four, so six frames give overruns and a round after them.
+  task automatic run_workload();
+    logic [7:0] seen [Stages];
+
+    load_case("workload");
+    setup_units(1'b1);
+    start_up();
+    frame_store.set_timing(64, 0);
+    stream(0, frame_total - 1);
+    settle(400000, seen);
+    if (field(seen, 67, 2) == 0 || results.rounds_after_overrun == 0) begin
+      fail($sformatf("back-to-back frames gave %0d overruns and %0d rounds after one", field(seen, 67, 2),
+                     results.rounds_after_overrun));
+    end
+    if (results.max_detected != 128) begin
+      fail($sformatf("a textured 128-row frame gave %0d features", results.max_detected));
+    end
+    report_figures(seen);
+  endtask
+
+  // R9: full-height textured frames
+  task automatic run_frames512();
+    logic [7:0] seen [Stages];
+
+    load_case("frames512");
+    setup_units(1'b1);
+    start_up();
+    stream(0, frame_total - 1);
+    settle(300000, seen);
+    if (results.max_detected != 128) begin
+      fail($sformatf("a textured 512-row frame gave %0d features", results.max_detected));
+    end
+  endtask
+
+  // R2: corners near the edges
+  task automatic run_edges();
+    logic [7:0] seen [Stages];
+
+    load_case("edges");
+    run_image[24] = 8'd4;
+    setup_units(1'b0);
+    start_up();
+    stream(0, frame_total - 1);
+    settle(300000, seen);
+  endtask
+
+  // R3: degenerate RANSAC rounds
+  task automatic run_degenerate();
+    logic [7:0] seen [Stages];
+
+    load_case("degenerate");
+    setup_units(1'b1);
+    start_up();
+    stream_paced(0, frame_total - 1);
+    settle(100000, seen);
+  endtask
+
+  // Error responses under backpressure
+  task automatic run_backpressure();
+    logic [7:0] seen [Stages];
+
+    load_case("axi_error");
+    run_image[24] = 8'd4;
+    relocate_buffers();
+    setup_units(1'b0);
+    start_up();
+    camera.set_gaps(10);
+    frame_store.set_timing(0, 20);
+    results.set_ready(50);
+    stream_paced(0, frame_total - 1);
+    settle(100000, seen);
+    if (frame_store.error_reads == 0) begin
+      fail("no read met the case's error rule");
+    end
+  endtask
+
+  // R6: ring release and round trip
+  task automatic run_ring();
+    logic [7:0] seen [Stages];
+
+    load_case("degenerate");
+    setup_units(1'b1);
+    start_up();
+
+    // Release the ring alone
+    shift_after_release(1'b0, "ring reset");
+    read_ring(seen);
+    check_config(seen, reset_image, "after ring reset");
+    check_status_cleared(seen, "after ring reset");
+
+    // Release both
+    shift_after_release(1'b1, "both resets");
+    read_ring(seen);
+    check_config(seen, reset_image, "after both resets");
+    check_status_cleared(seen, "after both resets");
+
+    // Round trip through the shadows
+    #(9.0 * RingPeriod);
+    ring.write(run_image);
+    read_ring(seen);
+    check_config(seen, run_image, "after update");
+
+    // Keep the stages and shadows through a core reset
+    pulse_reset(1'b1, 1'b0);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_config(seen, run_image, "after core reset");
+    check_status_cleared(seen, "after core reset");
+  endtask
+
+  // Sweep resets over an update
+  task automatic sweep_update(input bit core, input bit ring_domain, input string label);
+    logic [7:0] seen [Stages];
+    logic [7:0] expected_image [Stages];
+    int frames_before;
+    int packets_before;
+    string position;
+    int positions;
+
+    for (int s = 0; s < Stages; s++) begin
+      expected_image[s] = ring_domain ? reset_image[s] : run_image[s];
+    end
+
+    // Cover the eight ring cycles that an update may take
+    positions = int'($ceil(8.0 * RingPeriod / clk_period));
+    $display("[%0t] bench: sweeping the %s over %0d cycles of an update", $time, label, positions);
+    for (int k = 0; k < positions; k++) begin
+      position = $sformatf("%s %0d cycles after an update", label, k);
+      if (ring_domain) begin
+        ring.exchange(run_image, seen);
+      end
+      frames_before = results.frames_since_reset;
+      packets_before = results.packets;
+      fork
+        ring.update();
+        begin
+          @(posedge ring_update);
+          @(posedge cfg_clk);
+          #(k * clk_period + 0.2);
+          pulse_reset(core, ring_domain);
+        end
+      join
+
+      // Wait out the update gap and the status copy
+      #(10.0 * RingPeriod);
+      read_ring(seen);
+      check_config(seen, expected_image, position);
+      if (core) begin
+        check_status_cleared(seen, position);
+      end else begin
+        check_status_live(seen, frames_before, packets_before, position);
+      end
+    end
+    ring.write(run_image);
+    #(10.0 * RingPeriod);
+  endtask
+
+  // Core reset, then both resets
+  task automatic run_reset_core();
+    logic [7:0] seen [Stages];
+    int start_wait;
+    int matched_before;
+
+    load_case("degenerate");
+    run_image[24] = 8'd4;
+    relocate_buffers();
+    setup_units(1'b0);
+    start_up();
+
+    // Run into the first round
+    camera.queue_frames(0, frame_total - 1);
+    camera.set_gate(1'b1);
+    start_wait = 2 * rows * 512 + start_delay + random_range(0, 8000);
+    $display("[%0t] bench: running %0d cycles before the core reset", $time, start_wait);
+    wait_cycles(start_wait);
+    camera.set_gate(1'b0);
+
+    // Reset the core mid-round
+    fork
+      read_ring(seen);
+      begin
+        wait_cycles(random_range(0, 400));
+        #(random_range(0, 84) / 10.0);
+        $display("[%0t] bench: core reset, %0d reads outstanding", $time, frame_store.queue_count);
+        pulse_reset(1'b1, 1'b0);
+      end
+    join
+
+    // Let the status copy catch up, since a capture may be eight ring cycles old
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_config(seen, run_image, "core reset");
+    check_status_cleared(seen, "core reset");
+    #(9.0 * RingPeriod);
+    ring.write(run_image);
+    sweep_update(1'b1, 1'b0, "core reset");
+
+    // Reset both
+    shift_after_release(1'b1, "both resets");
+    read_ring(seen);
+    check_config(seen, reset_image, "both resets");
+    check_status_cleared(seen, "both resets");
+    #(9.0 * RingPeriod);
+    ring.write(run_image);
+    sweep_update(1'b1, 1'b1, "both resets");
+
+    // Restart at file frame 1, so round 1 is file frame 2
+    while (camera.streaming) begin
+      wait_cycles(100);
+    end
+    matched_before = results.matched_packets;
+    $display("[%0t] bench: streaming file frames 1 and 2 after the resets", $time);
+    stream(1, 2);
+    settle(100000, seen);
+    if (results.matched_packets == matched_before) begin
+      fail("no round after the resets matched the model");
+    end
+  endtask
+
+  // Ring reset alone
+  task automatic run_reset_ring();
+    logic [7:0] seen [Stages];
+    int start_wait;
+    int frames_before;
+    int packets_before;
+    int matched_before;
+
+    load_case("degenerate");
+    run_image[24] = 8'd4;
+    relocate_buffers();
+    setup_units(1'b0);
+    start_up();
+
+    // Run into the first round
+    camera.queue_frames(0, 1);
+    camera.set_gate(1'b1);
+    start_wait = 2 * rows * 512 + start_delay + random_range(0, 6000);
+    $display("[%0t] bench: running %0d cycles before the ring reset", $time, start_wait);
+    wait_cycles(start_wait);
+    matched_before = results.matched_packets;
+    $display("[%0t] bench: ring reset, %0d reads outstanding", $time, frame_store.queue_count);
+
+    // Reset the ring mid-traffic
+    shift_after_release(1'b0, "ring reset");
+    frames_before = results.frames_since_reset;
+    packets_before = results.packets;
+    read_ring(seen);
+    check_config(seen, reset_image, "ring reset");
+    check_status_live(seen, frames_before, packets_before, "ring reset");
+    ring.write(run_image);
+    sweep_update(1'b0, 1'b1, "ring reset");
+
+    while (!camera.idle()) begin
+      wait_cycles(100);
+    end
+    settle(100000, seen);
+    if (results.matched_packets == matched_before) begin
+      fail("no round after the ring reset matched the model");
+    end
+  endtask
+
+  // Watchdog
+  task automatic start_watchdog(input int limit);
+    fork
+      begin
+        wait_cycles(limit);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // Main sequence
+  initial begin
+    errors = 0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'hA5A5_0F0F ^ (seed * 32'h9E37_79B9);
+    set_reset_image();
+    $timeformat(-9, 1, " ns", 12);
+    #0.1;
+    $display("[%0t] bench: test %s, seed %0d, clock %0.2f ns", $time, test_name, seed, clk_period);
+
+    case (test_name)
+      "workload": begin
+        start_watchdog(1_000_000);
+        run_workload();
+      end
+      "frames512": begin
+        start_watchdog(1_000_000);
+        run_frames512();
+      end
+      "edges": begin
+        start_watchdog(600_000);
+        run_edges();
+      end
+      "degenerate": begin
+        start_watchdog(800_000);
+        run_degenerate();
+      end
+      "backpressure": begin
+        start_watchdog(800_000);
+        run_backpressure();
+      end
+      "ring": begin
+        start_watchdog(100_000);
+        run_ring();
+      end
+      "reset_core": begin
+        start_watchdog(600_000);
+        run_reset_core();
+      end
+      "reset_ring": begin
+        start_watchdog(400_000);
+        run_reset_ring();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
