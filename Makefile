@@ -13,3 +13,17 @@ help:
 
 include mk/sim.mk
 include mk/flow.mk
+
+# What CI runs on every landing
+SIGNOFF_CORES = 12
+
+.PHONY: ci model-check
+model-check:
+	python3 model/ftrk_model.py --selftest
+
+ci: model-check
+	signoff run signoff/ftrk.toml --only lock,design,bench,mutants --out build/signoff/ci-ftrk -j $(SIGNOFF_CORES)
+	signoff run signoff/ftrk_lane.toml --only lock,design,bench,mutants --out build/signoff/ci-ftrk_lane -j $(SIGNOFF_CORES)
+	$(MAKE) ci-flow
+	$(MAKE) early-lane
+	$(MAKE) early-top

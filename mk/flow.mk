@@ -1,0 +1,132 @@
+# Physical flow: synthesis, floorplan and placement of ftrk_lane and ftrk
+
+.PHONY: synth-lane place-lane abstract-lane early-lane synth-top place-top early-top ci-flow floorplan-check FORCE
+
+# Runs repeat exactly with a fixed number of threads and corners
+FLOW_THREADS = 8
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+ORFS_RESULTS = results/ihp-sg13g2
+
+LANE_WORK = build/lane
+LANE = $(LANE_WORK)/$(ORFS_RESULTS)/ftrk_lane/base
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK)
+
+TOP_WORK = build/top
+TOP = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK)
+
+OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# Fail a logged step when the tool fails, not only when tee does
+FLOW_TARGETS = synth-lane place-lane abstract-lane early-lane synth-top place-top early-top ci-flow floorplan-check
+$(FLOW_TARGETS): SHELL := /bin/bash
+$(FLOW_TARGETS): .SHELLFLAGS := -o pipefail -ec
+
+# Stage inputs by content: a stamp is rewritten only when a checksum changes, so a touched but unchanged file redoes nothing
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
+endef
+
+COMMON_FLOW = flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/common/macro_place.tcl
+include flow/lane/rtl.mk
+TOP_RTL = $(sort $(wildcard rtl/*.sv))
+
+$(LANE_WORK)/synth.inputs: $(LANE_RTL) flow/lane/rtl.mk flow/lane/config.mk flow/lane/ftrk_lane.sdc FORCE
+	$(stamp)
+
+$(LANE_WORK)/floorplan.inputs: $(COMMON_FLOW) flow/lane/pins.tcl flow/lane/macros.tcl flow/lane/rows.tcl flow/lane/pdn.tcl FORCE
+	$(stamp)
+
+$(LANE_WORK)/place.inputs: flow/lane/config.mk flow/common/report_place.tcl FORCE
+	$(stamp)
+
+# Lane synthesis
+$(LANE)/1_synth.odb: $(LANE_WORK)/synth.inputs
+	@echo "flow: synthesis of ftrk_lane"
+	$(LANE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	LEVEL=lane STAGE_ODB=$(LANE)/1_synth.odb $(OPENROAD) flow/common/report_synth.tcl 2>&1 | tee $(LANE_WORK)/synth_cells.rpt
+
+synth-lane: $(LANE)/1_synth.odb
+
+# Lane floorplan, scan flops, pins, SRAMs and power grid
+$(LANE)/2_floorplan.odb: $(LANE)/1_synth.odb $(LANE_WORK)/floorplan.inputs
+	@echo "flow: floorplan of ftrk_lane"
+	$(LANE_FLOW) do-floorplan
+
+# Lane placement and its timing at the slow corner
+$(LANE)/3_place.odb: $(LANE)/2_floorplan.odb $(LANE_WORK)/place.inputs
+	@echo "flow: placement of ftrk_lane"
+	$(LANE_FLOW) do-place
+
+$(LANE_WORK)/place_timing.rpt: $(LANE)/3_place.odb
+	for mode in func shift; do \
+	  LEVEL=lane SIGNOFF_MODE=$$mode STAGE_ODB=$(LANE)/3_place.odb $(OPENROAD) flow/common/report_place.tcl 2>&1 | tee $@.$$mode; \
+	done
+	cat $@.func $@.shift > $@
+
+place-lane: $(LANE_WORK)/place_timing.rpt
+
+# Lane views for the top, one corner to a session
+LANE_VIEWS = $(LANE_WORK)/ftrk_lane.lef $(foreach c,slow typ fast,$(LANE_WORK)/ftrk_lane_$(c).lib)
+
+$(LANE_VIEWS) &: $(LANE)/3_place.odb flow/lane/abstract.tcl flow/lane/ftrk_lane.sdc
+	for corner in slow typ fast; do \
+	  CORNER=$$corner STAGE_ODB=$(LANE)/3_place.odb VIEW_DIR=$(LANE_WORK) $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
+	done
+
+abstract-lane: $(LANE_VIEWS)
+
+early-lane: $(LANE)/3_place.odb
+	signoff run signoff/ftrk_lane.toml --early $(LANE)/3_place.odb
+
+# Lane through global placement, held to its constraints, macros and supplies
+ci-flow: $(LANE)/2_floorplan.odb
+	@echo "flow: global placement of ftrk_lane"
+	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	for mode in flow func shift; do \
+	  LEVEL=lane SIGNOFF_MODE=$$mode STAGE_ODB=$(LANE)/3_3_place_gp.odb $(OPENROAD) scripts/check_flow.tcl; \
+	done
+	LEVEL=lane STAGE_ODB=$(LANE)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+$(TOP_WORK)/synth.inputs: $(TOP_RTL) flow/top/config.mk flow/top/ftrk.sdc FORCE
+	$(stamp)
+
+$(TOP_WORK)/floorplan.inputs: $(COMMON_FLOW) flow/top/pins.tcl flow/top/macros.tcl flow/top/rows.tcl flow/top/pdn.tcl FORCE
+	$(stamp)
+
+$(TOP_WORK)/place.inputs: flow/top/config.mk flow/common/report_place.tcl FORCE
+	$(stamp)
+
+# Top synthesis, the lanes as black boxes
+$(TOP)/1_synth.odb: $(TOP_WORK)/synth.inputs $(LANE_VIEWS)
+	@echo "flow: synthesis of ftrk"
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	LEVEL=top STAGE_ODB=$(TOP)/1_synth.odb $(OPENROAD) flow/common/report_synth.tcl 2>&1 | tee $(TOP_WORK)/synth_cells.rpt
+
+synth-top: $(TOP)/1_synth.odb
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP_WORK)/floorplan.inputs $(LANE_VIEWS)
+	@echo "flow: floorplan of ftrk"
+	$(TOP_FLOW) do-floorplan
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_WORK)/place.inputs
+	@echo "flow: placement of ftrk"
+	$(TOP_FLOW) do-place
+
+$(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb
+	for mode in func shift; do \
+	  LEVEL=top SIGNOFF_MODE=$$mode STAGE_ODB=$(TOP)/3_place.odb $(OPENROAD) flow/common/report_place.tcl 2>&1 | tee $@.$$mode; \
+	done
+	cat $@.func $@.shift > $@
+
+place-top: $(TOP_WORK)/place_timing.rpt
+
+early-top: $(TOP)/1_synth.odb
+	signoff run signoff/ftrk.toml --early $(TOP)/1_2_yosys.v
+
+# Placed design against the floorplan and scan targets
+floorplan-check: $(LANE)/3_place.odb $(TOP)/3_place.odb
+	LEVEL=lane STAGE_ODB=$(LANE)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=top STAGE_ODB=$(TOP)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

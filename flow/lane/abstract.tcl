@@ -1,0 +1,27 @@
+# Lane views for the top
+
+set corner $::env(CORNER)
+set view_dir $::env(VIEW_DIR)
+set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+lassign [dict get $corner_names $corner] cell_corner sram_corner
+puts "abstract: ftrk_lane $corner view from $::env(STAGE_ODB)"
+
+# Read one corner only, since with several loaded every view would get the slow clock-to-output
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${cell_corner}.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_${sram_corner}.lib
+read_db $::env(STAGE_ODB)
+
+# Constrain as the flow does, with undriven clock ports
+set ::env(SIGNOFF_MODE) view
+read_sdc flow/lane/ftrk_lane.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# Write the timing view, and the physical view once
+write_timing_model -library_name ftrk_lane_$corner -cell_name ftrk_lane $view_dir/ftrk_lane_$corner.lib
+puts "abstract: wrote $view_dir/ftrk_lane_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/ftrk_lane.lef
+  puts "abstract: wrote $view_dir/ftrk_lane.lef"
+}

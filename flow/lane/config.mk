@@ -1,0 +1,66 @@
+# ftrk_lane implementation settings
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ftrk_lane
+export DESIGN_NICKNAME = ftrk_lane
+
+# Kit SRAMs
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAMS = RM_IHPSG13_2P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Timing views: synthesis maps at the slow corner, repair sees slow and fast
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Keep the scan clock gate usable, which the platform's list would bar
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Synthesis
+include flow/lane/rtl.mk
+export VERILOG_FILES = $(LANE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = flow/lane/ftrk_lane.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8500
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Skip the stock metrics reports, which cost half a minute a stage
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+# Outline for 52% utilization of the rows outside the SRAMs and their halos on
+# the final layout. Synthesis gives 389,700 um2 of logic and flops without
+# buffers and ties. Scan flops and placement repair add 21% (measured on the
+# first placement), 470,800 um2, and the clock tree, hold delay cells and timing
+# repair about 8% more, so about 508,500 um2 must fit in 977,800 um2 of rows.
+# The three SRAMs and their 10 um halos on the inner sides block 3 x 412.61 x
+# 229.77 = 284,400 um2, and the rows lose 1,500 um2 more at the halo corners,
+# so the core is 1,263,700 um2. It is made 1128.00 um (2,350 sites) by
+# 1126.44 um (298 rows), which leaves 984,700 um2 of rows (47.8% at placement).
+export DIE_AREA = 0 0 1137.60 1134.00
+export CORE_AREA = 4.80 3.78 1132.80 1130.22
+export LANE_SRAM_HALO = 10.0
+export LANE_PIN_CORNER_OFFSET = 20.0
+export MAKE_TRACKS = flow/common/make_tracks.tcl
+export FASTROUTE_TCL = flow/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
+export IO_CONSTRAINTS = flow/lane/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/lane/macros.tcl
+export TAPCELL_TCL = flow/lane/rows.tcl
+export PDN_TCL = flow/lane/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk {0 1 2 3} cfg_clk {4}
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0

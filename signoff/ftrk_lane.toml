@@ -1,0 +1,102 @@
+# stanchion-ftrk lane: implementation
+include = "signoff/ftrk_lane.limits.toml"
+design = "designs/ftrk_lane.json"
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/lane/results/ihp-sg13g2/ftrk_lane/base/1_2_yosys.v"
+odb = "build/lane/results/ihp-sg13g2/ftrk_lane/base/$stage.odb"
+gds = "build/lane/results/ihp-sg13g2/ftrk_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/lane/ftrk_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lane/ftrk_lane.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Port budgets of the lane, which give the top at least 5 ns of each core crossing
+[[timing.port]]
+name = "*"
+input_ns = [-0.4, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [-1.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "cfg_rst_n"
+input_ns = [-1.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis and are stitched after global placement, and the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin reaches only the lane's reset synchronizer, which releases on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer, so the pin drives every core reset directly while the tester holds clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_ring.u_link_ready_sync.stage1", "u_ring.u_link_ready_sync.q"]
+reason = "the released ring reset from the top also clears the ring's core-side link synchronizer, which releases on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset clears the ring's cfg_clk-side ready synchronizer, which releases on cfg_clk"
+
+# Ring transfer into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_request"]
+reason = "toggle that starts a ring transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+reason = "configuration word held in the shadows from the toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_ack"]
+reason = "toggle that acknowledges a ring transfer"
+
+# Status copy into cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.status_request"]
+reason = "toggle that offers a status word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold"]
+reason = "status word held from the toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.status_seen"]
+reason = "toggle that acknowledges a status word"
