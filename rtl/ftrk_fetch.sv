@@ -45,7 +45,7 @@ module ftrk_fetch (
   output logic [15:0]      max_feature_cycles
 );
 
-  localparam int ENTRIES        = 32;
+  localparam int ENTRIES        = 48;
   localparam int UNITS          = 12;
   localparam int PREFETCH_UNITS = 6;
 

@@ -3,7 +3,7 @@ module ftrk_fetch_request #(
   parameter int ENTRIES        = 48,
   parameter int UNITS          = 12,
   parameter int PREFETCH_UNITS = 6,
-  parameter int LANE_ENTRIES   = 12
+  parameter int LANE_ENTRIES   = 20
 ) (
   input  logic            clk,
   input  logic            rst_n,

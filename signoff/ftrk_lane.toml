@@ -21,6 +21,16 @@ sdc = ["flow/lane/ftrk_lane.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# SRAMs of the top, which the bench simulates around the lane
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # Port budgets of the lane, which give the top at least 5 ns of each core crossing
 [[timing.port]]
 name = "*"
