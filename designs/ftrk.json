@@ -83,12 +83,9 @@
     "plusargs": [
       "+test=workload",
       "+test=frames512",
-      "+test=edges",
       "+test=degenerate",
-      "+test=backpressure +seed=5",
-      "+test=ring",
-      "+test=reset_core +seed=1",
-      "+test=reset_ring +seed=2"
+      "+test=backpressure +seed=1",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

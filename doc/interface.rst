@@ -119,7 +119,7 @@ Top-level ports
      - both
      - Scan chains (see the specification, scan section). ``scan_out`` is driven low until insertion.
 
-The read port uses one ID with in-order data. ARID, RID, ARSIZE (8 bytes), ARBURST (INCR) and the remaining AXI4 signals are not present. The frame store must accept reads in any order of addresses and return their data in request order.
+The read port uses one ID with in-order data. ``m_axi_rready`` can be low between any two beats, when the lane that the next beat belongs to has no buffer room, so the frame store must hold a beat until it is taken. ARID, RID, ARSIZE (8 bytes), ARBURST (INCR) and the remaining AXI4 signals are not present. The frame store must accept reads in any order of addresses and return their data in request order.
 
 Lane ports
 ----------

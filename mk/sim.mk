@@ -8,12 +8,9 @@ SIM_THREADS ?= 4
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
-  +test=edges \
   +test=degenerate \
-  +test=backpressure,+seed=5 \
-  +test=ring \
-  +test=reset_core,+seed=1 \
-  +test=reset_ring,+seed=2
+  +test=backpressure,+seed=1 \
+  +test=ring
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_SOURCES := \

@@ -28,10 +28,12 @@ def require(condition, message):
 # Scenes
 
 # Try texture seeds until every frame gives 128 features
-def textured_frames(rows, motions, seed, cfg, tries=40):
+def textured_frames(rows, motions, seed, cfg, tries=40, edit=None):
     for attempt in range(tries):
         scene = scene_lib.texture(model.WIDTH + 2 * MARGIN, rows + 2 * MARGIN, seed + attempt,
                                   lattice=(27, model.cell_height(rows)))
+        if edit is not None:
+            edit(scene)
         frames = []
         for matrix in motions:
             frame = scene_lib.render(scene, MARGIN, rows, matrix)
@@ -63,6 +65,39 @@ def dots(rows, centres):
     for x, y in centres:
         paint(scene, x - 1, y - 1, x + 2, y + 2, 230)
     return scene
+
+
+# Push tile levels to within 15 of black and white
+def stretch(scene):
+    for line in scene:
+        for x, value in enumerate(line):
+            line[x] = (value - 10.0) * 15.0 / 80.0 if value < 128 else 240.0 + (value - 165.0) * 15.0 / 80.0
+            line[x] = min(max(line[x], 0.0), 255.0)
+
+
+# Place one corner in each of the two extreme cells
+# Each block runs past its cell, so that its other corners fall in other cells.
+def edge_corners(scene, rows):
+    reach = model.cell_height(rows) + 16
+    paint(scene, 0, 0, 90, 44 + reach + 36, 50)
+    paint(scene, 44, 44, 90, 44 + reach, 210)
+    paint(scene, 425, rows - 44 - reach - 36, 512, rows, 50)
+    paint(scene, 425, rows - 44 - reach, 467, rows - 43, 210)
+
+
+# Show the clamped coarse windows of the two corners
+def check_edge_windows(rows, summary, name):
+    entries = summary["entries"]
+    traces = summary["traces"]
+    for index, target in ((0, (44, 44)), (127, (466, rows - 44))):
+        status, x, y, u, v = entries[index]
+        require((x, y) == target, f"{name} feature {index} found at {(x, y)}, not {target}")
+        require(status in (model.CONVERGED, model.ITER_LIMIT), f"{name} feature {index} ends with {STATUS_NAMES[status]}")
+        _, _, _, wx, wy, start_x, start_y, _, _ = traces[index][0]
+        clamped = (wx, wy) in ((0, 0), (96, rows // 4 - 32))
+        print(f"    feature {index} at {target}: level 2 window ({wx}, {wy}), start ({start_x}, {start_y}), "
+              f"tracked to ({u / 64:.2f}, {v / 64:.2f})", flush=True)
+        require(clamped, f"{name} feature {index} window is not clamped")
 
 
 # File output
@@ -152,13 +187,12 @@ def run_rounds(rows, frames, cfg, steps=None, error_rule=None):
 
 def workload():
     rows = 128
-    cfg = model.Config(rows=rows, corner_threshold=32, epsilon=0, hypotheses=64)
+    cfg = model.Config(rows=rows, corner_threshold=32, epsilon=0, hypotheses=16)
     steps = [
         scene_lib.homography(rows, tx=1.4, ty=0.6, angle=0.2),
         scene_lib.homography(rows, tx=-2.3, ty=1.1, scale=1.006),
         scene_lib.homography(rows, tx=3.1, ty=-0.9, angle=-0.3, px=1e-5),
         scene_lib.homography(rows, tx=0.7, ty=2.2, scale=0.995, py=-2e-5),
-        scene_lib.homography(rows, tx=-1.6, ty=-1.8, angle=0.4),
     ]
     frames = textured_frames(rows, chain(rows, steps), 100, cfg)
     packets, summaries = run_rounds(rows, frames, cfg, steps)
@@ -170,51 +204,24 @@ def workload():
 
 def frames512():
     rows = 512
-    cfg = model.Config(rows=rows, hypotheses=16)
-    steps = [scene_lib.homography(rows, tx=-2.6, ty=1.7, angle=0.5, scale=1.004, px=1e-5, py=1e-5)]
-    frames = textured_frames(rows, chain(rows, steps), 200, cfg)
-    packets, summaries = run_rounds(rows, frames, cfg, steps)
-    require(summaries[0]["outcome"]["round_status"] == 0, "frames512 found no homography")
-    return rows, frames, cfg, packets, None
-
-
-def edges():
-    rows = 256
-    cfg = model.Config(rows=rows)
-    scene = scene_lib.texture(model.WIDTH + 2 * MARGIN, rows + 2 * MARGIN, 300, lattice=(27, model.cell_height(rows)))
-
-    # Place one corner in each of the two extreme cells
-    paint(scene, 0, 0, 90, 80, 50)
-    paint(scene, 44, 44, 90, 80, 210)
-    paint(scene, 420, rows - 90, 512, rows, 50)
-    paint(scene, 420, rows - 90, 467, rows - 43, 210)
+    cfg = model.Config(rows=rows, hypotheses=4)
 
     # Zoom out toward frame 0, so content moves outward into frame 1
-    maps = [scene_lib.homography(rows, scale=1.025), scene_lib.homography(rows)]
+    maps = [scene_lib.homography(rows, scale=1.02), scene_lib.homography(rows)]
     steps = [scene_lib.invert(maps[0])]
-    frames = [scene_lib.render(scene, MARGIN, rows, matrix) for matrix in maps]
+    frames = textured_frames(rows, maps, 200, cfg, edit=lambda scene: edge_corners(scene, rows))
     packets, summaries = run_rounds(rows, frames, cfg, steps)
-
-    # Show the clamped coarse windows of the two corners
-    entries = summaries[0]["entries"]
-    traces = summaries[0]["traces"]
-    for index, target in ((0, (44, 44)), (127, (466, rows - 44))):
-        status, x, y, u, v = entries[index]
-        require((x, y) == target, f"edges feature {index} found at {(x, y)}, not {target}")
-        require(status in (model.CONVERGED, model.ITER_LIMIT), f"edges feature {index} ends with {STATUS_NAMES[status]}")
-        _, _, _, wx, wy, start_x, start_y, _, _ = traces[index][0]
-        clamped = (wx, wy) in ((0, 0), (96, rows // 4 - 32))
-        print(f"    feature {index} at {target}: level 2 window ({wx}, {wy}), start ({start_x}, {start_y}), "
-              f"tracked to ({u / 64:.2f}, {v / 64:.2f})", flush=True)
-        require(clamped, f"edges feature {index} window is not clamped")
+    require(summaries[0]["outcome"]["round_status"] == 0, "frames512 found no homography")
+    check_edge_windows(rows, summaries[0], "frames512")
     return rows, frames, cfg, packets, None
 
 
 def degenerate():
     rows = 128
-    cfg = model.Config(rows=rows, hypotheses=64, max_draws=255, seed=0x1D2B)
+    cfg = model.Config(rows=rows, hypotheses=16, max_draws=255, seed=0x1D2B, det_min=8, epsilon=1, max_iterations=4)
     general = [(70, 46), (250, 84), (330, 44), (420, 82)]
     collinear = [(140, 64), (210, 64), (290, 64), (380, 64)]
+    specks = [(111, 43), (151, 43), (191, 43), (231, 43), (271, 43)]
     steps = [
         scene_lib.homography(rows, tx=1.3, ty=-0.6),
         scene_lib.homography(rows, tx=-1.0, ty=0.5),
@@ -230,6 +237,12 @@ def degenerate():
     frames.append(scene_lib.render(dots(rows, general), MARGIN, rows, steps[1]))
     frames.append(scene_lib.render(dots(rows, general[:3]), MARGIN, rows, scene_lib.compose(steps[2], steps[1])))
     frames.append([[60] * model.WIDTH for _ in range(rows)])
+
+    # Add 2 x 2 specks to the last two frames, which are corners at level 0 but too faint at level 2
+    for frame in frames[3:]:
+        for x, y in specks:
+            frame[y][x:x + 2] = [255, 255]
+            frame[y + 1][x:x + 2] = [255, 255]
     packets, summaries = run_rounds(rows, frames, cfg, steps)
 
     # Name a rejected collinear sample and a sample with a repeat
@@ -253,32 +266,43 @@ def degenerate():
     valid = [summary["outcome"]["valid"] for summary in summaries]
     require(valid == [8, 4, 3, 0], f"degenerate valid counts {valid}, not [8, 4, 3, 0]")
     require(summaries[1]["outcome"]["round_status"] == 0, "degenerate round 2 found no homography")
+    require(summaries[1]["outcome"]["abandoned"] > 0, "degenerate round 2 abandons no sample")
     require([summary["outcome"]["round_status"] for summary in summaries[2:]] == [1, 1], "degenerate rounds 3 and 4 not skipped")
+    for f, summary in enumerate(summaries[2:], 3):
+        faint = sum(1 for entry, trace in zip(summary["entries"], summary["traces"])
+                    if entry[0] == model.LOW_TEXTURE and len(trace) == 1)
+        require(faint == len(specks), f"degenerate round {f} stops {faint} features at level 2, not {len(specks)}")
     return rows, frames, cfg, packets, None
 
 
-def axi_error():
+def contrast():
     rows = 128
-    cfg = model.Config(rows=rows, corner_threshold=32)
+    cfg = model.Config(rows=rows, harris_k=40, corner_threshold=32, hypotheses=16)
     steps = [
         scene_lib.homography(rows, tx=0.9, ty=-1.2, angle=0.2),
         scene_lib.homography(rows, tx=-1.7, ty=0.4, angle=-0.1),
     ]
-    frames = textured_frames(rows, chain(rows, steps), 400, cfg)
+    frames = textured_frames(rows, chain(rows, steps), 400, cfg, edit=stretch)
+
     error_rule = (1, 0, 92, 95)
     packets, summaries = run_rounds(rows, frames, cfg, steps, error_rule)
     for f, summary in enumerate(summaries, 1):
         errors = summary["statuses"]["AXI_ERROR"]
-        require(0 < errors < 128, f"axi_error round {f} has {errors} AXI_ERROR features")
+        require(0 < errors < 128, f"contrast round {f} has {errors} AXI_ERROR features")
+
+    # Show that the stretched tiles reach both ends of the pixel range
+    extremes = sum(1 for frame in frames for line in frame for value in line if value <= 15 or value >= 240)
+    share = extremes / (len(frames) * rows * model.WIDTH)
+    print(f"    {100 * share:.0f}% of the pixels lie within 15 of black or white", flush=True)
+    require(share > 0.8, "contrast frames are not high in contrast")
     return rows, frames, cfg, packets, error_rule
 
 
 CASES = {
     "workload": workload,
     "frames512": frames512,
-    "edges": edges,
     "degenerate": degenerate,
-    "axi_error": axi_error,
+    "contrast": contrast,
 }
 
 

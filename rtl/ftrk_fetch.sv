@@ -45,9 +45,10 @@ module ftrk_fetch (
   output logic [15:0]      max_feature_cycles
 );
 
-  localparam int ENTRIES        = 48;
   localparam int UNITS          = 12;
   localparam int PREFETCH_UNITS = 6;
+  localparam int LANE_UNITS     = 4;
+  localparam int LANE_ENTRIES   = 6;
 
   // Round state
   logic        round_start;
@@ -110,16 +111,11 @@ module ftrk_fetch (
   logic        unit_generation;
   logic [1:0]  unit_level;
   logic        unit_error;
-  logic [3:0]  unit_ready;
-  logic        entry_freed;
-  logic [1:0]  entry_freed_lane;
 
-  // Row buffer reads
-  logic [1:0]   phase;
-  logic [3:0]   read_request;
-  logic [127:0] read_data;
-  logic [10:0]  read_address;
-  logic [1:0]   read_last;
+  // Lane buffers
+  logic [3:0]   entry_push;
+  logic [140:0] entry_word;
+  logic [3:0]   entry_pop;
   logic [3:0]   first_write;
   logic [3:0]   first_template;
   logic [3:0]   first_buffer;
@@ -131,13 +127,11 @@ module ftrk_fetch (
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_data  <= '0;
-      phase        <= '0;
     end else begin
       result_valid <= res_valid;
       if (res_valid) begin
         result_data <= res_data;
       end
-      phase <= phase + 1'b1;
     end
   end
 
@@ -249,20 +243,17 @@ module ftrk_fetch (
     );
 
     ftrk_fetch_write #(
-      .LANE (2'(lane))
+      .ENTRIES (LANE_ENTRIES)
     ) u_write (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .phase        (phase),
-      .unit_ready   (unit_ready[lane]),
-      .read_request (read_request[lane]),
-      .read_data    (read_data),
-      .read_address (read_address),
-      .read_last    (read_last),
-      .win_we       (win_we[lane]),
-      .win_addr     (win_addr[lane]),
-      .win_data     (win_data[lane]),
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .entry_push     (entry_push[lane]),
+      .entry_word     (entry_word),
+      .entry_pop      (entry_pop[lane]),
+      .win_we         (win_we[lane]),
+      .win_addr       (win_addr[lane]),
+      .win_data       (win_data[lane]),
       .first_write    (first_write[lane]),
       .first_template (first_template[lane]),
       .first_buffer   (first_buffer[lane])
@@ -270,9 +261,9 @@ module ftrk_fetch (
   end
 
   ftrk_fetch_request #(
-    .ENTRIES        (ENTRIES),
     .UNITS          (UNITS),
-    .PREFETCH_UNITS (PREFETCH_UNITS)
+    .PREFETCH_UNITS (PREFETCH_UNITS),
+    .LANE_UNITS     (LANE_UNITS)
   ) u_request (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -297,10 +288,9 @@ module ftrk_fetch (
     .oldest              (oldest),
     .window_busy         (window_busy),
     .prefetch_hold       (prefetch_hold),
-    .entry_freed         (entry_freed),
-    .entry_freed_lane    (entry_freed_lane),
     .unit_end            (unit_end),
     .unit_end_prefetch   (unit_end_prefetch),
+    .unit_end_lane       (unit_lane),
     .tag_push            (tag_push),
     .tag_data            (tag_data),
     .m_axi_araddr        (m_axi_araddr),
@@ -325,7 +315,7 @@ module ftrk_fetch (
   );
 
   ftrk_fetch_data #(
-    .ENTRIES (ENTRIES)
+    .LANE_ENTRIES (LANE_ENTRIES)
   ) u_data (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -346,14 +336,9 @@ module ftrk_fetch (
     .unit_generation   (unit_generation),
     .unit_level        (unit_level),
     .unit_error        (unit_error),
-    .unit_ready        (unit_ready),
-    .entry_freed       (entry_freed),
-    .entry_freed_lane  (entry_freed_lane),
-    .phase             (phase),
-    .read_request      (read_request),
-    .read_data         (read_data),
-    .read_address      (read_address),
-    .read_last         (read_last)
+    .entry_push        (entry_push),
+    .entry_word        (entry_word),
+    .entry_pop         (entry_pop)
   );
 
 endmodule

@@ -1,6 +1,6 @@
-// Read data and row buffers
+// Read data and row pairing
 module ftrk_fetch_data #(
-  parameter int ENTRIES = 48
+  parameter int LANE_ENTRIES = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,33 +21,43 @@ module ftrk_fetch_data #(
   output logic             unit_generation,
   output logic [1:0]       unit_level,
   output logic             unit_error,
-  output logic [3:0]       unit_ready,
-  output logic             entry_freed,
-  output logic [1:0]       entry_freed_lane,
-  input  logic [1:0]       phase,
-  input  logic [3:0]       read_request,
-  output logic [127:0]     read_data,
-  output logic [10:0]      read_address,
-  output logic [1:0]       read_last
+  output logic [3:0]       entry_push,
+  output logic [140:0]     entry_word,
+  input  logic [3:0]       entry_pop
 );
 
-  localparam int INDEX_BITS = $clog2(ENTRIES);
-  localparam int ENTRY_BITS = 141;
+  localparam int FREE_BITS = $clog2(LANE_ENTRIES + 1);
+
+  // Read port position
+  logic        accept;
+  logic        receive_end;
+  logic        receive_valid;
+  logic [16:0] receive_tag;
+  logic        receive_window;
+  logic        port_odd;
+  logic        port_first;
+  logic [1:0]  claim;
+  logic [FREE_BITS-1:0] receive_free;
+  logic        stay_ready;
+  logic        odd_ready;
+  logic        next_ready;
+  logic [3:0][FREE_BITS-1:0] lane_free;
 
   // Registered read beat
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_last;
   logic        beat_error;
-
-  // Head tag fields
-  logic [1:0]  head_lane;
-  logic        head_template;
-  logic        head_buffer;
-  logic        head_first;
-  logic [3:0]  head_index;
-  logic [2:0]  head_offset;
   logic        odd_half;
+  logic [16:0] beat_tag;
+
+  // Beat tag fields
+  logic [1:0]  beat_lane;
+  logic        beat_template;
+  logic        beat_buffer;
+  logic        beat_first;
+  logic [3:0]  beat_pair;
+  logic [2:0]  beat_offset;
   logic [1:0]  beat_index;
   logic        error_seen;
 
@@ -77,36 +87,66 @@ module ftrk_fetch_data #(
   logic [1:0]   staging_entry;
   logic [7:0]   staging_word;
 
-  // Pool write port
+  // Lane buffer write
   logic         window_write;
   logic         staging_write;
-  logic         pool_write;
-  logic [1:0]   pool_lane;
-  logic [ENTRY_BITS-1:0] pool_word;
-  logic [ENTRIES-1:0]    free_entries;
-  logic [INDEX_BITS-1:0] allocate_index;
+  logic [1:0]   entry_lane;
   logic [127:0] pair_word;
 
-  // Pool and lane lists
-  logic [ENTRIES-1:0][ENTRY_BITS-1:0] pool;
-  logic [ENTRIES-1:0]                 pool_gclk;
-  logic [ENTRIES-1:0][INDEX_BITS-1:0] next_entry;
-  logic [3:0][INDEX_BITS-1:0]         list_head;
-  logic [3:0][INDEX_BITS-1:0]         list_tail;
-  logic [3:0][INDEX_BITS:0]           list_count;
-  logic                               pool_read;
-  logic [1:0]                         read_lane;
-  logic [INDEX_BITS-1:0]              read_index;
-  logic [ENTRY_BITS-1:0]              read_word;
+  // Claim lane buffer entries beat by beat. An odd window beat needs one entry
+  // and the first odd template beat the three of its row pair. m_axi_rready is
+  // then set a cycle ahead for whatever beat can come next.
+  assign accept         = m_axi_rvalid && m_axi_rready;
+  assign receive_end    = accept && m_axi_rlast && port_odd;
+  assign receive_window = !receive_tag[2];
+  assign receive_free   = lane_free[receive_tag[1:0]];
+  assign claim          = !port_odd ? 2'd0 : receive_window ? 2'd1 : port_first ? 2'd3 : 2'd0;
+  assign tag_pop        = !tag_empty && (!receive_valid || receive_end);
 
-  assign m_axi_rready = rst_n;
+  assign stay_ready = receive_valid ? receive_free >= FREE_BITS'(claim) : !tag_empty;
+  assign odd_ready  = receive_free >= (receive_window ? FREE_BITS'(1) : FREE_BITS'(3));
+  assign next_ready = !(port_odd && receive_window) || receive_free >= FREE_BITS'(2);
 
-  assign head_lane     = tag_head[1:0];
-  assign head_template = tag_head[2];
-  assign head_buffer   = tag_head[3];
-  assign head_first    = tag_head[4];
-  assign head_index    = tag_head[8:5];
-  assign head_offset   = tag_head[11:9];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_rready  <= 1'b0;
+      receive_valid <= 1'b0;
+      receive_tag   <= '0;
+      port_odd      <= 1'b0;
+      port_first    <= 1'b1;
+      lane_free     <= {4{FREE_BITS'(LANE_ENTRIES)}};
+    end else begin
+      if (!accept) begin
+        m_axi_rready <= stay_ready;
+      end else if (!m_axi_rlast) begin
+        m_axi_rready <= next_ready;
+      end else if (!port_odd) begin
+        m_axi_rready <= odd_ready;
+      end else begin
+        m_axi_rready <= !tag_empty;
+      end
+
+      if (tag_pop) begin
+        receive_valid <= 1'b1;
+        receive_tag   <= tag_head;
+      end else if (receive_end) begin
+        receive_valid <= 1'b0;
+      end
+
+      if (accept) begin
+        port_first <= m_axi_rlast;
+        if (m_axi_rlast) begin
+          port_odd <= ~port_odd;
+        end
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_free[lane] <= lane_free[lane]
+                           - ((accept && receive_tag[1:0] == 2'(lane)) ? FREE_BITS'(claim) : FREE_BITS'(0))
+                           + (entry_pop[lane] ? 1'b1 : 1'b0);
+      end
+    end
+  end
 
   // Register each beat
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,38 +155,44 @@ module ftrk_fetch_data #(
       beat_data  <= '0;
       beat_last  <= 1'b0;
       beat_error <= 1'b0;
+      odd_half   <= 1'b0;
+      beat_tag   <= '0;
     end else begin
-      beat_valid <= m_axi_rvalid && !tag_empty;
-      if (m_axi_rvalid) begin
+      beat_valid <= m_axi_rvalid && m_axi_rready;
+      if (m_axi_rvalid && m_axi_rready) begin
         beat_data  <= m_axi_rdata;
         beat_last  <= m_axi_rlast;
         beat_error <= m_axi_rresp[1];
+        odd_half   <= port_odd;
+        beat_tag   <= receive_tag;
       end
     end
   end
 
-  // Track half and beat
-  assign tag_pop           = beat_valid && beat_last && odd_half;
-  assign unit_end          = tag_pop;
-  assign unit_end_prefetch = tag_head[16];
-  assign unit_lane         = head_lane;
-  assign unit_window       = !head_template;
-  assign unit_context      = tag_head[12];
-  assign unit_generation   = tag_head[13];
-  assign unit_level        = tag_head[15:14];
+  assign beat_lane     = beat_tag[1:0];
+  assign beat_template = beat_tag[2];
+  assign beat_buffer   = beat_tag[3];
+  assign beat_first    = beat_tag[4];
+  assign beat_pair    = beat_tag[8:5];
+  assign beat_offset   = beat_tag[11:9];
+
+  // Report unit ends
+  assign unit_end          = beat_valid && beat_last && odd_half;
+  assign unit_end_prefetch = beat_tag[16];
+  assign unit_lane         = beat_lane;
+  assign unit_window       = !beat_template;
+  assign unit_context      = beat_tag[12];
+  assign unit_generation   = beat_tag[13];
+  assign unit_level        = beat_tag[15:14];
   assign unit_error        = error_seen || beat_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      odd_half   <= 1'b0;
       beat_index <= '0;
       error_seen <= 1'b0;
     end else if (beat_valid) begin
       beat_index <= beat_last ? 2'd0 : beat_index + 1'b1;
-      if (beat_last) begin
-        odd_half <= ~odd_half;
-      end
-      error_seen <= tag_pop ? 1'b0 : (error_seen || beat_error);
+      error_seen <= unit_end ? 1'b0 : (error_seen || beat_error);
     end
   end
 
@@ -154,7 +200,7 @@ module ftrk_fetch_data #(
   for (genvar b = 0; b < 4; b++) begin : g_held
     ftrk_clkgate u_gate (
       .clk     (clk),
-      .enable  (beat_valid && beat_index == 2'(b) && (head_template || !odd_half)),
+      .enable  (beat_valid && beat_index == 2'(b) && (beat_template || !odd_half)),
       .scan_en (scan_en),
       .gclk    (held_gclk[b])
     );
@@ -171,7 +217,7 @@ module ftrk_fetch_data #(
     end
   end
 
-  assign window_write = beat_valid && !head_template && odd_half;
+  assign window_write = beat_valid && !beat_template && odd_half;
 
   // Extract template bytes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,14 +230,14 @@ module ftrk_fetch_data #(
       extract_first  <= 1'b0;
       extract_index  <= '0;
     end else begin
-      extract_valid <= beat_valid && beat_last && head_template;
-      if (beat_valid && beat_last && head_template) begin
+      extract_valid <= beat_valid && beat_last && beat_template;
+      if (beat_valid && beat_last && beat_template) begin
         extract_odd    <= odd_half;
-        extract_offset <= head_offset;
-        extract_lane   <= head_lane;
-        extract_buffer <= head_buffer;
-        extract_first  <= head_first;
-        extract_index  <= head_index;
+        extract_offset <= beat_offset;
+        extract_lane   <= beat_lane;
+        extract_buffer <= beat_buffer;
+        extract_first  <= beat_first;
+        extract_index  <= beat_pair;
       end
     end
   end
@@ -248,110 +294,25 @@ module ftrk_fetch_data #(
     end
   end
 
-  // Select the pool write
+  // Select the lane buffer write
   always_comb begin
-    pool_write = window_write || staging_write;
     if (window_write) begin
-      pool_lane = head_lane;
-      pool_word = {2'd3, 1'b0, head_first && beat_index == 2'd0, head_buffer, head_index, beat_index, 2'b00, pair_word};
+      entry_lane = beat_lane;
+      entry_word = {2'd3, 1'b0, beat_first && beat_index == 2'd0, beat_buffer, beat_pair, beat_index, 2'b00, pair_word};
     end else begin
-      pool_lane = staging_lane;
+      entry_lane = staging_lane;
       case (staging_entry)
-        2'd0:    pool_word = {2'd3, 1'b1, staging_first, staging_buffer, staging_word, staging[127:0]};
-        2'd1:    pool_word = {2'd3, 1'b1, 1'b0, staging_buffer, staging_word, staging[255:128]};
-        default: pool_word = {2'd0, 1'b1, 1'b0, staging_buffer, staging_word, 96'd0, staging[287:256]};
+        2'd0:    entry_word = {2'd3, 1'b1, staging_first, staging_buffer, staging_word, staging[127:0]};
+        2'd1:    entry_word = {2'd3, 1'b1, 1'b0, staging_buffer, staging_word, staging[255:128]};
+        default: entry_word = {2'd0, 1'b1, 1'b0, staging_buffer, staging_word, 96'd0, staging[287:256]};
       endcase
     end
   end
 
-  // Allocate lowest free entry
   always_comb begin
-    allocate_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (free_entries[e]) begin
-        allocate_index = INDEX_BITS'(e);
-      end
-    end
-  end
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_pool
-    ftrk_clkgate u_gate (
-      .clk     (clk),
-      .enable  (pool_write && allocate_index == INDEX_BITS'(e)),
-      .scan_en (scan_en),
-      .gclk    (pool_gclk[e])
-    );
-
-    always_ff @(posedge pool_gclk[e]) begin
-      pool[e] <= pool_word;
-    end
-  end
-
-  // Each lane reads the pool in its own cycle of four, one entry of four writes at a time
-  assign read_lane  = phase;
-  assign pool_read  = read_request[read_lane];
-  assign read_index = list_head[read_lane];
-  assign read_word  = pool[read_index];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data    <= '0;
-      read_address <= '0;
-      read_last    <= '0;
-    end else if (pool_read) begin
-      read_data    <= read_word[127:0];
-      read_address <= read_word[138:128];
-      read_last    <= read_word[140:139];
-    end
-  end
-
-  // Link entries per lane
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_entries <= '1;
-      next_entry   <= '0;
-      list_head    <= '0;
-      list_tail    <= '0;
-      list_count   <= '0;
-      entry_freed  <= 1'b0;
-      entry_freed_lane     <= '0;
-      unit_ready   <= '0;
-    end else begin
-      entry_freed <= pool_read;
-      entry_freed_lane     <= read_lane;
-      unit_ready  <= '0;
-
-      for (int lane = 0; lane < 4; lane++) begin
-        if (pool_read && read_lane == 2'(lane)) begin
-          list_head[lane] <= next_entry[list_head[lane]];
-        end
-        if (pool_write && pool_lane == 2'(lane)) begin
-          list_tail[lane] <= allocate_index;
-          if (list_count[lane] == '0 || (list_count[lane] == 1 && pool_read && read_lane == 2'(lane))) begin
-            list_head[lane] <= allocate_index;
-          end else begin
-            next_entry[list_tail[lane]] <= allocate_index;
-          end
-        end
-        list_count[lane] <= list_count[lane]
-                            + ((pool_write && pool_lane == 2'(lane)) ? 1'b1 : 1'b0)
-                            - ((pool_read && read_lane == 2'(lane)) ? 1'b1 : 1'b0);
-      end
-
-      if (pool_read) begin
-        free_entries[read_index] <= 1'b1;
-      end
-      if (pool_write) begin
-        free_entries[allocate_index] <= 1'b0;
-      end
-
-      // Release complete units
-      if (window_write && beat_last) begin
-        unit_ready[head_lane] <= 1'b1;
-      end
-      if (staging_write && staging_left == 2'd1) begin
-        unit_ready[staging_lane] <= 1'b1;
-      end
+    entry_push = '0;
+    if (window_write || staging_write) begin
+      entry_push[entry_lane] = 1'b1;
     end
   end
 

@@ -89,7 +89,7 @@ module ftrk_fetch_lane
   logic [1:0][3:0]   result_status;
   logic [1:0][11:0]  result_x;
   logic [1:0][11:0]  result_y;
-  logic [1:0][15:0]  cycles;
+  logic [15:0]       cycles;
 
   // Buffer bookkeeping
   logic              young;
@@ -166,7 +166,7 @@ module ftrk_fetch_lane
       template_pick         = 1'b1;
       template_context_pick = young;
     end
-    if (template_busy || template_load || buffer_busy[template_next]) begin
+    if (template_busy || buffer_busy[template_next]) begin
       template_pick = 1'b0;
     end
   end
@@ -174,6 +174,15 @@ module ftrk_fetch_lane
   assign template_level_pick = 2'd2 - templates_sent[template_context_pick];
   assign template_fx         = feature_x[template_context_pick] >> template_level_pick;
   assign template_fy         = feature_y[template_context_pick] >> template_level_pick;
+
+  // Load the template job
+  assign template_load       = template_pick;
+  assign template_level      = template_level_pick;
+  assign template_column     = template_fx - 9'd9;
+  assign template_row        = template_fy - 9'd9;
+  assign template_buffer     = template_next;
+  assign template_context    = template_context_pick;
+  assign template_generation = generation[template_context_pick];
 
   // Classify the template job
   assign template_critical = template_busy && job_context == oldest && active[oldest] &&
@@ -187,7 +196,7 @@ module ftrk_fetch_lane
   // Hold this lane's prefetches while a level switch is pending. Writes keep fetch
   // order, so a prefetch issued now would be written ahead of the switch window.
   assign prefetch_hold = result_pending[oldest] || (calc_state != CALC_IDLE && calc_context == oldest) ||
-                         window_ready_oldest || (window_load && window_context == oldest) || window_busy[oldest];
+                         window_ready_oldest || window_busy[oldest];
 
   // Apply a result only after every unit of its window has returned, because an
   // error on a row the lane never read still ends the feature.
@@ -227,6 +236,15 @@ module ftrk_fetch_lane
   assign start_y_full     = predict_y[calc_context] - {3'b000, origin_y[calc_context], 6'd0};
   assign start_row        = 12'(start_y_full >>> 6);
   assign first_row        = (start_row < 0) ? 5'd0 : (start_row > 12'sd31) ? 5'd31 : start_row[4:0];
+
+  // Load the window job
+  assign window_load       = calc_state == WINDOW_START;
+  assign window_level      = level[calc_context];
+  assign window_column     = origin_x[calc_context];
+  assign window_row        = origin_y[calc_context];
+  assign window_pair       = first_row[4:1];
+  assign window_context    = calc_context;
+  assign window_generation = generation[calc_context];
 
   // Result arithmetic
   assign apply_level  = level[calc_context];
@@ -281,20 +299,6 @@ module ftrk_fetch_lane
       calc_x          <= '0;
       calc_y          <= '0;
       calc_status     <= '0;
-      template_load       <= 1'b0;
-      template_level      <= '0;
-      template_column     <= '0;
-      template_row        <= '0;
-      template_buffer     <= 1'b0;
-      template_context    <= 1'b0;
-      template_generation <= 1'b0;
-      window_load         <= 1'b0;
-      window_level        <= '0;
-      window_column       <= '0;
-      window_row          <= '0;
-      window_pair         <= '0;
-      window_context      <= 1'b0;
-      window_generation   <= 1'b0;
       feat_valid      <= 1'b0;
       feat_data       <= '0;
       write_valid     <= 1'b0;
@@ -302,18 +306,16 @@ module ftrk_fetch_lane
       write_data      <= '0;
       max_cycles      <= '0;
     end else begin
-      template_load <= 1'b0;
-      window_load   <= 1'b0;
-
       if (round_start) begin
         max_cycles <= '0;
       end
 
-      // Count feature cycles, excluding the wait behind the older feature
-      for (int c = 0; c < 2; c++) begin
-        if (counting[c] && oldest == 1'(c) && cycles[c] != 16'hFFFF) begin
-          cycles[c] <= cycles[c] + 1'b1;
-        end
+      // Count the oldest feature's cycles, excluding its wait as the younger one
+      if (counting[oldest] && cycles != 16'hFFFF) begin
+        cycles <= cycles + 1'b1;
+      end
+      if (give && !active[oldest]) begin
+        cycles <= '0;
       end
 
       // Load an offered feature
@@ -329,7 +331,6 @@ module ftrk_fetch_lane
         result_pending[load_context]  <= 1'b0;
         iteration_limit[load_context] <= 1'b0;
         counting[load_context]        <= 1'b0;
-        cycles[load_context]          <= '0;
         level_error[load_context]     <= '0;
         templates_sent[load_context]  <= '0;
         units_out[load_context]       <= '0;
@@ -339,13 +340,6 @@ module ftrk_fetch_lane
 
       // Start a template job
       if (template_pick) begin
-        template_load       <= 1'b1;
-        template_level      <= template_level_pick;
-        template_column     <= template_fx - 9'd9;
-        template_row        <= template_fy - 9'd9;
-        template_buffer     <= template_next;
-        template_context    <= template_context_pick;
-        template_generation <= generation[template_context_pick];
         job_context         <= template_context_pick;
         job_generation      <= generation[template_context_pick];
         job_level           <= template_level_pick;
@@ -459,13 +453,6 @@ module ftrk_fetch_lane
           window_issued[calc_context] <= 1'b1;
           units_out[calc_context]     <= 5'd16;
           window_allocated[calc_context] <= window_allocated[calc_context] + 1'b1;
-          window_load       <= 1'b1;
-          window_level      <= level[calc_context];
-          window_column     <= origin_x[calc_context];
-          window_row        <= origin_y[calc_context];
-          window_pair       <= first_row[4:1];
-          window_context    <= calc_context;
-          window_generation <= generation[calc_context];
         end
 
         RESULT_POSITION: begin
@@ -497,8 +484,9 @@ module ftrk_fetch_lane
                 buffer_busy[b] <= 1'b0;
               end
             end
-            if (cycles[calc_context] > max_cycles) begin
-              max_cycles <= cycles[calc_context];
+            cycles                 <= '0;
+            if (cycles > max_cycles) begin
+              max_cycles <= cycles;
             end
             write_valid <= 1'b1;
             write_id    <= feature_id[calc_context];

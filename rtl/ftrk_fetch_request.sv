@@ -1,9 +1,8 @@
 // AXI read requests
 module ftrk_fetch_request #(
-  parameter int ENTRIES        = 48,
   parameter int UNITS          = 12,
   parameter int PREFETCH_UNITS = 6,
-  parameter int LANE_ENTRIES   = 20
+  parameter int LANE_UNITS     = 4
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -28,10 +27,9 @@ module ftrk_fetch_request #(
   input  logic [3:0]      oldest,
   output logic [3:0][1:0] window_busy,
   input  logic [3:0]      prefetch_hold,
-  input  logic            entry_freed,
-  input  logic [1:0]      entry_freed_lane,
   input  logic            unit_end,
   input  logic            unit_end_prefetch,
+  input  logic [1:0]      unit_end_lane,
   output logic            tag_push,
   output logic [16:0]     tag_data,
   output logic [31:0]     m_axi_araddr,
@@ -64,11 +62,11 @@ module ftrk_fetch_request #(
 
   // Read port state
   ar_state_t   ar_state;
-  logic [$clog2(ENTRIES+1)-1:0]        credits;
   logic [$clog2(UNITS+1)-1:0]          units_out;
   logic [$clog2(PREFETCH_UNITS+1)-1:0] prefetch_out;
-  logic [3:0][$clog2(ENTRIES+1)-1:0]   lane_entries;
+  logic [3:0][$clog2(LANE_UNITS+1)-1:0] lane_units;
   logic [3:0]                          lane_room;
+  logic [3:0][4:0]                     lane_pace;
   logic [1:0]  pointer;
   logic        grant;
   logic [1:0]  grant_lane;
@@ -83,12 +81,16 @@ module ftrk_fetch_request #(
   logic [31:0] even_address;
   logic [31:0] next_address;
   logic        ar_free;
-  logic        room_window;
-  logic        room_template;
+  logic        room_unit;
   logic        room_prefetch;
   logic [1:0]  lane_k;
-  logic [8:0]  grant_row;
   logic [3:0]  grant_index;
+  logic        grant_first;
+  logic [1:0]  ar_lane;
+  logic        ar_context;
+  logic        ar_prefetch;
+  logic [3:0]  ar_index;
+  logic        ar_first;
 
   // Map plane row and column
   function automatic logic [31:0] plane_address(input logic [15:0] base, input logic [1:0] level,
@@ -102,15 +104,17 @@ module ftrk_fetch_request #(
     plane_address = {base + {13'd0, offset[18:16]}, offset[15:0]};
   endfunction
 
-  assign ar_free       = ar_state == AR_IDLE || (ar_state == AR_ODD && m_axi_arready);
-  assign room_window   = credits >= 4 && units_out < UNITS;
-  assign room_template = credits >= 3 && units_out < UNITS;
-  // Cap each lane's share of the pool near what its bus drains in one read latency
-  for (genvar lane = 0; lane < 4; lane++) begin : g_room
-    assign lane_room[lane] = lane_entries[lane] <= LANE_ENTRIES - 4;
-  end
-
+  // Grant only from idle, so m_axi_arready reaches no further than the address state
+  assign ar_free       = ar_state == AR_IDLE;
+  assign room_unit     = units_out < UNITS;
   assign room_prefetch = prefetch_out < PREFETCH_UNITS;
+
+  // Space each lane's units by the cycles its write bus needs for them, 20 for a
+  // window row pair and 27 for a template row pair. Data returns in order, so a
+  // lane that received faster than it writes would hold up the other lanes.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_room
+    assign lane_room[lane] = lane_units[lane] < LANE_UNITS && lane_pace[lane] == '0;
+  end
 
   // Grant level switches before prefetches, lanes in turn. A lane's template goes
   // ahead of a window that it would otherwise interleave with, because the lane
@@ -124,12 +128,12 @@ module ftrk_fetch_request #(
     for (int k = 0; k < 4; k++) begin
       lane_k = 2'(pointer + k);
       if (!grant && lane_room[lane_k] && !(template_busy[lane_k] && template_critical[lane_k]) &&
-          window_busy[lane_k][oldest[lane_k]] && room_window) begin
+          window_busy[lane_k][oldest[lane_k]] && room_unit) begin
         grant         = 1'b1;
         grant_lane    = lane_k;
         grant_window  = 1'b1;
         grant_context = oldest[lane_k];
-      end else if (!grant && lane_room[lane_k] && template_busy[lane_k] && template_critical[lane_k] && room_template) begin
+      end else if (!grant && lane_room[lane_k] && template_busy[lane_k] && template_critical[lane_k] && room_unit) begin
         grant      = 1'b1;
         grant_lane = lane_k;
       end
@@ -137,13 +141,13 @@ module ftrk_fetch_request #(
     for (int k = 0; k < 4; k++) begin
       lane_k = 2'(pointer + k);
       if (!grant && room_prefetch && lane_room[lane_k] && !prefetch_hold[lane_k] && !template_busy[lane_k] &&
-          window_busy[lane_k][!oldest[lane_k]] && room_window) begin
+          window_busy[lane_k][!oldest[lane_k]] && room_unit) begin
         grant          = 1'b1;
         grant_lane     = lane_k;
         grant_window   = 1'b1;
         grant_context  = !oldest[lane_k];
         grant_prefetch = 1'b1;
-      end else if (!grant && room_prefetch && lane_room[lane_k] && !prefetch_hold[lane_k] && template_busy[lane_k] && !template_critical[lane_k] && room_template) begin
+      end else if (!grant && room_prefetch && lane_room[lane_k] && !prefetch_hold[lane_k] && template_busy[lane_k] && !template_critical[lane_k] && room_unit) begin
         grant          = 1'b1;
         grant_lane     = lane_k;
         grant_prefetch = 1'b1;
@@ -155,15 +159,28 @@ module ftrk_fetch_request #(
   end
 
   assign grant_index = grant_window ? w_pair[grant_lane][grant_context] : t_count[grant_lane];
-  assign grant_row   = grant_window ? w_row[grant_lane][grant_context] + {4'd0, w_pair[grant_lane][grant_context], 1'b0} :
-                                      t_row[grant_lane] + {4'd0, t_count[grant_lane], 1'b0};
+  assign grant_first = grant_window ? w_count[grant_lane][grant_context] == '0 : t_count[grant_lane] == '0;
 
-  assign tag_push = grant;
-  assign tag_data = grant_window ?
-                    {grant_prefetch, w_level[grant_lane][grant_context], w_generation[grant_lane][grant_context], grant_context,
-                     3'b000, grant_index, w_count[grant_lane][grant_context] == '0, grant_context, 1'b0, grant_lane} :
-                    {grant_prefetch, t_level[grant_lane], t_generation[grant_lane], t_context[grant_lane],
-                     t_column[grant_lane][2:0], grant_index, t_count[grant_lane] == '0, t_buffer[grant_lane], 1'b1, grant_lane};
+  // Read the granted job in the address state. Its slot cannot be reloaded
+  // before then, because a lane loads a job only after seeing it idle.
+  assign ar_level  = ar_window ? w_level[ar_lane][ar_context] : t_level[ar_lane];
+  assign ar_row    = (ar_window ? w_row[ar_lane][ar_context] : t_row[ar_lane]) + {4'd0, ar_index, 1'b0};
+  assign ar_column = ar_window ? w_column[ar_lane][ar_context] : t_column[ar_lane];
+
+  // Register the unit tag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_push <= 1'b0;
+      tag_data <= '0;
+    end else begin
+      tag_push <= ar_state == AR_ADDRESS;
+      tag_data <= ar_window ?
+                  {ar_prefetch, ar_level, w_generation[ar_lane][ar_context], ar_context,
+                   3'b000, ar_index, ar_first, ar_context, 1'b0, ar_lane} :
+                  {ar_prefetch, ar_level, t_generation[ar_lane], t_context[ar_lane],
+                   ar_column[2:0], ar_index, ar_first, t_buffer[ar_lane], 1'b1, ar_lane};
+    end
+  end
 
   assign even_address = plane_address(ar_window ? window_base : template_base, ar_level, ar_row, ar_column);
   assign next_address = plane_address(ar_window ? window_base : template_base, ar_level, ar_row + 1'b1, ar_column);
@@ -227,20 +244,24 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Count credits and units
+  // Count units and pace lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits      <= ($clog2(ENTRIES+1))'(ENTRIES);
       units_out    <= '0;
       prefetch_out <= '0;
-      lane_entries     <= '0;
+      lane_units   <= '0;
+      lane_pace    <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        lane_entries[lane] <= lane_entries[lane]
-                              + ((grant && grant_lane == 2'(lane)) ? (grant_window ? 3'd4 : 3'd3) : 3'd0)
-                              - ((entry_freed && entry_freed_lane == 2'(lane)) ? 1'b1 : 1'b0);
+        if (grant && grant_lane == 2'(lane)) begin
+          lane_pace[lane] <= grant_window ? 5'd20 : 5'd27;
+        end else if (lane_pace[lane] != '0) begin
+          lane_pace[lane] <= lane_pace[lane] - 1'b1;
+        end
+        lane_units[lane] <= lane_units[lane]
+                            + ((grant && grant_lane == 2'(lane)) ? 1'b1 : 1'b0)
+                            - ((unit_end && unit_end_lane == 2'(lane)) ? 1'b1 : 1'b0);
       end
-      credits <= credits + (entry_freed ? 1'b1 : 1'b0) - (grant ? (grant_window ? 3'd4 : 3'd3) : 3'd0);
       units_out <= units_out + (grant ? 1'b1 : 1'b0) - (unit_end ? 1'b1 : 1'b0);
       prefetch_out <= prefetch_out + (grant && grant_prefetch ? 1'b1 : 1'b0) - (unit_end && unit_end_prefetch ? 1'b1 : 1'b0);
     end
@@ -251,9 +272,11 @@ module ftrk_fetch_request #(
     if (!rst_n) begin
       ar_state      <= AR_IDLE;
       ar_window     <= 1'b0;
-      ar_level      <= '0;
-      ar_row        <= '0;
-      ar_column     <= '0;
+      ar_lane       <= '0;
+      ar_context    <= 1'b0;
+      ar_prefetch   <= 1'b0;
+      ar_index      <= '0;
+      ar_first      <= 1'b0;
       odd_address   <= '0;
       m_axi_araddr  <= '0;
       m_axi_arlen   <= '0;
@@ -284,10 +307,12 @@ module ftrk_fetch_request #(
       endcase
       if (grant) begin
         ar_state  <= AR_ADDRESS;
-        ar_window <= grant_window;
-        ar_level  <= grant_window ? w_level[grant_lane][grant_context] : t_level[grant_lane];
-        ar_row    <= grant_row;
-        ar_column <= grant_window ? w_column[grant_lane][grant_context] : t_column[grant_lane];
+        ar_window   <= grant_window;
+        ar_lane     <= grant_lane;
+        ar_context  <= grant_context;
+        ar_prefetch <= grant_prefetch;
+        ar_index    <= grant_index;
+        ar_first    <= grant_first;
       end
     end
   end

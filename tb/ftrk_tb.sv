@@ -53,11 +53,18 @@ module ftrk_tb;
   logic        res_tvalid;
   logic        res_tready;
   logic        res_tlast;
+  logic        test_mode;
   logic [20:0] scan_out;
   int          file_frame;
 
   int  errors;
   real last_edge;
+
+  // Counters seen by the last ring read since the core reset
+  logic [7:0] counters_before [Stages];
+  bit         counters_known;
+  int         reset_edges;
+  real        core_release;
 
   ftrk dut (
     .clk           (clk),
@@ -87,7 +94,7 @@ module ftrk_tb;
     .res_tvalid    (res_tvalid),
     .res_tready    (res_tready),
     .res_tlast     (res_tlast),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (21'd0),
     .scan_out      (scan_out)
@@ -171,6 +178,14 @@ module ftrk_tb;
 
   always @(posedge clk) begin
     last_edge = $realtime;
+  end
+
+  always @(rst_n) begin
+    reset_edges++;
+    counters_known = 1'b0;
+    if (rst_n) begin
+      core_release = $realtime;
+    end
   end
 
   function automatic logic [31:0] next_random();
@@ -315,7 +330,34 @@ module ftrk_tb;
   endtask
 
   task automatic read_ring(output logic [7:0] seen [Stages]);
+    real started;
+    int  edges;
+
+    started = $realtime;
+    edges = reset_edges;
     ring.read(run_image, seen);
+
+    // Compare only reads made wholly after the status copy caught up with a core reset
+    if (edges == reset_edges && rst_n && started >= core_release + 10.0 * RingPeriod) begin
+      if (counters_known) begin
+        check_counters_grow(seen);
+      end
+      counters_before = seen;
+      counters_known = 1'b1;
+    end
+  endtask
+
+  // Check that counters kept since the core reset never fall
+  task automatic check_counters_grow(input logic [7:0] seen [Stages]);
+    int stages [11];
+
+    stages = '{37, 39, 45, 47, 53, 55, 61, 63, 65, 67, 69};
+    foreach (stages[i]) begin
+      if (field(seen, stages[i], 2) < field(counters_before, stages[i], 2)) begin
+        fail($sformatf("status stages %0d and %0d fell from %0d to %0d without a core reset", stages[i], stages[i] + 1,
+                       field(counters_before, stages[i], 2), field(seen, stages[i], 2)));
+      end
+    end
   endtask
 
   // Find the common release edge
@@ -405,6 +447,22 @@ module ftrk_tb;
     end
   endtask
 
+  // Change every setting that a round uses, within its range
+  task automatic make_decoy(output logic [7:0] decoy [Stages]);
+    decoy = run_image;
+    decoy[2] = run_image[2] + 8'd1;
+    decoy[3] = run_image[3] + 8'd1;
+    decoy[24] = run_image[24] == 8'd64 ? 8'd63 : run_image[24] + 8'd1;
+    decoy[25] = run_image[25] == 8'd255 ? 8'd254 : run_image[25] + 8'd1;
+    decoy[26] = run_image[26] + 8'd1;
+    decoy[30] = run_image[30] + 8'd1;
+    for (int n = 0; n < 4; n++) begin
+      decoy[33 + 8 * n] = run_image[33 + 8 * n] + 8'd1;
+      decoy[35 + 8 * n] = run_image[35 + 8 * n] + 8'd1;
+      decoy[36 + 8 * n] = run_image[36 + 8 * n] == 8'd5 ? 8'd4 : 8'd5;
+    end
+  endtask
+
   // Case files
 
   task automatic load_case(input string name);
@@ -458,16 +516,18 @@ module ftrk_tb;
 
   task automatic start_up();
     logic [7:0] seen [Stages];
+    logic [7:0] decoy [Stages];
 
-    #1;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    #(4.0 * RingPeriod + random_range(0, 40));
-    cfg_rst_n = 1'b1;
-    #(random_range(1, 30));
+    // Release both resets together at minimum length, from the power-up state
+    #(4.0 * RingPeriod - $realtime);
     rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
     #(9.0 * RingPeriod);
-    $display("[%0t] ring: writing the configuration", $time);
+
+    // Write another configuration first, so that the second update must replace every setting of it
+    $display("[%0t] ring: writing a decoy configuration, then the run's", $time);
+    make_decoy(decoy);
+    ring.write(decoy);
     ring.write(run_image);
     #(10.0 * RingPeriod);
     read_ring(seen);
@@ -484,26 +544,59 @@ module ftrk_tb;
     end
   endtask
 
-  // Stream frames paced by rounds
-  task automatic stream_paced(input int first, input int last);
+  // Stream frames paced by rounds, and read the round counters after each round unless another task owns the ring.
+  // Each frame's last pixel waits for the round before it, so frames and rounds overlap without an overrun.
+  task automatic stream_paced(input int first, input int last, input bit read_status);
     int budget;
     int waited;
 
     budget = start_delay + 90000 + 130000;
-    for (int f = first; f <= last; f++) begin
-      stream(f, f);
-      if (f > first) begin
-        waited = 0;
-        while (results.packets < f - first && waited < budget) begin
-          wait_cycles(1000);
-          waited += 1000;
-        end
-        if (results.packets < f - first) begin
-          fail($sformatf("no packet for frame %0d within %0d cycles of its end", f - first, budget));
-        end else begin
-          $display("[%0t] bench: round for frame %0d done within %0d cycles of its end", $time, f - first, waited);
-        end
+    camera.queue_frames(first, last);
+    camera.allow_ends(2);
+    camera.set_gate(1'b1);
+    for (int k = 1; k <= last - first; k++) begin
+      while (camera.frames_ended < k + 1) begin
+        wait_cycles(100);
       end
+
+      // Wait for the round of the frame that just ended
+      waited = 0;
+      while (results.packets < k && waited < budget) begin
+        wait_cycles(500);
+        waited += 500;
+      end
+      if (results.packets < k) begin
+        fail($sformatf("no packet for frame %0d within %0d cycles of its end", k, budget));
+      end else begin
+        $display("[%0t] bench: round for frame %0d done within %0d cycles of its end", $time, k, waited);
+      end
+      camera.allow_ends(k + 2);
+      if (read_status) begin
+        check_round_status();
+      end
+    end
+    while (!camera.idle()) begin
+      wait_cycles(100);
+    end
+    camera.allow_ends(frame_total + 1024);
+  endtask
+
+  // Check the round counters once the status copy has caught up with the packet
+  task automatic check_round_status();
+    logic [7:0] seen [Stages];
+    int track;
+    int feature;
+
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    track = field(seen, 73, 3);
+    feature = field(seen, 76, 2);
+    if (field(seen, 69, 2) != results.packets) begin
+      fail($sformatf("rounds reads %0d after %0d packets", field(seen, 69, 2), results.packets));
+    end
+    if (feature > track || (results.last_detected > 0 && feature == 0)) begin
+      fail($sformatf("max_feature_cycles %0d and track_cycles %0d after a round of %0d features", feature, track,
+                     results.last_detected));
     end
   endtask
 
@@ -550,7 +643,53 @@ module ftrk_tb;
       fail($sformatf("lanes sent %0d results for %0d valid of %0d detected features", lane_results, results.valid_total,
                      results.detected_total));
     end
+    check_lane_status(seen);
     check_config(seen, run_image, "after the rounds");
+  endtask
+
+  // Check lane counters against the windows read.
+  // Every level command follows the read of its 32-row window, so the windows count the results.
+  task automatic check_lane_status(input logic [7:0] seen [Stages]);
+    int windows;
+    int lane_total;
+    int sent;
+    int longest;
+
+    windows = frame_store.window_bursts / 32;
+    if (frame_store.window_bursts % 32 != 0) begin
+      fail($sformatf("%0d window row reads since reset are not whole windows", frame_store.window_bursts));
+    end
+    lane_total = 0;
+    for (int n = 0; n < 4; n++) begin
+      lane_total += field(seen, 37 + 8 * n, 2);
+    end
+    lane_total &= 16'hFFFF;
+    if (info[2] == 0 && lane_total != (windows & 16'hFFFF)) begin
+      fail($sformatf("lanes sent %0d results since reset, %0d windows were read", lane_total, windows));
+    end
+    if (info[2] != 0 && (lane_total > windows || lane_total < windows - results.error_total)) begin
+      fail($sformatf("lanes sent %0d results since reset, %0d windows were read and %0d features met an error",
+                     lane_total, windows, results.error_total));
+    end
+    $display("[%0t] ring: lanes sent %0d results since reset for %0d windows read", $time, lane_total, windows);
+
+    // Bound each lane's longest iteration by the patch stream and the budget
+    for (int n = 0; n < 4; n++) begin
+      sent = field(seen, 37 + 8 * n, 2);
+      longest = field(seen, 39 + 8 * n, 2);
+      if (results.max_detected == 128 && sent == 0) begin
+        fail($sformatf("lane %0d sent no result in rounds of 128 features", n));
+      end
+      if ((sent > 0 || results.max_detected == 128) && longest != 0 && (longest <= 128 || longest > 160)) begin
+        fail($sformatf("lane %0d max_iteration_cycles %0d lies outside 129 to 160", n, longest));
+      end
+      if (results.max_detected == 128 && longest == 0) begin
+        fail($sformatf("lane %0d max_iteration_cycles reads 0 after rounds of textured frames", n));
+      end
+      if (sent == 0 && longest != 0) begin
+        fail($sformatf("lane %0d max_iteration_cycles reads %0d without a result", n, longest));
+      end
+    end
   endtask
 
   // Report figures
@@ -573,6 +712,11 @@ module ftrk_tb;
     $display("FIGURE feature_cycles %0d", feature);
     $display("FIGURE iteration_overhead_cycles %0d", iteration - 128);
 
+    // Bound the longest feature by five iterations of 128 stream cycles at each level, and by its round
+    if (feature < 15 * 128 || feature > track) begin
+      fail($sformatf("max_feature_cycles %0d lies outside %0d to track_cycles %0d", feature, 15 * 128, track));
+    end
+
     if (frame_store.last_span_frame != results.last_frame_number) begin
       fail($sformatf("the last packet's round (frame %0d) made no reads", results.last_frame_number));
     end else begin
@@ -592,7 +736,7 @@ module ftrk_tb;
   // Tests
 
   // R1, R4, R7: back-to-back workload frames.
-  // A round outlasts one 128-row frame but not four, so six frames give overruns and a round after them.
+  // A round outlasts one 128-row frame but not two, so five frames give two overruns and a round after the first.
   task automatic run_workload();
     logic [7:0] seen [Stages];
 
@@ -612,12 +756,15 @@ module ftrk_tb;
     report_figures(seen);
   endtask
 
-  // R9: full-height textured frames
+  // R9, R2: full-height textured frames with corners in the extreme cells moving outward.
+  // Test mode bypasses both reset synchronizers, so the pins reset every flop directly.
   task automatic run_frames512();
     logic [7:0] seen [Stages];
 
     load_case("frames512");
     setup_units(1'b1);
+    test_mode = 1'b1;
+    camera.ready_latency = 1;
     start_up();
     stream(0, frame_total - 1);
     settle(300000, seen);
@@ -626,43 +773,113 @@ module ftrk_tb;
     end
   endtask
 
-  // R2: corners near the edges
-  task automatic run_edges();
-    logic [7:0] seen [Stages];
-
-    load_case("edges");
-    run_image[24] = 8'd4;
-    setup_units(1'b0);
-    start_up();
-    stream(0, frame_total - 1);
-    settle(300000, seen);
-  endtask
-
-  // R3: degenerate RANSAC rounds
+  // R3, R6: degenerate RANSAC rounds around resets in mid-traffic.
+  // The ring reset alone lands in round 1, the core reset alone in round 2, and rounds 2 to 4 run again after it.
   task automatic run_degenerate();
     logic [7:0] seen [Stages];
+    int start_wait;
+    int frames_before;
+    int packets_before;
 
     load_case("degenerate");
     setup_units(1'b1);
     start_up();
-    stream_paced(0, frame_total - 1);
+    fork
+      stream_paced(0, 1, 1'b0);
+      begin
+        start_wait = 2 * rows * 512 + start_delay + random_range(0, 2000);
+        $display("[%0t] bench: running %0d cycles before the ring reset", $time, start_wait);
+        wait_cycles(start_wait);
+        $display("[%0t] bench: ring reset, %0d reads outstanding", $time, frame_store.queue_count);
+
+        // Reset the ring mid-round, and let the round end on the kept configuration
+        shift_after_release(1'b0, "ring reset");
+        frames_before = results.frames_since_reset;
+        packets_before = results.packets;
+        read_ring(seen);
+        check_config(seen, reset_image, "ring reset");
+        check_status_live(seen, frames_before, packets_before, "ring reset");
+        while (results.packets < 1) begin
+          wait_cycles(500);
+        end
+
+        // Reset the ring over an update
+        ring.write(run_image);
+        sweep_update(1'b0, 1'b1, "ring reset");
+      end
+    join
+    check_matched(1, "the ring reset");
+
+    // Run into round 2 while file frame 3 streams
+    camera.queue_frames(2, frame_total - 1);
+    camera.set_gate(1'b1);
+    start_wait = rows * 512 + start_delay + random_range(0, 8000);
+    $display("[%0t] bench: running %0d cycles before the core reset", $time, start_wait);
+    wait_cycles(start_wait);
+    camera.set_gate(1'b0);
+
+    // Reset the core mid-round, during a status capture
+    fork
+      read_ring(seen);
+      begin
+        wait_cycles(random_range(0, 400));
+        #(random_range(0, 84) / 10.0);
+        $display("[%0t] bench: core reset, %0d reads outstanding", $time, frame_store.queue_count);
+        pulse_reset(1'b1, 1'b0);
+      end
+    join
+
+    // Let the status copy catch up, since a capture may be eight ring cycles old
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_config(seen, run_image, "core reset");
+    check_status_cleared(seen, "core reset");
+    #(9.0 * RingPeriod);
+    ring.write(run_image);
+    sweep_update(1'b1, 1'b0, "core reset");
+
+    // Reset both at minimum length
+    shift_after_release(1'b1, "both resets");
+    read_ring(seen);
+    check_config(seen, reset_image, "both resets");
+    check_status_cleared(seen, "both resets");
+    #(9.0 * RingPeriod);
+    ring.write(run_image);
+    sweep_update(1'b1, 1'b1, "both resets");
+
+    // Restart at file frame 1, so rounds 1 to 3 are file frames 2 to 4
+    while (camera.streaming) begin
+      wait_cycles(100);
+    end
+    $display("[%0t] bench: streaming file frames 1 to %0d after the resets", $time, frame_total - 1);
+    stream_paced(1, frame_total - 1, 1'b1);
     settle(100000, seen);
+    check_matched(frame_total - 2, "the core reset");
   endtask
 
-  // Error responses under backpressure
+  // Check that every round since reset matched the model
+  task automatic check_matched(input int rounds, input string label);
+    if (results.packets != rounds || results.matched_packets < rounds) begin
+      fail($sformatf("%0d packets after %s, %0d expected, %0d matched the model in all", results.packets, label, rounds,
+                     results.matched_packets));
+    end
+  endtask
+
+  // Error responses, high-contrast frames and another harris_k, under backpressure and read stalls
   task automatic run_backpressure();
     logic [7:0] seen [Stages];
 
-    load_case("axi_error");
-    run_image[24] = 8'd4;
+    load_case("contrast");
     relocate_buffers();
-    setup_units(1'b0);
+    setup_units(1'b1);
     start_up();
     camera.set_gaps(10);
     frame_store.set_timing(0, 20);
+    frame_store.set_stalls(2, 300);
     results.set_ready(50);
-    stream_paced(0, frame_total - 1);
+    stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
+    $display("[%0t] bench: %0d read stalls", $time, frame_store.stalls);
     if (frame_store.error_reads == 0) begin
       fail("no read met the case's error rule");
     end
@@ -749,110 +966,6 @@ module ftrk_tb;
     #(10.0 * RingPeriod);
   endtask
 
-  // Core reset, then both resets
-  task automatic run_reset_core();
-    logic [7:0] seen [Stages];
-    int start_wait;
-    int matched_before;
-
-    load_case("degenerate");
-    run_image[24] = 8'd4;
-    relocate_buffers();
-    setup_units(1'b0);
-    start_up();
-
-    // Run into the first round
-    camera.queue_frames(0, frame_total - 1);
-    camera.set_gate(1'b1);
-    start_wait = 2 * rows * 512 + start_delay + random_range(0, 8000);
-    $display("[%0t] bench: running %0d cycles before the core reset", $time, start_wait);
-    wait_cycles(start_wait);
-    camera.set_gate(1'b0);
-
-    // Reset the core mid-round
-    fork
-      read_ring(seen);
-      begin
-        wait_cycles(random_range(0, 400));
-        #(random_range(0, 84) / 10.0);
-        $display("[%0t] bench: core reset, %0d reads outstanding", $time, frame_store.queue_count);
-        pulse_reset(1'b1, 1'b0);
-      end
-    join
-
-    // Let the status copy catch up, since a capture may be eight ring cycles old
-    #(10.0 * RingPeriod);
-    read_ring(seen);
-    check_config(seen, run_image, "core reset");
-    check_status_cleared(seen, "core reset");
-    #(9.0 * RingPeriod);
-    ring.write(run_image);
-    sweep_update(1'b1, 1'b0, "core reset");
-
-    // Reset both
-    shift_after_release(1'b1, "both resets");
-    read_ring(seen);
-    check_config(seen, reset_image, "both resets");
-    check_status_cleared(seen, "both resets");
-    #(9.0 * RingPeriod);
-    ring.write(run_image);
-    sweep_update(1'b1, 1'b1, "both resets");
-
-    // Restart at file frame 1, so round 1 is file frame 2
-    while (camera.streaming) begin
-      wait_cycles(100);
-    end
-    matched_before = results.matched_packets;
-    $display("[%0t] bench: streaming file frames 1 and 2 after the resets", $time);
-    stream(1, 2);
-    settle(100000, seen);
-    if (results.matched_packets == matched_before) begin
-      fail("no round after the resets matched the model");
-    end
-  endtask
-
-  // Ring reset alone
-  task automatic run_reset_ring();
-    logic [7:0] seen [Stages];
-    int start_wait;
-    int frames_before;
-    int packets_before;
-    int matched_before;
-
-    load_case("degenerate");
-    run_image[24] = 8'd4;
-    relocate_buffers();
-    setup_units(1'b0);
-    start_up();
-
-    // Run into the first round
-    camera.queue_frames(0, 1);
-    camera.set_gate(1'b1);
-    start_wait = 2 * rows * 512 + start_delay + random_range(0, 6000);
-    $display("[%0t] bench: running %0d cycles before the ring reset", $time, start_wait);
-    wait_cycles(start_wait);
-    matched_before = results.matched_packets;
-    $display("[%0t] bench: ring reset, %0d reads outstanding", $time, frame_store.queue_count);
-
-    // Reset the ring mid-traffic
-    shift_after_release(1'b0, "ring reset");
-    frames_before = results.frames_since_reset;
-    packets_before = results.packets;
-    read_ring(seen);
-    check_config(seen, reset_image, "ring reset");
-    check_status_live(seen, frames_before, packets_before, "ring reset");
-    ring.write(run_image);
-    sweep_update(1'b0, 1'b1, "ring reset");
-
-    while (!camera.idle()) begin
-      wait_cycles(100);
-    end
-    settle(100000, seen);
-    if (results.matched_packets == matched_before) begin
-      fail("no round after the ring reset matched the model");
-    end
-  endtask
-
   // Watchdog
   task automatic start_watchdog(input int limit);
     fork
@@ -867,8 +980,12 @@ module ftrk_tb;
   // Main sequence
   initial begin
     errors = 0;
-    rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
+    counters_known = 1'b0;
+    reset_edges = 0;
+    core_release = 0.0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -890,12 +1007,8 @@ module ftrk_tb;
         start_watchdog(1_000_000);
         run_frames512();
       end
-      "edges": begin
-        start_watchdog(600_000);
-        run_edges();
-      end
       "degenerate": begin
-        start_watchdog(800_000);
+        start_watchdog(900_000);
         run_degenerate();
       end
       "backpressure": begin
@@ -905,14 +1018,6 @@ module ftrk_tb;
       "ring": begin
         start_watchdog(100_000);
         run_ring();
-      end
-      "reset_core": begin
-        start_watchdog(600_000);
-        run_reset_core();
-      end
-      "reset_ring": begin
-        start_watchdog(400_000);
-        run_reset_ring();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

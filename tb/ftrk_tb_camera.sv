@@ -16,6 +16,7 @@ module ftrk_tb_camera (
   int          rows;
   int          errors;
   int          released_cycles;
+  int          ready_latency;
   logic [31:0] random_state;
 
   // Stream control, set by the test
@@ -23,6 +24,8 @@ module ftrk_tb_camera (
   int last_frame;
   bit gate_open;
   int gap_percent;
+  int ends_allowed;
+  int frames_ended;
 
   // Stream position
   bit streaming;
@@ -38,11 +41,14 @@ module ftrk_tb_camera (
     file_frame = -1;
     errors = 0;
     released_cycles = 0;
+    ready_latency = 2;
     random_state = 32'h1234_5678;
     next_frame = 0;
     last_frame = -1;
     gate_open = 1'b0;
     gap_percent = 0;
+    ends_allowed = MaxWords;
+    frames_ended = 0;
     streaming = 1'b0;
     current_frame = 0;
     x = 0;
@@ -59,6 +65,12 @@ module ftrk_tb_camera (
   task automatic queue_frames(input int first, input int last);
     next_frame = first;
     last_frame = last;
+    frames_ended = 0;
+  endtask
+
+  // Hold the last pixel of each queued frame until the test allows it to end
+  task automatic allow_ends(input int count);
+    ends_allowed = count;
   endtask
 
   task automatic set_gate(input bit open);
@@ -87,7 +99,7 @@ module ftrk_tb_camera (
     end
   endtask
 
-  // Check the ready rule, allowing two cycles for the reset synchronizer
+  // Check the ready rule, allowing two cycles for the reset synchronizer or one where test mode bypasses it
   always @(posedge clk) begin
     if (!rst_n) begin
       if (pix_tready !== 1'b0) begin
@@ -95,7 +107,7 @@ module ftrk_tb_camera (
       end
       released_cycles <= 0;
     end else begin
-      if (released_cycles >= 2 && pix_tready !== 1'b1) begin
+      if (released_cycles >= ready_latency && pix_tready !== 1'b1) begin
         fail($sformatf("pix_tready low %0d cycles after reset release", released_cycles));
       end
       if (released_cycles < 1000) begin
@@ -121,6 +133,7 @@ module ftrk_tb_camera (
         y++;
         if (y == rows) begin
           streaming = 1'b0;
+          frames_ended++;
           $display("[%0t] camera: file frame %0d streamed", $time, current_frame);
         end
       end
@@ -140,6 +153,11 @@ module ftrk_tb_camera (
     present = streaming;
     if (present && gap_percent > 0 && (handshake || !pix_tvalid)) begin
       present = (next_random() % 100) >= gap_percent;
+    end
+
+    // Hold the frame's last pixel back
+    if (present && (handshake || !pix_tvalid) && x == 511 && y == rows - 1 && frames_ended >= ends_allowed) begin
+      present = 1'b0;
     end
 
     // Drive the pixel at the position

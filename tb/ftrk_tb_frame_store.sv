@@ -34,6 +34,9 @@ module ftrk_tb_frame_store (
   int          latency_fixed;
   int          gap_percent;
   int          hold_until;
+  int          stall_per_mille;
+  int          stall_longest;
+  int          stall_until;
   bit          error_rule;
   int          error_file_frame;
   int          error_level;
@@ -73,6 +76,8 @@ module ftrk_tb_frame_store (
   int round_start_cycle;
   int reads_total;
   int error_reads;
+  int window_bursts;
+  int stalls;
   int last_span_first;
   int last_span_last;
   int last_span_start;
@@ -95,6 +100,10 @@ module ftrk_tb_frame_store (
     latency_fixed = 0;
     gap_percent = 0;
     hold_until = 0;
+    stall_per_mille = 0;
+    stall_longest = 0;
+    stall_until = 0;
+    stalls = 0;
     error_rule = 1'b0;
     error_file_frame = 0;
     error_level = 0;
@@ -140,6 +149,12 @@ module ftrk_tb_frame_store (
     hold_until = last_cycle;
   endtask
 
+  // Stop the data channel now and then, so that lanes wait for window rows
+  task automatic set_stalls(input int per_mille, input int longest);
+    stall_per_mille = per_mille;
+    stall_longest = longest;
+  endtask
+
   task automatic restart();
     frame_count = 0;
     latest_complete = -1;
@@ -159,6 +174,7 @@ module ftrk_tb_frame_store (
     round_open = 1'b0;
     round_frame = -1;
     address_pending = 1'b0;
+    window_bursts = 0;
   endtask
 
   function automatic logic [31:0] next_random();
@@ -317,6 +333,8 @@ module ftrk_tb_frame_store (
       end else if (length == 8'd2 && frame != round_frame) begin
         fail($sformatf("three-beat burst at 0x%08h reads frame %0d, not the template frame %0d", address, frame,
                        round_frame));
+      end else if (frame == round_frame - 1) begin
+        window_bursts++;
       end
 
       if (error_rule && buffer_file[buffer] == error_file_frame && level == error_level
@@ -377,9 +395,16 @@ module ftrk_tb_frame_store (
         end
       end
 
+      // Start a stall of random length
+      if (stall_per_mille > 0 && cycle >= stall_until && (next_random() % 1000) < stall_per_mille) begin
+        stall_until = cycle + 1 + int'(next_random() % stall_longest);
+        stalls++;
+      end
+
       // Present the next beat
       if (!m_axi_rvalid || m_axi_rready) begin
-        present = queue_count > 0 && cycle + 1 >= queue_ready[queue_head] && cycle + 1 >= hold_until;
+        present = queue_count > 0 && cycle + 1 >= queue_ready[queue_head] && cycle + 1 >= hold_until
+                  && cycle + 1 >= stall_until;
         if (present && gap_percent > 0) begin
           present = (next_random() % 100) >= gap_percent;
         end

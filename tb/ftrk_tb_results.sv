@@ -39,6 +39,7 @@ module ftrk_tb_results (
   int          last_detected;
   int          detected_total;
   int          valid_total;
+  int          error_total;
   int          checked_packets;
   int          matched_packets;
   int          max_detected;
@@ -93,6 +94,7 @@ module ftrk_tb_results (
     last_detected = 0;
     detected_total = 0;
     valid_total = 0;
+    error_total = 0;
     word = 0;
     word_pending = 1'b0;
   endtask
@@ -152,6 +154,9 @@ module ftrk_tb_results (
       end
       if (entry[63:54] != '0) begin
         fail($sformatf("frame %0d feature %0d reserved bits set: %016h", frame_number, i, entry));
+      end
+      if (status == 4) begin
+        error_total++;
       end
       if (status <= 1) begin
         valid_count++;

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. The record named in the last column gives the tool's own lines, the diagnosis and what followed. WNS and TNS are setup slack at the slow corner in ``func`` mode, in ns, with ideal clocks before the clock tree. Hold is the worst hold slack at the same point. Area is standard-cell area without SRAMs, in um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane-place-1
+     - 812a115
+     - ftrk_lane
+     - detailed placement
+     - +0.054
+     - 0
+     - -0.625
+     - not run
+     - not run
+     - 389,735 (synthesis)
+     - :doc:`lane_place_1`
+   * - top-place-1
+     - 812a115
+     - ftrk
+     - floorplan (MPL-0065)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 1,215,922 (synthesis)
+     - :doc:`top_place_1`
+   * - mutants-1
+     - f0b98db
+     - ftrk, ftrk_lane
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_1`
