@@ -21,7 +21,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - A corner at (40, 40) gets a level-2 window origin of (-8, -6), and a corner at x = 466 reads 8 bytes into the next row, which can cross a 4 KB boundary. The patch-exit test checked the window, not the image.
      - high
      - Window origins are clamped to each level's image, the patch is tested against the clamped window, and each pyramid plane is aligned to 4 KB.
-     - ``+test=edges`` (corners at (44, 44) and (466, rows - 44) moving outward, with an AXI monitor that fails on a 4 KB crossing or an address outside the plane)
+     - ``+test=frames512`` (corners at (44, 44) and (466, 468) of a 512-row frame moving outward, with an AXI monitor that fails on a 4 KB crossing or an address outside the plane)
    * - R3
      - Four draws from 128 repeat an index 4.6% of the time, so about 95% of 64-hypothesis rounds meet a repeat. Collinear samples are singular, and with fewer than four valid correspondences the redraw loop never ends.
      - high
@@ -46,7 +46,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - At 128 rows a frame lasts 65,536 cycles, less than a round, and rounds are skipped. With forward tracking, the frame after a skipped round had no previous list.
      - medium
      - Backward tracking (R1) makes each round self-contained. The specification gives the output rate at 128, 256 and 512 rows.
-     - ``+test=workload`` (back-to-back 128-row frames, checking the overrun counter and each completed round against the model)
+     - ``+test=workload`` (five back-to-back 128-row frames, checking the overrun counter and each completed round against the model). The review asked for eight frames; five fit the bench's time budget
    * - R8
      - The north row of the west arm, the pixel line SRAM (402.61 um) and a tensor line SRAM (685.49 um), is 1,088 um long in a 980 um arm.
      - medium
@@ -76,12 +76,12 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - A level that converges early ends while the rest of its window is still being written. If the row flags were cleared when the next command starts, late writes of the old window would mark rows of the new window as written, and the warp would read stale pixels.
      - high
      - The first write of each window carries the ``first`` bit, which clears the row flags. Each lane's writes stay in fetch order.
-     - ``+test=frames512`` (early convergence, packets compared with the model), and an assertion in the lane
+     - ``+test=frames512`` and ``+test=degenerate`` (levels that end early, packets compared with the model bit for bit). No assertion inside the lane covers it yet
    * - S4
      - After a core reset alone the tracker restarts its frame count, while a writer that keeps counting puts the next frame in another buffer. The rounds then read the wrong frames.
      - high
      - The first start-of-frame marker after ``rst_n`` is released is frame 0 in buffer 0. The integration notes require the writer's count to restart with ``rst_n``.
-     - ``+test=reset_core``, which checks the buffer of every read after the reset
+     - ``+test=degenerate``, which resets the core alone in mid-round and checks the buffer of every read after the reset
    * - S5
      - When the four lanes switch levels together, their warps ask for two beats a cycle from a port that delivers one. The first iteration after the switch waits for rows, which can break the iteration and feature bounds.
      - high

@@ -1,6 +1,6 @@
 # Physical flow: synthesis, floorplan and placement of ftrk_lane and ftrk
 
-.PHONY: synth-lane place-lane abstract-lane early-lane synth-top place-top early-top ci-flow floorplan-check FORCE
+.PHONY: synth-lane place-lane abstract-lane early-lane synth-top place-top early-top ci-flow floorplan-check pictures FORCE
 
 # Runs repeat exactly with a fixed number of threads and corners
 FLOW_THREADS = 8
@@ -18,7 +18,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK)
 OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
 
 # Fail a logged step when the tool fails, not only when tee does
-FLOW_TARGETS = synth-lane place-lane abstract-lane early-lane synth-top place-top early-top ci-flow floorplan-check
+FLOW_TARGETS = synth-lane place-lane abstract-lane early-lane synth-top place-top early-top ci-flow floorplan-check pictures
 $(FLOW_TARGETS): SHELL := /bin/bash
 $(FLOW_TARGETS): .SHELLFLAGS := -o pipefail -ec
 
@@ -39,7 +39,7 @@ $(LANE_WORK)/synth.inputs: $(LANE_RTL) flow/lane/rtl.mk flow/lane/config.mk flow
 $(LANE_WORK)/floorplan.inputs: $(COMMON_FLOW) flow/lane/pins.tcl flow/lane/macros.tcl flow/lane/rows.tcl flow/lane/pdn.tcl FORCE
 	$(stamp)
 
-$(LANE_WORK)/place.inputs: flow/lane/config.mk flow/common/report_place.tcl FORCE
+$(LANE_WORK)/place.inputs: flow/lane/config.mk FORCE
 	$(stamp)
 
 # Lane synthesis
@@ -60,7 +60,7 @@ $(LANE)/3_place.odb: $(LANE)/2_floorplan.odb $(LANE_WORK)/place.inputs
 	@echo "flow: placement of ftrk_lane"
 	$(LANE_FLOW) do-place
 
-$(LANE_WORK)/place_timing.rpt: $(LANE)/3_place.odb
+$(LANE_WORK)/place_timing.rpt: $(LANE)/3_place.odb flow/common/report_place.tcl
 	for mode in func shift; do \
 	  LEVEL=lane SIGNOFF_MODE=$$mode STAGE_ODB=$(LANE)/3_place.odb $(OPENROAD) flow/common/report_place.tcl 2>&1 | tee $@.$$mode; \
 	done
@@ -96,7 +96,7 @@ $(TOP_WORK)/synth.inputs: $(TOP_RTL) flow/top/config.mk flow/top/ftrk.sdc FORCE
 $(TOP_WORK)/floorplan.inputs: $(COMMON_FLOW) flow/top/pins.tcl flow/top/macros.tcl flow/top/rows.tcl flow/top/pdn.tcl FORCE
 	$(stamp)
 
-$(TOP_WORK)/place.inputs: flow/top/config.mk flow/common/report_place.tcl FORCE
+$(TOP_WORK)/place.inputs: flow/top/config.mk flow/common/repair_place.tcl FORCE
 	$(stamp)
 
 # Top synthesis, the lanes as black boxes
@@ -115,7 +115,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_WORK)/place.inputs
 	@echo "flow: placement of ftrk"
 	$(TOP_FLOW) do-place
 
-$(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb
+$(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb flow/common/report_place.tcl
 	for mode in func shift; do \
 	  LEVEL=top SIGNOFF_MODE=$$mode STAGE_ODB=$(TOP)/3_place.odb $(OPENROAD) flow/common/report_place.tcl 2>&1 | tee $@.$$mode; \
 	done
@@ -130,3 +130,26 @@ early-top: $(TOP)/1_synth.odb
 floorplan-check: $(LANE)/3_place.odb $(TOP)/3_place.odb
 	LEVEL=lane STAGE_ODB=$(LANE)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=top STAGE_ODB=$(TOP)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Pictures of the placed levels, cells and macros as drawn from their LEF views
+PICTURES = build/pictures
+PICTURE_WIDTH = 700
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+comma = ,
+empty =
+space = $(empty) $(empty)
+LANE_PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+TOP_PICTURE_LEFS = $(LANE_PICTURE_LEFS) $(foreach m,2P_512x32 1P_256x64 1P_64x64,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef) $(LANE_WORK)/ftrk_lane.lef
+
+$(PICTURES)/ftrk_lane_place.png: $(LANE)/3_place.odb scripts/layout_picture.py
+	@mkdir -p $(@D)
+	STAGE_ODB=$< DEF_FILE=$(LANE_WORK)/ftrk_lane_place.def $(OPENROAD) flow/common/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(LANE_WORK)/ftrk_lane_place.def -rd lefs=$(subst $(space),$(comma),$(LANE_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+
+$(PICTURES)/ftrk_place.png: $(TOP)/3_place.odb scripts/layout_picture.py $(LANE_VIEWS)
+	@mkdir -p $(@D)
+	STAGE_ODB=$< DEF_FILE=$(TOP_WORK)/ftrk_place.def $(OPENROAD) flow/common/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_WORK)/ftrk_place.def -rd lefs=$(subst $(space),$(comma),$(TOP_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+
+pictures: $(PICTURES)/ftrk_lane_place.png $(PICTURES)/ftrk_place.png

@@ -30,11 +30,10 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Targets of each level
+# Targets of each level, leaving 2 to 8 points of the 52% for the clock tree, hold delay cells and repair after placement
+set utilization_range {44.0 50.0}
 if {$level eq "lane"} {
   set halo [setting LANE_SRAM_HALO]
-  # Leave 2 to 8 points of the 52% for the clock tree, hold delay cells and repair after placement
-  set utilization_range {44.0 50.0}
   set planned_chains [dict create clk 4 cfg_clk 1]
   set macro_targets {
     *u_sram_even* {R0 north}
@@ -43,7 +42,6 @@ if {$level eq "lane"} {
   }
 } else {
   set halo [setting TOP_SRAM_HALO]
-  set utilization_range {}
   set planned_chains [dict create clk 20 cfg_clk 1]
   set macro_targets {
     u_lane0 {R0 south west}
@@ -163,11 +161,9 @@ foreach row [$block getRows] {
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "check_floorplan: %s cell area %.0f um2 over %.0f um2 of rows, utilization %.1f%%" $level $cell_area $free_area $utilization]
-if {[llength $utilization_range] == 2} {
-  lassign $utilization_range low high
-  if {$utilization < $low || $utilization > $high} {
-    fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $low $high]
-  }
+lassign $utilization_range low high
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $low $high]
 }
 
 # Channels: every 100 um stretch of the arms between the lanes holds top cells, so no plain channel is wider than the 40 um allowed

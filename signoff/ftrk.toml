@@ -44,40 +44,47 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The chip grid joins the TopMetal2 straps at their west and east ends: VSS straps
-# lie every 100 um from y = 60 um and VDD straps between them (flow/top/pdn.tcl)
+# The chip grid joins the TopMetal2 straps at their west and east ends. VSS straps
+# lie every 100 um from y = 60 um and VDD straps between them (flow/top/pdn.tcl).
+# Redo this list whenever the die outline in flow/top/config.mk changes.
 [power]
 sources.VDD = [
-  ["TopMetal2", 2.0, 110.0], ["TopMetal2", 2533.36, 110.0], ["TopMetal2", 2.0, 210.0], ["TopMetal2", 2533.36, 210.0],
-  ["TopMetal2", 2.0, 310.0], ["TopMetal2", 2533.36, 310.0], ["TopMetal2", 2.0, 410.0], ["TopMetal2", 2533.36, 410.0],
-  ["TopMetal2", 2.0, 510.0], ["TopMetal2", 2533.36, 510.0], ["TopMetal2", 2.0, 610.0], ["TopMetal2", 2533.36, 610.0],
-  ["TopMetal2", 2.0, 710.0], ["TopMetal2", 2533.36, 710.0], ["TopMetal2", 2.0, 810.0], ["TopMetal2", 2533.36, 810.0],
-  ["TopMetal2", 2.0, 910.0], ["TopMetal2", 2533.36, 910.0], ["TopMetal2", 2.0, 1010.0], ["TopMetal2", 2533.36, 1010.0],
-  ["TopMetal2", 2.0, 1110.0], ["TopMetal2", 2533.36, 1110.0], ["TopMetal2", 2.0, 1210.0], ["TopMetal2", 2533.36, 1210.0],
-  ["TopMetal2", 2.0, 1310.0], ["TopMetal2", 2533.36, 1310.0], ["TopMetal2", 2.0, 1410.0], ["TopMetal2", 2533.36, 1410.0],
-  ["TopMetal2", 2.0, 1510.0], ["TopMetal2", 2533.36, 1510.0], ["TopMetal2", 2.0, 1610.0], ["TopMetal2", 2533.36, 1610.0],
-  ["TopMetal2", 2.0, 1710.0], ["TopMetal2", 2533.36, 1710.0], ["TopMetal2", 2.0, 1810.0], ["TopMetal2", 2533.36, 1810.0],
-  ["TopMetal2", 2.0, 1910.0], ["TopMetal2", 2533.36, 1910.0], ["TopMetal2", 2.0, 2010.0], ["TopMetal2", 2533.36, 2010.0],
-  ["TopMetal2", 2.0, 2110.0], ["TopMetal2", 2533.36, 2110.0], ["TopMetal2", 2.0, 2210.0], ["TopMetal2", 2533.36, 2210.0],
-  ["TopMetal2", 2.0, 2310.0], ["TopMetal2", 2533.36, 2310.0], ["TopMetal2", 2.0, 2410.0], ["TopMetal2", 2533.36, 2410.0],
-  ["TopMetal2", 2.0, 2510.0], ["TopMetal2", 2533.36, 2510.0], ["TopMetal2", 2.0, 2610.0], ["TopMetal2", 2533.36, 2610.0],
-  ["TopMetal2", 2.0, 2710.0], ["TopMetal2", 2533.36, 2710.0], ["TopMetal2", 2.0, 2810.0], ["TopMetal2", 2533.36, 2810.0],
+  ["TopMetal2", 2.0, 110.0], ["TopMetal2", 2926.96, 110.0], ["TopMetal2", 2.0, 210.0], ["TopMetal2", 2926.96, 210.0],
+  ["TopMetal2", 2.0, 310.0], ["TopMetal2", 2926.96, 310.0], ["TopMetal2", 2.0, 410.0], ["TopMetal2", 2926.96, 410.0],
+  ["TopMetal2", 2.0, 510.0], ["TopMetal2", 2926.96, 510.0], ["TopMetal2", 2.0, 610.0], ["TopMetal2", 2926.96, 610.0],
+  ["TopMetal2", 2.0, 710.0], ["TopMetal2", 2926.96, 710.0], ["TopMetal2", 2.0, 810.0], ["TopMetal2", 2926.96, 810.0],
+  ["TopMetal2", 2.0, 910.0], ["TopMetal2", 2926.96, 910.0], ["TopMetal2", 2.0, 1010.0], ["TopMetal2", 2926.96, 1010.0],
+  ["TopMetal2", 2.0, 1110.0], ["TopMetal2", 2926.96, 1110.0], ["TopMetal2", 2.0, 1210.0], ["TopMetal2", 2926.96, 1210.0],
+  ["TopMetal2", 2.0, 1310.0], ["TopMetal2", 2926.96, 1310.0], ["TopMetal2", 2.0, 1410.0], ["TopMetal2", 2926.96, 1410.0],
+  ["TopMetal2", 2.0, 1510.0], ["TopMetal2", 2926.96, 1510.0], ["TopMetal2", 2.0, 1610.0], ["TopMetal2", 2926.96, 1610.0],
+  ["TopMetal2", 2.0, 1710.0], ["TopMetal2", 2926.96, 1710.0], ["TopMetal2", 2.0, 1810.0], ["TopMetal2", 2926.96, 1810.0],
+  ["TopMetal2", 2.0, 1910.0], ["TopMetal2", 2926.96, 1910.0], ["TopMetal2", 2.0, 2010.0], ["TopMetal2", 2926.96, 2010.0],
+  ["TopMetal2", 2.0, 2110.0], ["TopMetal2", 2926.96, 2110.0], ["TopMetal2", 2.0, 2210.0], ["TopMetal2", 2926.96, 2210.0],
+  ["TopMetal2", 2.0, 2310.0], ["TopMetal2", 2926.96, 2310.0], ["TopMetal2", 2.0, 2410.0], ["TopMetal2", 2926.96, 2410.0],
+  ["TopMetal2", 2.0, 2510.0], ["TopMetal2", 2926.96, 2510.0], ["TopMetal2", 2.0, 2610.0], ["TopMetal2", 2926.96, 2610.0],
+  ["TopMetal2", 2.0, 2710.0], ["TopMetal2", 2926.96, 2710.0], ["TopMetal2", 2.0, 2810.0], ["TopMetal2", 2926.96, 2810.0],
+  ["TopMetal2", 2.0, 2910.0], ["TopMetal2", 2926.96, 2910.0], ["TopMetal2", 2.0, 3010.0], ["TopMetal2", 2926.96, 3010.0],
+  ["TopMetal2", 2.0, 3110.0], ["TopMetal2", 2926.96, 3110.0], ["TopMetal2", 2.0, 3210.0], ["TopMetal2", 2926.96, 3210.0],
+  ["TopMetal2", 2.0, 3310.0], ["TopMetal2", 2926.96, 3310.0],
 ]
 sources.VSS = [
-  ["TopMetal2", 2.0, 60.0], ["TopMetal2", 2533.36, 60.0], ["TopMetal2", 2.0, 160.0], ["TopMetal2", 2533.36, 160.0],
-  ["TopMetal2", 2.0, 260.0], ["TopMetal2", 2533.36, 260.0], ["TopMetal2", 2.0, 360.0], ["TopMetal2", 2533.36, 360.0],
-  ["TopMetal2", 2.0, 460.0], ["TopMetal2", 2533.36, 460.0], ["TopMetal2", 2.0, 560.0], ["TopMetal2", 2533.36, 560.0],
-  ["TopMetal2", 2.0, 660.0], ["TopMetal2", 2533.36, 660.0], ["TopMetal2", 2.0, 760.0], ["TopMetal2", 2533.36, 760.0],
-  ["TopMetal2", 2.0, 860.0], ["TopMetal2", 2533.36, 860.0], ["TopMetal2", 2.0, 960.0], ["TopMetal2", 2533.36, 960.0],
-  ["TopMetal2", 2.0, 1060.0], ["TopMetal2", 2533.36, 1060.0], ["TopMetal2", 2.0, 1160.0], ["TopMetal2", 2533.36, 1160.0],
-  ["TopMetal2", 2.0, 1260.0], ["TopMetal2", 2533.36, 1260.0], ["TopMetal2", 2.0, 1360.0], ["TopMetal2", 2533.36, 1360.0],
-  ["TopMetal2", 2.0, 1460.0], ["TopMetal2", 2533.36, 1460.0], ["TopMetal2", 2.0, 1560.0], ["TopMetal2", 2533.36, 1560.0],
-  ["TopMetal2", 2.0, 1660.0], ["TopMetal2", 2533.36, 1660.0], ["TopMetal2", 2.0, 1760.0], ["TopMetal2", 2533.36, 1760.0],
-  ["TopMetal2", 2.0, 1860.0], ["TopMetal2", 2533.36, 1860.0], ["TopMetal2", 2.0, 1960.0], ["TopMetal2", 2533.36, 1960.0],
-  ["TopMetal2", 2.0, 2060.0], ["TopMetal2", 2533.36, 2060.0], ["TopMetal2", 2.0, 2160.0], ["TopMetal2", 2533.36, 2160.0],
-  ["TopMetal2", 2.0, 2260.0], ["TopMetal2", 2533.36, 2260.0], ["TopMetal2", 2.0, 2360.0], ["TopMetal2", 2533.36, 2360.0],
-  ["TopMetal2", 2.0, 2460.0], ["TopMetal2", 2533.36, 2460.0], ["TopMetal2", 2.0, 2560.0], ["TopMetal2", 2533.36, 2560.0],
-  ["TopMetal2", 2.0, 2660.0], ["TopMetal2", 2533.36, 2660.0], ["TopMetal2", 2.0, 2760.0], ["TopMetal2", 2533.36, 2760.0],
+  ["TopMetal2", 2.0, 60.0], ["TopMetal2", 2926.96, 60.0], ["TopMetal2", 2.0, 160.0], ["TopMetal2", 2926.96, 160.0],
+  ["TopMetal2", 2.0, 260.0], ["TopMetal2", 2926.96, 260.0], ["TopMetal2", 2.0, 360.0], ["TopMetal2", 2926.96, 360.0],
+  ["TopMetal2", 2.0, 460.0], ["TopMetal2", 2926.96, 460.0], ["TopMetal2", 2.0, 560.0], ["TopMetal2", 2926.96, 560.0],
+  ["TopMetal2", 2.0, 660.0], ["TopMetal2", 2926.96, 660.0], ["TopMetal2", 2.0, 760.0], ["TopMetal2", 2926.96, 760.0],
+  ["TopMetal2", 2.0, 860.0], ["TopMetal2", 2926.96, 860.0], ["TopMetal2", 2.0, 960.0], ["TopMetal2", 2926.96, 960.0],
+  ["TopMetal2", 2.0, 1060.0], ["TopMetal2", 2926.96, 1060.0], ["TopMetal2", 2.0, 1160.0], ["TopMetal2", 2926.96, 1160.0],
+  ["TopMetal2", 2.0, 1260.0], ["TopMetal2", 2926.96, 1260.0], ["TopMetal2", 2.0, 1360.0], ["TopMetal2", 2926.96, 1360.0],
+  ["TopMetal2", 2.0, 1460.0], ["TopMetal2", 2926.96, 1460.0], ["TopMetal2", 2.0, 1560.0], ["TopMetal2", 2926.96, 1560.0],
+  ["TopMetal2", 2.0, 1660.0], ["TopMetal2", 2926.96, 1660.0], ["TopMetal2", 2.0, 1760.0], ["TopMetal2", 2926.96, 1760.0],
+  ["TopMetal2", 2.0, 1860.0], ["TopMetal2", 2926.96, 1860.0], ["TopMetal2", 2.0, 1960.0], ["TopMetal2", 2926.96, 1960.0],
+  ["TopMetal2", 2.0, 2060.0], ["TopMetal2", 2926.96, 2060.0], ["TopMetal2", 2.0, 2160.0], ["TopMetal2", 2926.96, 2160.0],
+  ["TopMetal2", 2.0, 2260.0], ["TopMetal2", 2926.96, 2260.0], ["TopMetal2", 2.0, 2360.0], ["TopMetal2", 2926.96, 2360.0],
+  ["TopMetal2", 2.0, 2460.0], ["TopMetal2", 2926.96, 2460.0], ["TopMetal2", 2.0, 2560.0], ["TopMetal2", 2926.96, 2560.0],
+  ["TopMetal2", 2.0, 2660.0], ["TopMetal2", 2926.96, 2660.0], ["TopMetal2", 2.0, 2760.0], ["TopMetal2", 2926.96, 2760.0],
+  ["TopMetal2", 2.0, 2860.0], ["TopMetal2", 2926.96, 2860.0], ["TopMetal2", 2.0, 2960.0], ["TopMetal2", 2926.96, 2960.0],
+  ["TopMetal2", 2.0, 3060.0], ["TopMetal2", 2926.96, 3060.0], ["TopMetal2", 2.0, 3160.0], ["TopMetal2", 2926.96, 3160.0],
+  ["TopMetal2", 2.0, 3260.0], ["TopMetal2", 2926.96, 3260.0],
 ]
 
 [[inserted]]

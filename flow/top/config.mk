@@ -35,16 +35,32 @@ export SYNTH_HIERARCHICAL = 0
 # Skip the stock metrics reports, which cost half a minute a stage
 export SKIP_REPORT_METRICS = 1
 
-# Outline: lanes in the quadrants around a cross. The vertical arm is 260.16 um
-# (542 sites) wide, the horizontal arm 540.54 um (143 rows) tall, and the south
-# clock corridor 30.24 um (8 rows). With lanes of 1137.60 by 1134.00 um the die
-# is 2 x 1137.60 + 260.16 = 2535.36 um wide and 30.24 + 2 x 1134.00 + 540.54 =
-# 2838.78 um tall (aspect 1.12).
-export DIE_AREA = 0 0 2535.36 2838.78
-export CORE_AREA = 0 0 2535.36 2838.78
-export TOP_ARM_WIDTH = 260.16
-export TOP_ARM_HEIGHT = 540.54
+# Outline: lanes in the quadrants around a cross
+# The top's own cells must fill 52% of the cross's rows on the final layout.
+# Synthesis gives 1,360,600 um2 of logic and flops without buffers and ties
+# (build/top/synth_cells.rpt). Scan flops, a tie cell for most flops and
+# placement repair add 34% (measured on the placement of an earlier netlist),
+# 1,823,000 um2, and the clock tree, hold delay cells and timing repair about 8%
+# more, so 1,969,000 um2 needs 3,786,000 um2 of rows. The SRAMs, their halos and
+# the rows cut short beside them take 833,000 um2 of the cross (measured on the
+# floorplan), so the cross must be 4,619,000 um2. With lanes of 1137.60 by
+# 1134.00 um and a 30.24 um south corridor, a vertical arm V wide and a
+# horizontal arm H tall give a die of (2275.20 + V) by (2298.24 + H) um and a
+# cross of 2275.20 (30.24 + H) + V (2298.24 + H) um2. Holding the die's aspect
+# at the plan's 1.14 gives V = 653.76 um (1,362 sites) and H = 1039.50 um (275
+# rows), a die of 2928.96 by 3337.74 um. Placement then measured 1,830,000 um2
+# of cells over 3,782,000 um2 of rows (48.4%). For a new netlist, scale the cell
+# area, solve the same two equations, set the two arms here and redo the power
+# sources in signoff/ftrk.toml, which follow the die outline.
+export TOP_ARM_WIDTH = 653.76
+export TOP_ARM_HEIGHT = 1039.50
 export TOP_CORRIDOR = 30.24
+LANE_WIDTH = 1137.60
+LANE_HEIGHT = 1134.00
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * $(LANE_WIDTH) + $(TOP_ARM_WIDTH) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORRIDOR) + 2 * $(LANE_HEIGHT) + $(TOP_ARM_HEIGHT) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(DIE_AREA)
 export TOP_SRAM_HALO = 10.0
 export MAKE_TRACKS = flow/common/make_tracks.tcl
 export FASTROUTE_TCL = flow/common/fastroute.tcl
@@ -58,6 +74,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement. The top's own chain 20 runs on into lane 0, whose chain 4 carries it through the ring order.
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/common/repair_place.tcl
 export SCAN_CHAINS = clk {16 17 18 19} cfg_clk {20}
 export SCAN_CHAIN_ENDS = 20 u_lane0/scan_in[4]
 export PLACE_DENSITY = 0.55

@@ -23,6 +23,9 @@ if {$mode eq "func"} {
   # Hold test mode and scan enable on, so that only the chains and the bypassed resets are timed
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Hold test mode off for the flow's own runs as well. The bypassed resets and test muxes run only at the 40 ns shift period, and timed at 8.5 ns they fail by 3.5 ns and steer placement and repair away from the core's paths.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # On-chip variation
