@@ -37,23 +37,23 @@ export SKIP_REPORT_METRICS = 1
 
 # Outline: lanes in the quadrants around a cross
 # The top's own cells must fill 52% of the cross's rows on the final layout.
-# Synthesis gives 1,360,600 um2 of logic and flops without buffers and ties
+# Synthesis gives 1,080,000 um2 of logic and flops without buffers and ties
 # (build/top/synth_cells.rpt). Scan flops, a tie cell for most flops and
 # placement repair add 34% (measured on the placement of an earlier netlist),
-# 1,823,000 um2, and the clock tree, hold delay cells and timing repair about 8%
-# more, so 1,969,000 um2 needs 3,786,000 um2 of rows. The SRAMs, their halos and
+# 1,447,000 um2, and the clock tree, hold delay cells and timing repair about 8%
+# more, so 1,563,000 um2 needs 3,006,000 um2 of rows. The SRAMs, their halos and
 # the rows cut short beside them take 833,000 um2 of the cross (measured on the
-# floorplan), so the cross must be 4,619,000 um2. With lanes of 1137.60 by
-# 1134.00 um and a 30.24 um south corridor, a vertical arm V wide and a
-# horizontal arm H tall give a die of (2275.20 + V) by (2298.24 + H) um and a
-# cross of 2275.20 (30.24 + H) + V (2298.24 + H) um2. Holding the die's aspect
-# at the plan's 1.14 gives V = 653.76 um (1,362 sites) and H = 1039.50 um (275
-# rows), a die of 2928.96 by 3337.74 um. Placement then measured 1,830,000 um2
-# of cells over 3,782,000 um2 of rows (48.4%). For a new netlist, scale the cell
-# area, solve the same two equations, set the two arms here and redo the power
-# sources in signoff/ftrk.toml, which follow the die outline.
-export TOP_ARM_WIDTH = 653.76
-export TOP_ARM_HEIGHT = 1039.50
+# floorplan of the earlier netlist), so the cross must be 3,839,000 um2. With
+# lanes of 1137.60 by 1134.00 um and a 30.24 um south corridor, a vertical arm V
+# wide and a horizontal arm H tall give a die of (2275.20 + V) by
+# (2298.24 + H) um and a cross of 2275.20 (30.24 + H) + V (2298.24 + H) um2.
+# Holding the die's aspect at the plan's 1.14 gives V = 534.24 um (1,113 sites)
+# and H = 903.42 um (239 rows), a die of 2809.44 by 3201.66 um. For a new
+# netlist, scale the cell area, solve the same two equations, set the two arms
+# here and redo the power sources in signoff/ftrk.toml with
+# scripts/power_sources.py.
+export TOP_ARM_WIDTH = 534.24
+export TOP_ARM_HEIGHT = 903.42
 export TOP_CORRIDOR = 30.24
 LANE_WIDTH = 1137.60
 LANE_HEIGHT = 1134.00
