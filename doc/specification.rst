@@ -1,7 +1,7 @@
 Specification
 =============
 
-``ftrk`` is the feature tracker of a lander's terrain-relative navigation ASIC. It takes 8-bit frames 512 pixels wide and 128 to 512 rows tall on an AXI4-Stream input and finds up to 128 Harris corners in each frame. Four lanes track each frame's corners back into the previous frame with pyramidal Lucas-Kanade, reading both frames from an external frame store over a 64-bit AXI4 read port. A RANSAC unit then fits a homography to the correspondences, and the block sends correspondences, inlier mask and homography out as one packet for each tracking round. The block is built in IHP SG13G2 for a core clock of 117.6 MHz (8.5 ns) and holds about 80,000 cells and 18 SRAMs.
+``ftrk`` is the feature tracker of a lander's terrain-relative navigation ASIC. It takes 8-bit frames 512 pixels wide and 128 to 512 rows tall on an AXI4-Stream input and finds up to 128 Harris corners in each frame. Four lanes track each frame's corners back into the previous frame with pyramidal Lucas-Kanade, reading both frames from an external frame store over a 64-bit AXI4 read port. A RANSAC unit then fits a homography to the correspondences, and the block sends correspondences, inlier mask and homography out as one packet for each tracking round. The block is built in IHP SG13G2 for a core clock of 117.6 MHz (8.5 ns) and holds 18 SRAMs. The plan's 80,000 cells became about 178,000 at synthesis (see Levels and names).
 
 Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against.
 
@@ -18,15 +18,15 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells (synthesised, plan in brackets)
    * - Top
      - ``ftrk``
      - 1
-     - 16,000 of its own
+     - 61,659 of its own (16,000)
    * - Lane
      - ``ftrk_lane``
      - ``u_lane0`` (southwest, R0), ``u_lane1`` (northwest, MX), ``u_lane2`` (northeast, R180), ``u_lane3`` (southeast, MY)
-     - 16,000 each
+     - 29,070 each (16,000)
 
 The lane is hardened once and placed four times. The mirrored orientations turn its pin edge towards the die centre in each quadrant. The top is implemented with the four lanes as macros, and the sign-off names are the module names. Flat timing across both levels is checked by the project's own script.
 
@@ -101,7 +101,7 @@ The fetch engine (``ftrk_fetch``) reads the round's features from the table and 
 
 The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. Window rows are fetched in the order the first iteration reads them, starting with the row pair that holds the patch's first row. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
 
-Level-switch reads go ahead of prefetches. The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+Level-switch reads go ahead of prefetches. The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of six entries of four writes in the fetch engine, where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. This replaced a shared pool reserved at request time, which kept ``m_axi_rready`` high but cost 6,768 flops. With the write pacing of the interface, a lane receives a window row every 10 cycles while its warp can use one every 8, so the first iteration after a level switch waits for rows. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
 
 Units and memories
 ~~~~~~~~~~~~~~~~~~
@@ -378,9 +378,9 @@ Every lane output is driven by a flop, and each lane input reaches a flop throug
 Floorplan
 ---------
 
-The die is about 2,220 um wide and 2,530 um tall (aspect 1.14). The lanes sit in the quadrants, each about 980 um square, and the cross between them holds the top's logic and SRAMs. The width is two lanes and a 260 um vertical arm, and the height is two lanes, a 540 um horizontal arm and a 30 um clock corridor along the south edge. The sizes and utilizations in this section are the plan's until synthesis and placement report the cell areas.
+The die is 2,809.44 um wide and 3,201.66 um tall (aspect 1.14). The lanes sit in the quadrants, each 1,137.60 x 1,134.00 um, and the cross between them holds the top's logic and SRAMs. The width is two lanes and a 534.24 um vertical arm, and the height is two lanes, a 903.42 um horizontal arm and a 30.24 um clock corridor along the south edge. The plan had 980 um lanes and arms of 260 um and 540 um, sized for 16,000 cells at each level. Synthesis gave 29,070 logic cells in the lane and 61,659 in the top, so both were sized again from the synthesised area. The derivations are in ``flow/lane/config.mk`` and ``flow/top/config.mk``, and the runs that measured them in ``runs/``.
 
-Utilization is the standard-cell area, fill excluded, over the core area not covered by SRAMs and their halos, on the final layout. In the lane it is 52%. The three row SRAMs cover 265,400 um² of the lane's 960,400 um², which at 52% leaves room for about 361,000 um² of cells, 22.6 um² for each of the 16,000 planned cells. If the first synthesis finds the lane far from 16,000 cells, the lane size is corrected. The top's 16,000 cells use about 35% of the roughly 1,024,000 um² that the cross leaves beside its SRAMs, because the cross is sized by the lanes and the SRAM rows rather than by the top's logic.
+Utilization is the standard-cell area, fill excluded, over the core area not covered by SRAMs and their halos, on the final layout. In the lane it is 52%. The lane's 389,700 um² of synthesised cells grow by 21% with scan flops and placement repair (measured) and by about 8% more with the clock tree, hold cells and repair, to about 508,500 um². At 52% that needs 977,800 um² of rows, and the three SRAMs with their 10 um halos block 284,400 um² more, which gives the 1,128 x 1,126 um core. The lane places at 48.0%. The top's cross is derived in the same way from its 1,080,000 um² of synthesised cells and places at 47.3%.
 
 .. list-table::
    :header-rows: 1
@@ -390,19 +390,19 @@ Utilization is the standard-cell area, fill excluded, over the core area not cov
      - Size
      - Contents
    * - West half of the horizontal arm
-     - 540 x 980 um
-     - Detection. The pixel line SRAM is rotated (R90) at the west end across both rows. One tensor line SRAM is in the north row and one in the south row, pins facing the logic strip between them. Each row needs about 905 um plus halos. Pixel, ring and test pins on the west edge, above and below the pixel line SRAM.
+     - 903 x 1,138 um
+     - Detection. The pixel line SRAM is rotated (R90) at the west end, between the two rows. One tensor line SRAM is in the north row and one in the south row, pins facing the logic strip between them. Each row needs about 905 um plus halos. Pixel, ring and test pins on the west edge, above and below the pixel line SRAM.
    * - South vertical arm
-     - 260 um wide
+     - 534 um wide
      - Score line SRAM (R90), Harris scoring, relays of the south lanes' buses, clock trunk.
    * - Centre
-     - 260 x 540 um
+     - 534 x 903 um
      - H-tree root, feature scheduler, lane bus fan-out. No SRAM, which leaves room for the buses from north to south.
    * - North vertical arm
-     - 260 um wide
+     - 534 um wide
      - AXI read master and row buffers. AXI pins at its north end.
    * - East half of the horizontal arm
-     - 540 x 980 um
+     - 903 x 1,138 um
      - RANSAC, correspondence table, solver scratch, result formatter. Result pins at its east end.
    * - South corridor
      - 30 um tall

@@ -50,3 +50,47 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_1`
+   * - top-place-2
+     - e27e661
+     - ftrk
+     - detailed placement
+     - -0.154
+     - -1.477
+     - -0.469
+     - not run
+     - not run
+     - 1,360,600 (synthesis)
+     - :doc:`top_place_2`
+   * - top-place-3
+     - 17d1f5b
+     - ftrk
+     - detailed placement
+     - +0.101
+     - 0
+     - -0.626
+     - not run
+     - not run
+     - 1,419,445 (placed)
+     - :doc:`top_place_3`
+   * - bench-1
+     - 95aa0ce
+     - ftrk
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench_1`
+   * - mutants-2
+     - 95aa0ce
+     - ftrk, ftrk_lane
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_2`
