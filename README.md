@@ -10,8 +10,8 @@ The design is **not signed off**. It has been taken through placement at both le
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed setup at the slow corner, `func` (within 5% of 8.5 ns) | WNS no worse than -0.43 ns | lane +0.054 ns, TNS 0; top see `runs/` | lane-place-1, top-place-3 |
-| Placed setup, `shift` (40 ns) | met | lane +2.559 ns; top see `runs/` | lane-place-1, top-place-3 |
+| Placed setup at the slow corner, `func` (within 5% of 8.5 ns) | WNS no worse than -0.43 ns | lane +0.054 ns, TNS 0; top +0.101 ns, TNS 0 | lane-place-1, top-place-3 |
+| Placed setup, `shift` | met | lane +2.559 ns; top -0.181 ns (test-mode reset fan-out, before any reset tree) | lane-place-1, top-place-3 |
 | Round of 128 features | under 90,000 cycles | 89,316 | bench `+test=workload`, commit 95aa0ce |
 | Longest feature | at most 2,800 cycles | **3,250 (missed)** | bench `+test=workload`, commit 95aa0ce |
 | Iteration beyond streaming the patch | at most 32 cycles | 29 | bench `+test=workload`, commit 95aa0ce |
