@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Findings R1 to R10 are those of the design review of the plan. The decisions taken since then were reviewed in the same way, and their findings are S1 to S6. Each row gives the failing case, its severity, the fix now in the design and the test or run that covers it. Bench runs are named by their plusargs (for example ``+test=workload``), and the decisions themselves are described in :doc:`specification`.
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Findings R1 to R10 are those of the design review of the plan. The decisions taken since then were reviewed in the same way, and their findings are S1 to S6. The changes that followed the first synthesis (cell counts, lane and cross sizes, the fetch engine's back-pressure and the iteration counter) were reviewed once more, and their findings are C1 to C6. Each row gives the failing case, its severity, the fix now in the design and the test or run that covers it. Bench runs are named by their plusargs (for example ``+test=workload``), and the decisions themselves are described in :doc:`specification`.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,33 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - high
      - 24 outstanding bursts, of which prefetches hold at most 12.
      - ``+test=workload`` at a constant 64-cycle latency, reading ``FIGURE track_cycles``
+   * - C1
+     - After the cross was sized for 61,659 cells, the placed top has empty squares up to 165 um between lanes (above the pixel line SRAM under ``u_lane1``, below it above ``u_lane0``, east of the table, beside the score and north-arm SRAMs), against the 40 um rule. The floorplan check only asks for one cell in every 100 um of each arm's length, so it passes.
+     - high
+     - The check now measures the largest empty square on a 5 um grid and fails at 165 um on the top-place-3 database. The top's placement density was lowered from 0.55 to 0.49 to spread the logic evenly, which left 50 um. Open until that square is filled.
+     - ``make floorplan-check`` (top-place-4: 50 um)
+   * - C2
+     - The lane's timing view carried a 9.8 ns clock-tree path taken from the unbuffered clock net. A top with ideal clocks subtracted it from every lane output, so the result chain and ``feat_ready`` arrived at -8.2 ns and the top's placement never timed the crossings between lanes.
+     - high
+     - The view script zeroes the clock-tree path while the lane has no tree, and fails if it cannot find it.
+     - top-place-4: ``u_lane0/rout_valid`` now launches at 1.62 ns and reaches ``u_lane1/rin_valid`` at 1.88 ns
+   * - C3
+     - The write pacing (runs of 16, 4 idle cycles) delivers a row pair every 20 cycles while the warp uses one every 16. The first iteration of a level then waits about 40 cycles for rows and lasts about 197 cycles, beyond the 160 of the requirements, and the iteration counter leaves those waits out.
+     - high
+     - Open. ``iteration_overhead_cycles`` (29) measures the loop beyond streaming, and the waits show in ``feature_cycles`` (3,250 against 2,800). The fixes are a faster write rate or starting a level only once its first row pairs are written, with the wait counted in its own status field.
+     - ``+test=workload``, ``FIGURE feature_cycles``
+   * - C4
+     - With ``m_axi_rready`` held low while a lane's buffer is full, a frame store that returns four of a lane's units back to back (legal at up to 64 cycles of latency) stalls the in-order R channel for about 60 cycles, and the other lanes' level-switch data waits behind it. The round measured 684 cycles under its bound at a constant latency only.
+     - medium
+     - Open. The latency is defined from the address handshake to ``rvalid``. The fix is to issue a unit only when the lane's free entries, less those claimed by units in flight, cover it.
+     - ``+test=workload`` with random latency from 2 to 64 cycles
+   * - C5
+     - On the larger die the trunk is about 3.01 mm and each branch 1.29 mm, not 2.4 and 0.9 mm, so the insertion estimate rises from 3.8 ns to 4.4 to 4.7 ns against the 5.1 ns limit.
+     - medium
+     - The specification gives the new lengths and estimate. The H-tree's repeaters are set from them when the tree is built.
+     - Tap arrival report at every corner
+   * - C6
+     - Each side of a crossing between taps now has 2.7 to 2.95 ns of unshared clock path, so the hold margin is up to 0.5 ns, more than the lane's 0.4 ns input budget.
+     - medium
+     - The lane's minimum input delay is -0.5 ns (top-place-4).
+     - Flat hold at the slow and fast corners with the propagated tree

@@ -497,7 +497,7 @@ The tracker counts start-of-frame markers from reset. Frame *f* (the first marke
      - 128
      - rows / 4
 
-Pixel (*x*, *y*) of level *L* lies at base + offset + *y* width + *x*. Level *L* + 1 is made from level *L* as the rounded mean of each 2 x 2 block, (a + b + c + d + 2) >> 2. The pyramid of frame *f* must be complete ``start_delay`` cycles after frame *f* ends. Read latency must not exceed 64 cycles for the cycle budgets to hold. Frame *f* + 3 must not be written before round *f* has ended, which at 128 rows needs ``start_delay`` + 90,000 cycles to be less than two frame times.
+Pixel (*x*, *y*) of level *L* lies at base + offset + *y* width + *x*. Level *L* + 1 is made from level *L* as the rounded mean of each 2 x 2 block, (a + b + c + d + 2) >> 2. The pyramid of frame *f* must be complete ``start_delay`` cycles after frame *f* ends. Read latency, from the address handshake to the first ``m_axi_rvalid`` of the burst, must not exceed 64 cycles for the cycle budgets to hold. Frame *f* + 3 must not be written before round *f* has ended, which at 128 rows needs ``start_delay`` + 90,000 cycles to be less than two frame times.
 
 Detection writes frame N's features into one table slot. When frame N ends (``pix_tlast`` of its last row) and the tracker is idle and enabled, the slots swap and round N starts ``start_delay`` cycles later, taking templates from frame N and windows from frame N-1. If the tracker is busy, or frame N is the first since reset, there is no round for it and, where the tracker was busy, ``overruns`` counts it.
 

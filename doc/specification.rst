@@ -365,10 +365,12 @@ Clock insertion and skew
 
 The flat skew is the sum of the lane skew, the tap spread and the top branch's offset. The trunk spends more than a third of the insertion budget before the tree branches, and it drives no sink on the way.
 
+The budgets above are the plan's, for 980 um lanes and a 2,220 x 2,530 um die. On the die that synthesis gave (2,809.44 x 3,201.66 um) the trunk is about 3.01 mm and each branch about 1.29 mm, and the farthest lane register is about 1,705 um from the lane's clock pin. At the plan's own rates that is about 1.75 ns for the trunk, 0.86 ns for a branch and 1.8 to 2.1 ns inside a lane, or 4.4 to 4.7 ns of insertion against the 5.1 ns limit. These are estimates until the tree is built.
+
 Hold across lane taps
 ~~~~~~~~~~~~~~~~~~~~~
 
-The window buses, the level commands and the result chain cross between taps. On such a path about 2.4 ns of clock path on each side is not common to the two ends. The fast-corner hold margin it needs is the 0.15 ns tap spread, 0.05 ns of hold uncertainty and 5% of the unshared clock paths (about 0.24 ns), or about 0.4 ns. The lane's minimum input delay budgets this figure, and the top adds delay beside the receiving pins where a path lacks it. Hold buffers must stay under 10% of the cell area.
+The window buses, the level commands and the result chain cross between taps. On the enlarged cross about 2.7 to 2.95 ns of clock path on each side is not common to the two ends (a 1.29 mm branch and the lane's own tree). The hold margin it needs is the 0.15 ns tap spread, 0.05 ns of hold uncertainty and 5% of the unshared clock paths (up to 0.30 ns), or 0.5 ns. The lane's minimum input delay budgets this figure, and the top adds delay beside the receiving pins where a path lacks it. Hold buffers must stay under 10% of the cell area.
 
 Lane ports
 ~~~~~~~~~~
@@ -415,7 +417,7 @@ In the lane, the even and odd row SRAMs sit side by side along the edge that fac
 Clocking
 --------
 
-``clk`` is distributed by a scripted H-tree on Metal5 (horizontal) and TopMetal1 (vertical), with non-default width and spacing. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line 1,280 um above the south edge. The trunk is then about 1,110 um along the corridor and 1,265 um up the arm (2.4 mm), and each branch runs about 760 um along an arm and 130 um across it to its tap (0.9 mm). Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
+``clk`` is distributed by a scripted H-tree on Metal5 (horizontal) and TopMetal1 (vertical), with non-default width and spacing. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at about (1,405, 1,616) um. The trunk is then about 1,405 um along the corridor and 1,601 um up the arm (3.01 mm), and each branch about 1,019 um along an arm and 267 um across it to its tap (1.29 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
 
 The top's registers and SRAMs are served by a separate branch from the root, built by the tree builder and delayed so that it arrives with the lanes' median register arrival. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps and the insertion at the port registers.
 
@@ -477,7 +479,7 @@ Known hazards
    * - SRAM reads leave under 1 ns of slack, and SRAM input hold is up to 1 ns at the slow corner.
      - Read data registered in the wrappers at the macro pins, and delay cells on driven inputs.
    * - Window buses, commands and the result chain cross between lane taps, where OCV on unshared branches can cause hold failures at the fast corner.
-     - The lane's 0.4 ns input hold budget, delay added at the top, and the flat hold check at the fast corner.
+     - The lane's 0.5 ns input hold budget, delay added at the top, and the flat hold check at the fast corner.
    * - The read port must stay about 80% busy through a round.
      - 24 outstanding bursts with 12 for prefetch, row buffers that pair even and odd rows, and level-switch reads ahead of prefetches.
    * - Four lanes switching levels together ask for twice the port's bandwidth.

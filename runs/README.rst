@@ -94,3 +94,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_2`
+   * - top-place-4
+     - (this commit)
+     - ftrk, ftrk_lane
+     - detailed placement
+     - +0.163
+     - 0
+     - -0.558
+     - not run
+     - not run
+     - 1,421,855 (placed)
+     - :doc:`top_place_4`

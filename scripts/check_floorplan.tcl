@@ -166,34 +166,60 @@ if {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $low $high]
 }
 
-# Channels: every 100 um stretch of the arms between the lanes holds top cells, so no plain channel is wider than the 40 um allowed
+# Channels: the largest square between the lanes that holds no cell, SRAM or halo is at most 40 um
 if {$level eq "top"} {
-  set lane0 [[$block findInst u_lane0] getBBox]
-  set lane2 [[$block findInst u_lane2] getBBox]
-  set step [expr {100 * [$block getDbUnitsPerMicron]}]
-  set filled [dict create]
+  set dbu [$block getDbUnitsPerMicron]
+  set pitch [expr {5 * $dbu}]
+  set halo_dbu [expr {round([setting TOP_SRAM_HALO] * $dbu)}]
+  set columns [expr {([$die xMax] - [$die xMin] + $pitch - 1) / $pitch}]
+  set rows [expr {([$die yMax] - [$die yMin] + $pitch - 1) / $pitch}]
+
+  # Mark every 5 um tile that a cell, a lane or an SRAM with its halo touches
+  array set used {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
+    set box [$inst getBBox]
+    set grow 0
+    if {[[$inst getMaster] isBlock] && ![string match u_lane* [$inst getName]]} {
+      set grow $halo_dbu
     }
-    set cell [$inst getBBox]
-    if {[$cell xMin] >= [$lane0 xMax] && [$cell xMin] < [$lane2 xMin]} {
-      dict set filled vertical [expr {[$cell yMin] / $step}] 1
-    }
-    if {[$cell yMin] >= [$lane0 yMax] && [$cell yMin] < [$lane2 yMin]} {
-      dict set filled horizontal [expr {[$cell xMin] / $step}] 1
-    }
-  }
-  foreach {arm length} [list vertical [$die yMax] horizontal [$die xMax]] {
-    set empty 0
-    for {set i 0} {$i < $length / $step} {incr i} {
-      if {![dict exists $filled $arm $i]} {
-        incr empty
+    set x0 [expr {max(0, ([$box xMin] - $grow - [$die xMin]) / $pitch)}]
+    set x1 [expr {min($columns - 1, ([$box xMax] + $grow - [$die xMin] - 1) / $pitch)}]
+    set y0 [expr {max(0, ([$box yMin] - $grow - [$die yMin]) / $pitch)}]
+    set y1 [expr {min($rows - 1, ([$box yMax] + $grow - [$die yMin] - 1) / $pitch)}]
+    for {set y $y0} {$y <= $y1} {incr y} {
+      for {set x $x0} {$x <= $x1} {incr x} {
+        set used($x,$y) 1
       }
     }
-    if {$empty > 0} {
-      fail "$empty stretches of 100 um along the $arm arm hold no top cells"
+  }
+
+  # Find the largest empty square of tiles, row by row
+  set largest 0
+  set corner {0 0}
+  set previous [lrepeat $columns 0]
+  for {set y 0} {$y < $rows} {incr y} {
+    set current [lrepeat $columns 0]
+    for {set x 0} {$x < $columns} {incr x} {
+      if {[info exists used($x,$y)]} {
+        continue
+      }
+      set side 1
+      if {$x > 0 && $y > 0} {
+        set side [expr {1 + min([lindex $previous $x], [lindex $previous [expr {$x - 1}]], [lindex $current [expr {$x - 1}]])}]
+      }
+      lset current $x $side
+      if {$side > $largest} {
+        set largest $side
+        set corner [list $x $y]
+      }
     }
+    set previous $current
+  }
+  set largest_um [expr {$largest * 5}]
+  lassign $corner x y
+  puts [format "check_floorplan: largest empty square %d um, ending at (%d, %d) um" $largest_um [expr {($x + 1) * 5}] [expr {($y + 1) * 5}]]
+  if {$largest_um > 40} {
+    fail "an empty square of $largest_um um between the lanes, more than the 40 um allowed"
   }
 }
 

@@ -34,7 +34,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Port budgets of the lane, which give the top at least 5 ns of each core crossing
 [[timing.port]]
 name = "*"
-input_ns = [-0.4, 5.0]
+input_ns = [-0.5, 5.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10

@@ -21,6 +21,25 @@ set_clock_latency -source 0 [all_clocks]
 # Write the timing view, and the physical view once
 write_timing_model -library_name ftrk_lane_$corner -cell_name ftrk_lane $view_dir/ftrk_lane_$corner.lib
 puts "abstract: wrote $view_dir/ftrk_lane_$corner.lib"
+
+# Zero the clock-tree path of a lane without a tree. The model takes it from the
+# unbuffered clock net (about 9.8 ns), and a top with ideal clocks subtracts it
+# from every lane output, so the crossings between lanes would not be timed.
+if {[llength [get_cells -quiet -hierarchical cts*]] == 0} {
+  set view_file $view_dir/ftrk_lane_$corner.lib
+  set channel [open $view_file]
+  set text [read $channel]
+  close $channel
+  set pattern {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}
+  set count [regsub -all $pattern $text {\10.00000\20.00000} text]
+  if {$count != 2} {
+    error "abstract: expected two clock-tree paths in $view_file, found $count"
+  }
+  set channel [open $view_file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "abstract: zeroed the clock-tree path of $count clocks, since the lane has no tree yet"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/ftrk_lane.lef
   puts "abstract: wrote $view_dir/ftrk_lane.lef"

@@ -52,8 +52,9 @@ set_input_delay {*}$core -max 5.0 $core_inputs
 set_output_delay {*}$core -max 5.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
-# Allow inputs 0.4 ns before the mean arrival, for the spread between clock taps and OCV on unshared branches
-set_input_delay {*}$core -min -0.4 $core_inputs
+# Allow inputs 0.5 ns before the mean arrival: 0.15 ns of tap spread, 0.05 ns of uncertainty
+# and 5% OCV on up to 6 ns of unshared clock path across the larger cross
+set_input_delay {*}$core -min -0.5 $core_inputs
 
 # Ring interface and the ring scan chain
 set ring_inputs [get_ports {ring_din[*] ring_shift ring_update ring_capture scan_in[4]}]

@@ -77,6 +77,9 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/common/repair_place.tcl
 export SCAN_CHAINS = clk {16 17 18 19} cfg_clk {20}
 export SCAN_CHAIN_ENDS = 20 u_lane0/scan_in[4]
-export PLACE_DENSITY = 0.55
+# Spread the cells evenly over the cross. At 0.55 against 47% utilization the placer
+# packed the logic and left empty squares of up to 165 um at the arm ends, against
+# the 40 um allowed between lanes.
+export PLACE_DENSITY = 0.49
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -10,14 +10,14 @@ The design is **not signed off**. It has been taken through placement at both le
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed setup at the slow corner, `func` (within 5% of 8.5 ns) | WNS no worse than -0.43 ns | lane +0.054 ns, TNS 0; top +0.101 ns, TNS 0 | lane-place-1, top-place-3 |
-| Placed setup, `shift` | met | lane +2.559 ns; top -0.181 ns (test-mode reset fan-out, before any reset tree) | lane-place-1, top-place-3 |
+| Placed setup at the slow corner, `func` (within 5% of 8.5 ns) | WNS no worse than -0.43 ns | lane +0.054 ns, TNS 0; top +0.163 ns, TNS 0 | top-place-4 |
+| Placed setup, `shift` | met | lane +2.559 ns; top +0.041 ns | top-place-4 |
 | Round of 128 features | under 90,000 cycles | 89,316 | bench `+test=workload`, commit 95aa0ce |
 | Longest feature | at most 2,800 cycles | **3,250 (missed)** | bench `+test=workload`, commit 95aa0ce |
-| Iteration beyond streaming the patch | at most 32 cycles | 29 | bench `+test=workload`, commit 95aa0ce |
-| Lane utilization on the final layout | 52% | 48.0% at placement (final layout not built) | lane-place-1 |
-| Outline aspect | 1.0 to 1.2 | 1.14 (2809.44 x 3201.66 um) | top-place-3 |
-| Plain channels between lanes | at most 40 um | held by `scripts/check_floorplan.tcl` | top-place-3 |
+| Iteration beyond streaming the patch | at most 32 cycles | 29, not counting waits for rows (first iterations wait about 40 more, review C3) | bench `+test=workload`, commit 95aa0ce |
+| Lane utilization on the final layout | 52% | 48.0% at placement (final layout not built) | top-place-4 |
+| Outline aspect | 1.0 to 1.2 | 1.14 (2809.44 x 3201.66 um) | top-place-4 |
+| Plain channels between lanes | at most 40 um | **largest empty square 50 um (165 um before the even spread)** | top-place-4 |
 | Lane cells (plan) | about 16,000 | 29,070 logic cells, 389,735 um2 | lane-place-1 |
 | Top cells (plan; sign-off ceiling 48,000) | about 16,000 | **61,659 (over the ceiling)** | top synthesis, commit 95aa0ce |
 | Mutants caught | 26 of 30, 14 of 20 control | top 21 of 30, lane 22 of 30 | mutants-2 |
@@ -54,4 +54,6 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 - The top's own logic is 61,659 cells, over the sign-off ceiling of 48,000 and far from the plan's 16,000. The fetch engine (about 24,500 cells) and RANSAC (about 15,000) are the largest units. The plan's cell counts and floorplan were corrected to the synthesised sizes.
 - Mutants: the bench catches 21 of 30 at the top and 22 of 30 at the lane, against 26. The survivors and the reason each stays are in `runs/mutants_2.rst`.
 - The bench's workload run has five frames, where the review asked for eight, and measures RANSAC at 16 hypotheses, not 64.
+- The placed top leaves one empty square of 50 um at the east end of the east arm against the 40 um rule, so `make floorplan-check` fails on the top (design review C1).
+- The first iteration of each level waits about 40 cycles for window rows because the write pacing delivers a row pair every 20 cycles (C3), and `m_axi_rready` back-pressure has not been measured at random read latency (C4).
 - Open rows are listed in `signoff/pending`.
