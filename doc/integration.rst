@@ -66,7 +66,7 @@ The first frame after ``rst_n`` is frame 0 and gets no round. The first packet i
 Clock and port timing
 ---------------------
 
-``clk`` enters at the southwest corner and reaches the lanes through an H-tree, with an insertion of about 3.8 ns in the plan. The block's port budgets count from the mean clock arrival at its port registers, which is the sign-off convention. The chip must therefore clock the partners of the pixel, AXI and result ports so that their registers see ``clk`` at the block's port-register insertion. The tap arrival report of each build gives that figure at each corner.
+``clk`` enters at the southwest corner and reaches the lanes through an H-tree, with an insertion of about 3.8 ns in the plan and 4.4 to 4.7 ns estimated on the die that synthesis gave (see the specification, Timing budgets). The block's port budgets count from the mean clock arrival at its port registers, which is the sign-off convention. The chip must therefore clock the partners of the pixel, AXI and result ports so that their registers see ``clk`` at the block's port-register insertion. The tap arrival report of each build gives that figure at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ The block's supply is carried on horizontal TopMetal2 straps over the whole die,
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the routed top (``ftrk``) and lane (``ftrk_lane``) into ``build/handoff/``.
+The views below are built from the routed top (``ftrk``) and lane (``ftrk_lane``). The design has not been routed yet, so no make target builds them so far.
 
 .. list-table::
    :header-rows: 1
