@@ -32,7 +32,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with the flow and floorplan checks, and `signoff run --early` on the placed lane and on the synthesised top. Other targets:
+It took 16.5 minutes in a clean clone at commit 4033cb7. It runs the model's self-test, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with the flow and floorplan checks, and `signoff run --early` on the placed lane and on the synthesised top. Other targets:
 
 | Target | What it does |
 |---|---|
