@@ -27,8 +27,8 @@ model-check:
 	python3 model/ftrk_model.py --selftest
 
 ci: model-check
-	signoff run signoff/ftrk.toml --only lock,design,bench,mutants --out build/signoff/ci-ftrk -j $(SIGNOFF_CORES)
-	signoff run signoff/ftrk_lane.toml --only lock,design,bench,mutants --out build/signoff/ci-ftrk_lane -j $(SIGNOFF_CORES)
+	signoff run signoff/ftrk.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-ftrk -j $(SIGNOFF_CORES)
+	signoff run signoff/ftrk_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-ftrk_lane -j $(SIGNOFF_CORES)
 	$(MAKE) ci-flow
 	$(MAKE) early-lane
 	$(MAKE) early-top

@@ -89,7 +89,7 @@ Iteration. The lane holds the position ``(ux, uy)`` in window coordinates, start
 
 5. If ``epsilon`` is not zero, ``|dx| <= epsilon`` and ``|dy| <= epsilon``, the level ends with status ``CONVERGED``. An ``epsilon`` of zero disables convergence, so every level runs ``max_iterations`` iterations. Otherwise, after ``max_iterations`` iterations it ends with status ``ITER_LIMIT``, and else the next iteration starts at step 1.
 
-A level that ends with ``LEFT_WINDOW`` in step 1 of a later iteration returns the position that failed the test, and that iteration is not counted. The result carries the final ``(ux, uy)``, and the top turns it into level coordinates, ``qx = ux + 64 wx``. Start and result positions travel in 12-bit two's complement fields, so a value outside -2048 to 2047 wraps.
+A level that ends with ``LEFT_WINDOW`` in step 1 of a later iteration returns the position that failed the test, and that iteration is not counted. The result carries the final ``(ux, uy)``, and the top turns it into level coordinates, ``qx = ux + 64 wx``. Start positions travel in the command's 12-bit two's complement fields, and the fetch engine saturates a start outside -2048 to 2047 to the nearer end of that range, in x and y separately. A saturated start lies outside the window, so its level ends with ``LEFT_WINDOW`` in step 1 of the first iteration. Result positions travel in 12-bit two's complement fields as well, and a result outside -2048 to 2047 wraps.
 
 The factor 2 in step 4 comes from the central differences, which are twice the gradient. The 6 fractional bits of the warp weights are the requirements' figure. The reference document (Requicha, *Digital Filtering Techniques for Broadband Beamforming*, section 1.2) treats a fractional shift as an FIR interpolation whose order is chosen to meet magnitude and phase tolerances, and bilinear interpolation is its two-tap case. It does not state a coefficient width. A 6-bit weight places the sample point within 1/128 pixel of its true place, below the 1/64 pixel step of the result.
 

@@ -188,7 +188,7 @@ Level command
      - Zero.
    * - 23:12
      - ``start_x``
-     - Start position of the patch's top-left pixel in window coordinates, signed, 6 fractional bits.
+     - Start position of the patch's top-left pixel in window coordinates, signed, 6 fractional bits. The fetch engine saturates a start outside -2048 to 2047 to the nearer end.
    * - 35:24
      - ``start_y``
      - The same for y.

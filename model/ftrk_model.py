@@ -42,6 +42,10 @@ def wrap(value, bits):
     return value
 
 
+def saturate(value, bits):
+    return clamp(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
 def wrap40(value):
     return wrap(value, 40)
 
@@ -340,9 +344,9 @@ def track_feature(x, y, levels_n, levels_prev, rows, lane, error_rule=None):
             py += 2 * (qy - 64 * ((y >> (level + 1)) - 8))
         wx, wy = window_origin(px, py, level, rows)
 
-        # Wrap the start to the command field
-        start_x = wrap(px - 64 * wx, 12)
-        start_y = wrap(py - 64 * wy, 12)
+        # Saturate the start to the command field
+        start_x = saturate(px - 64 * wx, 12)
+        start_y = saturate(py - 64 * wy, 12)
 
         template = block(levels_n[level], fx - 9, fy - 9, 18)
         window = block(levels_prev[level], wx, wy, 32)
@@ -597,6 +601,8 @@ def selftest():
     check("trunc division and 40-bit wrap",
           trunc_div(-7, 2) == -3 and trunc_div(7, -2) == -3 and trunc_div(-7, -2) == 3
           and wrap40(1 << 39) == -(1 << 39) and wrap40(-1) == -1 and lfsr_step(1) == 0xB400)
+    check("12-bit saturation", saturate(-3262, 12) == -2048 and saturate(4158, 12) == 2047
+          and saturate(-2048, 12) == -2048 and saturate(2047, 12) == 2047 and saturate(-5, 12) == -5)
 
     # Check the pyramid rounding
     plane = [[1, 2, 3, 5], [4, 4, 0, 0]]

@@ -320,10 +320,30 @@ def paint_blocks(frame, blocks):
             frame[row][max(left, 0):min(left + width, model.WIDTH)] = [value] * span
 
 
-# Find blocks of frame N-1 that throw a faint corner out past the command field.
-# The RTL saturates a start beyond the field where the model wraps it, so accept only
-# starts that lie outside the window either way.
-def throw_corner(levels_n, rows, x, y, side, lane, rng, tries=4000):
+# A start from -4096 to -3073 or from 4096 to 5119 would wrap into the window, 0 to 1023,
+# so only saturation ends such a level with LEFT_WINDOW.
+def wraps_inside(value, side):
+    low = -4096 if side < 0 else 4096
+    return low <= value < low + 1024
+
+
+# Track with the start wrapped instead of saturated, the rule the RTL does not follow.
+# Corners thrown below the field are kept only if this rule would still track them,
+# so that a model or RTL that wraps the start fails the bench.
+def track_wrapped(*arguments):
+    saturate = model.saturate
+    model.saturate = model.wrap
+    try:
+        return model.track_feature(*arguments)
+    finally:
+        model.saturate = saturate
+
+
+# Find blocks of frame N-1 that throw a faint corner past the command field on the given
+# axes and leave any other axis inside the window. Below the field the start must be one
+# that a wrap would put back inside the window. Above it no start can be, because the
+# coarser level's 12-bit result and the window clamp keep every start within -3584 to 2622.
+def throw_corner(levels_n, base, rows, x, y, axes, side, lane, rng, tries=4000):
     for _ in range(tries):
         blocks = []
         for n in range(rng.randint(1, 4)):
@@ -331,15 +351,24 @@ def throw_corner(levels_n, rows, x, y, side, lane, rng, tries=4000):
             height = rng.randint(2, 30)
             blocks.append((x + rng.randint(-24, 8), y + rng.randint(-24, 8), width, height,
                            255 if n == 0 else rng.choice((0, 255))))
-        frame = [[60] * model.WIDTH for _ in range(rows)]
+        frame = [list(line) for line in base]
         paint_blocks(frame, blocks)
-        status, _, _, trace = model.track_feature(x, y, levels_n, model.pyramid(frame, rows), rows, lane)
-        starts = full_starts(trace, x, y)
-        for (level, _, iterations, _, _, start_x, start_y, _, _), (full_x, full_y) in zip(trace, starts):
-            beyond = side * full_x > 2047 + (side < 0) and side * full_y > 2047 + (side < 0)
-            outside = not (0 <= start_x < 1024 and 0 <= start_y < 1024)
-            if beyond and outside and status == model.LEFT_WINDOW and iterations == 0:
-                return blocks, level, (full_x, full_y)
+        levels_prev = model.pyramid(frame, rows)
+        status, _, _, trace = model.track_feature(x, y, levels_n, levels_prev, rows, lane)
+        level, _, iterations, _, _, start_x, start_y, _, _ = trace[-1]
+        full = full_starts(trace, x, y)[-1]
+        if status != model.LEFT_WINDOW or iterations != 0:
+            continue
+        thrown = all(side * full[axis] > 2047 + (side < 0) for axis in axes)
+        inside = all(0 <= (start_x, start_y)[axis] < 1024 for axis in (0, 1) if axis not in axes)
+        if not (thrown and inside):
+            continue
+        if side > 0:
+            return blocks, level, full, None
+        if all(wraps_inside(full[axis], side) for axis in axes):
+            wrapped = track_wrapped(x, y, levels_n, levels_prev, rows, lane)
+            if wrapped[0] in (model.CONVERGED, model.ITER_LIMIT):
+                return blocks, level, full, wrapped
     raise CaseError(f"no blocks throw the corner at {(x, y)} past the command field")
 
 
@@ -347,36 +376,64 @@ def extremes():
     rows = 128
     cfg = model.Config(rows=rows, corner_threshold=1, det_min=0, epsilon=1, max_iterations=0, seed=0,
                        hypotheses=8, max_draws=255, pivot_min=1)
-    faint = [((43, 43), -1), ((467, 83), 1)]
+    faint = [((43, 64), (0,), -1), ((400, 43), (1,), -1), ((467, 83), (0, 1), 1)]
     strong = [(150, 52), (210, 76), (240, 62), (270, 48), (330, 68)]
+    lane = cfg.lane_settings()
 
-    # Place one-pixel corners near two opposite corners of the frame, and dots that move by a pixel
+    # Place one-pixel corners near the left, top and bottom right of the frame, and dots that move by a pixel
     frame_n = [[60] * model.WIDTH for _ in range(rows)]
     frame_prev = [[60] * model.WIDTH for _ in range(rows)]
-    for (x, y), _ in faint:
+    for (x, y), _, _ in faint:
         frame_n[y][x] = 160
     for x, y in strong:
         for row in range(y - 1, y + 2):
             frame_n[row][x - 1:x + 2] = [230] * 3
             frame_prev[row + 1][x - 2:x + 1] = [230] * 3
 
-    # Throw each faint corner outward, toward the corner of the frame it lies near
+    # Throw each faint corner outward over the blocks already placed
     levels_n = model.pyramid(frame_n, rows)
     rng = random.Random(17)
-    for (x, y), side in faint:
-        blocks, level, start = throw_corner(levels_n, rows, x, y, side, cfg.lane_settings(), rng)
-        print(f"    corner at {(x, y)} starts level {level} at {start}, beyond the 12-bit field", flush=True)
+    for (x, y), axes, side in faint:
+        blocks, level, start, wrapped = throw_corner(levels_n, frame_prev, rows, x, y, axes, side, lane, rng)
         paint_blocks(frame_prev, blocks)
+        names = " and ".join("xy"[axis] for axis in axes)
+        if wrapped is None:
+            print(f"    corner at {(x, y)} starts level {level} at {start}, {names} beyond the field "
+                  f"and outside the window whether wrapped or saturated", flush=True)
+        else:
+            print(f"    corner at {(x, y)} starts level {level} at {start}, {names} saturated to -2048 "
+                  f"where a wrap gives {model.wrap(start[axes[0]], 12)} and would track it as "
+                  f"{STATUS_NAMES[wrapped[0]]} to ({wrapped[1] / 64:.2f}, {wrapped[2] / 64:.2f})", flush=True)
 
     frames = [frame_prev, frame_n]
     packets, summaries = run_rounds(rows, frames, cfg)
     entries = summaries[0]["entries"]
     traces = summaries[0]["traces"]
-    for (x, y), side in faint:
+
+    # Count the round's level starts that a wrap would put inside the window
+    counts = Counter()
+    for entry, trace in zip(entries, traces):
+        for full in full_starts(trace, entry[1], entry[2]):
+            for axis in (0, 1):
+                for side in (-1, 1):
+                    counts[(axis, side)] += wraps_inside(full[axis], side)
+    print("    level starts that a wrap would put inside the window: "
+          + ", ".join(f"{'xy'[axis]} {'below -3072' if side < 0 else 'above 4095'} {counts[(axis, side)]}"
+                      for axis in (0, 1) for side in (-1, 1)), flush=True)
+
+    # Check every corner against the final frames
+    levels_prev = model.pyramid(frame_prev, rows)
+    for (x, y), axes, side in faint:
         index = next(i for i, entry in enumerate(entries) if entry[1:3] == (x, y))
-        full_x, full_y = full_starts(traces[index], x, y)[-1]
-        require(entries[index][0] == model.LEFT_WINDOW and side * full_x > 2047 + (side < 0)
-                and side * full_y > 2047 + (side < 0), f"extremes corner at {(x, y)} is not thrown past the field")
+        full = full_starts(traces[index], x, y)[-1]
+        require(entries[index][0] == model.LEFT_WINDOW and all(side * full[axis] > 2047 + (side < 0) for axis in axes),
+                f"extremes corner at {(x, y)} is not thrown past the field")
+        if side < 0:
+            wrapped = track_wrapped(x, y, levels_n, levels_prev, rows, lane)
+            require(all(wraps_inside(full[axis], side) for axis in axes)
+                    and wrapped[0] in (model.CONVERGED, model.ITER_LIMIT),
+                    f"extremes corner at {(x, y)} does not start where a wrap would track it")
+    require(counts[(0, -1)] > 0 and counts[(1, -1)] > 0, "extremes round has no start that a wrap would put inside the window")
     require(summaries[0]["outcome"]["round_status"] == 0, "extremes round found no homography")
     return rows, frames, cfg, packets, None
 

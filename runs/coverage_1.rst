@@ -73,7 +73,9 @@ The fetch engine saturates a start position outside -2048 to 2047 to the nearest
     BENCH FAIL 1289454.0 ns results: frame 1 (file 1) feature 0: got status 2 x 43 y 43 u 0 v 0, expected status 1 x 43 y 43 u 1790 v 1790
     BENCH FAIL 1289454.0 ns results: frame 1 (file 1): 2 of 135 words differ from the model
 
-The model wraps the start to (834, 834) and tracks the corner, and the RTL ends it with ``LEFT_WINDOW``. The ``extremes`` case keeps to starts that lie outside the window either way, so the bench passes, and the difference stays open until the document or the RTL is changed.
+The model wraps the start to (834, 834) and tracks the corner, and the RTL ends it with ``LEFT_WINDOW``. At the time the ``extremes`` case kept to starts that lie outside the window either way, so the bench passed.
+
+The RTL was kept, since a prediction far outside the window must end as ``LEFT_WINDOW``, and the algorithms document and the model were changed to saturate. Because a level result is a wrapped 12-bit value and the window origin is clamped, every start the fetch engine can form lies between -3584 and 2622, so only -3584 to -3073 can differ. The regenerated ``extremes`` case throws one corner below -3072 in x alone and one in y alone, to level-1 starts of (-3266, 512) and (512, -3266). ``signoff run signoff/ftrk.toml --only bench`` passed all 10 items with the saturating model. The same run with the old wrapping model's expected results failed on both corners (status 2 from the RTL, status 1 expected) with 8 of 135 words different.
 
 Mutants
 -------
