@@ -52,6 +52,10 @@ export LANE_SRAM_HALO = 10.0
 export LANE_PIN_CORNER_OFFSET = 20.0
 export MAKE_TRACKS = flow/common/make_tracks.tcl
 export FASTROUTE_TCL = flow/common/fastroute.tcl
+# Metal3 keeps 70% of its tracks for global routing, not 50%: at 50% the pin edge overflowed
+# by up to 3 tracks a cell over 40 cells, where the port buffers fan out to 300 pins on Metal3
+export METAL3_ADJUSTMENT = 0.3
+export PRE_GLOBAL_ROUTE_TCL = flow/lane/pre_global_route.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export IO_CONSTRAINTS = flow/lane/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/lane/macros.tcl
@@ -78,6 +82,7 @@ export SKIP_BUFFER_REMOVAL = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/common/pre_cts.tcl
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export FLOW_SDC = flow/lane/ftrk_lane.sdc
 

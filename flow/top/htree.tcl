@@ -163,8 +163,10 @@ foreach load $top_loads {
   $load connect $top_net
 }
 
-# Route the tree's own nets wide and spaced on the upper layers
-create_ndr -name htree -width {Metal5 0.40 TopMetal1 3.28} -spacing {Metal5 0.42 TopMetal1 3.28}
+# Route the tree's own nets at twice the width and spacing on Metal5. TopMetal1 keeps its own
+# rule, 1.64 um wide, since a wider rule there needs three of the few tracks between its power
+# straps, and global routing cannot fit it through a single layer of a routing cell.
+create_ndr -name htree -width {Metal5 0.40} -spacing {Metal5 0.42}
 foreach inst $::htree_cells {
   assign_ndr -ndr htree -net [[[$inst findITerm X] getNet] getName]
 }
@@ -245,6 +247,12 @@ if {abs($difference) > $tolerance} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Take the rule off the short stubs into the lane clock pins, whose routing cells beside the
+# lane edge have a track or two left
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  [[[$block findInst $lane] findITerm clk] getNet] setNonDefaultRule NULL
+}
 
 # Report the taps
 foreach pin $tap_pins {

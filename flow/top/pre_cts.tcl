@@ -1,5 +1,7 @@
 # Lockup latches and lane taps ahead of the tree
 
+source flow/common/pre_cts.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
