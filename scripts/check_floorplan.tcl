@@ -383,7 +383,8 @@ proc clock_port {inst} {
   return ""
 }
 # Next element of a chain after a net, through buffers and the hold delay cells of timing repair:
-# a scan output port, a scan flop, or a block's scan input
+# a scan output port, a scan flop, or a block's scan input. Hold repair strings up to eight
+# delay cells and a port buffer ahead of the first flop, so follow up to 32.
 proc chain_step {net depth} {
   foreach out [$net getBTerms] {
     if {[$out getIoType] eq "OUTPUT" && [string match scan_out* [$out getName]]} {
@@ -400,7 +401,7 @@ proc chain_step {net depth} {
       return [list block $iterm]
     }
   }
-  if {$depth < 8} {
+  if {$depth < 32} {
     foreach iterm [next_loads $net] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -446,6 +447,8 @@ foreach bterm [$block getBTerms] {
   if {$ended eq ""} {
     if {$flops > 0} {
       fail "chain from scan_in\[$number\] breaks after $last"
+    } else {
+      fail "chain from scan_in\[$number\] reaches no scan flop"
     }
     continue
   }
