@@ -1,6 +1,6 @@
 # Physical flow: synthesis, floorplan and placement of ftrk_lane and ftrk
 
-.PHONY: synth-lane place-lane abstract-lane final-lane early-lane synth-top place-top final-top early-top ci-flow floorplan-check pictures FORCE
+.PHONY: synth-lane place-lane abstract-lane final-lane early-lane synth-top place-top final-top early-top ci-flow floorplan-check pictures pictures-final FORCE
 
 # Runs repeat exactly with a fixed number of threads and corners
 FLOW_THREADS = 8
@@ -19,7 +19,7 @@ TOP_EARLY_FLOW = $(TOP_FLOW) LANE_VIEWS=$(LANE_WORK)/early
 OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
 
 # Fail a logged step when the tool fails, not only when tee does
-FLOW_TARGETS = synth-lane place-lane abstract-lane final-lane early-lane synth-top place-top final-top early-top ci-flow floorplan-check pictures
+FLOW_TARGETS = synth-lane place-lane abstract-lane final-lane early-lane synth-top place-top final-top early-top ci-flow floorplan-check pictures pictures-final
 $(FLOW_TARGETS): SHELL := /bin/bash
 $(FLOW_TARGETS): .SHELLFLAGS := -o pipefail -ec
 
@@ -213,3 +213,14 @@ $(PICTURES)/ftrk_place.png: $(TOP)/3_place.odb scripts/layout_picture.py $(LANE_
 	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_WORK)/ftrk_place.def -rd lefs=$(subst $(space),$(comma),$(TOP_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
 
 pictures: $(PICTURES)/ftrk_lane_place.png $(PICTURES)/ftrk_place.png
+
+# Pictures of the routed levels, from the flow's final DEF as it stands, without rebuilding it
+$(PICTURES)/ftrk_lane_final.png: $(LANE)/6_final.def scripts/layout_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(LANE)/6_final.def -rd lefs=$(subst $(space),$(comma),$(LANE_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+
+$(PICTURES)/ftrk_final.png: $(TOP)/6_final.def scripts/layout_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP)/6_final.def -rd lefs=$(subst $(space),$(comma),$(subst $(LANE_EARLY),$(LANE_WORK),$(TOP_PICTURE_LEFS))) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+
+pictures-final: $(PICTURES)/ftrk_lane_final.png $(PICTURES)/ftrk_final.png

@@ -59,7 +59,7 @@ proc delay_gate {inst} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_clock"]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
   $clock_pin disconnect

@@ -50,7 +50,7 @@ proc htree_buffer {name x y input} {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_clock"]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::htree_cells $inst
