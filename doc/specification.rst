@@ -3,7 +3,7 @@ Specification
 
 ``ftrk`` is the feature tracker of a lander's terrain-relative navigation ASIC. It takes 8-bit frames 512 pixels wide and 128 to 512 rows tall on an AXI4-Stream input and finds up to 128 Harris corners in each frame. Four lanes track each frame's corners back into the previous frame with pyramidal Lucas-Kanade, reading both frames from an external frame store over a 64-bit AXI4 read port. A RANSAC unit then fits a homography to the correspondences, and the block sends correspondences, inlier mask and homography out as one packet for each tracking round. The block is built in IHP SG13G2 for a core clock of 117.6 MHz (8.5 ns) and holds 18 SRAMs. The plan's 80,000 cells became about 178,000 at synthesis (see Levels and names).
 
-Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against.
+Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against. The RTL is frozen at commit 95aa0ce, the RTL that both levels were taken to GDS and sign-off with. A later change to it needs a reason from a report, a review or a failing test, written in its commit and in the run record.
 
 Design
 ------
@@ -382,7 +382,7 @@ Floorplan
 
 The die is 2,809.44 um wide and 3,201.66 um tall (aspect 1.14). The lanes sit in the quadrants, each 1,137.60 x 1,134.00 um, and the cross between them holds the top's logic and SRAMs. The width is two lanes and a 534.24 um vertical arm, and the height is two lanes, a 903.42 um horizontal arm and a 30.24 um clock corridor along the south edge. The plan had 980 um lanes and arms of 260 um and 540 um, sized for 16,000 cells at each level. Synthesis gave 29,070 logic cells in the lane and 61,659 in the top, so both were sized again from the synthesised area. The derivations are in ``flow/lane/config.mk`` and ``flow/top/config.mk``, and the runs that measured them in ``runs/``.
 
-Utilization is the standard-cell area, fill excluded, over the core area not covered by SRAMs and their halos, on the final layout. In the lane it is 52%. The lane's 389,700 um² of synthesised cells grow by 21% with scan flops and placement repair (measured) and by about 8% more with the clock tree, hold cells and repair, to about 508,500 um². At 52% that needs 977,800 um² of rows, and the three SRAMs with their 10 um halos block 284,400 um² more, which gives the 1,128 x 1,126 um core. The lane places at 48.0%. The top's cross is derived in the same way from its 1,080,000 um² of synthesised cells and places at 47.3%.
+Utilization is the standard-cell area, fill excluded, over the core area not covered by SRAMs and their halos, on the final layout. In the lane it is 52%. The lane's 389,700 um² of synthesised cells grow by 21% with scan flops and placement repair (measured) and by about 8% more with the clock tree, hold cells and repair, to about 508,500 um². At 52% that needs 977,800 um² of rows, and the three SRAMs with their 10 um halos block 284,400 um² more, which gives the 1,128 x 1,126 um core. The lane places at 48.0%. The top's cross is derived in the same way from its 1,080,000 um² of synthesised cells and places at 47.3%. On the routed lane of run lane-signoff-4 the cells take 543,600 um², 55.2% of the 984,800 um² of rows, so the 1,137.60 x 1,134.00 um lane is 3.2 points fuller than the target. A lane of 1,164.22 x 1,160.54 um would hold exactly 52%, and with the same arms and corridor the die would be 2,862.68 x 3,254.74 um (9.32 mm², aspect 1.14). This is the outline stated at RTL freeze. The built layouts keep the smaller die, and the difference is listed as an open item.
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +417,9 @@ In the lane, the even and odd row SRAMs sit side by side along the edge that fac
 Clocking
 --------
 
-``clk`` is distributed by a scripted H-tree on Metal5 (horizontal) and TopMetal1 (vertical), with non-default width and spacing. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at about (1,405, 1,616) um. The trunk is then about 1,405 um along the corridor and 1,601 um up the arm (3.01 mm), and each branch about 1,019 um along an arm and 267 um across it to its tap (1.29 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
+``clk`` is distributed by a scripted H-tree (``flow/top/htree.tcl``) whose nets carry a non-default rule of twice the width and spacing on Metal5. TopMetal1 keeps its own rule, since it is 1.64 um wide at its minimum and a wider rule needs more tracks between the power straps than a routing cell of the global router has, so the router could not place it. The router chooses the layers of the tree's nets, because it takes every clock net from the timer and a clock layer range would hold the whole tree of some 3,900 nets to Metal5 and TopMetal1. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at about (1,405, 1,616) um. The trunk is then about 1,405 um along the corridor and 1,601 um up the arm (3.01 mm), and each branch about 1,019 um along an arm and 267 um across it to its tap (1.29 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
 
-The top's registers and SRAMs are served by a separate branch from the root, built by the tree builder and delayed so that it arrives with the lanes' median register arrival. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps and the insertion at the port registers.
+The top's registers and SRAMs are served by a separate branch from the root, built by the tree builder and delayed so that it arrives with the lanes' mean register arrival. The tree builder leaves the registers behind a clock gate up to 0.8 ns ahead of the free branch, so each clock gate's clock pin is delayed by a chain of buffers until its registers arrive within 80 ps of the free branch's mean (``flow/top/gate_balance.tcl``). This also clocks the gates later, which their enables need. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps and the insertion at the port registers.
 
 ``cfg_clk`` gets an ordinary tree from its pin on the west edge, at both levels.
 

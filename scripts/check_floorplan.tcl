@@ -411,6 +411,13 @@ proc chain_step {net depth} {
           return $found
         }
       }
+      # Pass through a lockup latch ahead of a block's scan input
+      if {[string match sg13g2_dllrq_* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        set found [chain_step [[$inst findITerm Q] getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
     }
   }
   return ""

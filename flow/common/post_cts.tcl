@@ -72,6 +72,11 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   set port_net [odb::dbNet_create $block "${name}output"]
   $bterm disconnect
+
+  # Rename the inner net when it carries the port's name, or the netlist ties both together
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "${name}inner"
+  }
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
