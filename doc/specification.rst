@@ -365,7 +365,7 @@ Clock insertion and skew
 
 The flat skew is the sum of the lane skew, the tap spread and the top branch's offset. The trunk spends more than a third of the insertion budget before the tree branches, and it drives no sink on the way.
 
-The budgets above are the plan's, for 980 um lanes and a 2,220 x 2,530 um die. On the die that synthesis gave (2,809.44 x 3,201.66 um) the trunk is about 3.01 mm and each branch about 1.29 mm, and the farthest lane register is about 1,705 um from the lane's clock pin. At the plan's own rates that is about 1.75 ns for the trunk, 0.86 ns for a branch and 1.8 to 2.1 ns inside a lane, or 4.4 to 4.7 ns of insertion against the 5.1 ns limit. These are estimates until the tree is built.
+The budgets above are the plan's, for 980 um lanes and a 2,220 x 2,530 um die. On the die that synthesis gave (2,809.44 x 3,201.66 um) the trunk is about 3.01 mm and each branch about 1.29 mm, and the farthest lane register is about 1,705 um from the lane's clock pin. At the plan's own rates that is about 1.75 ns for the trunk, 0.86 ns for a branch and 1.8 to 2.1 ns inside a lane, or 4.4 to 4.7 ns of insertion against the 5.1 ns limit. These are estimates until the tree is built. On the built tree, with sign-off's extraction at the slow corner (clock-report-1 in ``runs/``), the taps arrive at 1.831 to 1.864 ns, insertion is 4.249 ns at most, and the flat skew is 0.920 ns, above the 0.6 ns limit, because the top's registers arrive 0.33 ns later on average than the lanes' and spread over 0.71 ns.
 
 Hold across lane taps
 ~~~~~~~~~~~~~~~~~~~~~

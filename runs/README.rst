@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command that decided something. The record named in the last column gives the tool's own lines, the diagnosis and what followed. WNS and TNS are setup slack at the slow corner in ``func`` mode, in ns, with ideal clocks before the clock tree. Hold is the worst hold slack at the same point. Area is standard-cell area without SRAMs, in um².
+Each row is one run of the flow or of the sign-off command that decided something. The record named in the last column gives the tool's own lines, the diagnosis and what followed. WNS and TNS are setup slack at the slow corner in ``func`` mode, in ns, with ideal clocks before the clock tree and from sign-off's extraction on a routed layout. Hold is the worst hold slack at the same point. Area is standard-cell area without SRAMs, in um².
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      - :doc:`mutants_2`
    * - top-place-4
-     - (this commit)
+     - 4033cb7
      - ftrk, ftrk_lane
      - detailed placement
      - +0.163
@@ -105,3 +105,36 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - 1,421,855 (placed)
      - :doc:`top_place_4`
+   * - lane-signoff-3
+     - 506b587 (flow of c8d888b)
+     - ftrk_lane
+     - GDS, sign-off
+     - -2.719
+     - -36.86
+     - +0.036
+     - 0
+     - 0
+     - 543,407
+     - :doc:`first_pass_2`
+   * - lane-signoff-4
+     - 506b587
+     - ftrk_lane
+     - GDS, sign-off
+     - +0.259
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 543,603
+     - :doc:`first_pass_2`
+   * - top-signoff-3
+     - a23860c
+     - ftrk
+     - GDS, sign-off
+     - -0.314
+     - -1.998
+     - -0.195
+     - 0
+     - not finished
+     - 1,641,161
+     - :doc:`first_pass_2`
