@@ -13,8 +13,8 @@ CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_TH
 CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # Final layouts of both levels
-LANE_FINAL = build/lane/results/ihp-sg13g2/ftrk_lane/base/6_final
-TOP_FINAL = build/top/results/ihp-sg13g2/ftrk/base/6_final
+LANE_FINAL = build/lane/results/ihp-sg13g2/ftrk_lane/eco/6_final
+TOP_FINAL = build/top/results/ihp-sg13g2/ftrk/eco/6_final
 LANE_SIGNOFF = build/signoff/ftrk_lane
 TOP_SIGNOFF = build/signoff/ftrk
 

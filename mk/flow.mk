@@ -81,9 +81,9 @@ $(LANE_EARLY_VIEWS) &: $(LANE)/3_place.odb flow/lane/abstract.tcl flow/lane/ftrk
 	  CORNER=$$corner STAGE_ODB=$(LANE)/3_place.odb VIEW_DIR=$(LANE_EARLY) $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
 	done
 
-$(LANE_VIEWS) &: $(LANE)/6_final.odb flow/lane/abstract.tcl flow/lane/ftrk_lane.sdc
+$(LANE_VIEWS) &: $(LANE_ECO)/6_final.odb flow/lane/abstract.tcl flow/lane/ftrk_lane.sdc
 	for corner in slow typ fast; do \
-	  CORNER=$$corner STAGE_ODB=$(LANE)/6_final.odb SPEF_FILE=$(LANE)/6_final.spef VIEW_DIR=$(LANE_WORK) $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
+	  CORNER=$$corner STAGE_ODB=$(LANE_ECO)/6_final.odb SPEF_FILE=$(LANE_ECO)/6_final.spef VIEW_DIR=$(LANE_WORK) $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
 	done
 
 abstract-lane: $(LANE_VIEWS)
@@ -108,10 +108,33 @@ $(LANE)/6_final.odb: $(LANE)/5_route.odb
 	@echo "flow: fill and final reports of ftrk_lane"
 	$(LANE_FLOW) do-finish
 
-$(LANE)/6_final.gds: $(LANE)/6_final.odb
-	$(LANE_FLOW) do-gds
+# Timing and electrical ECO on the routed lane (flow/common/eco.tcl), as the flow variant eco,
+# from which the views for the top, the GDS and sign-off come
+include flow/lane/eco.mk
+LANE_ECO = $(LANE_WORK)/$(ORFS_RESULTS)/ftrk_lane/eco
+LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco
 
-final-lane: $(LANE)/6_final.gds $(LANE_VIEWS)
+$(LANE_WORK)/eco.inputs: flow/common/eco.tcl flow/lane/eco.mk flow/lane/config.mk FORCE
+	$(stamp)
+
+$(LANE_ECO)/6_1_fill.odb: $(LANE)/6_final.odb $(LANE_WORK)/eco.inputs
+	@echo "flow: ECO of ftrk_lane"
+	@mkdir -p $(@D)
+	rm -f $@
+	cp $(LANE)/6_final.odb $(LANE_ECO)/5_eco_in.odb
+	cp $(LANE)/6_final.sdc $(LANE_ECO)/5_eco_in.sdc
+	$(LANE_ECO_ENV) $(LANE_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(LANE_ECO)/6_final.odb: $(LANE_ECO)/6_1_fill.odb
+	@echo "flow: final reports of ftrk_lane after the ECO"
+	cp $(LANE_ECO)/6_1_fill.sdc $(LANE_ECO)/6_final.sdc
+	$(LANE_ECO_FLOW) do-6_report
+
+$(LANE_ECO)/6_final.gds: $(LANE_ECO)/6_final.odb
+	$(LANE_ECO_FLOW) do-gds
+
+final-lane: $(LANE_ECO)/6_final.gds $(LANE_VIEWS)
 
 early-lane: $(LANE)/3_place.odb
 	signoff run signoff/ftrk_lane.toml --early $(LANE)/3_place.odb
@@ -178,10 +201,34 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	@echo "flow: fill and final reports of ftrk"
 	$(TOP_FLOW) do-finish
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds
-	$(TOP_FLOW) do-gds
+# Timing and electrical ECO on the routed top (flow/common/eco.tcl), as the flow variant eco,
+# whose final report, netlist and GDS the flow's own steps then make. Sign-off reads this variant.
+# The GDS merges the lane's GDS after its ECO.
+include flow/top/eco.mk
+TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
 
-final-top: $(TOP)/6_final.gds
+$(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/top/eco_balance.tcl flow/top/eco.mk flow/top/config.mk FORCE
+	$(stamp)
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
+	@echo "flow: ECO of ftrk"
+	@mkdir -p $(@D)
+	rm -f $@
+	cp $(TOP)/6_final.odb $(TOP_ECO)/5_eco_in.odb
+	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_eco_in.sdc
+	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
+	@echo "flow: final reports of ftrk after the ECO"
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(LANE_ECO)/6_final.gds
+	$(TOP_ECO_FLOW) do-gds
+
+final-top: $(TOP_ECO)/6_final.gds
 
 early-top: $(TOP)/1_synth.odb
 	signoff run signoff/ftrk.toml --early $(TOP)/1_2_yosys.v -D lane_views=$(LANE_EARLY)
@@ -215,12 +262,12 @@ $(PICTURES)/ftrk_place.png: $(TOP)/3_place.odb scripts/layout_picture.py $(LANE_
 pictures: $(PICTURES)/ftrk_lane_place.png $(PICTURES)/ftrk_place.png
 
 # Pictures of the routed levels, from the flow's final DEF as it stands, without rebuilding it
-$(PICTURES)/ftrk_lane_final.png: $(LANE)/6_final.def scripts/layout_picture.py
+$(PICTURES)/ftrk_lane_final.png: $(LANE_ECO)/6_final.def scripts/layout_picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r scripts/layout_picture.py -rd def=$(LANE)/6_final.def -rd lefs=$(subst $(space),$(comma),$(LANE_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(LANE_ECO)/6_final.def -rd lefs=$(subst $(space),$(comma),$(LANE_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
 
-$(PICTURES)/ftrk_final.png: $(TOP)/6_final.def scripts/layout_picture.py
+$(PICTURES)/ftrk_final.png: $(TOP_ECO)/6_final.def scripts/layout_picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP)/6_final.def -rd lefs=$(subst $(space),$(comma),$(subst $(LANE_EARLY),$(LANE_WORK),$(TOP_PICTURE_LEFS))) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_ECO)/6_final.def -rd lefs=$(subst $(space),$(comma),$(subst $(LANE_EARLY),$(LANE_WORK),$(TOP_PICTURE_LEFS))) -rd png=$@ -rd width=$(PICTURE_WIDTH)
 
 pictures-final: $(PICTURES)/ftrk_lane_final.png $(PICTURES)/ftrk_final.png

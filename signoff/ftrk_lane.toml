@@ -4,11 +4,13 @@ design = "designs/ftrk_lane.json"
 
 [vars]
 stage = "6_final"
+# eco: the routed lane after flow/common/eco.tcl; base: the flow's own routed lane, which the ECO reads
+variant = "eco"
 
 [files]
 synth = "build/lane/results/ihp-sg13g2/ftrk_lane/base/1_2_yosys.v"
-odb = "build/lane/results/ihp-sg13g2/ftrk_lane/base/$stage.odb"
-gds = "build/lane/results/ihp-sg13g2/ftrk_lane/base/6_final.gds"
+odb = "build/lane/results/ihp-sg13g2/ftrk_lane/$variant/$stage.odb"
+gds = "build/lane/results/ihp-sg13g2/ftrk_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,257 @@
+# Timing and electrical ECO on a routed level, with the parasitics that OpenRCX extracts
+# from its wires. Reads 5_eco_in.odb (a copy of the routed 6_final.odb) and writes
+# 6_1_fill.odb of the eco variant, whose final report and GDS the flow's own steps make.
+#
+# 1. clock pins whose slew is over ECO_CLOCK_SLEW at the slow corner get a larger
+#    driver, or a copy of the driver that takes half the loads
+# 2. edits of the level's own, from ECO_BALANCE_TCL (the top balances its clock tree there)
+# 3. repair_design and repair_timing for hold at both corners, on the extracted parasitics
+# 4. repair_design for slew, capacitance and fanout, and repair_timing for setup, on the
+#    placement's estimates
+# 5. legalisation of the new and resized cells only, the rest held in place
+# 6. the global router routes the changed nets again; the detailed router then routes every
+#    signal net along the guides, antenna repair included
+# 7. fill, supply connections, and a check that every net is routed
+
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set corners $::env(CORNERS)
+
+proc eco_report {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %-12s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Parasitics of the routed wires as sign-off extracts them: the kit's OpenRCX rules, its cut
+# resistances (the platform's LEF gives a tenth of them), and the capacitance scaled by 1.12 at
+# the slow corner and 0.88 at the fast one. The LEF's cut resistances come back after extraction.
+set tech [ord::get_db_tech]
+set lef_cuts [dict create]
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+dict for {layer ohms} $lef_cuts {
+  [$tech findLayer $layer] setResistance $ohms
+}
+set scale 1.0
+foreach corner $corners {
+  set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
+  adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
+  set scale $factor
+  write_spef $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+}
+eco_report before
+
+# Snapshot of every cell's master and place, and of every net's pins, to find what the edits touch
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Fillers out of the way, and the global router's incremental mode on ahead of every edit, so
+# that it routes each net that the edits change
+remove_fillers
+global_route -start_incremental
+
+# 1. Clock pins over the slew bound: resize the leaf driver up the buffer family, or, once it
+# is the largest or no buffer, give half of its loads, split along the longer side of their
+# box, to a copy of the driver at their centre
+set clock_slew_bound $::env(ECO_CLOCK_SLEW)
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_bound} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco: clock pin [get_full_name $pin] has [llength $driver] drivers"
+  }
+  set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+  dict set leaf_drivers $name [format %.3f $slew]
+}
+
+proc split_loads {inst} {
+  set block [ord::get_db_block]
+  set output [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+  }] 0]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far]))}]
+  set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_eco_split"]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set other [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      $other connect [$iterm getNet]
+    }
+  }
+  set group [odb::dbNet_create $block "[$net getName]_eco_split"]
+  $group setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $group
+  foreach load $far {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $group
+  }
+  return [llength $far]
+}
+
+dict for {name slew} $leaf_drivers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name in the database"
+  }
+  set master [[$inst getMaster] getName]
+  set index [lsearch $buffer_sizes $master]
+  if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+    set bigger [lindex $buffer_sizes [expr {$index + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    puts "eco: clock driver $name ($master, sink slew $slew ns) resized to $bigger"
+  } else {
+    set moved [split_loads $inst]
+    puts "eco: clock driver $name ($master, sink slew $slew ns) gives $moved loads to a copy"
+  }
+}
+puts "eco: [dict size $leaf_drivers] clock drivers over the bound"
+
+# 2. Level-specific clock edits
+if {[info exists ::env(ECO_BALANCE_TCL)] && $::env(ECO_BALANCE_TCL) ne ""} {
+  source $::env(ECO_BALANCE_TCL)
+}
+
+# 3 and 4. Repairs. The electrical limits and hold first, on the extracted parasitics, since the
+# placement's estimates read the SRAM inputs' hold met where the extracted wires miss it, and
+# left two of the lane's SRAM input slews over the limit; nets that the edits make have no
+# parasitics until they are routed. Then the electrical limits again and setup on the
+# placement's estimates, which read the top's setup about 0.09 ns worse than extraction and
+# let the repairs buffer a net; they take no buffer out, so no hold buffer is lost. The
+# margins on slew and capacitance leave room for estimates under the extracted figures.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -sequence "sizeup,swap,buffer"
+eco_report "repaired, estimated"
+
+# 5. Legalise what changed; every cell that the repairs left alone stays where it was
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# 6. Nets whose pins changed, or that sit on a new, resized or moved cell, are routed again
+# by the incremental global router
+set rerouted [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
+  }
+}
+puts "eco: [llength $touched] cells new, resized or moved, [dict size $rerouted] nets changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# The detailed router of this OpenROAD cannot take up a routed database where it stands. With
+# the wires of the changed nets alone removed, it read the other wires back wrongly where a
+# path turns into a point with an extension and stopped on the diagonal that this makes
+# (DRT-1010, 42 nets that no edit had touched, at ports and macro pins); with those removed
+# as well, it routed every net again from the guides over the old wires and did not converge
+# (178,000 violations in three iterations). So every signal wire is removed, and the whole
+# level is routed again along the guides of the global route that the ECO made at its start,
+# with the changed nets routed again in it.
+set wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "eco: $wires signal wires removed, to be routed again"
+
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# 7. Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: done"
