@@ -112,7 +112,7 @@ $(LANE)/6_final.odb: $(LANE)/5_route.odb
 # from which the views for the top, the GDS and sign-off come
 include flow/lane/eco.mk
 LANE_ECO = $(LANE_WORK)/$(ORFS_RESULTS)/ftrk_lane/eco
-LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco
+LANE_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LANE_ECO_THREADS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
 
 $(LANE_WORK)/eco.inputs: flow/common/eco.tcl flow/lane/eco.mk flow/lane/config.mk FORCE
 	$(stamp)

@@ -2,8 +2,9 @@
 # from its wires. Reads 5_eco_in.odb (a copy of the routed 6_final.odb) and writes
 # 6_1_fill.odb of the eco variant, whose final report and GDS the flow's own steps make.
 #
-# 1. clock pins whose slew is over ECO_CLOCK_SLEW at the slow corner get a larger
-#    driver, or a copy of the driver that takes half the loads
+# 1. clock pins (the CLK of flops and clock gates, the GATE_N of latches) whose slew is over
+#    ECO_CLOCK_SLEW at the slow corner get a larger driver, or a copy of the driver that takes
+#    half the loads
 # 2. edits of the level's own, from ECO_BALANCE_TCL (the top balances its clock tree there)
 # 3. repair_design and repair_timing for hold at both corners, on the extracted parasitics
 # 4. repair_design for slew, capacitance and fanout, and repair_timing for setup, on the
@@ -82,7 +83,7 @@ global_route -start_incremental
 set clock_slew_bound $::env(ECO_CLOCK_SLEW)
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_drivers [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */GATE_N]] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $clock_slew_bound} {
     continue
