@@ -3,13 +3,15 @@
 .PHONY: synth-lane place-lane abstract-lane final-lane early-lane synth-top place-top final-top early-top ci-flow floorplan-check pictures pictures-final FORCE
 
 # Runs repeat exactly with a fixed number of threads and corners
+# The flow's own make runs its steps in order (-j1), also under make -j
 FLOW_THREADS = 8
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
 ORFS_RESULTS = results/ihp-sg13g2
 
 LANE_WORK = build/lane
 LANE = $(LANE_WORK)/$(ORFS_RESULTS)/ftrk_lane/base
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK)
+LANE_ECO = $(LANE_WORK)/$(ORFS_RESULTS)/ftrk_lane/eco
 
 TOP_WORK = build/top
 TOP = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/base
@@ -111,8 +113,7 @@ $(LANE)/6_final.odb: $(LANE)/5_route.odb
 # Timing and electrical ECO on the routed lane (flow/common/eco.tcl), as the flow variant eco,
 # from which the views for the top, the GDS and sign-off come
 include flow/lane/eco.mk
-LANE_ECO = $(LANE_WORK)/$(ORFS_RESULTS)/ftrk_lane/eco
-LANE_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LANE_ECO_THREADS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
+LANE_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LANE_ECO_THREADS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
 
 $(LANE_WORK)/eco.inputs: flow/common/eco.tcl flow/lane/eco.mk flow/lane/config.mk FORCE
 	$(stamp)

@@ -138,3 +138,58 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not finished
      - 1,641,161
      - :doc:`first_pass_2`
+   * - top-signoff-4
+     - 803c19b (layout of a23860c)
+     - ftrk
+     - GDS, sign-off with drc
+     - -0.314
+     - -1.998
+     - -0.195
+     - 0
+     - 0
+     - 1,641,161
+     - :doc:`closure_1`
+   * - lane-eco-1
+     - f2337a8 (trial)
+     - ftrk_lane
+     - ECO, partial sign-off
+     - +0.250
+     - 0
+     - +0.066
+     - not reported
+     - not run
+     - not reported
+     - :doc:`closure_1`
+   * - lane-signoff-5 (lane-eco-2)
+     - 030fd3b
+     - ftrk_lane
+     - ECO, GDS, sign-off
+     - +0.268
+     - 0
+     - +0.064
+     - not reported
+     - 0
+     - 543,801
+     - :doc:`closure_1`
+   * - top-eco-1
+     - f2337a8 (trial)
+     - ftrk
+     - ECO, partial sign-off
+     - -0.451
+     - -6.674
+     - -0.028
+     - not reported
+     - not run
+     - not reported
+     - :doc:`closure_1`
+   * - top-signoff-5 (top-eco-2)
+     - 030fd3b
+     - ftrk
+     - ECO, GDS, sign-off
+     - -0.523
+     - -6.773
+     - -0.020
+     - not reported
+     - not finished (run cut off)
+     - not recorded
+     - :doc:`closure_1`
