@@ -7,6 +7,8 @@
 #    half the loads
 # 2. edits of the level's own, from ECO_BALANCE_TCL (the top balances its clock tree there)
 # 3. repair_design and repair_timing for hold at both corners, on the extracted parasitics
+#    (where ECO_SETUP_SIZING_MARGIN is set, setup repair by sizing alone comes first, on the
+#    same parasitics, since only they show the loads that the routed wires put on a driver)
 # 4. repair_design for slew, capacitance and fanout, and repair_timing for setup, on the
 #    placement's estimates
 # 5. legalisation of the new and resized cells only, the rest held in place
@@ -167,6 +169,10 @@ if {[info exists ::env(ECO_BALANCE_TCL)] && $::env(ECO_BALANCE_TCL) ne ""} {
 # let the repairs buffer a net; they take no buffer out, so no hold buffer is lost. The
 # margins on slew and capacitance leave room for estimates under the extracted figures.
 repair_design -slew_margin 20 -cap_margin 20
+if {[info exists ::env(ECO_SETUP_SIZING_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_SIZING_MARGIN) -skip_pin_swap -sequence "sizeup,swap"
+  eco_report "sized, extracted"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
