@@ -193,3 +193,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not finished (run cut off)
      - not recorded
      - :doc:`closure_1`
+   * - lane-signoff-6 (lane-eco-3)
+     - 1173d27
+     - ftrk_lane
+     - rebuilt from a clean build folder: ECO, GDS, sign-off
+     - +0.268
+     - 0
+     - +0.064
+     - not reported
+     - 0
+     - 543,801
+     - :doc:`closure_2`
+   * - top-signoff-6 (top-eco-3)
+     - 1173d27
+     - ftrk
+     - rebuilt from a clean build folder: ECO, GDS, sign-off
+     - -0.414
+     - -3.648
+     - met
+     - not reported
+     - not ended
+     - not recorded
+     - :doc:`closure_2`
