@@ -77,7 +77,9 @@ Top-signoff-6 (``signoff run signoff/ftrk.toml -j 12 --record``) on top-eco-3::
     OPEN  equiv       the 4 lane scan_in[4] inputs behind the lockup latches
     OPEN  rtl         5 of 13,327 registers' next states undecided (u_harris.vertical_xx7 and
                       vertical_yy7 bits 10 and 11, u_ransac.u_mac.sum[40]); the 4 lane scan_in[4]
-    drc, levels, record: not ended when this record was written
+    drc, levels, record: not ended; the run was stopped 87 minutes in (07:20), with the kit's
+          deck still running, so that the results could land. No report.json and no figures
+          in runs/signoff.csv come from it; the figures above are its printed lines.
 
 On the worst path a ``nor4_2`` (``_116843_``) drives 122.6 fF with 1.63 ns of slew and 1.375 ns of delay; the sizing step has no larger NOR4, and the buffering step read the placement's estimates, which put far less load on that net. Of the 4 clock pins over the slew limit, the worst hangs on ``clknet_2_2__leaf_u_harris.u_stage0_gate.gclk``, whose driver the ECO had split at 0.153 ns: the full detailed route after the split moved its wires again. Hold, which missed by 0.020 ns in top-signoff-5, is met; so are the electrical limits.
 
@@ -95,5 +97,6 @@ Run with the make targets on the final layouts of lane-eco-3 and top-eco-3 and o
 Not run
 -------
 
+* The DRC of top-eco-3's GDS (see top-signoff-6 above). The top's last DRC result is that of closure-1's layout before its ECO (top-signoff-4, clean); every ECO routes all signal nets again, so that result does not carry over.
 * ``make signoff`` as one command. Its steps ran with its recipes' commands: the make targets above for both levels, then the sign-off runs and the own checks one by one.
 * The comparison ECO with top-eco-2's settings (stopped, see above).

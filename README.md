@@ -15,8 +15,8 @@ The design is **not signed off**. Both levels have been built from a clean build
 | Lane DRC, LVS, antennas, IR drop, electrical limits, gate simulation, equivalence | clean, 1.5% | passed | lane-signoff-6 |
 | Top setup, routed, slow corner | met | **-0.414 ns, 44 endpoints** (flat: -0.414 ns in func; -0.363 ns in shift on the cfg_rst_n reset path into lane 0) | top-signoff-6, flat-timing-3 |
 | Top hold, routed, every corner | met | met (flat: +0.004 ns at the least, fast corner) | top-signoff-6, flat-timing-3 |
-| Top sign-off checks | pass | **21 pass; open: size, slack, clocks, mutants, equiv, rtl**; drc, levels and record had not ended when this was written | top-signoff-6 |
-| Top DRC | clean | **not finished** when this was written; clean before the ECO (top-signoff-4) | top-signoff-6 |
+| Top sign-off checks | pass | **21 pass; open: size, slack, clocks, mutants, equiv, rtl**; drc, levels and record had not ended after 87 minutes, and the run was stopped to land the results | top-signoff-6 |
+| Top DRC | clean | **no result after the ECO** (the kit's deck had not ended after 87 minutes); clean before the ECO on the closure-1 layout (top-signoff-4) | top-signoff-6 |
 | Round of 128 features | under 90,000 cycles | 89,316 | lane-signoff-6 (bench) |
 | Longest feature | at most 2,800 cycles | **3,250 (missed)** | lane-signoff-6 (bench) |
 | Iteration beyond streaming the patch | at most 32 cycles | 29 | lane-signoff-6 (bench) |
