@@ -9,8 +9,10 @@
 # 3. repair_design and repair_timing for hold at both corners, on the extracted parasitics
 #    (where ECO_SETUP_SIZING_MARGIN is set, setup repair by sizing alone comes first, on the
 #    same parasitics, since only they show the loads that the routed wires put on a driver)
-# 4. repair_design for slew, capacitance and fanout, and repair_timing for setup, on the
-#    placement's estimates
+#    where ECO_SETUP_BUFFER_SLEW is set, a buffer behind each driver on a failing setup path
+#    whose slew the sizing left over that bound
+# 4. where ECO_SETUP_MARGIN is set, repair_design for slew, capacitance and fanout, and
+#    repair_timing for setup, on the placement's estimates
 # 5. legalisation of the new and resized cells only, the rest held in place
 # 6. the global router routes the changed nets again; the detailed router then routes every
 #    signal net along the guides, antenna repair included
@@ -118,7 +120,14 @@ proc split_loads {inst} {
   set far [lrange $loads [expr {[llength $loads] / 2}] end]
   set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far]))}]
   set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_eco_split"]
+  # Names of an earlier round's copies are taken, so a second round counts on
+  set suffix _eco_split
+  set round 1
+  while {[$block findInst "[$inst getName]$suffix"] ne "NULL" || [$block findNet "[$net getName]$suffix"] ne "NULL"} {
+    incr round
+    set suffix _eco_split$round
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
   $copy setLocation $cx $cy
   $copy setPlacementStatus PLACED
   foreach iterm [$inst getITerms] {
@@ -127,7 +136,7 @@ proc split_loads {inst} {
       $other connect [$iterm getNet]
     }
   }
-  set group [odb::dbNet_create $block "[$net getName]_eco_split"]
+  set group [odb::dbNet_create $block "[$net getName]$suffix"]
   $group setSigType CLOCK
   [$copy findITerm [[$output getMTerm] getName]] connect $group
   foreach load $far {
@@ -173,11 +182,73 @@ if {[info exists ::env(ECO_SETUP_SIZING_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SIZING_MARGIN) -skip_pin_swap -sequence "sizeup,swap"
   eco_report "sized, extracted"
 }
+
+# Where ECO_SETUP_BUFFER_SLEW is set: on every setup path that the sizing left under
+# ECO_SETUP_BUFFER_MARGIN, a driver whose output slew at the slow corner is over that bound
+# drives a routed net heavier than any size of it can take. A buffer family cell goes up one
+# size; any other cell gets an ECO_SETUP_BUFFER_CELL beside it, which takes the whole net. Nets
+# that this makes carry no extracted parasitics until they are routed, so the slack printed
+# after it reads only their pin loads.
+if {[info exists ::env(ECO_SETUP_BUFFER_SLEW)]} {
+  set slew_bound $::env(ECO_SETUP_BUFFER_SLEW)
+  set heavy [dict create]
+  set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_BUFFER_MARGIN) -sort_by_slack]
+  foreach path_end $path_ends {
+    # The path's pins run from the endpoint back through the data path to the startpoint,
+    # and then on into the launching clock's tree, which is left alone here
+    set start [get_full_name [get_property $path_end startpoint]]
+    foreach pin [[$path_end path] pins] {
+      set pin_name [get_full_name $pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        if {$pin_name eq $start} {
+          break
+        }
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $slew_bound} {
+        continue
+      }
+      dict set heavy $pin_name [list $pin $slew]
+      if {$pin_name eq $start} {
+        break
+      }
+    }
+  }
+  puts "eco: [llength $path_ends] setup endpoints under $::env(ECO_SETUP_BUFFER_MARGIN) ns, [dict size $heavy] drivers on them over $slew_bound ns"
+  set units [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {name entry} $heavy {
+    lassign $entry pin slew
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    set index [lsearch $buffer_sizes $master]
+    if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+      set bigger [lindex $buffer_sizes [expr {$index + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      puts "eco: setup driver $name ($master, slew $slew ns) resized to $bigger"
+    } else {
+      lassign [$inst getLocation] x y
+      set net [get_nets -of_objects $pin]
+      set buffer [insert_buffer -buffer_cell $::env(ECO_SETUP_BUFFER_CELL) -net $net \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_setup_buf -net_name eco_setup_net]
+      puts "eco: setup driver $name ($master, slew $slew ns) gets $::env(ECO_SETUP_BUFFER_CELL) [get_full_name $buffer]"
+      incr added
+    }
+  }
+  eco_report "buffered, extracted"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -sequence "sizeup,swap,buffer"
-eco_report "repaired, estimated"
+eco_report "hold, extracted"
+# The electrical limits and setup on the placement's estimates, where ECO_SETUP_MARGIN is set
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -sequence "sizeup,swap,buffer"
+  eco_report "repaired, estimated"
+}
 
 # 5. Legalise what changed; every cell that the repairs left alone stays where it was
 set touched {}

@@ -24,3 +24,15 @@
 TOP_ECO_ENV = ECO_CLOCK_SLEW=0.14 ECO_SETUP_SIZING_MARGIN=0.1 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.15 \
   ECO_CLOCK_LATE=4.08 ECO_CLOCK_EARLY=3.62 ECO_BALANCE_BUFFER=sg13g2_buf_2 ECO_LANE_TAP_BUFFERS=0 \
   ECO_BALANCE_TCL=flow/top/eco_balance.tcl
+
+# Second round, on the routed and extracted result of the first. In top-signoff-6 the first
+# round's result missed setup by 0.414 ns on the fetch request paths, where a nor4_2 (the
+# largest nor4) drove 122.6 fF of routed wire with 1.63 ns of slew: sizing could do nothing
+# there, and the placement's estimates had read the net light. So this round sizes on the
+# extracted wires, then puts an sg13g2_buf_4 behind each driver on a path under 0.1 ns whose
+# slew is over 0.35 ns, and takes no step on the estimates. The clock pins are split again on
+# the first round's routed wires, where 4 pins read 179.3 ps at the typical corner (the bound
+# stays 0.14 ns at the slow corner); the balance edits are not repeated. Hold keeps 0.1 ns:
+# the first round's 0.15 ns already left every endpoint met at sign-off.
+TOP_ECO2_ENV = ECO_CLOCK_SLEW=0.14 ECO_SETUP_SIZING_MARGIN=0.1 ECO_SETUP_BUFFER_SLEW=0.35 \
+  ECO_SETUP_BUFFER_MARGIN=0.1 ECO_SETUP_BUFFER_CELL=sg13g2_buf_4 ECO_HOLD_MARGIN=0.1
