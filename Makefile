@@ -46,8 +46,9 @@ signoff: final-lane final-top
 	done; \
 	exit $$status
 
+# Each whole run writes its figures to runs/signoff.csv, which is then committed with the layout's record
 signoff-lane:
-	signoff run signoff/ftrk_lane.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/ftrk_lane.toml --record -j $(SIGNOFF_CORES)
 
 signoff-top:
-	signoff run signoff/ftrk.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/ftrk.toml --record -j $(SIGNOFF_CORES)

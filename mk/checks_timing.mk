@@ -6,7 +6,7 @@ CHECKS_DIR = build/checks
 CHECK_MODES = func shift
 CHECK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Sessions share the machine with place and route, so each gets two threads and a time-out
+# Sessions run six at a time, so each gets two threads and a time-out
 CHECK_THREADS = 2
 CHECK_TIMEOUT = 3600
 CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
@@ -31,10 +31,10 @@ $(CHECK_TARGETS): SHELL := /bin/bash
 $(CHECK_TARGETS): .SHELLFLAGS := -o pipefail -ec
 
 # One sta session for each mode and corner, since several corners in one session mix their latencies.
-# Every session runs, the summaries are gathered, and the target fails if any session failed.
+# The six sessions run side by side, the summaries are gathered, and the target fails if any session failed.
 define flat_sessions
 	@mkdir -p $(CHECKS_DIR)/$(1)
-	@status=0; \
+	@status=0; pids=; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
 	    rm -f $(CHECKS_DIR)/$(1)/$${mode}_$${corner}.$(2); \
@@ -42,7 +42,13 @@ define flat_sessions
 	    SIGNOFF_MODE=$$mode CORNER=$$corner CHECKS_DIR=$(CHECKS_DIR) TOP_SDC=$(TOP_SDC) \
 	      LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	      LANE_SPEF=$(subst %,$$corner,$(LANE_SPEF)) TOP_SPEF=$(subst %,$$corner,$(TOP_SPEF)) \
-	      $(CHECK_STA) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)/$${mode}_$${corner}.log 2>&1 || status=1; \
+	      $(CHECK_STA) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)/$${mode}_$${corner}.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
 	    grep "^$(1):" $(CHECKS_DIR)/$(1)/$${mode}_$${corner}.log || true; \
 	  done; \
 	done; \
