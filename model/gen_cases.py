@@ -438,12 +438,35 @@ def extremes():
     return rows, frames, cfg, packets, None
 
 
+def single():
+    rows = 128
+    cfg = model.Config(rows=rows, epsilon=0, hypotheses=4)
+    centre = [(250, 70)]
+
+    # Move one dot by a fraction of a pixel, so its only feature runs every iteration at every level
+    frames = [
+        scene_lib.render(dots(rows, centre), MARGIN, rows, scene_lib.homography(rows, tx=-1.4, ty=0.7)),
+        scene_lib.render(dots(rows, centre), MARGIN, rows, scene_lib.homography(rows)),
+    ]
+    packets, summaries = run_rounds(rows, frames, cfg)
+    entries = summaries[0]["entries"]
+    traces = summaries[0]["traces"]
+    tracked = [i for i, entry in enumerate(entries) if entry[0] != model.NO_CORNER]
+    require(len(tracked) == 1, f"single round has {len(tracked)} features, not 1")
+    trace = traces[tracked[0]]
+    require(entries[tracked[0]][0] == model.ITER_LIMIT and [step[2] for step in trace] == [5, 5, 5],
+            "single feature does not run five iterations at each level")
+    require(summaries[0]["outcome"]["round_status"] == 1, "single round is not skipped by RANSAC")
+    return rows, frames, cfg, packets, None
+
+
 CASES = {
     "workload": workload,
     "frames512": frames512,
     "degenerate": degenerate,
     "contrast": contrast,
     "extremes": extremes,
+    "single": single,
 }
 
 

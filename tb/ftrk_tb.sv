@@ -896,7 +896,51 @@ module ftrk_tb;
     settle(100000, seen);
   endtask
 
-  // R6: ring release and round trip
+  // One corner through five iterations at each level, so one lane holds the round's only feature.
+  // The case follows a core reset, whose frame count restarts both the tracker and the frame store.
+  task automatic run_single();
+    logic [7:0] seen [Stages];
+    int feature;
+    int track;
+    int owner;
+
+    // Load the case and write its configuration
+    load_case("single");
+    setup_units(1'b1);
+    ring.write(run_image);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_config(seen, run_image, "single case");
+
+    // Track the corner and read the counters
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+
+    // Find the lane that sent the feature's three level results
+    owner = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (field(seen, 37 + 8 * n, 2) == 3) begin
+        owner = n;
+      end else if (field(seen, 37 + 8 * n, 2) != 0) begin
+        fail($sformatf("lane %0d sent %0d results in a round of one feature", n, field(seen, 37 + 8 * n, 2)));
+      end
+    end
+    if (owner < 0) begin
+      fail("no lane sent the three level results of the round's only feature");
+    end
+
+    // Bound the feature by 15 iterations of 128 stream cycles, and by its round
+    feature = field(seen, 76, 2);
+    track = field(seen, 73, 3);
+    $display("[%0t] ring: lane %0d tracked the only feature in %0d cycles of a %0d-cycle round", $time, owner, feature,
+             track);
+    if (feature < 15 * 128 || feature > track) begin
+      fail($sformatf("max_feature_cycles %0d lies outside %0d to track_cycles %0d for a feature of 15 iterations",
+                     feature, 15 * 128, track));
+    end
+  endtask
+
+  // R6: ring release and round trip, then a round of one corner
   task automatic run_ring();
     logic [7:0] seen [Stages];
 
@@ -928,6 +972,9 @@ module ftrk_tb;
     read_ring(seen);
     check_config(seen, run_image, "after core reset");
     check_status_cleared(seen, "after core reset");
+
+    // Read the feature counters after a round of one corner
+    run_single();
   endtask
 
   // Sweep resets over an update
@@ -1027,7 +1074,7 @@ module ftrk_tb;
         run_backpressure();
       end
       "ring": begin
-        start_watchdog(100_000);
+        start_watchdog(300_000);
         run_ring();
       end
       "extremes": begin
