@@ -244,14 +244,22 @@ def template_gradients(template):
     return values, grad_x, grad_y
 
 
-def lk_level(template, window, start_x, start_y, det_min, epsilon, max_iterations):
-    values, grad_x, grad_y = template_gradients(template)
-
-    # Form the Hessian
+# Form the Hessian
+def hessian(grad_x, grad_y):
     gxx = sum(sum(map(mul, row, row)) for row in grad_x)
     gyy = sum(sum(map(mul, row, row)) for row in grad_y)
     gxy = sum(sum(map(mul, a, b)) for a, b in zip(grad_x, grad_y))
-    det = gxx * gyy - gxy * gxy
+    return gxx, gyy, gxy, gxx * gyy - gxy * gxy
+
+
+def determinant(template):
+    _, grad_x, grad_y = template_gradients(template)
+    return hessian(grad_x, grad_y)[3]
+
+
+def lk_level(template, window, start_x, start_y, det_min, epsilon, max_iterations):
+    values, grad_x, grad_y = template_gradients(template)
+    gxx, gyy, gxy, det = hessian(grad_x, grad_y)
 
     # A zero determinant cannot be divided by, so it ends the level even with det_min 0.
     if det < det_min << 20 or det == 0:

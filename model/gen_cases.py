@@ -21,6 +21,10 @@ class CaseError(Exception):
     pass
 
 
+# Level commands of each round of the case being made
+level_counts = []
+
+
 def require(condition, message):
     if not condition:
         raise CaseError(message)
@@ -129,6 +133,7 @@ def write_case(name, rows, frames, cfg, packets, error_rule):
     write_lines(os.path.join(folder, "frames.hex"), [line for frame in frames for line in frame_lines(frame)])
     write_lines(os.path.join(folder, "ring.hex"), [f"{byte:02x}" for byte in cfg.ring_bytes()])
     write_lines(os.path.join(folder, "expected.hex"), [f"{word:016x}" for packet in packets for word in packet])
+    write_lines(os.path.join(folder, "levels.hex"), [f"{count:08x}" for count in level_counts])
     if error_rule is None:
         info = [len(frames), rows, 0, 0, 0, 0, 0, 0]
     else:
@@ -165,6 +170,7 @@ def run_rounds(rows, frames, cfg, steps=None, error_rule=None):
         log = []
         outcome = model.ransac(entries, rows, cfg, log)
         packets.append(model.build_packet(f, rows, entries, outcome))
+        level_counts.append(sum(len(trace) for trace in traces))
 
         # Summarize the round
         statuses = Counter(STATUS_NAMES[entry[0]] for entry in entries)
@@ -460,6 +466,44 @@ def single():
     return rows, frames, cfg, packets, None
 
 
+# Pull tile levels toward mid-grey
+def soften(scene):
+    for line in scene:
+        for x, value in enumerate(line):
+            line[x] = 128.0 + (value - 128.0) * 0.3
+
+
+def threshold():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=1, hypotheses=4)
+    steps = [scene_lib.homography(rows, tx=0.6, ty=-0.4, angle=0.1)]
+    scene = scene_lib.texture(model.WIDTH + 2 * MARGIN, rows + 2 * MARGIN, 700, lattice=(27, model.cell_height(rows)))
+    soften(scene)
+    frames = [scene_lib.render(scene, MARGIN, rows, matrix) for matrix in chain(rows, steps)]
+
+    # Take the two closest level-2 determinants that a step of det_min can part
+    levels_n = model.pyramid(frames[1], rows)
+    dets = []
+    for status, x, y in model.detect(frames[1], rows, cfg.harris_k, cfg.corner_threshold):
+        if status == model.DETECTED:
+            dets.append(model.determinant(model.block(levels_n[2], (x >> 2) - 9, (y >> 2) - 9, 18)))
+    dets.sort()
+    pairs = [(high - low, low, high) for low, high in zip(dets, dets[1:])
+             if 0 < low and -(-low >> 20) <= min(high >> 20, 65535)]
+    require(pairs, "threshold round has no pair of determinants that det_min can part")
+    _, low, high = min(pairs)
+    step = -(-low >> 20)
+    cfg.det_min = [step] * 4
+    print(f"    det_min {step} parts level-2 determinants {low} and {high}, "
+          f"{(step << 20) - low} below and {high - (step << 20)} above its step", flush=True)
+
+    packets, summaries = run_rounds(rows, frames, cfg, steps)
+    statuses = summaries[0]["statuses"]
+    require(statuses["LOW_TEXTURE"] > 0 and statuses["CONVERGED"] + statuses["ITER_LIMIT"] > 0,
+            "threshold round does not split its features at det_min")
+    return rows, frames, cfg, packets, None
+
+
 CASES = {
     "workload": workload,
     "frames512": frames512,
@@ -467,6 +511,7 @@ CASES = {
     "contrast": contrast,
     "extremes": extremes,
     "single": single,
+    "threshold": threshold,
 }
 
 
@@ -476,6 +521,7 @@ def main(names):
         start = time.time()
         print(f"case {name}", flush=True)
         try:
+            level_counts.clear()
             rows, frames, cfg, packets, error_rule = CASES[name]()
         except CaseError as error:
             print(f"  FAIL {error}", flush=True)

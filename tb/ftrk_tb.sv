@@ -508,7 +508,7 @@ module ftrk_tb;
     if (info[2] != 0) begin
       frame_store.set_error_rule(int'(info[3]), int'(info[4]), int'(info[5]), int'(info[6]));
     end
-    results.load({case_dir, "expected.hex"}, frame_total, rows, hypotheses, seed);
+    results.load(case_dir, frame_total, rows, hypotheses, seed);
     results.compare_ransac = compare_ransac;
   endtask
 
@@ -666,6 +666,12 @@ module ftrk_tb;
     lane_total &= 16'hFFFF;
     if (info[2] == 0 && lane_total != (windows & 16'hFFFF)) begin
       fail($sformatf("lanes sent %0d results since reset, %0d windows were read", lane_total, windows));
+    end
+
+    // Compare with the level commands that the model runs for the rounds received
+    if (info[2] == 0 && lane_total != (results.level_results & 16'hFFFF)) begin
+      fail($sformatf("lanes sent %0d results since reset, the model runs %0d level commands for the rounds received",
+                     lane_total, results.level_results));
     end
     if (info[2] != 0 && (lane_total > windows || lane_total < windows - results.error_total)) begin
       fail($sformatf("lanes sent %0d results since reset, %0d windows were read and %0d features met an error",
@@ -885,13 +891,39 @@ module ftrk_tb;
     end
   endtask
 
-  // Faint corners thrown past the command field, with the LFSR seed at zero and one iteration a level
+  // Faint corners thrown past the command field, with the LFSR seed at zero and one iteration a level,
+  // then a round split at det_min
   task automatic run_extremes();
     logic [7:0] seen [Stages];
 
     load_case("extremes");
     setup_units(1'b1);
     start_up();
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+    run_threshold();
+  endtask
+
+  // Reset the core, then load a case and write its configuration
+  task automatic next_case(input string name);
+    logic [7:0] seen [Stages];
+
+    pulse_reset(1'b1, 1'b0);
+    #(10.0 * RingPeriod);
+    load_case(name);
+    setup_units(1'b1);
+    ring.write(run_image);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_config(seen, run_image, {"case ", name});
+  endtask
+
+  // det_min between two close level-2 determinants of faint corners.
+  // The lanes' result counts show which features went on past level 2.
+  task automatic run_threshold();
+    logic [7:0] seen [Stages];
+
+    next_case("threshold");
     stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
   endtask
@@ -904,15 +936,7 @@ module ftrk_tb;
     int track;
     int owner;
 
-    // Load the case and write its configuration
-    load_case("single");
-    setup_units(1'b1);
-    ring.write(run_image);
-    #(10.0 * RingPeriod);
-    read_ring(seen);
-    check_config(seen, run_image, "single case");
-
-    // Track the corner and read the counters
+    next_case("single");
     stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
 
@@ -1078,7 +1102,7 @@ module ftrk_tb;
         run_ring();
       end
       "extremes": begin
-        start_watchdog(400_000);
+        start_watchdog(800_000);
         run_extremes();
       end
       default: begin

@@ -17,6 +17,7 @@ module ftrk_tb_results (
   localparam int MaxStreamFrames = 1024;
 
   logic [63:0] expected [MaxFrames * PacketWords];
+  logic [31:0] levels [MaxFrames];
 
   // Settings, set by the test
   int frame_total;
@@ -44,6 +45,7 @@ module ftrk_tb_results (
   int          matched_packets;
   int          max_detected;
   int          rounds_after_overrun;
+  int          level_results;
 
   // Packet being received
   logic [63:0] packet [PacketWords];
@@ -69,8 +71,10 @@ module ftrk_tb_results (
     restart();
   end
 
-  task automatic load(input string path, input int frames, input int frame_rows, input int hypothesis_count, input int seed);
-    $readmemh(path, expected, 0, (frames - 1) * PacketWords - 1);
+  task automatic load(input string folder, input int frames, input int frame_rows, input int hypothesis_count,
+                      input int seed);
+    $readmemh({folder, "expected.hex"}, expected, 0, (frames - 1) * PacketWords - 1);
+    $readmemh({folder, "levels.hex"}, levels, 0, frames - 2);
     frame_total = frames;
     rows = frame_rows;
     hypotheses = hypothesis_count;
@@ -95,6 +99,7 @@ module ftrk_tb_results (
     detected_total = 0;
     valid_total = 0;
     error_total = 0;
+    level_results = 0;
     word = 0;
     word_pending = 1'b0;
   endtask
@@ -239,6 +244,7 @@ module ftrk_tb_results (
     end
 
     base_word = (file_index - 1) * PacketWords;
+    level_results += int'(levels[file_index - 1]);
     mismatches = 0;
     for (int w = 0; w < PacketWords; w++) begin
       want = expected[base_word + w];
