@@ -141,7 +141,7 @@ def pyramid(frame, rows):
 
 # Corner detection
 
-def harris_scores(frame, rows, harris_k):
+def harris_responses(frame, rows, harris_k):
     zero_row = [0] * WIDTH
 
     # Smooth rows horizontally for iy
@@ -175,8 +175,8 @@ def harris_scores(frame, rows, harris_k):
         line[2:WIDTH - 2] = [a + b + c for a, b, c in zip(column[1:], column[2:], column[3:WIDTH - 1])]
         return line
 
-    # Compress the response
-    scores = [zero_row] * rows
+    # Form the response
+    responses = [zero_row] * rows
     for y in range(2, rows - 2):
         sxx = box(pxx, y)
         syy = box(pyy, y)
@@ -184,11 +184,16 @@ def harris_scores(frame, rows, harris_k):
         line = []
         for a, b, c in zip(sxx, syy, sxy):
             trace = a + b
-            response = a * b - c * c - ((harris_k * trace * trace) >> 8)
-            line.append(0 if response <= 0 else min(response >> 13, 65535))
+            line.append(a * b - c * c - ((harris_k * trace * trace) >> 8))
         line[0] = line[1] = line[WIDTH - 2] = line[WIDTH - 1] = 0
-        scores[y] = line
-    return scores
+        responses[y] = line
+    return responses
+
+
+# Compress the response
+def harris_scores(frame, rows, harris_k):
+    return [[0 if response <= 0 else min(response >> 13, 65535) for response in line]
+            for line in harris_responses(frame, rows, harris_k)]
 
 
 def find_corners(scores, rows, corner_threshold):

@@ -504,6 +504,107 @@ def threshold():
     return rows, frames, cfg, packets, None
 
 
+# Box sums at the centre of a 3 x 3 dot of value level on background 60, with one more pixel of value
+# side right of the dot, and the least distance of a squared x gradient below a multiple of 1024.
+# Only pixels within two of the centre count, so a 5 x 5 patch holds them all.
+def dot_terms(level, side):
+    patch = [[60] * 9 for _ in range(9)]
+    for y in range(3, 6):
+        patch[y][3:6] = [level] * 3
+    patch[4][6] = side
+
+    # Sum Sobel products over the 3 x 3 box, as the detector does
+    sxx = syy = sxy = 0
+    gap = 1024
+    for y in range(3, 6):
+        for x in range(3, 6):
+            gx = sum(weight * (patch[y + dy][x + 1] - patch[y + dy][x - 1]) for dy, weight in ((-1, 1), (0, 2), (1, 1)))
+            gy = sum(weight * (patch[y + 1][x + dx] - patch[y - 1][x + dx]) for dx, weight in ((-1, 1), (0, 2), (1, 1)))
+            sxx += (gx * gx) >> 10
+            syy += (gy * gy) >> 10
+            sxy += (gx * gy) >> 10
+            if (gx * gx) % 1024:
+                gap = min(gap, 1024 - (gx * gx) % 1024)
+    return sxx, syy, sxy, gap
+
+
+def box_response(sxx, syy, sxy, harris_k):
+    trace = sxx + syy
+    return sxx * syy - sxy * sxy - ((harris_k * trace * trace) >> 8)
+
+
+def paint_dot(frame, x, y, level, side):
+    for row in range(y - 1, y + 2):
+        frame[row][x - 1:x + 2] = [level] * 3
+    frame[y][x + 2] = side
+
+
+def ties():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=1, hypotheses=4)
+
+    # Sort dots by score: those at most 15 above a score step, and those that one more unit of sxx
+    # would lift to the next score while a squared x gradient in their box lies within 8 of a step
+    at_step = {}
+    below_step = {}
+    inside = {}
+    for level in range(100, 256):
+        for side in range(0, 256):
+            sxx, syy, sxy, gap = dot_terms(level, side)
+            response = box_response(sxx, syy, sxy, cfg.harris_k)
+            if response <= 0:
+                continue
+            lifted = box_response(sxx + 1, syy, sxy, cfg.harris_k)
+            if response % 8192 < 16:
+                at_step.setdefault(response >> 13, {}).setdefault(response, (level, side))
+            elif response % 8192 >= 64:
+                inside.setdefault(response >> 13, (level, side))
+            if gap <= 8 and lifted >> 13 > response >> 13:
+                below_step.setdefault(response >> 13, {}).setdefault(response, (level, side))
+    pairs = [(first, inside[score]) for score in sorted(at_step) if score in inside
+             for first in at_step[score].values()]
+    rising = [(first, inside[score + 1]) for score in sorted(below_step) if score + 1 in inside
+              for first in below_step[score].values()]
+
+    # Pair a dot at its step with a later dot of equal score in even cell rows, and a dot below its step
+    # with a later dot of the next score in odd cell rows
+    frame = [[60] * model.WIDTH for _ in range(rows)]
+    placed = []
+    height = model.cell_height(rows)
+    cells = [(row, column) for row in range(8) for column in range(16)]
+    tied = iter(pairs)
+    lifting = iter(rising)
+    for row, column in cells:
+        first, second = next(lifting if row % 2 else tied, (None, None))
+        if first is None:
+            continue
+        x = 40 + 27 * column + 7
+        y = 40 + height * row + height // 2
+        paint_dot(frame, x, y, *first)
+        paint_dot(frame, x + 12, y, *second)
+        placed.append((row % 2, 16 * row + column, x, y))
+
+    # Check each cell's winner and scores with the model
+    responses = model.harris_responses(frame, rows, cfg.harris_k)
+    features = model.detect(frame, rows, cfg.harris_k, cfg.corner_threshold)
+    held = [0, 0]
+    for kind, cell, x, y in placed:
+        scores = (responses[y][x] >> 13, responses[y][x + 12] >> 13)
+        if kind == 0 and features[cell] == (model.DETECTED, x, y) and scores[0] == scores[1] \
+                and responses[y][x] % 8192 < 16:
+            held[0] += 1
+        if kind == 1 and features[cell] == (model.DETECTED, x + 12, y) and scores[1] == scores[0] + 1:
+            held[1] += 1
+    print(f"    {held[0]} cells hold a winner at its score step tied with a later corner, "
+          f"{held[1]} a winner one score above an earlier corner just below its step", flush=True)
+    require(held[0] >= 16 and held[1] >= 8, f"ties round holds {held[0]} and {held[1]} cells of each kind")
+
+    # Track the dots one pixel to the left into the previous frame
+    previous = [line[1:] + line[-1:] for line in frame]
+    packets, summaries = run_rounds(rows, [previous, frame], cfg)
+    return rows, [previous, frame], cfg, packets, None
+
+
 CASES = {
     "workload": workload,
     "frames512": frames512,
@@ -512,6 +613,7 @@ CASES = {
     "extremes": extremes,
     "single": single,
     "threshold": threshold,
+    "ties": ties,
 }
 
 

@@ -928,6 +928,15 @@ module ftrk_tb;
     settle(100000, seen);
   endtask
 
+  // Pairs of dots of equal score in one cell, the first with its response just above a score step
+  task automatic run_ties();
+    logic [7:0] seen [Stages];
+
+    next_case("ties");
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+  endtask
+
   // One corner through five iterations at each level, so one lane holds the round's only feature.
   // The case follows a core reset, whose frame count restarts both the tracker and the frame store.
   task automatic run_single();
@@ -964,7 +973,7 @@ module ftrk_tb;
     end
   endtask
 
-  // R6: ring release and round trip, then a round of one corner
+  // R6: ring release and round trip, then rounds of one corner and of tied corners
   task automatic run_ring();
     logic [7:0] seen [Stages];
 
@@ -997,8 +1006,9 @@ module ftrk_tb;
     check_config(seen, run_image, "after core reset");
     check_status_cleared(seen, "after core reset");
 
-    // Read the feature counters after a round of one corner
+    // Read the feature counters after a round of one corner, then break ties at score steps
     run_single();
+    run_ties();
   endtask
 
   // Sweep resets over an update
@@ -1098,7 +1108,7 @@ module ftrk_tb;
         run_backpressure();
       end
       "ring": begin
-        start_watchdog(300_000);
+        start_watchdog(600_000);
         run_ring();
       end
       "extremes": begin
