@@ -215,3 +215,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not ended
      - not recorded
      - :doc:`closure_2`
+   * - mutants-3-lane
+     - 37123c8
+     - ftrk_lane
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_3`
+   * - mutants-3-top
+     - 37123c8
+     - ftrk
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_3`
