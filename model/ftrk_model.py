@@ -141,7 +141,7 @@ def pyramid(frame, rows):
 
 # Corner detection
 
-def harris_scores(frame, rows, harris_k):
+def harris_responses(frame, rows, harris_k):
     zero_row = [0] * WIDTH
 
     # Smooth rows horizontally for iy
@@ -175,8 +175,8 @@ def harris_scores(frame, rows, harris_k):
         line[2:WIDTH - 2] = [a + b + c for a, b, c in zip(column[1:], column[2:], column[3:WIDTH - 1])]
         return line
 
-    # Compress the response
-    scores = [zero_row] * rows
+    # Form the response
+    responses = [zero_row] * rows
     for y in range(2, rows - 2):
         sxx = box(pxx, y)
         syy = box(pyy, y)
@@ -184,11 +184,16 @@ def harris_scores(frame, rows, harris_k):
         line = []
         for a, b, c in zip(sxx, syy, sxy):
             trace = a + b
-            response = a * b - c * c - ((harris_k * trace * trace) >> 8)
-            line.append(0 if response <= 0 else min(response >> 13, 65535))
+            line.append(a * b - c * c - ((harris_k * trace * trace) >> 8))
         line[0] = line[1] = line[WIDTH - 2] = line[WIDTH - 1] = 0
-        scores[y] = line
-    return scores
+        responses[y] = line
+    return responses
+
+
+# Compress the response
+def harris_scores(frame, rows, harris_k):
+    return [[0 if response <= 0 else min(response >> 13, 65535) for response in line]
+            for line in harris_responses(frame, rows, harris_k)]
 
 
 def find_corners(scores, rows, corner_threshold):
@@ -244,14 +249,22 @@ def template_gradients(template):
     return values, grad_x, grad_y
 
 
-def lk_level(template, window, start_x, start_y, det_min, epsilon, max_iterations):
-    values, grad_x, grad_y = template_gradients(template)
-
-    # Form the Hessian
+# Form the Hessian
+def hessian(grad_x, grad_y):
     gxx = sum(sum(map(mul, row, row)) for row in grad_x)
     gyy = sum(sum(map(mul, row, row)) for row in grad_y)
     gxy = sum(sum(map(mul, a, b)) for a, b in zip(grad_x, grad_y))
-    det = gxx * gyy - gxy * gxy
+    return gxx, gyy, gxy, gxx * gyy - gxy * gxy
+
+
+def determinant(template):
+    _, grad_x, grad_y = template_gradients(template)
+    return hessian(grad_x, grad_y)[3]
+
+
+def lk_level(template, window, start_x, start_y, det_min, epsilon, max_iterations):
+    values, grad_x, grad_y = template_gradients(template)
+    gxx, gyy, gxy, det = hessian(grad_x, grad_y)
 
     # A zero determinant cannot be divided by, so it ends the level even with det_min 0.
     if det < det_min << 20 or det == 0:

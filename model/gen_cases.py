@@ -21,6 +21,10 @@ class CaseError(Exception):
     pass
 
 
+# Level commands of each round of the case being made
+level_counts = []
+
+
 def require(condition, message):
     if not condition:
         raise CaseError(message)
@@ -129,6 +133,7 @@ def write_case(name, rows, frames, cfg, packets, error_rule):
     write_lines(os.path.join(folder, "frames.hex"), [line for frame in frames for line in frame_lines(frame)])
     write_lines(os.path.join(folder, "ring.hex"), [f"{byte:02x}" for byte in cfg.ring_bytes()])
     write_lines(os.path.join(folder, "expected.hex"), [f"{word:016x}" for packet in packets for word in packet])
+    write_lines(os.path.join(folder, "levels.hex"), [f"{count:08x}" for count in level_counts])
     if error_rule is None:
         info = [len(frames), rows, 0, 0, 0, 0, 0, 0]
     else:
@@ -165,6 +170,7 @@ def run_rounds(rows, frames, cfg, steps=None, error_rule=None):
         log = []
         outcome = model.ransac(entries, rows, cfg, log)
         packets.append(model.build_packet(f, rows, entries, outcome))
+        level_counts.append(sum(len(trace) for trace in traces))
 
         # Summarize the round
         statuses = Counter(STATUS_NAMES[entry[0]] for entry in entries)
@@ -438,12 +444,176 @@ def extremes():
     return rows, frames, cfg, packets, None
 
 
+def single():
+    rows = 128
+    cfg = model.Config(rows=rows, epsilon=0, hypotheses=4)
+    centre = [(250, 70)]
+
+    # Move one dot by a fraction of a pixel, so its only feature runs every iteration at every level
+    frames = [
+        scene_lib.render(dots(rows, centre), MARGIN, rows, scene_lib.homography(rows, tx=-1.4, ty=0.7)),
+        scene_lib.render(dots(rows, centre), MARGIN, rows, scene_lib.homography(rows)),
+    ]
+    packets, summaries = run_rounds(rows, frames, cfg)
+    entries = summaries[0]["entries"]
+    traces = summaries[0]["traces"]
+    tracked = [i for i, entry in enumerate(entries) if entry[0] != model.NO_CORNER]
+    require(len(tracked) == 1, f"single round has {len(tracked)} features, not 1")
+    trace = traces[tracked[0]]
+    require(entries[tracked[0]][0] == model.ITER_LIMIT and [step[2] for step in trace] == [5, 5, 5],
+            "single feature does not run five iterations at each level")
+    require(summaries[0]["outcome"]["round_status"] == 1, "single round is not skipped by RANSAC")
+    return rows, frames, cfg, packets, None
+
+
+# Pull tile levels toward mid-grey
+def soften(scene):
+    for line in scene:
+        for x, value in enumerate(line):
+            line[x] = 128.0 + (value - 128.0) * 0.3
+
+
+def threshold():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=1, hypotheses=4)
+    steps = [scene_lib.homography(rows, tx=0.6, ty=-0.4, angle=0.1)]
+    scene = scene_lib.texture(model.WIDTH + 2 * MARGIN, rows + 2 * MARGIN, 700, lattice=(27, model.cell_height(rows)))
+    soften(scene)
+    frames = [scene_lib.render(scene, MARGIN, rows, matrix) for matrix in chain(rows, steps)]
+
+    # Take the two closest level-2 determinants that a step of det_min can part
+    levels_n = model.pyramid(frames[1], rows)
+    dets = []
+    for status, x, y in model.detect(frames[1], rows, cfg.harris_k, cfg.corner_threshold):
+        if status == model.DETECTED:
+            dets.append(model.determinant(model.block(levels_n[2], (x >> 2) - 9, (y >> 2) - 9, 18)))
+    dets.sort()
+    pairs = [(high - low, low, high) for low, high in zip(dets, dets[1:])
+             if 0 < low and -(-low >> 20) <= min(high >> 20, 65535)]
+    require(pairs, "threshold round has no pair of determinants that det_min can part")
+    _, low, high = min(pairs)
+    step = -(-low >> 20)
+    cfg.det_min = [step] * 4
+    print(f"    det_min {step} parts level-2 determinants {low} and {high}, "
+          f"{(step << 20) - low} below and {high - (step << 20)} above its step", flush=True)
+
+    packets, summaries = run_rounds(rows, frames, cfg, steps)
+    statuses = summaries[0]["statuses"]
+    require(statuses["LOW_TEXTURE"] > 0 and statuses["CONVERGED"] + statuses["ITER_LIMIT"] > 0,
+            "threshold round does not split its features at det_min")
+    return rows, frames, cfg, packets, None
+
+
+# Box sums at the centre of a 3 x 3 dot of value level on background 60, with one more pixel of value
+# side right of the dot, and the least distance of a squared x gradient below a multiple of 1024.
+# Only pixels within two of the centre count, so a 5 x 5 patch holds them all.
+def dot_terms(level, side):
+    patch = [[60] * 9 for _ in range(9)]
+    for y in range(3, 6):
+        patch[y][3:6] = [level] * 3
+    patch[4][6] = side
+
+    # Sum Sobel products over the 3 x 3 box, as the detector does
+    sxx = syy = sxy = 0
+    gap = 1024
+    for y in range(3, 6):
+        for x in range(3, 6):
+            gx = sum(weight * (patch[y + dy][x + 1] - patch[y + dy][x - 1]) for dy, weight in ((-1, 1), (0, 2), (1, 1)))
+            gy = sum(weight * (patch[y + 1][x + dx] - patch[y - 1][x + dx]) for dx, weight in ((-1, 1), (0, 2), (1, 1)))
+            sxx += (gx * gx) >> 10
+            syy += (gy * gy) >> 10
+            sxy += (gx * gy) >> 10
+            if (gx * gx) % 1024:
+                gap = min(gap, 1024 - (gx * gx) % 1024)
+    return sxx, syy, sxy, gap
+
+
+def box_response(sxx, syy, sxy, harris_k):
+    trace = sxx + syy
+    return sxx * syy - sxy * sxy - ((harris_k * trace * trace) >> 8)
+
+
+def paint_dot(frame, x, y, level, side):
+    for row in range(y - 1, y + 2):
+        frame[row][x - 1:x + 2] = [level] * 3
+    frame[y][x + 2] = side
+
+
+def ties():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=1, hypotheses=4)
+
+    # Sort dots by score: those at most 15 above a score step, and those that one more unit of sxx
+    # would lift to the next score while a squared x gradient in their box lies within 8 of a step
+    at_step = {}
+    below_step = {}
+    inside = {}
+    for level in range(100, 256):
+        for side in range(0, 256):
+            sxx, syy, sxy, gap = dot_terms(level, side)
+            response = box_response(sxx, syy, sxy, cfg.harris_k)
+            if response <= 0:
+                continue
+            lifted = box_response(sxx + 1, syy, sxy, cfg.harris_k)
+            if response % 8192 < 16:
+                at_step.setdefault(response >> 13, {}).setdefault(response, (level, side))
+            elif response % 8192 >= 64:
+                inside.setdefault(response >> 13, (level, side))
+            if gap <= 8 and lifted >> 13 > response >> 13:
+                below_step.setdefault(response >> 13, {}).setdefault(response, (level, side))
+    pairs = [(first, inside[score]) for score in sorted(at_step) if score in inside
+             for first in at_step[score].values()]
+    rising = [(first, inside[score + 1]) for score in sorted(below_step) if score + 1 in inside
+              for first in below_step[score].values()]
+
+    # Pair a dot at its step with a later dot of equal score in even cell rows, and a dot below its step
+    # with a later dot of the next score in odd cell rows
+    frame = [[60] * model.WIDTH for _ in range(rows)]
+    placed = []
+    height = model.cell_height(rows)
+    cells = [(row, column) for row in range(8) for column in range(16)]
+    tied = iter(pairs)
+    lifting = iter(rising)
+    for row, column in cells:
+        first, second = next(lifting if row % 2 else tied, (None, None))
+        if first is None:
+            continue
+        x = 40 + 27 * column + 7
+        y = 40 + height * row + height // 2
+        paint_dot(frame, x, y, *first)
+        paint_dot(frame, x + 12, y, *second)
+        placed.append((row % 2, 16 * row + column, x, y))
+
+    # Check each cell's winner and scores with the model
+    responses = model.harris_responses(frame, rows, cfg.harris_k)
+    features = model.detect(frame, rows, cfg.harris_k, cfg.corner_threshold)
+    held = [0, 0]
+    for kind, cell, x, y in placed:
+        scores = (responses[y][x] >> 13, responses[y][x + 12] >> 13)
+        if kind == 0 and features[cell] == (model.DETECTED, x, y) and scores[0] == scores[1] \
+                and responses[y][x] % 8192 < 16:
+            held[0] += 1
+        if kind == 1 and features[cell] == (model.DETECTED, x + 12, y) and scores[1] == scores[0] + 1:
+            held[1] += 1
+    print(f"    {held[0]} cells hold a winner at its score step tied with a later corner, "
+          f"{held[1]} a winner one score above an earlier corner just below its step", flush=True)
+    require(held[0] >= 16 and held[1] >= 8, f"ties round holds {held[0]} and {held[1]} cells of each kind")
+
+    # Track the dots one pixel to the left into the previous frame
+    previous = [line[1:] + line[-1:] for line in frame]
+    packets, summaries = run_rounds(rows, [previous, frame], cfg)
+    return rows, [previous, frame], cfg, packets, None
+
+
 CASES = {
     "workload": workload,
     "frames512": frames512,
     "degenerate": degenerate,
     "contrast": contrast,
     "extremes": extremes,
+    "single": single,
+    "threshold": threshold,
+    "ties": ties,
 }
 
 
@@ -453,6 +623,7 @@ def main(names):
         start = time.time()
         print(f"case {name}", flush=True)
         try:
+            level_counts.clear()
             rows, frames, cfg, packets, error_rule = CASES[name]()
         except CaseError as error:
             print(f"  FAIL {error}", flush=True)

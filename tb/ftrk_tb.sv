@@ -508,7 +508,7 @@ module ftrk_tb;
     if (info[2] != 0) begin
       frame_store.set_error_rule(int'(info[3]), int'(info[4]), int'(info[5]), int'(info[6]));
     end
-    results.load({case_dir, "expected.hex"}, frame_total, rows, hypotheses, seed);
+    results.load(case_dir, frame_total, rows, hypotheses, seed);
     results.compare_ransac = compare_ransac;
   endtask
 
@@ -666,6 +666,12 @@ module ftrk_tb;
     lane_total &= 16'hFFFF;
     if (info[2] == 0 && lane_total != (windows & 16'hFFFF)) begin
       fail($sformatf("lanes sent %0d results since reset, %0d windows were read", lane_total, windows));
+    end
+
+    // Compare with the level commands that the model runs for the rounds received
+    if (info[2] == 0 && lane_total != (results.level_results & 16'hFFFF)) begin
+      fail($sformatf("lanes sent %0d results since reset, the model runs %0d level commands for the rounds received",
+                     lane_total, results.level_results));
     end
     if (info[2] != 0 && (lane_total > windows || lane_total < windows - results.error_total)) begin
       fail($sformatf("lanes sent %0d results since reset, %0d windows were read and %0d features met an error",
@@ -885,7 +891,8 @@ module ftrk_tb;
     end
   endtask
 
-  // Faint corners thrown past the command field, with the LFSR seed at zero and one iteration a level
+  // Faint corners thrown past the command field, with the LFSR seed at zero and one iteration a level,
+  // then a round split at det_min
   task automatic run_extremes();
     logic [7:0] seen [Stages];
 
@@ -894,9 +901,79 @@ module ftrk_tb;
     start_up();
     stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
+    run_threshold();
   endtask
 
-  // R6: ring release and round trip
+  // Reset the core, then load a case and write its configuration
+  task automatic next_case(input string name);
+    logic [7:0] seen [Stages];
+
+    pulse_reset(1'b1, 1'b0);
+    #(10.0 * RingPeriod);
+    load_case(name);
+    setup_units(1'b1);
+    ring.write(run_image);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_config(seen, run_image, {"case ", name});
+  endtask
+
+  // det_min between two close level-2 determinants of faint corners.
+  // The lanes' result counts show which features went on past level 2.
+  task automatic run_threshold();
+    logic [7:0] seen [Stages];
+
+    next_case("threshold");
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+  endtask
+
+  // Pairs of dots of equal score in one cell, the first with its response just above a score step
+  task automatic run_ties();
+    logic [7:0] seen [Stages];
+
+    next_case("ties");
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+  endtask
+
+  // One corner through five iterations at each level, so one lane holds the round's only feature.
+  // The case follows a core reset, whose frame count restarts both the tracker and the frame store.
+  task automatic run_single();
+    logic [7:0] seen [Stages];
+    int feature;
+    int track;
+    int owner;
+
+    next_case("single");
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+
+    // Find the lane that sent the feature's three level results
+    owner = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (field(seen, 37 + 8 * n, 2) == 3) begin
+        owner = n;
+      end else if (field(seen, 37 + 8 * n, 2) != 0) begin
+        fail($sformatf("lane %0d sent %0d results in a round of one feature", n, field(seen, 37 + 8 * n, 2)));
+      end
+    end
+    if (owner < 0) begin
+      fail("no lane sent the three level results of the round's only feature");
+    end
+
+    // Bound the feature by 15 iterations of 128 stream cycles, and by its round
+    feature = field(seen, 76, 2);
+    track = field(seen, 73, 3);
+    $display("[%0t] ring: lane %0d tracked the only feature in %0d cycles of a %0d-cycle round", $time, owner, feature,
+             track);
+    if (feature < 15 * 128 || feature > track) begin
+      fail($sformatf("max_feature_cycles %0d lies outside %0d to track_cycles %0d for a feature of 15 iterations",
+                     feature, 15 * 128, track));
+    end
+  endtask
+
+  // R6: ring release and round trip, then rounds of one corner and of tied corners
   task automatic run_ring();
     logic [7:0] seen [Stages];
 
@@ -928,6 +1005,10 @@ module ftrk_tb;
     read_ring(seen);
     check_config(seen, run_image, "after core reset");
     check_status_cleared(seen, "after core reset");
+
+    // Read the feature counters after a round of one corner, then break ties at score steps
+    run_single();
+    run_ties();
   endtask
 
   // Sweep resets over an update
@@ -1027,11 +1108,11 @@ module ftrk_tb;
         run_backpressure();
       end
       "ring": begin
-        start_watchdog(100_000);
+        start_watchdog(600_000);
         run_ring();
       end
       "extremes": begin
-        start_watchdog(400_000);
+        start_watchdog(800_000);
         run_extremes();
       end
       default: begin
