@@ -215,6 +215,39 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not ended
      - not recorded
      - :doc:`closure_2`
+   * - top-signoff-7 (top-eco-3)
+     - fc17bcb
+     - ftrk
+     - first ECO round, GDS, whole sign-off
+     - -0.414
+     - -3.648
+     - +0.004
+     - not reported
+     - 0
+     - 1,704,350
+     - :doc:`closure_3`
+   * - lane-signoff-7 (make-signoff-1)
+     - 3d11acc
+     - ftrk_lane
+     - whole sign-off in make signoff
+     - +0.268
+     - 0
+     - +0.064
+     - not reported
+     - 0
+     - 543,801
+     - :doc:`closure_3`
+   * - top-signoff-8 (top-eco-4, make-signoff-1)
+     - 3d11acc
+     - ftrk
+     - second ECO round, GDS, whole sign-off in make signoff
+     - +0.013
+     - 0
+     - +0.080
+     - not reported
+     - 0
+     - 1,704,992
+     - :doc:`closure_3`
    * - mutants-3-lane
      - 37123c8
      - ftrk_lane

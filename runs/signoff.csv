@@ -2,19 +2,19 @@ name,figure,value
 ftrk,bench_feature_cycles,3250
 ftrk,bench_iteration_overhead_cycles,29
 ftrk,bench_track_cycles,89316
-ftrk,cell_area_um2,1.64116e+06
+ftrk,cell_area_um2,1.70499e+06
 ftrk,core_area_um2,8.99487e+06
 ftrk,die_area_um2,8.99487e+06
-ftrk,excepted_endpoints,9954
+ftrk,excepted_endpoints,9958
 ftrk,exceptions,12
-ftrk,hold_slack_ns,-0.195006
+ftrk,hold_slack_ns,0.079919
 ftrk,max_delays_ns,8.5
 ftrk,period_ns,8.5
-ftrk,power_mw,175.682
-ftrk,setup_slack_ns,-0.313578
+ftrk,power_mw,176.142
+ftrk,setup_slack_ns,0.012536
 ftrk,synth_cells,130258
-ftrk,timed_endpoints,62968
-ftrk,wire_length_um,5.46769e+06
+ftrk,timed_endpoints,62970
+ftrk,wire_length_um,5.52434e+06
 ftrk_lane,bench_feature_cycles,3250
 ftrk_lane,bench_iteration_overhead_cycles,29
 ftrk_lane,bench_track_cycles,89316
