@@ -1,7 +1,8 @@
 # stanchion-ftrk top level: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+# Planned size, corrected to the first synthesis at two warp pixels per cycle
+cells = 62000
 
 [limits]
 ir_drop_pct = 1.5
@@ -63,3 +64,9 @@ max = 2800
 [[goal]]
 figure = "bench_iteration_overhead_cycles"
 max = 32
+
+# Outline at 52% lane utilization on the final layout, stated at RTL freeze (2,862.68 x 3,254.74 um), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 9131000
+max = 9504000
