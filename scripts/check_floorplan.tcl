@@ -43,13 +43,15 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Targets of each level, leaving 2 to 8 points of the 52% for the clock tree, hold delay cells and repair after placement.
-# The final layout must reach the 52% in the lane, and its utilization can be raised from the environment to test the check.
+# The final lane must land within one point of 52%, since a fuller lane would no longer match the outline stated at RTL freeze.
+# The target can be moved from the environment to show the check failing.
 set utilization_range {44.0 50.0}
 set final_utilization 52.0
+set final_tolerance 1.0
 if {[info exists ::env(LANE_UTILIZATION_PCT)]} {
   set final_utilization $::env(LANE_UTILIZATION_PCT)
-  if {![string is double -strict $final_utilization] || $final_utilization < 52.0} {
-    puts "check_floorplan: FAIL LANE_UTILIZATION_PCT $final_utilization is not a number of at least 52"
+  if {![string is double -strict $final_utilization] || $final_utilization <= 0.0 || $final_utilization >= 100.0} {
+    puts "check_floorplan: FAIL LANE_UTILIZATION_PCT $final_utilization is not a percentage"
     exit 1
   }
 }
@@ -188,8 +190,8 @@ if {$stage eq "place"} {
     fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $low $high]
   }
 } elseif {$level eq "lane"} {
-  if {$utilization < $final_utilization} {
-    fail [format "utilization %.1f%% under the %.0f%% target" $utilization $final_utilization]
+  if {abs($utilization - $final_utilization) > $final_tolerance} {
+    fail [format "utilization %.1f%% outside %.1f%% to %.1f%%" $utilization [expr {$final_utilization - $final_tolerance}] [expr {$final_utilization + $final_tolerance}]]
   }
 
   # Find the outline for exactly the target: the rows the cells need, the same area blocked by SRAMs

@@ -38,16 +38,16 @@ export SKIP_REPORT_METRICS = 1
 
 # Floorplan
 # Outline for 52% utilization of the rows outside the SRAMs and their halos on
-# the final layout. Synthesis gives 389,700 um2 of logic and flops without
-# buffers and ties. Scan flops and placement repair add 21% (measured on the
-# first placement), 470,800 um2, and the clock tree, hold delay cells and timing
-# repair about 8% more, so about 508,500 um2 must fit in 977,800 um2 of rows.
-# The three SRAMs and their 10 um halos on the inner sides block 3 x 412.61 x
-# 229.77 = 284,400 um2, and the rows lose 1,500 um2 more at the halo corners,
-# so the core is 1,263,700 um2. It is made 1128.00 um (2,350 sites) by
-# 1126.44 um (298 rows), which leaves 984,700 um2 of rows (47.8% at placement).
-export DIE_AREA = 0 0 1137.60 1134.00
-export CORE_AREA = 4.80 3.78 1132.80 1130.22
+# the final layout. The first routed lane (lane-signoff-7) placed 543,800 um2 of
+# cells in 984,800 um2 of rows, 55.2%, so 52% needs 1,045,800 um2 of rows. The
+# three SRAMs, their halos and the rows cut short beside them take 285,900 um2
+# of the core in either outline, so the core must be about 1,331,700 um2. At the
+# die's aspect of 1.0 and the old margins (4.80 um a side in x, one row a side in
+# y) that is 1154.40 um (2,405 sites) by 1152.90 um (305 rows), which leaves
+# 1,045,000 um2 of rows (52.0% for the same cells), in a die of
+# 1164.00 by 1160.46 um (1,350,775 um2), the outline stated at RTL freeze.
+export DIE_AREA = 0 0 1164.00 1160.46
+export CORE_AREA = 4.80 3.78 1159.20 1156.68
 export LANE_SRAM_HALO = 10.0
 export LANE_PIN_CORNER_OFFSET = 20.0
 export MAKE_TRACKS = flow/common/make_tracks.tcl
@@ -83,7 +83,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
-export POST_CTS_TCL = flow/common/post_cts.tcl
+export POST_CTS_TCL = flow/lane/post_cts.tcl
 export FLOW_SDC = flow/lane/ftrk_lane.sdc
 
 # Routing and fill, without decap cells in the fill

@@ -45,19 +45,21 @@ export SKIP_REPORT_METRICS = 1
 # more, so 1,563,000 um2 needs 3,006,000 um2 of rows. The SRAMs, their halos and
 # the rows cut short beside them take 833,000 um2 of the cross (measured on the
 # floorplan of the earlier netlist), so the cross must be 3,839,000 um2. With
-# lanes of 1137.60 by 1134.00 um and a 30.24 um south corridor, a vertical arm V
-# wide and a horizontal arm H tall give a die of (2275.20 + V) by
-# (2298.24 + H) um and a cross of 2275.20 (30.24 + H) + V (2298.24 + H) um2.
-# Holding the die's aspect at the plan's 1.14 gives V = 534.24 um (1,113 sites)
-# and H = 903.42 um (239 rows), a die of 2809.44 by 3201.66 um. For a new
-# netlist, scale the cell area, solve the same two equations, set the two arms
-# here and redo the power sources in signoff/ftrk.toml with
-# scripts/power_sources.py.
-export TOP_ARM_WIDTH = 534.24
+# lanes of 1164.00 by 1160.46 um and a 30.24 um south corridor, a vertical arm V
+# wide and a horizontal arm H tall give a die of (2328.00 + V) by
+# (2351.16 + H) um and a cross of 2328.00 (30.24 + H) + V (2351.16 + H) um2.
+# The arms of the first layout (V = 534.24 um, H = 903.42 um) give 3,913,000
+# um2 around the larger lanes, 2% over what the cells need, and keep the
+# die's aspect at the plan's 1.14. V is rounded to 534.72 um (1,114 sites) and
+# H stays 903.42 um (239 rows), a die of 2862.72 by 3254.58 um (9,317,000 um2),
+# the outline stated at RTL freeze. For a new netlist, scale the cell area,
+# solve the same two equations, set the two arms here and redo the power
+# sources in signoff/ftrk.toml with scripts/power_sources.py.
+export TOP_ARM_WIDTH = 534.72
 export TOP_ARM_HEIGHT = 903.42
 export TOP_CORRIDOR = 30.24
-LANE_WIDTH = 1137.60
-LANE_HEIGHT = 1134.00
+LANE_WIDTH = 1164.00
+LANE_HEIGHT = 1160.46
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 2 * $(LANE_WIDTH) + $(TOP_ARM_WIDTH) }')
 DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(TOP_CORRIDOR) + 2 * $(LANE_HEIGHT) + $(TOP_ARM_HEIGHT) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -100,10 +102,12 @@ export FLOW_SDC = flow/top/ftrk.sdc
 export LANE_SLOW_LIB = $(LANE_VIEWS)/ftrk_lane_slow.lib
 
 # H-tree buffers: a buffer every 600 um at most keeps the clock slew low on Metal5
-# and TopMetal1, and the two sides are balanced to 50 ps at the slow corner
+# and TopMetal1. Each region's mean arrival is brought within 80 ps of the lanes' at the
+# slow corner, which leaves 20 ps of the 0.10 ns that the specification allows for the
+# routed wires, since a delay buffer moves a region by about 0.1 ns.
 export HTREE_BUFFER = sg13g2_buf_16
 export HTREE_SPACING = 600
-export HTREE_TOLERANCE = 0.05
+export HTREE_TOLERANCE = 0.08
 
 # Routing, and fill without decap cells. The router takes its clock nets from the timer, so a
 # clock layer range of Metal5 to TopMetal1 held all 3,900 nets of the tree there, not only the
