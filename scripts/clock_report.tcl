@@ -46,6 +46,37 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Regional tap (clock_region_NAME) above a clock net, through buffers and clock gates, or ""
+set ::region_of_net [dict create]
+proc clock_region {net} {
+  if {$net eq ""} {
+    return ""
+  }
+  set name [get_full_name $net]
+  if {[dict exists $::region_of_net $name]} {
+    return [dict get $::region_of_net $name]
+  }
+  set region ""
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[regexp {^clock_region_(.*)$} $cell_name -> tap]} {
+      set region $tap
+    } else {
+      foreach input {A CLK} {
+        set pin [get_pins -quiet $cell_name/$input]
+        if {$pin ne ""} {
+          set region [clock_region [get_nets -quiet -of_objects $pin]]
+          break
+        }
+      }
+    }
+  }
+  dict set ::region_of_net $name $region
+  return $region
+}
+
 proc statistics {values} {
   set sorted [lsort -real $values]
   set count [llength $sorted]
@@ -96,8 +127,10 @@ foreach clock_name {clk cfg_clk} {
   }
   lappend lines ""
 
-  # Measure the insertion delay to every flop and SRAM clock pin, by level
+  # Measure the insertion delay to every flop and SRAM clock pin, by level, and for the top
+  # also by the regional tap that its clock comes through
   set sinks [dict create top {}]
+  set regions [dict create]
   foreach lane $lanes {
     dict set sinks $lane {}
   }
@@ -111,6 +144,12 @@ foreach clock_name {clk cfg_clk} {
     regexp {^(u_lane\d+)/} [get_full_name $pin] -> owner
     dict lappend sinks $owner $time
     lappend everything $time
+    if {$owner eq "top"} {
+      set region [clock_region [get_nets -quiet -of_objects $pin]]
+      if {$region ne ""} {
+        dict lappend regions $region $time
+      }
+    }
   }
   if {[llength $everything] == 0} {
     fail "$clock_name reaches no register"
@@ -125,6 +164,12 @@ foreach clock_name {clk cfg_clk} {
       continue
     }
     lappend lines [format "  %-8s %8d %10.3f %10.3f %10.3f" $owner {*}[statistics $times]]
+  }
+  if {[dict size $regions] > 0} {
+    lappend lines "  Top regions, by tap" [format "  %-12s %8s %10s %10s %10s" Region Sinks "Min (ns)" "Mean (ns)" "Max (ns)"]
+    foreach region [lsort [dict keys $regions]] {
+      lappend lines [format "  %-12s %8d %10.3f %10.3f %10.3f" $region {*}[statistics [dict get $regions $region]]]
+    }
   }
   lassign [statistics $everything] count earliest mean latest
   set skew [expr {$latest - $earliest}]

@@ -82,8 +82,9 @@ remove_fillers
 global_route -start_incremental
 
 # 1. Clock pins over the slew bound: resize the leaf driver up the buffer family, or, once it
-# is the largest or no buffer, give half of its loads, split along the longer side of their
-# box, to a copy of the driver at their centre
+# is the largest or no buffer, give the half of its loads farthest from it to a copy of the
+# driver at their centre. Splitting by coordinate left a pin 900 um from its driver on the
+# original wire, since that half held the driver's own corner.
 set clock_slew_bound $::env(ECO_CLOCK_SLEW)
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_drivers [dict create]
@@ -107,16 +108,15 @@ proc split_loads {inst} {
     expr {[$iterm isOutputSignal] ? $iterm : [continue]}
   }] 0]
   set net [$output getNet]
+  lassign [$inst getLocation] x0 y0
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm [expr {abs($x - $x0) + abs($y - $y0)}]]
     }
   }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set loads [lsort -integer -index $axis $loads]
+  set loads [lsort -integer -index 3 $loads]
   set far [lrange $loads [expr {[llength $loads] / 2}] end]
   set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far]))}]
   set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]

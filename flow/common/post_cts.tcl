@@ -1,17 +1,21 @@
 # Timing repair after the clock tree
 
 # Split every clock driver with more than 8 loads, since IHP's fanout limit holds on clock
-# nets too and the tree builder can leave 16 on the root of a small gated branch. Copies of
-# the driver beside it take the loads in groups of 8 from west to east, so no level is
-# added. A copy loads the net above, so repeat until no net is over.
-proc clock_loads {net} {
+# nets too and the tree builder can leave 16 on the root of a small gated branch. The driver
+# keeps its 8 nearest loads, and each further group of 8, taken in order of distance, goes
+# to a copy of the driver at the group's centre. Grouping by distance keeps a far sink off
+# the driver's own wire, where one pin 900 um away broke the clock slew limit. A copy loads
+# the net above, so repeat until no net is over.
+proc clock_loads {net origin} {
+  lassign $origin x0 y0
   set loads {}
   foreach pin [$net getITerms] {
     if {[[$pin getMTerm] getIoType] eq "INPUT"} {
-      lappend loads [list [lindex [[$pin getInst] getLocation] 0] $pin]
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $pin]
     }
   }
-  return [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+  return [lsort -integer -index 0 $loads]
 }
 set block [ord::get_db_block]
 set split 0
@@ -25,28 +29,31 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isCore] || [[$driver getInst] findITerm A] eq "NULL"} {
       continue
     }
-    set loads [clock_loads $net]
+    set inst [$driver getInst]
+    set loads [clock_loads $net [$inst getLocation]]
     if {[llength $loads] <= 8} {
       continue
     }
-    set inst [$driver getInst]
     set input [[$inst findITerm A] getNet]
     for {set first 8} {$first < [llength $loads]} {incr first 8} {
+      set group_loads [lrange $loads $first [expr {$first + 7}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group_loads {lindex $load 1}]] / double([llength $group_loads]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group_loads {lindex $load 2}]] / double([llength $group_loads]))}]
       set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$split"]
-      lassign [$inst getLocation] x y
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect $input
       set group [odb::dbNet_create $block "[$net getName]_split$split"]
       $group setSigType CLOCK
       [$copy findITerm X] connect $group
-      foreach pin [lrange $loads $first [expr {$first + 7}]] {
+      foreach load $group_loads {
+        set pin [lindex $load 3]
         $pin disconnect
         $pin connect $group
       }
       incr split
     }
-    puts "post_cts: [$net getName] had [llength $loads] loads, now split in groups of 8"
+    puts "post_cts: [$net getName] had [llength $loads] loads, now split in groups of 8 by distance"
   }
   if {$split == $before} {
     break

@@ -103,12 +103,37 @@ while {[llength [$port_net getITerms]] == 1} {
   odb::dbNet_destroy $output
 }
 
-# Detach what the tree builder hung on the clk port, which becomes the top branch
-set top_loads [$port_net getITerms]
+# Detach the region taps (flow/top/pre_cts.tcl) from the clk port. The tree builder's net
+# repair may have put buffers between the port and the taps, and those go, since each tap
+# gets its own branch below.
+proc region_tap_pins {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[string match clock_region_* [$inst getName]]} {
+      lappend pins $load
+      continue
+    }
+    set output [$inst findITerm X]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "htree: [$inst getName] ([[$inst getMaster] getName]) between the clk port and the region taps"
+    }
+    set below [$output getNet]
+    lappend pins {*}[region_tap_pins $below]
+    puts "htree: removing [$inst getName] ([[$inst getMaster] getName]) between the clk port and the region taps"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+  }
+  return $pins
+}
+set top_loads [region_tap_pins $port_net]
 foreach load $top_loads {
   $load disconnect
 }
-puts "htree: [llength $top_loads] tree roots of the top's registers and SRAMs moved to the top branch"
+puts "htree: [llength $top_loads] region taps moved off the clk port"
 
 # Trunk: from the port along the south corridor to the root's column, then north to the root.
 # A buffer stands at the port, then one at most every HTREE_SPACING along the way, and one at the root.
@@ -157,10 +182,40 @@ foreach {direction lane_pair} {north {u_lane1 u_lane2} south {u_lane0 u_lane3}} 
   }
 }
 
-# Top branch: from the root through the delay that matches the lanes' internal latency
-set top_net [htree_buffer htree_top_0 [expr {$root_x - $column_offset - [$::htree_master getWidth]}] $root_y $root_net]
-foreach load $top_loads {
-  $load connect $top_net
+# Region branches: two hubs beside the root share the region taps, and each tap is reached
+# along an L path with a buffer at most every HTREE_SPACING. The hubs keep the root within
+# the fanout limit of 8.
+set region_taps [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $top_loads]
+set hub_count 2
+set hubs {}
+for {set hub 0} {$hub < $hub_count} {incr hub} {
+  lappend hubs [htree_buffer htree_hub_$hub [expr {$root_x - $column_offset - ($hub + 1) * [$::htree_master getWidth]}] $root_y $root_net]
+}
+set index 0
+foreach load $region_taps {
+  set tap [$load getInst]
+  set region [string range [$tap getName] [string length clock_region_] end]
+  set net [lindex $hubs [expr {$index * $hub_count / [llength $region_taps]}]]
+  incr index
+  lassign [$tap getLocation] tap_x tap_y
+  set run_x [expr {$tap_x - $root_x}]
+  set run_y [expr {$tap_y - $root_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set segments [expr {max(1, int(ceil(double($length) / $step_max)))}]
+  for {set step 1} {$step < $segments} {incr step} {
+    set distance [expr {$length * $step / $segments}]
+    if {$distance <= abs($run_x)} {
+      set x [expr {$root_x + ($run_x < 0 ? -$distance : $distance)}]
+      set y $root_y
+    } else {
+      set x $tap_x
+      set y [expr {$root_y + ($run_y < 0 ? -1 : 1) * ($distance - abs($run_x))}]
+    }
+    set net [htree_buffer htree_${region}_$step $x $y $net]
+  }
+  $load connect $net
+  puts [format "htree: region %s, tap at (%.2f, %.2f) um, %.0f um from the root, %d buffers on its branch" \
+    $region [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] [expr {$length / double($dbu)}] [expr {$segments - 1}]]
 }
 
 # Route the tree's own nets at twice the width and spacing on Metal5. TopMetal1 keeps its own
@@ -191,62 +246,89 @@ if {$clock_pin < 0 || ![regexp -start $clock_pin {timing_type : max_clock_tree_p
 }
 puts "htree: lane internal latency $lane_latency ns at the slow corner"
 
-# Clock pins of the top's own registers and SRAMs, and the lane taps
-set top_pins [concat [all_registers -clock clk -clock_pins] [get_pins -quiet {*/A_CLK */B_CLK}]]
+# Clock pins of the top's own registers and SRAMs by region, and the lane taps. A sink
+# belongs to the region whose tap its clock comes through (clock_root, flow/common/gate_balance.tcl).
+set region_pins [dict create]
+set sinks [dict create]
+foreach pin [concat [all_registers -clock clk -clock_pins] [get_pins -quiet {*/A_CLK */B_CLK}]] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach pin [dict values $sinks] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getInst] getName] in {u_lane0 u_lane1 u_lane2 u_lane3}} {
+    continue
+  }
+  set root [clock_root [$iterm getNet]]
+  if {![regexp {^clock_region_(.*)_clock$} $root -> region]} {
+    error "htree: [get_full_name $pin] is not under a region tap (root $root)"
+  }
+  dict lappend region_pins $region $pin
+}
 set tap_pins [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
-if {[llength $top_pins] == 0} {
+if {[dict size $region_pins] == 0} {
   error "htree: no register or SRAM clock pin found on clk"
 }
 
-# Add one buffer in series behind a net, moving all its loads to the new buffer
-proc htree_delay {name net x y} {
-  set loads [$net getITerms]
-  set output [htree_buffer $name $x $y $net]
-  foreach load $loads {
-    if {[[$load getMTerm] getIoType] eq "INPUT"} {
-      $load disconnect
-      $load connect $output
-    }
-  }
+# Add one buffer in front of a clock pin, moving the pin to the new buffer
+proc htree_delay {name pin x y} {
+  set output [htree_buffer $name $x $y [$pin getNet]]
+  $pin disconnect
+  $pin connect $output
   assign_ndr -ndr htree -net [$output getName]
-  return $output
 }
 
-# Balance the top branch against the lanes: delay whichever side arrives first, one buffer
-# at a time, until the mean arrivals at the slow corner are within HTREE_TOLERANCE
-# Estimate clock wires on Metal5 while balancing, since the tree's long nets are routed there
-# and the platform's clock wire figure is for the lower layers
+# Balance the regions against the lanes, in rounds at the slow corner. A region that arrives
+# more than HTREE_TOLERANCE before the lanes' mean gets delay buffers in front of its tap,
+# about one for each 0.15 ns of lag, and a region later than that puts one in front of every
+# lane tap. Buffers come in steps of about 0.1 ns, so the target is the lanes' mean, not the
+# latest arrival, which every step would move on.
+# Clock wires are estimated with the platform's figure for the lower layers, where the
+# regions' trees run. With Metal5's figure for every clock net, the balanced regions read
+# 0.45 ns apart on the lower layers' figure.
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer Metal5
 set tolerance $::env(HTREE_TOLERANCE)
 set width [$::htree_master getWidth]
-for {set round 0} {$round < [expr {[info exists ::env(HTREE_ROUNDS)] ? $::env(HTREE_ROUNDS) : 16}]} {incr round} {
+set delays 0
+for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
-  set top_arrival [mean_arrival $top_pins]
-  set lane_arrival [expr {[mean_arrival $tap_pins] + $lane_latency}]
-  set difference [expr {$lane_arrival - $top_arrival}]
-  puts [format "htree: round %d, top registers %.3f ns, lane registers %.3f ns" $round $top_arrival $lane_arrival]
-  if {abs($difference) <= $tolerance} {
+  set lanes [expr {[mean_arrival $tap_pins] + $lane_latency}]
+  set means [dict create]
+  dict for {region pins} $region_pins {
+    dict set means $region [mean_arrival $pins]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  puts [format "htree: round %d, lanes %.3f ns, regions %s ns" $round $lanes [join [lmap {name value} $means {format "%s %.3f" $name $value}] ", "]]
+  if {$latest - $lanes <= $tolerance && $lanes - $earliest <= $tolerance} {
     break
   }
-  if {$difference > 0} {
-    set top_net [htree_delay htree_top_[expr {$round + 1}] $top_net [expr {$root_x - $column_offset - ($round + 2) * $width}] $root_y]
-  } else {
+  if {$latest - $lanes > $tolerance} {
+    incr delays
     foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
       lassign [dict get $taps $lane] x y side
-      set net [[[$block findInst $lane] findITerm clk] getNet]
-      set last [[$net getFirstOutput] getInst]
-      set delay_x [expr {[lindex [$last getLocation] 0] + $side * $width}]
-      htree_delay htree_${lane}_delay_[expr {$round + 1}] $net $delay_x $y
+      set pin [[$block findInst $lane] findITerm clk]
+      set last [[[$pin getNet] getFirstOutput] getInst]
+      htree_delay htree_${lane}_delay_$delays $pin [expr {[lindex [$last getLocation] 0] + $side * $width}] $y
+    }
+    continue
+  }
+  dict for {name mean} $means {
+    set lag [expr {$lanes - $mean}]
+    if {$lag <= $tolerance} {
+      continue
+    }
+    for {set buffer 0} {$buffer < max(1, int($lag / 0.15))} {incr buffer} {
+      incr delays
+      set tap [$block findInst clock_region_$name]
+      lassign [$tap getLocation] x y
+      htree_delay htree_${name}_delay_$delays [$tap findITerm A] [expr {$x - $width}] $y
     }
   }
 }
-if {abs($difference) > $tolerance} {
+if {$latest - $lanes > $tolerance || $lanes - $earliest > $tolerance} {
   write_db $::env(RESULTS_DIR)/4_1_htree-failed.odb
-  error [format "htree: top and lane registers still %.3f ns apart" $difference]
+  error [format "htree: regions at %.3f to %.3f ns, lanes at %.3f ns" $earliest $latest $lanes]
 }
-
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Take the rule off the short stubs into the lane clock pins, whose routing cells beside the
 # lane edge have a track or two left

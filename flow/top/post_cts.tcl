@@ -1,5 +1,5 @@
 # Top H-tree and timing repair after the tree
 
-source flow/top/gate_balance.tcl
+source flow/common/gate_balance.tcl
 source flow/top/htree.tcl
 source flow/common/post_cts.tcl

@@ -63,3 +63,76 @@ foreach lane $lanes {
   $pin connect $tap
   puts "pre_cts: [$lane getName]/clk moved to [$tap getName]"
 }
+
+# Regional taps of the top's own sinks. The cross is cut into nine regions: the centre where
+# the arms meet, and an inner and an outer half of each arm. Each region's registers, clock
+# gates and SRAM clock pins move to a tap buffer at their centre, and the tree builder builds
+# a tree below each tap, balancing the gated branches within it. flow/top/htree.tcl then
+# drives each tap from the H-tree's root and balances the regions against the lanes. One tree
+# over the whole cross spread its registers over 0.70 ns. The tree builder is given no list
+# of root nets: with one, it builds each clock gate's tree apart and leaves gated registers
+# 0.4 to 0.7 ns after the free ones of their region.
+set tap_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
+set source_net $clock_net
+while {[llength [$source_net getITerms]] == 1} {
+  set inst [[lindex [$source_net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    break
+  }
+  set source_net [[$inst findITerm X] getNet]
+}
+set die [$block getDieArea]
+set west [[[$block findInst u_lane0] getBBox] xMax]
+set east [[[$block findInst u_lane3] getBBox] xMin]
+set south [[[$block findInst u_lane0] getBBox] yMax]
+set north [[[$block findInst u_lane1] getBBox] yMin]
+set ::clock_bounds [dict create west $west east $east south $south north $north \
+  west_middle [expr {([$die xMin] + $west) / 2}] east_middle [expr {($east + [$die xMax]) / 2}] \
+  south_middle [expr {([$die yMin] + $south) / 2}] north_middle [expr {($north + [$die yMax]) / 2}]]
+
+# Region of a point in the cross; the south corridor joins the region above it
+proc clock_region {x y} {
+  dict with ::clock_bounds {
+    if {$x < $west && $y >= $south} {
+      return [expr {$x < $west_middle ? "west_outer" : "west_inner"}]
+    }
+    if {$x > $east && $y >= $south} {
+      return [expr {$x > $east_middle ? "east_outer" : "east_inner"}]
+    }
+    if {$y > $north} {
+      return [expr {$y > $north_middle ? "north_outer" : "north_inner"}]
+    }
+    if {$y < $south} {
+      return [expr {$y < $south_middle ? "south_outer" : "south_inner"}]
+    }
+  }
+  return centre
+}
+
+# Group the sinks by region
+set region_sinks [dict create]
+foreach pin [$source_net getITerms] {
+  if {[[$pin getMTerm] getIoType] ne "INPUT"} {
+    continue
+  }
+  lassign [[$pin getInst] getLocation] x y
+  dict lappend region_sinks [clock_region $x $y] $pin
+}
+
+# Put a tap at each region's centre and move its sinks there
+dict for {region pins} $region_sinks {
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  set tap [odb::dbInst_create $block $tap_master "clock_region_$region"]
+  $tap setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $source_net
+  set net [odb::dbNet_create $block "clock_region_${region}_clock"]
+  $net setSigType CLOCK
+  [$tap findITerm X] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "pre_cts: region $region, [llength $pins] sinks on [$net getName]"
+}

@@ -1,6 +1,6 @@
-# Gated branches of the top's tree
+# Gated branches of the clock tree
 
-# The tree builder left the registers behind each clock gate up to 0.8 ns ahead of those on
+# At the top, the tree builder left the registers behind each clock gate up to 0.8 ns ahead of those on
 # the free branch (a group mean of 3.77 ns against 4.56 ns at the slow corner). Delay each
 # gate's clock pin by a chain of buffers until its group arrives within 80 ps of the free
 # branch's mean. This moves the gate's own clock later as well, which its enable needs.
@@ -47,6 +47,35 @@ dict for {name leaves} $gates {
   }
 }
 
+# Root of a clock net: up through buffers and clock gates to a region tap (clock_region_*)
+# or a port. Gates are balanced against the free registers of their own root, since the
+# top's regions are balanced against each other afterwards.
+set ::clock_roots [dict create]
+proc clock_root {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_roots $name]} {
+    return [dict get $::clock_roots $name]
+  }
+  set root $name
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match clock_region_* [$inst getName]] &&
+        ([string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp_* $master])} {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {[$input getNet] ne "NULL"} {
+        set root [clock_root [$input getNet]]
+      }
+    }
+  }
+  dict set ::clock_roots $name $root
+  return $root
+}
+
 # Put one more buffer in front of a gate's clock pin, beside the gate
 proc delay_gate {inst} {
   set block [ord::get_db_block]
@@ -87,21 +116,28 @@ for {set round 0} {$round < 4} {incr round} {
     dict lappend arrivals [[$iterm getNet] getName] $arrival
   }
 
-  # Mean of the free branch
-  set total 0.0
-  set count 0
+  # Mean of the free branch under each root
+  set totals [dict create]
+  set counts [dict create]
   dict for {net values} $arrivals {
     if {![dict exists $gated_nets $net]} {
+      set root [clock_root [$block findNet $net]]
+      if {![dict exists $totals $root]} {
+        dict set totals $root 0.0
+      }
       foreach value $values {
-        set total [expr {$total + $value}]
-        incr count
+        dict set totals $root [expr {[dict get $totals $root] + $value}]
+        dict incr counts $root
       }
     }
   }
-  if {$count == 0} {
+  if {[dict size $counts] == 0} {
     error "gate_balance: no register on the free branch of clk"
   }
-  set target [expr {$total / $count}]
+  set targets [dict create]
+  dict for {root count} $counts {
+    dict set targets $root [expr {[dict get $totals $root] / $count}]
+  }
 
   # Delay each early group by the buffers its lag calls for
   set added 0
@@ -117,7 +153,11 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set lag [expr {$target - $mean}]
+    set root [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
+    if {![dict exists $targets $root]} {
+      continue
+    }
+    set lag [expr {[dict get $targets $root] - $mean}]
     set latest_lag [expr {max($latest_lag, $lag)}]
     if {$lag > $tolerance} {
       set inst [$block findInst $name]
@@ -127,8 +167,8 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
   }
-  puts [format "gate_balance: round %d, free branch %.3f ns, latest gated group %.3f ns behind, %d buffers added" \
-    $round $target $latest_lag $added]
+  puts [format "gate_balance: round %d, %d free branches, latest gated group %.3f ns behind its own, %d buffers added" \
+    $round [dict size $targets] $latest_lag $added]
   if {$added == 0} {
     break
   }
