@@ -36,12 +36,47 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Port budgets of the lane. Inputs arrive 4 ns after the clock, and outputs leave 3.5 ns
 # after it, so a crossing between the top and a lane keeps at least 4 ns outside the lane.
 # rin_ready leaves by 3 ns, so that the result chain between two lanes still has 1 ns of wire.
+# The earliest input arrival is 0.5 ns after the mean (the released ring reset), and each
+# entry below widens that for its ports: core inputs from other lanes and the fetch engine
+# by 0.5 ns before it, the core scan inputs from the mean itself.
 [[timing.port]]
 name = "*"
-input_ns = [-0.5, 4.0]
+input_ns = [0.5, 4.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "feat_*"
+input_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "win_*"
+input_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "rin_valid"
+input_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "rin_data*"
+input_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "rout_ready"
+input_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "rin_ready"
@@ -54,7 +89,7 @@ output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "cfg_rst_n"
-input_ns = [-1.0, 5.0]
+input_ns = [0.5, 5.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -46,11 +46,12 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
 # Core interfaces: level command, window write bus, result chain, test
-set core_inputs [get_ports {feat_valid feat_data[*] win_we win_addr[*] win_data[*] rin_valid rin_data[*] rout_ready test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs [get_ports {feat_valid feat_data[*] win_we win_addr[*] win_data[*] rin_valid rin_data[*] rout_ready test_mode scan_en}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {feat_ready rin_ready rout_valid rout_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 # Inputs leave 4.5 ns inside the lane, where hold delay of up to 0.7 ns at the fast corner
 # shares the path with the first logic level. The top delivers them 4 ns after the clock.
-set_input_delay {*}$core -max 4.0 $core_inputs
+set_input_delay {*}$core -max 4.0 [concat $core_inputs $core_scan_inputs]
 set_output_delay {*}$core -max 5.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
@@ -61,6 +62,13 @@ set_output_delay {*}$core -max 5.5 [get_ports rin_ready]
 # Allow inputs 0.5 ns before the mean arrival: 0.15 ns of tap spread, 0.05 ns of uncertainty
 # and 5% OCV on up to 6 ns of unshared clock path across the larger cross
 set_input_delay {*}$core -min -0.5 $core_inputs
+
+# The core scan inputs come straight from the top's scan_in ports, whose budget starts at the
+# mean arrival, through at least the port's input buffer. The first routed top delivered them
+# 0.10 ns after the lanes' mean arrival at the fast corner (flat-timing-4), so their earliest
+# arrival is the mean itself, and any hold delay that a faster top needs goes in at the top,
+# which sees the whole path.
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
 
 # Ring interface and the ring scan chain
 set ring_inputs [get_ports {ring_din[*] ring_shift ring_update ring_capture scan_in[4]}]
@@ -73,8 +81,12 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 set_input_delay {*}$ring -min -1.0 $ring_inputs
 
 # Released ring reset, driven by the top's synchronizer. It also clears the ring's core-side link synchronizer, so its 5 ns budget keeps that crossing inside the bound below.
+# The first routed top delivered it between 1.10 ns after the lane's mean ring arrival at the
+# fast corner and 3.3 ns after it at the slow one (flat-timing-4). The earliest arrival is
+# taken as 0.5 ns, which leaves 0.6 ns for a rebuilt top, since at -1.0 ns the lane put eight
+# hold delay cells on a path whose top half already held it.
 set_input_delay {*}$ring -max 5.0 [get_ports cfg_rst_n]
-set_input_delay {*}$ring -min -1.0 [get_ports cfg_rst_n]
+set_input_delay {*}$ring -min 0.5 [get_ports cfg_rst_n]
 
 # In the flow's own runs scan_en is left free, so that hold repair sees the shift paths. Its own
 # paths are never timed in sign-off, where it is held at 0 in func and at 1 in shift, so their

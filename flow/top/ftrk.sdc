@@ -22,9 +22,18 @@ if {$mode eq "func"} {
 
   # The lanes' timing views are written without case analysis, so they keep the arcs of their
   # scan pins. Inside a lane these pins reach only the scan data inputs of the chains, which
-  # scan_en at 0 leaves unread, and the lane's own func run times none of them. Cut them here too.
-  set_false_path -to [get_pins {u_lane*/scan_in[*]}]
-  set_false_path -from [get_pins {u_lane*/scan_out[*]}]
+  # scan_en at 0 leaves unread, and the lane's own func run times none of them. Cut them here
+  # too. Where the lanes are linked flat, their pins are hierarchical and end no path, so the
+  # cut goes through them instead.
+  set lane_scan_in [get_pins {u_lane*/scan_in[*]}]
+  set lane_scan_out [get_pins {u_lane*/scan_out[*]}]
+  if {[get_property [get_cells u_lane0] is_hierarchical]} {
+    set_false_path -through $lane_scan_in
+    set_false_path -through $lane_scan_out
+  } else {
+    set_false_path -to $lane_scan_in
+    set_false_path -from $lane_scan_out
+  }
 } elseif {$mode eq "shift"} {
   # Hold test mode and scan enable on, so that only the chains and the bypassed resets are timed
   set_case_analysis 1 [get_ports test_mode]
@@ -88,8 +97,14 @@ if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# Both resets are asserted asynchronously and released through the top's synchronizers or the lanes' own, so their delay is bounded and not hold-checked
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# Resets are asserted asynchronously and never hold-checked. In func and in the flow's runs
+# each is released through the top's synchronizers or the lanes' own, and its bound of one
+# core period brings every synchronizer into reset within the same cycle. In shift the
+# synchronizers are bypassed and each port drives its flops directly. The tester then changes
+# a reset only with the clocks held and waits half a shift period (20 ns, as for the ring's
+# test inputs) before the next edge, which is the bound there.
+set reset_bound [expr {$mode eq "shift" ? 20.0 : 8.5}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Ring transfers cross through synchronized toggles with held words. A bound of one core period keeps every held bit settled before its toggle is seen, and hold does not apply between unrelated clocks
