@@ -91,7 +91,7 @@ $(LANE_VIEWS) &: $(LANE_ECO)/6_final.odb flow/lane/abstract.tcl flow/lane/ftrk_l
 abstract-lane: $(LANE_VIEWS)
 
 # Lane clock tree, routing, fill and GDS
-$(LANE_WORK)/route.inputs: flow/lane/config.mk flow/lane/pre_global_route.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/fastroute.tcl FORCE
+$(LANE_WORK)/route.inputs: flow/lane/config.mk flow/lane/pre_global_route.tcl flow/common/pre_cts.tcl flow/lane/post_cts.tcl flow/common/gate_balance.tcl flow/common/post_cts.tcl flow/common/fastroute.tcl FORCE
 	$(stamp)
 
 $(LANE)/4_cts.odb: $(LANE)/3_place.odb $(LANE_WORK)/route.inputs
@@ -183,7 +183,7 @@ $(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb flow/common/report_place.tcl
 place-top: $(TOP_WORK)/place_timing.rpt
 
 # Top clock tree with the H-tree, routing, fill and GDS, on the routed lane's views
-$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/top/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/common/fastroute.tcl FORCE
+$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/common/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/common/fastroute.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_WORK)/route.inputs $(LANE_VIEWS)
@@ -202,45 +202,28 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	@echo "flow: fill and final reports of ftrk"
 	$(TOP_FLOW) do-finish
 
-# Timing and electrical ECO on the routed top (flow/common/eco.tcl) in two rounds: the flow
-# variant eco works on the flow's routed top, and the variant eco_r2 on the routed result of
-# the first round, whose extracted wires show the loads that the first round's estimates did not.
-# The flow's own steps make each round's final report, netlist and GDS; sign-off and the own
-# checks read the second round. The GDS merges the lane's GDS after its ECO.
+# Timing and electrical ECO on the routed top (flow/common/eco.tcl), one round as the flow
+# variant eco, with sign-off's extraction of the routed wires. The flow's own steps make its
+# final report, netlist and GDS, which sign-off and the own checks read. The GDS merges the
+# lane's GDS after its ECO.
 include flow/top/eco.mk
-TOP_ECO1 = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
-TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco_r2
-TOP_ECO1_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_r2 LANE_GDS=$(LANE_ECO)/6_final.gds
+TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
+TOP_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_ECO_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
 
-$(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/top/eco_balance.tcl flow/top/eco.mk flow/top/config.mk FORCE
+$(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/top/eco_regions.tcl flow/top/eco.mk flow/top/config.mk FORCE
 	$(stamp)
 
-$(TOP_ECO1)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
-	@echo "flow: ECO of ftrk, first round"
+$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
+	@echo "flow: ECO of ftrk"
 	@mkdir -p $(@D)
 	rm -f $@
-	cp $(TOP)/6_final.odb $(TOP_ECO1)/5_eco_in.odb
-	cp $(TOP)/6_final.sdc $(TOP_ECO1)/5_eco_in.sdc
-	$(TOP_ECO_ENV) $(TOP_ECO1_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $@
-
-$(TOP_ECO1)/6_final.odb: $(TOP_ECO1)/6_1_fill.odb
-	@echo "flow: final reports of ftrk after the first ECO round"
-	cp $(TOP_ECO1)/6_1_fill.sdc $(TOP_ECO1)/6_final.sdc
-	$(TOP_ECO1_FLOW) do-6_report
-
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO1)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
-	@echo "flow: ECO of ftrk, second round"
-	@mkdir -p $(@D)
-	rm -f $@
-	cp $(TOP_ECO1)/6_final.odb $(TOP_ECO)/5_eco_in.odb
-	cp $(TOP_ECO1)/6_final.sdc $(TOP_ECO)/5_eco_in.sdc
-	$(TOP_ECO2_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP)/6_final.odb $(TOP_ECO)/5_eco_in.odb
+	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_eco_in.sdc
+	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
-	@echo "flow: final reports of ftrk after the second ECO round"
+	@echo "flow: final reports of ftrk after the ECO"
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_ECO_FLOW) do-6_report
 
