@@ -204,13 +204,17 @@ module ftrk_fetch_lane
 
   // Send a command only after the first writes of its window and template, since
   // those clear the lane's row flags and template count. Stale flags would let a
-  // command start on the previous contents.
+  // command start on the previous contents. The oldest feature's level-2 command
+  // also waits for its whole window, which only happens where nothing was prefetched
+  // (the round start), so the lane does not wait row by row while the other lanes'
+  // windows share the port.
   assign command_free = !feat_valid || feat_ready;
 
   for (genvar c = 0; c < 2; c++) begin : g_written
     assign command_written[c] = window_written[c] == window_allocated[c] &&
                                 template_written[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
-                                templates_sent[c] > 2'd2 - level[c];
+                                templates_sent[c] > 2'd2 - level[c] &&
+                                (level[c] != 2'd2 || units_out[c] == '0 || oldest != 1'(c));
   end
 
   always_comb begin

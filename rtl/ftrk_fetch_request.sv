@@ -73,6 +73,21 @@ module ftrk_fetch_request #(
   logic        grant_window;
   logic        grant_context;
   logic        grant_prefetch;
+  logic [3:0]  grant_index;
+  logic        grant_first;
+
+  // Registered asks, one job a lane
+  logic [3:0]      ask;
+  logic [3:0]      ask_prefetch;
+  logic [3:0]      ask_window;
+  logic [3:0]      ask_context;
+  logic [3:0][3:0] ask_index;
+  logic [3:0]      ask_first;
+  logic [3:0]      ask_critical;
+  logic [3:0]      critical_seen;
+  logic [3:0][3:0] older;
+  logic [3:0]      candidate;
+  logic [3:0]      winner;
   logic        ar_window;
   logic [1:0]  ar_level;
   logic [8:0]  ar_row;
@@ -83,9 +98,6 @@ module ftrk_fetch_request #(
   logic        ar_free;
   logic        room_unit;
   logic        room_prefetch;
-  logic [1:0]  lane_k;
-  logic [3:0]  grant_index;
-  logic        grant_first;
   logic [1:0]  ar_lane;
   logic        ar_context;
   logic        ar_prefetch;
@@ -116,50 +128,106 @@ module ftrk_fetch_request #(
     assign lane_room[lane] = lane_units[lane] < LANE_UNITS && lane_pace[lane] == '0;
   end
 
-  // Grant level switches before prefetches, lanes in turn. A lane's template goes
-  // ahead of a window that it would otherwise interleave with, because the lane
-  // cannot start a level before its template is complete.
-  always_comb begin
-    grant          = 1'b0;
-    grant_lane     = pointer;
-    grant_window   = 1'b0;
-    grant_context  = 1'b0;
-    grant_prefetch = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      lane_k = 2'(pointer + k);
-      if (!grant && lane_room[lane_k] && !(template_busy[lane_k] && template_critical[lane_k]) &&
-          window_busy[lane_k][oldest[lane_k]] && room_unit) begin
-        grant         = 1'b1;
-        grant_lane    = lane_k;
-        grant_window  = 1'b1;
-        grant_context = oldest[lane_k];
-      end else if (!grant && lane_room[lane_k] && template_busy[lane_k] && template_critical[lane_k] && room_unit) begin
-        grant      = 1'b1;
-        grant_lane = lane_k;
+  // Pick each lane's next unit and register it. A lane's template goes ahead of a
+  // window that it would otherwise interleave with, because the lane cannot start a
+  // level before its template is complete.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ask          <= '0;
+      ask_prefetch <= '0;
+      ask_window   <= '0;
+      ask_context  <= '0;
+      ask_index    <= '0;
+      ask_first    <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        ask[lane]          <= 1'b0;
+        ask_prefetch[lane] <= 1'b1;
+        ask_window[lane]   <= 1'b0;
+        ask_context[lane]  <= oldest[lane];
+        ask_index[lane]    <= t_count[lane];
+        ask_first[lane]    <= t_count[lane] == '0;
+        if (template_busy[lane] && template_critical[lane]) begin
+          ask[lane]          <= 1'b1;
+          ask_prefetch[lane] <= 1'b0;
+        end else if (window_busy[lane][oldest[lane]]) begin
+          ask[lane]          <= 1'b1;
+          ask_prefetch[lane] <= 1'b0;
+          ask_window[lane]   <= 1'b1;
+          ask_index[lane]    <= w_pair[lane][oldest[lane]];
+          ask_first[lane]    <= w_count[lane][oldest[lane]] == '0;
+        end else if (!prefetch_hold[lane] && !template_busy[lane] && window_busy[lane][!oldest[lane]]) begin
+          ask[lane]         <= 1'b1;
+          ask_window[lane]  <= 1'b1;
+          ask_context[lane] <= !oldest[lane];
+          ask_index[lane]   <= w_pair[lane][!oldest[lane]];
+          ask_first[lane]   <= w_count[lane][!oldest[lane]] == '0;
+        end else if (!prefetch_hold[lane] && template_busy[lane]) begin
+          ask[lane] <= 1'b1;
+        end
       end
-    end
-    for (int k = 0; k < 4; k++) begin
-      lane_k = 2'(pointer + k);
-      if (!grant && room_prefetch && lane_room[lane_k] && !prefetch_hold[lane_k] && !template_busy[lane_k] &&
-          window_busy[lane_k][!oldest[lane_k]] && room_unit) begin
-        grant          = 1'b1;
-        grant_lane     = lane_k;
-        grant_window   = 1'b1;
-        grant_context  = !oldest[lane_k];
-        grant_prefetch = 1'b1;
-      end else if (!grant && room_prefetch && lane_room[lane_k] && !prefetch_hold[lane_k] && template_busy[lane_k] && !template_critical[lane_k] && room_unit) begin
-        grant          = 1'b1;
-        grant_lane     = lane_k;
-        grant_prefetch = 1'b1;
-      end
-    end
-    if (!ar_free) begin
-      grant = 1'b0;
     end
   end
 
-  assign grant_index = grant_window ? w_pair[grant_lane][grant_context] : t_count[grant_lane];
-  assign grant_first = grant_window ? w_count[grant_lane][grant_context] == '0 : t_count[grant_lane] == '0;
+  // Order the lanes' level switches by age. A lane becomes the youngest when its
+  // first level-switch unit is asked for, and older[i][j] says lane i asked first.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_critical
+    assign ask_critical[lane] = ask[lane] && !ask_prefetch[lane];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      critical_seen <= '0;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          older[i][j] <= i < j;
+        end
+      end
+    end else begin
+      critical_seen <= ask_critical;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (i != j && ask_critical[i] && !critical_seen[i] && !(ask_critical[j] && !critical_seen[j])) begin
+            older[i][j] <= 1'b0;
+            older[j][i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Grant level switches before prefetches, the oldest switch first and
+  // prefetches lanes in turn
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      candidate[lane] = ask[lane] && lane_room[lane] && room_unit &&
+                        (!ask_prefetch[lane] || room_prefetch);
+    end
+    for (int i = 0; i < 4; i++) begin
+      winner[i] = candidate[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && candidate[j]) begin
+          if (ask_prefetch[j] == ask_prefetch[i] ? (ask_prefetch[i] ? 2'(j - pointer) < 2'(i - pointer) : older[j][i]) :
+              ask_prefetch[i]) begin
+            winner[i] = 1'b0;
+          end
+        end
+      end
+    end
+    grant      = ar_free && winner != '0;
+    grant_lane = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (winner[lane]) begin
+        grant_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign grant_window   = ask_window[grant_lane];
+  assign grant_context  = ask_context[grant_lane];
+  assign grant_prefetch = ask_prefetch[grant_lane];
+  assign grant_index    = ask_index[grant_lane];
+  assign grant_first    = ask_first[grant_lane];
 
   // Read the granted job in the address state. Its slot cannot be reloaded
   // before then, because a lane loads a job only after seeing it idle.
