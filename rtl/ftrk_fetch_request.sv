@@ -75,19 +75,6 @@ module ftrk_fetch_request #(
   logic        grant_prefetch;
   logic [3:0]  grant_index;
   logic        grant_first;
-
-  // Registered asks, one job a lane
-  logic [3:0]      ask;
-  logic [3:0]      ask_prefetch;
-  logic [3:0]      ask_window;
-  logic [3:0]      ask_context;
-  logic [3:0][3:0] ask_index;
-  logic [3:0]      ask_first;
-  logic [3:0]      ask_critical;
-  logic [3:0]      critical_seen;
-  logic [3:0][3:0] older;
-  logic [3:0]      candidate;
-  logic [3:0]      winner;
   logic        ar_window;
   logic [1:0]  ar_level;
   logic [8:0]  ar_row;
@@ -103,6 +90,19 @@ module ftrk_fetch_request #(
   logic        ar_prefetch;
   logic [3:0]  ar_index;
   logic        ar_first;
+
+  // Registered asks, one a lane
+  logic [3:0]      ask;
+  logic [3:0]      ask_prefetch;
+  logic [3:0]      ask_window;
+  logic [3:0]      ask_context;
+  logic [3:0][3:0] ask_index;
+  logic [3:0]      ask_first;
+  logic [3:0]      ask_critical;
+  logic [3:0]      critical_seen;
+  logic [3:0][3:0] older;
+  logic [3:0]      candidate;
+  logic [3:0]      winner;
 
   // Map plane row and column
   function automatic logic [31:0] plane_address(input logic [15:0] base, input logic [1:0] level,
@@ -128,9 +128,10 @@ module ftrk_fetch_request #(
     assign lane_room[lane] = lane_units[lane] < LANE_UNITS && lane_pace[lane] == '0;
   end
 
-  // Pick each lane's next unit and register it. A lane's template goes ahead of a
-  // window that it would otherwise interleave with, because the lane cannot start a
-  // level before its template is complete.
+  // Register each lane's next unit. This stage keeps the lanes' feature state out of
+  // the grant, which reads only the asks and the port's own counters. A lane's
+  // template goes ahead of a window that it would otherwise interleave with, because
+  // the lane cannot start a level before its template is complete.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ask          <= '0;
@@ -169,8 +170,10 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Order the lanes' level switches by age. A lane becomes the youngest when its
-  // first level-switch unit is asked for, and older[i][j] says lane i asked first.
+  // Order the lanes' level switches by age. A lane becomes the youngest when it first
+  // asks for a level-switch unit, and older[i][j] says that lane i asked first.
+  // Lanes in turn would give four lanes that switch together a quarter of the port
+  // each, so all of them would wait and they would stay in step.
   for (genvar lane = 0; lane < 4; lane++) begin : g_critical
     assign ask_critical[lane] = ask[lane] && !ask_prefetch[lane];
   end
@@ -196,8 +199,10 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Grant level switches before prefetches, the oldest switch first and
-  // prefetches lanes in turn
+  // Grant level switches before prefetches, the oldest switch first and prefetches
+  // lanes in turn. An ask is a cycle old, but never stale for its own lane, since
+  // the two address handshakes of a grant keep the port busy until the ask has been
+  // taken again from the updated job.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       candidate[lane] = ask[lane] && lane_room[lane] && room_unit &&
