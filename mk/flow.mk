@@ -83,9 +83,21 @@ $(LANE_EARLY_VIEWS) &: $(LANE)/3_place.odb flow/lane/abstract.tcl flow/lane/ftrk
 	  CORNER=$$corner STAGE_ODB=$(LANE)/3_place.odb VIEW_DIR=$(LANE_EARLY) $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
 	done
 
-$(LANE_VIEWS) &: $(LANE_ECO)/6_final.odb flow/lane/abstract.tcl flow/lane/ftrk_lane.sdc
-	for corner in slow typ fast; do \
-	  CORNER=$$corner STAGE_ODB=$(LANE_ECO)/6_final.odb SPEF_FILE=$(LANE_ECO)/6_final.spef VIEW_DIR=$(LANE_WORK) $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
+# The final views read the routed lane's parasitics at their own corner, as the sign-off
+# command extracts them into a folder of their own, since the flow's final report writes
+# the typical corner's alone and a slow view on them read setup constraints up to 0.14 ns short
+LANE_VIEW_PARASITICS = build/signoff/views-ftrk_lane/parasitics
+LANE_VIEW_SPEF = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+$(LANE_VIEW_PARASITICS)/slow_1p08V_125C.spef: $(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final.gds
+	signoff run signoff/ftrk_lane.toml --only parasitics --out $(LANE_VIEW_PARASITICS:/parasitics=) -j 4
+	test -f $@
+
+$(LANE_VIEWS) &: $(LANE_ECO)/6_final.odb $(LANE_VIEW_PARASITICS)/slow_1p08V_125C.spef flow/lane/abstract.tcl flow/lane/ftrk_lane.sdc
+	for entry in $(LANE_VIEW_SPEF); do \
+	  corner=$${entry%%:*}; spef=$(LANE_VIEW_PARASITICS)/$${entry#*:}.spef; \
+	  test -f $$spef || { echo "flow: no parasitics $$spef for the lane's $$corner view"; exit 1; }; \
+	  CORNER=$$corner STAGE_ODB=$(LANE_ECO)/6_final.odb SPEF_FILE=$$spef VIEW_DIR=$(LANE_WORK) $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
 	done
 
 abstract-lane: $(LANE_VIEWS)
