@@ -18,15 +18,17 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Cells (synthesised, plan in brackets)
+     - Logic cells (synthesised, planned size in brackets)
    * - Top
      - ``ftrk``
      - 1
-     - 61,659 of its own (16,000)
+     - 61,659 of its own (62,000)
    * - Lane
      - ``ftrk_lane``
      - ``u_lane0`` (southwest, R0), ``u_lane1`` (northwest, MX), ``u_lane2`` (northeast, R180), ``u_lane3`` (southeast, MY)
-     - 29,070 each (16,000)
+     - 29,070 each (29,000)
+
+The planned sizes are those of the first synthesis at two warp pixels per cycle, which replaced the plan's estimate of 16,000 cells at each level. The sign-off size check allows 1.5 times the planned size, 93,000 cells at the top and 43,500 in the lane.
 
 The lane is hardened once and placed four times. The mirrored orientations turn its pin edge towards the die centre in each quadrant. The top is implemented with the four lanes as macros, and the sign-off names are the module names. Flat timing across both levels is checked by the project's own script.
 
@@ -73,6 +75,24 @@ Resets
 ~~~~~~
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the ring domain. Both are active low and asserted asynchronously. ``rst_n`` is released through a synchronizer in each level. This is safe because each core interface between the levels is a handshake whose ready or valid is held low in reset. ``cfg_rst_n`` is synchronized once, in the top, and the released reset goes to the lanes' ``cfg_rst_n`` pins as a timed signal. Because the ring is a shift chain without a handshake, every stage of both levels must leave reset on the same ``cfg_clk`` edge. In test mode both synchronizers are bypassed so that the reset pins control the flops directly. What each reset does, and its minimum length, are given in :doc:`interface`.
+
+Each reset's path from its pin is bounded, never hold-checked, in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Mode
+     - Bound
+     - What it must clear
+   * - ``func``
+     - 8.5 ns
+     - The pin reaches only synchronizers. One core period brings every synchronizer of both levels into reset within the same cycle.
+   * - ``shift``
+     - 20 ns
+     - The pin drives every flop of its domain through the bypass. The tester changes a reset only with the clocks held and gives it half a shift period before the next edge, as it gives the ring's test inputs.
+
+Inside the lane, the released ring reset is a timed ``cfg_clk`` input. The first routed top delivered it 1.10 ns after the lane's mean ring register arrival at the fast corner and 3.3 ns after it at the slow corner (flat-timing-4), so the lane budgets it from 0.5 ns to 5.0 ns. An earlier arrival is the top's to delay, because only the top sees both halves of the path.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -356,16 +376,16 @@ Clock insertion and skew
    * - Skew inside a lane
      - 0.30 ns
      -
-   * - Top branch against the lanes' median register arrival
+   * - Mean arrival of each top region against the lanes' mean
      - 0.10 ns
      -
    * - Skew over all flops and SRAM clock pins, flat
      - 0.55 ns
      - 0.6 ns
 
-The flat skew is the sum of the lane skew, the tap spread and the top branch's offset. The trunk spends more than a third of the insertion budget before the tree branches, and it drives no sink on the way.
+The flat skew is the larger of the lanes' own spread and the top regions' spread, widened by the tap spread and the regions' offsets from the lanes' mean. The trunk spends more than a third of the insertion budget before the tree branches, and it drives no sink on the way.
 
-The budgets above are the plan's, for 980 um lanes and a 2,220 x 2,530 um die. On the die that synthesis gave (2,809.44 x 3,201.66 um) the trunk is about 3.01 mm and each branch about 1.29 mm, and the farthest lane register is about 1,705 um from the lane's clock pin. At the plan's own rates that is about 1.75 ns for the trunk, 0.86 ns for a branch and 1.8 to 2.1 ns inside a lane, or 4.4 to 4.7 ns of insertion against the 5.1 ns limit. These are estimates until the tree is built. On the built tree, with sign-off's extraction at the slow corner (clock-report-1 in ``runs/``), the taps arrive at 1.831 to 1.864 ns, insertion is 4.249 ns at most, and the flat skew is 0.920 ns, above the 0.6 ns limit, because the top's registers arrive 0.33 ns later on average than the lanes' and spread over 0.71 ns.
+The budgets above are the plan's, for 980 um lanes and a 2,220 x 2,530 um die. On the die that synthesis gave (2,809.44 x 3,201.66 um) the trunk is about 3.01 mm and each branch about 1.29 mm, and the farthest lane register is about 1,705 um from the lane's clock pin. At the plan's own rates that is about 1.75 ns for the trunk, 0.86 ns for a branch and 1.8 to 2.1 ns inside a lane, or 4.4 to 4.7 ns of insertion against the 5.1 ns limit. These are estimates until the tree is built. On the first built tree, with sign-off's extraction at the slow corner (clock-report-4 in ``runs/``), the taps arrived at 1.831 to 1.864 ns, insertion was 4.250 ns at most, and the flat skew was 0.921 ns, above the 0.6 ns limit. The top's registers hung on one tree over the whole cross. They arrived at 3.55 to 4.25 ns against the lanes' 3.33 to 3.76 ns, and a spread of 0.70 ns over a 2.8 x 3.2 mm cross cannot be brought under 0.6 ns by moving the lane taps. The top's sinks are therefore split into regions, each with its own tap and tree (see Clocking below). A region is at most about 600 x 900 um, so its tree spreads its registers about as widely as a lane's, and with each region's mean within 0.10 ns of the lanes' mean, the flat skew is the lane skew (0.30 ns), the tap spread (0.15 ns) and the 0.10 ns offset, or 0.55 ns.
 
 Hold across lane taps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -375,14 +395,14 @@ The window buses, the level commands and the result chain cross between taps. On
 Lane ports
 ~~~~~~~~~~
 
-Every lane output is driven by a flop, and each lane input reaches a flop through at most one mux. The lane's port budgets are 5.0 ns of input delay and 5.0 ns of output delay, measured from the mean clock arrival at the lane's port registers. The top thus keeps at least 5 ns of each crossing between a lane and the top, and the result chain between two lanes keeps about 1.75 ns for its route across the arm (from 3.25 ns, when the sending lane's output must be valid, to the 5.0 ns input delay of the receiving lane).
+Every lane output is driven by a flop, and each lane input reaches a flop through at most one mux. The lane's port budgets are 4.0 ns of input delay and 5.0 ns of output delay, measured from the mean clock arrival at the lane's port registers. The earliest input arrival is budgeted by where the input comes from: 0.5 ns before the mean for the buses from the fetch engine and the other lanes (see Hold across lane taps), the mean itself for the four core scan inputs, which come from the top's ``scan_in`` pins through at least their input buffer (0.10 ns after the mean at the fast corner in flat-timing-4), and 0.5 ns after the ring mean for the released ring reset (see Resets). The lane adds hold delay only against these budgets, and the top adds what a path needs beyond them. The top thus keeps at least 5 ns of each crossing between a lane and the top, and the result chain between two lanes keeps about 1.75 ns for its route across the arm (from 3.25 ns, when the sending lane's output must be valid, to the 5.0 ns input delay of the receiving lane).
 
 Floorplan
 ---------
 
-The die is 2,809.44 um wide and 3,201.66 um tall (aspect 1.14). The lanes sit in the quadrants, each 1,137.60 x 1,134.00 um, and the cross between them holds the top's logic and SRAMs. The width is two lanes and a 534.24 um vertical arm, and the height is two lanes, a 903.42 um horizontal arm and a 30.24 um clock corridor along the south edge. The plan had 980 um lanes and arms of 260 um and 540 um, sized for 16,000 cells at each level. Synthesis gave 29,070 logic cells in the lane and 61,659 in the top, so both were sized again from the synthesised area. The derivations are in ``flow/lane/config.mk`` and ``flow/top/config.mk``, and the runs that measured them in ``runs/``.
+The die is 2,862.72 um wide and 3,254.58 um tall (9.32 mm², aspect 1.14). The lanes sit in the quadrants, each 1,164.00 x 1,160.46 um, and the cross between them holds the top's logic and SRAMs. The width is two lanes and a 534.72 um vertical arm, and the height is two lanes, a 903.42 um horizontal arm and a 30.24 um clock corridor along the south edge. The plan had 980 um lanes and arms of 260 um and 540 um, sized for 16,000 cells at each level. Synthesis gave 29,070 logic cells in the lane and 61,659 in the top, which are now the planned sizes, so both were sized again from the synthesised area. The derivations are in ``flow/lane/config.mk`` and ``flow/top/config.mk``, and the runs that measured them in ``runs/``.
 
-Utilization is the standard-cell area, fill excluded, over the core area not covered by SRAMs and their halos, on the final layout. In the lane it is 52%. The lane's 389,700 um² of synthesised cells grow by 21% with scan flops and placement repair (measured) and by about 8% more with the clock tree, hold cells and repair, to about 508,500 um². At 52% that needs 977,800 um² of rows, and the three SRAMs with their 10 um halos block 284,400 um² more, which gives the 1,128 x 1,126 um core. The lane places at 48.0%. The top's cross is derived in the same way from its 1,080,000 um² of synthesised cells and places at 47.3%. On the routed lane of run lane-signoff-4 the cells take 543,600 um², 55.2% of the 984,800 um² of rows, so the 1,137.60 x 1,134.00 um lane is 3.2 points fuller than the target. A lane of 1,164.22 x 1,160.54 um would hold exactly 52%, and with the same arms and corridor the die would be 2,862.68 x 3,254.74 um (9.32 mm², aspect 1.14). This is the outline stated at RTL freeze. The built layouts keep the smaller die, and the difference is listed as an open item.
+Utilization is the standard-cell area, fill excluded, over the core area not covered by SRAMs and their halos, on the final layout. In the lane it is 52%. The lane's 389,700 um² of synthesised cells grow by 21% with scan flops and placement repair (measured) and by about 8% more with the clock tree, hold cells and repair, to about 508,500 um². At 52% that needs 977,800 um² of rows, and the three SRAMs with their 10 um halos block 284,400 um² more, which gives the 1,128 x 1,126 um core. The lane places at 48.0%. The top's cross is derived in the same way from its 1,080,000 um² of synthesised cells and places at 47.3%. On the first routed lane (lane-signoff-7) the cells took 543,800 um², 55.2% of the 984,800 um² of rows in a 1,137.60 x 1,134.00 um lane, 3.2 points fuller than the target. A lane of 1,164.22 x 1,160.54 um holds exactly 52%, and with the same arms and corridor the die is 2,862.68 x 3,254.74 um. This is the outline stated at RTL freeze. On the site and row grid it is a lane of 1,164.00 x 1,160.46 um (2,405 sites by 305 rows of core) and a die of 2,862.72 x 3,254.58 um, both within 0.1% of it. The layout check holds the final lane between 51% and 53%.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +439,7 @@ Clocking
 
 ``clk`` is distributed by a scripted H-tree (``flow/top/htree.tcl``) whose nets carry a non-default rule of twice the width and spacing on Metal5. TopMetal1 keeps its own rule, since it is 1.64 um wide at its minimum and a wider rule needs more tracks between the power straps than a routing cell of the global router has, so the router could not place it. The router chooses the layers of the tree's nets, because it takes every clock net from the timer and a clock layer range would hold the whole tree of some 3,900 nets to Metal5 and TopMetal1. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at about (1,405, 1,616) um. The trunk is then about 1,405 um along the corridor and 1,601 um up the arm (3.01 mm), and each branch about 1,019 um along an arm and 267 um across it to its tap (1.29 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
 
-The top's registers and SRAMs are served by a separate branch from the root, built by the tree builder and delayed so that it arrives with the lanes' mean register arrival. The tree builder leaves the registers behind a clock gate up to 0.8 ns ahead of the free branch, so each clock gate's clock pin is delayed by a chain of buffers until its registers arrive within 80 ps of the free branch's mean (``flow/top/gate_balance.tcl``). This also clocks the gates later, which their enables need. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps and the insertion at the port registers.
+The top's registers, clock gates and SRAM clock pins are divided into nine regions before the tree is built (``flow/top/pre_cts.tcl``): the centre where the arms meet, and an inner and an outer half of each arm, cut at the lanes' inner edges and at the middle of each arm. The few sinks in the south corridor join the south arm. Each region's sinks move to a tap buffer (``sg13g2_buf_16``) at their centroid, and the tree builder builds one tree below each tap and below each clock gate. After the tree, two hub buffers beside the root drive the nine taps, each along an L-shaped branch with a buffer at most every 600 um. The script then measures each region's mean register arrival at the slow corner on placement parasitics and puts buffers in front of the taps of early regions, about 0.1 ns each, until every region lies within 80 ps of the lanes' mean (``HTREE_TOLERANCE``). That leaves 20 ps of the 0.10 ns budget for the routed wires. A region later than the lanes delays all four lane taps instead. Within each region, the tree builder leaves registers behind a clock gate ahead of the free ones, so each clock gate's clock pin is delayed by a chain of buffers until its registers arrive within 80 ps of the free registers of the same region (``flow/common/gate_balance.tcl``). This also clocks the gates later, which their enables need. The lane's flow balances its gated branches with the same script. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps and the insertion at the port registers.
 
 ``cfg_clk`` gets an ordinary tree from its pin on the west edge, at both levels.
 
@@ -475,7 +495,7 @@ Known hazards
    * - Hazard
      - Handled by
    * - The clock enters at a corner, so the trunk spends over a third of the insertion budget before the tree branches, and the SRAMs on the cross could load it unevenly.
-     - Nothing hangs on the trunk. The top has its own branch from the root, and the tap arrival report checks the result.
+     - Nothing hangs on the trunk. The top's sinks hang on nine regional taps from the root, and the tap arrival report checks the result.
    * - SRAM reads leave under 1 ns of slack, and SRAM input hold is up to 1 ns at the slow corner.
      - Read data registered in the wrappers at the macro pins, and delay cells on driven inputs.
    * - Window buses, commands and the result chain cross between lane taps, where OCV on unshared branches can cause hold failures at the fast corner.
