@@ -12,12 +12,14 @@ help:
 	@echo "make final-lane   ftrk_lane to GDS and its views for the top"
 	@echo "make final-top    ftrk to GDS with the H-tree"
 	@echo "make signoff      both levels to GDS, the sign-off command at both levels and the own checks"
+	@echo "make handoff      hand-off views of both levels from their final layouts, each read back"
 	@echo "make ci           what CI runs"
 
 include mk/sim.mk
 include mk/flow.mk
 include mk/checks_scan.mk
 include mk/checks_timing.mk
+include mk/handoff.mk
 
 # What CI runs on every landing
 SIGNOFF_CORES = 12
