@@ -21,19 +21,41 @@ include mk/checks_scan.mk
 include mk/checks_timing.mk
 include mk/handoff.mk
 
-# What CI runs on every landing
+# What CI runs on every landing: the model's self-test, then three streams side by side. The
+# function checks of the top and of the lane share the sign-off command's twelve cores, and the
+# lane's flow through global placement, with the early checks of both levels after it, runs
+# beside them on the flow's threads. Every stream runs to its end, and ci fails if any failed.
 SIGNOFF_CORES = 12
+CI_TOP_CORES = 7
+CI_LANE_CORES = 5
+CI_STREAMS = ci-function-top ci-function-lane ci-physical
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci model-check
+.PHONY: ci model-check $(CI_STREAMS)
+$(CI_STREAMS): SHELL := /bin/bash
+$(CI_STREAMS): .SHELLFLAGS := -o pipefail -ec
+
 model-check:
 	python3 model/ftrk_model.py --selftest
 
 ci: model-check
-	signoff run signoff/ftrk.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-ftrk -j $(SIGNOFF_CORES)
-	signoff run signoff/ftrk_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-ftrk_lane -j $(SIGNOFF_CORES)
-	$(MAKE) ci-flow
-	$(MAKE) early-lane
-	$(MAKE) early-top
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_STREAMS)) $(CI_STREAMS) || status=1; \
+	echo "ci: streams ended after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then echo "ci: FAILED"; fi; \
+	exit $$status
+
+# Each stream's lines carry its name
+ci-function-top:
+	signoff run signoff/ftrk.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-ftrk -j $(CI_TOP_CORES) 2>&1 | sed -u 's/^/$@: /'
+
+ci-function-lane:
+	signoff run signoff/ftrk_lane.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-ftrk_lane -j $(CI_LANE_CORES) 2>&1 | sed -u 's/^/$@: /'
+
+# The early check of the lane and the top's synthesis both wait for the placed lane, and then run side by side
+ci-physical:
+	$(MAKE) --no-print-directory ci-flow 2>&1 | sed -u 's/^/$@: /'
+	$(MAKE) --no-print-directory -k -j 2 early-lane early-top 2>&1 | sed -u 's/^/$@: /'
 
 # Both levels to GDS, the sign-off command at the lane and then the top, and the checks that
 # it does not make. Every step runs, and the target fails if any step failed.
