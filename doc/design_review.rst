@@ -70,8 +70,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - S2
      - Counted from the ``clk`` pin, an AXI output must leave within 3.95 ns (8.5 ns less the 4.3 ns budget and 0.25 ns of uncertainty). The 3.8 ns insertion at the port registers and their clock to output already exceed this.
      - high
-     - Port budgets count from the mean clock arrival at the port registers, which is the sign-off convention. The integration notes require the chip to clock the partners with the block's reported port-register insertion. Open until the clock tree exists.
-     - Tap arrival report (insertion at the port registers), and the port budgets in sign-off
+     - Port budgets count from the mean clock arrival at the registers, which is the sign-off convention. The integration notes give the chip the insertion to clock each partner with: 3.924 ns for ``clk`` and 1.916 ns for ``cfg_clk`` at the slow corner, 2.517 and 1.238 ns at the typical corner, and 1.740 and 0.846 ns at the fast corner (top-signoff-8), with the port registers within 0.145 ns of that mean. The hand-off SDC carries the same arrivals. Closed.
+     - The port budgets in sign-off (top-signoff-8: setup +0.013 ns, hold +0.080 ns), and the hand-off SDC read back with the final netlist in handoff-1
    * - S3
      - A level that converges early ends while the rest of its window is still being written. If the row flags were cleared when the next command starts, late writes of the old window would mark rows of the new window as written, and the warp would read stale pixels.
      - high

@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-``ftrk`` is placed on the chip as one hard block, with the four lanes inside it. It needs a camera stream on its west edge, a frame store behind an AXI4 read port on its north edge, a sink for the result packets on its east edge, and a host that programs it through the configuration ring on its west edge. The ``clk`` pin is at the southwest corner, where the chip's clock generator must sit. The outline, pin edges and grid are given in :doc:`specification`, and the ports and registers in :doc:`interface`.
+``ftrk`` is placed on the chip as one hard block of 2,809.44 x 3,201.66 um, with the four lanes inside it. It needs a camera stream on its west edge, a frame store behind an AXI4 read port on its north edge, a sink for the result packets on its east edge, and a host that programs it through the configuration ring on its west edge. The ``clk`` pin is at the southwest corner, where the chip's clock generator must sit. The ports and registers are given in :doc:`interface`, and ``make handoff`` builds the views that you place and time the block with (see Hand-off views).
+
+Every figure below names the run that measured it. They describe the present layouts (top-eco-4 at the top, lane-eco-3 in the lane) and change with the next one. The sign-off runs are top-signoff-8 and lane-signoff-7, the project's own checks clock-report-4, flat-timing-4 and scan-check-5, and the views handoff-1, all recorded under ``runs/``. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Frame store
 -----------
@@ -52,7 +54,26 @@ After a ring reset alone, the stages and shadows return to their reset values an
 Resets
 ------
 
-Both resets are active low and can be asserted asynchronously, alone or together, in any order. Each must be held low for at least 4 ``cfg_clk`` cycles (160 ns), with both clocks running. No port accepts or offers a transfer while the logic behind it is in reset, and the first ``clk`` cycle after the synchronized release accepts transfers normally. The effect of each reset is tabulated in :doc:`interface`.
+Both resets are active low and can be asserted asynchronously, alone or together, in any order. No port accepts or offers a transfer while the logic behind it is in reset, and the first ``clk`` cycle after the synchronized release accepts transfers normally. The effect of each reset is tabulated in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``cfg_clk`` cycles (160 ns), both clocks running
+     - Through a synchronizer in each level
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 4 ``cfg_clk`` cycles (160 ns), both clocks running
+     - Through one synchronizer in the top, then to the lanes as a timed signal
+
+Inside the block both pins are held to 8.5 ns from the pin to every flop they reach, and their hold is not checked. Drive them from a reset source of your own and meet the minimum length at the pins.
 
 At power-up, use the following sequence.
 
@@ -63,80 +84,273 @@ At power-up, use the following sequence.
 
 The first frame after ``rst_n`` is frame 0 and gets no round. The first packet is the one for frame 1. A core reset in operation drops the round in progress, restarts the frame numbering at 0 and clears the counters.
 
-Clock and port timing
----------------------
+Clocks and port timing
+----------------------
 
-``clk`` enters at the southwest corner and reaches the lanes through an H-tree, with an insertion of about 3.8 ns in the plan and 4.4 to 4.7 ns estimated on the die that synthesis gave (see the specification, Timing budgets). The block's port budgets count from the mean clock arrival at its port registers, which is the sign-off convention. The chip must therefore clock the partners of the pixel, AXI and result ports so that their registers see ``clk`` at the block's port-register insertion. The tap arrival report of each build gives that figure at each corner.
+``clk`` enters at the southwest corner and reaches the four lane taps through an H-tree and the top's own registers through a branch from the tree's root. ``cfg_clk`` enters on the west edge, is asynchronous to ``clk``, and gets an ordinary tree. The transfers between the two clocks are synchronized inside the block.
+
+The block's port budgets count from the mean clock arrival at its registers, which is the sign-off convention, and not from the clock pin. Clock the registers of each port partner so that they see the clock at the insertion given below, measured from the block's clock pin at each corner. Counted from the pin instead, an AXI output would have to leave within 3.95 ns, which the insertion alone uses up (finding S2 in :doc:`design_review`). The figures are the mean register arrivals of top-signoff-8, and handoff-1 measured the same values on the same layout. The registers on port paths lie within 0.145 ns of that mean at every corner (top-signoff-8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 16 16 16
+   :widths: 28 16 14 14 14 14
+
+   * - Port partner
+     - Ports
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - Pixel input
+     - ``pix_*``
+     - ``clk``
+     - 3.924 ns
+     - 2.517 ns
+     - 1.740 ns
+   * - AXI read port
+     - ``m_axi_*``
+     - ``clk``
+     - 3.924 ns
+     - 2.517 ns
+     - 1.740 ns
+   * - Result stream
+     - ``res_*``
+     - ``clk``
+     - 3.924 ns
+     - 2.517 ns
+     - 1.740 ns
+   * - Ring
+     - ``ring_*``
+     - ``cfg_clk``
+     - 1.916 ns
+     - 1.238 ns
+     - 0.846 ns
+
+The budgets below hold at every corner and in both modes. An input delay is the time from the partner's clock edge to valid data at the pin, and an output delay is the time the partner needs before its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
 
    * - Ports
-     - Edge
      - Clock
      - Input delay
      - Output delay
      - Minimum delay
    * - ``pix_*``
-     - west
      - ``clk``
      - 3.8 ns
      - 3.8 ns
      - 0 ns
    * - ``m_axi_*``
-     - north
      - ``clk``
      - 4.3 ns
      - 4.3 ns
      - 0 ns
    * - ``res_*``
-     - east
      - ``clk``
      - 3.4 ns
      - 3.4 ns
      - 0 ns
-   * - ``ring_*``
-     - west
+   * - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+     - 0 ns
+   * - ``ring_*``, ``scan_in[20]``, ``scan_out[20]``
      - ``cfg_clk``
      - 20 ns
      - 20 ns
      - 0 ns
 
-``cfg_clk`` is asynchronous to ``clk`` and gets an ordinary tree from its pin on the west edge. ``rst_n`` and ``cfg_rst_n`` are asynchronous inputs.
+The hand-off SDC carries these budgets and arrivals, so your chip's timing can read it as it stands (see Hand-off views).
 
-Scan
-----
+Lane ports
+----------
 
-``test_mode`` is static, at 0 in functional operation and 1 in scan test. With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset pins drive the flops directly, so hold ``rst_n`` and ``cfg_rst_n`` high while the chains shift. ``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at 25 MHz on both clocks, and only shift is a timed test mode.
+The lanes are internal to the block, and you need their budgets only to time both levels flat. A lane's budgets count from its own mean register arrival, which lies 1.912, 1.218 and 0.830 ns after the lane's ``clk`` pin at the slow, typical and fast corners, and 0.993, 0.634 and 0.426 ns after its ``cfg_clk`` pin (lane-signoff-7). They are set in ``flow/lane/ftrk_lane.sdc`` as follows.
 
-The block has 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``, on the west edge. Chains 0 to 19 shift on ``clk`` and chain 20 on ``cfg_clk``. Their contents are listed in :doc:`specification`, and their lengths in the scan report of each build.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Ports
+     - Clock
+     - Input, max
+     - Input, min
+     - Output, max
+     - Output, min
+   * - ``feat_*``, ``win_*``, ``rin_*``, ``rout_*``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 4.0 ns
+     - -0.5 ns
+     - 5.0 ns (``rin_ready`` 5.5 ns)
+     - 0 ns
+   * - ``ring_*``, ``scan_in[4]``, ``scan_out[4]``
+     - ``cfg_clk``
+     - 20 ns
+     - -1.0 ns
+     - 20 ns
+     - 0 ns
+   * - ``cfg_rst_n`` (released by the top)
+     - ``cfg_clk``
+     - 5.0 ns
+     - -1.0 ns
+     -
+     -
+
+``rst_n`` is bounded to 8.5 ns and not hold-checked, as at the top. The input budget is 4.0 ns, not the 5.0 ns of the specification's section Lane ports, because hold delay of up to 0.7 ns at the fast corner shares the first logic level inside the lane. The negative minimum input delays allow for the 0.15 ns tap spread, the hold uncertainty and the on-chip variation of the clock paths that the two ends do not share.
+
+The top delivers these budgets by timing every path into and out of a lane against the lane's timing view at each corner, with both clock trees propagated. Top-signoff-8 meets setup at +0.013 ns and hold at +0.080 ns. At the slow corner the lane taps see ``clk`` 1.836 to 1.860 ns after the pin (spread 0.024 ns), the lanes' registers 3.329 to 3.760 ns, and the top's registers, which launch and capture the lane ports, 3.548 to 4.250 ns (clock-report-4). Flat-timing-4 times both levels as one netlist and meets every path between them in ``func`` but one, ``scan_in[1]`` into lane 0 (-0.017 ns at the slow corner). In ``shift`` the released ring reset from ``cfg_rst_n`` into lane 0's ring registers misses by 0.392 ns at the slow corner. Hold is met in all six sessions, +0.064 ns at the least. Both misses are open items of the block.
 
 Power
 -----
 
-The block's supply is carried on horizontal TopMetal2 straps over the whole die, and the chip grid must join them at their west and east ends. Those points are the power sources of the block's IR check, and the block keeps its static IR drop within 3% of the supply on each rail from them. The chip grid's own drop up to those points comes in addition. TopMetal2 is taken by the straps and the block's signals use all layers up to TopMetal1. Chip signals cannot be routed across the block.
+The block's supply is carried on horizontal TopMetal2 straps over the whole die, and the chip grid must join them at their west and east ends (x = 0 and x = 2,809.44 um). These ends are the VDD and VSS pin shapes of the hand-off abstract and the power sources of the top's IR check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Supply
+     - Straps
+     - Centre lines
+     - Width
+   * - VDD
+     - 32
+     - y = 5 um, then 110 um to 3,110 um every 100 um
+     - 8 um at y = 5 um, 10 um elsewhere
+   * - VSS
+     - 33
+     - y = 17 um, then 60 um to 3,160 um every 100 um
+     - 8 um at y = 17 um, 10 um elsewhere
+
+The pair at y = 5 and 17 um runs along the south corridor, which carries the clock trunk. Inside the block the straps join TopMetal1 straps, which join the lanes' TopMetal1 supply pins and the Metal1 rails. TopMetal2 is taken by the straps, and the block's signals use all layers up to TopMetal1, so the abstract blocks every layer over the whole outline and chip signals cannot be routed across the block.
+
+The static IR drop of each level is measured from its own supply pins with the level's workload power, and the drops add up. The specification's limit is 3% of each rail, divided into 1.5% at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Rail
+     - Top, from the strap ends (top-signoff-8)
+     - Lane, from its TopMetal1 pins (lane-signoff-7)
+     - Sum, against 3%
+   * - VDD
+     - 0.263% (3.15 mV)
+     - 0.032% (0.38 mV)
+     - 0.295%
+   * - VSS
+     - 0.214% (2.56 mV)
+     - 0.034% (0.41 mV)
+     - 0.248%
+
+The chip grid's own drop up to the strap ends comes in addition, and the three together must stay within 3%.
+
+Pins
+----
+
+Every signal pin lies on the block's edge, on Metal3 on the west and east edges and on Metal2 on the north edge, at a pitch of 0.84 um (west and east) or 0.96 um (north). The positions are those of the hand-off abstract of handoff-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``clk``
+     - west
+     - Metal3
+     - y = 15.12 um
+   * - ``pix_*``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - west
+     - Metal3
+     - y = 1,174.32 to 1,223.88 um
+   * - ``cfg_clk``, ``cfg_rst_n``, ``ring_*``
+     - west
+     - Metal3
+     - y = 2,040.78 to 2,057.58 um
+   * - ``m_axi_*``
+     - north
+     - Metal2
+     - x = 1,351.68 to 1,457.28 um
+   * - ``res_*``
+     - east
+     - Metal3
+     - y = 1,588.02 to 1,643.46 um
+   * - ``VDD``, ``VSS``
+     - west and east
+     - TopMetal2
+     - the strap ends above
+
+The lane's 261 signal pins lie on its east edge in ``u_lane0`` (R0), on Metal3, with ``clk`` at y = 567.00 um, the middle of the edge. Its supply pins are 18 VDD and 19 VSS TopMetal1 straps, 6 um wide, across its whole height.
+
+Scan and test mode
+------------------
+
+``test_mode`` is static, at 0 in functional operation and 1 in scan test. With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset pins drive the flops directly, so hold ``rst_n`` and ``cfg_rst_n`` high while the chains shift. ``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at 25 MHz on both clocks, and only shift is a timed test mode. The hand-off SDC of the ``shift`` mode sets ``test_mode`` and ``scan_en`` to 1 and both periods to 40 ns.
+
+The block has 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``, on the west edge. A chain's first bit comes out on ``scan_out`` after as many shift cycles as its length. The lengths below were shifted through the final netlists of both levels in scan-check-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 56 18
+
+   * - Chains
+     - Clock
+     - Contents
+     - Length
+   * - 0 to 15
+     - ``clk``
+     - Chain *c* of lane *n* at index 4 *n* + *c*
+     - 708 each
+   * - 16 to 18
+     - ``clk``
+     - Top registers
+     - 3,070 each
+   * - 19
+     - ``clk``
+     - Top registers
+     - 3,068
+   * - 20
+     - ``cfg_clk``
+     - The top's ring flops, then chain 4 of each lane in ring order, with a lockup latch before each lane
+     - 1,294
 
 Hand-off views
 --------------
 
-The views below are built from the routed top (``ftrk``) and lane (``ftrk_lane``). The design has not been routed yet, so no make target builds them so far.
+``make handoff`` builds the views of both levels from their final layouts (the flow's ECO variants) into ``build/handoff/ftrk`` and ``build/handoff/ftrk_lane``. It then reads each view back in a fresh session and fails if any of them cannot be read. The views are rebuilt from the committed scripts and are not committed. To rebuild them from final layouts that are already in the build folder without letting make look at the flow behind them, run ``make handoff HANDOFF_ONLY=1``, and name the run with ``HANDOFF_RUN``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 26 62
 
    * - View
+     - Files of the top
      - Contents
    * - GDS
-     - Layout of the top with the lanes merged in, and of the lane
+     - ``ftrk.gds``
+     - The flow's layout of the top with the lanes and the SRAMs merged in
    * - LEF
-     - Abstract of the top with pins, obstructions and the TopMetal2 supply straps
+     - ``ftrk.lef``
+     - Abstract with the signal pins, obstructions on every layer over the whole outline, and the supply pins on TopMetal2 alone (TopMetal1 in the lane)
    * - Liberty
-     - Timing model of the top at the slow and fast corners in the functional mode
+     - ``ftrk_slow.lib``, ``ftrk_typ.lib``, ``ftrk_fast.lib``
+     - Timing model at each corner, each written in a session that loads that corner alone, since with several corners loaded every model would get the slow clock-to-output. The clock pins are left undriven. The top's model is written with ``test_mode`` at 0, the lane's without case analysis. ``VDD`` and ``VSS`` appear as inputs without arcs.
    * - Netlist
-     - Verilog of the top and the lane after routing, with scan chains and clock tree
+     - ``ftrk.v``, ``ftrk_power.v``
+     - Final Verilog without and with supply pins, leaving out fill, decap and antenna cells
    * - SPEF
-     - Extracted parasitics of the top and the lane at the slow and fast corners
+     - ``ftrk_slow.spef``, ``ftrk_typ.spef``, ``ftrk_fast.spef``
+     - Parasitics extracted with the kit's OpenRCX rules, capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off extracts them
    * - SDC
-     - Constraints of the top for the ``func`` and ``shift`` modes
+     - ``ftrk_func.sdc``, ``ftrk_shift.sdc``
+     - Constraints of each mode, with the mean clock arrivals of each corner written in as numbers
+
+The lane's views carry the same names with ``ftrk_lane``. Set ``CORNER`` to ``slow``, ``typ`` or ``fast`` in the environment before you read an SDC. Each input's delay includes the arrival, and each output is timed against a virtual partner clock (``clk_partner``, ``cfg_clk_partner``) whose latency is the arrival. This reproduces sign-off's timing of the budgets, also on the paths that ``set_max_delay -ignore_clock_latency`` bounds.
+
+The read-back takes ten sessions. KLayout reads each GDS and checks its top cell, its outline against the abstract and every merged macro. OpenROAD reads each abstract with the netlist that has supply pins and checks that every cell's supply pins are joined, that the abstract's supply pins lie on the strap layer alone and that its signal pins match the netlist's ports. At each corner it reads the Liberty with the netlist, links them, compares the pins, and reads the SPEF and an SDC (``func`` at the slow and fast corners, ``shift`` at the typical one) to time the level. In handoff-1 this timing repeated sign-off's hold slack at each level and corner and came within 0.09 ns of its setup slack, since sign-off counts the budgets from the register nearest the mean.

@@ -270,3 +270,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_3`
+   * - handoff-1 (lane-eco-3, top-eco-4)
+     - 7167d19
+     - ftrk, ftrk_lane
+     - hand-off views, each read back
+     - +0.021 (hand-off SDC)
+     - 0
+     - +0.080
+     -
+     -
+     -
+     - :doc:`handoff_1`

@@ -57,6 +57,7 @@ It took 43 minutes (2,563 s) in a clean clone at commit 943e6bf, with an empty h
 | `make scan-check`, `make scan-check-broken` | scan shift simulation of the lane, the top and the flat block; the broken copies must be rejected |
 | `make xcheck`, `make xcheck-broken` | four-state reset simulation in Icarus; the run without reset must fail |
 | `make flat-timing`, `make clock-report`, `make layout-check` | flat timing across the hierarchy, the tap arrival report, and utilization, aspect, channel and hold-buffer checks of the final layouts |
+| `make handoff` | the hand-off views of both levels from their final layouts (GDS, abstract, netlists, Liberty and SPEF at each corner, an SDC for each mode) in `build/handoff`, each read back in a fresh session (handoff-1, runs/handoff_1.rst); `HANDOFF_ONLY=1` takes the final layouts as they stand |
 
 `build/` is the build folder. Every result in it is rebuilt from committed files.
 
