@@ -281,3 +281,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`handoff_1`
+   * - ci-5
+     - 6795eb9
+     - ftrk, ftrk_lane
+     - CI: function checks, lane to global placement, early checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_1`

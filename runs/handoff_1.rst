@@ -1,5 +1,5 @@
-Handoff-1: hand-off views of both levels, read back
-===================================================
+Handoff-1 and ci-5: hand-off views read back, and CI in three streams
+=====================================================================
 
 ``make handoff`` (``mk/handoff.mk``) builds the hand-off views of ``ftrk`` and ``ftrk_lane`` from the final layouts and reads each one back. Handoff-1 ran it on the layouts of closure-3: the lane of lane-eco-3 (flow variant ``eco``) and the top of top-eco-4 (flow variant ``eco_r2``). The final databases and GDS files were copied from the closure-3 build folder into this branch's own build folder with their dates, and make was told to take them as they stand::
 
@@ -14,14 +14,14 @@ Each level gets its GDS, abstract, netlist without and with supply pins, Liberty
 
 The mean register arrival of each clock, written into the SDCs as numbers, equals sign-off's figure at every corner:
 
-=========================  ==========  ==========  ==========
-Level, clock               Slow        Typical     Fast
-=========================  ==========  ==========  ==========
-``ftrk``, ``clk``          3.924 ns    2.517 ns    1.740 ns
-``ftrk``, ``cfg_clk``      1.916 ns    1.238 ns    0.846 ns
-``ftrk_lane``, ``clk``     1.912 ns    1.218 ns    0.830 ns
-``ftrk_lane``, ``cfg_clk`` 0.993 ns    0.634 ns    0.426 ns
-=========================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========
+Level, clock                    Slow        Typical     Fast
+==============================  ==========  ==========  ==========
+``ftrk``, ``clk``               3.924 ns    2.517 ns    1.740 ns
+``ftrk``, ``cfg_clk``           1.916 ns    1.238 ns    0.846 ns
+``ftrk_lane``, ``clk``          1.912 ns    1.218 ns    0.830 ns
+``ftrk_lane``, ``cfg_clk``      0.993 ns    0.634 ns    0.426 ns
+==============================  ==========  ==========  ==========
 
 Read back
 ---------
@@ -83,8 +83,26 @@ What the run showed
 * The flow's lane views in ``build/lane``, which the top's flow and sign-off read, are written from the typical extraction at every corner. The hand-off's lane views use each corner's own extraction. They agree at the typical corner. At the slow corner the hand-off's setup constraints are larger by up to 0.14 ns on ``test_mode`` and ``rst_n``, 0.10 ns on ``cfg_rst_n`` and 0.41 ns on ``scan_en``, and at the fast corner its hold constraints are larger by up to 0.045 ns on ``scan_en`` and 0.027 ns on ``ring_din``. On the functional data pins the two differ by less than 0.01 ns. The top's hand-off views and arrivals are built on the hand-off's lane views.
 * The first form of the SDC wrote the arrival into the delays of both inputs and outputs. On ``rst_n`` to ``pix_tready``, which ``set_max_delay -ignore_clock_latency`` bounds, it gave +3.993 ns at the typical corner in ``shift`` against sign-off's +3.177 ns: sign-off's reference register keeps its arrival in an input's launch but drops it from an output's required time under that option. Outputs are now timed against a virtual partner clock whose latency is the arrival, which that option drops as sign-off does.
 
+CI (ci-5)
+---------
+
+``make ci`` now runs the model's self-test and then three streams side by side: the function checks of the top (``signoff run --only lock,design,bench,coverage,mutants``, 7 cores), those of the lane (5 cores), and the lane's flow through global placement with its checks, followed by the early checks of the placed lane and the synthesised top, which run side by side. A clean clone of commit 6795eb9, with its build folder linked to an empty folder, ran ``HOME=$(mktemp -d) .ci/run`` under ``time``. It passed in 33 minutes 17 s (``make ci`` 1,996 s, 201 minutes of user time), against 42 minutes 43 s for the same checks in series at commit 943e6bf. The machine was busy with other place-and-route runs: its load average stood at 20 to 28 on 15 cores throughout.
+
+==============================  ==================  ==================
+Step                            ci-5 (streams)      943e6bf (series)
+==============================  ==================  ==================
+Top coverage, bench             430 s, 448 s        217 s, 225 s
+Top mutants (25 of 30)          1,994 s             886 s
+Lane bench, coverage            541 s, 635 s        239 s, 260 s
+Lane mutants (24 of 30)         1,963 s             744 s
+Lane flow and early checks      1,792 s in all      about 930 s in all
+==============================  ==================  ==================
+
+Every step took about twice its time of the serial run, and the two mutant runs, which ended within 31 s of each other, set the total. CI used about 6 cores on average, so the figure is that of a busy machine and not of the 20-minute aim, which this record cannot confirm. The lane's global placement runs twice in the flow stream, once in ``ci-flow`` and again inside the placement that the early check needs. Letting that placement start from ``ci-flow``'s result would save one of them, but it is a change to ``mk/flow.mk``, which this work does not touch.
+
 Not run
 -------
 
 * ``make handoff`` without ``HANDOFF_ONLY``, on a build folder where make would check the final layouts against the flow.
+* A second CI rehearsal on an idle machine.
 * A read of the views in any tool other than OpenROAD and KLayout. The GDS is not compared with the netlist here, which the LVS of sign-off does, and the Liberty models are compared with the netlist's ports only, not with the layout's timing.

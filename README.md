@@ -44,7 +44,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It took 43 minutes (2,563 s) in a clean clone at commit 943e6bf, with an empty home, beside a whole sign-off run of the top. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with the flow and floorplan checks, and `signoff run --early` on the placed lane and on the synthesised top. Other targets:
+It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit 6795eb9, with an empty home, it passed in 33 minutes (1,996 s) on a busy machine, with a load average of 20 to 28 on its 15 cores from other place-and-route runs (ci-5, runs/handoff_1.rst). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -81,4 +83,6 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - The top's own logic is 61,654 cells, over the sign-off ceiling of 48,000 and far from the plan's 16,000. The fetch engine (about 24,500 cells) and RANSAC (about 15,000) are the largest units.
 - Mutants: the bench catches 25 of 30 at the top and 24 of 30 in the lane, against 26 (mutants-3-top, mutants-3-lane). The whole sign-off runs of this record predate those tests and caught 23 at each level. The survivors and the reason each stays are in `runs/mutants_3.rst`. The gate-level simulation has not been run with the longer bench.
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks. The lane's own comparisons show that it reads those inputs only in shift mode.
+- The lane views that the top's flow and sign-off read (`build/lane/ftrk_lane_*.lib`) are written from the typical extraction at every corner. Against views from each corner's own extraction (handoff-1, runs/handoff_1.rst) their slow setup constraints are up to 0.14 ns smaller on `test_mode` and `rst_n` and 0.41 ns on `scan_en`, and their fast hold constraints up to 0.045 ns smaller. The functional data pins differ by less than 0.01 ns.
+- The ECO's fast corner (`flow/common/eco.tcl`) rescales the slow corner's capacitance by 0.88/1.12, but `adjust_rc` scales the extracted values, so that corner carried 0.786 of the typical capacitance, not 0.88 (handoff-1). Its hold repair saw lighter wires than sign-off does.
 - The second top ECO round ran on the build folder of closure-2. Its make rules were changed so that the first round's results stay valid, and their dates were renewed by hand; a rebuild of both rounds from a clean build folder has not been run.
