@@ -353,4 +353,4 @@ Hand-off views
 
 The lane's views carry the same names with ``ftrk_lane``. Set ``CORNER`` to ``slow``, ``typ`` or ``fast`` in the environment before you read an SDC. Each input's delay includes the arrival, and each output is timed against a virtual partner clock (``clk_partner``, ``cfg_clk_partner``) whose latency is the arrival. This reproduces sign-off's timing of the budgets, also on the paths that ``set_max_delay -ignore_clock_latency`` bounds.
 
-The read-back takes ten sessions. KLayout reads each GDS and checks its top cell, its outline against the abstract and every merged macro. OpenROAD reads each abstract with the netlist that has supply pins and checks that every cell's supply pins are joined, that the abstract's supply pins lie on the strap layer alone and that its signal pins match the netlist's ports. At each corner it reads the Liberty with the netlist, links them, compares the pins, and reads the SPEF and an SDC (``func`` at the slow and fast corners, ``shift`` at the typical one) to time the level. In handoff-1 this timing repeated sign-off's hold slack at each level and corner and came within 0.09 ns of its setup slack, since sign-off counts the budgets from the register nearest the mean.
+The read-back takes ten sessions. KLayout reads each GDS and checks its top cell, its outline against the abstract and every merged macro. OpenROAD reads each abstract with the netlist that has supply pins and checks that every cell's supply pins are joined, that the abstract's supply pins lie on the strap layer alone and that its signal pins match the netlist's ports. At each corner it reads the Liberty with the netlist, links them, compares the pins, and reads the SPEF and an SDC (``func`` at the slow and fast corners, ``shift`` at the typical one) to time the level. In handoff-1 this timing repeated sign-off's hold slack at each level and corner and came within 0.09 ns of its setup slack. Sign-off counts the budgets from the register nearest the mean, with that register's late arrival on setup paths, and the top's sign-off read lane views from the typical extraction, which accounts for the difference.

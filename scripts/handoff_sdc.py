@@ -70,7 +70,7 @@ def main():
     if count != 1:
         fail(f"expected one hold uncertainty in the SDC, found {count}")
 
-    # Find the clock behind each budget variable, and put the partners at the mean arrival in place of the helper
+    # Find the clock behind each budget variable, and write the arrivals in place of the sign-off procedures
     budgets = dict(re.findall(r"^set (\w+) \[at_mean_arrival (\w+)\]\n", text, flags=re.M))
     if not budgets or set(budgets.values()) - set(clocks):
         fail("the port budgets name no clock of the SDC")
