@@ -5,6 +5,7 @@ all: help
 
 help:
 	@echo "make sim          RTL testbench, every run (Verilator)"
+	@echo "make trace        level trace of the workload and ring runs"
 	@echo "make synth-lane   synthesis of ftrk_lane"
 	@echo "make place-lane   ftrk_lane through placement"
 	@echo "make synth-top    synthesis of ftrk"

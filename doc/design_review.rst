@@ -105,8 +105,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - C3
      - The write pacing (runs of 16, 4 idle cycles) delivers a row pair every 20 cycles while the warp uses one every 16. The first iteration of a level then waits about 40 cycles for rows and lasts about 197 cycles, beyond the 160 of the requirements, and the iteration counter leaves those waits out.
      - high
-     - Open. ``iteration_overhead_cycles`` (29) measures the loop beyond streaming, and the waits show in ``feature_cycles`` (3,250 against 2,800). The fixes are a faster write rate or starting a level only once its first row pairs are written, with the wait counted in its own status field.
-     - ``+test=workload``, ``FIGURE feature_cycles``
+     - Partly fixed. Level switches are granted oldest first instead of to the lanes in turn, so lanes that switch together are served one after another and drift apart. A lane's first level-2 command in a round waits for its whole window, so the round start no longer falls into the first feature. ``feature_cycles`` fell from 3,250 to 2,970 (bench-4b), with ``track_cycles`` at 89,738 and ``iteration_overhead_cycles`` at 29. Open: each switch still costs about 140 cycles, because the next window is fetched only once the level's result has arrived and its rows then arrive every 20 cycles. Meeting 2,800 needs a lane change, such as a third window buffer and an early position on the result chain.
+     - ``+test=workload`` at a constant 64-cycle latency, ``FIGURE feature_cycles`` (bench-4b and bench-4), and ``make trace`` for where each long feature's cycles go (trace-4)
    * - C4
      - With ``m_axi_rready`` held low while a lane's buffer is full, a frame store that returns four of a lane's units back to back (legal at up to 64 cycles of latency) stalls the in-order R channel for about 60 cycles, and the other lanes' level-switch data waits behind it. The round measured 684 cycles under its bound at a constant latency only.
      - medium

@@ -3,7 +3,7 @@ Specification
 
 ``ftrk`` is the feature tracker of a lander's terrain-relative navigation ASIC. It takes 8-bit frames 512 pixels wide and 128 to 512 rows tall on an AXI4-Stream input and finds up to 128 Harris corners in each frame. Four lanes track each frame's corners back into the previous frame with pyramidal Lucas-Kanade, reading both frames from an external frame store over a 64-bit AXI4 read port. A RANSAC unit then fits a homography to the correspondences, and the block sends correspondences, inlier mask and homography out as one packet for each tracking round. The block is built in IHP SG13G2 for a core clock of 117.6 MHz (8.5 ns) and holds 18 SRAMs. The plan's 80,000 cells became about 178,000 at synthesis (see Levels and names).
 
-Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against. The RTL is frozen at commit 95aa0ce, the RTL that both levels were taken to GDS and sign-off with. A later change to it needs a reason from a report, a review or a failing test, written in its commit and in the run record.
+Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against. The RTL is frozen at commit 95aa0ce, the RTL that both levels were taken to GDS and sign-off with. A later change to it needs a reason from a report, a review or a failing test, written in its commit and in the run record. The top's fetch engine has changed since, for finding C3 of :doc:`design_review` and for the top's worst setup path (see Read arbitration), and the top has not been taken to GDS with that change.
 
 Design
 ------
@@ -97,11 +97,47 @@ The frame store holds four frame buffers at the base addresses ``base0`` to ``ba
 Tracking round
 ~~~~~~~~~~~~~~
 
-The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. Templates and the next feature's coarsest window are fetched ahead into the lane's second buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. Template buffers alternate with every level command.
+The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. A level command goes out once the first writes of its window and its template have been made, because those writes clear the lane's row flags and template count. The level-2 command of a lane's oldest feature also waits until its whole window has returned. In normal operation that window was prefetched while the feature before it ran, so this holds back only the first feature of each lane at the round start and a feature whose predecessor ended before the prefetch was complete. The lane would otherwise wait row by row while the other lanes' windows share the port. Templates and the next feature's coarsest window are fetched ahead into the lane's second buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. Template buffers alternate with every level command.
 
 The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. Window rows are fetched in the order the first iteration reads them, starting with the row pair that holds the patch's first row. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
 
-Level-switch reads go ahead of prefetches. The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of six entries of four writes in the fetch engine, where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. This replaced a shared pool reserved at request time, which kept ``m_axi_rready`` high but cost 6,768 flops. With the write pacing of the interface, a lane receives a window row every 10 cycles while its warp can use one every 8, so the first iteration after a level switch waits for rows. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+Level-switch reads go ahead of prefetches, and level switches are served oldest first (see Read arbitration). The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of six entries of four writes in the fetch engine, where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. This replaced a shared pool reserved at request time, which kept ``m_axi_rready`` high but cost 6,768 flops. With the write pacing of the interface, a lane receives a window row every 10 cycles while its warp can use one every 8, so the first iteration after a level switch waits for rows. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+
+Read arbitration
+~~~~~~~~~~~~~~~~
+
+The fetch engine reads in units of one row pair, two bursts to consecutive rows of one window or template. Each lane holds one template job and one window job for each of its two features, and the read port grants one unit at a time. The arbitration takes two cycles.
+
+In the first cycle each lane picks its next unit and registers it as its ask. A lane asks, in this order, for its template while its oldest feature's level waits for it, for its oldest feature's window, for its younger feature's window and for a prefetched template. The last two are prefetches, and a lane asks for none while a level switch of its oldest feature is pending, because its writes keep fetch order and a prefetch would be written ahead of the switch window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register
+     - Bits
+     - Contents
+   * - ``ask``
+     - 1 a lane
+     - The lane has a unit to read.
+   * - ``ask_prefetch``
+     - 1 a lane
+     - The unit is a prefetch, and not part of a level switch.
+   * - ``ask_window``, ``ask_context``
+     - 1 + 1 a lane
+     - Window or template, and the feature context of a window.
+   * - ``ask_index``, ``ask_first``
+     - 4 + 1 a lane
+     - Row pair of the unit, and whether it is the job's first unit.
+   * - ``older``
+     - 12
+     - Age order of the lanes' level switches. ``older[i][j]`` is set where lane *i* asked for a level-switch unit before lane *j*.
+
+In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter has run out, fewer than 4 of the lane's units and fewer than 12 units in all are outstanding and, for a prefetch, fewer than 6 prefetch units are outstanding. Level-switch asks go ahead of prefetches. Among level-switch asks the oldest is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order.
+
+Lanes in turn would give four lanes that switch together a quarter of the port each, so that all four wait and stay in step for the rest of the round. Served oldest first, the oldest switch gets its rows at its lane's write rate (8 beats every 20 cycles) and the next takes most of the rest. The lanes then drift apart, and later switches meet less often.
+
+An ask is one cycle old when it is granted, so a job is granted one cycle after it appears and a lane's prefetches can be granted for one cycle after its level switch becomes pending. A grant never acts on an ask that it has itself made stale. The two address handshakes of a unit keep the port busy for at least three cycles after a grant, and by then the ask has been registered again from the updated job. The grant reads only the asks and the port's own counters, so the lanes' feature state (such as ``u_control.oldest``) now ends at the ask registers. That state began the top's worst setup path, 38 logic stages from ``g_lane[*].u_control.oldest`` to ``u_request.ar_index`` with +0.013 ns at the slow corner (top-signoff-8). The top has not been placed and routed with this change, so its new margin is not known.
 
 Units and memories
 ~~~~~~~~~~~~~~~~~~
@@ -203,6 +239,8 @@ The budgets hold for a frame store read latency of at most 64 cycles and for all
 Iteration
 ~~~~~~~~~
 
+An iteration begins with its first window read and ends in the cycle in which its update is applied. Cycles in which the warp waits for a row pair that is not yet written are not part of it, and ``max_iteration_cycles`` counts it in the same way. The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+
 An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
 
 P is 2 because the neighbouring choices fail.
@@ -213,17 +251,27 @@ P is 2 because the neighbouring choices fail.
 Feature
 ~~~~~~~
 
-Three levels of five iterations take 3 x 5 x 160 = 2,400 cycles. Because the level-2 window is prefetched, only the switches to levels 1 and 0 wait for data. Each switch costs about 8 cycles on the result chain, 64 cycles of read latency and 20 cycles for the first row pair, or 92 cycles. This gives 2,584 cycles and leaves about 200 of the 2,800-cycle budget for contention on the read port.
+A feature runs from its level-2 command to its level-0 result. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-4 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from bench-4b (``make sim``), both on the RTL of commit 84e2b58.
+
+Level 2 takes 18 cycles to start and five iterations of 159 cycles (157 counted and the two cycles between iterations), or 813 cycles from the command to the end of the level.
+
+At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles and addressed in 2, and its two bursts return after 64 cycles of latency and 8 beats. The rows are paired in about 3 cycles, and the level command goes out with the first write, about 95 cycles after the level ended. The first iteration reads its nine row pairs faster than they arrive, one every 20 cycles, and waits about 48 cycles for them in all. A level after a switch thus takes 95 + 813 + 48 = 956 cycles from the end of the level before it.
+
+A feature therefore takes 813 + 2 x 956 = 2,725 cycles, and its last result needs about 12 more to reach the fetch engine, 2,737 cycles in all. The ring run's round of one feature measures 2,827 cycles, with switches of 92 and 86 cycles and first iterations that wait 48 and 50 cycles. It adds 103 cycles in the second iteration of level 1, whose patch moved up into the row pair that is written last, since the window is written from the patch's first row down and wraps round to pair 0.
+
+Two lanes that switch together both get their windows at the write rate, because a lane takes at most 8 beats in 20 cycles, and their prefetches wait. A third lane that switches at the same time waits for the older two (see Read arbitration). In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,764 and 2,751 cycles at the median, 24 of them in each round exceed 2,800 cycles, and the longest takes 2,970 (``FIGURE feature_cycles``). The longest are features whose patch moves up at level 1 and then waits about 128 cycles for the row pair written last (2,970 and 2,930 cycles), and the first feature of the lane that starts last in a round, whose switch to level 1 waits about 230 cycles behind the other three lanes' switches (2,911 and 2,925 cycles).
+
+The 2,800-cycle limit is missed by 170 cycles. Each switch costs at least about 140 cycles beyond its iterations, because the fetch engine can fetch the next window only when the level's result has arrived, and the lane's write rate then feeds the first iteration more slowly than it reads. The lane gives no position before its last iteration, and its two window buffers hold the running level's window and the next feature's prefetched one. Meeting the limit at every feature therefore needs a change in the lane, such as a third window buffer together with an early position on the result chain, so that the next level's window can be fetched before the level ends.
 
 Round start
 ~~~~~~~~~~~
 
-At the start of a round nothing has been prefetched. Each lane needs its first template and first row pair, about 64 beats, before it can start. Four lanes take 256 beats, and with 64 cycles of latency and some arbitration the round start is budgeted at 350 cycles.
+At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. Two lanes fetch at that rate together, and the other two take what remains. In the workload run the four lanes' first commands go out 720, 728, 736 and 997 cycles after the round starts. This wait lies before the first feature of each lane and is paid once in the round.
 
 Round of 128 features
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane tracks 32 of the 128 features, so the worst case is 32 x 2,800 + 350 = 89,950 cycles, under the 90,000-cycle limit. The read port carries the following traffic.
+Each lane tracks 32 of the 128 features. At 2,737 cycles a feature and a round start of 997 cycles this is 32 x 2,737 + 997 = 88,581 cycles, under the 90,000-cycle limit. The workload run measures 89,738 cycles (``FIGURE track_cycles``), which leaves 262 cycles. The read port carries the following traffic.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +294,9 @@ Each lane tracks 32 of the 128 features, so the worst case is 32 x 2,800 + 350 =
      - 553
      - 86 bursts, 297 beats
 
-A round of 128 features reads 70,752 beats, so the read port must be busy for at least 79% of 89,950 cycles. A burst holds an outstanding slot from its address handshake to its last beat, at most 64 cycles plus its beats. Over the round this averages 14.4 occupied slots, of which 8.3 are prefetches. Prefetches alone would therefore exceed the 8 slots that a limit of 16 outstanding with half for prefetch allows (finding S6). With 24 slots, 12 of them for prefetch, the average occupancy is 60% overall and 69% for prefetch, which leaves room for the bursts of level switches.
+A round of 128 features reads 70,752 beats, so the read port must be busy for at least 79% of 89,950 cycles (the round at 2,800 cycles a feature and a round start of 350). A burst holds an outstanding slot from its address handshake to its last beat, at most 64 cycles plus its beats. Over the round this averages 14.4 occupied slots, of which 8.3 are prefetches. Prefetches alone would therefore exceed the 8 slots that a limit of 16 outstanding with half for prefetch allows (finding S6). With 24 slots, 12 of them for prefetch, the average occupancy is 60% overall and 69% for prefetch, which leaves room for the bursts of level switches.
 
-The round budget assumes that the lanes' level switches are spread in time. If the four lanes switch together, their warps ask for two beats a cycle against the port's one, and the first iteration after the switch waits for rows (finding S5). Level-switch reads go ahead of prefetches to limit this. Whether the bounds still hold is measured by the workload run.
+The round budget assumes that the lanes' level switches are spread in time. If the four lanes switch together, their warps ask for two beats a cycle against the port's one, and the first iteration after the switch waits for rows (finding S5). Level-switch reads go ahead of prefetches, and the oldest switch goes first, so lanes that switch together drift apart. Whether the bounds hold is measured by the workload run.
 
 RANSAC and output
 ~~~~~~~~~~~~~~~~~
@@ -483,7 +531,7 @@ Known hazards
    * - The read port must stay about 80% busy through a round.
      - 24 outstanding bursts with 12 for prefetch, row buffers that pair even and odd rows, and level-switch reads ahead of prefetches.
    * - Four lanes switching levels together ask for twice the port's bandwidth.
-     - Level-switch priority. Measured by the workload run.
+     - Level-switch priority, the oldest switch first. Measured by the workload run.
    * - The iteration is a loop from the displacement update to the next warp address.
      - The 160-cycle bound, measured by ``max_iteration_cycles``.
    * - Continuous frames could keep three feature lists alive, and a round could read a frame that is being overwritten.

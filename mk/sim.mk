@@ -59,3 +59,21 @@ sim: $(SIM_DIR)/obj/ftrk_tb
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Level trace: the workload and ring runs with a monitor bound into the lanes and the fetch engine
+TRACE_DIR := $(BUILD)/trace
+
+.PHONY: trace
+
+$(TRACE_DIR)/obj/ftrk_tb: $(SIM_SOURCES) scripts/level_trace.sv
+	@mkdir -p $(TRACE_DIR)
+	verilator $(SIM_FLAGS) --Mdir $(TRACE_DIR)/obj -o ftrk_tb $(SIM_SOURCES) scripts/level_trace.sv > $(TRACE_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(TRACE_DIR)/build.log; exit 1; }
+
+trace: $(TRACE_DIR)/obj/ftrk_tb
+	@for test in workload ring; do \
+	  echo "trace: +test=$$test"; \
+	  $(TRACE_DIR)/obj/ftrk_tb +test=$$test +period_ns=8.5 > $(TRACE_DIR)/$$test.log 2>&1; \
+	  grep -q '^BENCH PASS' $(TRACE_DIR)/$$test.log || echo "trace: +test=$$test did not pass"; \
+	  python3 scripts/level_trace.py $(TRACE_DIR)/$$test.log; \
+	done

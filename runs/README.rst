@@ -270,3 +270,69 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_3`
+   * - bench-4a
+     - 5fdd2a6
+     - ftrk
+     - RTL bench, ``make sim``: 6 of 6 runs pass, ``feature_cycles`` 2,970 (3,250 in bench-1), ``track_cycles`` 89,738
+     -
+     -
+     -
+     -
+     -
+     -
+     - Design review, C3, and the specification's Cycle budgets
+   * - bench-4b
+     - 84e2b58
+     - ftrk
+     - RTL bench, ``make sim``: the figures of bench-4a
+     -
+     -
+     -
+     -
+     -
+     -
+     - Design review, C3, and the specification's Cycle budgets
+   * - bench-4
+     - 84e2b58
+     - ftrk
+     - lock, design and bench of the sign-off command: design and bench (10 of 10) pass, lock fails on the changed locked limits
+     -
+     -
+     -
+     -
+     -
+     -
+     - Design review, C3, and the specification's Cycle budgets
+   * - bench-4-lane
+     - 84e2b58
+     - ftrk_lane
+     - lock, design and bench of the sign-off command: design and bench (10 of 10) pass, lock fails as in bench-4
+     -
+     -
+     -
+     -
+     -
+     -
+     - Design review, C3, and the specification's Cycle budgets
+   * - trace-4
+     - 84e2b58 (RTL)
+     - ftrk
+     - ``make trace``: where the longest features spend their cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - Design review, C3, and the specification's Cycle budgets
+   * - mutants-rtl-4
+     - 84e2b58
+     - ftrk
+     - coverage and mutants of the sign-off command: coverage passes (8 of 8), mutants 22 of 30 (survivors 2, 13 and 17 are new)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Design review, C3, and the specification's Cycle budgets

@@ -2,7 +2,7 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. Both levels are routed to GDS through scripted ECOs on the routed layout, and `make signoff` has run as one command (make-signoff-1, runs/closure_3.rst). The lane passes 27 checks and stays open only on mutants (lane-signoff-7). The top meets setup and hold at every corner and mode, passes DRC and LVS, and stays open on clock slew at 1 of 13,024 clock pins, the cell ceiling, mutants, the feature-cycle goal and the lane's open run (top-signoff-8). The own checks still miss flat timing on two scan and reset paths, the flat clock skew and the lane's skew budget. The RTL is frozen at commit 95aa0ce.
+The design is **not signed off**. Both levels are routed to GDS through scripted ECOs on the routed layout, and `make signoff` has run as one command (make-signoff-1, runs/closure_3.rst). The lane passes 27 checks and stays open only on mutants (lane-signoff-7). The top meets setup and hold at every corner and mode, passes DRC and LVS, and stays open on clock slew at 1 of 13,024 clock pins, the cell ceiling, mutants, the feature-cycle goal and the lane's open run (top-signoff-8). The own checks still miss flat timing on two scan and reset paths, the flat clock skew and the lane's skew budget. The RTL is frozen at commit 95aa0ce, except for the top's fetch engine, which changed afterwards for the feature-cycle goal and the top's worst setup path and has not yet been taken to GDS (bench-4).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -20,9 +20,9 @@ The design is **not signed off**. Both levels are routed to GDS through scripted
 | Top sign-off checks | pass | **OPEN**: 25 pass; open: size, clocks (1 pin), mutants, levels (the lane is open on mutants), goals (feature cycles) | top-signoff-8 |
 | Top DRC and LVS | clean | clean (DRC after 7,919 s), LVS passes, IR drop 0.26% | top-signoff-8 (top-signoff-7 on the first ECO round: clean) |
 | Top clock slew | 150 ps | **173.9 ps on 1 of 13,024 clock pins** (typical corner) | top-signoff-8 |
-| Round of 128 features | under 90,000 cycles | 89,316 | lane-signoff-7 (bench) |
-| Longest feature | at most 2,800 cycles | **3,250 (missed)** | lane-signoff-7 (bench) |
-| Iteration beyond streaming the patch | at most 32 cycles | 29 | lane-signoff-7 (bench) |
+| Round of 128 features | under 90,000 cycles | 89,738 | bench-4 |
+| Longest feature | at most 2,800 cycles | **2,970 (missed)** | bench-4 |
+| Iteration beyond streaming the patch | at most 32 cycles | 29 | bench-4 |
 | Lane utilization on the final layout | 52% | 55.2% (the check asks at least 52%); exactly 52% needs a 1,164.38 x 1,160.70 um lane | layout-check-5 |
 | Outline at 52% lane utilization | stated at RTL freeze | 2,862.68 x 3,254.74 um, 9.32 mm2, aspect 1.14 (built: 2,809.44 x 3,201.66 um) | layout-check-2 |
 | Outline aspect | 1.0 to 1.2 | 1.14 | layout-check-5 |
@@ -33,7 +33,7 @@ The design is **not signed off**. Both levels are routed to GDS through scripted
 | Skew over all flops and SRAM clock pins, flat | 0.6 ns | **0.921 ns at the slow corner**; met at the typical and fast corners | clock-report-4 |
 | Skew inside a lane | 0.30 ns | **0.40 ns** (lane view: 1.439 to 1.835 ns) | lane-eco-2 views (lane-eco-3 gives the same lane) |
 | Top cells (sign-off ceiling 48,000) | about 16,000 planned | **61,654 (over the ceiling)** | top-signoff-8 |
-| Mutants caught | 26 of 30 | **top 25 of 30, lane 24 of 30** | mutants-3-top, mutants-3-lane |
+| Mutants caught | 26 of 30 | **top 22 of 30, lane 24 of 30** (top 25 before the fetch engine change) | mutants-rtl-4, mutants-3-lane (mutants-3-top) |
 | Coverage, lines and branches | 90% | top 99.6% and 98.9%, lane 99.4% and 99.6% | coverage-1; passes in both sign-off runs and with the bench of mutants-3 |
 
 ## Using the repository
@@ -49,6 +49,7 @@ It took 43 minutes (2,563 s) in a clean clone at commit 943e6bf, with an empty h
 | Target | What it does |
 |---|---|
 | `make sim` | the RTL testbench, every run, in Verilator |
+| `make trace` | the workload and ring runs with a monitor in the lanes and the fetch engine, and a summary of where the longest features spend their cycles |
 | `make place-lane`, `make place-top` | synthesis, floorplan, scan, power grid and placement of each level |
 | `make pictures`, `make pictures-final` | layout pictures of both levels, placed and routed |
 | `make floorplan-check` | both placed levels against the floorplan and scan targets |
@@ -76,8 +77,8 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - The lane's clock tree spreads 0.40 ns against its 0.30 ns budget, because the tree builder leaves the registers behind clock gates early. The top balances its gated branches by script (flow/top/gate_balance.tcl and, in the ECO, flow/top/eco_balance.tcl), and the lane does not yet.
 - The lane is 55.2% full on the final layout. The outline at exactly 52% (2,862.68 x 3,254.74 um) is stated in the specification, and the built die stays 2,809.44 x 3,201.66 um.
 - The H-tree's nets carry a Metal5 rule, and the router chooses their layers: a clock layer range holds the whole tree of 3,900 nets to the upper layers. TopMetal1 keeps its own 1.64 um rule (see the specification, Clocking).
-- The longest feature takes 3,250 cycles against 2,800, because the four lanes switch levels together at the round start (design review S5).
+- The longest feature takes 2,970 cycles against 2,800 (bench-4). Level switches are now served oldest first and a lane's first command in a round waits for its whole window, which took the figure from 3,250. Each switch still costs about 140 cycles, because the next window is fetched only once the level's result has arrived, so the limit needs a lane change (design review C3, specification, Feature).
 - The top's own logic is 61,654 cells, over the sign-off ceiling of 48,000 and far from the plan's 16,000. The fetch engine (about 24,500 cells) and RANSAC (about 15,000) are the largest units.
-- Mutants: the bench catches 25 of 30 at the top and 24 of 30 in the lane, against 26 (mutants-3-top, mutants-3-lane). The whole sign-off runs of this record predate those tests and caught 23 at each level. The survivors and the reason each stays are in `runs/mutants_3.rst`. The gate-level simulation has not been run with the longer bench.
+- Mutants: the bench catches 22 of 30 at the top and 24 of 30 in the lane, against 26 (mutants-rtl-4, mutants-3-lane). The top caught 25 before the fetch engine change (mutants-3-top). The ring run's single-feature round now lasts 3,556 cycles, since its level-2 command waits for the whole window, so the wrong count of mutant 2 (bit 8 of lane 0's feature counter) no longer exceeds the round and the mutant survives. Mutants 13 (lane 2's merge always picking upstream) and 17 (a row flag of lane 1 set early) were caught before the change and survive now. They depend on when results and row writes meet, which the new schedule moved, and were not examined further. None of the three has a new test yet. The whole sign-off runs of this record predate those tests and caught 23 at each level. The survivors and the reason each stays are in `runs/mutants_3.rst`. The gate-level simulation has not been run with the longer bench.
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks. The lane's own comparisons show that it reads those inputs only in shift mode.
 - The second top ECO round ran on the build folder of closure-2. Its make rules were changed so that the first round's results stay valid, and their dates were renewed by hand; a rebuild of both rounds from a clean build folder has not been run.
