@@ -285,6 +285,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 6795eb9
      - ftrk, ftrk_lane
      - CI: function checks, lane to global placement, early checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_1`
    * - bench-4a
      - 5fdd2a6
      - ftrk
@@ -295,7 +302,6 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      -
-     - :doc:`handoff_1`
      - Design review, C3, and the specification's Cycle budgets
    * - bench-4b
      - 84e2b58
