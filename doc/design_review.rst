@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Findings R1 to R10 are those of the design review of the plan. The decisions taken since then were reviewed in the same way, and their findings are S1 to S6. The changes that followed the first synthesis (cell counts, lane and cross sizes, the fetch engine's back-pressure and the iteration counter) were reviewed once more, and their findings are C1 to C6. Each row gives the failing case, its severity, the fix now in the design and the test or run that covers it. Bench runs are named by their plusargs (for example ``+test=workload``), and the decisions themselves are described in :doc:`specification`.
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Findings R1 to R10 are those of the design review of the plan. The decisions taken since then were reviewed in the same way, and their findings are S1 to S6. The changes that followed the first synthesis (cell counts, lane and cross sizes, the fetch engine's back-pressure and the iteration counter) were reviewed once more, and their findings are C1 to C6. The changes of the fetch schedule, the regional clock taps, the reset bounds and the outline were reviewed in the same way, and their findings are D1 to D5. Each row gives the failing case, its severity, the fix now in the design and the test or run that covers it. Bench runs are named by their plusargs (for example ``+test=workload``), and the decisions themselves are described in :doc:`specification`.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,28 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - medium
      - The lane's minimum input delay is -0.5 ns (top-place-4).
      - Flat hold at the slow and fast corners with the propagated tree
+   * - D1
+     - A feature whose patch moves up by one row in the first iteration of level 1 (the ring run's round in trace-4). The window is written from the pair that holds the patch's first row down to pair 15 and then from pair 0, so the pair just above the patch is written last, about 300 cycles after the level command. The second iteration starts about 225 cycles after the command and waits 103 cycles for it (about 128 in the workload run), so it takes about 260 to 285 cycles from its first read to its update, and every first iteration after a switch takes about 205. The Iteration section of :doc:`specification` leaves these waits out by definition, so ``max_iteration_cycles`` shows 29 cycles over 128 against the requirements' 160 cycles an iteration, and the miss is listed nowhere.
+     - high
+     - Open. Fetch the nine pairs that the first iteration reads, then the pairs above and below them in turn, so that a patch that moves by up to one pair finds its rows written. This takes about 100 cycles off the longest features without a change in the lane. Report the iteration with its waits as well, for example in a second status counter, and list it against the 160 cycles as a miss until it meets them.
+     - ``make trace`` on the ring run's one-feature round and ``+test=workload`` at a constant 64-cycle latency, reading the waits of every iteration and ``FIGURE feature_cycles``
+   * - D2
+     - Each lane's first level-2 command now waits for its whole window, so the round start grew from the 350 cycles of the round budget to 997 cycles for the last lane (trace-4), and it is measured but not bounded. A round in which all 32 features of each lane meet the 2,800-cycle limit then takes 32 x 2,800 + 997 = 90,597 cycles, over the 90,000 of the requirements. The round derivation of :doc:`specification` shows a margin only because it counts 2,737 cycles a feature, the figure for a lane alone on the port, and its read-port derivation still uses the 350-cycle start (89,950 cycles).
+     - high
+     - Open. Bound the round start and derive the feature budget from the round. At 997 cycles that leaves (90,000 - 997) / 32 = 2,781 cycles a feature, and ``max_feature_cycles`` must be held to it. Waiting only for the nine pairs that the first iteration reads, not all sixteen, would take about 140 cycles off each lane's start. Correct the read-port derivation to the new start.
+     - ``+test=workload`` at a constant 64-cycle latency, reading the four lanes' first command times (``make trace``), ``FIGURE track_cycles`` and ``FIGURE feature_cycles`` against 2,781 cycles
+   * - D3
+     - The Clocking section of :doc:`specification` pads the region taps until every region's mean register arrival lies within 80 ps of the lanes' mean, and delays each clock gate until its registers arrive within 80 ps of the region's free registers, but it does not say which is done first. Gate balancing only moves gated registers, and only later. In the order written, a region whose registers are half gated and were left 0.3 ns ahead by the tree builder moves about 0.15 ns later after its tap was padded, to as much as 0.23 ns from the lanes' mean against the 0.10 ns budget, and the 0.55 ns flat skew no longer follows.
+     - low
+     - Open. State that the gated branches are balanced first at both levels, that the region means are measured on the balanced tree, and that they are held to the 0.10 ns budget again on the routed tree.
+     - Tap arrival report on the routed top, with each region's mean against the lanes' mean and the flat skew at the slow and fast corners
+   * - D4
+     - The Lane ports section of :doc:`specification` gives an earliest arrival for the core buses, the four core scan inputs and the released ring reset, but none for the lane's other ``cfg_clk`` inputs: ``ring_din`` (from the top's last configuration stage at ``u_lane0``, from the previous lane elsewhere), ``ring_shift``, ``ring_update``, ``ring_capture`` and ``scan_in[4]`` of chain 20. The 0.5 ns given to buses between lanes rests on the 0.15 ns spread of the ``clk`` taps, while ``cfg_clk`` has an ordinary tree with no spread budget between the top and the lanes. ``u_lane1.ring_dout`` to ``u_lane2.ring_din`` is a path from flop to flop that shifts on every ``cfg_clk`` edge in both modes. It fails hold at the fast corner once the ring registers of ``u_lane2`` are clocked later than those of ``u_lane1`` by more than that short path, and the lane's hold repair has no budget to work against.
+     - medium
+     - Open. Give the ``cfg_clk`` arrival spread over the top's ring registers and the four lanes a budget in the tap arrival report, and derive from it an earliest arrival against the lane's ring mean for every ``cfg_clk`` input of the lane, as the released ring reset has.
+     - Flat hold at the fast corner in ``func`` and ``shift`` over every ``ring_dout`` to ``ring_din`` path and chain 20, and the scan shift simulation of chain 20
+   * - D5
+     - The Clocking and Clock insertion and skew sections of :doc:`specification` still use the previous die of 2,809.44 x 3,201.66 um (root at about (1,405, 1,616) um, trunk 3.01 mm, branches 1.29 mm, farthest lane register 1,705 um from its pin), and the floorplan table gives each half of the horizontal arm as 903 x 1,138 um. With 1,164.00 x 1,160.46 um lanes the root is at about (1,431, 1,642) um, the trunk is about 3.06 mm, each branch about 1.30 mm and the farthest lane register about 1,744 um from its pin. At the plan's rates that raises the insertion estimate from 4.4 to 4.7 ns to about 4.5 to 4.8 ns, and the unshared path on each side of a lane crossing to about 3.0 ns.
+     - low
+     - Open. Recompute the clock lengths, the insertion estimate and the unshared paths of the hold margin for the 2,862.72 x 3,254.58 um die, and give the halves of the horizontal arm as 903 x 1,164 um. The 0.5 ns hold margin stays the same within rounding.
+     - Tap arrival report on the first tree built on the new outline, with the insertion at every corner against the 5.1 ns limit, and ``make floorplan-check``
