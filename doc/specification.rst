@@ -433,7 +433,7 @@ Clock insertion and skew
 
 The flat skew is the larger of the lanes' own spread and the top regions' spread, widened by the tap spread and the regions' offsets from the lanes' mean. The trunk spends more than a third of the insertion budget before the tree branches, and it drives no sink on the way.
 
-The budgets above are the plan's, for 980 um lanes and a 2,220 x 2,530 um die. On the die that synthesis gave (2,809.44 x 3,201.66 um) the trunk is about 3.01 mm and each branch about 1.29 mm, and the farthest lane register is about 1,705 um from the lane's clock pin. At the plan's own rates that is about 1.75 ns for the trunk, 0.86 ns for a branch and 1.8 to 2.1 ns inside a lane, or 4.4 to 4.7 ns of insertion against the 5.1 ns limit. These are estimates until the tree is built. On the first built tree, with sign-off's extraction at the slow corner (clock-report-4 in ``runs/``), the taps arrived at 1.831 to 1.864 ns, insertion was 4.250 ns at most, and the flat skew was 0.921 ns, above the 0.6 ns limit. The top's registers hung on one tree over the whole cross. They arrived at 3.55 to 4.25 ns against the lanes' 3.33 to 3.76 ns, and a spread of 0.70 ns over a 2.8 x 3.2 mm cross cannot be brought under 0.6 ns by moving the lane taps. The top's sinks are therefore split into regions, each with its own tap and tree (see Clocking below). A region is at most about 600 x 900 um, so its tree spreads its registers about as widely as a lane's, and with each region's mean within 0.10 ns of the lanes' mean, the flat skew is the lane skew (0.30 ns), the tap spread (0.15 ns) and the 0.10 ns offset, or 0.55 ns.
+The budgets above are the plan's, for 980 um lanes and a 2,220 x 2,530 um die. On the die at 52% (2,862.72 x 3,254.58 um) the trunk is about 3.06 mm and each branch about 1.30 mm, and the farthest lane register is about 1,744 um from the lane's clock pin. At the plan's own rates that is about 1.78 ns for the trunk, 0.87 ns for a branch and 1.8 to 2.2 ns inside a lane, or 4.5 to 4.8 ns of insertion against the 5.1 ns limit. These are estimates until the tree is built. On the first built tree, with sign-off's extraction at the slow corner (clock-report-4 in ``runs/``), the taps arrived at 1.831 to 1.864 ns, insertion was 4.250 ns at most, and the flat skew was 0.921 ns, above the 0.6 ns limit. The top's registers hung on one tree over the whole cross. They arrived at 3.55 to 4.25 ns against the lanes' 3.33 to 3.76 ns, and a spread of 0.70 ns over a 2.8 x 3.2 mm cross cannot be brought under 0.6 ns by moving the lane taps. The top's sinks are therefore split into regions, each with its own tap and tree (see Clocking below). A region is at most about 600 x 900 um, so its tree spreads its registers about as widely as a lane's, and with each region's mean within 0.10 ns of the lanes' mean, the flat skew is the lane skew (0.30 ns), the tap spread (0.15 ns) and the 0.10 ns offset, or 0.55 ns.
 
 Hold across lane taps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +460,7 @@ Utilization is the standard-cell area, fill excluded, over the core area not cov
      - Size
      - Contents
    * - West half of the horizontal arm
-     - 903 x 1,138 um
+     - 903 x 1,164 um
      - Detection. The pixel line SRAM is rotated (R90) at the west end, between the two rows. One tensor line SRAM is in the north row and one in the south row, pins facing the logic strip between them. Each row needs about 905 um plus halos. Pixel, ring and test pins on the west edge, above and below the pixel line SRAM.
    * - South vertical arm
      - 534 um wide
@@ -472,7 +472,7 @@ Utilization is the standard-cell area, fill excluded, over the core area not cov
      - 534 um wide
      - AXI read master and row buffers. AXI pins at its north end.
    * - East half of the horizontal arm
-     - 903 x 1,138 um
+     - 903 x 1,164 um
      - RANSAC, correspondence table, solver scratch, result formatter. Result pins at its east end.
    * - South corridor
      - 30 um tall
@@ -485,7 +485,7 @@ In the lane, the even and odd row SRAMs sit side by side along the edge that fac
 Clocking
 --------
 
-``clk`` is distributed by a scripted H-tree (``flow/top/htree.tcl``) whose nets carry a non-default rule of twice the width and spacing on Metal5. TopMetal1 keeps its own rule, since it is 1.64 um wide at its minimum and a wider rule needs more tracks between the power straps than a routing cell of the global router has, so the router could not place it. The router chooses the layers of the tree's nets, because it takes every clock net from the timer and a clock layer range would hold the whole tree of some 3,900 nets to Metal5 and TopMetal1. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at about (1,405, 1,616) um. The trunk is then about 1,405 um along the corridor and 1,601 um up the arm (3.01 mm), and each branch about 1,019 um along an arm and 267 um across it to its tap (1.29 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
+``clk`` is distributed by a scripted H-tree (``flow/top/htree.tcl``) whose nets carry a non-default rule of twice the width and spacing on Metal5. TopMetal1 keeps its own rule, since it is 1.64 um wide at its minimum and a wider rule needs more tracks between the power straps than a routing cell of the global router has, so the router could not place it. The router chooses the layers of the tree's nets, because it takes every clock net from the timer and a clock layer range would hold the whole tree of some 3,900 nets to Metal5 and TopMetal1. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at (1,431.36, 1,642.41) um on the built tree. The trunk is then about 1,431 um along the corridor and 1,625 um up the arm (3.06 mm, 3,056 um in the H-tree script's log), and each branch about 1,030 um along an arm and 270 um across it to its tap (1.30 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
 
 The top's registers, clock gates and SRAM clock pins are divided into nine regions before the tree is built (``flow/top/pre_cts.tcl``): the centre where the arms meet, and an inner and an outer half of each arm, cut at the lanes' inner edges and at the middle of each arm. The few sinks in the south corridor join the south arm. Each region's sinks move to a tap buffer (``sg13g2_buf_16``) at their centroid, and the tree builder builds one tree below each tap and below each clock gate. After the tree, two hub buffers beside the root drive the nine taps, each along an L-shaped branch with a buffer at most every 600 um. The script then measures each region's mean register arrival at the slow corner on placement parasitics and puts buffers in front of the taps of early regions, about 0.1 ns each, until every region lies within 80 ps of the lanes' mean (``HTREE_TOLERANCE``). That leaves 20 ps of the 0.10 ns budget for the routed wires. A region later than the lanes delays all four lane taps instead. Within each region, the tree builder leaves registers behind a clock gate ahead of the free ones, so each clock gate's clock pin is delayed by a chain of buffers until its registers arrive within 80 ps of the free registers of the same region (``flow/common/gate_balance.tcl``). This also clocks the gates later, which their enables need. The lane's flow balances its gated branches with the same script. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps and the insertion at the port registers.
 
