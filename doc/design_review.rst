@@ -145,5 +145,5 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - D5
      - The Clocking and Clock insertion and skew sections of :doc:`specification` still use the previous die of 2,809.44 x 3,201.66 um (root at about (1,405, 1,616) um, trunk 3.01 mm, branches 1.29 mm, farthest lane register 1,705 um from its pin), and the floorplan table gives each half of the horizontal arm as 903 x 1,138 um. With 1,164.00 x 1,160.46 um lanes the root is at about (1,431, 1,642) um, the trunk is about 3.06 mm, each branch about 1.30 mm and the farthest lane register about 1,744 um from its pin. At the plan's rates that raises the insertion estimate from 4.4 to 4.7 ns to about 4.5 to 4.8 ns, and the unshared path on each side of a lane crossing to about 3.0 ns.
      - low
-     - Open. Recompute the clock lengths, the insertion estimate and the unshared paths of the hold margin for the 2,862.72 x 3,254.58 um die, and give the halves of the horizontal arm as 903 x 1,164 um. The 0.5 ns hold margin stays the same within rounding.
+     - Fixed. The sections give the lengths on the 2,862.72 x 3,254.58 um die (trunk 3.06 mm, branches 1.30 mm, root at (1,431.36, 1,642.41) um on the built tree), the insertion estimate of 4.5 to 4.8 ns and the halves of the horizontal arm as 903 x 1,164 um. The 0.5 ns hold margin stays the same within rounding.
      - Tap arrival report on the first tree built on the new outline, with the insertion at every corner against the 5.1 ns limit, and ``make floorplan-check``
