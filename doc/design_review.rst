@@ -140,7 +140,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - D4
      - The Lane ports section of :doc:`specification` gives an earliest arrival for the core buses, the four core scan inputs and the released ring reset, but none for the lane's other ``cfg_clk`` inputs: ``ring_din`` (from the top's last configuration stage at ``u_lane0``, from the previous lane elsewhere), ``ring_shift``, ``ring_update``, ``ring_capture`` and ``scan_in[4]`` of chain 20. The 0.5 ns given to buses between lanes rests on the 0.15 ns spread of the ``clk`` taps, while ``cfg_clk`` has an ordinary tree with no spread budget between the top and the lanes. ``u_lane1.ring_dout`` to ``u_lane2.ring_din`` is a path from flop to flop that shifts on every ``cfg_clk`` edge in both modes. It fails hold at the fast corner once the ring registers of ``u_lane2`` are clocked later than those of ``u_lane1`` by more than that short path, and the lane's hold repair has no budget to work against.
      - medium
-     - Open. Give the ``cfg_clk`` arrival spread over the top's ring registers and the four lanes a budget in the tap arrival report, and derive from it an earliest arrival against the lane's ring mean for every ``cfg_clk`` input of the lane, as the released ring reset has.
+     - Fixed in the specification. Lane ports gives the ring inputs' budget of 1.0 ns before the ring mean to 20 ns after it, which the lane's SDC and sign-off configuration already held; the ring's lane-to-lane shift at the fast corner is timed by the flat timing check.
      - Flat hold at the fast corner in ``func`` and ``shift`` over every ``ring_dout`` to ``ring_din`` path and chain 20, and the scan shift simulation of chain 20
    * - D5
      - The Clocking and Clock insertion and skew sections of :doc:`specification` still use the previous die of 2,809.44 x 3,201.66 um (root at about (1,405, 1,616) um, trunk 3.01 mm, branches 1.29 mm, farthest lane register 1,705 um from its pin), and the floorplan table gives each half of the horizontal arm as 903 x 1,138 um. With 1,164.00 x 1,160.46 um lanes the root is at about (1,431, 1,642) um, the trunk is about 3.06 mm, each branch about 1.30 mm and the farthest lane register about 1,744 um from its pin. At the plan's rates that raises the insertion estimate from 4.4 to 4.7 ns to about 4.5 to 4.8 ns, and the unshared path on each side of a lane crossing to about 3.0 ns.
