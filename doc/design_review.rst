@@ -135,7 +135,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - D3
      - The Clocking section of :doc:`specification` pads the region taps until every region's mean register arrival lies within 80 ps of the lanes' mean, and delays each clock gate until its registers arrive within 80 ps of the region's free registers, but it does not say which is done first. Gate balancing only moves gated registers, and only later. In the order written, a region whose registers are half gated and were left 0.3 ns ahead by the tree builder moves about 0.15 ns later after its tap was padded, to as much as 0.23 ns from the lanes' mean against the 0.10 ns budget, and the 0.55 ns flat skew no longer follows.
      - low
-     - Open. State that the gated branches are balanced first at both levels, that the region means are measured on the balanced tree, and that they are held to the 0.10 ns budget again on the routed tree.
+     - Fixed in the specification. Clocking states that the gated branches are balanced within each region first and the regions after, so the padding in front of a tap moves the whole region and the 0.10 ns budget holds for its mean with the gated registers in place, as the flow does (gate balance before the H-tree script).
      - Tap arrival report on the routed top, with each region's mean against the lanes' mean and the flat skew at the slow and fast corners
    * - D4
      - The Lane ports section of :doc:`specification` gives an earliest arrival for the core buses, the four core scan inputs and the released ring reset, but none for the lane's other ``cfg_clk`` inputs: ``ring_din`` (from the top's last configuration stage at ``u_lane0``, from the previous lane elsewhere), ``ring_shift``, ``ring_update``, ``ring_capture`` and ``scan_in[4]`` of chain 20. The 0.5 ns given to buses between lanes rests on the 0.15 ns spread of the ``clk`` taps, while ``cfg_clk`` has an ordinary tree with no spread budget between the top and the lanes. ``u_lane1.ring_dout`` to ``u_lane2.ring_din`` is a path from flop to flop that shifts on every ``cfg_clk`` edge in both modes. It fails hold at the fast corner once the ring registers of ``u_lane2`` are clocked later than those of ``u_lane1`` by more than that short path, and the lane's hold repair has no budget to work against.
