@@ -52,7 +52,7 @@ After a ring reset alone, the stages and shadows return to their reset values an
 Resets
 ------
 
-Both resets are active low and can be asserted asynchronously, alone or together, in any order. Each must be held low for at least 4 ``cfg_clk`` cycles (160 ns), with both clocks running. No port accepts or offers a transfer while the logic behind it is in reset, and the first ``clk`` cycle after the synchronized release accepts transfers normally. The effect of each reset is tabulated in :doc:`interface`.
+Both resets are active low and can be asserted asynchronously, alone or together, in any order. Each must be held low for at least 4 ``cfg_clk`` cycles (160 ns), with both clocks running. No port accepts or offers a transfer while the logic behind it is in reset, and each port opens on the ``clk`` edge that the Resets section of :doc:`interface` gives for it. The effect of each reset is tabulated in :doc:`interface`.
 
 At power-up, use the following sequence.
 

@@ -530,7 +530,34 @@ Both resets are asserted asynchronously. Each must be held low for at least 4 ``
    * - Both
      - Both of the above.
 
-While ``rst_n`` is low, and until its synchronized release, ``pix_tready``, ``m_axi_arvalid``, ``m_axi_rready``, ``res_tvalid``, ``feat_ready``, ``rin_ready`` and ``rout_valid`` are low, so no port accepts or offers a transfer. While either reset is low, ring transfers are not made. The first cycle after the synchronized release accepts transfers normally. The frame store's AXI partner must be reset with ``rst_n``.
+While ``rst_n`` is low, and until its synchronized release, ``pix_tready``, ``m_axi_arvalid``, ``m_axi_rready``, ``res_tvalid``, ``feat_ready``, ``rin_ready`` and ``rout_valid`` are low, so no port accepts or offers a transfer. While either reset is low, ring transfers are not made. The frame store's AXI partner must be reset with ``rst_n``.
+
+The release of ``rst_n`` is counted in rising ``clk`` edges, edge 1 being the first at which ``rst_n`` is high. Each level releases its core logic through its own synchronizer of two flops (``ftrk_rst_sync``), so that logic leaves reset on edge 2, and a flop behind it takes its first value on edge 3. Each port therefore opens on the edge given below, and its first transfer can take place on the next edge. A release inside the setup and hold window of an edge may be counted from that edge or from the next one. In test mode the synchronizers are bypassed, the logic leaves reset as soon as ``rst_n`` is high, and every port opens two edges earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 16 16 22
+
+   * - Port
+     - Level
+     - Opens on edge
+     - First transfer
+     - In test mode
+   * - ``pix_tready``, which is the released reset itself
+     - top
+     - 2
+     - edge 3
+     - edge 1
+   * - ``feat_ready``, ``rin_ready``
+     - lane
+     - 3
+     - edge 4
+     - edge 2
+   * - ``m_axi_arvalid``, ``m_axi_rready``, ``res_tvalid``, ``rout_valid``
+     - both
+     - low on edge 3 at least, then high only when a burst, a beat or a result is due
+     - edge 4 at the earliest
+     - edge 2 at the earliest
 
 Scan test
 ---------

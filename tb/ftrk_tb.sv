@@ -770,7 +770,7 @@ module ftrk_tb;
     load_case("frames512");
     setup_units(1'b1);
     test_mode = 1'b1;
-    camera.ready_latency = 1;
+    camera.ready_latency = 0;
     start_up();
     stream(0, frame_total - 1);
     settle(300000, seen);

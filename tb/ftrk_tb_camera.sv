@@ -110,7 +110,17 @@ module ftrk_tb_camera (
     end
   end
 
-  // Check the ready rule, allowing two cycles for the reset synchronizer or one where test mode bypasses it
+  // Note the time of each release
+  real release_time = -1.0;
+  int  release_slack = 0;
+
+  always @(posedge rst_n) begin
+    release_time = $realtime;
+  end
+
+  // Check the ready rule of the interface. pix_tready opens exactly on edge 2 of the release, the first
+  // edge with rst_n high being edge 1, so it is first taken on edge 3, or on edge 1 in test mode.
+  // A release on the very edge may count that edge or not, so one edge of slack is allowed then.
   always @(posedge clk) begin
     if (!rst_n) begin
       if (reset_edges >= 2 && pix_tready !== 1'b0) begin
@@ -118,8 +128,15 @@ module ftrk_tb_camera (
       end
       released_cycles <= 0;
     end else begin
-      if (released_cycles >= ready_latency && pix_tready !== 1'b1) begin
-        fail($sformatf("pix_tready low %0d cycles after reset release", released_cycles));
+      if (released_cycles == 0) begin
+        release_slack = $realtime - release_time < 0.001 ? 1 : 0;
+      end
+      if (released_cycles >= ready_latency + release_slack && pix_tready !== 1'b1) begin
+        fail($sformatf("pix_tready low on edge %0d of the reset release", released_cycles + 1));
+      end
+      if (released_cycles < ready_latency - release_slack && pix_tready !== 1'b0) begin
+        fail($sformatf("pix_tready high on edge %0d of the reset release, before edge %0d", released_cycles + 1,
+                       ready_latency + 1));
       end
       if (released_cycles < 1000) begin
         released_cycles <= released_cycles + 1;
