@@ -1,4 +1,4 @@
-# RTL simulation of the top-level testbench
+# RTL simulation of the testbenches
 
 BUILD ?= build
 SIM_DIR := $(BUILD)/sim
@@ -23,6 +23,19 @@ SIM_SOURCES := \
   tb/models/sg13g2_slgcp_1.v \
   $(sort $(wildcard tb/*.sv))
 
+# Lane testbench runs, on the lane alone
+LANE_RUNS := \
+  +seed=1
+
+LANE_SOURCES := \
+  rtl/ftrk_pkg.sv \
+  $(sort $(wildcard rtl/ftrk_lane*.sv)) \
+  rtl/ftrk_ring.sv rtl/ftrk_sram_2p512x16.sv rtl/ftrk_clkgate.sv rtl/ftrk_sync.sv rtl/ftrk_rst_sync.sv \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  tb/models/sg13g2_slgcp_1.v \
+  tb/lane/ftrk_lane_tb.sv
+
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL --top-module ftrk_tb -j $(SIM_THREADS) -CFLAGS -O1
 
@@ -30,29 +43,36 @@ comma := ,
 
 .PHONY: sim sim-build
 
-sim-build: $(SIM_DIR)/obj/ftrk_tb
+sim-build: $(SIM_DIR)/obj/ftrk_tb $(SIM_DIR)/lane/ftrk_lane_tb
 
 $(SIM_DIR)/obj/ftrk_tb: $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)
 	verilator $(SIM_FLAGS) --Mdir $(SIM_DIR)/obj -o ftrk_tb $(SIM_SOURCES) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
 
-# Run every entry, print its verdict and count the results
-sim: $(SIM_DIR)/obj/ftrk_tb
+$(SIM_DIR)/lane/ftrk_lane_tb: $(LANE_SOURCES)
+	@mkdir -p $(SIM_DIR)/lane
+	verilator $(subst ftrk_tb,ftrk_lane_tb,$(SIM_FLAGS)) --Mdir $(SIM_DIR)/lane -o ftrk_lane_tb $(LANE_SOURCES) \
+	  > $(SIM_DIR)/lane/build.log 2>&1 || { grep -m 5 '%Error' $(SIM_DIR)/lane/build.log; exit 1; }
+
+# Run every entry of both benches, print its verdict and count the results
+sim: $(SIM_DIR)/obj/ftrk_tb $(SIM_DIR)/lane/ftrk_lane_tb
 	@passed=0; failed=0; \
-	for run in $(SIM_RUNS); do \
+	for run in $(SIM_RUNS) $(addprefix lane:,$(LANE_RUNS)); do \
+	  bench=$(SIM_DIR)/obj/ftrk_tb; prefix=; \
+	  case $$run in lane:*) bench=$(SIM_DIR)/lane/ftrk_lane_tb; prefix=lane_; run=$${run#lane:};; esac; \
 	  args=$$(echo $$run | tr '$(comma)' ' '); \
-	  name=$$(echo $$run | tr -d '+' | tr '=' '-' | tr '$(comma)' '_'); \
+	  name=$$prefix$$(echo $$run | tr -d '+' | tr '=' '-' | tr '$(comma)' '_'); \
 	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/obj/ftrk_tb $$args +period_ns=8.5 > $(SIM_DIR)/$$name.log 2>&1; \
+	  $$bench $$args +period_ns=8.5 > $(SIM_DIR)/$$name.log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(SIM_DIR)/$$name.log | grep . | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
 	    && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(SIM_DIR)/$$name.log; then \
-	    passed=$$((passed + 1)); printf 'PASS  %-32s %6.1f s\n' "$$args" $$seconds; \
+	    passed=$$((passed + 1)); printf 'PASS  %-14s %-32s %6.1f s\n' $$(basename $$bench) "$$args" $$seconds; \
 	  else \
-	    failed=$$((failed + 1)); printf 'FAIL  %-32s %6.1f s  %s\n' "$$args" $$seconds \
+	    failed=$$((failed + 1)); printf 'FAIL  %-14s %-32s %6.1f s  %s\n' $$(basename $$bench) "$$args" $$seconds \
 	      "$$(grep -m 1 'BENCH FAIL' $(SIM_DIR)/$$name.log || echo "$$last")"; \
 	  fi; \
 	  grep '^FIGURE ' $(SIM_DIR)/$$name.log | sed 's/^/      /'; \

@@ -605,6 +605,104 @@ def ties():
     return rows, [previous, frame], cfg, packets, None
 
 
+# Lane case
+
+LANE_SETTINGS = (16, 2, 5)
+
+
+def template_lines(template):
+    words = [template[j // 9][2 * (j % 9)] | template[j // 9][2 * (j % 9) + 1] << 8 for j in range(162)]
+    return [f"{words[j] | words[j + 1] << 16:08x}" for j in range(0, 162, 2)]
+
+
+def window_lines(window):
+    lines = []
+    for pair in range(16):
+        for word in range(16):
+            even = window[2 * pair][2 * word] | window[2 * pair][2 * word + 1] << 8
+            odd = window[2 * pair + 1][2 * word] | window[2 * pair + 1][2 * word + 1] << 8
+            lines.append(f"{even | odd << 16:08x}")
+    return lines
+
+
+def command_word(index, level, buffer, start_x, start_y):
+    return index | level << 7 | buffer << 9 | buffer << 10 | (start_x & 0xFFF) << 12 | (start_y & 0xFFF) << 24
+
+
+def result_word(index, level, status, iterations, pos_x, pos_y):
+    return index | level << 7 | status << 9 | iterations << 13 | (pos_x & 0xFFF) << 16 | (pos_y & 0xFFF) << 28
+
+
+# Level commands for one lane alone, each with its template and window, and a stale window for the last.
+# The last command follows a core reset and finds the stale window in its buffer, written before the reset.
+def lane():
+    rows = 160
+    scene = scene_lib.texture(model.WIDTH + 2 * MARGIN, rows + 2 * MARGIN, 300, lattice=(27, 16))
+    frame_prev = scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows))
+    frame_n = scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows, tx=1.3, ty=-0.8))
+    det_min, epsilon, max_iterations = LANE_SETTINGS
+    rng = random.Random(301)
+
+    # Place each command's patch and take its template and window
+    commands = []
+    for index in range(8):
+        fx = rng.randint(60, 450)
+        fy = rng.randint(30, 130)
+        template = model.block(frame_n, fx - 9, fy - 9, 18)
+        if index == 2:
+            template = [[77] * 18 for _ in range(18)]
+        px = 64 * (fx - 8)
+        py = 64 * (fy - 8)
+        wx, wy = model.window_origin(px, py, 0, rows)
+        window = model.block(frame_prev, wx, wy, 32)
+        start_x = px - 64 * wx
+        start_y = py - 64 * wy
+        if index == 4:
+            start_x = -70
+        if index == 6:
+            start_x += 6 * 64
+            start_y -= 5 * 64
+        commands.append(dict(index=16 + 9 * index, level=index % 3, buffer=index % 2, template=template,
+                             window=window, start_x=start_x, start_y=start_y))
+
+    # The last command runs on buffer 0 after the reset, and its stale window is the window of another patch
+    commands[-1]["buffer"] = 0
+    stale = model.block(frame_prev, 200, 60, 32)
+
+    # Track each command
+    outcomes = []
+    for command in commands:
+        outcome = model.lk_level(command["template"], command["window"], command["start_x"], command["start_y"],
+                                 det_min, epsilon, max_iterations)
+        outcomes.append(outcome)
+        print(f"  command {command['index']}: start ({command['start_x']}, {command['start_y']}), "
+              f"{STATUS_NAMES[outcome[0]]} after {outcome[1]} iterations at ({outcome[2]}, {outcome[3]})", flush=True)
+    statuses = {outcome[0] for outcome in outcomes}
+    require(statuses == {model.CONVERGED, model.ITER_LIMIT, model.LOW_TEXTURE, model.LEFT_WINDOW},
+            f"lane commands end with {sorted(STATUS_NAMES[s] for s in statuses)}, not all four codes")
+    last = commands[-1]
+    misread = model.lk_level(last["template"], stale, last["start_x"], last["start_y"], det_min, epsilon,
+                             max_iterations)
+    print(f"  last command on the stale window: {STATUS_NAMES[misread[0]]} after {misread[1]} iterations "
+          f"at ({misread[2]}, {misread[3]})", flush=True)
+    require(misread != outcomes[-1], "the stale window gives the last command its own result")
+
+    # Write commands, data and results
+    folder = os.path.join(CASES_DIR, "lane")
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "commands.hex"),
+                [f"{command_word(c['index'], c['level'], c['buffer'], c['start_x'], c['start_y']):012x}"
+                 for c in commands])
+    write_lines(os.path.join(folder, "templates.hex"), [line for c in commands for line in template_lines(c["template"])])
+    write_lines(os.path.join(folder, "windows.hex"),
+                [line for window in [c["window"] for c in commands] + [stale] for line in window_lines(window)])
+    write_lines(os.path.join(folder, "expected.hex"),
+                [f"{result_word(c['index'], c['level'], *outcome):016x}" for c, outcome in zip(commands, outcomes)])
+    write_lines(os.path.join(folder, "info.hex"), [f"{value:08x}" for value in (len(commands), det_min, epsilon,
+                                                                                 max_iterations, 0, 0, 0, 0)])
+    print(f"  wrote {os.path.relpath(folder, REPOSITORY)}", flush=True)
+
+
 CASES = {
     "workload": workload,
     "frames512": frames512,
@@ -616,20 +714,28 @@ CASES = {
     "ties": ties,
 }
 
+# Cases of one lane, which write their own files
+LANE_CASES = {
+    "lane": lane,
+}
+
 
 def main(names):
     failed = []
-    for name in names or CASES:
+    for name in names or [*CASES, *LANE_CASES]:
         start = time.time()
         print(f"case {name}", flush=True)
         try:
             level_counts.clear()
-            rows, frames, cfg, packets, error_rule = CASES[name]()
+            if name in LANE_CASES:
+                LANE_CASES[name]()
+            else:
+                rows, frames, cfg, packets, error_rule = CASES[name]()
+                write_case(name, rows, frames, cfg, packets, error_rule)
         except CaseError as error:
             print(f"  FAIL {error}", flush=True)
             failed.append(name)
             continue
-        write_case(name, rows, frames, cfg, packets, error_rule)
         print(f"  done in {time.time() - start:.1f} s", flush=True)
     if failed:
         print(f"FAIL {' '.join(failed)}", flush=True)

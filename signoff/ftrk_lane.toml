@@ -33,6 +33,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The lane alone, driven at its own ports: reset release, a third command offered while two are held, and a
+# core reset over written rows (tests/cases/lane)
+[[extra_bench]]
+top = "ftrk_lane_tb"
+files = ["tb/lane/ftrk_lane_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Port budgets of the lane. Inputs arrive 4 ns after the clock, and outputs leave 3.5 ns
 # after it, so a crossing between the top and a lane keeps at least 4 ns outside the lane.
 # rin_ready leaves by 3 ns, so that the result chain between two lanes still has 1 ns of wire.
