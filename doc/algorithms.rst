@@ -125,6 +125,36 @@ Back substitution, for *k* = 7 down to 0::
 
 Matrix entries, ``f``, ``recip``, ``s`` and ``h`` are kept in 40-bit two's complement and wrap there, and so are ``den``, ``nu``, ``nv``, ``ex`` and ``ey`` in scoring. Products are exact before their shift, and ``|ex| + |ey|`` and the threshold product are exact. A zero pivot rejects the hypothesis whatever ``pivot_min`` is. The packet carries the low 32 bits of each ``h``.
 
+Factor ranges. Every product of the solve and of scoring has one factor from the following list, and the values that can wrap (``s``, ``h`` and ``den``) only ever appear as the other factor. The RTL's multiplier recodes this factor, so its range decides which radix-4 digits can ever be non-zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Factor
+     - Largest magnitude
+     - Reason
+   * - ``a``, ``b``
+     - 2^16, 114,432
+     - *x* and *y* are 9-bit, and ``c_y`` is at least 64
+   * - ``p``, ``q``
+     - 196,604, 245,756
+     - *u* and *v* are 16-bit
+   * - ``4 inlier_threshold``
+     - 262,140
+     - the threshold is 16-bit
+   * - ``f``
+     - 2^16
+     - the pivot is the largest magnitude in its column, so ``|A[r][k] recip[k]|`` is at most 2^32
+   * - ``recip[k]``
+     - 2^32
+     - a pivot is at least 1 in magnitude
+   * - entries of ``A``
+     - below 2^26
+     - the entries start below 2^18 (``|(a p) >> 16|`` is at most 2^18), and each elimination step adds ``(f A[k][c]) >> 16``, at most ``|A[k][c]| + 1``, so each of the seven steps that reach a row at most doubles the largest entry and adds 1
+
+No factor therefore reaches 2^33 in magnitude. In 40-bit two's complement, bits 35 to 33 of such a factor are all 0 or all 1, and the radix-4 digit over them is 0. A digit of -2 there would need those bits at 100, which is a magnitude of 3 x 2^33 (2^34.6) or more.
+
 Scoring. For each valid correspondence, against the hypothesis ``h``::
 
     den = ((h[6] a) >> 16) + ((h[7] b) >> 16) + 65536
