@@ -4,14 +4,16 @@ BUILD ?= build
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 4
 
-# Testbench runs, one plusargs entry each, with commas between the plusargs of an entry
+# Testbench runs, one plusargs entry each, with commas between the plusargs of an entry.
+# Sign-off runs the same entries but aligned, which needs the lane probe that only make sim binds in.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
   +test=degenerate \
   +test=backpressure,+seed=5 \
   +test=ring \
-  +test=extremes
+  +test=extremes \
+  +test=aligned
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_SOURCES := \
@@ -21,7 +23,8 @@ SIM_SOURCES := \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   tb/models/sg13g2_slgcp_1.v \
-  $(sort $(wildcard tb/*.sv))
+  $(sort $(wildcard tb/*.sv)) \
+  tb/probe/ftrk_tb_lane_probe.sv
 
 # Lane testbench runs, on the lane alone
 LANE_RUNS := \

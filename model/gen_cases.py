@@ -466,6 +466,37 @@ def single():
     return rows, frames, cfg, packets, None
 
 
+# Four dots in four cells of one row, one for each lane, each moved on its own
+# At the round start lane n gets its window rows 8 n cycles after lane 0, and the lag stays at each level
+# switch. A patch whose first row is odd needs its last row pair one patch row earlier, so its first pass
+# ends 8 cycles later after that pair arrives. The parities below, found by trying combinations in the
+# testbench, bring the lanes' level ends within 16 cycles, the least the shared read port allows.
+def aligned():
+    rows = 128
+    cfg = model.Config(rows=rows, epsilon=0, hypotheses=4)
+    moves = [(70, -0.2), (70, -0.2), (70, -1.2), (72, -0.6)]
+    parities = [(1, 0, 0), (1, 0, 0), (1, 0, 0), (0, 1, 1)]
+    centres = [(169 + 27 * n, y) for n, (y, _) in enumerate(moves)]
+    frame_n = scene_lib.render(dots(rows, centres), MARGIN, rows, scene_lib.homography(rows))
+    frame_prev = None
+    for centre, (_, ty) in zip(centres, moves):
+        alone = scene_lib.render(dots(rows, [centre]), MARGIN, rows, scene_lib.homography(rows, tx=-1.4, ty=ty))
+        frame_prev = alone if frame_prev is None else [[max(a, b) for a, b in zip(upper, lower)]
+                                                       for upper, lower in zip(frame_prev, alone)]
+    frames = [frame_prev, frame_n]
+    packets, summaries = run_rounds(rows, frames, cfg)
+    entries = summaries[0]["entries"]
+    traces = summaries[0]["traces"]
+    tracked = [i for i, entry in enumerate(entries) if entry[0] != model.NO_CORNER]
+    require(tracked == [84, 85, 86, 87], f"aligned round tracks features {tracked}, not 84 to 87")
+    for n, i in enumerate(tracked):
+        first_rows = [step[6] >> 6 for step in traces[i]]
+        print(f"    feature {i}: first patch row {first_rows} at levels 2, 1 and 0", flush=True)
+        require([step[2] for step in traces[i]] == [5, 5, 5], f"aligned feature {i} does not run five iterations a level")
+        require(tuple(row & 1 for row in first_rows) == parities[n], f"aligned feature {i} has first rows {first_rows}")
+    return rows, frames, cfg, packets, None
+
+
 # Pull tile levels toward mid-grey
 def soften(scene):
     for line in scene:
@@ -710,6 +741,7 @@ CASES = {
     "contrast": contrast,
     "extremes": extremes,
     "single": single,
+    "aligned": aligned,
     "threshold": threshold,
     "ties": ties,
 }

@@ -60,6 +60,15 @@ module ftrk_tb;
   int  errors;
   real last_edge;
 
+  // Lane timing from the probe that make sim binds into every lane
+  localparam int ProbeEnds = 256;
+  int  probe_lanes = 0;
+  int  probe_longest [4];
+  int  probe_longest_waits [4];
+  int  probe_counted [4];
+  int  probe_ends [4];
+  real probe_end_time [4][ProbeEnds];
+
   // Counters seen by the last ring read since the core reset
   logic [7:0] counters_before [Stages];
   bit         counters_known;
@@ -717,6 +726,9 @@ module ftrk_tb;
     $display("FIGURE track_cycles %0d", track);
     $display("FIGURE feature_cycles %0d", feature);
     $display("FIGURE iteration_overhead_cycles %0d", iteration - 128);
+    if (probe_lanes == 4) begin
+      report_probe(seen);
+    end
 
     // Bound the longest feature by five iterations of 128 stream cycles at each level, and by its round
     if (feature < 15 * 128 || feature > track) begin
@@ -737,6 +749,28 @@ module ftrk_tb;
                        first_read, first_read + span));
       end
     end
+  endtask
+
+  // Report the longest pass with its waits for rows, where make sim's probe watches the lanes.
+  // Without the waits it must give each lane's max_iteration_cycles, as the interface defines that counter.
+  task automatic report_probe(input logic [7:0] seen [Stages]);
+    int longest;
+    int waits;
+
+    longest = 0;
+    waits = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (probe_counted[n] != field(seen, 39 + 8 * n, 2)) begin
+        fail($sformatf("lane %0d max_iteration_cycles reads %0d, the probe counted %0d", n, field(seen, 39 + 8 * n, 2),
+                       probe_counted[n]));
+      end
+      if (probe_longest[n] > longest) begin
+        longest = probe_longest[n];
+        waits = probe_longest_waits[n];
+      end
+    end
+    $display("[%0t] probe: the longest iteration took %0d cycles, %0d of them waiting for rows", $time, longest, waits);
+    $display("FIGURE longest_iteration_cycles %0d", longest);
   endtask
 
   // Tests
@@ -1011,6 +1045,54 @@ module ftrk_tb;
     run_ties();
   endtask
 
+  // Four features, one in each lane, through five iterations at every level.
+  // The case lines up the ends of their levels. The spread of the ends is reported, not judged, since it
+  // follows the fetch engine's timing, which no rule of the interface fixes.
+  task automatic run_aligned();
+    logic [7:0] seen [Stages];
+    real first;
+    real last;
+    int  spread;
+    int  closest;
+
+    if (probe_lanes != 4) begin
+      fail($sformatf("the aligned run needs the lane probe of make sim in all four lanes, %0d found", probe_lanes));
+      finish_run();
+    end
+    load_case("aligned");
+    setup_units(1'b1);
+    frame_store.set_timing(64, 0);
+    start_up();
+    for (int n = 0; n < 4; n++) begin
+      probe_longest[n] = 0;
+      probe_longest_waits[n] = 0;
+      probe_counted[n] = 0;
+      probe_ends[n] = 0;
+    end
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+
+    // Find the level whose four ends lie closest together
+    closest = -1;
+    for (int level = 0; level < 3; level++) begin
+      for (int n = 0; n < 4; n++) begin
+        if (probe_ends[n] != 3) begin
+          fail($sformatf("lane %0d ended %0d levels in a round of one feature a lane", n, probe_ends[n]));
+          return;
+        end
+        first = n == 0 || probe_end_time[n][level] < first ? probe_end_time[n][level] : first;
+        last = n == 0 || probe_end_time[n][level] > last ? probe_end_time[n][level] : last;
+      end
+      spread = int'((last - first) / clk_period);
+      $display("[%0t] probe: the four lanes ended level %0d within %0d cycles", $time, 2 - level, spread);
+      if (closest < 0 || spread < closest) begin
+        closest = spread;
+      end
+    end
+    report_figures(seen);
+    $display("FIGURE aligned_level_end_spread_cycles %0d", closest);
+  endtask
+
   // Sweep resets over an update
   task automatic sweep_update(input bit core, input bit ring_domain, input string label);
     logic [7:0] seen [Stages];
@@ -1114,6 +1196,10 @@ module ftrk_tb;
       "extremes": begin
         start_watchdog(800_000);
         run_extremes();
+      end
+      "aligned": begin
+        start_watchdog(400_000);
+        run_aligned();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
