@@ -270,3 +270,36 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_3`
+   * - mutants-4-lane
+     - 6247ff6
+     - ftrk_lane
+     - RTL bench and lane testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`
+   * - mutants-4-top
+     - 6247ff6
+     - ftrk
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`
+   * - bench-4
+     - 6247ff6
+     - ftrk, ftrk_lane
+     - RTL bench (make sim), with the aligned run
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`
