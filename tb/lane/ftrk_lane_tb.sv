@@ -188,7 +188,12 @@ module ftrk_lane_tb;
     end
   endtask
 
-  // Commands offered, results expected
+  // Commands offered, results expected, once reset has acted
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
 
   int          accepted_total;
   int          results_total;
@@ -214,7 +219,7 @@ module ftrk_lane_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_n && feat_valid && feat_ready) begin
+    if (reset_seen && rst_n && feat_valid && feat_ready) begin
       own_queue.push_back(expected[offered_next]);
       own_queue_index.push_back(offered_next);
       offered_next <= offered_next + 1;
@@ -237,7 +242,7 @@ module ftrk_lane_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_n && rin_valid && rin_ready) begin
+    if (reset_seen && rst_n && rin_valid && rin_ready) begin
       upstream_queue.push_back(rin_data);
       rin_valid <= 1'b0;
     end
@@ -245,7 +250,7 @@ module ftrk_lane_tb;
 
   // Take results with random backpressure
   always @(negedge clk) begin
-    rout_ready <= rst_n && (next_random() % 100) < ready_percent;
+    rout_ready <= reset_seen && rst_n && (next_random() % 100) < ready_percent;
   end
 
   bit          word_pending;
@@ -253,7 +258,7 @@ module ftrk_lane_tb;
   logic [63:0] want;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reset_seen) begin
       word_pending = 1'b0;
     end else begin
       if (word_pending && (rout_valid !== 1'b1 || rout_data !== pending_data)) begin
@@ -459,6 +464,11 @@ module ftrk_lane_tb;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     test_mode = 1'b0;
+    feat_valid = 1'b0;
+    feat_data = '0;
+    rin_valid = 1'b0;
+    rin_data = '0;
+    rout_ready = 1'b0;
     win_we = 1'b0;
     win_addr = '0;
     win_data = '0;
