@@ -108,4 +108,4 @@ Top, all modules. Each survivor below changes nothing that an output can show, a
 Not run
 -------
 
-Gate-level simulation was not run with the lane testbench, and no whole sign-off run was made. The control survivors (lane 90, 92, 96 and 101, top 94, 104, 106 and 108) were not examined again. No design file, draw, seed or mutant configuration was changed. The lane's sign-off configuration gained the ``[[extra_bench]]`` entry, and the lock check was not run.
+Gate-level simulation was not run with the lane testbench, and no whole sign-off run was made. After these runs the lane testbench was changed to drive its ports low from the start and to judge handshakes only after the first reset, so that it passes from all-ones and random starts in Verilator, as a gate-level run starts. It gives the same results in RTL, and the mutant runs were not repeated with it. The control survivors (lane 90, 92, 96 and 101, top 94, 104, 106 and 108) were not examined again. No design file, draw, seed or mutant configuration was changed. The lane's sign-off configuration gained the ``[[extra_bench]]`` entry, and the lock check was not run.
