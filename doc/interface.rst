@@ -555,7 +555,7 @@ The release of ``rst_n`` is counted in rising ``clk`` edges, edge 1 being the fi
      - edge 2
    * - ``m_axi_arvalid``, ``m_axi_rready``, ``res_tvalid``, ``rout_valid``
      - both
-     - low on edge 3 at least, then high only when a burst, a beat or a result is due
+     - still low after edge 3, and high later only when a burst, a beat or a result is due
      - edge 4 at the earliest
      - edge 2 at the earliest
 
