@@ -303,3 +303,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_4`
+   * - mutants-4b-lane
+     - a514ec0
+     - ftrk_lane
+     - RTL bench and lane testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`

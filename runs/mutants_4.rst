@@ -108,4 +108,9 @@ Top, all modules. Each survivor below changes nothing that an output can show, a
 Not run
 -------
 
-Gate-level simulation was not run with the lane testbench, and no whole sign-off run was made. After these runs the lane testbench was changed to drive its ports low from the start and to judge handshakes only after the first reset, so that it passes from all-ones and random starts in Verilator, as a gate-level run starts. It gives the same results in RTL, and the mutant runs were not repeated with it. The control survivors (lane 90, 92, 96 and 101, top 94, 104, 106 and 108) were not examined again. No design file, draw, seed or mutant configuration was changed. The lane's sign-off configuration gained the ``[[extra_bench]]`` entry, and the lock check was not run.
+Gate-level simulation was not run with the lane testbench, and no whole sign-off run was made. After these runs the lane testbench was changed to drive its ports low from the start and to judge handshakes only after the first reset, so that it passes from all-ones and random starts in Verilator, as a gate-level run starts. The lane's mutant run was repeated with it on commit a514ec0, after the pending row was removed (mutants-4b-lane, ``signoff run signoff/ftrk_lane.toml --only mutants --out build/signoff/mutants-4b-lane -j 4``), with the same survivors::
+
+    mutants-4b-lane  PASS  mutants  2 of 2 items passed, 1021 s
+                     note: all: 80.0% by the design's own bench alone, which is what binds at a release
+
+The top's mutant run was not repeated, since its bench did not change. The control survivors (lane 90, 92, 96 and 101, top 94, 104, 106 and 108) were not examined again. No design file, draw, seed or mutant configuration was changed. The lane's sign-off configuration gained the ``[[extra_bench]]`` entry, and the lock check was not run.

@@ -170,7 +170,7 @@ module ftrk_lane_tb;
     end
   end
 
-  // Hold reset for the shortest allowed time, then release half a cycle away from an edge
+  // Hold reset for the shortest allowed time, then release a fifth of a cycle away from an edge
   task automatic pulse_reset(input bit test);
     @(negedge clk);
     rst_n = 1'b0;
@@ -182,9 +182,11 @@ module ftrk_lane_tb;
     rst_n = 1'b1;
     wait_cycles(open_edge + 2);
     if (test) begin
-      $display("[%0t] lane bench: test-mode release, feat_ready and rin_ready opened on edge %0d", $time, open_edge);
+      $display("[%0t] lane bench: test-mode release, feat_ready and rin_ready checked to open on edge %0d", $time,
+               open_edge);
     end else begin
-      $display("[%0t] lane bench: core release, feat_ready and rin_ready opened on edge %0d", $time, open_edge);
+      $display("[%0t] lane bench: core release, feat_ready and rin_ready checked to open on edge %0d", $time,
+               open_edge);
     end
   endtask
 
@@ -504,7 +506,8 @@ module ftrk_lane_tb;
     #(clk_period * 0.3);
     rst_n = 1'b1;
     wait_cycles(open_edge + 2);
-    $display("[%0t] lane bench: power-up release, feat_ready and rin_ready opened on edge %0d", $time, open_edge);
+    $display("[%0t] lane bench: power-up release, feat_ready and rin_ready checked to open on edge %0d", $time,
+             open_edge);
 
     // Run commands back to back beside upstream words and backpressure
     upstream_enable = 1'b1;

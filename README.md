@@ -33,7 +33,7 @@ The design is **not signed off**. Both levels are routed to GDS through scripted
 | Skew over all flops and SRAM clock pins, flat | 0.6 ns | **0.921 ns at the slow corner**; met at the typical and fast corners | clock-report-4 |
 | Skew inside a lane | 0.30 ns | **0.40 ns** (lane view: 1.439 to 1.835 ns) | lane-eco-2 views (lane-eco-3 gives the same lane) |
 | Top cells (sign-off ceiling 48,000) | about 16,000 planned | **61,654 (over the ceiling)** | top-signoff-8 |
-| Mutants caught | 26 of 30 | **top 25 of 30**, lane 26 of 30 (24 by the design's own bench, which binds at a release) | mutants-4-top, mutants-4-lane |
+| Mutants caught | 26 of 30 | **top 25 of 30**, lane 26 of 30 (24 by the design's own bench, which binds at a release) | mutants-4-top, mutants-4b-lane |
 | Coverage, lines and branches | 90% | top 99.6% and 98.9%, lane 99.4% and 99.6% | coverage-1; passes in both sign-off runs and with the bench of mutants-3 |
 
 ## Using the repository
@@ -78,6 +78,6 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - The H-tree's nets carry a Metal5 rule, and the router chooses their layers: a clock layer range holds the whole tree of 3,900 nets to the upper layers. TopMetal1 keeps its own 1.64 um rule (see the specification, Clocking).
 - The longest feature takes 3,250 cycles against 2,800, because the four lanes switch levels together at the round start (design review S5).
 - The top's own logic is 61,654 cells, over the sign-off ceiling of 48,000 and far from the plan's 16,000. The fetch engine (about 24,500 cells) and RANSAC (about 15,000) are the largest units.
-- Mutants: the bench catches 25 of 30 at the top, against 26 (mutants-4-top). The lane reaches 26 of 30 with the lane testbench, which sign-off runs as an extra bench that does not count at a release, where the lane stays at 24 (mutants-4-lane). The whole sign-off runs of this record predate those tests and caught 23 at each level. The survivors and the reason each stays are in `runs/mutants_4.rst`. The gate-level simulation has not been run with the longer bench or the lane testbench.
+- Mutants: the bench catches 25 of 30 at the top, against 26 (mutants-4-top). The lane reaches 26 of 30 with the lane testbench, which sign-off runs as an extra bench that does not count at a release, where the lane stays at 24 (mutants-4-lane, mutants-4b-lane). The whole sign-off runs of this record predate those tests and caught 23 at each level. The survivors and the reason each stays are in `runs/mutants_4.rst`. The gate-level simulation has not been run with the longer bench or the lane testbench.
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks. The lane's own comparisons show that it reads those inputs only in shift mode.
 - The second top ECO round ran on the build folder of closure-2. Its make rules were changed so that the first round's results stay valid, and their dates were renewed by hand; a rebuild of both rounds from a clean build folder has not been run.
