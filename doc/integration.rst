@@ -54,7 +54,7 @@ After a ring reset alone, the stages and shadows return to their reset values an
 Resets
 ------
 
-Both resets are active low and can be asserted asynchronously, alone or together, in any order. No port accepts or offers a transfer while the logic behind it is in reset, and the first ``clk`` cycle after the synchronized release accepts transfers normally. The effect of each reset is tabulated in :doc:`interface`.
+Both resets are active low and can be asserted asynchronously, alone or together, in any order. No port accepts or offers a transfer while the logic behind it is in reset, and each port opens on the ``clk`` edge that the Resets section of :doc:`interface` gives for it. The effect of each reset is tabulated in :doc:`interface`.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Both resets are active low and can be asserted asynchronously, alone or together
      - 4 ``cfg_clk`` cycles (160 ns), both clocks running
      - Through one synchronizer in the top, then to the lanes as a timed signal
 
-Inside the block both pins are held to 8.5 ns from the pin to every flop they reach, and their hold is not checked. Drive them from a reset source of your own and meet the minimum length at the pins.
+Inside the block each pin is held to 8.5 ns from the pin to the synchronizers it reaches in normal operation, and to 20 ns from the pin to every flop in scan shift, where the tester changes it only with the clocks held (specification, Resets). Their hold is not checked. Drive them from a reset source of your own and meet the minimum length at the pins.
 
 At power-up, use the following sequence.
 

@@ -358,3 +358,47 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - Design review, C3, and the specification's Cycle budgets
+   * - mutants-4-lane
+     - 6247ff6
+     - ftrk_lane
+     - RTL bench and lane testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`
+   * - mutants-4-top
+     - 6247ff6
+     - ftrk
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`
+   * - bench-5
+     - 6247ff6
+     - ftrk, ftrk_lane
+     - RTL bench (make sim), with the aligned run
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`
+   * - mutants-4b-lane
+     - a514ec0
+     - ftrk_lane
+     - RTL bench and lane testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_4`
