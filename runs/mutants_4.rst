@@ -8,7 +8,7 @@ Every run below was made on commit 6247ff6, with the same draw, seed and mutant 
 
     signoff run signoff/ftrk_lane.toml --only mutants --out build/signoff/mutants-4-lane -j 3
     signoff run signoff/ftrk.toml --only mutants --out build/signoff/mutants-4-top -j 3
-    signoff run signoff/ftrk_lane.toml --only bench,coverage --out build/signoff/bench-4-lane -j 3
+    signoff run signoff/ftrk_lane.toml --only bench,coverage --out build/signoff/bench-5-lane -j 3
     make sim                                                  (bench-5)
 
 ::
@@ -43,7 +43,7 @@ The lane's verdict is FAIL only because its row in ``signoff/pending`` no longer
      - 16 of 20 (mutants-3-top)
      - 16 of 20 (mutants-4-top)
 
-The two lane mutants that are new catches, 0 and 15, are caught by the lane testbench, which the lane's configuration declares as an ``[[extra_bench]]``. Sign-off counts such a bench in both draws but not at a release, where only the design's own bench binds. That bench tests the lane through the top, and alone it still catches 24 of 30. bench-4-lane passed 10 of 10 bench items and 4 of 4 coverage items, with lines at 99.4% and branches at 99.6%, and its coverage run included the lane testbench.
+The two lane mutants that are new catches, 0 and 15, are caught by the lane testbench, which the lane's configuration declares as an ``[[extra_bench]]``. Sign-off counts such a bench in both draws but not at a release, where only the design's own bench binds. That bench tests the lane through the top, and alone it still catches 24 of 30. bench-5-lane passed 10 of 10 bench items and 4 of 4 coverage items, with lines at 99.4% and branches at 99.6%, and its coverage run included the lane testbench.
 
 New checks
 ----------
