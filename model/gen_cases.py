@@ -449,20 +449,21 @@ def single():
     cfg = model.Config(rows=rows, epsilon=0, hypotheses=4)
     centre = [(250, 70)]
 
-    # Move one dot by a fraction of a pixel, so its only feature runs every iteration at every level
-    frames = [
-        scene_lib.render(dots(rows, centre), MARGIN, rows, scene_lib.homography(rows, tx=-1.4, ty=0.7)),
-        scene_lib.render(dots(rows, centre), MARGIN, rows, scene_lib.homography(rows)),
-    ]
+    # Move one dot by a fraction of a pixel each frame, so its only feature runs every iteration at every level.
+    # Four rounds give four feature lengths for the bound on the lane's feature counter.
+    offsets = [(0.0, 0.0), (1.3, -0.9), (0.2, 0.6), (-1.1, -0.4), (-1.4, 0.7)]
+    frames = [scene_lib.render(dots(rows, centre), MARGIN, rows, scene_lib.homography(rows, tx=tx, ty=ty))
+              for tx, ty in offsets]
     packets, summaries = run_rounds(rows, frames, cfg)
-    entries = summaries[0]["entries"]
-    traces = summaries[0]["traces"]
-    tracked = [i for i, entry in enumerate(entries) if entry[0] != model.NO_CORNER]
-    require(len(tracked) == 1, f"single round has {len(tracked)} features, not 1")
-    trace = traces[tracked[0]]
-    require(entries[tracked[0]][0] == model.ITER_LIMIT and [step[2] for step in trace] == [5, 5, 5],
-            "single feature does not run five iterations at each level")
-    require(summaries[0]["outcome"]["round_status"] == 1, "single round is not skipped by RANSAC")
+    for number, summary in enumerate(summaries, 1):
+        entries = summary["entries"]
+        traces = summary["traces"]
+        tracked = [i for i, entry in enumerate(entries) if entry[0] != model.NO_CORNER]
+        require(len(tracked) == 1, f"single round {number} has {len(tracked)} features, not 1")
+        trace = traces[tracked[0]]
+        require(entries[tracked[0]][0] == model.ITER_LIMIT and [step[2] for step in trace] == [5, 5, 5],
+                f"single feature of round {number} does not run five iterations at each level")
+        require(summary["outcome"]["round_status"] == 1, f"single round {number} is not skipped by RANSAC")
     return rows, frames, cfg, packets, None
 
 

@@ -607,6 +607,29 @@ module ftrk_tb;
       fail($sformatf("max_feature_cycles %0d and track_cycles %0d after a round of %0d features", feature, track,
                      results.last_detected));
     end
+    if (results.last_detected == 1) begin
+      check_single_feature(feature, track);
+    end
+  endtask
+
+  // Bound a round's only feature by the port.
+  // Its level-2 command waits for the whole level-2 window, and its level-0 result comes before the round's
+  // last table write, so it lies within the span from the window's last beat to the round's end. The slack
+  // covers the cycles from the frame's last pixel to the slot swap.
+  task automatic check_single_feature(input int feature, input int track);
+    int longest;
+
+    if (frame_store.last_span_frame != results.last_frame_number || frame_store.last_span_coarse_last == 0) begin
+      fail($sformatf("the round of one feature for frame %0d read no level-2 window", results.last_frame_number));
+      return;
+    end
+    longest = frame_store.last_span_start + track - frame_store.last_span_coarse_last + 16;
+    $display("[%0t] bench: the only feature of round %0d took %0d cycles, at most %0d from its level-2 window", $time,
+             results.last_frame_number, feature, longest);
+    if (feature > longest) begin
+      fail($sformatf("max_feature_cycles %0d after a round of one feature whose level-2 window ended %0d cycles before the round",
+                     feature, longest - 16));
+    end
   endtask
 
   // Settle and check counters
@@ -971,7 +994,7 @@ module ftrk_tb;
     settle(100000, seen);
   endtask
 
-  // One corner through five iterations at each level, so one lane holds the round's only feature.
+  // Rounds of one corner through five iterations at each level, so one lane holds each round's only feature.
   // The case follows a core reset, whose frame count restarts both the tracker and the frame store.
   task automatic run_single();
     logic [7:0] seen [Stages];
@@ -983,24 +1006,25 @@ module ftrk_tb;
     stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
 
-    // Find the lane that sent the feature's three level results
+    // Find the lane that sent the features' level results, three a round
     owner = -1;
     for (int n = 0; n < 4; n++) begin
-      if (field(seen, 37 + 8 * n, 2) == 3) begin
+      if (field(seen, 37 + 8 * n, 2) == 3 * (frame_total - 1)) begin
         owner = n;
-      end else if (field(seen, 37 + 8 * n, 2) != 0) begin
-        fail($sformatf("lane %0d sent %0d results in a round of one feature", n, field(seen, 37 + 8 * n, 2)));
+      end else if (field(seen, 37 + 8 * n, 2) % 3 != 0) begin
+        fail($sformatf("lane %0d sent %0d results in rounds of one feature", n, field(seen, 37 + 8 * n, 2)));
       end
     end
     if (owner < 0) begin
-      fail("no lane sent the three level results of the round's only feature");
+      $display("[%0t] ring: the rounds' features went to more than one lane, which sent %0d, %0d, %0d and %0d results",
+               $time,
+               field(seen, 37, 2), field(seen, 45, 2), field(seen, 53, 2), field(seen, 61, 2));
     end
 
     // Bound the feature by 15 iterations of 128 stream cycles, and by its round
     feature = field(seen, 76, 2);
     track = field(seen, 73, 3);
-    $display("[%0t] ring: lane %0d tracked the only feature in %0d cycles of a %0d-cycle round", $time, owner, feature,
-             track);
+    $display("[%0t] ring: the last round's only feature took %0d cycles of a %0d-cycle round", $time, feature, track);
     if (feature < 15 * 128 || feature > track) begin
       fail($sformatf("max_feature_cycles %0d lies outside %0d to track_cycles %0d for a feature of 15 iterations",
                      feature, 15 * 128, track));
@@ -1190,7 +1214,7 @@ module ftrk_tb;
         run_backpressure();
       end
       "ring": begin
-        start_watchdog(600_000);
+        start_watchdog(1_000_000);
         run_ring();
       end
       "extremes": begin

@@ -64,6 +64,7 @@ module ftrk_tb_frame_store (
   int          queue_beats [QueueDepth];
   int          queue_ready [QueueDepth];
   logic [1:0]  queue_response [QueueDepth];
+  bit          queue_coarse [QueueDepth];
   int          queue_head;
   int          queue_count;
   int          beat;
@@ -74,6 +75,7 @@ module ftrk_tb_frame_store (
   int round_first_cycle;
   int round_last_cycle;
   int round_start_cycle;
+  int round_coarse_last;
   int reads_total;
   int error_reads;
   int window_bursts;
@@ -82,6 +84,7 @@ module ftrk_tb_frame_store (
   int last_span_last;
   int last_span_start;
   int last_span_frame;
+  int last_span_coarse_last;
 
   // Address channel hold check
   bit          address_pending;
@@ -118,6 +121,7 @@ module ftrk_tb_frame_store (
     last_span_last = 0;
     last_span_start = 0;
     last_span_frame = -1;
+    last_span_coarse_last = 0;
     restart();
   end
 
@@ -289,10 +293,12 @@ module ftrk_tb_frame_store (
     int latency;
     int slot;
     logic [1:0] response;
+    bit coarse;
 
     bytes = (int'(length) + 1) * 8;
     reads_total++;
     response = 2'b00;
+    coarse = 1'b0;
 
     if (address[2:0] != 3'b000) begin
       fail($sformatf("unaligned address 0x%08h", address));
@@ -315,6 +321,7 @@ module ftrk_tb_frame_store (
         round_frame = latest_complete;
         round_first_cycle = cycle;
         round_last_cycle = cycle;
+        round_coarse_last = 0;
         if (latest_complete < 1) begin
           fail($sformatf("read at 0x%08h before two frames are complete", address));
         end else begin
@@ -335,6 +342,7 @@ module ftrk_tb_frame_store (
                        round_frame));
       end else if (frame == round_frame - 1) begin
         window_bursts++;
+        coarse = level == 2;
       end
 
       if (error_rule && buffer_file[buffer] == error_file_frame && level == error_level
@@ -350,6 +358,7 @@ module ftrk_tb_frame_store (
     queue_beats[slot] = int'(length) + 1;
     queue_ready[slot] = cycle + latency;
     queue_response[slot] = response;
+    queue_coarse[slot] = coarse;
     queue_count++;
   endtask
 
@@ -389,6 +398,9 @@ module ftrk_tb_frame_store (
         end
         beat++;
         if (beat == queue_beats[queue_head]) begin
+          if (round_open && queue_coarse[queue_head]) begin
+            round_coarse_last = cycle;
+          end
           beat = 0;
           queue_head = (queue_head + 1) % QueueDepth;
           queue_count--;
@@ -458,6 +470,7 @@ module ftrk_tb_frame_store (
       last_span_last = round_last_cycle;
       last_span_start = round_start_cycle;
       last_span_frame = round_frame;
+      last_span_coarse_last = round_coarse_last;
       round_open = 1'b0;
     end
   end
