@@ -1017,8 +1017,7 @@ module ftrk_tb;
     end
     if (owner < 0) begin
       $display("[%0t] ring: the rounds' features went to more than one lane, which sent %0d, %0d, %0d and %0d results",
-               $time,
-               field(seen, 37, 2), field(seen, 45, 2), field(seen, 53, 2), field(seen, 61, 2));
+               $time, field(seen, 37, 2), field(seen, 45, 2), field(seen, 53, 2), field(seen, 61, 2));
     end
 
     // Bound the feature by 15 iterations of 128 stream cycles, and by its round
