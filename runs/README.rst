@@ -402,3 +402,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_4`
+   * - bench-6
+     - a8bfa35
+     - ftrk, ftrk_lane
+     - RTL bench (make sim), ring run with four rounds of one feature: 8 of 8 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_6`
+   * - mutants-6-top
+     - a8bfa35
+     - ftrk
+     - RTL bench, coverage and mutants of the sign-off command: 23 of 30 (mutant 2 caught, 13 and 17 survive), control 15 of 20, bench 10 of 10 and coverage 8 of 8 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_6`
