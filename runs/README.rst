@@ -424,3 +424,102 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_6`
+   * - lane-eco-4
+     - 63d9884
+     - ftrk_lane
+     - GDS, one ECO round (outline at 52%)
+     - +0.209 (before the ECO)
+     - 0
+     - +0.037
+     - none
+     - 0
+     - 542,830
+     - :doc:`closure_4`
+   * - lane-signoff-8
+     - fa0edbf
+     - ftrk_lane
+     - sign-off, whole: 28 pass, mutants open
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - clean
+     - 542,830
+     - :doc:`closure_4`
+   * - cts-trial-1 to -3
+     - fa0edbf
+     - ftrk
+     - tree stage on top-place-5, regional taps in three forms
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_4`
+   * - top-place-6
+     - ab3f310
+     - ftrk
+     - detailed placement (pipelined fetch engine)
+     - +0.007 (estimates)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_4`
+   * - top-eco-5
+     - fa0edbf
+     - ftrk
+     - GDS, one ECO round
+     - -0.424 before, +0.199 on estimates after
+     -
+     - -0.204 before
+     - none
+     - 0
+     - 1,701,294
+     - :doc:`closure_4`
+   * - top-signoff-9
+     - a420626
+     - ftrk
+     - sign-off without DRC: slack and the pending row of clocks fail
+     - -0.133
+     - -0.558
+     - met
+     -
+     - not run
+     - 1,701,294
+     - :doc:`closure_4`
+   * - flat-timing-5, clock-report-5, layout-check-6, scan-check-6, xcheck-6
+     - a420626
+     - ftrk, ftrk_lane
+     - own checks on lane-eco-4 and top-eco-5
+     - -0.133
+     - -0.558
+     - +0.062
+     -
+     -
+     -
+     - :doc:`closure_4`
+   * - sim-6
+     - 7ad8897
+     - ftrk, ftrk_lane
+     - RTL bench, ``make sim``: 8 of 8 runs pass, ``longest_iteration_cycles`` 286
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_4`
+   * - ci-6
+     - 7ad8897
+     - ftrk, ftrk_lane
+     - CI in a clean clone: passed in 29 minutes beside the top's ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_4`

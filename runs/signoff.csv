@@ -15,19 +15,19 @@ ftrk,setup_slack_ns,0.012536
 ftrk,synth_cells,130258
 ftrk,timed_endpoints,62970
 ftrk,wire_length_um,5.52434e+06
-ftrk_lane,bench_feature_cycles,3250
+ftrk_lane,bench_feature_cycles,2970
 ftrk_lane,bench_iteration_overhead_cycles,29
-ftrk_lane,bench_track_cycles,89316
-ftrk_lane,cell_area_um2,543801
-ftrk_lane,core_area_um2,1.27062e+06
-ftrk_lane,die_area_um2,1.29004e+06
+ftrk_lane,bench_track_cycles,89738
+ftrk_lane,cell_area_um2,542830
+ftrk_lane,core_area_um2,1.33091e+06
+ftrk_lane,die_area_um2,1.35078e+06
 ftrk_lane,excepted_endpoints,754
 ftrk_lane,exceptions,10
-ftrk_lane,hold_slack_ns,0.063976
+ftrk_lane,hold_slack_ns,0.072764
 ftrk_lane,max_delays_ns,8.5
 ftrk_lane,period_ns,8.5
-ftrk_lane,power_mw,17.4667
-ftrk_lane,setup_slack_ns,0.267541
+ftrk_lane,power_mw,17.0213
+ftrk_lane,setup_slack_ns,0.165999
 ftrk_lane,synth_cells,35803
 ftrk_lane,timed_endpoints,12913
-ftrk_lane,wire_length_um,1.13569e+06
+ftrk_lane,wire_length_um,1.12336e+06
