@@ -523,3 +523,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_4`
+   * - ci-7
+     - 7bb94c8
+     - ftrk, ftrk_lane
+     - CI in a clean clone on a quiet machine: passed in 20 minutes 22 seconds
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_4`

@@ -200,6 +200,11 @@ Every region's mean lies within 0.10 ns of the lanes' means except the centre an
 
 The 38 unconstrained endpoints of the flat ``func`` run are the top's ``scan_out`` ports behind the lanes. The ``func`` cut is now written through the lanes' ``scan_out`` pins in the flat netlist, which leaves those ports no timed path, and the flat check counts an unconstrained endpoint as a fault. The cut through the lanes' ``scan_in`` pins is what the flat run needed. The ``scan_out`` side should keep its ``-from`` form, which the flat netlist ignores and which leaves those paths timed (they met in flat-timing-4). This was not changed after the run, since the SDC is an input of the top's synthesis and the recorded layout was built with it.
 
+CI
+--
+
+``.ci/run`` in a clean clone with an empty home passed at commit 7ad8897 in 29 minutes beside the top's ECO (ci-6), and at commit 7bb94c8, the last one with a change that CI tests, in 20 minutes 22 seconds with nothing else running (ci-7). The later commits change records and the README only.
+
 Not run
 -------
 
