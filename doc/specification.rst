@@ -461,7 +461,7 @@ Utilization is the standard-cell area, fill excluded, over the core area not cov
      - Contents
    * - West half of the horizontal arm
      - 903 x 1,164 um
-     - Detection. The pixel line SRAM is rotated (R90) at the west end, between the two rows. One tensor line SRAM is in the north row and one in the south row, pins facing the logic strip between them. Each row needs about 905 um plus halos. Pixel, ring and test pins on the west edge, above and below the pixel line SRAM.
+     - Detection. The north row holds the pixel line SRAM at the west end and a tensor line SRAM beside it (1,128 um with halos). The south row holds the other tensor line SRAM at its east end, so its west end stays open to the logic strip. Every SRAM's pins face the strip between the rows. Pixel, ring and test pins are on the west edge, between the rows.
    * - South vertical arm
      - 534 um wide
      - Score line SRAM (R90), Harris scoring, relays of the south lanes' buses, clock trunk.

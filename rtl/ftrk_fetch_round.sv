@@ -38,6 +38,7 @@ module ftrk_fetch_round (
 
   state_t      state;
   logic        seen_frame;
+  logic        frames_counted;
   logic [15:0] frame_number;
   logic [23:0] delay_count;
   logic [23:0] round_cycles;
@@ -58,6 +59,7 @@ module ftrk_fetch_round (
       ransac_start       <= 1'b0;
       ransac_frame       <= '0;
       frames             <= '0;
+      frames_counted     <= 1'b0;
       overruns           <= '0;
       frame_number       <= '0;
       delay_count        <= '0;
@@ -73,12 +75,14 @@ module ftrk_fetch_round (
       round_start  <= 1'b0;
       ransac_start <= 1'b0;
 
+      // Keep frames != 0 in a flop, since a 16-bit compare ahead of the slot swap missed setup in the layout
       if (frame_start) begin
-        frames <= frames + 1'b1;
+        frames         <= frames + 1'b1;
+        frames_counted <= (frames != 16'hffff);
       end
 
       // Swap slots at frame end
-      if (frame_end && frames != '0) begin
+      if (frame_end && frames_counted) begin
         seen_frame <= 1'b1;
         if (seen_frame && cfg_track_en) begin
           if (state != IDLE) begin

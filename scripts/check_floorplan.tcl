@@ -71,7 +71,7 @@ if {$level eq "lane"} {
     u_lane1 {MX north west}
     u_lane2 {R180 north east}
     u_lane3 {MY south east}
-    *u_sram_pixels* {R90 west}
+    *u_sram_pixels* {R0 north_row}
     *u_sram_tensor0* {R0 north_row}
     *u_sram_tensor1* {MX south_row}
     *u_sram_scores* {R90 south_arm}

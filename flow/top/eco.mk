@@ -6,9 +6,11 @@
 # driver that read 0.155 ns before it to 180.8 ps at the typical corner (top-eco-2), so the
 # bound leaves that room.
 #
-# Setup is repaired first by sizing alone on the extracted parasitics with 0.1 ns of margin,
-# since only they show the load that a routed wire puts on a driver. Then every driver on a
-# path still under 0.1 ns whose slew is over 0.35 ns gets an sg13g2_buf_4 beside it: a nor4_2
+# Setup is repaired first by sizing alone on the extracted parasitics with 0.2 ns of margin,
+# since only they show the load that a routed wire puts on a driver. With 0.1 ns, a fetch
+# round path that sizing had brought to +0.006 ns read -0.133 ns in sign-off once the round's
+# hold buffers were routed (top-signoff-9). Then every driver on a
+# path still under 0.2 ns whose slew is over 0.35 ns gets an sg13g2_buf_4 beside it: a nor4_2
 # drove 122.6 fF of routed wire with 1.63 ns of slew, which no size of it could take
 # (top-signoff-6), and this step took the top from -0.414 to +0.013 ns (top-eco-4). Hold is
 # repaired with 0.15 ns of margin, since with 0.1 ns two scan inputs missed by up to 0.020 ns
@@ -19,8 +21,8 @@
 # The regions' mean clock arrivals are balanced again against the lanes' on the extracted
 # wires (flow/top/eco_regions.tcl), to 50 ps, since the H-tree script balanced them on
 # placement estimates.
-TOP_ECO_ENV = ECO_CLOCK_SLEW=0.14 ECO_SETUP_SIZING_MARGIN=0.1 ECO_SETUP_BUFFER_SLEW=0.35 \
-  ECO_SETUP_BUFFER_MARGIN=0.1 ECO_SETUP_BUFFER_CELL=sg13g2_buf_4 ECO_HOLD_MARGIN=0.15 \
+TOP_ECO_ENV = ECO_CLOCK_SLEW=0.14 ECO_SETUP_SIZING_MARGIN=0.2 ECO_SETUP_BUFFER_SLEW=0.35 \
+  ECO_SETUP_BUFFER_MARGIN=0.2 ECO_SETUP_BUFFER_CELL=sg13g2_buf_4 ECO_HOLD_MARGIN=0.15 \
   ECO_SETUP_MARGIN=0.15 ECO_BALANCE_TCL=flow/top/eco_regions.tcl ECO_REGION_TOLERANCE=0.05
 
 # The round runs on 8 threads, since its detailed route depends on the count

@@ -21,18 +21,16 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 
   # The lanes' timing views are written without case analysis, so they keep the arcs of their
-  # scan pins. Inside a lane these pins reach only the scan data inputs of the chains, which
+  # scan inputs. Inside a lane these reach only the scan data inputs of the chains, which
   # scan_en at 0 leaves unread, and the lane's own func run times none of them. Cut them here
   # too. Where the lanes are linked flat, their pins are hierarchical and end no path, so the
-  # cut goes through them instead.
+  # cut goes through them instead. The lanes' scan outputs stay timed to the top's scan_out
+  # ports, as they are in the flat netlist.
   set lane_scan_in [get_pins {u_lane*/scan_in[*]}]
-  set lane_scan_out [get_pins {u_lane*/scan_out[*]}]
   if {[get_property [get_cells u_lane0] is_hierarchical]} {
     set_false_path -through $lane_scan_in
-    set_false_path -through $lane_scan_out
   } else {
     set_false_path -to $lane_scan_in
-    set_false_path -from $lane_scan_out
   }
 } elseif {$mode eq "shift"} {
   # Hold test mode and scan enable on, so that only the chains and the bypassed resets are timed

@@ -20,18 +20,20 @@ place_at [find_macro u_lane1] 0.0 $arm_top MX
 place_at [find_macro u_lane2] $east_quadrant $arm_top R180
 place_at [find_macro u_lane3] $east_quadrant $corridor MY
 
-# Place the pixel line SRAM turned at the west end of the west arm, across both rows, pins facing east
+# Place the pixel line SRAM at the west end of the north row and a tensor line SRAM beside it,
+# and the other tensor line SRAM at the east end of the south row, all with their pins facing
+# the logic strip between the rows. With the pixel SRAM turned across both rows between the
+# tensors, the corners beside it were closed off and held empty squares of up to 85 um
+# (layout-check-6). The south row's west end now stays open to the strip and to the west pins.
 set pixels [find_macro *u_sram_pixels*]
-lassign [placed_size $pixels R90] width height
+lassign [placed_size $pixels R0] width height
 set pixels_left [on_grid $halo 0.48]
-place_at $pixels $pixels_left [on_grid [expr {$arm_bottom + ($arm_height - $height) / 2.0}] 0.42] R90
-
-# Place the tensor line SRAMs in the north and south rows of the west arm, pins facing the logic strip between them, and leave a 40 um column beside the pixel SRAM's pins
-set tensor_left [on_grid [expr {$pixels_left + $width + 40.0}] 0.48]
+place_at $pixels $pixels_left [on_grid [expr {$arm_top - $height}] 0.42] R0
 set tensor0 [find_macro *u_sram_tensor0*]
-lassign [placed_size $tensor0 R0] width height
-place_at $tensor0 $tensor_left [on_grid [expr {$arm_top - $height}] 0.42] R0
-place_at [find_macro *u_sram_tensor1*] $tensor_left [on_grid $arm_bottom 0.42] MX
+place_at $tensor0 [on_grid [expr {$pixels_left + $width + 2.0 * $halo}] 0.48] [on_grid [expr {$arm_top - $height}] 0.42] R0
+set tensor1 [find_macro *u_sram_tensor1*]
+lassign [placed_size $tensor1 MX] width height
+place_at $tensor1 [on_grid [expr {$lane_width - $halo - $width}] 0.48] [on_grid $arm_bottom 0.42] MX
 
 # Place the score line SRAM turned in the west half of the south arm, pins facing east. It
 # stands two halos off the lane, because lane 0's clock pin faces it and its clock wire

@@ -55,9 +55,10 @@ place_pin -pin_name clk -layer Metal3 -location [list $west [expr {round($corrid
 lappend ::placed clk
 puts "pins: clk at the southwest corner"
 
-# Place ring and configuration pins above the pixel line SRAM, pixel, reset and test pins below it
+# Place ring and configuration pins just below the pixel line SRAM, which fills the north row's west end, and pixel, reset and test pins up from the south row
+set pixel_height [expr {[[[ord::get_db] findMaster RM_IHPSG13_2P_512x16_c2_bm_bist] getHeight] / double($dbu)}]
 set ring [ports_matching {cfg_clk cfg_rst_n ring_din* ring_dout* ring_shift ring_update ring_capture}]
-place_row ring $ring west [expr {$arm_top - 10.08}] -0.84
+place_row ring $ring west [expr {$arm_top - $pixel_height - 2.0 * $::env(TOP_SRAM_HALO) - 10.08}] -0.84
 set pixel [ports_matching {pix_* rst_n}]
 place_row pixel $pixel west [expr {$arm_bottom + 10.08}] 0.84
 set test [ports_matching {test_mode scan_en scan_in* scan_out*}]

@@ -64,6 +64,39 @@ foreach lane $lanes {
   puts "pre_cts: [$lane getName]/clk moved to [$tap getName]"
 }
 
+# Move each clock gate to the centre of its registers. The placer puts a gate beside its
+# enable logic, and the tree below it starts at its registers' centre, so the gate drove up
+# to 922 um of wire with 1.58 ns of slew (u_harris.u_stage0_gate, clock-report-5). The tree
+# above it now reaches the gate there instead, and the post-tree legalization settles it.
+set gate_reach [expr {round(50 * $dbu)}]
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin [[$gclk getNet] getITerms] {
+    if {[$pin getInst] ne $inst} {
+      set box [[$pin getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$distance > $gate_reach} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "pre_cts: clock gate %s moved %.0f um to its %d registers" [$inst getName] [expr {$distance / double($dbu)}] [llength $xs]]
+  }
+}
+
 # Regional taps of the top's own sinks. The cross is cut into nine regions: the centre where
 # the arms meet, and an inner and an outer half of each arm. Each region's registers, clock
 # gates and SRAM clock pins move to a tap buffer at their centre, and the tree builder builds
