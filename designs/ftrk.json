@@ -86,7 +86,9 @@
       "+test=degenerate",
       "+test=backpressure +seed=5",
       "+test=ring",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=lift",
+      "+test=relay"
     ]
   },
   "spec": "doc/specification.rst",

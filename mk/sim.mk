@@ -13,6 +13,8 @@ SIM_RUNS := \
   +test=backpressure,+seed=5 \
   +test=ring \
   +test=extremes \
+  +test=lift \
+  +test=relay \
   +test=aligned
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

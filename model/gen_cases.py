@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 
+import math
 import os
 import random
 import sys
@@ -192,20 +193,38 @@ def run_rounds(rows, frames, cfg, steps=None, error_rule=None):
 
 # Cases
 
-def workload():
-    rows = 128
-    cfg = model.Config(rows=rows, corner_threshold=32, epsilon=0, hypotheses=16)
+def workload_frames(rows, cfg):
     steps = [
         scene_lib.homography(rows, tx=1.4, ty=0.6, angle=0.2),
         scene_lib.homography(rows, tx=-2.3, ty=1.1, scale=1.006),
         scene_lib.homography(rows, tx=3.1, ty=-0.9, angle=-0.3, px=1e-5),
         scene_lib.homography(rows, tx=0.7, ty=2.2, scale=0.995, py=-2e-5),
     ]
-    frames = textured_frames(rows, chain(rows, steps), 100, cfg)
+    return steps, textured_frames(rows, chain(rows, steps), 100, cfg)
+
+
+def workload():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=32, epsilon=0, hypotheses=16)
+    steps, frames = workload_frames(rows, cfg)
     packets, summaries = run_rounds(rows, frames, cfg, steps)
     for summary in summaries:
         require(sum(summary["statuses"].values()) - summary["statuses"]["NO_CORNER"] == 128, "workload round without 128 features")
         require(set(summary["statuses"]) <= {"ITER_LIMIT", "NO_CORNER"}, "workload round with a status other than ITER_LIMIT")
+    return rows, frames, cfg, packets, None
+
+
+# The first two workload frames with one iteration a level. Levels end about every 180 cycles in
+# each lane, so the lanes' results often reach the result chain together.
+def relay():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=32, epsilon=0, max_iterations=1, hypotheses=4)
+    steps, frames = workload_frames(rows, cfg)
+    frames = frames[:2]
+    packets, summaries = run_rounds(rows, frames, cfg, steps[:1])
+    summary = summaries[0]
+    require(sum(summary["statuses"].values()) - summary["statuses"]["NO_CORNER"] == 128, "relay round without 128 features")
+    require(set(summary["statuses"]) <= {"ITER_LIMIT", "NO_CORNER"}, "relay round with a status other than ITER_LIMIT")
     return rows, frames, cfg, packets, None
 
 
@@ -505,6 +524,54 @@ def soften(scene):
             line[x] = 128.0 + (value - 128.0) * 0.3
 
 
+# Broad blobs with a faint dot at each centre, 28 rows higher in frame N-1. Level 2 converges
+# after its first step, so level 1 starts about 5 rows below the blob and its first step lifts
+# the patch from window row 8 to row 3 or above. The second step then reads row pairs 1 and 2,
+# which the window writes 14th and 15th of 16.
+def paint_blob(scene, cx, cy, sigma, height):
+    reach = int(4 * sigma) + 1
+    for y in range(cy - reach, cy + reach + 1):
+        line = scene[y + MARGIN]
+        for x in range(cx - reach, cx + reach + 1):
+            line[x + MARGIN] = min(255.0, line[x + MARGIN] + height * math.exp(-((x - cx) ** 2 + (y - cy) ** 2) / (2 * sigma ** 2)))
+
+
+def lift():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=1, epsilon=255, max_iterations=2, hypotheses=4)
+    det_min, epsilon, max_iterations = cfg.lane_settings()
+    centres = [(60 + 64 * n, 84) for n in range(7)]
+    scene = scene_lib.flat(50, rows, MARGIN)
+    for x, y in centres:
+        paint_blob(scene, x, y, 16.0, 120.0)
+        for row in range(y - 1, y + 2):
+            for column in range(x - 1, x + 2):
+                scene[row + MARGIN][column + MARGIN] += 40.0
+    frames = [scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows, tx=0.6, ty=28.0)),
+              scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows))]
+    packets, summaries = run_rounds(rows, frames, cfg)
+    entries = summaries[0]["entries"]
+    traces = summaries[0]["traces"]
+    tracked = [i for i, entry in enumerate(entries) if entry[0] != model.NO_CORNER]
+    require(len(tracked) == len(centres), f"lift round tracks {len(tracked)} features, not {len(centres)}")
+
+    # Find each feature's patch row after the first step at level 1
+    levels_n = model.pyramid(frames[1], rows)
+    levels_prev = model.pyramid(frames[0], rows)
+    for i in tracked:
+        x, y = entries[i][1:3]
+        level, status, iterations, wx, wy, start_x, start_y, _, _ = traces[i][1]
+        template = model.block(levels_n[1], (x >> 1) - 9, (y >> 1) - 9, 18)
+        window = model.block(levels_prev[1], wx, wy, 32)
+        first = model.lk_level(template, window, start_x, start_y, det_min, 0, 1)
+        rows_seen = (start_y >> 6, first[3] >> 6)
+        print(f"    feature {i} at {(x, y)}: level 1 patch row {rows_seen[0]} before its first step, "
+              f"{rows_seen[1]} after it, {iterations} steps, {STATUS_NAMES[entries[i][0]]}", flush=True)
+        require(rows_seen[0] >= 8 and rows_seen[1] <= 3 and iterations == 2,
+                f"lift feature {i} moves from row {rows_seen[0]} to {rows_seen[1]} in {iterations} steps at level 1")
+    return rows, frames, cfg, packets, None
+
+
 def threshold():
     rows = 128
     cfg = model.Config(rows=rows, corner_threshold=1, hypotheses=4)
@@ -743,6 +810,8 @@ CASES = {
     "extremes": extremes,
     "single": single,
     "aligned": aligned,
+    "lift": lift,
+    "relay": relay,
     "threshold": threshold,
     "ties": ties,
 }

@@ -1116,6 +1116,32 @@ module ftrk_tb;
     $display("FIGURE aligned_level_end_spread_cycles %0d", closest);
   endtask
 
+  // Workload frames with one iteration a level, so that the lanes end levels often and their results
+  // meet on the result chain
+  task automatic run_relay();
+    logic [7:0] seen [Stages];
+
+    load_case("relay");
+    setup_units(1'b1);
+    frame_store.set_timing(64, 0);
+    start_up();
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+  endtask
+
+  // Broad blobs that rise 28 rows, so each level-1 patch lifts from window row 8 to row 3 in its first step.
+  // The second step then needs row pairs 1 and 2 while the window is still being written.
+  task automatic run_lift();
+    logic [7:0] seen [Stages];
+
+    load_case("lift");
+    setup_units(1'b1);
+    frame_store.set_timing(64, 0);
+    start_up();
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+  endtask
+
   // Sweep resets over an update
   task automatic sweep_update(input bit core, input bit ring_domain, input string label);
     logic [7:0] seen [Stages];
@@ -1219,6 +1245,14 @@ module ftrk_tb;
       "extremes": begin
         start_watchdog(800_000);
         run_extremes();
+      end
+      "relay": begin
+        start_watchdog(500_000);
+        run_relay();
+      end
+      "lift": begin
+        start_watchdog(400_000);
+        run_lift();
       end
       "aligned": begin
         start_watchdog(400_000);
