@@ -424,6 +424,28 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`mutants_6`
+   * - bench-7
+     - 3fddadf
+     - ftrk, ftrk_lane
+     - RTL bench (make sim) with the lift and relay runs: 10 of 10 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_7`
+   * - mutants-7-top
+     - 3fddadf
+     - ftrk
+     - RTL bench, coverage and mutants of the sign-off command: 25 of 30 (mutants 13 and 17 caught by the relay and lift runs), control 15 of 20, bench 12 of 12 and coverage 8 of 8 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_7`
    * - lane-eco-4
      - 63d9884
      - ftrk_lane
