@@ -2,7 +2,7 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. This session rebuilt both levels from synthesis at the outline stated at RTL freeze (52% lane utilization), with regional taps on the top's clock, reset and scan budgets taken from the first top's measured arrivals, and the fetch engine's pipelined read arbitration (runs/closure_4.rst). The lane passes 28 checks and stays open only on mutants with the bench of that run, which the later lane testbench catches (lane-signoff-8, mutants-4b-lane). The rebuilt top ran one ECO round. Its sign-off was run without DRC and misses setup by 0.133 ns on 5 endpoints of the fetch engine's round logic (top-signoff-9, partial); its DRC, and the whole run that signs it off, are still to run. The top stays open on mutants (23 of 30) and the feature-cycle goal (2,970 against 2,800), which needs a lane change. The RTL is frozen at commit 95aa0ce except for the fetch engine (commit 84e2b58), which the rebuilt top carries.
+The design is **not signed off**. This session rebuilt both levels from synthesis at the outline stated at RTL freeze (52% lane utilization), with regional taps on the top's clock, reset and scan budgets taken from the first top's measured arrivals, and the fetch engine's pipelined read arbitration (runs/closure_4.rst). The lane passes 28 checks and stays open only on mutants with the bench of that run, which the later lane testbench catches (lane-signoff-8, mutants-4b-lane). The rebuilt top ran one ECO round. Its sign-off was run without DRC and misses setup by 0.133 ns on 5 endpoints of the fetch engine's round logic (top-signoff-9, partial); its DRC, and the whole run that signs it off, are still to run. The top stays open on mutants (25 of 30, mutants-7-top) and the feature-cycle goal (2,970 against 2,800), which needs a lane change. The RTL is frozen at commit 95aa0ce except for the fetch engine (commit 84e2b58), which the rebuilt top carries.
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -82,7 +82,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - Channel (layout-check-6): an 85 um empty square at the west end of the west arm, beside the pixel line SRAM, against 40 um. The larger lanes moved the placement there.
 - The longest feature takes 2,970 cycles against 2,800 (bench-4, sim-6), and an iteration with its waits for rows takes up to 286 cycles against the requirements' 160 (sim-6, design review D1). Both need the window rows that a level switch or a moved patch needs to be fetched first, and a level's next window to be fetched before the level ends, which needs a lane change (design review C3, D1, D2).
 - The round start now takes up to 997 cycles, which the round's budget does not bound (design review D2).
-- Mutants: the bench catches 23 of 30 at the top against 26 (mutants-6-top). Survivors 13 and 17 need results or row reads on cycles that the oldest-first schedule no longer gives; the others change no output, as runs/mutants_4.rst and runs/mutants_6.rst argue, but sign-off proves none of them. The test that catches mutant 2 depends on the present cycle counts of its rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (24 of 30 otherwise).
+- Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top). The lift run catches mutant 17 with a patch that jumps into the row pairs its window writes last, and the relay run catches mutant 13 where two lanes' results meet at lane 2's merge. The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (24 of 30 otherwise).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The ECO's fast corner (`flow/common/eco.tcl`) rescales the slow corner's capacitance by 0.88/1.12, but `adjust_rc` scales the extracted values, so that corner carries 0.786 of the typical capacitance (handoff-1). Its hold repair is pessimistic there. The fix changes an input of the lane's ECO and waits for the next rebuild.
 - The top's reset distribution is the fanout tree that placement repair builds, up to eleven `sg13g2_buf_1` deep. It meets recovery in `func` with 1.4 ns to spare at placement, and a distribution sized for distance was not built.
