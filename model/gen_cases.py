@@ -524,10 +524,7 @@ def soften(scene):
             line[x] = 128.0 + (value - 128.0) * 0.3
 
 
-# Broad blobs with a faint dot at each centre, 28 rows higher in frame N-1. Level 2 converges
-# after its first step, so level 1 starts about 5 rows below the blob and its first step lifts
-# the patch from window row 8 to row 3 or above. The second step then reads row pairs 1 and 2,
-# which the window writes 14th and 15th of 16.
+# Add a round blob of the given spread and height
 def paint_blob(scene, cx, cy, sigma, height):
     reach = int(4 * sigma) + 1
     for y in range(cy - reach, cy + reach + 1):
@@ -536,10 +533,14 @@ def paint_blob(scene, cx, cy, sigma, height):
             line[x + MARGIN] = min(255.0, line[x + MARGIN] + height * math.exp(-((x - cx) ** 2 + (y - cy) ** 2) / (2 * sigma ** 2)))
 
 
+# Broad blobs with a faint dot at each centre, 28 rows higher in frame N-1. A smooth blob keeps the
+# update nearly linear over a large shift. Level 2 converges after its first step, so level 1 starts
+# about 5 rows below the blob and its first step lifts the patch from window row 8 to row 3. The
+# second step then reads row pairs 1 and 2, which the window writes 14th and 15th of 16.
 def lift():
     rows = 128
     cfg = model.Config(rows=rows, corner_threshold=1, epsilon=255, max_iterations=2, hypotheses=4)
-    det_min, epsilon, max_iterations = cfg.lane_settings()
+    det_min = cfg.lane_settings()[0]
     centres = [(60 + 64 * n, 84) for n in range(7)]
     scene = scene_lib.flat(50, rows, MARGIN)
     for x, y in centres:
@@ -560,7 +561,7 @@ def lift():
     levels_prev = model.pyramid(frames[0], rows)
     for i in tracked:
         x, y = entries[i][1:3]
-        level, status, iterations, wx, wy, start_x, start_y, _, _ = traces[i][1]
+        _, _, iterations, wx, wy, start_x, start_y, _, _ = traces[i][1]
         template = model.block(levels_n[1], (x >> 1) - 9, (y >> 1) - 9, 18)
         window = model.block(levels_prev[1], wx, wy, 32)
         first = model.lk_level(template, window, start_x, start_y, det_min, 0, 1)
