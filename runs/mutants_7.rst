@@ -58,7 +58,7 @@ The second step then needs pairs 1 and 2, and with the run's constant read laten
 
     BENCH FAIL 1179286.0 ns results: frame 1 (file 1) feature 124: got status 0 x 380 y 84 u 24297 v 3831, expected status 0 x 380 y 84 u 24286 v 3614
 
-A model search over square dots and vertical motions had found no such step, because a sharp edge moves the patch by about a row a step. In the same search, blobs with spreads of 10, 12 and 16 pixels lifted the level-1 patch by four rows or more in its first step at rises of 20, 24 and 28 rows respectively, with an ``epsilon`` of 192 or 255.
+A model search over square dots and vertical motions had found no such step, because a sharp edge moves the patch by about a row a step. In a model search over smooth blobs, spreads of 10, 12 and 16 pixels lifted the level-1 patch by four rows or more in its first step at rises of 20, 24 and 28 rows respectively, with an ``epsilon`` of 192 or 255.
 
 The other route named in mutants-6, a younger feature's level-2 command on an incomplete prefetch, does not arise. That command starts only when its level-2 template is complete. The template is a prefetch that ranks below the feature's window among the lane's asks, and each lane's writes keep fetch order, so the window is complete before the template. In the lift and relay runs, where prefetches lag most, no level-2 pass waited for rows.
 
