@@ -214,55 +214,33 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	@echo "flow: fill and final reports of ftrk"
 	$(TOP_FLOW) do-finish
 
-# Timing and electrical ECO on the routed top (flow/common/eco.tcl), in two rounds as the flow
-# variants eco and eco2, each with sign-off's extraction of the routed wires. The flow's own
-# steps make the final report, netlist and GDS of the second round, which sign-off, the own
-# checks and the hand-off read. The GDS merges the lane's GDS after its ECO.
+# Timing and electrical ECO on the routed top (flow/common/eco.tcl), one round as the flow
+# variant eco, with sign-off's extraction of the routed wires. The flow's own steps make its
+# final report, netlist and GDS, which sign-off and the own checks read. The GDS merges the
+# lane's GDS after its ECO.
 include flow/top/eco.mk
-include flow/top/eco2.mk
-TOP_ECO_FIRST = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
-TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco2
+TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
 TOP_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_ECO_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
-TOP_ECO2_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_ECO2_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco2 LANE_GDS=$(LANE_ECO)/6_final.gds
 
 $(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/top/eco_regions.tcl flow/top/eco.mk flow/top/config.mk FORCE
 	$(stamp)
 
-$(TOP_WORK)/eco2.inputs: flow/common/eco.tcl flow/top/eco_gates.tcl flow/top/eco2.mk flow/top/config.mk FORCE
-	$(stamp)
-
-# First round
-$(TOP_ECO_FIRST)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
+$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
 	@echo "flow: ECO of ftrk"
 	@mkdir -p $(@D)
 	rm -f $@
-	cp $(TOP)/6_final.odb $(TOP_ECO_FIRST)/5_eco_in.odb
-	cp $(TOP)/6_final.sdc $(TOP_ECO_FIRST)/5_eco_in.sdc
+	cp $(TOP)/6_final.odb $(TOP_ECO)/5_eco_in.odb
+	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_eco_in.sdc
 	$(TOP_ECO_ENV) $(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
-$(TOP_ECO_FIRST)/6_final.odb: $(TOP_ECO_FIRST)/6_1_fill.odb
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
 	@echo "flow: final reports of ftrk after the ECO"
-	cp $(TOP_ECO_FIRST)/6_1_fill.sdc $(TOP_ECO_FIRST)/6_final.sdc
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_ECO_FLOW) do-6_report
 
-# Second round
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_FIRST)/6_final.odb $(TOP_WORK)/eco2.inputs $(LANE_VIEWS)
-	@echo "flow: second ECO round of ftrk"
-	@mkdir -p $(@D)
-	rm -f $@
-	cp $(TOP_ECO_FIRST)/6_final.odb $(TOP_ECO)/5_eco_in.odb
-	cp $(TOP_ECO_FIRST)/6_final.sdc $(TOP_ECO)/5_eco_in.sdc
-	$(TOP_ECO2_ENV) $(TOP_ECO2_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $@
-
-$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
-	@echo "flow: final reports of ftrk after the second ECO round"
-	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
-	$(TOP_ECO2_FLOW) do-6_report
-
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(LANE_ECO)/6_final.gds
-	$(TOP_ECO2_FLOW) do-gds
+	$(TOP_ECO_FLOW) do-gds
 
 final-top: $(TOP_ECO)/6_final.gds
 
