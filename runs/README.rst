@@ -556,3 +556,91 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_4`
+   * - lane-signoff-9
+     - e44f330
+     - ftrk_lane
+     - whole sign-off run on lane-eco-4: SIGNOFF PASS
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0 (drc passed)
+     - 542,830
+     - :doc:`closure_5`
+   * - sim-7
+     - cd98a56
+     - ftrk, ftrk_lane
+     - RTL bench, ``make sim``: 8 of 8 runs pass with ``frames != 0`` in a flop, figures as sim-6
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_5`
+   * - top-place-7
+     - cd98a56
+     - ftrk
+     - detailed placement (gates moved in the tree step, north-row pixel SRAM)
+     - +0.061 (estimates)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_5`
+   * - top-eco-6
+     - cd98a56
+     - ftrk
+     - GDS, first ECO round
+     - -1.338 before, +0.103 on estimates after
+     -
+     - -0.159 before
+     - none
+     - 0 (detailed route)
+     - 1,691,153
+     - :doc:`closure_5`
+   * - sim-8
+     - a555ba7
+     - ftrk, ftrk_lane
+     - RTL bench, ``make sim``: 10 of 10 runs pass, with the lift and relay runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_5`
+   * - mutants-8-top
+     - a555ba7
+     - ftrk
+     - bench, coverage and mutants: 25 of 30 caught, control 15 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_5`
+   * - top-signoff-10
+     - a555ba7
+     - ftrk
+     - whole sign-off run on top-eco-6: hold, electrical and clocks fail
+     - +0.105
+     - 0
+     - -0.147
+     -
+     - DRC10
+     - 1,691,153
+     - :doc:`closure_5`
+   * - flat-timing-6, clock-report-7, layout-check-7, scan-check-7, xcheck-7
+     - a555ba7
+     - ftrk, ftrk_lane
+     - own checks on lane-eco-4 and top-eco-6: hold, skew 1.206 ns, 50 um square and 20 unconstrained endpoints fail
+     - +0.105
+     - 0
+     - -0.147
+     -
+     -
+     -
+     - :doc:`closure_5`

@@ -1,20 +1,20 @@
 name,figure,value
-ftrk,bench_feature_cycles,3250
+ftrk,bench_feature_cycles,2970
 ftrk,bench_iteration_overhead_cycles,29
-ftrk,bench_track_cycles,89316
-ftrk,cell_area_um2,1.70499e+06
-ftrk,core_area_um2,8.99487e+06
-ftrk,die_area_um2,8.99487e+06
-ftrk,excepted_endpoints,9958
-ftrk,exceptions,12
-ftrk,hold_slack_ns,0.079919
-ftrk,max_delays_ns,8.5
+ftrk,bench_track_cycles,89738
+ftrk,cell_area_um2,1.69115e+06
+ftrk,core_area_um2,9.31695e+06
+ftrk,die_area_um2,9.31695e+06
+ftrk,excepted_endpoints,10030
+ftrk,exceptions,11
+ftrk,hold_slack_ns,-0.146749
+ftrk,max_delays_ns,28.5
 ftrk,period_ns,8.5
-ftrk,power_mw,176.142
-ftrk,setup_slack_ns,0.012536
-ftrk,synth_cells,130258
-ftrk,timed_endpoints,62970
-ftrk,wire_length_um,5.52434e+06
+ftrk,power_mw,171.555
+ftrk,setup_slack_ns,0.104986
+ftrk,synth_cells,130781
+ftrk,timed_endpoints,63281
+ftrk,wire_length_um,5.49564e+06
 ftrk_lane,bench_feature_cycles,2970
 ftrk_lane,bench_iteration_overhead_cycles,29
 ftrk_lane,bench_track_cycles,89738
