@@ -3,7 +3,7 @@ Integration notes
 
 ``ftrk`` is placed on the chip as one hard block of 2,809.44 x 3,201.66 um, with the four lanes inside it. It needs a camera stream on its west edge, a frame store behind an AXI4 read port on its north edge, a sink for the result packets on its east edge, and a host that programs it through the configuration ring on its west edge. The ``clk`` pin is at the southwest corner, where the chip's clock generator must sit. The ports and registers are given in :doc:`interface`, and ``make handoff`` builds the views that you place and time the block with (see Hand-off views).
 
-Every figure below names the run that measured it. They describe the present layouts (top-eco-4 at the top, lane-eco-3 in the lane) and change with the next one. The sign-off runs are top-signoff-8 and lane-signoff-7, the project's own checks clock-report-4, flat-timing-4 and scan-check-5, and the views handoff-1, all recorded under ``runs/``. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Every figure below names the run that measured it. The clock arrivals to quote for the port partners and the lanes come from the present layouts (top-eco-6 at the top, lane-eco-4 in the lane), measured by handoff-3. Figures that name top-signoff-8, lane-signoff-7, clock-report-4, flat-timing-4, scan-check-5 or handoff-1 describe the earlier layouts (top-eco-4, lane-eco-3) and were not measured again, except where a later run is named beside them. All runs are recorded under ``runs/``. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Frame store
 -----------
@@ -89,7 +89,7 @@ Clocks and port timing
 
 ``clk`` enters at the southwest corner and reaches the four lane taps through an H-tree and the top's own registers through a branch from the tree's root. ``cfg_clk`` enters on the west edge, is asynchronous to ``clk``, and gets an ordinary tree. The transfers between the two clocks are synchronized inside the block.
 
-The block's port budgets count from the mean clock arrival at its registers, which is the sign-off convention, and not from the clock pin. Clock the registers of each port partner so that they see the clock at the insertion given below, measured from the block's clock pin at each corner. Counted from the pin instead, an AXI output would have to leave within 3.95 ns, which the insertion alone uses up (finding S2 in :doc:`design_review`). The figures are the mean register arrivals of top-signoff-8, and handoff-1 measured the same values on the same layout. The registers on port paths lie within 0.145 ns of that mean at every corner (top-signoff-8).
+The block's port budgets count from the mean clock arrival at its registers, which is the sign-off convention, and not from the clock pin. Clock the registers of each port partner so that they see the clock at the insertion given below, measured from the block's clock pin at each corner. Counted from the pin instead, an AXI output would have to leave within 3.95 ns, which the insertion alone uses up (finding S2 in :doc:`design_review`). The figures are the mean register arrivals that handoff-3 measured on the final top (top-eco-6), the same layout that top-signoff-10 signed off in part. At the slow corner one register on a port path, ``u_harris.square_carry10[21]``, lies 0.570 ns after that mean, over the 0.5 ns that sign-off allows (top-signoff-10), and its clock gate is the cause (run record Closure-5).
 
 .. list-table::
    :header-rows: 1
@@ -104,27 +104,27 @@ The block's port budgets count from the mean clock arrival at its registers, whi
    * - Pixel input
      - ``pix_*``
      - ``clk``
-     - 3.924 ns
-     - 2.517 ns
-     - 1.740 ns
+     - 3.320 ns
+     - 2.120 ns
+     - 1.457 ns
    * - AXI read port
      - ``m_axi_*``
      - ``clk``
-     - 3.924 ns
-     - 2.517 ns
-     - 1.740 ns
+     - 3.320 ns
+     - 2.120 ns
+     - 1.457 ns
    * - Result stream
      - ``res_*``
      - ``clk``
-     - 3.924 ns
-     - 2.517 ns
-     - 1.740 ns
+     - 3.320 ns
+     - 2.120 ns
+     - 1.457 ns
    * - Ring
      - ``ring_*``
      - ``cfg_clk``
-     - 1.916 ns
-     - 1.238 ns
-     - 0.846 ns
+     - 1.949 ns
+     - 1.273 ns
+     - 0.879 ns
 
 The budgets below hold at every corner and in both modes. An input delay is the time from the partner's clock edge to valid data at the pin, and an output delay is the time the partner needs before its edge.
 
@@ -168,7 +168,7 @@ The hand-off SDC carries these budgets and arrivals, so your chip's timing can r
 Lane ports
 ----------
 
-The lanes are internal to the block, and you need their budgets only to time both levels flat. A lane's budgets count from its own mean register arrival, which lies 1.912, 1.218 and 0.830 ns after the lane's ``clk`` pin at the slow, typical and fast corners, and 0.993, 0.634 and 0.426 ns after its ``cfg_clk`` pin (lane-signoff-7). They are set in ``flow/lane/ftrk_lane.sdc`` as follows.
+The lanes are internal to the block, and you need their budgets only to time both levels flat. A lane's budgets count from its own mean register arrival, which lies 1.934, 1.233 and 0.841 ns after the lane's ``clk`` pin at the slow, typical and fast corners, and 0.962, 0.615 and 0.413 ns after its ``cfg_clk`` pin (handoff-3, on lane-eco-4). They are set in ``flow/lane/ftrk_lane.sdc`` as follows.
 
 .. list-table::
    :header-rows: 1

@@ -630,7 +630,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - -0.147
      -
-     - DRC10
+     - 0 (drc passed)
      - 1,691,153
      - :doc:`closure_5`
    * - flat-timing-6, clock-report-7, layout-check-7, scan-check-7, xcheck-7
@@ -640,6 +640,50 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - +0.105
      - 0
      - -0.147
+     -
+     -
+     -
+     - :doc:`closure_5`
+   * - handoff-2
+     - a555ba7
+     - ftrk, ftrk_lane
+     - hand-off views of lane-eco-4 and top-eco-6, each read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_5`
+   * - top-eco-7
+     - 78b4d2c
+     - ftrk
+     - GDS, second ECO round (taken out of the flow at dbf87e6)
+     - +0.105 before
+     -
+     - -0.147 before, +0.223 on its own timing after
+     - none
+     - 0 (detailed route)
+     -
+     - :doc:`closure_5`
+   * - top-signoff-11
+     - 78b4d2c
+     - ftrk
+     - sign-off without drc, coverage and mutants on top-eco-7: clocks pass, hold and electrical fail
+     - +0.040
+     - 0
+     - -0.194
+     -
+     - not run
+     -
+     - :doc:`closure_5`
+   * - handoff-3
+     - dbf87e6
+     - ftrk, ftrk_lane
+     - hand-off views of lane-eco-4 and top-eco-6, each read back; arrivals for the integration notes
+     -
+     -
+     -
      -
      -
      -

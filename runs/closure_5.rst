@@ -166,6 +166,11 @@ The buffer moved stage 10's registers from 4.30 ns to 2.76 ns, 0.55 ns ahead of 
 
 The round's own timing read hold met at +0.223 ns, because the nets that the buffer made carry no parasitics until they are routed, so it never saw the new arrival. The clock drivers that it split by slew also gave one tree buffer a ninth load. An ECO that moves a clock by a nanosecond needs the tree rerouted and extracted before hold is repaired, which is a third round. With hold worse on more endpoints and no DRC run, top-eco-7 is not better than top-eco-6, and commit dbf87e6 takes the round out of the flow, so that ``make final-top`` builds top-eco-6 again.
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_ONLY=1`` built every view of lane-eco-4 and top-eco-6 and read each back, first on commit a555ba7 (handoff-2) and again on commit dbf87e6 (handoff-3), whose mean clock arrivals the integration notes now quote: ``clk`` at 3.320, 2.120 and 1.457 ns and ``cfg_clk`` at 1.949, 1.273 and 0.879 ns at the slow, typical and fast corners. Its timing of the top in ``func`` at the fast corner read hold at -0.093 ns, as sign-off did.
+
 Gate placement for the next rebuild
 -----------------------------------
 
