@@ -85,6 +85,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - Flat `func` (flat-timing-6): 20 endpoints unconstrained, the `SCD` pins of the first flop of each lane chain. The `func` cut through the lanes' `scan_in` pins applies where the lanes are flat, where the path from the top's `scan_in` ports is whole and could be timed. The fix changes the SDC, a synthesis input, and waits for the next rebuild.
 - Clock gate placement: a gate moved to its registers' centre before the tree is taken away from its tree again where that centre lies inside a lane or an SRAM (`u_harris.g_stage_gate[10]`, 780 um). The second ECO round buffers such a gate. The next rebuild should move each gate to the register nearest the centre, or next to its own tree's root after the tree.
 - The longest feature takes 2,970 cycles against 2,800 (sim-8), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the layout being signed off). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
+- Design review D6 and D7 are open. A clock gate whose registers lie in two arms has its centroid inside a lane or an SRAM, which is the case of stage 10 above, and needs one gate for each region. The window buses and level commands leave top registers on region taps, which may lie 0.21 ns from a lane tap, so the lane's 0.5 ns hold budget on them needs 0.06 ns more.
 - The round start takes up to 997 cycles, which the round's budget does not bound (design review D2).
 - Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top, mutants-8-top). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-9).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
