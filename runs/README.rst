@@ -688,3 +688,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_5`
+   * - ci-8
+     - 80a9ed6
+     - ftrk, ftrk_lane
+     - CI in a clean clone with an empty home: passed in 18 minutes 47 seconds, the machine otherwise idle but for one DRC run
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_5`

@@ -171,6 +171,11 @@ Hand-off views
 
 ``make handoff HANDOFF_ONLY=1`` built every view of lane-eco-4 and top-eco-6 and read each back, first on commit a555ba7 (handoff-2) and again on commit dbf87e6 (handoff-3), whose mean clock arrivals the integration notes now quote: ``clk`` at 3.320, 2.120 and 1.457 ns and ``cfg_clk`` at 1.949, 1.273 and 0.879 ns at the slow, typical and fast corners. Its timing of the top in ``func`` at the fast corner read hold at -0.093 ns, as sign-off did.
 
+CI
+--
+
+A clean clone of commit 80a9ed6, with its build folder linked to an empty folder and an empty home, ran ``.ci/run``. It passed in 1,127 s (ci-8): the lane and top function checks pass or stand open on the listed mutants, and the lane's flow through global placement and the early checks of both levels pass. The commits after it change records and documents only.
+
 Gate placement for the next rebuild
 -----------------------------------
 

@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit 7bb94c8, with an empty home and nothing else running, it passed in 20 minutes 22 seconds (ci-7, runs/closure_4.rst). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
+It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit 80a9ed6, with an empty home, it passed in 18 minutes 47 seconds (ci-8, Closure-5 run record), and at commit 7bb94c8 in 20 minutes 22 seconds (ci-7). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
 
 Other targets:
 
