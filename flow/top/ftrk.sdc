@@ -22,15 +22,14 @@ if {$mode eq "func"} {
 
   # The lanes' timing views are written without case analysis, so they keep the arcs of their
   # scan inputs. Inside a lane these reach only the scan data inputs of the chains, which
-  # scan_en at 0 leaves unread, and the lane's own func run times none of them. Cut them here
-  # too. Where the lanes are linked flat, their pins are hierarchical and end no path, so the
-  # cut goes through them instead. The lanes' scan outputs stay timed to the top's scan_out
-  # ports, as they are in the flat netlist.
-  set lane_scan_in [get_pins {u_lane*/scan_in[*]}]
-  if {[get_property [get_cells u_lane0] is_hierarchical]} {
-    set_false_path -through $lane_scan_in
-  } else {
-    set_false_path -to $lane_scan_in
+  # scan_en at 0 leaves unread, and the lane's own func run times none of them. Cut them at the
+  # lanes' pins here. Where the lanes are linked flat, those pins are hierarchical and the
+  # paths end at the scan data input of each chain's first flop. A cut through the pins then
+  # left those 20 inputs unconstrained endpoints (flat-timing-6), so there they stay timed, as
+  # the register-to-register paths that they are, on the same clocks as in shift. The lanes'
+  # scan outputs stay timed to the top's scan_out ports, as they are in the flat netlist.
+  if {![get_property [get_cells u_lane0] is_hierarchical]} {
+    set_false_path -to [get_pins {u_lane*/scan_in[*]}]
   }
 } elseif {$mode eq "shift"} {
   # Hold test mode and scan enable on, so that only the chains and the bypassed resets are timed

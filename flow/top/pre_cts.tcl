@@ -64,56 +64,14 @@ foreach lane $lanes {
   puts "pre_cts: [$lane getName]/clk moved to [$tap getName]"
 }
 
-# Move each clock gate to the centre of its registers. The placer puts a gate beside its
-# enable logic, and the tree below it starts at its registers' centre, so the gate drove up
-# to 922 um of wire with 1.58 ns of slew (u_harris.u_stage0_gate, clock-report-5). The tree
-# above it now reaches the gate there instead, and the post-tree legalization settles it.
-set gate_reach [expr {round(50 * $dbu)}]
-foreach inst [$block getInsts] {
-  set gclk [$inst findITerm GCLK]
-  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach pin [[$gclk getNet] getITerms] {
-    if {[$pin getInst] ne $inst} {
-      set box [[$pin getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [$inst getLocation] gate_x gate_y
-  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-  if {$distance > $gate_reach} {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts [format "pre_cts: clock gate %s moved %.0f um to its %d registers" [$inst getName] [expr {$distance / double($dbu)}] [llength $xs]]
-  }
-}
-
-# Regional taps of the top's own sinks. The cross is cut into nine regions: the centre where
-# the arms meet, and an inner and an outer half of each arm. Each region's registers, clock
+# Regions of the cross, and regional taps of the top's own sinks. The cross is cut into nine
+# regions: the centre where the arms meet, and an inner and an outer half of each arm. Each region's registers, clock
 # gates and SRAM clock pins move to a tap buffer at their centre, and the tree builder builds
 # a tree below each tap, balancing the gated branches within it. flow/top/htree.tcl then
 # drives each tap from the H-tree's root and balances the regions against the lanes. One tree
 # over the whole cross spread its registers over 0.70 ns. The tree builder is given no list
 # of root nets: with one, it builds each clock gate's tree apart and leaves gated registers
 # 0.4 to 0.7 ns after the free ones of their region.
-set tap_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
-set source_net $clock_net
-while {[llength [$source_net getITerms]] == 1} {
-  set inst [[lindex [$source_net getITerms] 0] getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    break
-  }
-  set source_net [[$inst findITerm X] getNet]
-}
 set die [$block getDieArea]
 set west [[[$block findInst u_lane0] getBBox] xMax]
 set east [[[$block findInst u_lane3] getBBox] xMin]
@@ -142,6 +100,129 @@ proc clock_region {x y} {
   return centre
 }
 
+# Split and move the clock gates. The placer puts a gate beside its enable logic, and the
+# tree below it starts at its registers' centre, so a gate drove up to 922 um of wire with
+# 1.58 ns of slew (u_harris.u_stage0_gate, clock-report-5). Moved to the centre of all its
+# registers, a gate whose registers lie in two arms landed inside the lane between them, was
+# legalized 780 um from its region's tree and clocked its registers 1.0 ns late
+# (u_harris.g_stage_gate[10], top-signoff-10). So each gate whose registers lie in more than one
+# region gets a copy for each further region, on the same clock, enable and test enable, and
+# takes only its own region's registers. Each gate then moves to the centre of its registers,
+# or, where that centre lies in a lane, an SRAM or an SRAM's halo, onto the register nearest
+# that centre. The region taps below then hang every gate on the tree of its own registers.
+set halo [expr {round($::env(TOP_SRAM_HALO) * $dbu)}]
+set ::blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set grow [expr {[string match u_lane* [$inst getName]] ? 0 : $halo}]
+  lappend ::blocked [list [$inst getName] [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+}
+
+# The lane, SRAM or halo that holds a point, or ""
+proc blocked_at {x y} {
+  foreach item $::blocked {
+    lassign $item name x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc pin_centre {pin} {
+  set box [[$pin getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock gates with registers, and their registers' clock pins by region
+set gate_groups [dict create]
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    continue
+  }
+  set groups [dict create]
+  foreach pin [[$gclk getNet] getITerms] {
+    if {[$pin getInst] ne $inst} {
+      dict lappend groups [clock_region {*}[pin_centre $pin]] $pin
+    }
+  }
+  if {[dict size $groups] > 0} {
+    dict set gate_groups [$inst getName] $groups
+  }
+}
+
+set gate_copies 0
+dict for {name groups} $gate_groups {
+  set gate [$block findInst $name]
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  # The gate keeps the region with the most registers
+  set counted [lmap region [dict keys $groups] {list $region [llength [dict get $groups $region]]}]
+  set regions [lmap item [lsort -integer -decreasing -index 1 $counted] {lindex $item 0}]
+  set members [list [list $gate [lindex $regions 0]]]
+  foreach region [lrange $regions 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "${name}_$region"]
+    foreach term [$gate getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [[$term getMTerm] getName] ne "GCLK" && [[$term getMTerm] getSigType] ni {POWER GROUND}} {
+        [$copy findITerm [[$term getMTerm] getName]] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block "[$gclk_net getName]_$region"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach pin [dict get $groups $region] {
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend members [list $copy $region]
+    incr gate_copies
+  }
+  foreach member $members {
+    lassign $member inst region
+    set pins [dict get $groups $region]
+    set xs [lmap pin $pins {lindex [pin_centre $pin] 0}]
+    set ys [lmap pin $pins {lindex [pin_centre $pin] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set where "centre"
+    if {[blocked_at $x $y] ne ""} {
+      set where "register nearest the centre, which lies in [blocked_at $x $y]"
+      set best ""
+      foreach pin $pins {
+        lassign [pin_centre $pin] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set target [list $px $py]
+        }
+      }
+      lassign $target x y
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[blocked_at $x $y] ne "" || [clock_region $x $y] ne $region} {
+      error "pre_cts: clock gate [$inst getName] at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um is not clear in its region $region"
+    }
+    puts [format "pre_cts: clock gate %s, %d registers in %s, at the %s (%.0f, %.0f) um" \
+      [$inst getName] [llength $pins] $region $where [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+puts "pre_cts: [dict size $gate_groups] clock gates, $gate_copies copies for registers in further regions"
+
+set tap_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
+set source_net $clock_net
+while {[llength [$source_net getITerms]] == 1} {
+  set inst [[lindex [$source_net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    break
+  }
+  set source_net [[$inst findITerm X] getNet]
+}
 # Group the sinks by region
 set region_sinks [dict create]
 foreach pin [$source_net getITerms] {
