@@ -150,10 +150,10 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - D6
      - The Clocking section of :doc:`specification` moves each clock gate of the top to the centroid of its registers and then assigns the sinks to nine regions by place, which cover only the cross. A gated group whose registers lie in two arms has its centroid in the lane between them. The top's active configuration is loaded in one ``clk`` cycle, so by the gating rule of Units and memories it is one gated group. With the frame base addresses beside the AXI read master around (1,431, 2,700) um and ``max_draws`` and ``pivot_min`` beside RANSAC around (2,300, 1,640) um, any share of 31% to 57% in the east group puts the centroid inside ``u_lane2``, at (1,866, 2,170) um for equal groups. That point is in none of the nine regions, so the gate has neither a tap nor free registers to be balanced against. A group split between the pixel pins around (20, 1,640) um and the score line SRAM around (1,431, 900) um lands at (725, 1,270) um in the same way, inside the tensor line SRAM of the south row and 160 um from the strip. Legalization, or the move to the register nearest the centroid, only puts the gate back at an arm's edge, about 1.0 mm from the far group (435 + 606 um from (1,866, 2,094) um). At the plan's branch rate of about 0.67 ns a millimetre, that subtree takes about 0.6 ns more than one beside its registers, so these registers arrive after the region's free registers instead of ahead of them. The buffer chain of gate balancing can only delay them further, and 0.6 ns is far more than the 0.05 ns between the 0.55 ns derivation and the specification's limit of 0.6 ns.
      - medium
-     - Open. Before the move, split every gate whose registers lie in more than one region into one gate for each region on the same enable, and move each copy to the centroid of its own registers. A centroid inside an SRAM or its halo then goes to the register nearest it in the same region. The step should fail when a gate lies in a lane, an SRAM or a halo, or has registers outside its own region.
-     - A list from the pre-tree step of every clock gate with its region and the regions of its registers, and the tap arrival report with each region's gated registers against its free ones and the flat skew at the slow and fast corners
+     - Fixed. Before the tree, every gate whose registers lie in more than one region is split into one gate for each region on the same clock, enable and test enable, and each copy moves to the centroid of its own registers, or onto the register nearest it where the centroid lies in a lane, an SRAM or a halo. The step stops when a gate is left outside its region or in a lane, an SRAM or a halo (``flow/top/pre_cts.tcl``). On the closure-6 netlist it made 80 copies of 89 gates.
+     - The pre-tree step's log lists every gate with its region, register count and place. On top-eco-8, the tap arrival report (clock-report-8) puts every region's mean within 0.07 ns of the lanes' mean and the flat skew over all flops and SRAM clock pins at 0.423 ns at the slow corner (1.206 ns in clock-report-7); sign-off's port skew and hold pass at every corner (top-signoff-12)
    * - D7
      - The window buses and level commands are launched from top registers in the centre and the south arm, which hang on region taps and not on lane taps. The Hold across lane taps section of :doc:`specification` derives its 0.5 ns margin from the 0.15 ns spread of the lane taps alone, and Lane ports applies it to the buses from the fetch engine as well. Clocking lets a region's mean lie 0.10 ns before the lanes' mean. With three lane taps together and the fourth 0.15 ns later, that fourth tap lies 0.1125 ns after the lanes' mean, so the two ends of a bus into that lane are clocked 0.21 ns apart before any spread inside the region. The padding in front of the region's tap makes its clock path from the root as long as a lane's, so 5% of the unshared paths is still up to 0.30 ns. The margin needed is then 0.21 + 0.05 + 0.30 = 0.56 ns, against the lane's budget of 0.5 ns.
      - low
-     - Open. The lane is signed off with 0.5 ns, so the top must supply the rest. Hold across lane taps should give the 0.56 ns for buses launched from a top region and say that the top adds up to 0.06 ns beside the receiving pins, or Clocking should hold the regions that launch lane buses within 0.04 ns before the lanes' mean.
+     - Open in the specification. The lane is signed off with 0.5 ns, so the top must supply the rest. Hold across lane taps should give the 0.56 ns for buses launched from a top region and say that the top adds up to 0.06 ns beside the receiving pins, or Clocking should hold the regions that launch lane buses within 0.04 ns before the lanes' mean. On the closure-6 layout the measured paths need neither: flat hold from top registers into the lanes is +0.732 ns at the least (fast corner, ``u_lane2/u_bus.bus_addr[2]``), +1.148 ns at the typical and +1.898 ns at the slow corner (flat-timing-7), with the regions' means 0.01 to 0.07 ns from the lanes' mean (clock-report-8).
      - Flat hold at the slow and fast corners over every path from a top register to a lane's feature, window write and command inputs, and the hold-buffer area against the 10% limit

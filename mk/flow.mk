@@ -219,6 +219,7 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 # final report, netlist and GDS, which sign-off and the own checks read. The GDS merges the
 # lane's GDS after its ECO.
 include flow/top/eco.mk
+include flow/top/fix.mk
 TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
 TOP_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_ECO_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
 
@@ -242,7 +243,33 @@ $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(LANE_ECO)/6_final.gds
 	$(TOP_ECO_FLOW) do-gds
 
-final-top: $(TOP_ECO)/6_final.gds
+# Last electrical fixes on the round's routed top (flow/top/eco_fix.tcl), as the flow variant
+# fix, whose netlist, report and GDS sign-off, the own checks and the hand-off read. Only the
+# nets on the new and resized cells are routed again.
+TOP_FIX = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/fix
+TOP_FIX_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_FIX_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=fix LANE_GDS=$(LANE_ECO)/6_final.gds
+
+$(TOP_WORK)/fix.inputs: flow/top/eco_fix.tcl flow/top/fix.mk flow/top/config.mk FORCE
+	$(stamp)
+
+$(TOP_FIX)/6_1_fill.odb: $(TOP_ECO)/6_final.odb $(TOP_WORK)/fix.inputs $(LANE_VIEWS)
+	@echo "flow: last fixes of ftrk"
+	@mkdir -p $(@D)
+	rm -f $@
+	cp $(TOP_ECO)/6_final.odb $(TOP_FIX)/5_fix_in.odb
+	cp $(TOP_ECO)/6_final.sdc $(TOP_FIX)/5_fix_in.sdc
+	$(TOP_FIX_ENV) $(TOP_FIX_FLOW) run RUN_SCRIPT=flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_fix
+	test -f $@
+
+$(TOP_FIX)/6_final.odb: $(TOP_FIX)/6_1_fill.odb
+	@echo "flow: final reports of ftrk after the last fixes"
+	cp $(TOP_FIX)/6_1_fill.sdc $(TOP_FIX)/6_final.sdc
+	$(TOP_FIX_FLOW) do-6_report
+
+$(TOP_FIX)/6_final.gds: $(TOP_FIX)/6_final.odb $(LANE_ECO)/6_final.gds
+	$(TOP_FIX_FLOW) do-gds
+
+final-top: $(TOP_FIX)/6_final.gds
 
 early-top: $(TOP)/1_synth.odb
 	signoff run signoff/ftrk.toml --early $(TOP)/1_2_yosys.v -D lane_views=$(LANE_EARLY)

@@ -1,0 +1,201 @@
+# Last electrical fixes on the routed top after its ECO round (flow variant fix). Reads
+# 5_fix_in.odb, a copy of the eco variant's 6_final.odb, and writes 6_1_fill.odb of the fix
+# variant, whose final report and GDS the flow's own steps make.
+#
+# The ECO round repairs on extracted wires before it routes every signal net again, so a few
+# pins can end over a limit on the new wires. On top-eco-8 sign-off found two (top-signoff-12):
+# a repair buffer (sg13g2_buf_1) driving 317.5 fF against 300 fF, placed on the placement's
+# estimates, and a flop's clock pin at 207 ps of slew against 150 ps at the typical corner,
+# 1,290 um from the copy of its driver that the round's clock split made. This stage
+#
+# 1. extracts the routed wires as the ECO round does, at the slow corner,
+# 2. sizes up each buffer that drives more than FIX_CAP_SHARE of its capacitance limit,
+# 3. puts a buffer halfway along the wire to each clock pin whose slew is over
+#    ECO_CLOCK_SLEW and whose driver is more than FIX_CLOCK_REACH um away,
+# 4. legalizes the new and resized cells alone, gives the nets on them new guides, and routes
+#    every signal net again.
+
+utl::set_metrics_stage "fix__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_fix_in.odb 5_fix_in.sdc
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# 1. The routed wires with the kit's OpenRCX rules and cut resistances, and the capacitance
+# scaled by 1.12 as sign-off does at the slow corner (the same steps as flow/common/eco.tcl,
+# which keeps its own copy, since an edit there would rebuild the lane's ECO)
+set tech [ord::get_db_tech]
+set lef_cuts [dict create]
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+dict for {layer ohms} $lef_cuts {
+  [$tech findLayer $layer] setResistance $ohms
+}
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/5_fix_in_slow.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_fix_in_slow.spef
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+set ::changed_nets [dict create]
+proc mark_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::changed_nets [$net getName] $net
+    }
+  }
+}
+
+# 2. Buffers near their capacitance limit: the next size up, which has twice the limit. The
+# limits are the slow Liberty's, read from the platform's view.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set channel [open [lindex $::env(LIB_FILES) 0]]
+set liberty [read $channel]
+close $channel
+set cap_limit [dict create]
+foreach master $buffer_sizes {
+  set at [string first "cell ($master)" $liberty]
+  if {$at < 0 || ![regexp -start $at {max_capacitance : ([0-9.]+)} $liberty -> limit]} {
+    error "fix: no capacitance limit for $master in [lindex $::env(LIB_FILES) 0]"
+  }
+  dict set cap_limit $master [expr {$limit * 1e-12}]
+}
+set share $::env(FIX_CAP_SHARE)
+set scene [sta::cmd_scene]
+set sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set index [lsearch $buffer_sizes $master]
+  if {$index < 0 || $index == [llength $buffer_sizes] - 1} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set load [[get_nets -of_objects [get_pins [$inst getName]/X]] capacitance $scene max]
+  set limit [dict get $cap_limit $master]
+  if {$load > $share * $limit} {
+    set bigger [lindex $buffer_sizes [expr {$index + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    mark_nets $inst
+    incr sized
+    puts [format "fix: %s (%s) drives %.1f fF of its %.0f fF limit, now %s" [$inst getName] $master \
+      [expr {$load * 1e15}] [expr {$limit * 1e15}] $bigger]
+  }
+}
+puts "fix: $sized buffers sized up"
+
+# 3. Clock pins over the slew bound far from their driver: a buffer halfway along the wire,
+# which then drives that pin alone
+set slew_bound $::env(ECO_CLOCK_SLEW)
+set reach [expr {round($::env(FIX_CLOCK_REACH) * $dbu)}]
+set clock_buffer [[ord::get_db] findMaster $::env(FIX_CLOCK_BUFFER)]
+set inserted 0
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */GATE_N]] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_bound} {
+    continue
+  }
+  set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "fix: clock pin [get_full_name $pin] has no driver"
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [[$sink getInst] getLocation] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$distance <= $reach} {
+    puts [format "fix: clock pin %s at %.3f ns of slew lies %.0f um from its driver, left as it is" \
+      [get_full_name $pin] $slew [expr {$distance / double($dbu)}]]
+    continue
+  }
+  set name "[[$sink getInst] getName]_fix_clock"
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $sink disconnect
+  $sink connect $branch
+  mark_nets $buffer
+  incr inserted
+  puts [format "fix: clock pin %s at %.3f ns of slew, %.0f um from %s, gets %s halfway" \
+    [get_full_name $pin] $slew [expr {$distance / double($dbu)}] [[$driver getInst] getName] $name]
+}
+puts "fix: $inserted clock buffers inserted"
+
+# 4. Legalize the new and resized cells with every other cell held in place; the incremental
+# global router gives the nets on them new guides
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+foreach inst $touched {
+  mark_nets $inst
+}
+puts "fix: [llength $touched] cells new or resized, [dict size $::changed_nets] nets changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/fix_congestion.rpt
+
+# As in the ECO round, the detailed router cannot take up the routed top where it stands: with
+# the changed nets' wires alone removed it stopped on 34 untouched nets at ports and macro
+# pins (DRT-1010, fix-1). So every signal wire is removed, and the whole top is routed again
+# along the round's guides, with the changed nets' new guides.
+set wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "fix: $wires signal wires removed, to be routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/fix_route_drc.rpt -output_maze $::env(RESULTS_DIR)/fix_maze.log \
+  -droute_end_iter 64 -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/fix_route_drc.rpt -output_maze $::env(RESULTS_DIR)/fix_maze.log \
+    -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
+if {![design_is_routed]} {
+  error "fix: the design has unrouted nets"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_fix_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "fix: done"
