@@ -307,8 +307,8 @@ $(PICTURES)/ftrk_lane_final.png: $(LANE_ECO)/6_final.def scripts/layout_picture.
 	@mkdir -p $(@D)
 	klayout -zz -r scripts/layout_picture.py -rd def=$(LANE_ECO)/6_final.def -rd lefs=$(subst $(space),$(comma),$(LANE_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
 
-$(PICTURES)/ftrk_final.png: $(TOP_ECO)/6_final.def scripts/layout_picture.py
+$(PICTURES)/ftrk_final.png: $(TOP_FIX)/6_final.def scripts/layout_picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_ECO)/6_final.def -rd lefs=$(subst $(space),$(comma),$(subst $(LANE_EARLY),$(LANE_WORK),$(TOP_PICTURE_LEFS))) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_FIX)/6_final.def -rd lefs=$(subst $(space),$(comma),$(subst $(LANE_EARLY),$(LANE_WORK),$(TOP_PICTURE_LEFS))) -rd png=$@ -rd width=$(PICTURE_WIDTH)
 
 pictures-final: $(PICTURES)/ftrk_lane_final.png $(PICTURES)/ftrk_final.png

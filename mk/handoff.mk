@@ -35,7 +35,11 @@ HANDOFF_VIEWS = $(foreach design,$(HANDOFF_DESIGNS),$(foreach view,.gds .lef .v 
 HANDOFF_INPUTS = $(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final.gds $(TOP_FIX)/6_final.odb $(TOP_FIX)/6_final.gds
 HANDOFF_GIVEN = $(if $(filter 1,$(HANDOFF_ONLY)),$(addprefix -o ,$(HANDOFF_INPUTS)))
 
+# Every view is built afresh. With HANDOFF_ONLY=1, views left from earlier layouts would count
+# as newer than the inputs that -o marks as old, and were kept: handoff-4 first read an ECO
+# round's SPEF beside the last fixes' netlist.
 handoff:
+	rm -rf $(HANDOFF)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_GIVEN) handoff-views
 	@$(MAKE) --no-print-directory $(HANDOFF_GIVEN) handoff-check
 
