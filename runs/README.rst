@@ -699,3 +699,135 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_5`
+   * - top-place-8
+     - d58e9ae
+     - ftrk
+     - detailed placement (the rebuild with split clock gates)
+     - +0.101 (estimates)
+     - 0
+     - -0.603 (estimates)
+     -
+     -
+     -
+     - :doc:`closure_6`
+   * - top-eco-8
+     - d58e9ae
+     - ftrk
+     - GDS, one ECO round; 80 clock gate copies made before the tree
+     - -0.637 before, +0.205 sized (extracted)
+     -
+     - +0.332 after hold repair (extracted)
+     - none
+     - 0 (detailed route)
+     - 1,667,864
+     - :doc:`closure_6`
+   * - top-signoff-12
+     - d58e9ae
+     - ftrk
+     - whole sign-off run on top-eco-8: hold, setup, port skew and DRC pass; one capacitance and one clock slew fail
+     - +0.208
+     - 0
+     - +0.104
+     -
+     - 0 (drc passed)
+     - 1,667,864
+     - :doc:`closure_6`
+   * - flat-timing-7, clock-report-8, layout-check-8, scan-check-8, xcheck-8
+     - d58e9ae
+     - ftrk, ftrk_lane
+     - own checks on lane-eco-4 and top-eco-8: all pass but the 50 um square
+     - +0.208
+     - 0
+     - +0.073
+     -
+     -
+     -
+     - :doc:`closure_6`
+   * - ci-9
+     - d58e9ae
+     - ftrk, ftrk_lane
+     - CI in a clean clone with an empty home: passed in 20 minutes 17 seconds beside the top's flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_6`
+   * - top-fix-1
+     - draft before 899580e
+     - ftrk
+     - last fixes on top-eco-8 with only the changed nets routed again: stopped by the detailed router (DRT-1010 on 34 untouched nets)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_6`
+   * - top-fix-2
+     - 899580e
+     - ftrk
+     - GDS, last fixes on top-eco-8: one buffer sized up, five cfg_clk leaf buffers, every signal net routed again
+     -
+     -
+     -
+     - none
+     - 0 (detailed route)
+     -
+     - :doc:`closure_6`
+   * - flat-timing-8, clock-report-9, layout-check-9, scan-check-9, xcheck-9
+     - 899580e
+     - ftrk, ftrk_lane
+     - own checks on lane-eco-4 and top-fix-2: all pass but the 50 um square
+     - +0.146
+     - 0
+     - +0.073
+     -
+     -
+     -
+     - :doc:`closure_6`
+   * - handoff-4
+     - 899580e
+     - ftrk, ftrk_lane
+     - hand-off with views left from top-eco-6 beside new Liberty views; discarded
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_6`
+   * - handoff-5
+     - 899580e (working tree of efb7cfc)
+     - ftrk, ftrk_lane
+     - hand-off views of lane-eco-4 and top-fix-2, each read back; arrivals for the integration notes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_6`
+   * - top-signoff-13
+     - 899580e
+     - ftrk
+     - whole sign-off run on top-fix-2 (release 1.0): SIGNOFF OPEN, 28 checks pass, mutants and feature-cycle goal open
+     - +0.146
+     - 0
+     - +0.039
+     -
+     - 0 (drc passed)
+     - 1,668,130
+     - :doc:`closure_6`
+   * - ci-10
+     - efb7cfc
+     - ftrk, ftrk_lane
+     - CI in a clean clone with an empty home: passed in 21 minutes 14 seconds beside a DRC run
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_6`
