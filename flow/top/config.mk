@@ -80,10 +80,12 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/common/repair_place.tcl
 export SCAN_CHAINS = clk {16 17 18 19} cfg_clk {20}
 export SCAN_CHAIN_ENDS = 20 u_lane0/scan_in[4]
-# Spread the cells evenly over the cross. At 0.55 against 47% utilization the placer
-# packed the logic and left empty squares of up to 165 um at the arm ends, against
-# the 40 um allowed between lanes.
-export PLACE_DENSITY = 0.49
+# Keep the placement density within a point of the 46.9% utilization that the placer
+# counts. It fills the difference with filler cells, which gather where no net pulls,
+# at the die edge and behind SRAMs, so a higher target leaves empty squares there:
+# 165 um at 0.55, 50 um at 0.49 and 45 um at 0.475, against the 40 um allowed between
+# lanes, and 30 um at 0.47. Below the utilization the placer stops with an error.
+export PLACE_DENSITY = 0.47
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
