@@ -188,7 +188,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_WORK)/place.inputs
 
 $(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb flow/common/report_place.tcl
 	for mode in func shift; do \
-	  LEVEL=top SIGNOFF_MODE=$$mode STAGE_ODB=$(TOP)/3_place.odb $(OPENROAD) flow/common/report_place.tcl 2>&1 | tee $@.$$mode; \
+	  LEVEL=top LANE_VIEWS=$(LANE_EARLY) SIGNOFF_MODE=$$mode STAGE_ODB=$(TOP)/3_place.odb $(OPENROAD) flow/common/report_place.tcl 2>&1 | tee $@.$$mode; \
 	done
 	cat $@.func $@.shift > $@
 

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 }
 foreach macro [lsort -unique $macros] {
   if {$macro eq "ftrk_lane"} {
-    read_liberty build/lane/ftrk_lane_slow.lib
+    read_liberty $::env(LANE_VIEWS)/ftrk_lane_slow.lib
   } else {
     read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   }
