@@ -1,0 +1,85 @@
+Closure-7: placement density and one clean make signoff
+=======================================================
+
+The 50 um empty square at the south end of the south arm came from the global placer's filler cells. The placer fills the difference between its target density and the utilization with fillers, which carry no nets and gather where no net pulls: at the die's edge and behind the score line SRAM. A target of 0.47, one point above the 46.9% utilization that the placer counts, leaves no square over 30 um after placement. Commit 3b38fb6 sets it. A clean ``make signoff`` of that commit stopped at the top's placement report, which read the final lane view before the lane had one; commit d99c94b lets that report read the early view that placed the top. One ``make signoff`` from a clean clone of d99c94b, with its build folder linked to an empty folder, then rebuilt both levels to GDS and ran the sign-off command at both levels and the own checks (make-signoff-4).
+
+Empty square
+------------
+
+The square stood after placement already: ``scripts/check_floorplan.tcl`` on top-place-8's placed layout, from which top-fix-2 was routed, read the same 50 um at (1465, 50) um. Each idea was therefore judged on the placed top. Every run below took top-place-8's floorplan and ran the flow's placement step on 4 threads, with one setting changed.
+
+A map of cell area in 10 um tiles showed the strip east of the score line SRAM's halo (x 1,413 to about 1,460 um) empty from the die's edge up to y = 150 um, and the rows under the SRAM empty too, while the SRAM's pins run along that edge from y = 42 um to 722 um and the rest of the corridor was dense. No blockage, region or missing row lies there. The placer's log shows 0.3% of inflation for routability, so that mode was not the cause either. The tie cells of that SRAM's unused pins lay 230 um east of their pins after global placement, which only a density force can do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After global placement
+     - Largest empty square, placed
+     - Setup, placed (slow)
+   * - top-place-9
+     - none (4 threads)
+     - the same map as top-place-8 on 8 threads
+     - 50 um at (1465, 50) um
+     - not read (stopped)
+   * - top-place-10
+     - no timing-driven mode
+     - the strip filled above y = 80 um, a larger hole below it
+     - not run (stopped)
+     - not run
+   * - top-place-11
+     - ``PLACE_DENSITY`` 0.475
+     - the strip and the rows under the SRAM filled
+     - 45 um at (2865, 2090) um, at the east end of the horizontal arm
+     - -0.015 ns
+   * - top-place-12
+     - ``PLACE_DENSITY`` 0.47
+     - the strip and the rows under the SRAM filled
+     - 30 um at (30, 30) um, under lane 0's corridor blockage
+     - +0.020 ns
+
+The earlier setting of 0.49 had been chosen because 0.55 left squares of 165 um at the arm ends; the trend from 0.55 to 0.47 follows the filler area, which shrinks from about 8% of the rows at 0.55 and 2% at 0.49 to nearly none at 0.47. The placer's timing-driven mode raises its target in proportion to the area that its repair adds (0.47 became 0.499), so the fillers stay few. A target below the utilization stops the placer with an error, so a larger top fails at placement rather than leaving squares.
+
+Clean runs of make signoff
+--------------------------
+
+Three clean clones ran ``make signoff`` with their build folders linked to empty folders under ``/var/cache``, each with the whole machine's 15 cores, the flow pinned to 8 threads.
+
+* make-signoff-2, commit d6d843e: stopped by hand after 22 minutes, in the lane's detailed routing, to take the new placement density.
+* make-signoff-3, commit 3b38fb6: its first step (the lane's flow beside the top's synthesis and placement) failed after 17 minutes. The top's placement report read ``build/lane/ftrk_lane_slow.lib``, the routed lane's view, which a clean build does not have until the lane's ECO is done; the target did not name it as an input, so every earlier run had found the file left from before. The run was stopped. Its placed top read setup +0.158 ns and hold -0.629 ns in ``func`` (placement estimates, slow corner, ideal clocks) with the early lane view, and its largest empty square was 30 um at (30, 30) um.
+* make-signoff-4, commit d99c94b: the run of record, below.
+
+make-signoff-4
+--------------
+
+``make signoff`` in a clean clone of commit d99c94b, its build folder linked to an empty folder, started at 07:58. Its steps, from ``build/signoff_steps.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ran
+     - Time
+     - Status
+   * - lane-flow: the lane to GDS with its ECO and views, beside the top's synthesis and placement
+     - 07:58 to 09:01
+     - 3,767 s
+     - 0
+   * - signoff-lane, 6 cores, beside the top's flow
+     - 09:01 to 09:44
+     - 2,559 s
+     - 0
+
+The lane's ECO round read setup +0.209 ns and hold +0.037 ns at the fast corner before its edits, changed 18 cells and routed again clean, as lane-eco-4 did. The rebuilt lane (lane-eco-5) is lane-eco-4 again: its netlist, DEF, database, LEF abstract and Liberty views have the same SHA-1 sums, and KLayout's layout comparison finds its GDS identical (the files differ only in their time stamps).
+
+``signoff run signoff/ftrk_lane.toml --record -j 6`` on lane-eco-5 (lane-signoff-10)::
+
+    PASS  design, size, structure, crossings, lvs, parasitics, electrical, slack, corners, antenna,
+          routing, grid, equiv, placement, clocks, constrained, exceptions, sdc, macros, bench,
+          power, coverage, rtl, gatesim, ir, drc (2,289 s), mutants, goals
+    N/A   lock  there is no ../shared/lock, so nothing
+    SIGNOFF PASS ftrk_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.166 hold_slack_ns=0.072764 die_area_um2=1.3508e+06 synth_cells=35803 power_mw=17.021
+
+The clone lies outside the project's checkout, where the locked limits are not beside it, so the lock check found nothing to compare. In the project's checkout at commit d99c94b, ``signoff run signoff/ftrk_lane.toml --only lock`` and the same for ``ftrk`` pass (2 of 2 items each). The mutant draw passes with the lane's own testbench; by the design's own bench alone it is 76.7%, which binds at a release.
