@@ -83,3 +83,28 @@ The lane's ECO round read setup +0.209 ns and hold +0.037 ns at the fast corner 
     figures: setup_slack_ns=0.166 hold_slack_ns=0.072764 die_area_um2=1.3508e+06 synth_cells=35803 power_mw=17.021
 
 The clone lies outside the project's checkout, where the locked limits are not beside it, so the lock check found nothing to compare. In the project's checkout at commit d99c94b, ``signoff run signoff/ftrk_lane.toml --only lock`` and the same for ``ftrk`` pass (2 of 2 items each). The mutant draw passes with the lane's own testbench; by the design's own bench alone it is 76.7%, which binds at a release.
+
+The top's flow (top-fix-3) started once the lane's views were written. Its placement had run beside the lane's flow (07:58 to 08:12, top-place-13): 61,897 logic cells without buffers and ties, 13,073 scan flops and 89 clock gates, setup +0.158 ns and hold -0.629 ns on the placement estimates with the early lane view, and a largest empty square of 30 um. Then:
+
+* Tree (09:01 to 09:06): ``pre_cts: 89 clock gates, 80 copies for registers in further regions``; one copy, of ``u_harris.g_stage_gate[12]`` in the south inner region, took the register nearest its centroid, which lay in the score line SRAM. Gate balancing put 17 buffers in front of the 169 gates, and after three rounds of the H-tree script (77 buffers) the nine regions met the lanes' mean of 3.987 ns within 0.06 ns on the estimates; the lane taps read 2.124 to 2.145 ns.
+* Global route (09:06 to 09:15): no overflow, Metal2 62.4% used; its setup repair ended at +0.005 ns and its hold repair added 62 buffers.
+* Detailed route (09:15 to 10:06): no violation.
+* ECO round (10:13 to 11:24, top-eco-9), four antenna rounds with a detailed route each::
+
+      eco: before       slow  setup   -0.452 ns  hold   -0.049 ns
+      eco: before       fast  setup    2.554 ns  hold   -0.089 ns
+      eco: 2 clock drivers over the bound
+      eco: sized, extracted slow  setup    0.198 ns  hold   -0.049 ns
+      eco: buffered, extracted slow  setup    0.097 ns  hold   -0.049 ns
+      eco: hold, extracted slow  setup    0.097 ns  hold    0.355 ns
+      eco: hold, extracted fast  setup    2.613 ns  hold    0.150 ns
+      eco: repaired, estimated slow  setup    0.155 ns  hold    0.145 ns
+      eco: repaired, estimated fast  setup    2.195 ns  hold    0.026 ns
+      eco: 3789 cells new, resized or moved, 7549 nets changed
+
+  Four of the nine regions lost one delay buffer of their taps, as the region script found them 0.05 to 0.19 ns behind the lanes' mean of 3.477 ns.
+* Last stage (top-fix-3, from 11:40): no buffer was near its capacitance limit; three ``cfg_clk`` pins of 0.149 to 0.237 ns of slew, 520 to 1,233 um from their drivers, got a buffer halfway, and every signal wire was routed again::
+
+      fix: 0 buffers sized up
+      fix: 3 clock buffers inserted
+      fix: 89925 signal wires removed, to be routed again
