@@ -831,3 +831,91 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_6`
+   * - top-place-9, top-place-10
+     - d6d843e
+     - ftrk
+     - placement of top-place-8's floorplan on 4 threads: the 50 um square again; without the timing-driven mode a larger hole at the south edge (global placement only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_7`
+   * - top-place-11
+     - d6d843e, PLACE_DENSITY 0.475
+     - ftrk
+     - placement: largest empty square 45 um
+     - -0.015
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_7`
+   * - top-place-12
+     - d6d843e, PLACE_DENSITY 0.47
+     - ftrk
+     - placement: largest empty square 30 um
+     - +0.020
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_7`
+   * - make-signoff-2
+     - d6d843e
+     - ftrk, ftrk_lane
+     - clean make signoff, stopped after 22 minutes for the new density
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_7`
+   * - make-signoff-3
+     - 3b38fb6
+     - ftrk, ftrk_lane
+     - clean make signoff: the top's placement report found no final lane view; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_7`
+   * - ci-11
+     - d99c94b
+     - ftrk, ftrk_lane
+     - CI in a clean clone with an empty home: passed in 21 minutes 49 seconds beside the lane's ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_7`
+   * - lane-eco-5
+     - d99c94b
+     - ftrk_lane
+     - lane from an empty build folder in make-signoff-4: the same layout as lane-eco-4
+     - +0.209
+     - 0
+     - +0.037
+     - 0
+     - 0
+     -
+     - :doc:`closure_7`
+   * - lane-signoff-10
+     - d99c94b
+     - ftrk_lane
+     - whole sign-off run on lane-eco-5 in make-signoff-4: SIGNOFF PASS
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0 (drc passed)
+     - 542,830
+     - :doc:`closure_7`
