@@ -70,6 +70,22 @@ make-signoff-4
      - 09:01 to 09:44
      - 2,559 s
      - 0
+   * - top-flow: the top's tree, routing, ECO round, last stage and GDS
+     - 09:01 to 12:30
+     - 12,565 s
+     - 0
+   * - check-parasitics: netlists and parasitics of both levels for the own checks
+     - 12:30 to 12:37
+     - 442 s
+     - 0
+   * - own-checks, beside the top's sign-off
+     - 12:37 to 12:58
+     - 1,215 s
+     - 2 (flat timing failed)
+   * - signoff-top, 12 cores
+     - from 12:37
+     - see below
+     - see below
 
 The lane's ECO round read setup +0.209 ns and hold +0.037 ns at the fast corner before its edits, changed 18 cells and routed again clean, as lane-eco-4 did. The rebuilt lane (lane-eco-5) is lane-eco-4 again: its netlist, DEF, database, LEF abstract and Liberty views have the same SHA-1 sums, and KLayout's layout comparison finds its GDS identical (the files differ only in their time stamps).
 
@@ -108,3 +124,45 @@ The top's flow (top-fix-3) started once the lane's views were written. Its place
       fix: 0 buffers sized up
       fix: 3 clock buffers inserted
       fix: 89925 signal wires removed, to be routed again
+
+Own checks on lane-eco-5 and top-fix-3
+--------------------------------------
+
+* scan-check-10 and xcheck-10 pass: every chain of the lane, the top and the flat block shifts (chains 16 to 18 of 3,083 flops, 19 of 3,082 and 20 of 742 at the top), and no control output is unknown after reset.
+* layout-check-10: the lane at 51.9% of its rows and 4.66% hold cells, the top's die 2,862.72 x 3,254.58 um (aspect 1.137) and 4.09% hold cells pass, and the largest empty square between the lanes is 30 um, ending at (45, 30) um, under lane 0's corridor blockage: pass. The channel rule holds on a routed top for the first time.
+* clock-report-10 passes at every corner in both modes: lane taps 1.545 to 1.567 ns (spread 0.022 ns), insertion 3.125 to 3.521 ns (mean 3.326 ns) and skew 0.395 ns at the slow corner, 0.232 ns typical and 0.171 ns fast; the nine regions' means of 3.271 to 3.395 ns lie within 0.081 ns of the lanes' 3.314 ns.
+* flat-timing-9 fails::
+
+      flat_timing: func slow_1p08V_125C setup WNS -0.079 ns, TNS -0.228 ns, 5 violating endpoints
+      flat_timing: func slow_1p08V_125C hold WNS 0.156 ns, TNS 0.000 ns, 0 violating endpoints
+      flat_timing: func fast_1p32V_m40C hold WNS 0.040 ns, TNS 0.000 ns, 0 violating endpoints
+
+  Every other mode and corner passes, and every crossing between lanes and top meets setup and hold (the least hold is +0.156 ns at the slow corner, from lane 1's ``scan_out[4]`` to lane 2's lockup latch).
+
+Sign-off of the clean top
+-------------------------
+
+``signoff run signoff/ftrk.toml --record -j 12`` on top-fix-3 (top-signoff-14), beside the own checks. The lines below are those printed by 13:05; the run was still in its DRC, LVS, IR drop and mutant checks when this record was written::
+
+    PASS  design, placement, size, antenna, structure, crossings, bench (12 runs), equiv, grid,
+          parasitics, electrical, corners, coverage, exceptions, clocks, constrained, sdc, gatesim,
+          power, routing
+    FAIL  slack        36 of 39 items passed, 493 s
+          fail setup/func/slow_1p08V_125C: -0.078665 ns (at least 0),
+               u_fetch.g_lane[0].u_control.level[1]$_DFF_PN0_/Q to
+               u_fetch.g_lane[0].u_control.feat_data[12]$_DFFE_PN0P_/D; 5 of 27198 endpoints miss
+          fail hold/func/fast_1p32V_m40C: -0.006714 ns (at least 0), u_lane1/scan_out[4] to
+               u_lane2_scan_lockup/D; 1 of 26897 endpoints miss
+          fail hold/shift/fast_1p32V_m40C: the same path, -0.006714 ns
+
+The setup misses all start at ``u_fetch.g_lane[0].u_control.level[1]``, whose clock arrives at 3.578 ns, and end at ``feat_data`` bits clocked at 3.103 to 3.105 ns. On that 0.47 ns of skew, one ``sg13g2_nand3_1`` (``_131937_``) drives 102 fF with 1.39 ns of slew. The ECO round closed this on its estimates (setup +0.155 ns after its last repair), and both that round and the last stage then routed every signal wire again, which the last stage does not follow with a setup check on extracted wires. top-fix-2 kept +0.146 ns through the same steps, so the margin that the flow leaves is smaller than the change that a full reroute makes. The hold miss is the lane-1 scan output into lane 2's lockup latch timed against the lane's fast view, 7 ps short; flat, the same path has +0.040 ns.
+
+Next, each is a change to the last stage, judged on the routed top-fix-3 before a rebuild: extract after its routing and repair setup and hold there, size the weak driver, and hold the lockup latches' data to the hold margin that the views need.
+
+Not run
+-------
+
+* The whole of top-signoff-14 had not ended when this record was written, so ``make signoff`` (make-signoff-4) had not ended either; it fails by its flat-timing step and the top's slack check in any case.
+* ``make handoff`` was not run on top-fix-3, which misses timing. Release 1.0 stays on top-fix-2 and its hand-off views (handoff-5).
+* No ECO was tried on top-fix-3: a stage that routes the top again and a new sign-off take longer than was left.
+* The mutant draws ran only inside the whole sign-off runs; the bench is that of commit a555ba7.
