@@ -919,3 +919,69 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 (drc passed)
      - 542,830
      - :doc:`closure_7`
+   * - top-place-13
+     - d99c94b
+     - ftrk
+     - placement in make-signoff-4: largest empty square 30 um
+     - +0.158
+     - 0
+     - -0.629
+     -
+     -
+     - 1,080,495 (synthesis)
+     - :doc:`closure_7`
+   * - top-eco-9
+     - d99c94b
+     - ftrk
+     - tree, routing and one ECO round in make-signoff-4
+     - +0.155 (estimated)
+     -
+     - +0.026 (fast, estimated)
+     - 0
+     - 0 (detailed route)
+     -
+     - :doc:`closure_7`
+   * - top-fix-3
+     - d99c94b
+     - ftrk
+     - last stage and GDS in make-signoff-4: three clock buffers, every signal wire routed again
+     -
+     -
+     -
+     -
+     - 0 (detailed route)
+     - 1,669,239
+     - :doc:`closure_7`
+   * - flat-timing-9, clock-report-10, layout-check-10, scan-check-10, xcheck-10
+     - d99c94b
+     - ftrk, ftrk_lane
+     - own checks in make-signoff-4: channel 30 um passes; flat setup -0.079 ns fails
+     - -0.079
+     - -0.228
+     - +0.040
+     -
+     -
+     -
+     - :doc:`closure_7`
+   * - top-signoff-14
+     - d99c94b
+     - ftrk
+     - whole sign-off run on top-fix-3 in make-signoff-4: slack fails (setup -0.079 ns, hold -0.007 ns); DRC not ended when recorded
+     - -0.079
+     - -0.228
+     - -0.007
+     -
+     - not ended
+     -
+     - :doc:`closure_7`
+   * - make-signoff-4
+     - d99c94b
+     - ftrk, ftrk_lane
+     - clean make signoff: lane SIGNOFF PASS; top flow 12,565 s; flat timing and the top's slack fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_7`

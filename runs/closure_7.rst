@@ -137,7 +137,7 @@ Own checks on lane-eco-5 and top-fix-3
       flat_timing: func slow_1p08V_125C hold WNS 0.156 ns, TNS 0.000 ns, 0 violating endpoints
       flat_timing: func fast_1p32V_m40C hold WNS 0.040 ns, TNS 0.000 ns, 0 violating endpoints
 
-  Every other mode and corner passes, and every crossing between lanes and top meets setup and hold (the least hold is +0.156 ns at the slow corner, from lane 1's ``scan_out[4]`` to lane 2's lockup latch).
+  Every other mode and corner passes, and every crossing between lanes and top meets setup and hold (the least hold is +0.040 ns at the fast corner, from lane 1's ``scan_out[4]`` to lane 2's lockup latch).
 
 Sign-off of the clean top
 -------------------------
