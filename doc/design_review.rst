@@ -95,8 +95,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - C1
      - After the cross was sized for 61,659 cells, the placed top has empty squares up to 165 um between lanes (above the pixel line SRAM under ``u_lane1``, below it above ``u_lane0``, east of the table, beside the score and north-arm SRAMs), against the 40 um rule. The floorplan check only asks for one cell in every 100 um of each arm's length, so it passes.
      - high
-     - The check now measures the largest empty square on a 5 um grid and fails at 165 um on the top-place-3 database. The top's placement density was lowered from 0.55 to 0.49 to spread the logic evenly, which left 50 um. Open until that square is filled.
-     - ``make floorplan-check`` (top-place-4: 50 um)
+     - The check measures the largest empty square on a 5 um grid and fails at 165 um on the top-place-3 database. The placer fills the gap between its target density and the utilization with filler cells, which gather at the die's edge and behind SRAMs, so the target is now 0.47 against 46.9% utilization: 50 um at 0.49, 45 um at 0.475 and 30 um at 0.47 after placement. Closed on the clean rebuild top-fix-3; the release layout top-fix-2, placed at 0.49, keeps its 50 um square.
+     - ``make layout-check`` (layout-check-10 on top-fix-3: 30 um; layout-check-9 on top-fix-2: 50 um)
    * - C2
      - The lane's timing view carried a 9.8 ns clock-tree path taken from the unbuffered clock net. A top with ideal clocks subtracted it from every lane output, so the result chain and ``feat_ready`` arrived at -8.2 ns and the top's placement never timed the crossings between lanes.
      - high

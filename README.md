@@ -2,7 +2,7 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**: the top stands open on two items that the sign-off command lists as pending, and one own check fails. The lane passes its whole sign-off run (SIGNOFF PASS, lane-signoff-9). The top was rebuilt from synthesis on commit d58e9ae with each clock gate split into one gate per clock region, its routed layout took one ECO round (top-eco-8), and a scripted last stage sized up one buffer and put five buffers on long `cfg_clk` leaf wires (top-fix-2, commit 899580e). On top-fix-2 the whole sign-off run (top-signoff-13) passes DRC, LVS, IR drop, equivalence, gate simulation, setup and hold at every corner and mode, the clock checks and the electrical limits; it stays open on mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800), each after three recorded attempts. The flat timing, tap arrival, scan shift and four-state checks pass; the layout check fails on one 50 um empty square against 40 um. Release 1.0 is declared on this layout with those items open (see Release).
+The design is **not signed off**: the top stands open on two items that the sign-off command lists as pending, and one own check fails. The lane passes its whole sign-off run (SIGNOFF PASS, lane-signoff-9). The top was rebuilt from synthesis on commit d58e9ae with each clock gate split into one gate per clock region, its routed layout took one ECO round (top-eco-8), and a scripted last stage sized up one buffer and put five buffers on long `cfg_clk` leaf wires (top-fix-2, commit 899580e). On top-fix-2 the whole sign-off run (top-signoff-13) passes DRC, LVS, IR drop, equivalence, gate simulation, setup and hold at every corner and mode, the clock checks and the electrical limits; it stays open on mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800), each after three recorded attempts. The flat timing, tap arrival, scan shift and four-state checks pass; the layout check fails on one 50 um empty square against 40 um. Release 1.0 is declared on this layout with those items open (see Release). One `make signoff` from an empty build folder (make-signoff-4, commit d99c94b, Closure-7 run record) rebuilt the lane exactly and signed it off again (lane-signoff-10: SIGNOFF PASS), and rebuilt the top with a lower placement density (top-fix-3), which removes the empty square, but misses setup by 0.079 ns on 5 endpoints and hold by 0.007 ns on one (top-signoff-14), so the release stays on top-fix-2.
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -12,7 +12,7 @@ The top's figures are those of its final layout, top-fix-2, built from commit 89
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | **PASS**, 29 checks; mutants 26 of 30 with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-9 |
+| Lane sign-off | SIGNOFF PASS | **PASS**, 29 checks; mutants 26 of 30 with the lane testbench, 23 of 30 by the design's own bench, which binds at a release; the same layout rebuilt from an empty build folder passes again (28 checks, lock not applicable outside the checkout) | lane-signoff-9, lane-signoff-10 |
 | Lane setup and hold, routed, every corner and mode | met | setup +0.166 ns, hold +0.073 ns | lane-signoff-9 |
 | Lane die area (goal) | 1,324,000 to 1,378,000 um2 | 1,350,775 um2 (1,164.00 x 1,160.46 um) | lane-signoff-9 |
 | Top sign-off | SIGNOFF PASS | **OPEN**: 28 checks pass; mutants and the feature-cycle goal open, as listed in `signoff/pending` | top-signoff-13 |
@@ -27,7 +27,7 @@ The top's figures are those of its final layout, top-fix-2, built from commit 89
 | Iteration with its waits for rows | 160 cycles | **286** | sim-8 |
 | Lane utilization on the final layout | 52% (51% to 53%) | 51.9% | layout-check-9 |
 | Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137; die-area goal passes | layout-check-9, top-signoff-13 |
-| Plain channels between lanes | at most 40 um | **50 um** at the south end of the south arm | layout-check-9 |
+| Plain channels between lanes | at most 40 um | **50 um** at the south end of the south arm; 30 um on the clean rebuild top-fix-3 | layout-check-9, layout-check-10 |
 | Hold cells | at most 10% of cell area | lane 4.66%, top 4.02% | layout-check-9 |
 | Lane tap spread | 0.15 ns | 0.013 ns at the slow corner | clock-report-9 |
 | Insertion to any flop or SRAM, flat | 5.1 ns | 3.485 ns at most, mean 3.292 ns (slow corner) | clock-report-9 |
@@ -47,7 +47,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit efb7cfc, with an empty home, it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
+It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit d99c94b, with an empty home, it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
 
 Other targets:
 
@@ -59,7 +59,7 @@ Other targets:
 | `make pictures`, `make pictures-final` | layout pictures of both levels, placed and routed |
 | `make floorplan-check` | both placed levels against the floorplan and scan targets |
 | `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of electrical fixes (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read; the top's clock has nine regional taps on its H-tree |
-| `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off beside the top's flow and the own checks beside the top's sign-off; each step's time goes to `build/signoff_steps.log`, and it fails if any step fails |
+| `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off beside the top's flow and the own checks beside the top's sign-off; each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. From an empty build folder the lane's flow took 63 minutes, the top's flow 3 hours 29 minutes after it and the top's sign-off about 1 hour 40 minutes more (make-signoff-4) |
 | `make scan-check`, `make scan-check-broken` | scan shift simulation of the lane, the top and the flat block; the broken copies must be rejected |
 | `make xcheck`, `make xcheck-broken` | four-state reset simulation in Icarus; the run without reset must fail |
 | `make flat-timing`, `make clock-report`, `make layout-check` | flat timing across the hierarchy, the tap arrival report, and utilization, aspect, channel and hold-buffer checks of the final layouts |
@@ -77,14 +77,15 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 
 - Feature cycles: the longest feature takes 2,970 cycles against 2,800 (sim-8, top-signoff-13), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the signed layout). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
 - Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top, mutants-8-top, top-signoff-13). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-9), so `signoff run --release` fails at both levels.
-- Channel (layout-check-9): a 50 um empty square at the south end of the south arm, at the south-east corner of the score line SRAM's halo, against 40 um. It stood in layout-check-7 and layout-check-8 too, and its cause was not found.
+- Channel: the release layout top-fix-2 has a 50 um empty square at the south end of the south arm, against 40 um (layout-check-9). Its cause is the placer's filler cells, which take up the gap between the target density (0.49) and the utilization (46.9%) and gather at the die's edge behind the score line SRAM. The flow now places at 0.47, and the clean rebuild top-fix-3 has no square over 30 um (layout-check-10), but that layout misses timing (next item).
+- Clean rebuild (make-signoff-4, top-signoff-14, flat-timing-9): top-fix-3 misses setup by 0.079 ns on 5 endpoints at the slow corner, from `u_fetch.g_lane[0].u_control.level[1]` to `feat_data` bits, with 0.47 ns of clock skew against the path and one `sg13g2_nand3_1` at 1.39 ns of slew, and hold by 0.007 ns from lane 1's `scan_out[4]` to lane 2's lockup latch against the lane's fast view (+0.040 ns flat). The ECO round met setup on its estimates (+0.155 ns), and the last stage routes every signal wire again without a setup check on extracted wires. Both stand in `signoff/pending`. The DRC, LVS, IR drop and mutant checks of top-signoff-14 had not ended when the records were written.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On this layout flat hold from top registers into the lanes is +0.726 ns at the least (flat-timing-8).
 - The round start takes up to 997 cycles, which the round's budget does not bound (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The ECO's fast corner (`flow/common/eco.tcl`) rescales the slow corner's capacitance by 0.88/1.12, and whether `adjust_rc` scales the extracted values or the last ones decides whether that corner carries 0.88 or 0.786 of the typical capacitance (handoff-1 read the second). The fix changes an input of the lane's ECO and waits for a lane rebuild.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round; the split in `flow/common/eco.tcl` was not changed, since that file is an input of the lane's ECO.
 - The top's reset distribution is the fanout tree that placement repair builds, with `sg13g2_buf_1` stages of up to 0.8 ns of slew (top-signoff-9). It meets recovery and removal, and a distribution sized for distance was not built.
-- `make signoff` runs its steps side by side and logs their times, but it has not run as one command from an empty build folder. The layouts of this record were built by its steps in turn on the surviving build folder (the lane was not rebuilt).
+- `make signoff` ran once as one command from an empty build folder (make-signoff-4), after a first try had stopped on a placement report that read the routed lane's view. Its lane is lane-eco-4 again, signed off, and its own checks but flat timing pass; the top misses timing as above, so the clean run does not give SIGNOFF PASS. The release layouts were built by its steps in turn on the surviving build folder.
 
 ## Release
 
@@ -94,4 +95,4 @@ Release 1.0 is declared on the best routed layouts, with the items above open: i
 - Sign-off: top-signoff-13 on top-fix-2 gives SIGNOFF OPEN at `ftrk`, with mutants and the feature-cycle goal as the only open checks; lane-signoff-9 gives SIGNOFF PASS at `ftrk_lane`. `signoff run --release` was not run: with the top's two open items and the lane's mutant draw by the design's own bench (23 of 30), it fails at both levels.
 - Own checks on these layouts: flat-timing-8, clock-report-9, scan-check-9 and xcheck-9 pass; layout-check-9 fails on the 50 um square.
 - Hand-off views: `make handoff` builds, into `build/handoff/ftrk` and `build/handoff/ftrk_lane`, the GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins and an SDC for each mode, and reads each back in a fresh session; `make handoff HANDOFF_ONLY=1` takes the final layouts as they stand. handoff-5 built and read back every view of these layouts, and the integration notes quote its clock arrivals.
-- Not done: one `make signoff` from an empty build folder. The layouts were built and judged by its steps in turn on the surviving build folder.
+- Not done: a `make signoff` from an empty build folder that gives these layouts. The one clean run (make-signoff-4, commit d99c94b) rebuilt the same lane and a top placed at a lower density, which misses timing, and `make handoff` was not run on that top.
