@@ -966,12 +966,12 @@ Each row is one run of the flow or of the sign-off command that decided somethin
    * - top-signoff-14
      - d99c94b
      - ftrk
-     - whole sign-off run on top-fix-3 in make-signoff-4: slack fails (setup -0.079 ns, hold -0.007 ns); DRC not ended when recorded
+     - whole sign-off run on top-fix-3 in make-signoff-4: slack fails (setup -0.079 ns, hold -0.007 ns); stopped before DRC, LVS, IR drop and mutants
      - -0.079
      - -0.228
      - -0.007
      -
-     - not ended
+     - not run
      -
      - :doc:`closure_7`
    * - make-signoff-4

@@ -83,9 +83,9 @@ make-signoff-4
      - 1,215 s
      - 2 (flat timing failed)
    * - signoff-top, 12 cores
-     - from 12:37
-     - see below
-     - see below
+     - 12:37 to 13:06, stopped
+     - 
+     - slack failed
 
 The lane's ECO round read setup +0.209 ns and hold +0.037 ns at the fast corner before its edits, changed 18 cells and routed again clean, as lane-eco-4 did. The rebuilt lane (lane-eco-5) is lane-eco-4 again: its netlist, DEF, database, LEF abstract and Liberty views have the same SHA-1 sums, and KLayout's layout comparison finds its GDS identical (the files differ only in their time stamps).
 
@@ -142,7 +142,7 @@ Own checks on lane-eco-5 and top-fix-3
 Sign-off of the clean top
 -------------------------
 
-``signoff run signoff/ftrk.toml --record -j 12`` on top-fix-3 (top-signoff-14), beside the own checks. The lines below are those printed by 13:05; the run was still in its DRC, LVS, IR drop and mutant checks when this record was written::
+``signoff run signoff/ftrk.toml --record -j 12`` on top-fix-3 (top-signoff-14), beside the own checks. The lines below are those printed by 13:05. The run was stopped at 13:06, with its IR drop and mutant checks running and its DRC, LVS and the checks after them not started, to leave the machine to CI at the end of the session::
 
     PASS  design, placement, size, antenna, structure, crossings, bench (12 runs), equiv, grid,
           parasitics, electrical, corners, coverage, exceptions, clocks, constrained, sdc, gatesim,
@@ -162,7 +162,7 @@ Next, each is a change to the last stage, judged on the routed top-fix-3 before 
 Not run
 -------
 
-* The whole of top-signoff-14 had not ended when this record was written, so ``make signoff`` (make-signoff-4) had not ended either; it fails by its flat-timing step and the top's slack check in any case.
+* top-signoff-14 was stopped before its DRC, LVS, IR drop and mutant checks ended, and with it make-signoff-4, which had failed by its flat-timing step and the top's slack check already. The steps table has no end for them in ``build/signoff_steps.log``.
 * ``make handoff`` was not run on top-fix-3, which misses timing. Release 1.0 stays on top-fix-2 and its hand-off views (handoff-5).
 * No ECO was tried on top-fix-3: a stage that routes the top again and a new sign-off take longer than was left.
 * The mutant draws ran only inside the whole sign-off runs; the bench is that of commit a555ba7.

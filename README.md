@@ -59,7 +59,7 @@ Other targets:
 | `make pictures`, `make pictures-final` | layout pictures of both levels, placed and routed |
 | `make floorplan-check` | both placed levels against the floorplan and scan targets |
 | `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of electrical fixes (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read; the top's clock has nine regional taps on its H-tree |
-| `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off beside the top's flow and the own checks beside the top's sign-off; each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. From an empty build folder the lane's flow took 63 minutes, the top's flow 3 hours 29 minutes after it and the top's sign-off about 1 hour 40 minutes more (make-signoff-4) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off beside the top's flow and the own checks beside the top's sign-off; each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. From an empty build folder the lane's flow took 63 minutes and the top's flow 3 hours 29 minutes after it (make-signoff-4); the top's sign-off took 1 hour 40 minutes on the earlier layout (top-signoff-13), so a whole clean run takes about 6 hours 20 minutes |
 | `make scan-check`, `make scan-check-broken` | scan shift simulation of the lane, the top and the flat block; the broken copies must be rejected |
 | `make xcheck`, `make xcheck-broken` | four-state reset simulation in Icarus; the run without reset must fail |
 | `make flat-timing`, `make clock-report`, `make layout-check` | flat timing across the hierarchy, the tap arrival report, and utilization, aspect, channel and hold-buffer checks of the final layouts |
@@ -78,7 +78,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - Feature cycles: the longest feature takes 2,970 cycles against 2,800 (sim-8, top-signoff-13), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the signed layout). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
 - Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top, mutants-8-top, top-signoff-13). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-9), so `signoff run --release` fails at both levels.
 - Channel: the release layout top-fix-2 has a 50 um empty square at the south end of the south arm, against 40 um (layout-check-9). Its cause is the placer's filler cells, which take up the gap between the target density (0.49) and the utilization (46.9%) and gather at the die's edge behind the score line SRAM. The flow now places at 0.47, and the clean rebuild top-fix-3 has no square over 30 um (layout-check-10), but that layout misses timing (next item).
-- Clean rebuild (make-signoff-4, top-signoff-14, flat-timing-9): top-fix-3 misses setup by 0.079 ns on 5 endpoints at the slow corner, from `u_fetch.g_lane[0].u_control.level[1]` to `feat_data` bits, with 0.47 ns of clock skew against the path and one `sg13g2_nand3_1` at 1.39 ns of slew, and hold by 0.007 ns from lane 1's `scan_out[4]` to lane 2's lockup latch against the lane's fast view (+0.040 ns flat). The ECO round met setup on its estimates (+0.155 ns), and the last stage routes every signal wire again without a setup check on extracted wires. Both stand in `signoff/pending`. The DRC, LVS, IR drop and mutant checks of top-signoff-14 had not ended when the records were written.
+- Clean rebuild (make-signoff-4, top-signoff-14, flat-timing-9): top-fix-3 misses setup by 0.079 ns on 5 endpoints at the slow corner, from `u_fetch.g_lane[0].u_control.level[1]` to `feat_data` bits, with 0.47 ns of clock skew against the path and one `sg13g2_nand3_1` at 1.39 ns of slew, and hold by 0.007 ns from lane 1's `scan_out[4]` to lane 2's lockup latch against the lane's fast view (+0.040 ns flat). The ECO round met setup on its estimates (+0.155 ns), and the last stage routes every signal wire again without a setup check on extracted wires. Both stand in `signoff/pending`. top-signoff-14 was stopped before its DRC, LVS, IR drop and mutant checks ended.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On this layout flat hold from top registers into the lanes is +0.726 ns at the least (flat-timing-8).
 - The round start takes up to 997 cycles, which the round's budget does not bound (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
