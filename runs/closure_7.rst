@@ -87,14 +87,14 @@ make-signoff-4
      - 
      - slack failed
 
-The lane's ECO round read setup +0.209 ns and hold +0.037 ns at the fast corner before its edits, changed 18 cells and routed again clean, as lane-eco-4 did. The rebuilt lane (lane-eco-5) is lane-eco-4 again: its netlist, DEF, database, LEF abstract and Liberty views have the same SHA-1 sums, and KLayout's layout comparison finds its GDS identical (the files differ only in their time stamps).
+The lane's ECO round read setup +0.209 ns at the slow corner and hold +0.037 ns at the fast corner before its edits, changed 18 cells and routed again clean, as lane-eco-4 did. The rebuilt lane (lane-eco-5) is lane-eco-4 again: its netlist, DEF, database, LEF abstract and Liberty views have the same SHA-1 sums, and KLayout's layout comparison finds its GDS identical (the files differ only in their time stamps).
 
 ``signoff run signoff/ftrk_lane.toml --record -j 6`` on lane-eco-5 (lane-signoff-10)::
 
     PASS  design, size, structure, crossings, lvs, parasitics, electrical, slack, corners, antenna,
           routing, grid, equiv, placement, clocks, constrained, exceptions, sdc, macros, bench,
           power, coverage, rtl, gatesim, ir, drc (2,289 s), mutants, goals
-    N/A   lock  there is no ../shared/lock, so nothing
+    N/A   lock  (no locked limits beside the clone, so nothing to compare)
     SIGNOFF PASS ftrk_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     figures: setup_slack_ns=0.166 hold_slack_ns=0.072764 die_area_um2=1.3508e+06 synth_cells=35803 power_mw=17.021
 
