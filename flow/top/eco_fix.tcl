@@ -1,19 +1,27 @@
-# Last electrical fixes on the routed top after its ECO round (flow variant fix). Reads
-# 5_fix_in.odb, a copy of the eco variant's 6_final.odb, and writes 6_1_fill.odb of the fix
-# variant, whose final report and GDS the flow's own steps make.
+# Last electrical and timing fixes on the routed top after its ECO round (flow variant fix).
+# Reads 5_fix_in.odb, a copy of the eco variant's 6_final.odb, and writes 6_1_fill.odb of the
+# fix variant, whose final report and GDS the flow's own steps make.
 #
-# The ECO round repairs on extracted wires before it routes every signal net again, so a few
-# pins can end over a limit on the new wires. On top-eco-8 sign-off found two (top-signoff-12):
-# a repair buffer (sg13g2_buf_1) driving 317.5 fF against 300 fF, placed on the placement's
-# estimates, and a flop's clock pin at 207 ps of slew against 150 ps at the typical corner,
-# 1,290 um from the copy of its driver that the round's clock split made. This stage
+# The ECO round repairs on extracted wires and then on the placement's estimates before it
+# routes every signal net again, so a few pins can end over a limit, and a few paths under their
+# required time, on the new wires. On top-eco-8 sign-off found a repair buffer (sg13g2_buf_1)
+# driving 317.5 fF against 300 fF and a flop's clock pin at 207 ps of slew against 150 ps at the
+# typical corner (top-signoff-12). On top-eco-9, this stage's input read -0.040 ns of setup on
+# its own extraction, through an sg13g2_nand3_1 that drives 100 fF of routed wire, and sign-off
+# read -0.079 ns on the same path and -0.007 ns of hold into a lockup latch after this stage's
+# route (top-signoff-14). This stage
 #
-# 1. extracts the routed wires as the ECO round does, at the slow corner,
-# 2. sizes up each buffer that drives more than FIX_CAP_SHARE of its capacitance limit,
-# 3. puts a buffer halfway along the wire to each clock pin whose slew is over
+# 1. extracts the routed wires as the ECO round does, at the slow and the fast corner,
+# 2. repairs setup by sizing with FIX_SETUP_MARGIN, buffers each driver on a path still under
+#    that margin whose slew is over FIX_SETUP_BUFFER_SLEW, and repairs hold with
+#    FIX_HOLD_MARGIN, all on the extracted wires,
+# 3. sizes up each buffer that drives more than FIX_CAP_SHARE of its capacitance limit,
+# 4. puts a buffer halfway along the wire to each clock pin whose slew is over
 #    ECO_CLOCK_SLEW and whose driver is more than FIX_CLOCK_REACH um away,
-# 4. legalizes the new and resized cells alone, gives the nets on them new guides, and routes
-#    every signal net again.
+# 5. legalizes the new and resized cells alone, gives the nets on them new guides, and routes
+#    every signal net again,
+# 6. extracts the new wires and reports setup and hold at both corners, with the worst path of
+#    each, so that the run's log shows what its route left before sign-off reads it.
 
 utl::set_metrics_stage "fix__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,23 +31,42 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# 1. The routed wires with the kit's OpenRCX rules and cut resistances, and the capacitance
-# scaled by 1.12 as sign-off does at the slow corner (the same steps as flow/common/eco.tcl,
-# which keeps its own copy, since an edit there would rebuild the lane's ECO)
-set tech [ord::get_db_tech]
-set lef_cuts [dict create]
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
-  [$tech findLayer $layer] setResistance $ohms
+# 1. The routed wires with the kit's OpenRCX rules and cut resistances (the platform's LEF gives
+# a tenth of them), and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+# one, as sign-off does. These are the steps of flow/common/eco.tcl, in a copy of their own,
+# since an edit there would rebuild the lane's ECO. The stage runs them twice: on its input and
+# on its own route.
+proc fix_extract {stem} {
+  set tech [ord::get_db_tech]
+  set lef_cuts [dict create]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  dict for {layer ohms} $lef_cuts {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set scale 1.0
+  foreach corner $::env(CORNERS) {
+    set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
+    adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
+    set scale $factor
+    write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-dict for {layer ohms} $lef_cuts {
-  [$tech findLayer $layer] setResistance $ohms
+
+proc fix_report {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "fix: %-18s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
 }
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/5_fix_in_slow.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_fix_in_slow.spef
+
+fix_extract 5_fix_in
+fix_report "input, extracted"
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -57,9 +84,60 @@ proc mark_nets {inst} {
   }
 }
 
-# 2. Buffers near their capacitance limit: the next size up, which has twice the limit. The
-# limits are the slow Liberty's, read from the platform's view.
+# 2. Setup and hold on the extracted wires. Sizing first, then a buffer behind each driver on a
+# path still under the margin whose slew is over FIX_SETUP_BUFFER_SLEW, since no size of a
+# one-drive gate takes a long routed wire (the nand3_1 above reads 1.36 ns of slew); a cell of
+# the buffer family goes up one size instead. Nets that these make carry no extracted
+# parasitics until they are routed, so the slack printed after them reads only their pin loads.
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set setup_margin $::env(FIX_SETUP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -sequence "sizeup,swap"
+fix_report "sized, extracted"
+set slew_bound $::env(FIX_SETUP_BUFFER_SLEW)
+set heavy [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+  -slack_max $setup_margin -sort_by_slack] {
+  # The path's pins run from the endpoint back to the startpoint and then into the launching
+  # clock's tree, which is left alone
+  set start [get_full_name [get_property $path_end startpoint]]
+  foreach pin [[$path_end path] pins] {
+    set pin_name [get_full_name $pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $slew_bound} {
+        dict set heavy $pin_name [list $pin $slew]
+      }
+    }
+    if {$pin_name eq $start} {
+      break
+    }
+  }
+}
+puts "fix: [dict size $heavy] drivers over $slew_bound ns of slew on setup paths under $setup_margin ns"
+dict for {name entry} $heavy {
+  lassign $entry pin slew
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$inst getMaster] getName]
+  set index [lsearch $buffer_sizes $master]
+  if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+    set bigger [lindex $buffer_sizes [expr {$index + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    puts [format "fix: setup driver %s (%s, slew %.3f ns) resized to %s" $name $master $slew $bigger]
+  } else {
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::env(FIX_SETUP_BUFFER_CELL) -net [get_nets -of_objects $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name fix_setup_buf -net_name fix_setup_net]
+    puts [format "fix: setup driver %s (%s, slew %.3f ns) gets %s %s" $name $master $slew \
+      $::env(FIX_SETUP_BUFFER_CELL) [get_full_name $buffer]]
+  }
+}
+fix_report "buffered, extracted"
+repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
+fix_report "hold, extracted"
+
+# 3. Buffers near their capacitance limit: the next size up, which has twice the limit. The
+# limits are the slow Liberty's, read from the platform's view.
 set channel [open [lindex $::env(LIB_FILES) 0]]
 set liberty [read $channel]
 close $channel
@@ -97,7 +175,7 @@ foreach inst [$block getInsts] {
 }
 puts "fix: $sized buffers sized up"
 
-# 3. Clock pins over the slew bound far from their driver: a buffer halfway along the wire,
+# 4. Clock pins over the slew bound far from their driver: a buffer halfway along the wire,
 # which then drives that pin alone
 set slew_bound $::env(ECO_CLOCK_SLEW)
 set reach [expr {round($::env(FIX_CLOCK_REACH) * $dbu)}]
@@ -139,7 +217,7 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */GAT
 }
 puts "fix: $inserted clock buffers inserted"
 
-# 4. Legalize the new and resized cells with every other cell held in place; the incremental
+# 5. Legalize the new and resized cells with every other cell held in place; the incremental
 # global router gives the nets on them new guides
 set touched {}
 foreach inst [$block getInsts] {
@@ -198,4 +276,13 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_fix_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# 6. The new wires, extracted as in step 1, and the slack that they leave at both corners. This
+# is a report for the run's record: sign-off extracts and judges the layout on its own.
+fix_extract 6_fix_route
+fix_report "routed, extracted"
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -scenes $corner -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -scenes $corner -fields {slew cap fanout} -digits 3
+}
 puts "fix: done"

@@ -1,10 +1,21 @@
 # Settings of the last fixes on the routed top after its ECO round (flow/top/eco_fix.tcl, flow
-# variant fix). The round left one repair buffer at 317.5 fF against its 300 fF limit and one flop's clock pin
-# at 207 ps of slew against 150 ps at the typical corner (top-signoff-12). A buffer over 90%
-# of its limit on the extracted wires takes the next size, which doubles the limit. A clock
+# variant fix).
+#
+# Setup is repaired on this stage's extraction of the round's wires with 0.1 ns of margin: the
+# round's input to this stage read -0.040 ns on its extraction, and sign-off read -0.079 ns on
+# the same path after this stage routed every signal net again (top-eco-9, top-signoff-14), so
+# a full route moved that path by 0.039 ns. Drivers on paths still under the margin whose slew
+# is over 0.35 ns get an sg13g2_buf_4, as in the ECO round. Hold is repaired with 0.05 ns of
+# margin at the fast corner: lane 1's scan output into lane 2's lockup latch missed by 0.007 ns
+# in sign-off after the same route.
+#
+# The round left one repair buffer at 317.5 fF against its 300 fF limit and one flop's clock
+# pin at 207 ps of slew against 150 ps at the typical corner (top-signoff-12). A buffer over
+# 90% of its limit on the extracted wires takes the next size, which doubles the limit. A clock
 # pin over the round's slew bound more than 400 um from its driver gets an sg13g2_buf_8
 # halfway, which halves the wire behind each driver; the pin at 207 ps lay 1,290 um away.
-TOP_FIX_ENV = ECO_CLOCK_SLEW=0.14 FIX_CAP_SHARE=0.9 FIX_CLOCK_REACH=400 FIX_CLOCK_BUFFER=sg13g2_buf_8
+TOP_FIX_ENV = ECO_CLOCK_SLEW=0.14 FIX_CAP_SHARE=0.9 FIX_CLOCK_REACH=400 FIX_CLOCK_BUFFER=sg13g2_buf_8 \
+  FIX_SETUP_MARGIN=0.1 FIX_SETUP_BUFFER_SLEW=0.35 FIX_SETUP_BUFFER_CELL=sg13g2_buf_4 FIX_HOLD_MARGIN=0.05
 
 # The fix runs on 8 threads, as the round, since its detailed route depends on the count
 TOP_FIX_THREADS = 8
