@@ -13,8 +13,9 @@
 #
 # 1. extracts the routed wires as the ECO round does, at the slow and the fast corner,
 # 2. repairs setup by sizing with FIX_SETUP_MARGIN, buffers each driver on a path still under
-#    that margin whose slew is over FIX_SETUP_BUFFER_SLEW, and repairs hold with
-#    FIX_HOLD_MARGIN, all on the extracted wires,
+#    that margin whose slew is over FIX_SETUP_BUFFER_SLEW, repairs hold with FIX_HOLD_MARGIN,
+#    and puts a delay cell in front of each endpoint that the hold repair left under that
+#    margin, all on the extracted wires,
 # 3. sizes up each buffer that drives more than FIX_CAP_SHARE of its capacitance limit,
 # 4. puts a buffer halfway along the wire to each clock pin whose slew is over
 #    ECO_CLOCK_SLEW and whose driver is more than FIX_CLOCK_REACH um away,
@@ -133,8 +134,35 @@ dict for {name entry} $heavy {
   }
 }
 fix_report "buffered, extracted"
-repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
+set hold_margin $::env(FIX_HOLD_MARGIN)
+repair_timing -hold -hold_margin $hold_margin
 fix_report "hold, extracted"
+
+# repair_timing can leave endpoints under the hold margin (RSZ-0064): on this stage's first run
+# it took lane 2's lockup latch from 0.000 to 0.006 ns alone and stopped. Each such endpoint
+# whose setup slack is over FIX_HOLD_SETUP_GUARD gets a FIX_HOLD_CELL in front of it, which
+# then drives that pin alone; an output port or a pin short of the guard is printed and left.
+set hold_added 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $hold_margin -sort_by_slack] {
+  set pin [get_property $path_end endpoint]
+  set name [get_full_name $pin]
+  set hold [get_property $path_end slack]
+  set setup [get_property $pin slack_max]
+  if {[get_property $pin is_port] || $setup eq "" || $setup <= $::env(FIX_HOLD_SETUP_GUARD)} {
+    puts [format "fix: hold endpoint %s at %.3f ns, setup slack %s ns, left as it is" $name $hold $setup]
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set cell [insert_buffer -buffer_cell $::env(FIX_HOLD_CELL) -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name fix_hold_buf -net_name fix_hold_net]
+  puts [format "fix: hold endpoint %s at %.3f ns (setup %.3f ns) gets %s %s" $name $hold $setup \
+    $::env(FIX_HOLD_CELL) [get_full_name $cell]]
+  incr hold_added
+}
+puts "fix: $hold_added delay cells in front of hold endpoints"
+fix_report "delayed, extracted"
 
 # 3. Buffers near their capacitance limit: the next size up, which has twice the limit. The
 # limits are the slow Liberty's, read from the platform's view.
