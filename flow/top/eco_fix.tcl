@@ -34,9 +34,17 @@ set dbu [$block getDbUnitsPerMicron]
 
 # 1. The routed wires with the kit's OpenRCX rules and cut resistances (the platform's LEF gives
 # a tenth of them), and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
-# one, as sign-off does. These are the steps of flow/common/eco.tcl, in a copy of their own,
-# since an edit there would rebuild the lane's ECO. The stage runs them twice: on its input and
-# on its own route.
+# one, as sign-off does. The stage runs this twice: on its input and on its own route.
+#
+# adjust_rc scales the present values by the ratio of its factor to the factor that it last
+# applied, and a new extraction does not reset that factor. A trial on top-fix-4's wires
+# (sums of every net's capacitance in the written SPEF) read 1.12 and then 0.88 of the
+# extraction for factors of 1.12 and 0.88, but 1.43 for a factor of 1.12 after a second
+# extraction in the same session, which had made this stage's first report on its own route
+# read -1.087 ns. So each corner takes its factor as it stands, and the factor is set back to 1
+# ahead of the second extraction. flow/common/eco.tcl divides each factor by the one before, which
+# gives its fast corner 0.786 of the extraction; it is left as it is, since an edit there would
+# rebuild the lane's ECO.
 proc fix_extract {stem} {
   set tech [ord::get_db_tech]
   set lef_cuts [dict create]
@@ -44,16 +52,20 @@ proc fix_extract {stem} {
     dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
     [$tech findLayer $layer] setResistance $ohms
   }
+  # Set the factor back to 1 after an earlier extraction (adjust_rc stops with RCX-0004 before
+  # the first)
+  if {[info exists ::fix_extracted]} {
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+  }
+  set ::fix_extracted 1
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   dict for {layer ohms} $lef_cuts {
     [$tech findLayer $layer] setResistance $ohms
   }
-  set scale 1.0
   foreach corner $::env(CORNERS) {
     set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
-    adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
-    set scale $factor
+    adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
