@@ -220,6 +220,7 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 # lane's GDS after its ECO.
 include flow/top/eco.mk
 include flow/top/fix.mk
+include flow/top/trim.mk
 TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
 TOP_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_ECO_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
 
@@ -243,9 +244,8 @@ $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(LANE_ECO)/6_final.gds
 	$(TOP_ECO_FLOW) do-gds
 
-# Last electrical fixes on the round's routed top (flow/top/eco_fix.tcl), as the flow variant
-# fix, whose netlist, report and GDS sign-off, the own checks and the hand-off read. Only the
-# nets on the new and resized cells are routed again.
+# Last timing and electrical fixes on the round's routed top (flow/top/eco_fix.tcl), as the flow
+# variant fix, which then routes every signal net again.
 TOP_FIX = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/fix
 TOP_FIX_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_FIX_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=fix LANE_GDS=$(LANE_ECO)/6_final.gds
 
@@ -269,7 +269,36 @@ $(TOP_FIX)/6_final.odb: $(TOP_FIX)/6_1_fill.odb
 $(TOP_FIX)/6_final.gds: $(TOP_FIX)/6_final.odb $(LANE_ECO)/6_final.gds
 	$(TOP_FIX_FLOW) do-gds
 
-final-top: $(TOP_FIX)/6_final.gds
+# Electrical repair of the last stage's routed top (flow/top/eco_trim.tcl), as the flow variant
+# trim, whose netlist, report and GDS sign-off, the own checks and the hand-off read. Only the
+# nets that it changes are routed again.
+TOP_TRIM = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/trim
+TOP_TRIM_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_TRIM_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=trim LANE_GDS=$(LANE_ECO)/6_final.gds
+
+$(TOP_WORK)/trim.inputs: flow/top/eco_trim.tcl flow/top/trim.mk flow/top/config.mk FORCE
+	$(stamp)
+
+$(TOP_TRIM)/6_1_fill.odb: $(TOP_FIX)/6_final.odb $(TOP_WORK)/trim.inputs $(LANE_VIEWS)
+	@echo "flow: electrical repair of ftrk"
+	@mkdir -p $(@D)
+	rm -f $@
+	cp $(TOP_FIX)/6_final.odb $(TOP_TRIM)/5_trim_in.odb
+	cp $(TOP_FIX)/6_final.sdc $(TOP_TRIM)/5_trim_in.sdc
+	$(TOP_TRIM_ENV) $(TOP_TRIM_FLOW) run RUN_SCRIPT=flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim
+	test -f $@
+
+$(TOP_TRIM)/6_final.odb: $(TOP_TRIM)/6_1_fill.odb
+	@echo "flow: final reports of ftrk after the electrical repair"
+	cp $(TOP_TRIM)/6_1_fill.sdc $(TOP_TRIM)/6_final.sdc
+	$(TOP_TRIM_FLOW) do-6_report
+
+$(TOP_TRIM)/6_final.gds: $(TOP_TRIM)/6_final.odb $(LANE_ECO)/6_final.gds
+	$(TOP_TRIM_FLOW) do-gds
+
+# The top's final layout, which sign-off (variant in signoff/ftrk.toml), the own checks and the hand-off read
+TOP_LAST = $(TOP_TRIM)
+
+final-top: $(TOP_LAST)/6_final.gds
 
 early-top: $(TOP)/1_synth.odb
 	signoff run signoff/ftrk.toml --early $(TOP)/1_2_yosys.v -D lane_views=$(LANE_EARLY)
@@ -307,8 +336,8 @@ $(PICTURES)/ftrk_lane_final.png: $(LANE_ECO)/6_final.def scripts/layout_picture.
 	@mkdir -p $(@D)
 	klayout -zz -r scripts/layout_picture.py -rd def=$(LANE_ECO)/6_final.def -rd lefs=$(subst $(space),$(comma),$(LANE_PICTURE_LEFS)) -rd png=$@ -rd width=$(PICTURE_WIDTH)
 
-$(PICTURES)/ftrk_final.png: $(TOP_FIX)/6_final.def scripts/layout_picture.py
+$(PICTURES)/ftrk_final.png: $(TOP_LAST)/6_final.def scripts/layout_picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_FIX)/6_final.def -rd lefs=$(subst $(space),$(comma),$(subst $(LANE_EARLY),$(LANE_WORK),$(TOP_PICTURE_LEFS))) -rd png=$@ -rd width=$(PICTURE_WIDTH)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_LAST)/6_final.def -rd lefs=$(subst $(space),$(comma),$(subst $(LANE_EARLY),$(LANE_WORK),$(TOP_PICTURE_LEFS))) -rd png=$@ -rd width=$(PICTURE_WIDTH)
 
 pictures-final: $(PICTURES)/ftrk_lane_final.png $(PICTURES)/ftrk_final.png

@@ -16,7 +16,7 @@ HANDOFF_OPENROAD = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -thre
 # Levels
 HANDOFF_DESIGNS = ftrk_lane ftrk
 HANDOFF_ODB_ftrk_lane = $(LANE_ECO)/6_final.odb
-HANDOFF_ODB_ftrk = $(TOP_FIX)/6_final.odb
+HANDOFF_ODB_ftrk = $(TOP_LAST)/6_final.odb
 HANDOFF_SDC_ftrk_lane = flow/lane/ftrk_lane.sdc
 HANDOFF_SDC_ftrk = flow/top/ftrk.sdc
 HANDOFF_SRAMS_ftrk_lane = RM_IHPSG13_2P_512x16_c2_bm_bist
@@ -32,7 +32,7 @@ HANDOFF_VIEWS = $(foreach design,$(HANDOFF_DESIGNS),$(foreach view,.gds .lef .v 
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(HANDOFF)/$(design)/$(design)$(view)))
 
 # With HANDOFF_ONLY=1 the final layouts are taken as they stand, and make does not look behind them
-HANDOFF_INPUTS = $(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final.gds $(TOP_FIX)/6_final.odb $(TOP_FIX)/6_final.gds
+HANDOFF_INPUTS = $(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final.gds $(TOP_LAST)/6_final.odb $(TOP_LAST)/6_final.gds
 HANDOFF_GIVEN = $(if $(filter 1,$(HANDOFF_ONLY)),$(addprefix -o ,$(HANDOFF_INPUTS)))
 
 # Every view is built afresh. With HANDOFF_ONLY=1, views left from earlier layouts would count
@@ -61,7 +61,7 @@ $(LANE_HANDOFF)/ftrk_lane.gds: $(LANE_ECO)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/ftrk.gds: $(TOP_FIX)/6_final.gds
+$(TOP_HANDOFF)/ftrk.gds: $(TOP_LAST)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -71,7 +71,7 @@ $(LANE_HANDOFF)/ftrk_lane.lef $(LANE_HANDOFF)/ftrk_lane.v $(LANE_HANDOFF)/ftrk_l
 	$(call handoff_session,ftrk_lane_layout,DESIGN=ftrk_lane SUPPLY_LAYER=$(HANDOFF_SUPPLY_ftrk_lane) STAGE_ODB=$< HANDOFF_DIR=$(LANE_HANDOFF),scripts/handoff_layout.tcl)
 
 $(TOP_HANDOFF)/ftrk.lef $(TOP_HANDOFF)/ftrk.v $(TOP_HANDOFF)/ftrk_power.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/ftrk_$(corner).spef) &: \
-  $(TOP_FIX)/6_final.odb scripts/handoff_layout.tcl
+  $(TOP_LAST)/6_final.odb scripts/handoff_layout.tcl
 	$(call handoff_session,ftrk_layout,DESIGN=ftrk SUPPLY_LAYER=$(HANDOFF_SUPPLY_ftrk) STAGE_ODB=$< HANDOFF_DIR=$(TOP_HANDOFF),scripts/handoff_layout.tcl)
 
 # Timing views and mean clock arrivals, one session for each corner and task. The views are
@@ -84,13 +84,13 @@ HANDOFF_CORNER_ENV = SRAMS="$(HANDOFF_SRAMS_$(1))" STAGE_ODB=$(HANDOFF_ODB_$(1))
 $(LANE_HANDOFF)/ftrk_lane_%.lib: $(LANE_ECO)/6_final.odb $(LANE_HANDOFF)/ftrk_lane_%.spef flow/lane/ftrk_lane.sdc scripts/handoff_corner.tcl
 	$(call handoff_session,ftrk_lane_$*_view,$(call HANDOFF_CORNER_ENV,ftrk_lane,$*) SIGNOFF_MODE=view,scripts/handoff_corner.tcl)
 
-$(TOP_HANDOFF)/ftrk_%.lib: $(TOP_FIX)/6_final.odb $(TOP_HANDOFF)/ftrk_%.spef $(LANE_HANDOFF)/ftrk_lane_%.lib flow/top/ftrk.sdc scripts/handoff_corner.tcl
+$(TOP_HANDOFF)/ftrk_%.lib: $(TOP_LAST)/6_final.odb $(TOP_HANDOFF)/ftrk_%.spef $(LANE_HANDOFF)/ftrk_lane_%.lib flow/top/ftrk.sdc scripts/handoff_corner.tcl
 	$(call handoff_session,ftrk_$*_view,$(call HANDOFF_CORNER_ENV,ftrk,$*) SIGNOFF_MODE=view,scripts/handoff_corner.tcl)
 
 $(HANDOFF_WORK)/ftrk_lane/arrival_%.txt: $(LANE_ECO)/6_final.odb $(LANE_HANDOFF)/ftrk_lane_%.spef flow/lane/ftrk_lane.sdc scripts/handoff_corner.tcl
 	$(call handoff_session,ftrk_lane_$*_arrival,$(call HANDOFF_CORNER_ENV,ftrk_lane,$*) SIGNOFF_MODE=func ARRIVAL_FILE=$@,scripts/handoff_corner.tcl)
 
-$(HANDOFF_WORK)/ftrk/arrival_%.txt: $(TOP_FIX)/6_final.odb $(TOP_HANDOFF)/ftrk_%.spef $(LANE_HANDOFF)/ftrk_lane_%.lib flow/top/ftrk.sdc scripts/handoff_corner.tcl
+$(HANDOFF_WORK)/ftrk/arrival_%.txt: $(TOP_LAST)/6_final.odb $(TOP_HANDOFF)/ftrk_%.spef $(LANE_HANDOFF)/ftrk_lane_%.lib flow/top/ftrk.sdc scripts/handoff_corner.tcl
 	$(call handoff_session,ftrk_$*_arrival,$(call HANDOFF_CORNER_ENV,ftrk,$*) SIGNOFF_MODE=func ARRIVAL_FILE=$@,scripts/handoff_corner.tcl)
 
 # SDC of each mode, with the mean arrivals written in as numbers
