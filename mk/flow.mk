@@ -275,7 +275,7 @@ $(TOP_FIX)/6_final.gds: $(TOP_FIX)/6_final.odb $(LANE_ECO)/6_final.gds
 TOP_TRIM = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/trim
 TOP_TRIM_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_TRIM_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=trim LANE_GDS=$(LANE_ECO)/6_final.gds
 
-$(TOP_WORK)/trim.inputs: flow/top/eco_trim.tcl flow/top/trim.mk flow/top/config.mk FORCE
+$(TOP_WORK)/trim.inputs: flow/top/eco_trim.tcl flow/top/extract.tcl flow/top/trim.mk flow/top/config.mk FORCE
 	$(stamp)
 
 $(TOP_TRIM)/6_1_fill.odb: $(TOP_FIX)/6_final.odb $(TOP_WORK)/trim.inputs $(LANE_VIEWS)

@@ -6,14 +6,16 @@
 # output's net from 56.98 fF to 78.14 fF against the SRAM view's 64 fF (top-signoff-15). This
 # stage
 #
-# 1. extracts the routed wires at the slow and the fast corner, as the last stage does,
+# 1. reads the routed wires' parasitics at the slow and the fast corner, extracted as the last
+#    stage does but in a session of its own (flow/top/extract.tcl),
 # 2. runs repair_design with TRIM_CAP_MARGIN and TRIM_SLEW_MARGIN percent on those wires, and
 #    puts a TRIM_BUFFER_CELL beside each driver that still reads over its capacitance limit,
 # 3. legalizes the new cells alone,
-# 4. routes only the nets that changed and keeps every other wire. On the ECO round's input
-#    such a route had stopped on wires read back at ports and macro pins (DRT-1010, top-fix-1);
-#    on top-fix-5, whose wires the last stage's own session routed, a trial of it routed one
-#    SRAM output's two nets in 19 minutes on 4 threads with no violation,
+# 4. routes only the nets that changed and keeps every other wire. Such a route stops on wires
+#    read back at ports and macro pins (DRT-1010, a non-orthogonal wire) once OpenRCX has
+#    extracted them in the same session: so it stopped in the first run of this stage and in
+#    top-fix-1, while a trial on top-fix-5 without extraction routed one SRAM output's two nets
+#    in 19 minutes on 4 threads with no violation,
 # 5. repairs antennas, fills and connects the supplies,
 # 6. extracts the new wires and reports the slack and the electrical limits at both corners.
 
@@ -25,10 +27,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# 1. The kit's OpenRCX rules and cut resistances, and each corner's capacitance factor as it
-# stands. adjust_rc scales by the ratio of its factor to the one that it last applied, and an
-# extraction does not reset it, so the factor goes back to 1 before a second extraction (run
-# record Closure-8).
+# 6. The routed wires' parasitics after the database is written: the kit's OpenRCX rules and cut
+# resistances, and each corner's capacitance factor as it stands (see flow/top/extract.tcl).
 proc trim_extract {stem} {
   set tech [ord::get_db_tech]
   set lef_cuts [dict create]
@@ -36,10 +36,6 @@ proc trim_extract {stem} {
     dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
     [$tech findLayer $layer] setResistance $ohms
   }
-  if {[info exists ::trim_extracted]} {
-    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
-  }
-  set ::trim_extracted 1
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   dict for {layer ohms} $lef_cuts {
@@ -75,7 +71,13 @@ proc cap_violators {} {
   return $pins
 }
 
-trim_extract 5_trim_in
+# The input's parasitics, from a session of its own
+set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_trim_in.odb
+set ::env(EXTRACT_STEM) $::env(RESULTS_DIR)/5_trim_in
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit flow/top/extract.tcl >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_trim_in_$corner.spef
+}
 trim_report "input, extracted"
 
 set before [dict create]
