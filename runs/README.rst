@@ -985,3 +985,157 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_7`
+   * - make-signoff-5
+     - 8631399
+     - ftrk, ftrk_lane
+     - make signoff on make-signoff-4's build folder: stopped in the top's last stage, whose hold repair left lane 2's lockup latch at +0.006 ns (fast)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_8`
+   * - make-signoff-6
+     - da1fc5c
+     - ftrk, ftrk_lane
+     - make signoff on the same folder: lane-signoff-11 SIGNOFF PASS; top-fix-4 built, its own report read -1.087 ns from a compounded capacitance factor; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_8`
+   * - lane-signoff-11
+     - da1fc5c
+     - ftrk_lane
+     - whole sign-off run on lane-eco-5 in make-signoff-6: SIGNOFF PASS
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0 (drc passed)
+     - 542,830
+     - :doc:`closure_8`
+   * - top-fix-4
+     - da1fc5c
+     - ftrk
+     - last stage with setup and hold repair on its extraction; report after its route read with the slow factor applied twice
+     -
+     -
+     -
+     -
+     - 0 (detailed route)
+     -
+     - :doc:`closure_8`
+   * - make-signoff-7
+     - 5398b5b
+     - ftrk, ftrk_lane
+     - make signoff on the same folder, only the last stage and the steps after it rebuilt: lane SIGNOFF PASS, every own check passes, top electrical fails on one SRAM pin
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_8`
+   * - lane-signoff-12
+     - 5398b5b
+     - ftrk_lane
+     - whole sign-off run on lane-eco-5 in make-signoff-7: SIGNOFF PASS
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0 (drc passed)
+     - 542,830
+     - :doc:`closure_8`
+   * - top-fix-5
+     - 5398b5b
+     - ftrk
+     - last stage in make-signoff-7: one cell sized, one delay cell, three clock buffers, every signal wire routed again
+     - +0.067 (stage's extraction)
+     - 0
+     - +0.090 (fast)
+     -
+     - 0 (detailed route)
+     - 1,669,268
+     - :doc:`closure_8`
+   * - flat-timing-10, clock-report-11, layout-check-11, scan-check-11, xcheck-11
+     - 5398b5b
+     - ftrk, ftrk_lane
+     - own checks in make-signoff-7: all pass
+     - +0.067
+     - 0
+     - +0.073
+     -
+     -
+     -
+     - :doc:`closure_8`
+   * - top-signoff-15
+     - 5398b5b
+     - ftrk
+     - whole sign-off run on top-fix-5 in make-signoff-7: SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR drop among them); electrical fails on one SRAM output at 78.14 fF against 64 fF; slack met and failed only on its pending row; mutants and the feature-cycle goal open
+     - +0.067
+     - 0
+     - +0.090
+     -
+     - 0 (drc passed)
+     -
+     - :doc:`closure_8`
+   * - handoff-6
+     - 5398b5b
+     - ftrk, ftrk_lane
+     - every hand-off view of lane-eco-5 and top-fix-5 built and read back
+     - +0.067
+     -
+     - +0.068 (fast)
+     -
+     -
+     -
+     - :doc:`closure_8`
+   * - ci-12
+     - 5398b5b
+     - ftrk, ftrk_lane
+     - CI in a clean clone with an empty environment: passed in 26 minutes 28 seconds beside the last stage and the lane's sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_8`
+   * - top-trim-1
+     - 08e19ec
+     - ftrk
+     - repair stage on top-fix-5, extracting in its own session: detailed route stopped (DRT-1010 on 35 untouched nets)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_8`
+   * - top-trim-2
+     - 87bf61c
+     - ftrk
+     - repair stage on top-fix-5 with its input extracted in a child session: 4 repair buffers and 1 beside the SRAM pin, 10 nets routed again
+     - +0.067 (stage's extraction)
+     - 0
+     - +0.090 (fast)
+     -
+     - 0 (detailed route)
+     -
+     - :doc:`closure_8`
+   * - trim-check-1
+     - 87bf61c
+     - ftrk
+     - electrical, slack and antenna checks of the sign-off command on top-trim-2: electrical and antenna pass; slack met, failed only on the pending row ftrk:slack
+     - +0.067
+     - 0
+     - +0.090
+     -
+     - not run
+     -
+     - :doc:`closure_8`
