@@ -1139,3 +1139,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      -
      - :doc:`closure_8`
+   * - ci-13
+     - b6699f4
+     - ftrk, ftrk_lane
+     - CI in a clean clone with an empty environment: passed in 19 minutes 28 seconds on an otherwise idle machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_8`

@@ -221,7 +221,7 @@ Hand-off views of top-fix-5
 CI
 --
 
-``.ci/run`` in a clean clone of commit 5398b5b with an empty environment passed in 1,588 s (ci-12), beside the last stage on 8 threads and the lane's sign-off on 6 cores.
+``.ci/run`` in a clean clone of commit 5398b5b with an empty environment passed in 1,588 s (ci-12), beside the last stage on 8 threads and the lane's sign-off on 6 cores, and in a clean clone of commit b6699f4, which holds the repair stage and the new pending rows, in 1,168 s on an otherwise idle machine (ci-13). In the project's checkout at commit 8d2d1b5, ``signoff run --only lock`` passes at both levels (2 of 2 items each).
 
 Not run
 -------

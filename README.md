@@ -70,7 +70,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit d99c94b, with an empty home, it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
+It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit b6699f4, with an empty environment, it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
 
 Other targets:
 
@@ -101,13 +101,14 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - Feature cycles: the longest feature takes 2,970 cycles against 2,800 (sim-8, top-signoff-13), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the signed layout). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
 - Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top, mutants-8-top, top-signoff-13). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-9), so `signoff run --release` fails at both levels.
 - Channel: the release layout top-fix-2 has a 50 um empty square at the south end of the south arm, against 40 um (layout-check-9). Its cause is the placer's filler cells, which take up the gap between the target density (0.49) and the utilization (46.9%) and gather at the die's edge behind the score line SRAM. The flow now places at 0.47, and the rebuilt tops top-fix-3 and top-fix-5 have no square over 30 um (layout-check-10, layout-check-11).
-- Newest top (top-fix-5, make-signoff-7, Closure-8 run record): its whole sign-off run (top-signoff-15) passes 25 checks and fails the electrical check on one SRAM output, beside the open mutants and feature-cycle goal. The last stage routes every signal net again after its repairs, and that route lengthened one SRAM output's net (`u_harris.u_sram_tensor1.u_macro/A_DOUT[30]`, one load 650 um away) from 56.98 fF to 78.14 fF against the SRAM view's 64 fF; it stands in `signoff/pending` as `ftrk:electrical`. The repair stage (`flow/top/eco_trim.tcl`) mends it on top-trim-2, where the sign-off command's electrical, slack and antenna checks pass (trim-check-1); the whole sign-off run, the own checks and the hand-off have not been run on top-trim-2. The ECO round and the last stage route every net again because they extract in the session in which they route, and OpenRCX rewrites the wires that the router then cannot read back (DRT-1010); the repair stage extracts in a session of its own and routes only what it changes.
+- Newest top (top-fix-5, make-signoff-7, Closure-8 run record): its whole sign-off run (top-signoff-15) passes 25 checks and fails the electrical check on one SRAM output, beside the open mutants and feature-cycle goal. The last stage routes every signal net again after its repairs, and that route lengthened one SRAM output's net (`u_harris.u_sram_tensor1.u_macro/A_DOUT[30]`, one load 650 um away) from 56.98 fF to 78.14 fF against the SRAM view's 64 fF. It takes no row in `signoff/pending`, since the layout that the head of `main` builds passes that check (trim-check-1). The repair stage (`flow/top/eco_trim.tcl`) mends it on top-trim-2, where the sign-off command's electrical, slack and antenna checks pass (trim-check-1); the whole sign-off run, the own checks and the hand-off have not been run on top-trim-2. The ECO round and the last stage route every net again because they extract in the session in which they route, and OpenRCX rewrites the wires that the router then cannot read back (DRT-1010); the repair stage extracts in a session of its own and routes only what it changes.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On this layout flat hold from top registers into the lanes is +0.726 ns at the least (flat-timing-8).
 - The round start takes up to 997 cycles, which the round's budget does not bound (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The ECO round's fast corner (`flow/common/eco.tcl`) carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and the round divides each factor by the one before (two trials, Closure-8 run record). The last stage and the repair stage give each factor as it stands; the round keeps its reading until a lane rebuild, since the file is an input of the lane's ECO.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round; the split in `flow/common/eco.tcl` was not changed, since that file is an input of the lane's ECO.
 - The top's reset distribution is the fanout tree that placement repair builds, with `sg13g2_buf_1` stages of up to 0.8 ns of slew (top-signoff-9). It meets recovery and removal, and a distribution sized for distance was not built.
+- The ECO round (`flow/common/eco.tcl`), the last stage (`flow/top/eco_fix.tcl`) and the repair stage (`flow/top/eco_trim.tcl`) each keep their own copy of the extraction, the legalization of changed cells alone and the antenna rounds, as the `duplicates` tool lists. They share no file because an edit of a stage's script reruns that stage, and an edit of `flow/common/eco.tcl` reruns the lane's ECO; the copies are to be joined at the next rebuild that reruns those stages anyway.
 - `make signoff` ran once as one command from an empty build folder (make-signoff-4, commit d99c94b). make-signoff-7 ran it again on that build folder at commit 5398b5b, where only the changed last stage and the steps after it were rebuilt. A run from an empty folder of the present flow, with the repair stage, takes about 6 hours 20 minutes and has not been made; until then no clean run gives SIGNOFF PASS at the top.
 
 ## Release
