@@ -1150,3 +1150,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_8`
+   * - flat-timing-11, clock-report-12, layout-check-12, scan-check-12, xcheck-12
+     - a80cb21
+     - ftrk, ftrk_lane
+     - own checks on top-trim-2: all pass
+     - +0.067
+     - 0
+     - +0.073
+     -
+     -
+     -
+     - :doc:`closure_8`

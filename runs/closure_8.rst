@@ -211,7 +211,12 @@ A weakness of the stage as written: after ``repair_design``, the checker still r
           fail pending/*: nothing fails under the pending row ftrk:slack: remove the row
     figures: period_ns=8.5 setup_slack_ns=0.067359 hold_slack_ns=0.090297
 
-The clone's ``signoff/pending`` still held the ``ftrk:slack`` row, which commit b6699f4 removes. This is a partial run of three checks: DRC, LVS, IR drop and the rest were not run on top-trim-2, and the own checks and the hand-off were not run on it either.
+The clone's ``signoff/pending`` still held the ``ftrk:slack`` row, which commit b6699f4 removes. This is a partial run of three checks: DRC, LVS, IR drop and the rest were not run on top-trim-2, nor was the hand-off; the own checks below were.
+
+Own checks on top-trim-2
+------------------------
+
+``make check-parasitics`` and ``make own-checks LANE_SIGNOFF=build/signoff/checks-ftrk_lane TOP_SIGNOFF=build/signoff/checks-ftrk`` in the second clone at commit a80cb21, from 18:37 to 18:56, on an otherwise idle machine: all five pass (scan-check-12, xcheck-12, flat-timing-11, clock-report-12, layout-check-12). Flat timing reads the figures of flat-timing-10 to the picosecond (setup +0.067, +1.746 and +2.551 ns and hold +0.183, +0.129 and +0.073 ns at the slow, typical and fast corners in ``func``; lane 2's lockup latch +0.140 ns). The clock report gives skew 0.400, 0.234 and 0.172 ns and a lane tap spread of 0.020 ns at the slow corner, and the layout check a largest empty square of 30 um and 4.09% hold cells at the top (68,223 um2 of 1,669,312 um2).
 
 Hand-off views of top-fix-5
 ---------------------------
@@ -227,7 +232,7 @@ Not run
 -------
 
 * No ``make signoff`` from an empty build folder was run at any commit of this record. make-signoff-5 to make-signoff-7 reused the build folder of make-signoff-4, and top-trim-1 and top-trim-2 a copy of it.
-* The whole sign-off run, the own checks and the hand-off were not run on top-trim-2, the layout that the head of ``main`` builds; trim-check-1 ran three checks on it. Release 1.0 stays on top-fix-2 with its views (handoff-5), and the integration notes keep its figures.
+* The whole sign-off run and the hand-off were not run on top-trim-2, the layout that the head of ``main`` builds; trim-check-1 ran three checks of the sign-off command on it, and the own checks passed on it. Release 1.0 stays on top-fix-2 with its views (handoff-5), and the integration notes keep its figures.
 * ``make pictures-final`` was not run on top-fix-5 or top-trim-2; the committed picture is top-fix-2's.
 * The ECO round and the last stage still extract in the session in which they route, and so still route every signal net again; moving their extraction into a session of their own, as the repair stage does, changes ``flow/common/eco.tcl``, an input of the lane's ECO, and was not tried.
 * The mutant draws ran only inside the whole sign-off runs, with the bench of commit a555ba7, and the two survivors' records were not revisited.

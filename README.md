@@ -4,7 +4,7 @@ stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation 
 
 The design is **not signed off**. The lane passes its whole sign-off run (SIGNOFF PASS, lane-signoff-9, and again on the same layout rebuilt from an empty build folder in lane-signoff-10 to lane-signoff-12). Release 1.0 is declared on the top layout top-fix-2 (commit 899580e): its whole sign-off run (top-signoff-13) passes every check but mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800), each after three recorded attempts, and its own checks pass but the layout check, which finds one 50 um empty square against 40 um (see Release).
 
-The newest top, top-fix-5 (commit 5398b5b, make-signoff-7, Closure-8 run record), is make-signoff-4's clean rebuild with its last stage run again, which now repairs setup and hold on its own extraction of the routed wires. It meets setup (+0.067 ns) and hold (+0.073 ns flat) at every corner in both modes, and passes every own check, the channel rule included (30 um). Its whole sign-off run (top-signoff-15) passes 25 checks, DRC, LVS and IR drop among them. It fails the electrical check, and the slack check only on the pending row for the top's slack, which nothing failed under and which is now removed. One SRAM output drives 78.14 fF against its 64 fF limit after the last stage's full route. A new stage after it (flow variant `trim`, `flow/top/eco_trim.tcl`) buffers such pins on the extracted wires and routes only the changed nets; on top-fix-5 it added five buffers and routed ten nets again with every other wire kept (top-trim-2, commit 87bf61c), and the sign-off command's electrical, slack and antenna checks then pass on it (trim-check-1). That layout, which the head of `main` builds, has had no whole sign-off run yet.
+The newest top, top-fix-5 (commit 5398b5b, make-signoff-7, Closure-8 run record), is make-signoff-4's clean rebuild with its last stage run again, which now repairs setup and hold on its own extraction of the routed wires. It meets setup (+0.067 ns) and hold (+0.073 ns flat) at every corner in both modes, and passes every own check, the channel rule included (30 um). Its whole sign-off run (top-signoff-15) passes 25 checks, DRC, LVS and IR drop among them. It fails the electrical check, and the slack check only on the pending row for the top's slack, which nothing failed under and which is now removed. One SRAM output drives 78.14 fF against its 64 fF limit after the last stage's full route. A new stage after it (flow variant `trim`, `flow/top/eco_trim.tcl`) buffers such pins on the extracted wires and routes only the changed nets; on top-fix-5 it added five buffers and routed ten nets again with every other wire kept (top-trim-2, commit 87bf61c), and the sign-off command's electrical, slack and antenna checks then pass on it (trim-check-1). Every own check passes on it too; that layout, which the head of `main` builds, has had no whole sign-off run yet.
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -60,7 +60,7 @@ The flow at the head of `main` builds the top through one more stage, the repair
 | Mean arrival of each top region against the lanes' | 0.10 ns | regions 3.261 to 3.390 ns against the lanes' 3.288 to 3.315 ns (slow corner) | clock-report-11 |
 | Scan shift and four-state reset | pass | pass | scan-check-11, xcheck-11 |
 
-top-trim-2 has had the sign-off command's electrical, slack and antenna checks alone (trim-check-1), not a whole run, and no own check.
+top-trim-2 has had the sign-off command's electrical, slack and antenna checks alone (trim-check-1), not a whole run; every own check passes on it with the figures above (flat-timing-11, clock-report-12, layout-check-12, scan-check-12, xcheck-12).
 
 ## Using the repository
 
@@ -101,7 +101,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - Feature cycles: the longest feature takes 2,970 cycles against 2,800 (sim-8, top-signoff-13), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the signed layout). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
 - Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top, mutants-8-top, top-signoff-13). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-9), so `signoff run --release` fails at both levels.
 - Channel: the release layout top-fix-2 has a 50 um empty square at the south end of the south arm, against 40 um (layout-check-9). Its cause is the placer's filler cells, which take up the gap between the target density (0.49) and the utilization (46.9%) and gather at the die's edge behind the score line SRAM. The flow now places at 0.47, and the rebuilt tops top-fix-3 and top-fix-5 have no square over 30 um (layout-check-10, layout-check-11).
-- Newest top (top-fix-5, make-signoff-7, Closure-8 run record): its whole sign-off run (top-signoff-15) passes 25 checks and fails the electrical check on one SRAM output, beside the open mutants and feature-cycle goal. The last stage routes every signal net again after its repairs, and that route lengthened one SRAM output's net (`u_harris.u_sram_tensor1.u_macro/A_DOUT[30]`, one load 650 um away) from 56.98 fF to 78.14 fF against the SRAM view's 64 fF. It takes no row in `signoff/pending`, since the layout that the head of `main` builds passes that check (trim-check-1). The repair stage (`flow/top/eco_trim.tcl`) mends it on top-trim-2, where the sign-off command's electrical, slack and antenna checks pass (trim-check-1); the whole sign-off run, the own checks and the hand-off have not been run on top-trim-2. The ECO round and the last stage route every net again because they extract in the session in which they route, and OpenRCX rewrites the wires that the router then cannot read back (DRT-1010); the repair stage extracts in a session of its own and routes only what it changes.
+- Newest top (top-fix-5, make-signoff-7, Closure-8 run record): its whole sign-off run (top-signoff-15) passes 25 checks and fails the electrical check on one SRAM output, beside the open mutants and feature-cycle goal. The last stage routes every signal net again after its repairs, and that route lengthened one SRAM output's net (`u_harris.u_sram_tensor1.u_macro/A_DOUT[30]`, one load 650 um away) from 56.98 fF to 78.14 fF against the SRAM view's 64 fF. It takes no row in `signoff/pending`, since the layout that the head of `main` builds passes that check (trim-check-1). The repair stage (`flow/top/eco_trim.tcl`) mends it on top-trim-2, where the sign-off command's electrical, slack and antenna checks pass (trim-check-1); every own check passes on it, and the whole sign-off run and the hand-off have not been run on top-trim-2. The ECO round and the last stage route every net again because they extract in the session in which they route, and OpenRCX rewrites the wires that the router then cannot read back (DRT-1010); the repair stage extracts in a session of its own and routes only what it changes.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On this layout flat hold from top registers into the lanes is +0.726 ns at the least (flat-timing-8).
 - The round start takes up to 997 cycles, which the round's budget does not bound (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
