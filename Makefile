@@ -59,12 +59,12 @@ ci-physical:
 	$(MAKE) --no-print-directory -k -j 2 early-lane early-top 2>&1 | sed -u 's/^/$@: /'
 
 # Both levels to GDS, the sign-off command at both levels, and the checks that it does not
-# make. The top's synthesis and placement run beside the lane's flow, the lane's sign-off
-# beside the top's tree, routing and ECO, and the own checks beside the top's sign-off, so
-# that a clean run fits in 6 hours on 15 cores. The own checks read parasitics that the
-# sign-off command extracts into folders of their own, since the whole runs empty theirs.
-# Every step runs, each step's start, end and status go to build/signoff_steps.log, and the
-# target fails if any step failed.
+# make. The top's synthesis and placement run beside the lane's flow, the lane's sign-off and
+# its parasitics for the own checks beside the top's tree, routing and ECO, and the own checks
+# beside the top's sign-off, so that a clean run fits in 6 hours on 15 cores. The own checks
+# read parasitics that the sign-off command extracts into folders of their own, since the whole
+# runs empty theirs. Every step runs, each step's start, end and status go to
+# build/signoff_steps.log, and the target fails if any step failed.
 SIGNOFF_LOG = build/signoff_steps.log
 SIGNOFF_LANE_CORES = 6
 OWN_CHECKS = scan-check xcheck flat-timing clock-report layout-check
@@ -78,24 +78,32 @@ define signoff_step
 	exit $$status
 endef
 
-.PHONY: signoff signoff-lane signoff-top own-checks check-parasitics
+.PHONY: signoff signoff-lane signoff-top own-checks check-parasitics check-parasitics-lane check-parasitics-top
 signoff: SHELL := /bin/bash
 signoff:
 	@mkdir -p build; rm -f $(SIGNOFF_LOG)
 	@status=0; \
 	( $(call signoff_step,lane-flow,-j2 final-lane place-top) ) || status=1; \
-	( $(call signoff_step,signoff-lane,signoff-lane SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)) ) & lane=$$!; \
+	( lane=0; \
+	  ( $(call signoff_step,signoff-lane,signoff-lane SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)) ) || lane=1; \
+	  ( $(call signoff_step,check-parasitics-lane,check-parasitics-lane) ) || lane=1; \
+	  exit $$lane ) & lane=$$!; \
 	( $(call signoff_step,top-flow,final-top) ) || status=1; \
-	( $(call signoff_step,check-parasitics,check-parasitics) ) || status=1; \
+	( $(call signoff_step,check-parasitics-top,check-parasitics-top) ) || status=1; \
+	wait $$lane || status=1; \
 	( $(call signoff_step,own-checks,own-checks LANE_SIGNOFF=$(CHECK_PARASITICS)-ftrk_lane TOP_SIGNOFF=$(CHECK_PARASITICS)-ftrk) ) & checks=$$!; \
 	( $(call signoff_step,signoff-top,signoff-top) ) || status=1; \
-	wait $$lane || status=1; wait $$checks || status=1; \
+	wait $$checks || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 # Parasitics and netlists of both final layouts for the own checks, extracted by the sign-off command
-check-parasitics:
+check-parasitics: check-parasitics-lane check-parasitics-top
+
+check-parasitics-lane:
 	signoff run signoff/ftrk_lane.toml --only parasitics --out $(CHECK_PARASITICS)-ftrk_lane -j 4
+
+check-parasitics-top:
 	signoff run signoff/ftrk.toml --only parasitics --out $(CHECK_PARASITICS)-ftrk -j 4
 
 # Every own check runs, and the target fails if any failed

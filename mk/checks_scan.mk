@@ -6,7 +6,7 @@ SCAN_DIR ?= $(BUILD)/scan
 SCAN_THREADS ?= 3
 SCAN_TIMEOUT ?= 900
 LANE_NETLIST ?= build/lane/results/ihp-sg13g2/ftrk_lane/eco/6_final.v
-TOP_NETLIST ?= build/top/results/ihp-sg13g2/ftrk/trim/6_final.v
+TOP_NETLIST ?= build/top/results/ihp-sg13g2/ftrk/fix/6_final.v
 SCAN_SHIFT = python3 scripts/scan_shift.py
 
 .PHONY: scan-check scan-check-lane scan-check-top scan-check-flat scan-check-broken xcheck xcheck-broken

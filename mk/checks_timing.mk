@@ -14,7 +14,7 @@ CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 
 
 # Final layouts of both levels
 LANE_FINAL = build/lane/results/ihp-sg13g2/ftrk_lane/eco/6_final
-TOP_FINAL = build/top/results/ihp-sg13g2/ftrk/trim/6_final
+TOP_FINAL = build/top/results/ihp-sg13g2/ftrk/fix/6_final
 LANE_SIGNOFF = build/signoff/ftrk_lane
 TOP_SIGNOFF = build/signoff/ftrk
 

@@ -32,6 +32,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
 endef
 
+# A stage's final database, DEF and netlist without the flow's final report
+# (flow/common/final_db.tcl), which writes the same 6_final.odb, DEF and netlist: on the lane's
+# ECO output of make-signoff-4 all three had the same MD5 sums as the report's, in 4 seconds
+# against 2.5 minutes. After fill, the flow's finish steps are these and the report.
+FINAL_DB = run RUN_SCRIPT=flow/common/final_db.tcl RUN_LOG_NAME_STEM=6_report
+FINISH = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc $(FINAL_DB)
+
 COMMON_FLOW = flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/common/macro_place.tcl
 include flow/lane/rtl.mk
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
@@ -119,15 +126,15 @@ $(LANE)/5_route.odb: $(LANE)/5_1_grt.odb
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE)/6_final.odb: $(LANE)/5_route.odb
-	@echo "flow: fill and final reports of ftrk_lane"
-	$(LANE_FLOW) do-finish
+	@echo "flow: fill and final database of ftrk_lane"
+	$(LANE_FLOW) $(FINISH)
 
 # Timing and electrical ECO on the routed lane (flow/common/eco.tcl), as the flow variant eco,
 # from which the views for the top, the GDS and sign-off come
 include flow/lane/eco.mk
 LANE_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(LANE_ECO_THREADS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
 
-$(LANE_WORK)/eco.inputs: flow/common/eco.tcl flow/lane/eco.mk flow/lane/config.mk FORCE
+$(LANE_WORK)/eco.inputs: flow/common/eco.tcl flow/common/eco_steps.tcl flow/lane/eco.mk flow/lane/config.mk FORCE
 	$(stamp)
 
 $(LANE_ECO)/6_1_fill.odb: $(LANE)/6_final.odb $(LANE_WORK)/eco.inputs
@@ -140,9 +147,9 @@ $(LANE_ECO)/6_1_fill.odb: $(LANE)/6_final.odb $(LANE_WORK)/eco.inputs
 	test -f $@
 
 $(LANE_ECO)/6_final.odb: $(LANE_ECO)/6_1_fill.odb
-	@echo "flow: final reports of ftrk_lane after the ECO"
+	@echo "flow: final database of ftrk_lane after the ECO"
 	cp $(LANE_ECO)/6_1_fill.sdc $(LANE_ECO)/6_final.sdc
-	$(LANE_ECO_FLOW) do-6_report
+	$(LANE_ECO_FLOW) $(FINAL_DB)
 
 $(LANE_ECO)/6_final.gds: $(LANE_ECO)/6_final.odb
 	$(LANE_ECO_FLOW) do-gds
@@ -211,20 +218,18 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb
-	@echo "flow: fill and final reports of ftrk"
-	$(TOP_FLOW) do-finish
+	@echo "flow: fill and final database of ftrk"
+	$(TOP_FLOW) $(FINISH)
 
 # Timing and electrical ECO on the routed top (flow/common/eco.tcl), one round as the flow
-# variant eco, with sign-off's extraction of the routed wires. The flow's own steps make its
-# final report, netlist and GDS, which sign-off and the own checks read. The GDS merges the
-# lane's GDS after its ECO.
+# variant eco, with sign-off's extraction of the routed wires. Its final database and netlist
+# (flow/common/final_db.tcl) go to the top's last stage.
 include flow/top/eco.mk
 include flow/top/fix.mk
-include flow/top/trim.mk
 TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
 TOP_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_ECO_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
 
-$(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/top/eco_regions.tcl flow/top/eco.mk flow/top/config.mk FORCE
+$(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/common/eco_steps.tcl flow/common/extract.tcl flow/top/eco_regions.tcl flow/top/eco.mk flow/top/config.mk FORCE
 	$(stamp)
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
@@ -237,19 +242,20 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
 	test -f $@
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
-	@echo "flow: final reports of ftrk after the ECO"
+	@echo "flow: final database of ftrk after the ECO"
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
-	$(TOP_ECO_FLOW) do-6_report
+	$(TOP_ECO_FLOW) $(FINAL_DB)
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(LANE_ECO)/6_final.gds
 	$(TOP_ECO_FLOW) do-gds
 
 # Last timing and electrical fixes on the round's routed top (flow/top/eco_fix.tcl), as the flow
-# variant fix, which then routes every signal net again.
+# variant fix, whose database, netlist and GDS sign-off, the own checks and the hand-off read.
+# Only the nets that it changes are routed again.
 TOP_FIX = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/fix
 TOP_FIX_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_FIX_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=fix LANE_GDS=$(LANE_ECO)/6_final.gds
 
-$(TOP_WORK)/fix.inputs: flow/top/eco_fix.tcl flow/top/fix.mk flow/top/config.mk FORCE
+$(TOP_WORK)/fix.inputs: flow/top/eco_fix.tcl flow/common/eco_steps.tcl flow/common/extract.tcl flow/top/fix.mk flow/top/config.mk FORCE
 	$(stamp)
 
 $(TOP_FIX)/6_1_fill.odb: $(TOP_ECO)/6_final.odb $(TOP_WORK)/fix.inputs $(LANE_VIEWS)
@@ -262,41 +268,15 @@ $(TOP_FIX)/6_1_fill.odb: $(TOP_ECO)/6_final.odb $(TOP_WORK)/fix.inputs $(LANE_VI
 	test -f $@
 
 $(TOP_FIX)/6_final.odb: $(TOP_FIX)/6_1_fill.odb
-	@echo "flow: final reports of ftrk after the last fixes"
+	@echo "flow: final database of ftrk after the last fixes"
 	cp $(TOP_FIX)/6_1_fill.sdc $(TOP_FIX)/6_final.sdc
-	$(TOP_FIX_FLOW) do-6_report
+	$(TOP_FIX_FLOW) $(FINAL_DB)
 
 $(TOP_FIX)/6_final.gds: $(TOP_FIX)/6_final.odb $(LANE_ECO)/6_final.gds
 	$(TOP_FIX_FLOW) do-gds
 
-# Electrical repair of the last stage's routed top (flow/top/eco_trim.tcl), as the flow variant
-# trim, whose netlist, report and GDS sign-off, the own checks and the hand-off read. Only the
-# nets that it changes are routed again.
-TOP_TRIM = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/trim
-TOP_TRIM_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_TRIM_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=trim LANE_GDS=$(LANE_ECO)/6_final.gds
-
-$(TOP_WORK)/trim.inputs: flow/top/eco_trim.tcl flow/top/extract.tcl flow/top/trim.mk flow/top/config.mk FORCE
-	$(stamp)
-
-$(TOP_TRIM)/6_1_fill.odb: $(TOP_FIX)/6_final.odb $(TOP_WORK)/trim.inputs $(LANE_VIEWS)
-	@echo "flow: electrical repair of ftrk"
-	@mkdir -p $(@D)
-	rm -f $@
-	cp $(TOP_FIX)/6_final.odb $(TOP_TRIM)/5_trim_in.odb
-	cp $(TOP_FIX)/6_final.sdc $(TOP_TRIM)/5_trim_in.sdc
-	$(TOP_TRIM_ENV) $(TOP_TRIM_FLOW) run RUN_SCRIPT=flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim
-	test -f $@
-
-$(TOP_TRIM)/6_final.odb: $(TOP_TRIM)/6_1_fill.odb
-	@echo "flow: final reports of ftrk after the electrical repair"
-	cp $(TOP_TRIM)/6_1_fill.sdc $(TOP_TRIM)/6_final.sdc
-	$(TOP_TRIM_FLOW) do-6_report
-
-$(TOP_TRIM)/6_final.gds: $(TOP_TRIM)/6_final.odb $(LANE_ECO)/6_final.gds
-	$(TOP_TRIM_FLOW) do-gds
-
 # The top's final layout, which sign-off (variant in signoff/ftrk.toml), the own checks and the hand-off read
-TOP_LAST = $(TOP_TRIM)
+TOP_LAST = $(TOP_FIX)
 
 final-top: $(TOP_LAST)/6_final.gds
 

@@ -1,6 +1,6 @@
 # Timing and electrical ECO on a routed level, with the parasitics that OpenRCX extracts
 # from its wires. Reads 5_eco_in.odb (a copy of the routed 6_final.odb) and writes
-# 6_1_fill.odb of the eco variant, whose final report and GDS the flow's own steps make.
+# 6_1_fill.odb of the eco variant.
 #
 # 1. clock pins (the CLK of flops and clock gates, the GATE_N of latches) whose slew is over
 #    ECO_CLOCK_SLEW at the slow corner get a larger driver, or a copy of the driver that takes
@@ -14,17 +14,26 @@
 # 4. where ECO_SETUP_MARGIN is set, repair_design for slew, capacitance and fanout, and
 #    repair_timing for setup, on the placement's estimates
 # 5. legalisation of the new and resized cells only, the rest held in place
-# 6. the global router routes the changed nets again; the detailed router then routes every
-#    signal net along the guides, antenna repair included
+# 6. the global router routes the changed nets again; then, where ECO_INCREMENTAL is 1, the
+#    detailed router routes the changed nets alone and keeps every other wire, and otherwise
+#    it routes every signal net again along the guides; antenna repair in both
 # 7. fill, supply connections, and a check that every net is routed
+#
+# Where ECO_INCREMENTAL is 1, the parasitics come from a session of their own
+# (flow/common/eco_steps.tcl), at 1.12 and 0.88 of the extraction at the slow and the fast
+# corner. Otherwise this session extracts them, and the factors are applied as the ratio of
+# each to the one before, which gives the fast corner 0.786 of the extraction (run record
+# Closure-8); the lane's round runs so, and its layout is kept.
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] eco_steps.tcl]
 
 set block [ord::get_db_block]
+set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL) eq "1"}]
 set corners $::env(CORNERS)
 
 proc eco_report {label} {
@@ -37,44 +46,35 @@ proc eco_report {label} {
 
 # Parasitics of the routed wires as sign-off extracts them: the kit's OpenRCX rules, its cut
 # resistances (the platform's LEF gives a tenth of them), and the capacitance scaled by 1.12 at
-# the slow corner and 0.88 at the fast one. The LEF's cut resistances come back after extraction.
-set tech [ord::get_db_tech]
-set lef_cuts [dict create]
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-dict for {layer ohms} $lef_cuts {
-  [$tech findLayer $layer] setResistance $ohms
-}
-set scale 1.0
-foreach corner $corners {
-  set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
-  adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
-  set scale $factor
-  write_spef $::env(RESULTS_DIR)/5_eco_in_$corner.spef
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+# the slow corner and 0.88 at the fast one (0.786 in this session's extraction, see above). The
+# LEF's cut resistances come back after extraction.
+if {$incremental} {
+  eco_read_parasitics $::env(RESULTS_DIR)/5_eco_in.odb $::env(RESULTS_DIR)/5_eco_in
+} else {
+  set tech [ord::get_db_tech]
+  set lef_cuts [dict create]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    dict set lef_cuts $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  dict for {layer ohms} $lef_cuts {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set scale 1.0
+  foreach corner $corners {
+    set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
+    adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
+    set scale $factor
+    write_spef $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+  }
 }
 eco_report before
 
 # Snapshot of every cell's master and place, and of every net's pins, to find what the edits touch
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+eco_snapshot
 
 # Fillers out of the way, and the global router's incremental mode on ahead of every edit, so
 # that it routes each net that the edits change
@@ -251,84 +251,23 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 }
 
 # 5. Legalise what changed; every cell that the repairs left alone stays where it was
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend touched $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+set touched [eco_legalize]
 
 # 6. Nets whose pins changed, or that sit on a new, resized or moved cell, are routed again
-# by the incremental global router
-set rerouted [dict create]
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set rerouted $name $net
-  }
-}
+# by the incremental global router.
+#
+# Without ECO_INCREMENTAL, every signal wire is removed and the whole level routed again along
+# the guides: after an extraction in the same session, the detailed router read the other wires
+# back wrongly where a path turns into a point with an extension and stopped on the diagonal
+# that this makes (DRT-1010, 42 nets that no edit had touched, at ports and macro pins); with
+# those removed as well, it routed every net again from the guides over the old wires and did
+# not converge (178,000 violations in three iterations). With the parasitics from a session of
+# their own, the wires of the changed nets alone are removed.
+set rerouted [eco_changed_nets $touched]
 puts "eco: [llength $touched] cells new, resized or moved, [dict size $rerouted] nets changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# The detailed router of this OpenROAD cannot take up a routed database where it stands. With
-# the wires of the changed nets alone removed, it read the other wires back wrongly where a
-# path turns into a point with an extension and stopped on the diagonal that this makes
-# (DRT-1010, 42 nets that no edit had touched, at ports and macro pins); with those removed
-# as well, it routed every net again from the guides over the old wires and did not converge
-# (178,000 violations in three iterations). So every signal wire is removed, and the whole
-# level is routed again along the guides of the global route that the ECO made at its start,
-# with the changed nets routed again in it.
-set wires 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-puts "eco: $wires signal wires removed, to be routed again"
-
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-# 7. Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# 7. Fill and supplies follow the route
+eco_route eco $rerouted [expr {$incremental ? "changed" : "all"}]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -21,7 +21,15 @@
 # The regions' mean clock arrivals are balanced again against the lanes' on the extracted
 # wires (flow/top/eco_regions.tcl), to 50 ps, since the H-tree script balanced them on
 # placement estimates.
-TOP_ECO_ENV = ECO_CLOCK_SLEW=0.14 ECO_SETUP_SIZING_MARGIN=0.2 ECO_SETUP_BUFFER_SLEW=0.35 \
+#
+# The round takes its parasitics from a session of its own and routes only the nets that its
+# edits change (ECO_INCREMENTAL): in make-signoff-4 the round changed 7,549 of 82,378 nets, and
+# its first detailed route of every signal net took 28 of its 71 minutes (three antenna rounds
+# took 11 minutes each); in the last stage a full route moved a path by 0.039 ns and an SRAM
+# output's net by 21 fF (top-fix-5). The
+# extraction in a session of its own also gives the fast corner its 0.88, where the round's
+# own extraction gave 0.786 (run record Closure-8).
+TOP_ECO_ENV = ECO_INCREMENTAL=1 ECO_CLOCK_SLEW=0.14 ECO_SETUP_SIZING_MARGIN=0.2 ECO_SETUP_BUFFER_SLEW=0.35 \
   ECO_SETUP_BUFFER_MARGIN=0.2 ECO_SETUP_BUFFER_CELL=sg13g2_buf_4 ECO_HOLD_MARGIN=0.15 \
   ECO_SETUP_MARGIN=0.15 ECO_BALANCE_TCL=flow/top/eco_regions.tcl ECO_REGION_TOLERANCE=0.05
 

@@ -1,0 +1,134 @@
+# Steps that the ECO round (flow/common/eco.tcl) and the top's last stage (flow/top/eco_fix.tcl)
+# share: parasitics of the routed wires from a session of its own, a record of the cells and nets
+# before the edits, legalisation of what the edits changed, and the route after them.
+
+# Parasitics of a routed database at each corner of CORNERS, extracted by flow/common/extract.tcl
+# in a session of its own and read here. OpenRCX rewrites the wires that it reads, and a
+# detailed route in the same session then stops on them (DRT-1010, a non-orthogonal wire, at
+# ports and macro pins), so a stage that routes only its changed nets never extracts in its own
+# session before its route.
+set ::eco_extract_tcl [file join [file dirname [file normalize [info script]]] extract.tcl]
+proc eco_read_parasitics {odb stem} {
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_STEM) $stem
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $::eco_extract_tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# A net's pins, as instance/terminal names
+proc eco_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+
+# Every cell's master and place, and every signal net's pins, before the edits
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set ::eco_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set ::eco_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_pins [$net getName] [eco_net_pins $net]
+    }
+  }
+}
+
+# Legalise the new, resized and moved cells with every other cell held in place, and return them
+proc eco_legalize {} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne $now} {
+      lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_cells [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  return $touched
+}
+
+# Signal nets on a touched cell, or whose pins changed, as a dict of name and net
+proc eco_changed_nets {touched} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [eco_net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  return $changed
+}
+
+# The route after the edits, from the global router's incremental mode that the stage started
+# ahead of them. With scope "changed", the wires of the changed nets alone are removed and
+# routed again, and every other wire stays; with "all", every signal wire is removed and the
+# whole level is routed again along the guides. Antennas are repaired in up to three rounds,
+# and then fill and the supply connections go in. The stage's name prefixes its reports.
+proc eco_route {stage changed scope} {
+  set block [ord::get_db_block]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+  set wires 0
+  if {$scope eq "all"} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+      }
+    }
+  } elseif {$scope eq "changed"} {
+    dict for {name net} $changed {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+      }
+    }
+  } else {
+    error "$stage: route scope $scope is neither all nor changed"
+  }
+  puts "$stage: $wires signal wires removed, to be routed again"
+  set drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt
+  set maze $::env(RESULTS_DIR)/${stage}_maze.log
+  detailed_route -output_drc $drc -output_maze $maze -droute_end_iter 64 -verbose 1
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $drc -output_maze $maze -droute_end_iter 64 -verbose 1
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
+  if {![design_is_routed]} {
+    error "$stage: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
