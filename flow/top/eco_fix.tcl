@@ -17,8 +17,8 @@
 #    that margin whose slew is over FIX_SETUP_BUFFER_SLEW, repairs hold with FIX_HOLD_MARGIN,
 #    and puts a delay cell in front of each endpoint that the hold repair left under that
 #    margin, all on the extracted wires,
-# 3. runs repair_design with FIX_CAP_MARGIN and FIX_SLEW_MARGIN percent on those wires, and puts
-#    a FIX_CAP_BUFFER beside each driver that still reads over its capacitance limit,
+# 3. sizes up, or puts a FIX_ELECTRICAL_BUFFER beside, each driver of a pin over its slew or
+#    capacitance limit on those wires,
 # 4. sizes up each buffer that drives more than FIX_CAP_SHARE of its capacitance limit,
 # 5. puts a buffer halfway along the wire to each clock pin whose slew is over ECO_CLOCK_SLEW
 #    and whose driver is more than FIX_CLOCK_REACH um away,
@@ -50,18 +50,33 @@ proc fix_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Pins over their capacitance limit, from the checker's report
-proc cap_violators {} {
+# Drivers of the pins over their slew or capacitance limit, from the checker's report: an output
+# pin drives its own net, and a load pin over its slew limit names its net's driver
+proc electrical_drivers {} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
-  set pins {}
+  set drivers [dict create]
   foreach line [split $text "\n"] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
     }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "fix: $name is over its limit and is no cell pin, left as it is"
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $pin] != 1} {
+        puts "fix: the net of $name has [llength $pin] driver pins, left as it is"
+        continue
+      }
+    }
+    dict set drivers [get_full_name $pin] $pin
   }
-  return $pins
+  return $drivers
 }
 
 # 1. The input's parasitics, from a session of its own
@@ -151,25 +166,31 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpo
 puts "fix: $hold_added delay cells in front of hold endpoints"
 fix_report "delayed, extracted"
 
-# 3. The electrical limits on the extracted wires; nets that the repair makes carry no
-# parasitics until they are routed. A driver that still reads over its capacitance limit gets
-# a FIX_CAP_BUFFER beside it, which takes the whole net.
-repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin $::env(FIX_CAP_MARGIN)
+# 3. The electrical limits on the extracted wires. Each driver of a pin over its slew or
+# capacitance limit takes the next size where it is a buffer, and otherwise gets a
+# FIX_ELECTRICAL_BUFFER beside it, which takes the whole net. repair_design is not used: on the
+# ECO round's output with only the changed nets routed, it stopped on a net whose global route
+# reached 2 of its 5 pins (RSZ-0074, Closure-9 run record).
 set added 0
-foreach name [cap_violators] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} {
-    error "fix: capacitance violator $name is not an output pin"
+dict for {name pin} [electrical_drivers] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$inst getMaster] getName]
+  set index [lsearch $buffer_sizes $master]
+  if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+    set bigger [lindex $buffer_sizes [expr {$index + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    puts "fix: $name ($master) drives a pin over its limit, now $bigger"
+    continue
   }
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set buffer [insert_buffer -buffer_cell $::env(FIX_CAP_BUFFER) -net [get_nets -of_objects $pin] \
-    -location [list $x $y] -buffer_name fix_cap_buf -net_name fix_cap_net]
-  puts "fix: $name over its capacitance limit gets $::env(FIX_CAP_BUFFER) [get_full_name $buffer]"
+  set buffer [insert_buffer -buffer_cell $::env(FIX_ELECTRICAL_BUFFER) -net [get_nets -of_objects $pin] \
+    -location [list $x $y] -buffer_name fix_electrical_buf -net_name fix_electrical_net]
+  puts "fix: $name ($master) drives a pin over its limit, gets $::env(FIX_ELECTRICAL_BUFFER) [get_full_name $buffer]"
   incr added
 }
-puts "fix: $added buffers beside drivers over their capacitance limit"
+puts "fix: $added buffers beside drivers of pins over their limits"
 fix_report "repaired, extracted"
 
 # 4. Buffers near their capacitance limit: the next size up, which has twice the limit. The

@@ -19,11 +19,11 @@
 #
 # The stage routes only the nets that it changes. Before, it routed every signal net again,
 # which took 77 minutes and lengthened one SRAM output's net from 56.98 fF to 78.14 fF, 22% over
-# the SRAM view's 64 fF (top-fix-5, top-signoff-15). repair_design runs on the extracted wires
-# with 10% of margin on slew and capacitance, and a driver that still reads over its limit gets
-# an sg13g2_buf_4 beside it, which takes the whole net; on top-fix-5 these mended that net
-# (top-trim-2, trim-check-1).
-TOP_FIX_ENV = FIX_SLEW_MARGIN=10 FIX_CAP_MARGIN=10 FIX_CAP_BUFFER=sg13g2_buf_4 ECO_CLOCK_SLEW=0.14 FIX_CAP_SHARE=0.9 FIX_CLOCK_REACH=400 FIX_CLOCK_BUFFER=sg13g2_buf_8 \
+# the SRAM view's 64 fF (top-fix-5, top-signoff-15). A driver of a pin over its slew or
+# capacitance limit on the extracted wires takes the next size where it is a buffer, and
+# otherwise gets an sg13g2_buf_4 beside it, which takes the whole net; on top-fix-5 such a
+# buffer mended that net (top-trim-2, trim-check-1).
+TOP_FIX_ENV = FIX_ELECTRICAL_BUFFER=sg13g2_buf_4 ECO_CLOCK_SLEW=0.14 FIX_CAP_SHARE=0.9 FIX_CLOCK_REACH=400 FIX_CLOCK_BUFFER=sg13g2_buf_8 \
   FIX_SETUP_MARGIN=0.1 FIX_SETUP_BUFFER_SLEW=0.35 FIX_SETUP_BUFFER_CELL=sg13g2_buf_4 FIX_HOLD_MARGIN=0.05 \
   FIX_HOLD_CELL=sg13g2_dlygate4sd1_1 FIX_HOLD_SETUP_GUARD=1.0
 
