@@ -1161,3 +1161,91 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_8`
+   * - top-signoff-16
+     - f03b0a3
+     - ftrk
+     - whole sign-off of top-trim-2: stopped at 2,134 s when the kernel ended its DRC sessions and the command for want of memory, beside two flow runs; 23 checks had passed, no verdict
+     - +0.067
+     - 0
+     - +0.090
+     -
+     - not ended
+     -
+     - :doc:`closure_9`
+   * - handoff-7
+     - f03b0a3
+     - ftrk, ftrk_lane
+     - every hand-off view of lane-eco-5 and top-trim-2 built and read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_9`
+   * - final-db-1
+     - e2fe746
+     - ftrk_lane
+     - final database, DEF and netlist without the flow's report on lane-eco-5: same MD5 sums as the report's
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_9`
+   * - lane-eco-6
+     - e2fe746
+     - ftrk_lane
+     - the lane's ECO round with the shared steps moved out: the same database as lane-eco-5 (same MD5 sum)
+     -
+     -
+     -
+     -
+     - 0 (detailed route)
+     -
+     - :doc:`closure_9`
+   * - top-eco-10
+     - e2fe746
+     - ftrk
+     - the top's ECO round on make-signoff-4's routed top with its parasitics from a session of its own and only the 7,334 changed nets routed, 54 minutes
+     - +0.155 (estimates)
+     -
+     - +0.026 (fast, estimates)
+     -
+     - 0 (detailed route)
+     -
+     - :doc:`closure_9`
+   * - top-fix-6
+     - b89f46d
+     - ftrk
+     - last stage on top-eco-10 with only its 12 changed nets routed, 25 minutes with GDS (the first run, at e2fe746, stopped in repair_design with RSZ-0074)
+     - +0.171 (stage's extraction)
+     - 0
+     - +0.080 (fast)
+     -
+     - 0 (detailed route)
+     - 1,667,361
+     - :doc:`closure_9`
+   * - flat-timing-12, clock-report-13, layout-check-13, scan-check-13, xcheck-13
+     - b89f46d
+     - ftrk, ftrk_lane
+     - own checks on top-fix-6: all pass
+     - +0.171
+     - 0
+     - +0.073
+     -
+     -
+     -
+     - :doc:`closure_9`
+   * - top-signoff-17
+     - b89f46d
+     - ftrk
+     - whole sign-off of top-fix-6, 12 cores: 24 checks passed and mutants open (25 of 30) at 00:15; DRC, LVS and the goals not ended when recorded, after the kernel stopped one DRC deck for want of memory and the command ran it again
+     -
+     -
+     -
+     -
+     - not ended
+     -
+     - :doc:`closure_9`

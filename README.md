@@ -4,7 +4,7 @@ stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation 
 
 The design is **not signed off**. The lane passes its whole sign-off run (SIGNOFF PASS, lane-signoff-9, and again on the same layout rebuilt from an empty build folder in lane-signoff-10 to lane-signoff-12). Release 1.0 is declared on the top layout top-fix-2 (commit 899580e): its whole sign-off run (top-signoff-13) passes every check but mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800), each after three recorded attempts, and its own checks pass but the layout check, which finds one 50 um empty square against 40 um (see Release).
 
-The newest top, top-fix-5 (commit 5398b5b, make-signoff-7, Closure-8 run record), is make-signoff-4's clean rebuild with its last stage run again, which now repairs setup and hold on its own extraction of the routed wires. It meets setup (+0.067 ns) and hold (+0.073 ns flat) at every corner in both modes, and passes every own check, the channel rule included (30 um). Its whole sign-off run (top-signoff-15) passes 25 checks, DRC, LVS and IR drop among them. It fails the electrical check, and the slack check only on the pending row for the top's slack, which nothing failed under and which is now removed. One SRAM output drives 78.14 fF against its 64 fF limit after the last stage's full route. A new stage after it (flow variant `trim`, `flow/top/eco_trim.tcl`) buffers such pins on the extracted wires and routes only the changed nets; on top-fix-5 it added five buffers and routed ten nets again with every other wire kept (top-trim-2, commit 87bf61c), and the sign-off command's electrical, slack and antenna checks then pass on it (trim-check-1). Every own check passes on it too; that layout, which the head of `main` builds, has had no whole sign-off run yet.
+The newest top, top-fix-6 (Closure-9 run record), comes from the flow at the head of `main` (commit b89f46d for the flow): the top's ECO round and last stage now read their parasitics from an extraction in a session of its own and route only the nets that they change, which took the top's stages after routing from 3 hours 10 minutes to 1 hour 20 minutes. It was built on the build folder of the clean run make-signoff-4, with only the changed stages rebuilt. It meets setup (+0.171 ns) and hold (+0.073 ns flat) at every corner in both modes and passes every own check. Its whole sign-off run, top-signoff-17, had passed 24 checks (electrical, slack, clocks, IR drop and equivalence among them) with mutants open as before when this was written; its DRC, LVS and the goals had not ended, after the kernel had stopped one of its DRC sessions for want of memory and the command had run that deck again. The repair stage of the Closure-8 run record is gone, and its layout top-trim-2 was not signed off: its sign-off run top-signoff-16 was stopped by the kernel for want of memory, beside two flow runs.
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -43,24 +43,22 @@ The top's figures are those of its final layout, top-fix-2, built from commit 89
 
 ### Newest layouts
 
-The flow at the head of `main` builds the top through one more stage, the repair stage (top-trim-2, commit 87bf61c), on top-fix-5 (commit 5398b5b, make-signoff-7). The figures below come from those runs, recorded in the Closure-8 run record; the lane is lane-eco-5, the same layout as lane-eco-4.
+The flow at the head of `main` builds the top as top-fix-6 (Closure-9 run record); the lane is lane-eco-5, the same layout as lane-eco-4. The own checks on it read sign-off's own extraction of both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | **PASS**, 28 checks (lock not applicable outside the checkout) | lane-signoff-12 |
-| Top sign-off of top-fix-5 | SIGNOFF PASS | **FAIL**: 25 checks pass (DRC in 6,154 s, LVS, IR drop 0.21%, power 171.7 mW); electrical fails on one SRAM pin; mutants and the feature-cycle goal open | top-signoff-15 |
-| Top setup and hold, routed, every corner and mode | met | setup +0.067 ns (slow corner, `func`, a clock gate's enable in the Harris selection), hold +0.090 ns (fast corner) | top-signoff-15, trim-check-1 |
-| Top electrical limits | met | top-fix-5: one SRAM output at 78.14 fF against 64 fF; top-trim-2: met | top-signoff-15, trim-check-1 |
-| Flat setup and hold, both modes, every corner | met | setup +0.067 ns, hold +0.073 ns at the least; the lockup latch of lane 2 +0.140 ns | flat-timing-10 |
-| Plain channels between lanes | at most 40 um | 30 um | layout-check-11 |
-| Hold cells | at most 10% of cell area | lane 4.66%, top 4.09% | layout-check-11 |
-| Skew over all flops and SRAM clock pins, flat | 0.6 ns | 0.400 ns (slow), 0.233 ns (typical), 0.171 ns (fast) | clock-report-11 |
-| Insertion to any flop or SRAM, flat | 5.1 ns | 3.517 ns at most, mean 3.317 ns (slow corner) | clock-report-11 |
-| Lane tap spread | 0.15 ns | 0.020 ns at the slow corner | clock-report-11 |
-| Mean arrival of each top region against the lanes' | 0.10 ns | regions 3.261 to 3.390 ns against the lanes' 3.288 to 3.315 ns (slow corner) | clock-report-11 |
-| Scan shift and four-state reset | pass | pass | scan-check-11, xcheck-11 |
-
-top-trim-2 has had the sign-off command's electrical, slack and antenna checks alone (trim-check-1), not a whole run; every own check passes on it with the figures above (flat-timing-11, clock-report-12, layout-check-12, scan-check-12, xcheck-12).
+| Top sign-off of top-fix-6 | SIGNOFF PASS | not ended when this was written: 24 checks passed, mutants open (25 of 30, as before); DRC, LVS and the goals still running | top-signoff-17 |
+| Flat setup and hold, both modes, every corner | met | setup +0.171 ns (slow), +1.701 ns (typical), +2.527 ns (fast); hold +0.073 ns at the least (fast, inside the lanes); the lockup latch of lane 2 +0.129 ns | flat-timing-12 |
+| Crossings between levels, fast corner | met | lanes' result chain into the top +0.245 ns of hold, top-to-lane buses +0.729 ns, lane to lane +1.090 ns | flat-timing-12 |
+| Plain channels between lanes | at most 40 um | 30 um | layout-check-13 |
+| Hold cells | at most 10% of cell area | lane 4.66%, top 3.98% | layout-check-13 |
+| Lane utilization on the final layout | 52% (51% to 53%) | 51.9% | layout-check-13 |
+| Skew over all flops and SRAM clock pins, flat | 0.6 ns | 0.402 ns (slow), 0.240 ns (typical), 0.172 ns (fast) | clock-report-13 |
+| Insertion to any flop or SRAM, flat | 5.1 ns | 3.515 ns at most, mean 3.315 ns (slow corner) | clock-report-13 |
+| Lane tap spread | 0.15 ns | 0.023 ns at the slow corner | clock-report-13 |
+| Mean arrival of each top region against the lanes' | 0.10 ns | regions 3.257 to 3.384 ns against the lanes' 3.284 to 3.310 ns (slow corner) | clock-report-13 |
+| Scan shift and four-state reset | pass | pass | scan-check-13, xcheck-13 |
 
 ## Using the repository
 
@@ -81,8 +79,8 @@ Other targets:
 | `make place-lane`, `make place-top` | synthesis, floorplan, scan, power grid and placement of each level |
 | `make pictures`, `make pictures-final` | layout pictures of both levels, placed and routed |
 | `make floorplan-check` | both placed levels against the floorplan and scan targets |
-| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), which routes every signal net again, and a repair stage (`flow/top/eco_trim.tcl`, flow variant `trim`) that mends electrical limits on the extracted wires and routes only the nets that it changes; sign-off, the own checks and the hand-off read the repair stage's layout; the top's clock has nine regional taps on its H-tree |
-| `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off beside the top's flow and the own checks beside the top's sign-off; each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. From an empty build folder the lane's flow took 63 minutes and the top's flow 3 hours 29 minutes after it (make-signoff-4); the top's sign-off took 1 hour 40 minutes on the earlier layout (top-signoff-13), so a whole clean run takes about 6 hours 20 minutes |
+| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read. The top's ECO round and last stage read their parasitics from an extraction in a session of its own and route only the nets that they change; the lane's round extracts in its own session and routes every net again, which keeps its layout. Each stage writes its final database, DEF and netlist with `flow/common/final_db.tcl`, without the flow's final report. The top's clock has nine regional taps on its H-tree |
+| `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off and its parasitics for the own checks beside the top's flow, and the own checks beside the top's sign-off; each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. With the present flow, a clean run should take about 5 hours 15 minutes from the steps' times in make-signoff-4 and the Closure-9 run record (the lane's flow 59 minutes, the top's 2 hours 25 minutes, the top's sign-off 1 hour 45 minutes); it has not been run from an empty folder. Run nothing heavy beside the top's sign-off: its DRC decks alone took the machine to 47.8 of its 48 GB in top-signoff-17, and top-signoff-16 was stopped by the kernel for want of memory beside two flow runs |
 | `make scan-check`, `make scan-check-broken` | scan shift simulation of the lane, the top and the flat block; the broken copies must be rejected |
 | `make xcheck`, `make xcheck-broken` | four-state reset simulation in Icarus; the run without reset must fail |
 | `make flat-timing`, `make clock-report`, `make layout-check` | flat timing across the hierarchy, the tap arrival report, and utilization, aspect, channel and hold-buffer checks of the final layouts |
@@ -98,18 +96,17 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-6 run record unless another record is named.
 
-- Feature cycles: the longest feature takes 2,970 cycles against 2,800 (sim-8, top-signoff-13), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the signed layout). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
-- Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top, mutants-8-top, top-signoff-13). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-9), so `signoff run --release` fails at both levels.
-- Channel: the release layout top-fix-2 has a 50 um empty square at the south end of the south arm, against 40 um (layout-check-9). Its cause is the placer's filler cells, which take up the gap between the target density (0.49) and the utilization (46.9%) and gather at the die's edge behind the score line SRAM. The flow now places at 0.47, and the rebuilt tops top-fix-3 and top-fix-5 have no square over 30 um (layout-check-10, layout-check-11).
-- Newest top (top-fix-5, make-signoff-7, Closure-8 run record): its whole sign-off run (top-signoff-15) passes 25 checks and fails the electrical check on one SRAM output, beside the open mutants and feature-cycle goal. The last stage routes every signal net again after its repairs, and that route lengthened one SRAM output's net (`u_harris.u_sram_tensor1.u_macro/A_DOUT[30]`, one load 650 um away) from 56.98 fF to 78.14 fF against the SRAM view's 64 fF. It takes no row in `signoff/pending`, since the layout that the head of `main` builds passes that check (trim-check-1). The repair stage (`flow/top/eco_trim.tcl`) mends it on top-trim-2, where the sign-off command's electrical, slack and antenna checks pass (trim-check-1); every own check passes on it, and the whole sign-off run and the hand-off have not been run on top-trim-2. The ECO round and the last stage route every net again because they extract in the session in which they route, and OpenRCX rewrites the wires that the router then cannot read back (DRT-1010); the repair stage extracts in a session of its own and routes only what it changes.
-- Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On this layout flat hold from top registers into the lanes is +0.726 ns at the least (flat-timing-8).
+- Feature cycles: the longest feature takes 2,970 cycles against 2,800 (sim-8, top-signoff-13, top-signoff-17), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the signed layout). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
+- Mutants: the bench catches 25 of 30 at the top against 26 (mutants-7-top, mutants-8-top, top-signoff-13, top-signoff-17). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-9), so `signoff run --release` fails at both levels.
+- Channel: release 1.0's layout top-fix-2 has a 50 um empty square at the south end of the south arm, against 40 um (layout-check-9). Its cause is the placer's filler cells, which take up the gap between the target density (0.49) and the utilization (46.9%) and gather at the die's edge behind the score line SRAM. The flow now places at 0.47, and the tops built since have no square over 30 um (layout-check-10 to layout-check-13); release 1.1's layout passes.
+- Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On release 1.1's layout flat hold from top registers into the lanes is +0.729 ns at the least (flat-timing-12, Closure-9 run record).
 - The round start takes up to 997 cycles, which the round's budget does not bound (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
-- The ECO round's fast corner (`flow/common/eco.tcl`) carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and the round divides each factor by the one before (two trials, Closure-8 run record). The last stage and the repair stage give each factor as it stands; the round keeps its reading until a lane rebuild, since the file is an input of the lane's ECO.
-- The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round; the split in `flow/common/eco.tcl` was not changed, since that file is an input of the lane's ECO.
+- The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do.
+- The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6); the split was not changed, since it would change the lane's ECO.
 - The top's reset distribution is the fanout tree that placement repair builds, with `sg13g2_buf_1` stages of up to 0.8 ns of slew (top-signoff-9). It meets recovery and removal, and a distribution sized for distance was not built.
-- The ECO round (`flow/common/eco.tcl`), the last stage (`flow/top/eco_fix.tcl`) and the repair stage (`flow/top/eco_trim.tcl`) each keep their own copy of the extraction, the legalization of changed cells alone and the antenna rounds, as the `duplicates` tool lists. They share no file because an edit of a stage's script reruns that stage, and an edit of `flow/common/eco.tcl` reruns the lane's ECO; the copies are to be joined at the next rebuild that reruns those stages anyway.
-- `make signoff` ran once as one command from an empty build folder (make-signoff-4, commit d99c94b). make-signoff-7 ran it again on that build folder at commit 5398b5b, where only the changed last stage and the steps after it were rebuilt. A run from an empty folder of the present flow, with the repair stage, takes about 6 hours 20 minutes and has not been made; until then no clean run gives SIGNOFF PASS at the top.
+- The steps that the ECO round and the last stage share are in `flow/common/eco_steps.tcl` (Closure-9 run record). One block of eight lines, which sizes up a buffer-family driver over a slew bound or puts a buffer beside it, still stands in both `flow/common/eco.tcl` and `flow/top/eco_fix.tcl` (`duplicates`, D3).
+- `make signoff` ran once as one command from an empty build folder, with the flow of that time (make-signoff-4, commit d99c94b). Release 1.1's top was built on that build folder, with only the stages whose inputs changed rebuilt (Closure-9 run record). A run from an empty folder of the present flow has not been made; from the steps' times it should take about 5 hours 15 minutes, against 7 hours 15 minutes for the flow before it. Until it runs, no clean run gives SIGNOFF PASS or OPEN at the top.
 
 ## Release
 
@@ -119,4 +116,4 @@ Release 1.0 is declared on the best routed layouts, with the items above open: i
 - Sign-off: top-signoff-13 on top-fix-2 gives SIGNOFF OPEN at `ftrk`, with mutants and the feature-cycle goal as the only open checks; lane-signoff-9 gives SIGNOFF PASS at `ftrk_lane`. `signoff run --release` was not run: with the top's two open items and the lane's mutant draw by the design's own bench (23 of 30), it fails at both levels.
 - Own checks on these layouts: flat-timing-8, clock-report-9, scan-check-9 and xcheck-9 pass; layout-check-9 fails on the 50 um square.
 - Hand-off views: `make handoff` builds, into `build/handoff/ftrk` and `build/handoff/ftrk_lane`, the GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins and an SDC for each mode, and reads each back in a fresh session; `make handoff HANDOFF_ONLY=1` takes the final layouts as they stand. handoff-5 built and read back every view of these layouts, and the integration notes quote its clock arrivals.
-- Not done: a `make signoff` from an empty build folder that gives these layouts. The clean run make-signoff-4 (commit d99c94b) rebuilt the same lane and a top placed at a lower density. make-signoff-7 (commit 5398b5b) then rebuilt its last stage on that build folder: top-fix-5 meets timing and every own check but misses one SRAM pin's capacitance limit (top-signoff-15), and the repair stage's layout top-trim-2 (commit 87bf61c), which mends it, has had three sign-off checks only. Neither is released.
+- Not done: a `make signoff` from an empty build folder that gives these layouts. The clean run make-signoff-4 (commit d99c94b) rebuilt the same lane and a top placed at a lower density. Its later tops top-fix-5 (top-signoff-15: one SRAM pin over its capacitance limit) and top-trim-2 (no sign-off verdict, top-signoff-16 stopped) are not released; top-fix-6, from the present flow, is described above (Closure-9 run record).
