@@ -1241,11 +1241,22 @@ Each row is one run of the flow or of the sign-off command that decided somethin
    * - top-signoff-17
      - b89f46d
      - ftrk
-     - whole sign-off of top-fix-6, 12 cores: 24 checks passed and mutants open (25 of 30) at 00:15; DRC, LVS and the goals not ended when recorded, after the kernel stopped one DRC deck for want of memory and the command ran it again
+     - whole sign-off of top-fix-6, 12 cores: 24 checks passed, mutants open (25 of 30); stopped after 10,725 s with DRC and the goals not ended, after the kernel stopped one DRC deck for want of memory; LVS failed one item of 15 for want of the lane's sign-off folder in the clone
      -
      -
      -
      -
      - not ended
+     -
+     - :doc:`closure_9`
+   * - ci-14
+     - c2d0ea8
+     - ftrk, ftrk_lane
+     - CI in a clean clone with an empty environment: passed in 23 minutes 5 seconds beside an LVS run on 4 cores
+     -
+     -
+     -
+     -
+     -
      -
      - :doc:`closure_9`

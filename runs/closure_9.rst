@@ -83,9 +83,20 @@ top-signoff-16 on top-trim-2 (commit f03b0a3, ``make signoff-top`` on 12 cores i
 
 handoff-7 (``make handoff HANDOFF_ONLY=1`` on top-trim-2 and lane-eco-5, commit f03b0a3, 268 s on 3 sessions beside top-signoff-16) built and read back every view (10 sessions). The top's ``clk`` arrives at 3.323, 2.122 and 1.460 ns on average at the slow, typical and fast corners, and ``cfg_clk`` at 2.368, 1.537 and 1.058 ns; the lane's as in handoff-6.
 
-top-signoff-17 on top-fix-6 (commit b89f46d, ``make signoff-top`` on 12 cores in ``/var/cache/stanchion-ftrk/clean-5``) started at 21:23, beside ``make check-parasitics-top`` and the own checks until 21:43 and alone after that. By 00:15 it had passed 24 checks (design, size, antenna, structure, placement, equivalence, bench, grid, coverage, crossings, parasitics, electrical, slack, corners, exceptions, clocks, constrained, sdc, routing, gatesim, power, macros, IR drop and rtl) and left mutants open with the same survivors as top-signoff-15. Its DRC was still running: the kernel had stopped one deck at 21:51 (12.9 GB, with 47.8 GB of the machine's 48 GB in use), the command ran that deck again, and with the machine near its memory limit the front-end and back-end decks reached the same rules five to six times later than in top-signoff-15.
+top-signoff-17 on top-fix-6 (commit b89f46d, ``make signoff-top`` on 12 cores in ``/var/cache/stanchion-ftrk/clean-5``) started at 21:23, beside ``make check-parasitics-top`` and the own checks until 21:43 and alone after that. It passed 24 checks (design, size, antenna, structure, placement, equivalence, bench, grid, coverage, crossings, parasitics, electrical, slack, corners, exceptions, clocks, constrained, sdc, routing, gatesim, power, macros, IR drop and rtl) and left mutants open with the same survivors as top-signoff-15. At 21:51 the kernel stopped one DRC deck for want of memory (12.9 GB, with 47.8 GB of the machine's 48 GB in use), and the command ran that deck again. Its later decks then ran side by side near the memory limit, with under 1 GB of file cache: the back-end deck reached rule M1.b after 43 minutes, where top-signoff-15 reached it after 7, and it had read 364 of its 925 log lines after 55 minutes. The run was stopped at 00:24, after 10,725 seconds, since it could not end within the session. DRC and the goals have no verdict.
+
+The LVS check ended before the stop with an error on one item of 15: ``error inside/ftrk_lane: nothing shows that this macro is clean``. The clone's build folder held the lane's layout, views and parasitics of make-signoff-4 but not the lane's own sign-off folder, from which the top's sign-off learns that the lane is signed off; the other 14 items passed. lvs-check-1 runs ``signoff run signoff/ftrk.toml --only lvs`` again with lane-signoff-12's folder copied in beside the lane's layout that it signed off.
 
 Time of a clean run
 -------------------
 
 From the times above and those of make-signoff-4 and make-signoff-7, a ``make signoff`` of this flow from an empty build folder should take about 5 hours 15 minutes: the lane's flow about 59 minutes (63 less its two final reports), the top's tree and routing 66 minutes (72 less its final report), the ECO round about 54 minutes (top-eco-10, partly under load), the last stage with its GDS 25 minutes (top-fix-6), the top's parasitics for the own checks 5 minutes, and the top's sign-off about 1 hour 45 minutes (top-signoff-15); the lane's sign-off and the own checks run beside these. The top's sign-off alone can take the machine to its memory limit, so nothing but the own checks should run beside it. No clean run of this flow has been made.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit c2d0ea8 (``/var/cache/stanchion-ftrk/ci-14``), with an empty environment but for ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, passed in 1,385 s beside lvs-check-1 on 4 cores (ci-14)::
+
+    ci: streams ended after 1382 s
+    ci: make ci took 1385 s
+

@@ -4,7 +4,7 @@ stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation 
 
 The design is **not signed off**. The lane passes its whole sign-off run (SIGNOFF PASS, lane-signoff-9, and again on the same layout rebuilt from an empty build folder in lane-signoff-10 to lane-signoff-12). Release 1.0 is declared on the top layout top-fix-2 (commit 899580e): its whole sign-off run (top-signoff-13) passes every check but mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800), each after three recorded attempts, and its own checks pass but the layout check, which finds one 50 um empty square against 40 um (see Release).
 
-The newest top, top-fix-6 (Closure-9 run record), comes from the flow at the head of `main` (commit b89f46d for the flow): the top's ECO round and last stage now read their parasitics from an extraction in a session of its own and route only the nets that they change, which took the top's stages after routing from 3 hours 10 minutes to 1 hour 20 minutes. It was built on the build folder of the clean run make-signoff-4, with only the changed stages rebuilt. It meets setup (+0.171 ns) and hold (+0.073 ns flat) at every corner in both modes and passes every own check. Its whole sign-off run, top-signoff-17, had passed 24 checks (electrical, slack, clocks, IR drop and equivalence among them) with mutants open as before when this was written; its DRC, LVS and the goals had not ended, after the kernel had stopped one of its DRC sessions for want of memory and the command had run that deck again. The repair stage of the Closure-8 run record is gone, and its layout top-trim-2 was not signed off: its sign-off run top-signoff-16 was stopped by the kernel for want of memory, beside two flow runs.
+The newest top, top-fix-6 (Closure-9 run record), comes from the flow at the head of `main` (commit b89f46d for the flow): the top's ECO round and last stage now read their parasitics from an extraction in a session of its own and route only the nets that they change, which took the top's stages after routing from 3 hours 10 minutes (make-signoff-4, make-signoff-7, top-trim-2) to 1 hour 20 minutes (top-eco-10, top-fix-6). It was built on the build folder of the clean run make-signoff-4, with only the changed stages rebuilt. It meets setup (+0.171 ns) and hold (+0.073 ns) flat at every corner in both modes and passes every own check (flat-timing-12, clock-report-13, layout-check-13, scan-check-13, xcheck-13). Its whole sign-off run, top-signoff-17, passed 24 checks (electrical, slack, clocks, IR drop and equivalence among them) with mutants open as before, and was stopped after 3 hours: the kernel had stopped one DRC deck for want of memory, and the decks that followed ran at a fifth of their speed near the machine's memory limit. DRC and the goals have no verdict on top-fix-6; its LVS check failed one item only because the clone lacked the lane's sign-off folder (Closure-9 run record). The repair stage of the Closure-8 run record is gone, and its layout top-trim-2 was not signed off: its sign-off run top-signoff-16 was stopped by the kernel for want of memory, beside two flow runs.
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -43,12 +43,12 @@ The top's figures are those of its final layout, top-fix-2, built from commit 89
 
 ### Newest layouts
 
-The flow at the head of `main` builds the top as top-fix-6 (Closure-9 run record); the lane is lane-eco-5, the same layout as lane-eco-4. The own checks on it read sign-off's own extraction of both levels.
+The flow at the head of `main` builds the top as top-fix-6 (Closure-9 run record); the lane is lane-eco-5, the same layout as lane-eco-4. The own checks on it read sign-off's own extraction of both levels. Its picture, drawn from its DEF by `scripts/layout_picture.py` (`make pictures-final`, pictures-12), is `doc/pictures/ftrk_top_fix_6.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | **PASS**, 28 checks (lock not applicable outside the checkout) | lane-signoff-12 |
-| Top sign-off of top-fix-6 | SIGNOFF PASS | not ended when this was written: 24 checks passed, mutants open (25 of 30, as before); DRC, LVS and the goals still running | top-signoff-17 |
+| Top sign-off of top-fix-6 | SIGNOFF PASS | **no verdict**: 24 checks passed, mutants open (25 of 30, as before); stopped after 3 hours with DRC and the goals not ended, LVS failed on the lane's missing sign-off folder in the clone | top-signoff-17 |
 | Flat setup and hold, both modes, every corner | met | setup +0.171 ns (slow), +1.701 ns (typical), +2.527 ns (fast); hold +0.073 ns at the least (fast, inside the lanes); the lockup latch of lane 2 +0.129 ns | flat-timing-12 |
 | Crossings between levels, fast corner | met | lanes' result chain into the top +0.245 ns of hold, top-to-lane buses +0.729 ns, lane to lane +1.090 ns | flat-timing-12 |
 | Plain channels between lanes | at most 40 um | 30 um | layout-check-13 |
@@ -68,7 +68,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit b6699f4, with an empty environment, it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
+It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf. The aim is 20 minutes.
 
 Other targets:
 
@@ -106,6 +106,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6); the split was not changed, since it would change the lane's ECO.
 - The top's reset distribution is the fanout tree that placement repair builds, with `sg13g2_buf_1` stages of up to 0.8 ns of slew (top-signoff-9). It meets recovery and removal, and a distribution sized for distance was not built.
 - The steps that the ECO round and the last stage share are in `flow/common/eco_steps.tcl` (Closure-9 run record). One block of eight lines, which sizes up a buffer-family driver over a slew bound or puts a buffer beside it, still stands in both `flow/common/eco.tcl` and `flow/top/eco_fix.tcl` (`duplicates`, D3).
+- top-fix-6 has no DRC verdict and no whole sign-off run: top-signoff-17 was stopped after 3 hours when its DRC decks ran near the machine's memory limit (Closure-9 run record). The flow's detailed routes of the changed nets ended with no violations.
 - `make signoff` ran once as one command from an empty build folder, with the flow of that time (make-signoff-4, commit d99c94b). Release 1.1's top was built on that build folder, with only the stages whose inputs changed rebuilt (Closure-9 run record). A run from an empty folder of the present flow has not been made; from the steps' times it should take about 5 hours 15 minutes, against 7 hours 15 minutes for the flow before it. Until it runs, no clean run gives SIGNOFF PASS or OPEN at the top.
 
 ## Release
