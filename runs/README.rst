@@ -1260,3 +1260,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_9`
+   * - lvs-check-1
+     - b89f46d
+     - ftrk
+     - sign-off's LVS check alone on top-fix-6 with the lane's sign-off folder in place: stopped unfinished in the extraction after 33 minutes, beside CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_9`

@@ -85,7 +85,7 @@ handoff-7 (``make handoff HANDOFF_ONLY=1`` on top-trim-2 and lane-eco-5, commit 
 
 top-signoff-17 on top-fix-6 (commit b89f46d, ``make signoff-top`` on 12 cores in ``/var/cache/stanchion-ftrk/clean-5``) started at 21:23, beside ``make check-parasitics-top`` and the own checks until 21:43 and alone after that. It passed 24 checks (design, size, antenna, structure, placement, equivalence, bench, grid, coverage, crossings, parasitics, electrical, slack, corners, exceptions, clocks, constrained, sdc, routing, gatesim, power, macros, IR drop and rtl) and left mutants open with the same survivors as top-signoff-15. At 21:51 the kernel stopped one DRC deck for want of memory (12.9 GB, with 47.8 GB of the machine's 48 GB in use), and the command ran that deck again. Its later decks then ran side by side near the memory limit, with under 1 GB of file cache: the back-end deck reached rule M1.b after 43 minutes, where top-signoff-15 reached it after 7, and it had read 364 of its 925 log lines after 55 minutes. The run was stopped at 00:24, after 10,725 seconds, since it could not end within the session. DRC and the goals have no verdict.
 
-The LVS check ended before the stop with an error on one item of 15: ``error inside/ftrk_lane: nothing shows that this macro is clean``. The clone's build folder held the lane's layout, views and parasitics of make-signoff-4 but not the lane's own sign-off folder, from which the top's sign-off learns that the lane is signed off; the other 14 items passed. lvs-check-1 runs ``signoff run signoff/ftrk.toml --only lvs`` again with lane-signoff-12's folder copied in beside the lane's layout that it signed off.
+The LVS check ended before the stop with an error on one item of 15: ``error inside/ftrk_lane: nothing shows that this macro is clean``. The clone's build folder held the lane's layout, views and parasitics of make-signoff-4 but not the lane's own sign-off folder, from which the top's sign-off learns that the lane is signed off; the other 14 items passed. lvs-check-1 ran ``signoff run signoff/ftrk.toml --only lvs -j 4`` again from 00:25 with lane-signoff-12's folder copied in beside the lane's layout that it signed off; beside CI it took 23 minutes to reach the extraction, and it was stopped at 00:58, in the extraction, so that the work could land within the session. The LVS of top-fix-6 therefore has no verdict either.
 
 Time of a clean run
 -------------------

@@ -4,7 +4,7 @@ stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation 
 
 The design is **not signed off**. The lane passes its whole sign-off run (SIGNOFF PASS, lane-signoff-9, and again on the same layout rebuilt from an empty build folder in lane-signoff-10 to lane-signoff-12). Release 1.0 is declared on the top layout top-fix-2 (commit 899580e): its whole sign-off run (top-signoff-13) passes every check but mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800), each after three recorded attempts, and its own checks pass but the layout check, which finds one 50 um empty square against 40 um (see Release).
 
-The newest top, top-fix-6 (Closure-9 run record), comes from the flow at the head of `main` (commit b89f46d for the flow): the top's ECO round and last stage now read their parasitics from an extraction in a session of its own and route only the nets that they change, which took the top's stages after routing from 3 hours 10 minutes (make-signoff-4, make-signoff-7, top-trim-2) to 1 hour 20 minutes (top-eco-10, top-fix-6). It was built on the build folder of the clean run make-signoff-4, with only the changed stages rebuilt. It meets setup (+0.171 ns) and hold (+0.073 ns) flat at every corner in both modes and passes every own check (flat-timing-12, clock-report-13, layout-check-13, scan-check-13, xcheck-13). Its whole sign-off run, top-signoff-17, passed 24 checks (electrical, slack, clocks, IR drop and equivalence among them) with mutants open as before, and was stopped after 3 hours: the kernel had stopped one DRC deck for want of memory, and the decks that followed ran at a fifth of their speed near the machine's memory limit. DRC and the goals have no verdict on top-fix-6; its LVS check failed one item only because the clone lacked the lane's sign-off folder (Closure-9 run record). The repair stage of the Closure-8 run record is gone, and its layout top-trim-2 was not signed off: its sign-off run top-signoff-16 was stopped by the kernel for want of memory, beside two flow runs.
+The newest top, top-fix-6 (Closure-9 run record), comes from the flow at the head of `main` (commit b89f46d for the flow): the top's ECO round and last stage now read their parasitics from an extraction in a session of its own and route only the nets that they change, which took the top's stages after routing from 3 hours 10 minutes (make-signoff-4, make-signoff-7, top-trim-2) to 1 hour 20 minutes (top-eco-10, top-fix-6). It was built on the build folder of the clean run make-signoff-4, with only the changed stages rebuilt. It meets setup (+0.171 ns) and hold (+0.073 ns) flat at every corner in both modes and passes every own check (flat-timing-12, clock-report-13, layout-check-13, scan-check-13, xcheck-13). Its whole sign-off run, top-signoff-17, passed 24 checks (electrical, slack, clocks, IR drop and equivalence among them) with mutants open as before, and was stopped after 3 hours: the kernel had stopped one DRC deck for want of memory, and the decks that followed ran at a fifth of their speed near the machine's memory limit. DRC and the goals have no verdict on top-fix-6; its LVS check failed one item because the clone lacked the lane's sign-off folder, and a second LVS run with that folder was stopped unfinished (lvs-check-1, Closure-9 run record). The repair stage of the Closure-8 run record is gone, and its layout top-trim-2 was not signed off: its sign-off run top-signoff-16 was stopped by the kernel for want of memory, beside two flow runs.
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -48,7 +48,7 @@ The flow at the head of `main` builds the top as top-fix-6 (Closure-9 run record
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | **PASS**, 28 checks (lock not applicable outside the checkout) | lane-signoff-12 |
-| Top sign-off of top-fix-6 | SIGNOFF PASS | **no verdict**: 24 checks passed, mutants open (25 of 30, as before); stopped after 3 hours with DRC and the goals not ended, LVS failed on the lane's missing sign-off folder in the clone | top-signoff-17 |
+| Top sign-off of top-fix-6 | SIGNOFF PASS | **no verdict**: 24 checks passed, mutants open (25 of 30, as before); stopped after 3 hours with DRC and the goals not ended, LVS failed on the lane's missing sign-off folder in the clone, and its second run was stopped unfinished | top-signoff-17, lvs-check-1 |
 | Flat setup and hold, both modes, every corner | met | setup +0.171 ns (slow), +1.701 ns (typical), +2.527 ns (fast); hold +0.073 ns at the least (fast, inside the lanes); the lockup latch of lane 2 +0.129 ns | flat-timing-12 |
 | Crossings between levels, fast corner | met | lanes' result chain into the top +0.245 ns of hold, top-to-lane buses +0.729 ns, lane to lane +1.090 ns | flat-timing-12 |
 | Plain channels between lanes | at most 40 um | 30 um | layout-check-13 |
@@ -106,7 +106,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6); the split was not changed, since it would change the lane's ECO.
 - The top's reset distribution is the fanout tree that placement repair builds, with `sg13g2_buf_1` stages of up to 0.8 ns of slew (top-signoff-9). It meets recovery and removal, and a distribution sized for distance was not built.
 - The steps that the ECO round and the last stage share are in `flow/common/eco_steps.tcl` (Closure-9 run record). One block of eight lines, which sizes up a buffer-family driver over a slew bound or puts a buffer beside it, still stands in both `flow/common/eco.tcl` and `flow/top/eco_fix.tcl` (`duplicates`, D3).
-- top-fix-6 has no DRC verdict and no whole sign-off run: top-signoff-17 was stopped after 3 hours when its DRC decks ran near the machine's memory limit (Closure-9 run record). The flow's detailed routes of the changed nets ended with no violations.
+- top-fix-6 has no DRC or LVS verdict and no whole sign-off run: top-signoff-17 was stopped after 3 hours when its DRC decks ran near the machine's memory limit, and lvs-check-1 was stopped in its extraction (Closure-9 run record). The flow's detailed routes of the changed nets ended with no violations, which is the flow's own check, not sign-off's.
 - `make signoff` ran once as one command from an empty build folder, with the flow of that time (make-signoff-4, commit d99c94b). Release 1.1's top was built on that build folder, with only the stages whose inputs changed rebuilt (Closure-9 run record). A run from an empty folder of the present flow has not been made; from the steps' times it should take about 5 hours 15 minutes, against 7 hours 15 minutes for the flow before it. Until it runs, no clean run gives SIGNOFF PASS or OPEN at the top.
 
 ## Release
