@@ -100,3 +100,4 @@ CI
     ci: streams ended after 1382 s
     ci: make ci took 1385 s
 
+In the project's checkout at commit 420c9e4, ``signoff run --only lock,design`` passes at both levels (lock 2 of 2 items, design 14 of 14 at each).
