@@ -70,8 +70,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - S2
      - Counted from the ``clk`` pin, an AXI output must leave within 3.95 ns (8.5 ns less the 4.3 ns budget and 0.25 ns of uncertainty). The 3.8 ns insertion at the port registers and their clock to output already exceed this.
      - high
-     - Port budgets count from the mean clock arrival at the registers, which is the sign-off convention. The integration notes give the chip the insertion to clock each partner with, from the release layout: 3.297 ns for ``clk`` and 2.029 ns for ``cfg_clk`` at the slow corner, 2.112 and 1.320 ns at the typical corner, and 1.457 and 0.907 ns at the fast corner (handoff-5 on top-fix-2), with the port registers within 0.241 ns of that mean (top-signoff-13). The hand-off SDC carries the same arrivals. Closed.
-     - The port budgets in sign-off (top-signoff-13: setup +0.146 ns, hold +0.039 ns), and the hand-off SDC read back with the final netlist in handoff-5
+     - Port budgets count from the mean clock arrival at the registers, which is the sign-off convention. The integration notes give the chip the insertion to clock each partner with, from the release layout: 3.327 ns for ``clk`` and 2.361 ns for ``cfg_clk`` at the slow corner, 2.125 and 1.533 ns at the typical corner, and 1.462 and 1.055 ns at the fast corner (handoff-8 on top-fix-6, release 1.1), with the port registers within 0.236 ns of that mean (top-signoff-18). The hand-off SDC carries the same arrivals. Closed.
+     - The port budgets in sign-off (top-signoff-18: setup +0.171 ns, hold +0.080 ns), and the hand-off SDC read back with the final netlist in handoff-8
    * - S3
      - A level that converges early ends while the rest of its window is still being written. If the row flags were cleared when the next command starts, late writes of the old window would mark rows of the new window as written, and the warp would read stale pixels.
      - high
@@ -95,8 +95,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - C1
      - After the cross was sized for 61,659 cells, the placed top has empty squares up to 165 um between lanes (above the pixel line SRAM under ``u_lane1``, below it above ``u_lane0``, east of the table, beside the score and north-arm SRAMs), against the 40 um rule. The floorplan check only asks for one cell in every 100 um of each arm's length, so it passes.
      - high
-     - The check measures the largest empty square on a 5 um grid and fails at 165 um on the top-place-3 database. The placer fills the gap between its target density and the utilization with filler cells, which gather at the die's edge and behind SRAMs, so the target is now 0.47 against 46.9% utilization: 50 um at 0.49, 45 um at 0.475 and 30 um at 0.47 after placement. Closed on the clean rebuild top-fix-3; the release layout top-fix-2, placed at 0.49, keeps its 50 um square.
-     - ``make layout-check`` (layout-check-10 on top-fix-3: 30 um; layout-check-9 on top-fix-2: 50 um)
+     - The check measures the largest empty square on a 5 um grid and fails at 165 um on the top-place-3 database. The placer fills the gap between its target density and the utilization with filler cells, which gather at the die's edge and behind SRAMs, so the target is now 0.47 against 46.9% utilization: 50 um at 0.49, 45 um at 0.475 and 30 um at 0.47 after placement. Closed on the clean rebuild top-fix-3 and on release 1.1's layout top-fix-6 (30 um); release 1.0's layout top-fix-2, placed at 0.49, kept its 50 um square.
+     - ``make layout-check`` (layout-check-14 on top-fix-6: 30 um; layout-check-10 on top-fix-3: 30 um; layout-check-9 on top-fix-2: 50 um)
    * - C2
      - The lane's timing view carried a 9.8 ns clock-tree path taken from the unbuffered clock net. A top with ideal clocks subtracted it from every lane output, so the result chain and ``feat_ready`` arrived at -8.2 ns and the top's placement never timed the crossings between lanes.
      - high
@@ -155,5 +155,5 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - D7
      - The window buses and level commands are launched from top registers in the centre and the south arm, which hang on region taps and not on lane taps. The Hold across lane taps section of :doc:`specification` derives its 0.5 ns margin from the 0.15 ns spread of the lane taps alone, and Lane ports applies it to the buses from the fetch engine as well. Clocking lets a region's mean lie 0.10 ns before the lanes' mean. With three lane taps together and the fourth 0.15 ns later, that fourth tap lies 0.1125 ns after the lanes' mean, so the two ends of a bus into that lane are clocked 0.21 ns apart before any spread inside the region. The padding in front of the region's tap makes its clock path from the root as long as a lane's, so 5% of the unshared paths is still up to 0.30 ns. The margin needed is then 0.21 + 0.05 + 0.30 = 0.56 ns, against the lane's budget of 0.5 ns.
      - low
-     - Open in the specification. The lane is signed off with 0.5 ns, so the top must supply the rest. Hold across lane taps should give the 0.56 ns for buses launched from a top region and say that the top adds up to 0.06 ns beside the receiving pins, or Clocking should hold the regions that launch lane buses within 0.04 ns before the lanes' mean. On the release layout the measured paths need neither: flat hold from top registers into the lanes is +0.726 ns at the least (fast corner, ``u_lane0/u_ctrl.g_command[1].stored[14]``), +1.150 ns at the typical and +1.904 ns at the slow corner (flat-timing-8 on top-fix-2), with the regions' means within 0.071 ns of the lanes' mean (clock-report-9).
+     - Open in the specification. The lane is signed off with 0.5 ns, so the top must supply the rest. Hold across lane taps should give the 0.56 ns for buses launched from a top region and say that the top adds up to 0.06 ns beside the receiving pins, or Clocking should hold the regions that launch lane buses within 0.04 ns before the lanes' mean. On the release layout the measured paths need neither: flat hold from top registers into the lanes is +0.729 ns at the least (fast corner, ``u_lane0/u_ctrl.g_command[1].stored[24]``), +1.139 ns at the typical and +1.913 ns at the slow corner (flat-timing-13 on top-fix-6, release 1.1), with the regions' means at 3.257 to 3.384 ns against the lanes' 3.284 to 3.310 ns (clock-report-14). On release 1.0's layout they were +0.726, +1.150 and +1.904 ns (flat-timing-8 on top-fix-2).
      - Flat hold at the slow and fast corners over every path from a top register to a lane's feature, window write and command inputs, and the hold-buffer area against the 10% limit

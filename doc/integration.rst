@@ -3,7 +3,7 @@ Integration notes
 
 ``ftrk`` is placed on the chip as one hard block of 2,862.72 x 3,254.58 um, with the four lanes inside it. It needs a camera stream on its west edge, a frame store behind an AXI4 read port on its north edge, a sink for the result packets on its east edge, and a host that programs it through the configuration ring on its west edge. The ``clk`` pin is at the southwest corner, where the chip's clock generator must sit. The ports and registers are given in :doc:`interface`, and ``make handoff`` builds the views that you place and time the block with (see Hand-off views).
 
-Every figure below names the run that measured it. The clock arrivals to quote for the port partners and the lanes come from the release layouts (top-fix-2 at the top, lane-eco-4 in the lane), measured by handoff-5. Figures that name top-signoff-8, lane-signoff-7, clock-report-4, flat-timing-4, scan-check-5 or handoff-1 describe the earlier layouts (top-eco-4, lane-eco-3) and were not measured again, except where a later run is named beside them. All runs are recorded under ``runs/``. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+Every figure below names the run that measured it. The clock arrivals to quote for the port partners and the lanes come from the release layouts of release 1.1 (top-fix-6 at the top, lane-eco-5 in the lane, the same layout as lane-eco-4), built from an empty build folder by make-signoff-8 and measured by handoff-8. Figures that name top-signoff-13, clock-report-9, flat-timing-8, scan-check-9 or handoff-5 describe release 1.0's top (top-fix-2); figures that name top-signoff-8, lane-signoff-7, clock-report-4, flat-timing-4, scan-check-5 or handoff-1 describe the earlier layouts (top-eco-4, lane-eco-3) and were not measured again, except where a later run is named beside them. All runs are recorded under ``runs/``. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Frame store
 -----------
@@ -89,7 +89,7 @@ Clocks and port timing
 
 ``clk`` enters at the southwest corner and reaches the four lane taps through an H-tree and the top's own registers through a branch from the tree's root. ``cfg_clk`` enters on the west edge, is asynchronous to ``clk``, and gets an ordinary tree. The transfers between the two clocks are synchronized inside the block.
 
-The block's port budgets count from the mean clock arrival at its registers, which is the sign-off convention, and not from the clock pin. Clock the registers of each port partner so that they see the clock at the insertion given below, measured from the block's clock pin at each corner. Counted from the pin instead, an AXI output would have to leave within 3.95 ns, which the insertion alone uses up (finding S2 in :doc:`design_review`). The figures are the mean register arrivals that handoff-5 measured on the final top (top-fix-2), the layout of top-signoff-13. Every register on a port path lies within 0.241 ns of that mean at the slow corner, against the 0.5 ns that sign-off allows (top-signoff-13). With these figures the chip has a latency to clock the partners with, which closes finding S2.
+The block's port budgets count from the mean clock arrival at its registers, which is the sign-off convention, and not from the clock pin. Clock the registers of each port partner so that they see the clock at the insertion given below, measured from the block's clock pin at each corner. Counted from the pin instead, an AXI output would have to leave within 3.95 ns, which the insertion alone uses up (finding S2 in :doc:`design_review`). The figures are the mean register arrivals that handoff-8 measured on the final top (top-fix-6), the layout of top-signoff-18. Every register on a port path lies within 0.236 ns of that mean at the slow corner, against the 0.5 ns that sign-off allows (top-signoff-18). With these figures the chip has a latency to clock the partners with, which closes finding S2.
 
 .. list-table::
    :header-rows: 1
@@ -104,27 +104,27 @@ The block's port budgets count from the mean clock arrival at its registers, whi
    * - Pixel input
      - ``pix_*``
      - ``clk``
-     - 3.297 ns
-     - 2.112 ns
-     - 1.457 ns
+     - 3.327 ns
+     - 2.125 ns
+     - 1.462 ns
    * - AXI read port
      - ``m_axi_*``
      - ``clk``
-     - 3.297 ns
-     - 2.112 ns
-     - 1.457 ns
+     - 3.327 ns
+     - 2.125 ns
+     - 1.462 ns
    * - Result stream
      - ``res_*``
      - ``clk``
-     - 3.297 ns
-     - 2.112 ns
-     - 1.457 ns
+     - 3.327 ns
+     - 2.125 ns
+     - 1.462 ns
    * - Ring
      - ``ring_*``
      - ``cfg_clk``
-     - 2.029 ns
-     - 1.320 ns
-     - 0.907 ns
+     - 2.361 ns
+     - 1.533 ns
+     - 1.055 ns
 
 The budgets below hold at every corner and in both modes. An input delay is the time from the partner's clock edge to valid data at the pin, and an output delay is the time the partner needs before its edge.
 
@@ -168,7 +168,7 @@ The hand-off SDC carries these budgets and arrivals, so your chip's timing can r
 Lane ports
 ----------
 
-The lanes are internal to the block, and you need their budgets only to time both levels flat. A lane's budgets count from its own mean register arrival, which lies 1.934, 1.233 and 0.841 ns after the lane's ``clk`` pin at the slow, typical and fast corners, and 0.962, 0.615 and 0.413 ns after its ``cfg_clk`` pin (handoff-5, on lane-eco-4). They are set in ``flow/lane/ftrk_lane.sdc`` as follows.
+The lanes are internal to the block, and you need their budgets only to time both levels flat. A lane's budgets count from its own mean register arrival, which lies 1.934, 1.233 and 0.841 ns after the lane's ``clk`` pin at the slow, typical and fast corners, and 0.962, 0.615 and 0.413 ns after its ``cfg_clk`` pin (handoff-8, on lane-eco-5, as handoff-5 measured on lane-eco-4). They are set in ``flow/lane/ftrk_lane.sdc`` as follows.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ The lanes are internal to the block, and you need their budgets only to time bot
 
 ``rst_n`` is bounded to 8.5 ns and not hold-checked, as at the top. The input budget is 4.0 ns, not the 5.0 ns of the specification's section Lane ports, because hold delay of up to 0.7 ns at the fast corner shares the first logic level inside the lane. The negative minimum input delays allow for the 0.15 ns tap spread, the hold uncertainty and the on-chip variation of the clock paths that the two ends do not share.
 
-The top delivers these budgets by timing every path into and out of a lane against the lane's timing view at each corner, with both clock trees propagated. Top-signoff-13 meets setup at +0.146 ns and hold at +0.039 ns. At the slow corner the lane taps see ``clk`` 1.528 to 1.541 ns after the pin (spread 0.013 ns), the lanes' registers 3.108 to 3.433 ns, and the top's registers, which launch and capture the lane ports, 3.056 to 3.485 ns (clock-report-9). Flat-timing-8 times both levels as one netlist and meets setup and hold on every path in both modes at every corner, with +0.073 ns of hold at the least; the top's buses into the lanes have +0.726 ns of hold at the least (fast corner).
+The top delivers these budgets by timing every path into and out of a lane against the lane's timing view at each corner, with both clock trees propagated. Top-signoff-18 meets setup at +0.171 ns and hold at +0.080 ns. At the slow corner the lane taps see ``clk`` 1.532 to 1.555 ns after the pin (spread 0.023 ns), the lanes' registers 3.113 to 3.435 ns, and the top's registers, which launch and capture the lane ports, 3.131 to 3.515 ns (clock-report-14). Flat-timing-13 times both levels as one netlist and meets setup and hold on every path in both modes at every corner, with +0.073 ns of hold at the least; the top's buses into the lanes have +0.729 ns of hold at the least, and the lanes' result chain into the top +0.245 ns (fast corner).
 
 Power
 -----
@@ -234,24 +234,24 @@ The static IR drop of each level is measured from its own supply pins with the l
    :widths: 12 30 30 28
 
    * - Rail
-     - Top, from the strap ends (top-signoff-13)
-     - Lane, from its TopMetal1 pins (lane-signoff-9)
+     - Top, from the strap ends (top-signoff-18)
+     - Lane, from its TopMetal1 pins (lane-signoff-13)
      - Sum, against 3%
    * - VDD
-     - 0.227% (2.72 mV)
+     - 0.213% (2.55 mV)
      - 0.025% (0.30 mV)
-     - 0.252%
+     - 0.238%
    * - VSS
-     - 0.224% (2.69 mV)
+     - 0.221% (2.65 mV)
      - 0.031% (0.37 mV)
-     - 0.255%
+     - 0.252%
 
 The chip grid's own drop up to the strap ends comes in addition, and the three together must stay within 3%.
 
 Pins
 ----
 
-Every signal pin lies on the block's edge, on Metal3 on the west and east edges and on Metal2 on the north edge, at a pitch of 0.84 um (west and east) or 0.96 um (north). The positions are those of the hand-off abstract of handoff-5.
+Every signal pin lies on the block's edge, on Metal3 on the west and east edges and on Metal2 on the north edge, at a pitch of 0.84 um (west and east) or 0.96 um (north). The positions are those of the hand-off abstract of handoff-8.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ Scan and test mode
 
 ``test_mode`` is static, at 0 in functional operation and 1 in scan test. With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset pins drive the flops directly, so hold ``rst_n`` and ``cfg_rst_n`` high while the chains shift. ``scan_en`` at 1 shifts the chains and opens every clock gate. Shift runs at 25 MHz on both clocks, and only shift is a timed test mode. The hand-off SDC of the ``shift`` mode sets ``test_mode`` and ``scan_en`` to 1 and both periods to 40 ns.
 
-The block has 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``, on the west edge. A chain's first bit comes out on ``scan_out`` after as many shift cycles as its length. The lengths below were shifted through the final netlists of both levels in scan-check-9 (top-fix-2, lane-eco-4).
+The block has 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``, on the west edge. A chain's first bit comes out on ``scan_out`` after as many shift cycles as its length. The lengths below were shifted through the final netlists of both levels in scan-check-14 (top-fix-6, lane-eco-5), as in scan-check-9 on release 1.0's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -353,4 +353,4 @@ Hand-off views
 
 The lane's views carry the same names with ``ftrk_lane``. Set ``CORNER`` to ``slow``, ``typ`` or ``fast`` in the environment before you read an SDC. Each input's delay includes the arrival, and each output is timed against a virtual partner clock (``clk_partner``, ``cfg_clk_partner``) whose latency is the arrival. This reproduces sign-off's timing of the budgets, also on the paths that ``set_max_delay -ignore_clock_latency`` bounds.
 
-The read-back takes ten sessions. KLayout reads each GDS and checks its top cell, its outline against the abstract and every merged macro. OpenROAD reads each abstract with the netlist that has supply pins and checks that every cell's supply pins are joined, that the abstract's supply pins lie on the strap layer alone and that its signal pins match the netlist's ports. At each corner it reads the Liberty with the netlist, links them, compares the pins, and reads the SPEF and an SDC (``func`` at the slow and fast corners, ``shift`` at the typical one) to time the level. In handoff-1 this timing repeated sign-off's hold slack at each level and corner and came within 0.09 ns of its setup slack. Sign-off counts the budgets from the register nearest the mean, with that register's late arrival on setup paths, and the top's sign-off read lane views from the typical extraction, which accounts for the difference. In handoff-5, on the release layouts, it read setup +0.163 ns and hold +0.127 ns in ``func`` at the slow corner and hold +0.039 ns at the fast corner; top-signoff-13 read the same hold at both corners and setup +0.146 ns at the slow corner.
+The read-back takes ten sessions. KLayout reads each GDS and checks its top cell, its outline against the abstract and every merged macro. OpenROAD reads each abstract with the netlist that has supply pins and checks that every cell's supply pins are joined, that the abstract's supply pins lie on the strap layer alone and that its signal pins match the netlist's ports. At each corner it reads the Liberty with the netlist, links them, compares the pins, and reads the SPEF and an SDC (``func`` at the slow and fast corners, ``shift`` at the typical one) to time the level. In handoff-1 this timing repeated sign-off's hold slack at each level and corner and came within 0.09 ns of its setup slack. Sign-off counts the budgets from the register nearest the mean, with that register's late arrival on setup paths, and the top's sign-off read lane views from the typical extraction, which accounts for the difference. In handoff-8, on the release layouts, it read setup +0.171 ns and hold +0.261 ns in ``func`` at the slow corner and hold +0.067 ns at the fast corner at the top, and setup +0.262 ns and hold +0.073 ns (fast corner) in the lane; top-signoff-18 read setup +0.171 ns at the slow corner and hold +0.080 ns at the fast corner, and lane-signoff-13 setup +0.166 ns and hold +0.073 ns.

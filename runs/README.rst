@@ -1271,3 +1271,58 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_9`
+   * - make-signoff-8
+     - 00ca97f
+     - ftrk, ftrk_lane
+     - ``make signoff`` in a clean clone with an empty build folder: both levels to GDS (lane-eco-5 and top-fix-6 again, same MD5 sums), both sign-off runs and the own checks, in 6 hours 54 minutes
+     - +0.171
+     - 0
+     - +0.080 (flow, fast)
+     - none
+     - see sign-off rows
+     -
+     - :doc:`closure_10`
+   * - lane-signoff-13
+     - 00ca97f
+     - ftrk_lane
+     - whole sign-off of lane-eco-5 in make-signoff-8, 6 cores, 2,889 s: SIGNOFF PASS, 28 checks
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0
+     - 542,830
+     - :doc:`closure_10`
+   * - top-signoff-18
+     - 00ca97f
+     - ftrk
+     - whole sign-off of top-fix-6 in make-signoff-8, 12 cores, 8,868 s: SIGNOFF OPEN: 27 checks pass, with mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800) open
+     - +0.171
+     - 0
+     - +0.080
+     -
+     - 0
+     - 1,667,361
+     - :doc:`closure_10`
+   * - handoff-8
+     - 00ca97f
+     - ftrk, ftrk_lane
+     - every hand-off view of top-fix-6 and lane-eco-5 built and read back (10 sessions), 374 s
+     - +0.171
+     -
+     - +0.067 (fast)
+     -
+     -
+     -
+     - :doc:`closure_10`
+   * - own checks 14
+     - 00ca97f
+     - ftrk, ftrk_lane
+     - scan-check-14, xcheck-14, flat-timing-13, clock-report-14 and layout-check-14 in make-signoff-8: all pass, 1,447 s
+     - +0.171 (flat)
+     - 0
+     - +0.073 (flat)
+     -
+     -
+     -
+     - :doc:`closure_10`
