@@ -1403,3 +1403,47 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_11`
+   * - reset-place-1
+     - 098bcea (branch ``reset-1``)
+     - ftrk
+     - the reset distribution of release 1.1's top read on top-fix-6, and the reset tree stage run on its placed top at output slews of 0.25, 0.2 and 0.15 ns (scratch sessions): core recovery +3.34, +3.85 and +4.20 ns at placement parasitics, against +1.49 ns for placement repair's tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_12`
+   * - reset-flow-1
+     - 098bcea (branch ``reset-1``)
+     - ftrk
+     - ``make final-top`` with the reset tree, from synthesis to GDS, on release 1.1's lane; core recovery +3.95 ns (release 1.1: +0.49 ns), worst reset-pin slew 0.52 ns (0.95 ns)
+     - +0.138 (last stage's extraction)
+     - 0
+     - +0.107 (fast)
+     - none
+     - none in the router's last iteration
+     - 1,667,862
+     - :doc:`closure_12`
+   * - top-signoff-19
+     - 098bcea (branch ``reset-1``)
+     - ftrk
+     - ``signoff run --only logic,layout,timing`` on reset-flow-1's top: SIGNOFF PARTIAL, 20 passed; DRC, LVS and the function checks not run
+     - +0.138
+     - 0
+     - +0.107 (fast)
+     -
+     - not run
+     - 1,667,862
+     - :doc:`closure_12`
+   * - scan-check-15, xcheck-15, flat-timing-14, clock-report-15, layout-check-15
+     - 098bcea (branch ``reset-1``)
+     - ftrk, ftrk_lane
+     - the own checks on reset-flow-1's top and release 1.1's lane: all pass; flat setup +0.138 ns and hold +0.073 ns at the least, skew 0.357 ns
+     - +0.138 (flat)
+     - 0
+     - +0.073 (flat, fast)
+     -
+     -
+     -
+     - :doc:`closure_12`
