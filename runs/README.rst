@@ -1447,3 +1447,25 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_12`
+   * - top-signoff-20
+     - 098bcea (branch ``reset-1``)
+     - ftrk
+     - ``signoff run --only gatesim`` on reset-flow-1's top: the bench passes on its final netlist, 16 of 16 items
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_12`
+   * - top-signoff-21
+     - 098bcea (branch ``reset-1``)
+     - ftrk
+     - ``signoff run --only lvs`` on reset-flow-1's top, with lane-signoff-13's folder beside it: 14 of 14 items pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_12`

@@ -156,6 +156,10 @@ top-signoff-19 is the sign-off command's logic, layout and timing groups on that
     PASS  ir           2 of 2 items passed, 893 s
     SIGNOFF PARTIAL ftrk (not signed off): 20 passed; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
 
+top-signoff-21, LVS alone (``--only lvs --out build/signoff/reset-lvs -j 4``, with lane-signoff-13's folder from make-signoff-8 beside it, since the lane did not change), gives ``PASS  lvs          14 of 14 items passed, 1603 s``, with the lanes and the kit's SRAMs as black boxes, as in top-signoff-18.
+
+top-signoff-20, the gate-level simulation alone on the same top (``--only gatesim --out build/signoff/reset-gatesim -j 6``, beside the start of top-signoff-21), gives ``PASS  gatesim      16 of 16 items passed, 552 s``: the bench passes on the final netlist with the new reset tree, from three random starts and from all ones.
+
 Its figures against top-signoff-18 (release 1.1): setup +0.138, +1.665 and +2.514 ns at the slow, typical and fast corners in ``func`` (+0.171, +1.702, +2.533), hold +0.315, +0.203 and +0.107 ns (+0.278, +0.172, +0.080), ``shift`` setup +6.304 ns (+6.665), port skew 0.198 ns (0.236), clock slew 87.9 ps (141.0), 90,657 placed cells (90,859) and 1,667,862 um² of cells (1,667,361). Its power, 103.8 mW, and IR drop, 0.203%, count each lane only by its Liberty view, since the lane's sign-off folder was not beside it; top-signoff-18 counted 17.02 mW a lane and gave 171.7 mW. The worst setup path at the slow corner lost 0.033 ns; it is not on a reset path.
 
 The own checks on that top (``make check-parasitics-top``, then ``make own-checks`` with make-signoff-8's lane parasitics, 1,080 s), all passing:
@@ -169,11 +173,11 @@ The own checks on that top (``make check-parasitics-top``, then ``make own-check
 What was not run
 ----------------
 
-* The sign-off command's DRC and LVS, gate-level simulation, and its bench, coverage and mutant checks were not run on this top, nor was a whole sign-off run: the DRC alone took 8,838 s in top-signoff-18, more than was left of the session. The RTL and the bench did not change, so the function checks would judge what top-signoff-18 judged, but gate-level simulation reads the new netlist and was not run on it.
+* The sign-off command's DRC and its bench, coverage and mutant checks were not run on this top, nor was a whole sign-off run: the DRC alone took 8,838 s in top-signoff-18, more than was left of the session. The RTL and the bench did not change, so the function checks would judge what top-signoff-18 judged.
 * No hand-off views were built from it, and no layout picture was drawn.
 * The lane was not rebuilt, and branch ``runtime-3`` was not combined with this one.
 
 Outcome
 -------
 
-The reset distribution sized for distance is built and carried through the top's whole flow: recovery margin from +0.49 to +3.95 ns, worst reset-pin slew from 0.95 to 0.52 ns, and every figure that top-signoff-19 and the own checks give within their limits. It stays on branch ``reset-1`` (commits c28ed47, 5621f7f and 098bcea) and is not on ``main``, because the layout has not had the sign-off command's DRC, LVS and whole run, and release 1.1's layouts are what ``main`` builds. A clean ``make signoff`` of ``main`` with ``reset-1`` (and ``runtime-3``'s lane round) is what would bring it into a release.
+The reset distribution sized for distance is built and carried through the top's whole flow: recovery margin from +0.49 to +3.95 ns, worst reset-pin slew from 0.95 to 0.52 ns, and every figure that top-signoff-19 to top-signoff-21 and the own checks give within their limits. It stays on branch ``reset-1`` (commits c28ed47, 5621f7f and 098bcea) and is not on ``main``, because the layout has not had the sign-off command's DRC and whole run, and release 1.1's layouts are what ``main`` builds. A clean ``make signoff`` of ``main`` with ``reset-1`` (and ``runtime-3``'s lane round) is what would bring it into a release.

@@ -87,7 +87,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passes its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6, in make-signoff-8 as in its trial); the split was not changed, since it would change the lane's ECO.
-- The top's reset distribution in release 1.1 is the fanout tree that placement repair builds: 654 `sg13g2_buf_1` and ten larger buffers on the core reset, eleven in series on its longest branch, slews up to 0.95 ns at the reset pins, and recovery at +0.49 ns at the slow corner (reset-place-1, Closure-12 run record). It meets recovery and removal. Branch `reset-1` builds each reset's tree by place instead (`flow/top/reset_tree.tcl`): fanout 8, a repeater every 500 um, each buffer sized for 0.2 ns of output transition. reset-flow-1 took the top through its whole flow with it on release 1.1's lane: recovery +3.95 ns, reset-pin slews up to 0.52 ns, and in `shift` the ports reach their farthest reset pins after 4.9 and 4.1 ns against 7.8 and 8.4 ns. On that top the sign-off command's logic, layout and timing groups pass (top-signoff-19, setup +0.138 ns, hold +0.107 ns), and so do the own checks (flat-timing-14, clock-report-15, layout-check-15, scan-check-15, xcheck-15). Its DRC, LVS and whole sign-off run were not made, so the branch is not on `main` and is not in a release.
+- The top's reset distribution in release 1.1 is the fanout tree that placement repair builds: 654 `sg13g2_buf_1` and ten larger buffers on the core reset, eleven in series on its longest branch, slews up to 0.95 ns at the reset pins, and recovery at +0.49 ns at the slow corner (reset-place-1, Closure-12 run record). It meets recovery and removal. Branch `reset-1` builds each reset's tree by place instead (`flow/top/reset_tree.tcl`): fanout 8, a repeater every 500 um, each buffer sized for 0.2 ns of output transition. reset-flow-1 took the top through its whole flow with it on release 1.1's lane: recovery +3.95 ns, reset-pin slews up to 0.52 ns, and in `shift` the ports reach their farthest reset pins after 4.9 and 4.1 ns against 7.8 and 8.4 ns. On that top the sign-off command's logic, layout and timing groups pass (top-signoff-19, setup +0.138 ns, hold +0.107 ns), and so do its gate-level simulation (top-signoff-20), its LVS (top-signoff-21) and the own checks (flat-timing-14, clock-report-15, layout-check-15, scan-check-15, xcheck-15). Its DRC and a whole sign-off run were not made, so the branch is not on `main` and is not in a release.
 
 ## Release
 
