@@ -1469,3 +1469,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_12`
+   * - pictures-14
+     - 098bcea (branch ``reset-1``)
+     - ftrk
+     - the picture of reset-flow-1's top, ``doc/pictures/ftrk_final_reset1.png`` (700 x 796)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_12`

@@ -170,11 +170,16 @@ The own checks on that top (``make check-parasitics-top``, then ``make own-check
 * clock-report-15: skew over all flops and SRAM clock pins 0.357 ns at the slow corner (0.402 ns in clock-report-14), insertion 3.481 ns at most, mean 3.332 ns, lane tap spread 0.040 ns, top regions' means 3.268 to 3.392 ns; every corner and mode passes.
 * layout-check-15: the lane as release 1.1's (51.9%); the top's cells 1,667,862 um² over 3,065,634 um² of rows (54.4%, reported), die 2,862.72 x 3,254.58 um, aspect 1.137, largest empty square 30 um; hold cells 3.90% of the top's cell area (3.98% on release 1.1).
 
+The layout picture of that top, ``doc/pictures/ftrk_final_reset1.png``, was drawn by ``scripts/layout_picture.py`` with the command of ``make pictures-final``'s top rule, on ``fix/6_final.def`` (pictures-14). At this scale it looks as release 1.1's top does; the tree's buffers are among the standard cells.
+
+.. image:: ../doc/pictures/ftrk_final_reset1.png
+   :width: 350
+
 What was not run
 ----------------
 
 * The sign-off command's DRC and its bench, coverage and mutant checks were not run on this top, nor was a whole sign-off run: the DRC alone took 8,838 s in top-signoff-18, more than was left of the session. The RTL and the bench did not change, so the function checks would judge what top-signoff-18 judged.
-* No hand-off views were built from it, and no layout picture was drawn.
+* No hand-off views were built from it.
 * The lane was not rebuilt, and branch ``runtime-3`` was not combined with this one.
 
 Outcome
