@@ -23,7 +23,7 @@ The frame store is written by a writer of your own from the same camera stream t
 Camera and result sink
 ----------------------
 
-``pix_tready`` is high whenever the core is out of reset, and the detector does not stall the camera. Pixels that arrive while ``rst_n`` is low are not accepted and are lost to the block. Each frame must have exactly ``rows`` rows of 512 pixels, with ``pix_tuser`` on its first pixel and ``pix_tlast`` on the last pixel of every row.
+``pix_tready`` is high whenever the core is out of reset, and the detector does not stall the camera. Pixels that arrive while ``rst_n`` is low are not accepted and are lost to the block. After ``rst_n`` rises, pixels before the first start-of-frame marker are accepted and ignored. Each frame must have exactly ``rows`` rows of 512 pixels, with ``pix_tuser`` on its first pixel and ``pix_tlast`` on the last pixel of every row.
 
 The block sends one packet of 135 words for each round. A core reset stops a packet in progress without ``res_tlast``, so the sink must be reset with ``rst_n`` or discard a partial packet. Backpressure on ``res_tready`` delays the end of the round and can cost rounds of later frames.
 
@@ -43,9 +43,9 @@ To read the status:
 #. Pulse ``ring_capture`` for one cycle. Every stage takes its shadow or status value.
 #. Sample ``ring_dout`` before each of 78 shifts. The first byte is stage 77.
 
-Status values are at most 8 ``cfg_clk`` cycles old. A read leaves in the stages what was shifted in on ``ring_din``, so you can shift the next configuration in while you read. Do not pulse ``ring_update`` after a read unless a full configuration has been shifted in, because the update copies the stages into the shadows.
+Status values are at most 8 ``cfg_clk`` cycles old. ``cfg_clk`` may stop 8 cycles after the last update. The core keeps running, and status reads resume with the clock. A read leaves in the stages what was shifted in on ``ring_din``, so you can shift the next configuration in while you read. Do not pulse ``ring_update`` after a read unless a full configuration has been shifted in, because the update copies the stages into the shadows.
 
-Change ``rows``, ``start_delay`` and the base addresses only with tracking disabled (``control`` bit 0 clear) and between frames, to avoid a frame or round that runs with part of each setting.
+Change ``rows``, ``start_delay`` and the base addresses only with tracking disabled (``control`` bit 0 clear) and between frames, to avoid a frame or round that runs with part of each setting. A round reads its windows from the frame before it, which would have the old height or lie at the old base. After a change of ``rows`` or of a base address, keep tracking disabled until a whole frame has arrived with the new setting.
 
 After a core reset alone, the active configuration of both levels returns to its reset values, while the ring keeps its stages and shadows. Pulse ``ring_update`` at least 8 ``cfg_clk`` cycles after ``rst_n`` rises. If the stages still hold the configuration, the update alone restores it. Otherwise pulse ``ring_capture`` first, which reloads the configuration stages from the shadows. Apply the update before the camera's next start-of-frame marker so that frame 0 is detected with the right settings.
 
@@ -180,12 +180,18 @@ The lanes are internal to the block, and you need their budgets only to time bot
      - Input, min
      - Output, max
      - Output, min
-   * - ``feat_*``, ``win_*``, ``rin_*``, ``rout_*``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``feat_*``, ``win_*``, ``rin_*``, ``rout_*``, ``test_mode``, ``scan_en``, ``scan_out[3:0]``
      - ``clk``
      - 4.0 ns
      - -0.5 ns
      - 5.0 ns (``rin_ready`` 5.5 ns)
      - 0 ns
+   * - ``scan_in[3:0]``
+     - ``clk``
+     - 4.0 ns
+     - 0 ns
+     -
+     -
    * - ``ring_*``, ``scan_in[4]``, ``scan_out[4]``
      - ``cfg_clk``
      - 20 ns
@@ -195,11 +201,11 @@ The lanes are internal to the block, and you need their budgets only to time bot
    * - ``cfg_rst_n`` (released by the top)
      - ``cfg_clk``
      - 5.0 ns
-     - -1.0 ns
+     - 0.5 ns
      -
      -
 
-``rst_n`` is bounded to 8.5 ns and not hold-checked, as at the top. The input budget is 4.0 ns, not the 5.0 ns of the specification's section Lane ports, because hold delay of up to 0.7 ns at the fast corner shares the first logic level inside the lane. The negative minimum input delays allow for the 0.15 ns tap spread, the hold uncertainty and the on-chip variation of the clock paths that the two ends do not share.
+``rst_n`` is bounded to 8.5 ns and not hold-checked, as at the top. The input budget of 4.0 ns leaves 4.5 ns inside the lane, where hold delay of up to 0.7 ns at the fast corner shares the first logic level. The negative minimum input delays allow for the 0.15 ns tap spread, the hold uncertainty and the on-chip variation of the clock paths that the two ends do not share.
 
 The top delivers these budgets by timing every path into and out of a lane against the lane's timing view at each corner, with both clock trees propagated. Top-signoff-18 meets setup at +0.171 ns and hold at +0.080 ns. At the slow corner the lane taps see ``clk`` 1.532 to 1.555 ns after the pin (spread 0.023 ns), the lanes' registers 3.113 to 3.435 ns, and the top's registers, which launch and capture the lane ports, 3.131 to 3.515 ns (clock-report-14). Flat-timing-13 times both levels as one netlist and meets setup and hold on every path in both modes at every corner, with +0.073 ns of hold at the least; the top's buses into the lanes have +0.729 ns of hold at the least, and the lanes' result chain into the top +0.245 ns (fast corner).
 

@@ -318,7 +318,7 @@ After each tracking round the top sends one packet of 135 words on ``res_``, wit
    * - Word
      - Contents
    * - 0
-     - Header: frame number of frame N (15:0), valid correspondences (23:16), inliers of the best hypothesis (31:24), hypotheses solved (39:32), round status (43:40), zero (47:44), rows (63:48)
+     - Header: frame number of frame N (15:0), valid correspondences (23:16), inliers of the best hypothesis (31:24), hypotheses whose back substitution completed (39:32), round status (43:40), zero (47:44), rows (63:48)
    * - 1 to 128
      - Correspondence of feature 0 to 127, in the table entry format below
    * - 129, 130
@@ -348,10 +348,10 @@ Table entry and correspondence format:
      - Corner row in frame N.
    * - 37:22
      - ``u``
-     - Tracked column in frame N-1, unsigned, 6 fractional bits. Zero unless status is 0 or 1.
+     - Tracked column in frame N-1, unsigned, 6 fractional bits. Zero unless status is 0 or 1. It is the low 16 bits of ``qx + 8*64`` (algorithms document, section Tracking), so a position left of column 0 wraps.
    * - 53:38
      - ``v``
-     - Tracked row in frame N-1, the same.
+     - Tracked row in frame N-1, the same, so a position above row 0 wraps.
    * - 63:54
      - reserved
      - Zero.
@@ -366,6 +366,8 @@ The ring is a chain of byte stages clocked by ``cfg_clk``. Stage 0 takes ``ring_
 * otherwise with ``ring_update`` high, every configuration shadow takes its stage's value and a transfer into ``clk`` starts.
 
 A transfer copies all shadows of a level into that level's active configuration in one ``clk`` cycle, through a request and acknowledge handshake. You must leave at least 8 ``cfg_clk`` cycles between two updates, and between an update and the next shift. Status values are copied from ``clk`` continuously by the same kind of handshake, so a capture returns values at most 8 ``cfg_clk`` cycles old, each field taken from one ``clk`` cycle.
+
+Settings act from the ``clk`` cycle in which a transfer applies them, on the work that follows: the detection of later rows, lane levels and iterations, and RANSAC draws, solves and scores. The fetch engine takes ``rows``, ``start_delay`` and the base addresses at a round's slot swap, and RANSAC takes ``seed`` when it starts, after the round's last table write. RANSAC's centring and the header's rows field use ``rows`` as it stands. Update only between rounds to give a round one setting throughout.
 
 The ring runs through the top's configuration stages, lanes 0 to 3 and the top's status stages, 78 stages in all. To write the configuration, shift 78 bytes, the byte for the last stage first, then pulse ``ring_update``. To read, pulse ``ring_capture`` and shift 78 times. ``ring_dout`` shows the last stage before the first shift.
 
@@ -392,7 +394,7 @@ The ring runs through the top's configuration stages, lanes 0 to 3 and the top's
    * - 5 to 7
      - ``start_delay``
      - 1024
-     - Cycles from the slot swap to the round's first read.
+     - Cycles from the slot swap to the round's start. No read for the round comes earlier.
    * - 8 to 23
      - ``base0`` to ``base3``
      - 0x0, 0x100000, 0x200000, 0x300000
@@ -416,11 +418,11 @@ The ring runs through the top's configuration stages, lanes 0 to 3 and the top's
    * - 30, 31
      - ``seed``
      - 0xACE1
-     - LFSR seed, loaded at each round start. Zero is replaced by 0xACE1.
+     - LFSR seed. Zero is replaced by 0xACE1.
    * - 32
      - ``control``
      - 1
-     - Bit 0: tracking enabled. Other bits zero.
+     - Bit 0: tracking enabled. Other bits zero. Clearing bit 0 stops new rounds only, and a round that has swapped its slots completes and sends its packet.
    * - 33 + 8 *n*, 34 + 8 *n*
      - lane *n* ``det_min``
      - 16
@@ -448,7 +450,7 @@ The ring runs through the top's configuration stages, lanes 0 to 3 and the top's
    * - 67, 68
      - ``overruns`` (status)
      - 0
-     - Frames whose round was skipped because the tracker was busy.
+     - Frames whose round was skipped because the tracker was busy while tracking was enabled.
    * - 69, 70
      - ``rounds`` (status)
      - 0
@@ -464,11 +466,11 @@ The ring runs through the top's configuration stages, lanes 0 to 3 and the top's
    * - 73 to 75
      - ``track_cycles`` (status)
      - 0
-     - Cycles of the last round from its start (``start_delay`` after the slot swap) to the table write of its last feature.
+     - Cycles of the last round from its start (``start_delay`` after the slot swap) to the table write of its last feature. In a round without a feature to track, it counts to the end of the table read and ``max_feature_cycles`` is 0.
    * - 76, 77
      - ``max_feature_cycles`` (status)
      - 0
-     - Longest feature of the last round, from its level-2 command to its level-0 result (or the result that ended it).
+     - Longest feature of the last round, in cycles, from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it).
 
 *n* is the lane number, 0 to 3. Multi-byte fields are little-endian, the lower stage holding the lower byte. Status stages ignore updates.
 
@@ -499,7 +501,7 @@ The tracker counts start-of-frame markers from reset. Frame *f* (the first marke
 
 Pixel (*x*, *y*) of level *L* lies at base + offset + *y* width + *x*. Level *L* + 1 is made from level *L* as the rounded mean of each 2 x 2 block, (a + b + c + d + 2) >> 2. The pyramid of frame *f* must be complete ``start_delay`` cycles after frame *f* ends. Read latency, from the address handshake to the first ``m_axi_rvalid`` of the burst, must not exceed 64 cycles for the cycle budgets to hold. Frame *f* + 3 must not be written before round *f* has ended, which at 128 rows needs ``start_delay`` + 90,000 cycles to be less than two frame times.
 
-Detection writes frame N's features into one table slot. When frame N ends (``pix_tlast`` of its last row) and the tracker is idle and enabled, the slots swap and round N starts ``start_delay`` cycles later, taking templates from frame N and windows from frame N-1. If the tracker is busy, or frame N is the first since reset, there is no round for it and, where the tracker was busy, ``overruns`` counts it.
+Detection writes frame N's features into one table slot. When frame N ends (``pix_tlast`` of its last row) and the tracker is idle and enabled, the slots swap and round N starts ``start_delay`` cycles later, taking templates from frame N and windows from frame N-1. If the tracker is busy, or frame N is the first since reset, there is no round for it and, where the tracker was busy, ``overruns`` counts it. A frame that ends while tracking is disabled gets no round and is not counted, busy or not.
 
 Shared resources
 ----------------
@@ -524,11 +526,13 @@ Both resets are asserted asynchronously. Each must be held low for at least 4 ``
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every ``clk`` register of both levels takes its reset value, the active configuration included. Table, rounds and counters restart. A ring transfer in progress is dropped, and the ring's stages and shadows keep their values. After release the core uses the reset configuration until the next ``ring_update``, which you must issue at least 8 ``cfg_clk`` cycles after ``rst_n`` rises.
+     - Every ``clk`` register of both levels takes its reset value, the active configuration included. Table, rounds and counters restart. A ring transfer in progress is dropped, and an update while ``rst_n`` is low is ignored, so the ring's stages and shadows keep their values. After release the core uses the reset configuration until the next ``ring_update``, which you must issue at least 8 ``cfg_clk`` cycles after ``rst_n`` rises.
    * - ``cfg_rst_n`` alone
      - Every ring stage and shadow of both levels takes its reset value. The active configuration is kept. A transfer in progress is dropped and not applied.
    * - Both
      - Both of the above.
+
+The top's synchronizer releases every ring stage of both levels after the second ``cfg_clk`` edge at which ``cfg_rst_n`` is high. The ring therefore takes its first shift, capture or update on the third such edge, and a shift on the second is lost. In test mode the synchronizer is bypassed, and the ring takes its first access on the first such edge.
 
 While ``rst_n`` is low, and until its synchronized release, ``pix_tready``, ``m_axi_arvalid``, ``m_axi_rready``, ``res_tvalid``, ``feat_ready``, ``rin_ready`` and ``rout_valid`` are low, so no port accepts or offers a transfer. While either reset is low, ring transfers are not made. The frame store's AXI partner must be reset with ``rst_n``.
 

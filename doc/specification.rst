@@ -271,7 +271,7 @@ P is 2 because the neighbouring choices fail.
 Feature
 ~~~~~~~
 
-A feature runs from its level-2 command to its level-0 result. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-4 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from bench-4b (``make sim``), both on the RTL of commit 84e2b58.
+A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-4 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from bench-4b (``make sim``), both on the RTL of commit 84e2b58.
 
 Level 2 takes 18 cycles to start and five iterations of 159 cycles (157 counted and the two cycles between iterations), or 813 cycles from the command to the end of the level.
 
@@ -443,7 +443,7 @@ The window buses, the level commands and the result chain cross between taps. On
 Lane ports
 ~~~~~~~~~~
 
-Every lane output is driven by a flop, and each lane input reaches a flop through at most one mux. The lane's port budgets are 4.0 ns of input delay and 5.0 ns of output delay, measured from the mean clock arrival at the lane's port registers. The earliest input arrival is budgeted by where the input comes from: 0.5 ns before the mean for the buses from the fetch engine and the other lanes (see Hold across lane taps), the mean itself for the four core scan inputs, which come from the top's ``scan_in`` pins through at least their input buffer (0.10 ns after the mean at the fast corner in flat-timing-4), and 0.5 ns after the ring mean for the released ring reset (see Resets). The ring's inputs (``ring_din``, ``ring_shift``, ``ring_update``, ``ring_capture`` and ``scan_in[4]``) are budgeted from 1.0 ns before the ring mean to 20 ns after it, since ``cfg_clk`` has an ordinary tree across the die with no balanced taps, and the flat timing check times the ring's lane-to-lane shift at the fast corner. The lane adds hold delay only against these budgets, and the top adds what a path needs beyond them. The top thus keeps at least 5 ns of each crossing between a lane and the top, and the result chain between two lanes keeps about 1.75 ns for its route across the arm (from 3.25 ns, when the sending lane's output must be valid, to the 5.0 ns input delay of the receiving lane).
+Every lane output is driven by a flop, and each lane input reaches a flop through at most one mux. The lane's port budgets are 4.0 ns of input delay and 5.0 ns of output delay, measured from the mean clock arrival at the lane's port registers. The earliest input arrival is budgeted by where the input comes from: 0.5 ns before the mean for the buses from the fetch engine and the other lanes (see Hold across lane taps), the mean itself for the four core scan inputs, which come from the top's ``scan_in`` pins through at least their input buffer (0.10 ns after the mean at the fast corner in flat-timing-4), and 0.5 ns after the ring mean for the released ring reset (see Resets). The ring's inputs (``ring_din``, ``ring_shift``, ``ring_update``, ``ring_capture`` and ``scan_in[4]``) are budgeted from 1.0 ns before the ring mean to 20 ns after it, since ``cfg_clk`` has an ordinary tree across the die with no balanced taps, and the flat timing check times the ring's lane-to-lane shift at the fast corner. The lane adds hold delay only against these budgets, and the top adds what a path needs beyond them. The top thus keeps 4.0 ns of each crossing into a lane and 5.0 ns of each crossing out of one. The result chain between two lanes keeps 0.5 ns for its route across the arm, from 3.5 ns, when the sending lane's output is valid, to the 4.0 ns input delay of the receiving lane, and ``rin_ready`` keeps 1.0 ns, since its output delay is 5.5 ns.
 
 Floorplan
 ---------
