@@ -105,7 +105,7 @@ RANSAC works on the valid correspondences (status 0 or 1) of the round, in norma
 
 so that one unit is 1/65536 of 256 pixels. If fewer than four correspondences are valid, the round status is 1 and nothing below runs.
 
-Sampling. A 16-bit Galois LFSR with mask 0xB400 is loaded with ``seed`` at the round start. A draw steps it once (``lsb = s & 1; s = s >> 1; if lsb: s = s ^ 0xB400``) and takes index ``s & 127``. A hypothesis draws until it holds four distinct valid indices, accepting a drawn index only if it is valid and not yet in the sample. If it needs more than ``max_draws`` draws it is abandoned and the next hypothesis starts with the LFSR where it stopped. ``hypotheses`` hypotheses are tried.
+Sampling. A 16-bit Galois LFSR with mask 0xB400 is loaded with ``seed`` when RANSAC starts, after the round's last table write. A draw steps it once (``lsb = s & 1; s = s >> 1; if lsb: s = s ^ 0xB400``) and takes index ``s & 127``. A hypothesis draws until it holds four distinct valid indices, accepting a drawn index only if it is valid and not yet in the sample. If it needs more than ``max_draws`` draws it is abandoned and the next hypothesis starts with the LFSR where it stopped. ``hypotheses`` hypotheses are tried.
 
 System. For sample point *k* = 0 to 3, in drawing order, rows 2 *k* and 2 *k* + 1 of the 8 x 9 matrix ``A`` are::
 

@@ -110,7 +110,7 @@ Each frame's corners are tracked back into the previous frame. A round is theref
 #. After the last feature's table write, RANSAC reads the slot and sends the result packet. The tracker stays busy until the packet is sent.
 #. Meanwhile detection writes frame N+1 into the other slot.
 
-If the tracker is still busy when a frame ends, that frame gets no round, its slot is reused for the next frame, and the ``overruns`` counter counts it. The first frame after a core reset has no previous frame and gets no round. The homography maps frame N to frame N-1.
+If the tracker is still busy when a frame ends, that frame gets no round, its slot is reused for the next frame, and the ``overruns`` counter counts it. A frame that ends while tracking is disabled gets no round and is not counted. The first frame after a core reset has no previous frame and gets no round. The homography maps frame N to frame N-1.
 
 The frame store holds four frame buffers at the base addresses ``base0`` to ``base3``. Frame *f* is written to buffer *f* mod 4, and the first start-of-frame marker after ``rst_n`` is released is frame 0 on both the tracker's side and the writer's side. Round N reads buffers N and N-1 while frames N+1 and N+2 go to the other two. Frame N+3 is the first to overwrite a buffer that round N reads, and it starts two frame times after frame N ends. Three buffers would not be enough, because frame N+2 would then overwrite frame N-1 one frame time after frame N ends, inside a 128-row round (finding S1 in :doc:`design_review`).
 
