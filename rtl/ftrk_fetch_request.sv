@@ -58,7 +58,9 @@ module ftrk_fetch_request #(
   logic [3:0][1:0][8:0] w_row;
   logic [3:0][1:0]      w_generation;
   logic [3:0][1:0][3:0] w_pair;
+  logic [3:0][1:0][3:0] w_first;
   logic [3:0][1:0][3:0] w_count;
+  logic [3:0][1:0][3:0] w_next;
 
   // Read port state
   ar_state_t   ar_state;
@@ -126,6 +128,34 @@ module ftrk_fetch_request #(
   // lane that received faster than it writes would hold up the other lanes.
   for (genvar lane = 0; lane < 4; lane++) begin : g_room
     assign lane_room[lane] = lane_units[lane] < LANE_UNITS && lane_pace[lane] == '0;
+  end
+
+  // Order a window's row pairs. The first iteration's nine pairs come first, from the
+  // patch's first row down, then the pairs above them, nearest first, since a patch
+  // that moves up needs those at the start of the next iteration, and then the pairs
+  // below them.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_order
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic [4:0] count_next;
+      logic [4:0] below;
+      logic [4:0] above;
+
+      assign count_next = {1'b0, w_count[lane][slot]} + 5'd1;
+      assign below      = (w_first[lane][slot] > 4'd7) ? 5'd16 - {1'b0, w_first[lane][slot]} : 5'd9;
+      assign above      = below + {1'b0, w_first[lane][slot]};
+
+      always_comb begin
+        if (count_next < below) begin
+          w_next[lane][slot] = w_pair[lane][slot] + 4'd1;
+        end else if (count_next == below && w_first[lane][slot] != '0) begin
+          w_next[lane][slot] = w_first[lane][slot] - 4'd1;
+        end else if (count_next < above) begin
+          w_next[lane][slot] = w_pair[lane][slot] - 4'd1;
+        end else begin
+          w_next[lane][slot] = count_next[3:0];
+        end
+      end
+    end
   end
 
   // Register each lane's next unit. This stage keeps the lanes' feature state out of
@@ -275,6 +305,7 @@ module ftrk_fetch_request #(
       w_row         <= '0;
       w_generation  <= '0;
       w_pair        <= '0;
+      w_first       <= '0;
       w_count       <= '0;
       pointer       <= '0;
     end else begin
@@ -296,13 +327,14 @@ module ftrk_fetch_request #(
           w_row[lane][window_context[lane]]        <= window_row[lane];
           w_generation[lane][window_context[lane]] <= window_generation[lane];
           w_pair[lane][window_context[lane]]       <= window_pair[lane];
+          w_first[lane][window_context[lane]]      <= window_pair[lane];
           w_count[lane][window_context[lane]]      <= '0;
         end
       end
       if (grant) begin
         pointer <= grant_lane + 1'b1;
         if (grant_window) begin
-          w_pair[grant_lane][grant_context]  <= w_pair[grant_lane][grant_context] + 1'b1;
+          w_pair[grant_lane][grant_context]  <= w_next[grant_lane][grant_context];
           w_count[grant_lane][grant_context] <= w_count[grant_lane][grant_context] + 1'b1;
           if (w_count[grant_lane][grant_context] == 4'd15) begin
             window_busy[grant_lane][grant_context] <= 1'b0;

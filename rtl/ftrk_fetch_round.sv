@@ -75,10 +75,10 @@ module ftrk_fetch_round (
       round_start  <= 1'b0;
       ransac_start <= 1'b0;
 
-      // Keep frames != 0 in a flop, since a 16-bit compare ahead of the slot swap missed setup in the layout
+      // Count markers. The first since reset arms the slot swap, and the count may wrap.
       if (frame_start) begin
         frames         <= frames + 1'b1;
-        frames_counted <= (frames != 16'hffff);
+        frames_counted <= 1'b1;
       end
 
       // Swap slots at frame end
