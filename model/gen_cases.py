@@ -34,10 +34,10 @@ def require(condition, message):
 # Scenes
 
 # Try texture seeds until every frame gives 128 features
-def textured_frames(rows, motions, seed, cfg, tries=40, edit=None):
+def textured_frames(rows, motions, seed, cfg, tries=40, edit=None, lattice=None):
     for attempt in range(tries):
         scene = scene_lib.texture(model.WIDTH + 2 * MARGIN, rows + 2 * MARGIN, seed + attempt,
-                                  lattice=(27, model.cell_height(rows)))
+                                  lattice=lattice or (27, model.cell_height(rows)))
         if edit is not None:
             edit(scene)
         frames = []
@@ -517,6 +517,135 @@ def aligned():
     return rows, frames, cfg, packets, None
 
 
+# Repeat one tile from the cell grid's corner
+def tiled_scene(rows, tile):
+    height = len(tile)
+    width = len(tile[0])
+    return [[tile[(y - MARGIN - 40) % height][(x - MARGIN - 40) % width] for x in range(model.WIDTH + 2 * MARGIN)]
+            for y in range(rows + 2 * MARGIN)]
+
+
+# Soften a tile, wrapping round
+def soften_tile(tile):
+    height = len(tile)
+    width = len(tile[0])
+    across = [[(line[x - 1] + 2 * line[x] + line[(x + 1) % width]) / 4 for x in range(width)] for line in tile]
+    return [[(across[y - 1][x] + 2 * across[y][x] + across[(y + 1) % height][x]) / 4 for x in range(width)]
+            for y in range(height)]
+
+
+# In-step tile and motion
+INSTEP_RECTANGLES = [(0, 2, 9, 8, 80), (11, 0, 20, 3, 30), (22, 4, 27, 10, 95)]
+INSTEP_BLOCK = (12, 2, 20, 10)
+INSTEP_SHIFT = (1.0, 0.5)
+
+
+def instep_tile(rows, rectangles, block):
+    height = model.cell_height(rows)
+    tile = [[45.0] * 27 for _ in range(height)]
+    for left, top, right, bottom, value in rectangles:
+        for y in range(top, bottom):
+            for x in range(left, right):
+                tile[y % height][x % 27] = float(value)
+    tile = soften_tile(tile)
+    left, top, right, bottom = block
+    for y in range(top, bottom):
+        tile[y % height][left:right] = [220.0] * (right - left)
+    return tile
+
+
+# The same corner in all 128 cells, moved by a fraction of a pixel, so that every feature does the same
+# work and the lanes' level switches meet
+def instep():
+    rows = 160
+    cfg = model.Config(rows=rows, epsilon=0, hypotheses=1)
+    scene = tiled_scene(rows, instep_tile(rows, INSTEP_RECTANGLES, INSTEP_BLOCK))
+    shift_x, shift_y = INSTEP_SHIFT
+    frames = [scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows)),
+              scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows, tx=-shift_x, ty=-shift_y))]
+    packets, summaries = run_rounds(rows, frames, cfg)
+
+    # Check cells and tracking
+    entries = summaries[0]["entries"]
+    traces = summaries[0]["traces"]
+    height = model.cell_height(rows)
+    places = Counter(((entry[1] - 40) % 27, (entry[2] - 40) % height) for entry in entries if entry[0] != model.NO_CORNER)
+    require(len(places) == 1 and sum(places.values()) == 128, f"instep cells hold corners at {dict(places)}")
+    require(all(entry[0] == model.ITER_LIMIT for entry in entries), "instep round has a feature that is not ITER_LIMIT")
+    require(all([step[2] for step in trace] == [5, 5, 5] for trace in traces),
+            "instep round has a feature without five iterations at each level")
+    moves = Counter(((entry[3] - 64 * entry[1]) / 64, (entry[4] - 64 * entry[2]) / 64) for entry in entries)
+    starts = Counter(tuple(step[6] >> 6 for step in trace) for trace in traces)
+    print(f"    corner at {next(iter(places))} in every cell, tracked by {dict(moves)}", flush=True)
+    print(f"    first patch rows at levels 2, 1 and 0: {dict(starts)}", flush=True)
+    return rows, frames, cfg, packets, None
+
+
+# Steps from each second frame to its first
+MOVEUP_TURN = math.degrees(0.025)
+MOVEUP_STEPS = [
+    dict(tx=1.0, ty=-2.0, angle=-MOVEUP_TURN, scale=0.96),
+    dict(tx=1.0, ty=-2.0, angle=-MOVEUP_TURN, scale=1.04),
+    dict(tx=-1.0, ty=-2.0, angle=-MOVEUP_TURN, scale=0.96),
+    dict(tx=1.0, ty=2.0, angle=-MOVEUP_TURN, scale=0.96),
+    dict(tx=-1.0, ty=-2.0, angle=MOVEUP_TURN, scale=0.96),
+]
+
+
+# Count patches that reach a row pair above their start's at level 1 or 0. The window is written from
+# the start's pair down and wraps round, so that pair is written last.
+def moved_up(frame_n, frame_prev, rows, cfg, entries, traces):
+    det_min = cfg.lane_settings()[0]
+    levels_n = model.pyramid(frame_n, rows)
+    levels_prev = model.pyramid(frame_prev, rows)
+    count = 0
+    for entry, trace in zip(entries, traces):
+        x, y = entry[1:3]
+        lifted = False
+        for level, _, iterations, wx, wy, start_x, start_y, _, _ in trace[1:]:
+            template = model.block(levels_n[level], (x >> level) - 9, (y >> level) - 9, 18)
+            window = model.block(levels_prev[level], wx, wy, 32)
+            pos_x, pos_y = start_x, start_y
+
+            # Step one iteration at a time
+            for _ in range(iterations):
+                lifted |= (pos_y >> 6) // 2 < (start_y >> 6) // 2
+                _, _, pos_x, pos_y = model.lk_level(template, window, pos_x, pos_y, det_min, 0, 1)
+        count += lifted
+    return count
+
+
+# Pairs of a textured scene, the second turned, scaled and moved by up to a pixel in x and two in y.
+# Only the second frame of each pair gets a round, since the bench disables tracking for the first.
+# The lattice is finer than the cells, so that a frame magnified by 4% still has a dot in every cell.
+def moveup():
+    rows = 160
+    cfg = model.Config(rows=rows, epsilon=0, hypotheses=1)
+    steps = [scene_lib.homography(rows, **step) for step in MOVEUP_STEPS]
+    maps = []
+    for step in steps:
+        maps += [scene_lib.homography(rows), scene_lib.compose(step, scene_lib.homography(rows))]
+    for seed in range(902, 920):
+        print(f"  texture seed {seed}", flush=True)
+        try:
+            frames = textured_frames(rows, maps, seed, cfg, tries=1, lattice=(22, 8))
+            packets, summaries = run_rounds(rows, frames, cfg)
+            for pair in range(len(MOVEUP_STEPS)):
+                f = 2 * pair + 1
+                summary = summaries[f - 1]
+                full = sum(1 for trace in summary["traces"] if [step[2] for step in trace] == [5, 5, 5])
+                require(full >= 124, f"moveup round {f} runs {full} features through five iterations at each level")
+                lifted = moved_up(frames[f], frames[f - 1], rows, cfg, summary["entries"], summary["traces"])
+                print(f"    round {f}: {lifted} patches reach a row pair above their start at level 1 or 0", flush=True)
+                require(lifted >= 16, f"moveup round {f} lifts {lifted} patches above their start's row pair")
+        except CaseError as error:
+            print(f"    {error}", flush=True)
+            level_counts.clear()
+            continue
+        return rows, frames, cfg, packets, None
+    raise CaseError("no texture seed gives moveup rounds of 128 features that move up")
+
+
 # Pull tile levels toward mid-grey
 def soften(scene):
     for line in scene:
@@ -811,6 +940,8 @@ CASES = {
     "extremes": extremes,
     "single": single,
     "aligned": aligned,
+    "instep": instep,
+    "moveup": moveup,
     "lift": lift,
     "relay": relay,
     "threshold": threshold,
