@@ -5,7 +5,8 @@ SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 4
 
 # Testbench runs, one plusargs entry each, with commas between the plusargs of an entry.
-# Sign-off runs the same entries but aligned, which needs the lane probe that only make sim binds in.
+# Sign-off runs the entries that the design description lists. Aligned needs the lane probe that only
+# make sim binds in, and only make sim judges the instep and moveup runs' iterations with waits.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
@@ -15,7 +16,9 @@ SIM_RUNS := \
   +test=extremes \
   +test=lift \
   +test=relay \
-  +test=aligned
+  +test=aligned \
+  +test=instep \
+  +test=moveup
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_SOURCES := \

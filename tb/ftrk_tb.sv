@@ -1086,12 +1086,7 @@ module ftrk_tb;
     setup_units(1'b1);
     frame_store.set_timing(64, 0);
     start_up();
-    for (int n = 0; n < 4; n++) begin
-      probe_longest[n] = 0;
-      probe_longest_waits[n] = 0;
-      probe_counted[n] = 0;
-      probe_ends[n] = 0;
-    end
+    clear_probe();
     stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
 
@@ -1114,6 +1109,213 @@ module ftrk_tb;
     end
     report_figures(seen);
     $display("FIGURE aligned_level_end_spread_cycles %0d", closest);
+  endtask
+
+  task automatic clear_probe();
+    for (int n = 0; n < 4; n++) begin
+      probe_longest[n] = 0;
+      probe_longest_waits[n] = 0;
+      probe_counted[n] = 0;
+      probe_ends[n] = 0;
+    end
+  endtask
+
+  // Judge the cycle budgets
+  task automatic check_budgets(input int track, input int feature, input string label);
+    if (track >= 90000) begin
+      fail($sformatf("%s: track_cycles %0d, the budget is under 90000", label, track));
+    end
+    if (feature > 2800) begin
+      fail($sformatf("%s: max_feature_cycles %0d, the budget is 2800", label, feature));
+    end
+  endtask
+
+  // Judge iterations with their row waits
+  task automatic check_iteration_budget();
+    int longest;
+    int lane;
+
+    if (probe_lanes != 4) begin
+      return;
+    end
+    longest = 0;
+    lane = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (probe_longest[n] > longest) begin
+        longest = probe_longest[n];
+        lane = n;
+      end
+    end
+    if (longest > 160) begin
+      fail($sformatf("lane %0d's longest iteration took %0d cycles, %0d of them waiting for rows, the budget is 160",
+                     lane, longest, probe_longest_waits[lane]));
+    end
+  endtask
+
+  // Count level ends in step
+  task automatic report_level_ends();
+    int total;
+    int paired;
+    int all_lanes;
+    int near;
+
+    if (probe_lanes != 4) begin
+      return;
+    end
+    total = 0;
+    paired = 0;
+    all_lanes = 0;
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < probe_ends[n]; k++) begin
+        near = 0;
+        for (int m = 0; m < 4; m++) begin
+          for (int j = 0; j < probe_ends[m] && m != n; j++) begin
+            if (probe_end_time[m][j] - probe_end_time[n][k] <= 16.0 * clk_period
+                && probe_end_time[n][k] - probe_end_time[m][j] <= 16.0 * clk_period) begin
+              near++;
+              break;
+            end
+          end
+        end
+        total++;
+        paired += near > 0;
+        all_lanes += near == 3;
+      end
+    end
+    $display("[%0t] probe: %0d of %0d level ends lie within 16 cycles of another lane's, %0d of all three others'",
+             $time, paired, total, all_lanes);
+  endtask
+
+  // One round in which every feature does the same work, at a constant read latency of 64 cycles
+  task automatic run_instep();
+    logic [7:0] seen [Stages];
+
+    load_case("instep");
+    setup_units(1'b1);
+    frame_store.set_timing(64, 0);
+    start_up();
+    clear_probe();
+    stream(0, frame_total - 1);
+    settle(200000, seen);
+    report_figures(seen);
+    report_level_ends();
+    check_budgets(field(seen, 73, 3), field(seen, 76, 2), "in-step round");
+    check_iteration_budget();
+  endtask
+
+  // Switch tracking through the ring
+  task automatic set_tracking(input bit enabled);
+    logic [7:0] seen [Stages];
+
+    run_image[32] = {7'd0, enabled};
+    ring.write(run_image);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    if (enabled) begin
+      check_config(seen, run_image, "tracking enabled");
+    end else begin
+      check_config(seen, run_image, "tracking disabled");
+    end
+  endtask
+
+  // Wait for packets, at most a round
+  task automatic wait_packets(input int count, output bit arrived);
+    int waited;
+
+    waited = 0;
+    while (results.packets < count && waited < round_budget()) begin
+      wait_cycles(500);
+      waited += 500;
+    end
+    arrived = results.packets >= count;
+  endtask
+
+  function automatic int round_budget();
+    return start_delay + 90000 + 130000;
+  endfunction
+
+  // Pairs of frames whose second frame moves patches up into the row pair that their window writes last.
+  // Only the second frame of a pair is tracked. Every round runs before any is judged, so that the
+  // figures cover them all.
+  task automatic run_moveup();
+    logic [7:0] seen [Stages];
+    int pairs;
+    int track [8];
+    int feature [8];
+    int worst_track;
+    int worst_feature;
+    int iteration;
+    bit arrived;
+
+    load_case("moveup");
+    setup_units(1'b1);
+    frame_store.set_timing(64, 0);
+    start_up();
+    clear_probe();
+    pairs = frame_total / 2 < 8 ? frame_total / 2 : 8;
+    worst_track = 0;
+    worst_feature = 0;
+    camera.queue_frames(0, 2 * pairs - 1);
+    camera.allow_ends(0);
+    camera.set_gate(1'b1);
+    for (int pair = 0; pair < pairs; pair++) begin
+      // End the first frame untracked
+      set_tracking(1'b0);
+      camera.allow_ends(2 * pair + 1);
+      while (camera.frames_ended < 2 * pair + 1) begin
+        wait_cycles(100);
+      end
+
+      // End the second frame tracked
+      set_tracking(1'b1);
+      camera.allow_ends(2 * pair + 2);
+      while (camera.frames_ended < 2 * pair + 2) begin
+        wait_cycles(100);
+      end
+      wait_packets(pair + 1, arrived);
+      if (!arrived) begin
+        fail($sformatf("no packet for the second frame of pair %0d within %0d cycles", pair + 1, round_budget()));
+        return;
+      end
+
+      // Read the round's counters
+      #(10.0 * RingPeriod);
+      read_ring(seen);
+      track[pair] = field(seen, 73, 3);
+      feature[pair] = field(seen, 76, 2);
+      $display("[%0t] ring: round %0d of %0d took %0d cycles, its longest feature %0d", $time, pair + 1, pairs,
+               track[pair], feature[pair]);
+      if (field(seen, 69, 2) != results.packets) begin
+        fail($sformatf("rounds reads %0d after %0d packets", field(seen, 69, 2), results.packets));
+      end
+      if (feature[pair] < 15 * 128 || feature[pair] > track[pair]) begin
+        fail($sformatf("max_feature_cycles %0d lies outside %0d to track_cycles %0d", feature[pair], 15 * 128,
+                       track[pair]));
+      end
+      worst_track = track[pair] > worst_track ? track[pair] : worst_track;
+      worst_feature = feature[pair] > worst_feature ? feature[pair] : worst_feature;
+    end
+
+    // Check frames, rounds and overruns
+    if (field(seen, 65, 2) != 2 * pairs || field(seen, 69, 2) != pairs || field(seen, 67, 2) != 0) begin
+      fail($sformatf("frames %0d, rounds %0d, overruns %0d after %0d pairs with tracking disabled for the first frame",
+                     field(seen, 65, 2), field(seen, 69, 2), field(seen, 67, 2), pairs));
+    end
+    check_lane_status(seen);
+    iteration = 0;
+    for (int n = 0; n < 4; n++) begin
+      iteration = field(seen, 39 + 8 * n, 2) > iteration ? field(seen, 39 + 8 * n, 2) : iteration;
+    end
+    $display("FIGURE track_cycles %0d", worst_track);
+    $display("FIGURE feature_cycles %0d", worst_feature);
+    $display("FIGURE iteration_overhead_cycles %0d", iteration - 128);
+    if (probe_lanes == 4) begin
+      report_probe(seen);
+    end
+    for (int pair = 0; pair < pairs; pair++) begin
+      check_budgets(track[pair], feature[pair], $sformatf("round %0d", pair + 1));
+    end
+    check_iteration_budget();
   endtask
 
   // Workload frames with one iteration a level, so that the lanes end levels often and their results
@@ -1257,6 +1459,14 @@ module ftrk_tb;
       "aligned": begin
         start_watchdog(400_000);
         run_aligned();
+      end
+      "instep": begin
+        start_watchdog(400_000);
+        run_instep();
+      end
+      "moveup": begin
+        start_watchdog(1_300_000);
+        run_moveup();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
