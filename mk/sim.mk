@@ -5,8 +5,8 @@ SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 4
 
 # Testbench runs, one plusargs entry each, with commas between the plusargs of an entry.
-# Sign-off runs the entries that the design description lists. Aligned needs the lane probe that only
-# make sim binds in, and only make sim judges the instep and moveup runs' iterations with waits.
+# Sign-off runs the entries that the design description lists. Aligned and wrap need the probes that
+# only make sim binds in, and only make sim judges the instep and moveup runs' iterations with waits.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
@@ -18,7 +18,8 @@ SIM_RUNS := \
   +test=relay \
   +test=aligned \
   +test=instep \
-  +test=moveup
+  +test=moveup \
+  +test=wrap
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_SOURCES := \
@@ -29,7 +30,7 @@ SIM_SOURCES := \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   tb/models/sg13g2_slgcp_1.v \
   $(sort $(wildcard tb/*.sv)) \
-  tb/probe/ftrk_tb_lane_probe.sv
+  $(sort $(wildcard tb/probe/*.sv))
 
 # Lane testbench runs, on the lane alone
 LANE_RUNS := \

@@ -69,6 +69,10 @@ module ftrk_tb;
   int  probe_ends [4];
   real probe_end_time [4][ProbeEnds];
 
+  // Frame count preload, make sim only
+  int  frame_probes = 0;
+  int  frames_preload = -1;
+
   // Counters seen by the last ring read since the core reset
   logic [7:0] counters_before [Stages];
   bit         counters_known;
@@ -1318,6 +1322,104 @@ module ftrk_tb;
     check_iteration_budget();
   endtask
 
+  // Rounds of one corner across the wrap of the frame count, which make sim's probe preloads. Both frames
+  // run before the wrap frame's round is judged, so that the run shows the frame after it too.
+  task automatic run_wrap();
+    logic [7:0] seen [Stages];
+    int overruns_before;
+    int packets_before;
+    bit wrap_tracked;
+    bit next_tracked;
+
+    if (frame_probes != 1) begin
+      fail($sformatf("the wrap run needs the frame probe of make sim, %0d found", frame_probes));
+      finish_run();
+    end
+    load_case("single");
+    setup_units(1'b1);
+    start_up();
+    stream_paced(0, 2, 1'b1);
+
+    // Preload 65535, which keeps frame f in buffer f mod 4 after three frames
+    frames_preload = 16'hFFFF;
+    while (frames_preload >= 0) begin
+      wait_cycles(1);
+    end
+    results.frame_offset = 16'hFFFF - results.frames_since_reset;
+    counters_known = 1'b0;
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    overruns_before = field(seen, 67, 2);
+    $display("[%0t] ring: frames preloaded to %0d after %0d rounds and %0d overruns", $time, field(seen, 65, 2),
+             field(seen, 69, 2), overruns_before);
+    if (field(seen, 65, 2) != 16'hFFFF) begin
+      fail($sformatf("frames reads %0d after the preload", field(seen, 65, 2)));
+    end
+
+    // Stream the wrap frame, hold the next
+    camera.queue_frames(3, 4);
+    camera.allow_ends(1);
+    camera.set_gate(1'b1);
+
+    // The count falls at the wrap, so the baseline of counters that never fall restarts there.
+    while (results.frames_since_reset < 4) begin
+      wait_cycles(100);
+    end
+    counters_known = 1'b0;
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_wrap_counters(seen, 0, overruns_before, "after the wrap frame's marker");
+
+    // End the wrap frame
+    while (camera.frames_ended < 1) begin
+      wait_cycles(100);
+    end
+    wait_packets(3, wrap_tracked);
+    $display("[%0t] bench: %0d packets since reset once the frame whose marker wrapped frames has ended", $time,
+             results.packets);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_wrap_counters(seen, 1, overruns_before, "once the frame after the wrap has started");
+
+    // End the next frame
+    packets_before = results.packets;
+    camera.allow_ends(2);
+    while (camera.frames_ended < 2) begin
+      wait_cycles(100);
+    end
+    wait_packets(packets_before + 1, next_tracked);
+    $display("[%0t] bench: %0d packets since reset once the frame after the wrap has ended", $time, results.packets);
+    #(10.0 * RingPeriod);
+    read_ring(seen);
+    check_wrap_counters(seen, 1, overruns_before, "after the frame after the wrap");
+    check_lane_status(seen);
+    camera.allow_ends(frame_total + 1024);
+
+    if (!wrap_tracked) begin
+      fail($sformatf("no round for the frame whose marker wrapped frames from 65535 to 0 within %0d cycles of its end",
+                     round_budget()));
+    end
+    if (!next_tracked) begin
+      fail($sformatf("no round for the frame after the wrap within %0d cycles of its end", round_budget()));
+    end
+  endtask
+
+  // Check counters after the wrap
+  task automatic check_wrap_counters(input logic [7:0] seen [Stages], input int frames, input int overruns_before,
+                                     input string label);
+    $display("[%0t] ring: frames %0d, rounds %0d, overruns %0d %s", $time, field(seen, 65, 2), field(seen, 69, 2),
+             field(seen, 67, 2), label);
+    if (field(seen, 65, 2) != frames) begin
+      fail($sformatf("frames reads %0d %s, %0d expected", field(seen, 65, 2), label, frames));
+    end
+    if (field(seen, 69, 2) != results.packets) begin
+      fail($sformatf("rounds reads %0d %s, %0d packets were received", field(seen, 69, 2), label, results.packets));
+    end
+    if (field(seen, 67, 2) != overruns_before) begin
+      fail($sformatf("overruns reads %0d %s, %0d before the wrap", field(seen, 67, 2), label, overruns_before));
+    end
+  endtask
+
   // Workload frames with one iteration a level, so that the lanes end levels often and their results
   // meet on the result chain
   task automatic run_relay();
@@ -1467,6 +1569,10 @@ module ftrk_tb;
       "moveup": begin
         start_watchdog(1_300_000);
         run_moveup();
+      end
+      "wrap": begin
+        start_watchdog(700_000);
+        run_wrap();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -47,6 +47,9 @@ module ftrk_tb_results (
   int          rounds_after_overrun;
   int          level_results;
 
+  // The design's frame count less the bench's, where a test has preloaded the design's count
+  int          frame_offset;
+
   // Packet being received
   logic [63:0] packet [PacketWords];
   int          word;
@@ -100,6 +103,7 @@ module ftrk_tb_results (
     valid_total = 0;
     error_total = 0;
     level_results = 0;
+    frame_offset = 0;
     word = 0;
     word_pending = 1'b0;
   endtask
@@ -249,7 +253,7 @@ module ftrk_tb_results (
     for (int w = 0; w < PacketWords; w++) begin
       want = expected[base_word + w];
       if (w == 0) begin
-        want[15:0] = 16'(frame_number);
+        want[15:0] = 16'(frame_number + frame_offset);
       end
 
       // Leave RANSAC's words to the rules where the run changed its settings
@@ -283,13 +287,15 @@ module ftrk_tb_results (
   endtask
 
   task automatic finish_packet();
+    logic [15:0] number;
     int frame_number;
 
-    frame_number = int'(packet[0][15:0]);
+    number = packet[0][15:0] - 16'(frame_offset);
+    frame_number = int'(number);
     packets++;
     packets_total++;
-    $display("[%0t] results: packet for frame %0d, status %0d, %0d valid, %0d inliers, %0d solved", $time, frame_number,
-             packet[0][43:40], packet[0][23:16], packet[0][31:24], packet[0][39:32]);
+    $display("[%0t] results: packet for frame %0d, status %0d, %0d valid, %0d inliers, %0d solved", $time,
+             packet[0][15:0], packet[0][43:40], packet[0][23:16], packet[0][31:24], packet[0][39:32]);
 
     // Check the order of rounds
     if (frame_number < 1 || frame_number <= last_frame_number && packets > 1 || frame_number >= frames_since_reset) begin
