@@ -47,8 +47,11 @@ module ftrk_fetch (
 
   localparam int UNITS          = 12;
   localparam int PREFETCH_UNITS = 6;
-  localparam int LANE_UNITS     = 4;
-  localparam int LANE_ENTRIES   = 6;
+  localparam int LANE_UNITS     = 6;
+  localparam int LANE_ENTRIES   = 8;
+  localparam int PACE_SLACK     = 16;
+  localparam int URGENT_UNITS   = 9;
+  localparam int START_SPACING  = 240;
 
   // Round state
   logic        round_start;
@@ -96,6 +99,12 @@ module ftrk_fetch (
   logic [3:0]      oldest;
   logic [3:0][1:0] window_busy;
   logic [3:0]      prefetch_hold;
+  logic [3:0]      full_rate;
+
+  // Feature starts
+  logic [3:0]      start_allow;
+  logic [3:0]      start_pick;
+  logic [3:0][7:0] start_age;
 
   // Units in flight
   logic        tag_push;
@@ -119,6 +128,7 @@ module ftrk_fetch (
   logic [3:0]   first_write;
   logic [3:0]   first_template;
   logic [3:0]   first_buffer;
+  logic [3:0]   pair_end;
 
   // Register chain results
   assign res_ready = rst_n;
@@ -189,6 +199,37 @@ module ftrk_fetch (
     .write_accept  (write_accept)
   );
 
+  // Space the lanes' feature starts by START_SPACING cycles. Lanes that run equal
+  // features would otherwise switch levels together, and the port serves only two
+  // switches at the lanes' write rate. With starts 240 cycles apart, each switch
+  // falls at least 240 cycles from every other lane's, since a level takes about
+  // 965 cycles from one switch to the next, and the first iteration's pairs of a
+  // switch are granted within about 180 cycles.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      start_allow[lane] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && (start_age[other] < 8'(START_SPACING) || (other < lane && start_pick[other]))) begin
+          start_allow[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_age <= {4{8'(START_SPACING)}};
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (start_pick[lane]) begin
+          start_age[lane] <= '0;
+        end else if (start_age[lane] < 8'(START_SPACING)) begin
+          start_age[lane] <= start_age[lane] + 8'd1;
+        end
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ftrk_fetch_lane u_control (
       .clk                 (clk),
@@ -227,10 +268,14 @@ module ftrk_fetch (
       .window_generation   (window_generation[lane]),
       .oldest              (oldest[lane]),
       .window_busy         (window_busy[lane]),
+      .full_rate           (full_rate[lane]),
       .prefetch_hold       (prefetch_hold[lane]),
       .first_write         (first_write[lane]),
       .first_template      (first_template[lane]),
       .first_buffer        (first_buffer[lane]),
+      .pair_end            (pair_end[lane]),
+      .start_allow         (start_allow[lane]),
+      .start_pick          (start_pick[lane]),
       .feat_valid          (feat_valid[lane]),
       .feat_ready          (feat_ready[lane]),
       .feat_data           (feat_data[lane]),
@@ -256,14 +301,17 @@ module ftrk_fetch (
       .win_data       (win_data[lane]),
       .first_write    (first_write[lane]),
       .first_template (first_template[lane]),
-      .first_buffer   (first_buffer[lane])
+      .first_buffer   (first_buffer[lane]),
+      .pair_end       (pair_end[lane])
     );
   end
 
   ftrk_fetch_request #(
     .UNITS          (UNITS),
     .PREFETCH_UNITS (PREFETCH_UNITS),
-    .LANE_UNITS     (LANE_UNITS)
+    .LANE_UNITS     (LANE_UNITS),
+    .PACE_SLACK     (PACE_SLACK),
+    .URGENT_UNITS   (URGENT_UNITS)
   ) u_request (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -287,6 +335,7 @@ module ftrk_fetch (
     .window_generation   (window_generation),
     .oldest              (oldest),
     .window_busy         (window_busy),
+    .full_rate           (full_rate),
     .prefetch_hold       (prefetch_hold),
     .unit_end            (unit_end),
     .unit_end_prefetch   (unit_end_prefetch),

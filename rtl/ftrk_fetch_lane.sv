@@ -1,7 +1,11 @@
 // Lane feature control
 module ftrk_fetch_lane
   import ftrk_pkg::*;
-(
+#(
+  parameter int COMMAND_PAIRS    = 3,
+  parameter int COMMAND_DELAY    = 16,
+  parameter int COMMAND_RETURNED = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        round_start,
@@ -38,10 +42,14 @@ module ftrk_fetch_lane
   output logic        window_generation,
   output logic        oldest,
   input  logic [1:0]  window_busy,
+  input  logic        full_rate,
   output logic        prefetch_hold,
   input  logic        first_write,
   input  logic        first_template,
   input  logic        first_buffer,
+  input  logic        pair_end,
+  input  logic        start_allow,
+  output logic        start_pick,
   output logic        feat_valid,
   input  logic        feat_ready,
   output logic [47:0] feat_data,
@@ -85,6 +93,8 @@ module ftrk_fetch_lane
   logic [1:0][1:0]   templates_sent;
   logic [1:0][1:0]   window_allocated;
   logic [1:0][1:0]   window_written;
+  logic [1:0][4:0]   pairs_written;
+  logic [1:0][4:0]   pair_age;
   logic [1:0][2:0]   template_of;
   logic [1:0][3:0]   result_status;
   logic [1:0][11:0]  result_x;
@@ -123,6 +133,7 @@ module ftrk_fetch_lane
   logic              command_pick;
   logic              command_context_pick;
   logic              command_free;
+  logic [1:0]        command_ready;
   logic [1:0]        command_written;
   logic [6:0]        result_id;
   logic [1:0]        result_level;
@@ -204,17 +215,31 @@ module ftrk_fetch_lane
 
   // Send a command only after the first writes of its window and template, since
   // those clear the lane's row flags and template count. Stale flags would let a
-  // command start on the previous contents. The oldest feature's level-2 command
-  // also waits for its whole window, which only happens where nothing was prefetched
-  // (the round start), so the lane does not wait row by row while the other lanes'
-  // windows share the port.
+  // command start on the previous contents.
+  //
+  // The first iteration reads a row pair every 16 cycles and the write bus brings one
+  // every 20, so a command waits until the rest of its window will arrive in time and
+  // the iteration never waits for a row. A level-2 command waits for its whole window,
+  // which was prefetched in normal operation. At a level switch, the command goes out
+  // once COMMAND_RETURNED pairs have returned and COMMAND_PAIRS have been written, or
+  // one fewer for COMMAND_DELAY cycles, provided the switch is one of the two that the
+  // port serves at the write rate. Otherwise it waits for the first iteration's nine
+  // pairs.
   assign command_free = !feat_valid || feat_ready;
 
   for (genvar c = 0; c < 2; c++) begin : g_written
-    assign command_written[c] = window_written[c] == window_allocated[c] &&
-                                template_written[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
-                                templates_sent[c] > 2'd2 - level[c] &&
-                                (level[c] != 2'd2 || units_out[c] == '0 || oldest != 1'(c));
+    assign command_ready[c] = window_written[c] == window_allocated[c] &&
+                              template_written[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
+                              templates_sent[c] > 2'd2 - level[c] &&
+                              (units_out[c] == '0 ||
+                               (level[c] != 2'd2 &&
+                                (pairs_written[c] >= 5'd9 ||
+                                 (full_rate && units_out[c] <= 5'(16 - COMMAND_RETURNED) &&
+                                  (pairs_written[c] >= 5'(COMMAND_PAIRS) ||
+                                   (pairs_written[c] == 5'(COMMAND_PAIRS - 1) && pair_age[c] >= 5'(COMMAND_DELAY)))))));
+
+    // Hold a feature's start while the fetch engine spaces the lanes' starts
+    assign command_written[c] = command_ready[c] && (level[c] != 2'd2 || start_allow);
   end
 
   always_comb begin
@@ -228,6 +253,8 @@ module ftrk_fetch_lane
       command_context_pick = young;
     end
   end
+
+  assign start_pick = command_free && command_pick && level[command_context_pick] == 2'd2;
 
   // Window arithmetic
   assign level_rows       = rows >> level[calc_context];
@@ -283,6 +310,8 @@ module ftrk_fetch_lane
       templates_sent  <= '0;
       window_allocated <= '0;
       window_written  <= '0;
+      pairs_written   <= '0;
+      pair_age        <= '0;
       template_allocated <= '0;
       template_written   <= '0;
       template_of     <= '0;
@@ -361,7 +390,19 @@ module ftrk_fetch_lane
           template_written[first_buffer] <= template_written[first_buffer] + 1'b1;
         end else begin
           window_written[first_buffer] <= window_written[first_buffer] + 1'b1;
+          pairs_written[first_buffer]  <= '0;
         end
+      end
+
+      // Count written row pairs and the cycles since the last
+      for (int b = 0; b < 2; b++) begin
+        if (pair_age[b] != 5'd31) begin
+          pair_age[b] <= pair_age[b] + 1'b1;
+        end
+      end
+      if (pair_end && pairs_written[first_buffer] != 5'd16) begin
+        pairs_written[first_buffer] <= pairs_written[first_buffer] + 1'b1;
+        pair_age[first_buffer]      <= '0;
       end
 
       // Count returned units

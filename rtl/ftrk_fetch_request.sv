@@ -2,7 +2,9 @@
 module ftrk_fetch_request #(
   parameter int UNITS          = 12,
   parameter int PREFETCH_UNITS = 6,
-  parameter int LANE_UNITS     = 4
+  parameter int LANE_UNITS     = 4,
+  parameter int PACE_SLACK     = 16,
+  parameter int URGENT_UNITS   = 9
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -26,6 +28,7 @@ module ftrk_fetch_request #(
   input  logic [3:0]      window_generation,
   input  logic [3:0]      oldest,
   output logic [3:0][1:0] window_busy,
+  output logic [3:0]      full_rate,
   input  logic [3:0]      prefetch_hold,
   input  logic            unit_end,
   input  logic            unit_end_prefetch,
@@ -37,6 +40,8 @@ module ftrk_fetch_request #(
   output logic            m_axi_arvalid,
   input  logic            m_axi_arready
 );
+
+  localparam logic signed [6:0] PACE_FLOOR = 7'(-PACE_SLACK);
 
   typedef enum logic [1:0] {
     AR_IDLE,
@@ -68,7 +73,7 @@ module ftrk_fetch_request #(
   logic [$clog2(PREFETCH_UNITS+1)-1:0] prefetch_out;
   logic [3:0][$clog2(LANE_UNITS+1)-1:0] lane_units;
   logic [3:0]                          lane_room;
-  logic [3:0][4:0]                     lane_pace;
+  logic [3:0][6:0]                     lane_pace;
   logic [1:0]  pointer;
   logic        grant;
   logic [1:0]  grant_lane;
@@ -101,6 +106,8 @@ module ftrk_fetch_request #(
   logic [3:0][3:0] ask_index;
   logic [3:0]      ask_first;
   logic [3:0]      ask_critical;
+  logic [3:0]      ask_urgent;
+  logic [3:0][2:0] ahead;
   logic [3:0]      critical_seen;
   logic [3:0][3:0] older;
   logic [3:0]      candidate;
@@ -125,9 +132,11 @@ module ftrk_fetch_request #(
 
   // Space each lane's units by the cycles its write bus needs for them, 20 for a
   // window row pair and 27 for a template row pair. Data returns in order, so a
-  // lane that received faster than it writes would hold up the other lanes.
+  // lane that received faster than it writes would hold up the other lanes. The
+  // pace counts down to -PACE_SLACK, so a unit that waited for the port lets the
+  // lane's next one follow sooner and the lane keeps its write rate.
   for (genvar lane = 0; lane < 4; lane++) begin : g_room
-    assign lane_room[lane] = lane_units[lane] < LANE_UNITS && lane_pace[lane] == '0;
+    assign lane_room[lane] = lane_units[lane] < LANE_UNITS && $signed(lane_pace[lane]) <= 7'sd0;
   end
 
   // Order a window's row pairs. The first iteration's nine pairs come first, from the
@@ -170,6 +179,7 @@ module ftrk_fetch_request #(
       ask_context  <= '0;
       ask_index    <= '0;
       ask_first    <= '0;
+      ask_urgent   <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         ask[lane]          <= 1'b0;
@@ -178,6 +188,7 @@ module ftrk_fetch_request #(
         ask_context[lane]  <= oldest[lane];
         ask_index[lane]    <= t_count[lane];
         ask_first[lane]    <= t_count[lane] == '0;
+        ask_urgent[lane]   <= 1'b0;
         if (template_busy[lane] && template_critical[lane]) begin
           ask[lane]          <= 1'b1;
           ask_prefetch[lane] <= 1'b0;
@@ -187,6 +198,7 @@ module ftrk_fetch_request #(
           ask_window[lane]   <= 1'b1;
           ask_index[lane]    <= w_pair[lane][oldest[lane]];
           ask_first[lane]    <= w_count[lane][oldest[lane]] == '0;
+          ask_urgent[lane]   <= w_count[lane][oldest[lane]] < 4'(URGENT_UNITS);
         end else if (!prefetch_hold[lane] && !template_busy[lane] && window_busy[lane][!oldest[lane]]) begin
           ask[lane]         <= 1'b1;
           ask_window[lane]  <= 1'b1;
@@ -229,7 +241,31 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Grant level switches before prefetches, the oldest switch first and prefetches
+  // Tell each lane whether its level switch is one of the two oldest. Two lanes at
+  // their write rate take 16 beats in 20 cycles, so the port serves both at that rate.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      ahead[lane] = '0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && ask_critical[other] && older[other][lane]) begin
+          ahead[lane] = ahead[lane] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_rate <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        full_rate[lane] <= ahead[lane] < 3'd2;
+      end
+    end
+  end
+
+  // Grant level switches before prefetches, the first iteration's pairs of a switch
+  // (URGENT_UNITS) before its other pairs, the oldest switch first and prefetches
   // lanes in turn. An ask is a cycle old, but never stale for its own lane, since
   // the two address handshakes of a grant keep the port busy until the ask has been
   // taken again from the updated job.
@@ -242,8 +278,9 @@ module ftrk_fetch_request #(
       winner[i] = candidate[i];
       for (int j = 0; j < 4; j++) begin
         if (j != i && candidate[j]) begin
-          if (ask_prefetch[j] == ask_prefetch[i] ? (ask_prefetch[i] ? 2'(j - pointer) < 2'(i - pointer) : older[j][i]) :
-              ask_prefetch[i]) begin
+          if (ask_prefetch[j] != ask_prefetch[i] ? ask_prefetch[i] :
+              ask_prefetch[i] ? 2'(j - pointer) < 2'(i - pointer) :
+              ask_urgent[j] != ask_urgent[i] ? ask_urgent[j] : older[j][i]) begin
             winner[i] = 1'b0;
           end
         end
@@ -359,9 +396,9 @@ module ftrk_fetch_request #(
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (grant && grant_lane == 2'(lane)) begin
-          lane_pace[lane] <= grant_window ? 5'd20 : 5'd27;
-        end else if (lane_pace[lane] != '0) begin
-          lane_pace[lane] <= lane_pace[lane] - 1'b1;
+          lane_pace[lane] <= lane_pace[lane] + (grant_window ? 7'd20 : 7'd27);
+        end else if ($signed(lane_pace[lane]) > PACE_FLOOR) begin
+          lane_pace[lane] <= lane_pace[lane] - 7'd1;
         end
         lane_units[lane] <= lane_units[lane]
                             + ((grant && grant_lane == 2'(lane)) ? 1'b1 : 1'b0)

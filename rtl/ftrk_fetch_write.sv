@@ -13,7 +13,8 @@ module ftrk_fetch_write #(
   output logic [31:0]  win_data,
   output logic         first_write,
   output logic         first_template,
-  output logic         first_buffer
+  output logic         first_buffer,
+  output logic         pair_end
 );
 
   localparam int POINTER_BITS = $clog2(ENTRIES);
@@ -84,6 +85,7 @@ module ftrk_fetch_write #(
       first_write    <= 1'b0;
       first_template <= 1'b0;
       first_buffer   <= 1'b0;
+      pair_end       <= 1'b0;
     end else begin
       if (entry_push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
@@ -98,6 +100,7 @@ module ftrk_fetch_write #(
       first_write    <= write_now && head_address[9] && word == '0;
       first_template <= head_address[10];
       first_buffer   <= head_address[8];
+      pair_end       <= write_now && is_window && run_next == 4'd15;
       run            <= write_now && is_window && run_next != 4'd15;
       if (write_now) begin
         win_addr    <= {head_address[10], head_address[9] && word == '0, head_address[8],
