@@ -202,7 +202,7 @@ $(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb flow/common/report_place.tcl
 place-top: $(TOP_WORK)/place_timing.rpt
 
 # Top clock tree with the H-tree, routing, fill and GDS, on the routed lane's views
-$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/common/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/common/fastroute.tcl FORCE
+$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/common/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/top/pre_global_route.tcl flow/common/fastroute.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_WORK)/route.inputs $(LANE_VIEWS)
