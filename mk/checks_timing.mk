@@ -1,6 +1,7 @@
 # Flat timing, clock tree and layout checks of the final layouts
 
-.PHONY: flat-timing clock-report layout-check
+CHECKS_TIMING_MK := $(lastword $(MAKEFILE_LIST))
+.PHONY: flat-timing clock-report clock-arrivals htree-layers clock-report-broken layout-check
 
 CHECKS_DIR = build/checks
 CHECK_MODES = func shift
@@ -26,7 +27,7 @@ TOP_NETLIST = $(if $(wildcard $(TOP_SIGNOFF)/parasitics/*.spef),$(TOP_SIGNOFF)/l
 TOP_SPEF = $(if $(wildcard $(TOP_SIGNOFF)/parasitics/*.spef),$(TOP_SIGNOFF)/parasitics/%.spef,$(TOP_FINAL).spef)
 TOP_SDC = flow/top/ftrk.sdc
 
-CHECK_TARGETS = flat-timing clock-report layout-check
+CHECK_TARGETS = flat-timing clock-report clock-arrivals htree-layers clock-report-broken layout-check
 $(CHECK_TARGETS): SHELL := /bin/bash
 $(CHECK_TARGETS): .SHELLFLAGS := -o pipefail -ec
 
@@ -66,8 +67,50 @@ endef
 flat-timing:
 	$(call flat_sessions,flat_timing,summary)
 
+# The tap arrival report: the six sta sessions, and beside them the H-tree's layers on the top's
+# final layout in an openroad session. It fails if either part fails.
+HTREE_REPORT = $(CHECKS_DIR)/clock_report/htree_layers.rpt
+
 clock-report:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(CHECKS_TIMING_MK) -k -j 2 --output-sync=target clock-arrivals htree-layers || status=1; \
+	cat $(HTREE_REPORT) >> $(CHECKS_DIR)/clock_report.rpt 2>/dev/null || \
+	  printf 'H-tree layers\n\nNo result: the session failed, see %s\n\n' $(CHECKS_DIR)/clock_report/htree_layers.log >> $(CHECKS_DIR)/clock_report.rpt; \
+	if [ $$status -ne 0 ]; then echo "clock-report: FAILED"; fi; \
+	exit $$status
+
+clock-arrivals:
 	$(call flat_sessions,clock_report,rpt)
+
+htree-layers:
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@rm -f $(HTREE_REPORT)
+	STAGE_ODB=$(TOP_FINAL).odb HTREE_REPORT=$(HTREE_REPORT) $(CHECK_OPENROAD) scripts/htree_layers.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report/htree_layers.log
+
+# Passes when the H-tree layer check rejects each broken copy of the top's final layout: a trunk
+# net moved to Metal3 and Metal2, the root's net without wires, and a lane's clock pin taken off
+HTREE_BROKEN = lower:away unrouted:wires unhooked:lead
+HTREE_BROKEN_DIR = $(CHECKS_DIR)/htree_broken
+
+clock-report-broken:
+	@mkdir -p $(HTREE_BROKEN_DIR)
+	@failures=0; \
+	for entry in $(HTREE_BROKEN); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; copy=$(HTREE_BROKEN_DIR)/$$name.odb; \
+	  HTREE_BROKEN=$$name STAGE_ODB=$(TOP_FINAL).odb BROKEN_ODB=$$copy $(CHECK_OPENROAD) scripts/htree_broken.tcl \
+	    > $(HTREE_BROKEN_DIR)/$$name.log 2>&1 || { echo "htree_broken: could not make the $$name copy, see $(HTREE_BROKEN_DIR)/$$name.log"; exit 1; }; \
+	  grep "^htree_broken:" $(HTREE_BROKEN_DIR)/$$name.log || true; \
+	  code=0; STAGE_ODB=$$copy $(CHECK_OPENROAD) scripts/htree_layers.tcl > $(HTREE_BROKEN_DIR)/$$name.check.log 2>&1 || code=$$?; \
+	  grep "^htree_layers: FAIL" $(HTREE_BROKEN_DIR)/$$name.check.log | sed 's/^/    /' || true; \
+	  if [ $$code -eq 1 ] && grep -q "^htree_layers: FAIL.*$$expected" $(HTREE_BROKEN_DIR)/$$name.check.log; then \
+	    echo "htree_broken: $$name copy rejected as expected"; \
+	  else \
+	    echo "htree_broken: $$name copy NOT rejected as expected (code $$code)"; failures=$$((failures + 1)); \
+	  fi; \
+	  rm -f $$copy; \
+	done; \
+	echo "htree_broken: $$(( $(words $(HTREE_BROKEN)) - failures )) of $(words $(HTREE_BROKEN)) broken copies rejected"; \
+	exit $$(( failures > 0 ))
 
 # Floorplan targets and hold delay cells of both final databases
 layout-check:
