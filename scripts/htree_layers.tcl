@@ -48,40 +48,54 @@ if {$lowest ni $layers} {
 }
 set allowed [lrange $layers [lsearch $layers $lowest] end]
 
-# A wire or guide below Metal5 counts as a landing when it lies within one routing cell of a
-# pin of its net: the via stack down to a buffer's pin and the router's jogs beside it
+# Wire below Metal5 counts as a landing where it lies within one routing cell of a pin of its
+# net: the via stack down to a buffer's pin, the router's jogs beside it, and the short hop
+# between two buffers or a buffer and a lane pin that stand in neighbouring cells
 set reach [$block getGCellTileSize]
 puts [format "$check: below %s only landings within %.2f um of a pin" $lowest [expr {$reach / double($dbu)}]]
 
 # Pin boxes of a net, grown by the reach
 proc pin_boxes {net} {
   set boxes {}
-  foreach pin [$net getITerms] {
-    set box [$pin getBBox]
-    lappend boxes [list [expr {[$box xMin] - $::reach}] [expr {[$box yMin] - $::reach}] \
-      [expr {[$box xMax] + $::reach}] [expr {[$box yMax] + $::reach}]]
-  }
-  foreach port [$net getBTerms] {
-    set box [$port getBBox]
+  foreach box [concat [lmap pin [$net getITerms] {$pin getBBox}] [lmap port [$net getBTerms] {$port getBBox}]] {
     lappend boxes [list [expr {[$box xMin] - $::reach}] [expr {[$box yMin] - $::reach}] \
       [expr {[$box xMax] + $::reach}] [expr {[$box yMax] + $::reach}]]
   }
   return $boxes
 }
 
-# Whether a box lies inside one of the grown pin boxes
-proc landing {boxes x0 y0 x1 y1} {
+# Length of a straight segment that no grown pin box covers
+proc uncovered {boxes x0 y0 x1 y1} {
+  set horizontal [expr {$y0 == $y1}]
+  set low [expr {$horizontal ? min($x0, $x1) : min($y0, $y1)}]
+  set high [expr {$horizontal ? max($x0, $x1) : max($y0, $y1)}]
+  set spans {}
   foreach box $boxes {
     lassign $box left bottom right top
-    if {min($x0, $x1) >= $left && max($x0, $x1) <= $right && min($y0, $y1) >= $bottom && max($y0, $y1) <= $top} {
-      return 1
+    if {$horizontal && $y0 >= $bottom && $y0 <= $top} {
+      lappend spans [list [expr {max($low, $left)}] [expr {min($high, $right)}]]
+    } elseif {!$horizontal && $x0 >= $left && $x0 <= $right} {
+      lappend spans [list [expr {max($low, $bottom)}] [expr {min($high, $top)}]]
     }
   }
-  return 0
+  set free 0
+  set reached $low
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span start end
+    if {$start >= $end || $end <= $reached} {
+      continue
+    }
+    if {$start > $reached} {
+      incr free [expr {$start - $reached}]
+    }
+    set reached $end
+  }
+  return [expr {$free + max(0, $high - $reached)}]
 }
 
 # Lengths of a net's wires or guides by layer, with what lies below Metal5 off the pins,
-# as a dict of layer lengths, the length off the pins and the count of shapes
+# as a dict of layer lengths, the length off the pins and the count of shapes. A guide counts
+# from the centre of its first routing cell to the centre of its last.
 proc layer_lengths {net} {
   set lengths [dict create]
   set off 0
@@ -91,11 +105,17 @@ proc layer_lengths {net} {
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       set name [[$guide getLayer] getName]
-      set length [expr {max([$box dx], [$box dy])}]
-      dict incr lengths $name $length
+      set half [expr {min([$box dx], [$box dy]) / 2}]
+      if {[$box dx] >= [$box dy]} {
+        set segment [list [expr {[$box xMin] + $half}] [expr {[$box yMin] + $half}] [expr {[$box xMax] - $half}] [expr {[$box yMin] + $half}]]
+      } else {
+        set segment [list [expr {[$box xMin] + $half}] [expr {[$box yMin] + $half}] [expr {[$box xMin] + $half}] [expr {[$box yMax] - $half}]]
+      }
+      lassign $segment x0 y0 x1 y1
+      dict incr lengths $name [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       incr shapes
-      if {$name ni $::allowed && ![landing $boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        incr off $length
+      if {$name ni $::allowed} {
+        incr off [uncovered $boxes $x0 $y0 $x1 $y1]
       }
     }
     return [list $lengths $off $shapes]
@@ -121,11 +141,10 @@ proc layer_lengths {net} {
       if {$last ne ""} {
         lassign $last x0 y0
         lassign $point x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        dict incr lengths $layer $length
+        dict incr lengths $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         incr shapes
-        if {$layer ni $::allowed && ![landing $boxes $x0 $y0 $x1 $y1]} {
-          incr off $length
+        if {$layer ni $::allowed} {
+          incr off [uncovered $boxes $x0 $y0 $x1 $y1]
         }
       }
       set last $point
@@ -185,7 +204,8 @@ foreach layer $layers {
 }
 append header [format " %9s  %s" "Off pins" Verdict]
 set lines [list "H-tree layers, $source of $odb" \
-  [format "Lengths in um; below %s only landings within %.2f um of a pin of the net are allowed" $lowest [expr {$reach / double($dbu)}]] \
+  [format "Lengths in um%s; below %s only landings within %.2f um of a pin of the net are allowed" \
+    [expr {$source eq "guides" ? ", guides from the centre of their first routing cell to that of their last" : ""}] $lowest [expr {$reach / double($dbu)}]] \
   "" "H-tree nets, from the clk port's first buffer to the lane clock pins" $header]
 set totals [dict create]
 set total_off 0
