@@ -25,27 +25,75 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 puts "pre_global_route: [llength $::htree_nets] H-tree nets to hold to Metal5 and TopMetal1"
 
-# An incremental route takes up a net again only when its pins have moved, so one load of
-# each net comes off in one session and goes back in the next
+# Give the H-tree's corridors to the H-tree first. TopMetal1 has about three tracks in a
+# routing cell, fewer where power straps run, and where the full route had put other nets
+# there, the router moved 245 um of two H-tree nets down to Metal4 rather than overflow. So every other net with Metal5 or TopMetal1 guides
+# across the box of an H-tree net's pins, grown by a routing cell, is taken up as well and
+# routed again after the H-tree in the usual ranges. An incremental route takes up a net only
+# when its pins have moved, so the loads of these nets come off in one session and go back
+# in the next two.
 proc route_htree {} {
   set block [ord::get_db_block]
-  set ranges [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$block getMinLayerForClock] [$block getMaxLayerForClock]]
-  set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
-  set loads {}
-  flow_global_route -start_incremental
+  set tile [$block getGCellTileSize]
+  set boxes {}
   foreach net $::htree_nets {
+    set xs {}
+    set ys {}
     foreach pin [$net getITerms] {
-      if {[$pin isInputSignal]} {
-        lappend loads $pin $net
-        $pin disconnect
+      set box [$pin getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $tile}] [expr {[tcl::mathfunc::min {*}$ys] - $tile}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $tile}] [expr {[tcl::mathfunc::max {*}$ys] + $tile}]]
+  }
+  set upper [list [[ord::get_db_tech] findLayer Metal5] [[ord::get_db_tech] findLayer TopMetal1]]
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $::htree_nets} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$guide getLayer] ni $upper} {
+        continue
+      }
+      foreach corridor $boxes {
+        lassign $corridor left bottom right top
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+          lappend others $net
+          break
+        }
+      }
+      if {[lindex $others end] eq $net} {
         break
       }
     }
   }
-  flow_global_route -end_incremental
+  puts "pre_global_route: [llength $others] other nets with Metal5 or TopMetal1 guides in the H-tree's corridors"
+
+  # Take up the H-tree and those nets
+  set ranges [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+  set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
+  set loads [dict create]
   flow_global_route -start_incremental
-  foreach {pin net} $loads {
-    $pin connect $net
+  foreach net [concat $::htree_nets $others] {
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        dict lappend loads $net $pin
+        $pin disconnect
+      }
+    }
+  }
+  flow_global_route -end_incremental
+
+  # Route the H-tree on Metal5 and TopMetal1
+  flow_global_route -start_incremental
+  foreach net $::htree_nets {
+    foreach pin [dict get $loads $net] {
+      $pin connect $net
+    }
+    dict unset loads $net
   }
   flow_global_route -end_incremental
   $block setMinRoutingLayer [lindex $ranges 0]
@@ -53,7 +101,16 @@ proc route_htree {} {
   $block setMinLayerForClock [lindex $ranges 2]
   $block setMaxLayerForClock [lindex $ranges 3]
 
-  # Report the layers of each net's guides
+  # Route the other nets again in the usual ranges
+  flow_global_route -start_incremental
+  dict for {net pins} $loads {
+    foreach pin $pins {
+      $pin connect $net
+    }
+  }
+  flow_global_route -end_incremental
+
+  # Report the layers of each H-tree net's guides
   foreach net $::htree_nets {
     set layers [dict create]
     foreach guide [$net getGuides] {
