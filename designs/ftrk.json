@@ -88,7 +88,8 @@
       "+test=ring",
       "+test=extremes",
       "+test=lift",
-      "+test=relay"
+      "+test=relay",
+      "+test=instep"
     ]
   },
   "spec": "doc/specification.rst",
