@@ -3,7 +3,7 @@ Specification
 
 ``ftrk`` is the feature tracker of a lander's terrain-relative navigation ASIC. It takes 8-bit frames 512 pixels wide and 128 to 512 rows tall on an AXI4-Stream input and finds up to 128 Harris corners in each frame. Four lanes track each frame's corners back into the previous frame with pyramidal Lucas-Kanade, reading both frames from an external frame store over a 64-bit AXI4 read port. A RANSAC unit then fits a homography to the correspondences, and the block sends correspondences, inlier mask and homography out as one packet for each tracking round. The block is built in IHP SG13G2 for a core clock of 117.6 MHz (8.5 ns) and holds 18 SRAMs. The plan's 80,000 cells became about 178,000 at synthesis (see Levels and names).
 
-Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against. The RTL is frozen at commit 95aa0ce, the RTL that both levels were taken to GDS and sign-off with. A later change to it needs a reason from a report, a review or a failing test, written in its commit and in the run record. The top's fetch engine has changed since, for finding C3 of :doc:`design_review` and for the top's worst setup path (see Read arbitration), and the top has not been taken to GDS with that change.
+Ports, registers, formats and resets are specified in :doc:`interface`, and the arithmetic of detection, tracking and RANSAC in :doc:`algorithms`. Both documents are the contract that the RTL, the reference model and the testbench are checked against. The RTL is frozen at commit 95aa0ce, the RTL that both levels were taken to GDS and sign-off with. A later change to it needs a reason from a report, a review or a failing test, written in its commit and in the run record. The top's fetch engine has changed since, for finding C3 of :doc:`design_review`, for the top's worst setup path (see Read arbitration), for the cycle budgets (see Level commands) and for the round of the frame whose start-of-frame marker wraps the frame count. The README names the layouts and the commits that they were built from.
 
 Design
 ------
@@ -117,11 +117,20 @@ The frame store holds four frame buffers at the base addresses ``base0`` to ``ba
 Tracking round
 ~~~~~~~~~~~~~~
 
-The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. A level command goes out once the first writes of its window and its template have been made, because those writes clear the lane's row flags and template count. The level-2 command of a lane's oldest feature also waits until its whole window has returned. In normal operation that window was prefetched while the feature before it ran, so this holds back only the first feature of each lane at the round start and a feature whose predecessor ended before the prefetch was complete. The lane would otherwise wait row by row while the other lanes' windows share the port. Templates and the next feature's coarsest window are fetched ahead into the lane's second buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. Template buffers alternate with every level command.
+The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. A level command goes out once the first writes of its window and its template have been made, because those writes clear the lane's row flags and template count, and once enough of its window has been written that the first iteration does not wait for a row (see Level commands). Templates and the next feature's coarsest window are fetched ahead into the lane's second buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. Template buffers alternate with every level command.
 
-The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. Window rows are fetched in the order the first iteration reads them, starting with the row pair that holds the patch's first row. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
+The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. The first iteration's nine row pairs are fetched first, from the pair that holds the patch's first row down, then the pairs above them, nearest first, and then the pairs below them. A patch that moves up in the first iteration needs the pairs above it at the start of the second. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
 
-Level-switch reads go ahead of prefetches, and level switches are served oldest first (see Read arbitration). The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of six entries of four writes in the fetch engine, where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. This replaced a shared pool reserved at request time, which kept ``m_axi_rready`` high but cost 6,768 flops. With the write pacing of the interface, a lane receives a window row every 10 cycles while its warp can use one every 8, so the first iteration after a level switch waits for rows. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+Level-switch reads go ahead of prefetches, and level switches are served oldest first (see Read arbitration). The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of eight entries of four writes in the fetch engine (two row pairs), where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. A shared pool reserved at request time would keep ``m_axi_rready`` high but cost 6,768 flops. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+
+Level commands
+~~~~~~~~~~~~~~
+
+The write bus brings a lane one window row pair every 20 cycles, and the first iteration reads one every 16. A level command is therefore held until the rest of its window will arrive ahead of the warp.
+
+* A level-2 command waits until its whole window has returned. In normal operation that window was prefetched while the feature before it ran, so this holds back only the first feature of each lane at the round start and a feature whose prefetch was not complete.
+* At a level switch, the command goes out once four units of the window have returned and three row pairs have been written, or two pairs for 16 cycles, while the switch is one of the two oldest (``full_rate``, see Read arbitration). The port serves those two at the write rate, so the other pairs arrive in time. A younger switch waits until the first iteration's nine pairs have been written.
+* A level-2 command is also held while another lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two switches at the write rate. A level takes about 965 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart. The first iteration's pairs of a switch are granted within about 180 cycles.
 
 Read arbitration
 ~~~~~~~~~~~~~~~~
@@ -149,15 +158,21 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
    * - ``ask_index``, ``ask_first``
      - 4 + 1 a lane
      - Row pair of the unit, and whether it is the job's first unit.
+   * - ``ask_urgent``
+     - 1 a lane
+     - The unit is one of the first nine of a level-switch window, the first iteration's pairs.
    * - ``older``
      - 12
      - Age order of the lanes' level switches. ``older[i][j]`` is set where lane *i* asked for a level-switch unit before lane *j*.
+   * - ``full_rate``
+     - 1 a lane
+     - Fewer than two older lanes ask for level-switch units, so the lane's switch is served at its write rate.
 
-In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter has run out, fewer than 4 of the lane's units and fewer than 12 units in all are outstanding and, for a prefetch, fewer than 6 prefetch units are outstanding. Level-switch asks go ahead of prefetches. Among level-switch asks the oldest is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order.
+In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below, fewer than 6 of the lane's units and fewer than 12 units in all are outstanding and, for a prefetch, fewer than 6 prefetch units are outstanding. Level-switch asks go ahead of prefetches, and the first nine units of a switch ahead of other switch units. Among level-switch asks of the same kind the oldest is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order.
 
-Lanes in turn would give four lanes that switch together a quarter of the port each, so that all four wait and stay in step for the rest of the round. Served oldest first, the oldest switch gets its rows at its lane's write rate (8 beats every 20 cycles) and the next takes most of the rest. The lanes then drift apart, and later switches meet less often.
+A grant adds 20 or 27 cycles to the lane's pacing counter, which counts down to -16. A unit that waited for the port, for up to eight cycles behind another lane's unit, then lets the lane's next unit follow sooner, and the lane keeps its write rate on average. Served oldest first, two switches get their rows at their lanes' write rate (8 beats every 20 cycles each), and prefetches take the rest.
 
-An ask is one cycle old when it is granted, so a job is granted one cycle after it appears and a lane's prefetches can be granted for one cycle after its level switch becomes pending. A grant never acts on an ask that it has itself made stale. The two address handshakes of a unit keep the port busy for at least three cycles after a grant, and by then the ask has been registered again from the updated job. The grant reads only the asks and the port's own counters, so the lanes' feature state (such as ``u_control.oldest``) now ends at the ask registers. That state began the top's worst setup path, 38 logic stages from ``g_lane[*].u_control.oldest`` to ``u_request.ar_index`` with +0.013 ns at the slow corner (top-signoff-8). The top has not been placed and routed with this change, so its new margin is not known.
+An ask is one cycle old when it is granted, so a job is granted one cycle after it appears and a lane's prefetches can be granted for one cycle after its level switch becomes pending. A grant never acts on an ask that it has itself made stale. The two address handshakes of a unit keep the port busy for at least three cycles after a grant, and by then the ask has been registered again from the updated job. The grant reads only the asks and the port's own counters, so the lanes' feature state (such as ``u_control.oldest``) ends at the ask registers.
 
 Units and memories
 ~~~~~~~~~~~~~~~~~~
@@ -259,7 +274,7 @@ The budgets hold for a frame store read latency of at most 64 cycles and for all
 Iteration
 ~~~~~~~~~
 
-An iteration begins with its first window read and ends in the cycle in which its update is applied. Cycles in which the warp waits for a row pair that is not yet written are not part of it, and ``max_iteration_cycles`` counts it in the same way. The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives at most 159 cycles in the workload, in-step and moving-up runs (sim-9). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
 
 An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
 
@@ -271,27 +286,25 @@ P is 2 because the neighbouring choices fail.
 Feature
 ~~~~~~~
 
-A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-4 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from bench-4b (``make sim``), both on the RTL of commit 84e2b58.
+A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-5 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-9 (``make sim``), both on the RTL of commit 699dd2b.
 
 Level 2 takes 18 cycles to start and five iterations of 159 cycles (157 counted and the two cycles between iterations), or 813 cycles from the command to the end of the level.
 
-At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles and addressed in 2, and its two bursts return after 64 cycles of latency and 8 beats. The rows are paired in about 3 cycles, and the level command goes out with the first write, about 95 cycles after the level ended. The first iteration reads its nine row pairs faster than they arrive, one every 20 cycles, and waits about 48 cycles for them in all. A level after a switch thus takes 95 + 813 + 48 = 956 cycles from the end of the level before it.
+At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles and addressed in 2, and its two bursts return after 64 cycles of latency and 8 beats. The rows are paired in about 3 cycles, and the first pair is written about 95 cycles after the level ended. The other pairs follow every 20 cycles, and the level command goes out once four pairs have returned and three have been written, about 140 cycles after the level ended (see Level commands). The first iteration then finds each of its nine pairs written when it reads it. A level after a switch thus takes about 140 + 813 = 953 cycles from the end of the level before it.
 
-A feature therefore takes 813 + 2 x 956 = 2,725 cycles, and its last result needs about 12 more to reach the fetch engine, 2,737 cycles in all. The ring run's round of one feature measures 2,827 cycles, with switches of 92 and 86 cycles and first iterations that wait 48 and 50 cycles. It adds 103 cycles in the second iteration of level 1, whose patch moved up into the row pair that is written last, since the window is written from the patch's first row down and wraps round to pair 0.
+A feature therefore takes about 813 + 2 x 953 = 2,719 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,731 cycles in all. The ring run's four rounds of one feature measure 2,678 to 2,728 cycles, with switches of 109 to 143 cycles and first iterations that wait at most 5 cycles.
 
-Two lanes that switch together both get their windows at the write rate, because a lane takes at most 8 beats in 20 cycles, and their prefetches wait. A third lane that switches at the same time waits for the older two (see Read arbitration). In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,764 and 2,751 cycles at the median, 24 of them in each round exceed 2,800 cycles, and the longest takes 2,970 (``FIGURE feature_cycles``). The longest are features whose patch moves up at level 1 and then waits about 128 cycles for the row pair written last (2,970 and 2,930 cycles), and the first feature of the lane that starts last in a round, whose switch to level 1 waits about 230 cycles behind the other three lanes' switches (2,911 and 2,925 cycles).
-
-The 2,800-cycle limit is missed by 170 cycles. Each switch costs at least about 140 cycles beyond its iterations, because the fetch engine can fetch the next window only when the level's result has arrived, and the lane's write rate then feeds the first iteration more slowly than it reads. The lane gives no position before its last iteration, and its two window buffers hold the running level's window and the next feature's prefetched one. Meeting the limit at every feature therefore needs a change in the lane, such as a third window buffer together with an early position on the result chain, so that the next level's window can be fetched before the level ends.
+When lanes share the port, the two oldest switches are served at the write rate and a younger one waits for its first iteration's pairs. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,745 and 2,744 cycles at the median and 2,764 at the longest (``FIGURE feature_cycles``), with switches of 141 to 181 cycles and no wait in a first iteration. The in-step run, whose 128 features do equal work, takes 2,759 cycles at the longest, and the moving-up run's five rounds 2,765.
 
 Round start
 ~~~~~~~~~~~
 
-At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. Two lanes fetch at that rate together, and the other two take what remains. In the workload run the four lanes' first commands go out 720, 728, 736 and 997 cycles after the round starts. This wait lies before the first feature of each lane and is paid once in the round.
+At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 682, 923, 1,164 and 1,405 cycles after the round starts. This wait lies before the first feature of each lane and is paid once in the round.
 
 Round of 128 features
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane tracks 32 of the 128 features. At 2,737 cycles a feature and a round start of 997 cycles this is 32 x 2,737 + 997 = 88,581 cycles, under the 90,000-cycle limit. The workload run measures 89,738 cycles (``FIGURE track_cycles``), which leaves 262 cycles. The read port carries the following traffic.
+Each lane tracks 32 of the 128 features. At 2,745 cycles a feature (the workload's median) and a start 1,405 cycles into the round, the last lane ends after about 32 x 2,745 + 1,405 = 89,245 cycles, under the 90,000-cycle limit. The workload run measures 89,288 cycles (``FIGURE track_cycles``), which leaves 712 cycles, the in-step run 89,279 and the moving-up run's five rounds at most 89,293. The read port carries the following traffic.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +329,7 @@ Each lane tracks 32 of the 128 features. At 2,737 cycles a feature and a round s
 
 A round of 128 features reads 70,752 beats, so the read port must be busy for at least 79% of 89,950 cycles (the round at 2,800 cycles a feature and a round start of 350). A burst holds an outstanding slot from its address handshake to its last beat, at most 64 cycles plus its beats. Over the round this averages 14.4 occupied slots, of which 8.3 are prefetches. Prefetches alone would therefore exceed the 8 slots that a limit of 16 outstanding with half for prefetch allows (finding S6). With 24 slots, 12 of them for prefetch, the average occupancy is 60% overall and 69% for prefetch, which leaves room for the bursts of level switches.
 
-The round budget assumes that the lanes' level switches are spread in time. If the four lanes switch together, their warps ask for two beats a cycle against the port's one, and the first iteration after the switch waits for rows (finding S5). Level-switch reads go ahead of prefetches, and the oldest switch goes first, so lanes that switch together drift apart. Whether the bounds hold is measured by the workload run.
+The budgets need the lanes' level switches spread in time. If the four lanes switch together, their warps ask for two beats a cycle against the port's one (finding S5). The start rule spreads the switches of lanes that do equal work, and switches that still meet are served two at a time at the write rate, while the younger ones' commands wait. Whether the bounds hold is measured by the workload, in-step and moving-up runs.
 
 RANSAC and output
 ~~~~~~~~~~~~~~~~~
