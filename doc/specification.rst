@@ -129,8 +129,8 @@ Level commands
 The write bus brings a lane one window row pair every 20 cycles, and the first iteration reads one every 16. A level command is therefore held until the rest of its window will arrive ahead of the warp.
 
 * A level-2 command waits until its whole window has returned. In normal operation that window was prefetched while the feature before it ran, so this holds back only the first feature of each lane at the round start and a feature whose prefetch was not complete.
-* At a level switch, the command goes out once four units of the window have returned and three row pairs have been written, or two pairs for 16 cycles, while the switch is one of the two oldest (``full_rate``, see Read arbitration). The port serves those two at the write rate, so the other pairs arrive in time. A younger switch waits until the first iteration's nine pairs have been written.
-* A level-2 command is also held while another lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two switches at the write rate. A level takes about 965 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart. The first iteration's pairs of a switch are granted within about 180 cycles.
+* At a level switch, the command goes out once four units of the window have returned and three row pairs have been written, or two pairs for 18 cycles, while the switch is one of the two oldest (``full_rate``, see Read arbitration). The port serves those two at the write rate, so the other pairs arrive in time. A younger switch waits until the first iteration's nine pairs have been written.
+* A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two switches at the write rate. A level takes about 965 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart. The first iteration's pairs of a switch are granted within about 180 cycles.
 
 Read arbitration
 ~~~~~~~~~~~~~~~~

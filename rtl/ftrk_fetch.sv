@@ -103,7 +103,9 @@ module ftrk_fetch (
 
   // Feature starts
   logic [3:0]      start_allow;
+  logic [3:0]      start_pending;
   logic [3:0]      start_pick;
+  logic            start_recent;
   logic [3:0][7:0] start_age;
 
   // Units in flight
@@ -199,32 +201,40 @@ module ftrk_fetch (
     .write_accept  (write_accept)
   );
 
-  // Space the lanes' feature starts by START_SPACING cycles. Lanes that run equal
-  // features would otherwise switch levels together, and the port serves only two
-  // switches at the lanes' write rate. With starts 240 cycles apart, each switch
-  // falls at least 240 cycles from every other lane's, since a level takes about
-  // 965 cycles from one switch to the next, and the first iteration's pairs of a
-  // switch are granted within about 180 cycles.
+  // Space the lanes' feature starts (level-2 commands) by START_SPACING cycles. Lanes
+  // that run equal features would otherwise switch levels together, and the port
+  // serves only two switches at the lanes' write rate. A level takes about 965 cycles
+  // from one switch to the next, so starts 240 cycles apart keep the switches of equal
+  // features at least 240 cycles apart, and a switch's first nine pairs are granted
+  // within about 180 cycles. The turn to start is registered and goes to one waiting
+  // lane at a time, the lowest-numbered first.
   always_comb begin
+    start_recent = start_pick != '0;
     for (int lane = 0; lane < 4; lane++) begin
-      start_allow[lane] = 1'b1;
-      for (int other = 0; other < 4; other++) begin
-        if (other != lane && (start_age[other] < 8'(START_SPACING) || (other < lane && start_pick[other]))) begin
-          start_allow[lane] = 1'b0;
-        end
+      if (start_age[lane] < 8'(START_SPACING)) begin
+        start_recent = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_age <= {4{8'(START_SPACING)}};
+      start_age   <= {4{8'(START_SPACING)}};
+      start_allow <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (start_pick[lane]) begin
           start_age[lane] <= '0;
         end else if (start_age[lane] < 8'(START_SPACING)) begin
           start_age[lane] <= start_age[lane] + 8'd1;
+        end
+      end
+      start_allow <= '0;
+      if (!start_recent) begin
+        for (int lane = 3; lane >= 0; lane--) begin
+          if (start_pending[lane]) begin
+            start_allow <= 4'b0001 << lane;
+          end
         end
       end
     end
@@ -275,6 +285,7 @@ module ftrk_fetch (
       .first_buffer        (first_buffer[lane]),
       .pair_end            (pair_end[lane]),
       .start_allow         (start_allow[lane]),
+      .start_pending       (start_pending[lane]),
       .start_pick          (start_pick[lane]),
       .feat_valid          (feat_valid[lane]),
       .feat_ready          (feat_ready[lane]),

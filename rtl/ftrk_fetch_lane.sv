@@ -3,7 +3,7 @@ module ftrk_fetch_lane
   import ftrk_pkg::*;
 #(
   parameter int COMMAND_PAIRS    = 3,
-  parameter int COMMAND_DELAY    = 16,
+  parameter int COMMAND_DELAY    = 18,
   parameter int COMMAND_RETURNED = 4
 ) (
   input  logic        clk,
@@ -49,6 +49,7 @@ module ftrk_fetch_lane
   input  logic        first_buffer,
   input  logic        pair_end,
   input  logic        start_allow,
+  output logic        start_pending,
   output logic        start_pick,
   output logic        feat_valid,
   input  logic        feat_ready,
@@ -240,6 +241,17 @@ module ftrk_fetch_lane
 
     // Hold a feature's start while the fetch engine spaces the lanes' starts
     assign command_written[c] = command_ready[c] && (level[c] != 2'd2 || start_allow);
+  end
+
+  // Tell the fetch engine that a level-2 command waits only for its turn to start
+  always_comb begin
+    start_pending = 1'b0;
+    if (active[oldest] && window_issued[oldest] && !command_sent[oldest] && command_ready[oldest]) begin
+      start_pending = level[oldest] == 2'd2;
+    end else if (active[young] && window_issued[young] && !command_sent[young] && command_ready[young] &&
+                 (!active[oldest] || (level[oldest] == 2'd0 && command_sent[oldest]))) begin
+      start_pending = level[young] == 2'd2;
+    end
   end
 
   always_comb begin
