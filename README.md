@@ -34,6 +34,7 @@ Every figure below comes from make-signoff-8 at commit 00ca97f (the release run)
 | Insertion to any flop or SRAM, flat | 5.1 ns | 3.515 ns at most, mean 3.315 ns (slow corner) | clock-report-14 |
 | Skew over all flops and SRAM clock pins, flat | 0.6 ns | 0.402 ns (slow), 0.240 ns (typical), 0.172 ns (fast) | clock-report-14 |
 | Mean arrival of each top region against the lanes' | 0.10 ns | regions 3.257 to 3.384 ns against the lanes' 3.284 to 3.310 ns (slow corner; the regions' mean 3.327 ns) | clock-report-14 |
+| H-tree layers | Metal5 and TopMetal1, to one tap per lane | the trunk and the branches to the four lane clock pins, 15 nets: 2,576 um on Metal5 and 3,679 um on TopMetal1, and 56 um below Metal5, all of it within a routing cell (7.2 um) of the nets' pins; the layer check of `make clock-report` passes (the top's detailed route on branch `htree-26`, before the ECO stages, not the release layout) | htree-route-1 |
 | Skew inside a lane | 0.30 ns | 0.295 ns (slow corner) | lane-signoff-13 |
 | Top cells | planned 62,000, ceiling 93,000 | 61,895 logic cells; size passes | top-signoff-18 |
 | Mutants caught | 26 of 30 | **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | top-signoff-18, lane-signoff-13 |
