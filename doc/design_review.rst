@@ -85,7 +85,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - S5
      - When the four lanes switch levels together, their warps ask for two beats a cycle from a port that delivers one. The first iteration after the switch waits for rows, which can break the iteration and feature bounds.
      - high
-     - Level-switch reads go ahead of prefetches, the lanes start features at least 240 cycles apart, and a switch that is not one of the two oldest holds its level command until the first iteration's pairs are written (specification, Level commands). Closed at sim-9: the in-step run, whose features do equal work, takes 89,279 cycles, 2,759 for its longest feature and 158 for its longest iteration with waits.
+     - Level-switch reads go ahead of prefetches, the lanes start features at least 240 cycles apart, and a switch that is not one of the two oldest holds its level command until the first iteration's pairs are written (specification, Level commands). Closed at sim-10: the in-step run, whose features do equal work, takes 89,270 cycles, 2,758 for its longest feature and 158 for its longest iteration with waits.
      - ``+test=instep`` and ``+test=workload`` at a constant 64-cycle latency, reading ``FIGURE track_cycles``, ``FIGURE feature_cycles`` and ``FIGURE longest_iteration_cycles``
    * - S6
      - With 16 outstanding bursts and half of them for prefetch, the prefetches of a round at the 90,000-cycle bound need 8.3 slots on average at 64-cycle latency, more than the 8 they may hold.
@@ -105,8 +105,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - C3
      - The write pacing (runs of 16, 4 idle cycles) delivers a row pair every 20 cycles while the warp uses one every 16. The first iteration of a level then waits about 40 cycles for rows and lasts about 197 cycles, beyond the 160 of the requirements, and the iteration counter leaves those waits out.
      - high
-     - Fixed in the fetch engine. A level command at a switch waits until four of its window's pairs have returned and three have been written, while the port serves the switch at the write rate, so the first iteration no longer waits. Switches are served two at a time at the write rate, and the lanes' feature starts are spaced. At sim-9 the workload gives 2,764 cycles for the longest feature, 159 for the longest iteration with its waits and 89,288 for the round.
-     - ``+test=workload``, ``+test=instep`` and ``+test=moveup`` at a constant 64-cycle latency, ``FIGURE feature_cycles`` and ``FIGURE longest_iteration_cycles`` (sim-9), and ``make trace`` for where each long feature's cycles go (trace-5)
+     - Fixed in the fetch engine. A level command at a switch waits until four of its window's pairs have returned and three have been written, while the port serves the switch at the write rate, so the first iteration no longer waits. Switches are served two at a time at the write rate, and the lanes' feature starts are spaced. At sim-10 the workload gives 2,759 cycles for the longest feature, 158 for the longest iteration with its waits and 89,342 for the round.
+     - ``+test=workload``, ``+test=instep`` and ``+test=moveup`` at a constant 64-cycle latency, ``FIGURE feature_cycles`` and ``FIGURE longest_iteration_cycles`` (sim-10), and ``make trace`` for where each long feature's cycles go (trace-6)
    * - C4
      - With ``m_axi_rready`` held low while a lane's buffer is full, a frame store that returns four of a lane's units back to back (legal at up to 64 cycles of latency) stalls the in-order R channel for about 60 cycles, and the other lanes' level-switch data waits behind it. The round measured 684 cycles under its bound at a constant latency only.
      - medium
@@ -125,12 +125,12 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - D1
      - A feature whose patch moves up by one row in the first iteration of level 1 (the ring run's round in trace-4). The window is written from the pair that holds the patch's first row down to pair 15 and then from pair 0, so the pair just above the patch is written last, about 300 cycles after the level command. The second iteration starts about 225 cycles after the command and waits 103 cycles for it (about 128 in the workload run), so it takes about 260 to 285 cycles from its first read to its update, and every first iteration after a switch takes about 205. The Iteration section of :doc:`specification` leaves these waits out by definition, so ``max_iteration_cycles`` shows 29 cycles over 128 against the requirements' 160 cycles an iteration, and the miss is listed nowhere.
      - high
-     - Fixed. The first iteration's nine pairs are fetched first, then the pairs above them, nearest first, then those below. The lane probe of ``make sim`` reports the iteration with its waits (``FIGURE longest_iteration_cycles``): 159 cycles in the workload and moving-up runs at sim-9. The status counter still leaves the waits out.
+     - Fixed. The first iteration's nine pairs are fetched first, then the pairs above them, nearest first, then those below. The lane probe of ``make sim`` reports the iteration with its waits (``FIGURE longest_iteration_cycles``): 158 cycles in the workload run and 159 in the moving-up run at sim-10. The status counter still leaves the waits out.
      - ``+test=moveup`` (five rounds with 17 to 27 patches a round that move up into the pairs above them) and ``+test=workload`` at a constant 64-cycle latency, with the lane probe
    * - D2
      - Each lane's first level-2 command now waits for its whole window, so the round start grew from the 350 cycles of the round budget to 997 cycles for the last lane (trace-4), and it is measured but not bounded. A round in which all 32 features of each lane meet the 2,800-cycle limit then takes 32 x 2,800 + 997 = 90,597 cycles, over the 90,000 of the requirements. The round derivation of :doc:`specification` shows a margin only because it counts 2,737 cycles a feature, the figure for a lane alone on the port, and its read-port derivation still uses the 350-cycle start (89,950 cycles).
      - high
-     - Open. The lanes' first commands now go out 682 to 1,405 cycles after the round start, 240 cycles apart (trace-5), and the round takes 89,288 cycles in the workload run (sim-9) because a feature takes about 2,745 cycles at the median. At 1,405 cycles a round in which every feature took 2,800 would take 91,005 cycles, so the round budget rests on the measured features and not on the feature limit. Correct the read-port derivation to the new start.
+     - Open. The lanes' first commands now go out 683 to 1,409 cycles after the round start, about 240 cycles apart (trace-6), and the round takes 89,342 cycles in the workload run (sim-10) because a feature takes about 2,746 cycles at the median. At 1,409 cycles a round in which every feature took 2,800 would take 91,009 cycles, so the round budget rests on the measured features and not on the feature limit. Correct the read-port derivation to the new start.
      - ``+test=workload`` at a constant 64-cycle latency, reading the four lanes' first command times (``make trace``), ``FIGURE track_cycles`` and ``FIGURE feature_cycles`` against 2,781 cycles
    * - D3
      - The Clocking section of :doc:`specification` pads the region taps until every region's mean register arrival lies within 80 ps of the lanes' mean, and delays each clock gate until its registers arrive within 80 ps of the region's free registers, but it does not say which is done first. Gate balancing only moves gated registers, and only later. In the order written, a region whose registers are half gated and were left 0.3 ns ahead by the tree builder moves about 0.15 ns later after its tap was padded, to as much as 0.23 ns from the lanes' mean against the 0.10 ns budget, and the 0.55 ns flat skew no longer follows.

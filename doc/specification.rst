@@ -274,7 +274,7 @@ The budgets hold for a frame store read latency of at most 64 cycles and for all
 Iteration
 ~~~~~~~~~
 
-An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives at most 159 cycles in the workload, in-step and moving-up runs (sim-9). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives at most 159 cycles in the workload, in-step and moving-up runs (sim-10). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
 
 An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
 
@@ -286,25 +286,25 @@ P is 2 because the neighbouring choices fail.
 Feature
 ~~~~~~~
 
-A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-5 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-9 (``make sim``), both on the RTL of commit 699dd2b.
+A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-6 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-10 (``make sim``), both on the RTL of commit b9ecb88.
 
 Level 2 takes 18 cycles to start and five iterations of 159 cycles (157 counted and the two cycles between iterations), or 813 cycles from the command to the end of the level.
 
 At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles and addressed in 2, and its two bursts return after 64 cycles of latency and 8 beats. The rows are paired in about 3 cycles, and the first pair is written about 95 cycles after the level ended. The other pairs follow every 20 cycles, and the level command goes out once four pairs have returned and three have been written, about 140 cycles after the level ended (see Level commands). The first iteration then finds each of its nine pairs written when it reads it. A level after a switch thus takes about 140 + 813 = 953 cycles from the end of the level before it.
 
-A feature therefore takes about 813 + 2 x 953 = 2,719 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,731 cycles in all. The ring run's four rounds of one feature measure 2,678 to 2,728 cycles, with switches of 109 to 143 cycles and first iterations that wait at most 5 cycles.
+A feature therefore takes about 813 + 2 x 953 = 2,719 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,731 cycles in all. The ring run's four rounds of one feature measure 2,678 to 2,732 cycles, with switches of 111 to 145 cycles and first iterations that wait at most 3 cycles.
 
-When lanes share the port, the two oldest switches are served at the write rate and a younger one waits for its first iteration's pairs. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,745 and 2,744 cycles at the median and 2,764 at the longest (``FIGURE feature_cycles``), with switches of 141 to 181 cycles and no wait in a first iteration. The in-step run, whose 128 features do equal work, takes 2,759 cycles at the longest, and the moving-up run's five rounds 2,765.
+When lanes share the port, the two oldest switches are served at the write rate and a younger one waits for its first iteration's pairs. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,746 cycles at the median in both rounds and 2,762 at the longest, with switches of 143 to 183 cycles and no wait in a first iteration. ``FIGURE feature_cycles`` reads 2,759 for the last round. The in-step run, whose 128 features do equal work, reads 2,758, and the moving-up run's five rounds at most 2,771.
 
 Round start
 ~~~~~~~~~~~
 
-At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 682, 923, 1,164 and 1,405 cycles after the round starts. This wait lies before the first feature of each lane and is paid once in the round.
+At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 683, 925, 1,167 and 1,409 cycles after the round starts. This wait lies before the first feature of each lane and is paid once in the round.
 
 Round of 128 features
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane tracks 32 of the 128 features. At 2,745 cycles a feature (the workload's median) and a start 1,405 cycles into the round, the last lane ends after about 32 x 2,745 + 1,405 = 89,245 cycles, under the 90,000-cycle limit. The workload run measures 89,288 cycles (``FIGURE track_cycles``), which leaves 712 cycles, the in-step run 89,279 and the moving-up run's five rounds at most 89,293. The read port carries the following traffic.
+Each lane tracks 32 of the 128 features. At 2,746 cycles a feature (the workload's median) and a start 1,409 cycles into the round, the last lane ends after about 32 x 2,746 + 1,409 = 89,281 cycles, under the 90,000-cycle limit. The workload run measures 89,342 cycles (``FIGURE track_cycles``), which leaves 658 cycles, the in-step run 89,270 and the moving-up run's five rounds at most 89,378. The read port carries the following traffic.
 
 .. list-table::
    :header-rows: 1
