@@ -1480,3 +1480,102 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_12`
+   * - lane-eco-9
+     - f432f61
+     - ftrk_lane
+     - ``make final-lane`` from an empty folder, 33 minutes alone on the machine: ECO output ``6_1_fill.odb`` with lane-eco-5's MD5 sum
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - lane-signoff-15
+     - ee7708c
+     - ftrk_lane
+     - ``make signoff-lane`` on lane-eco-9 (1,700 s on 6 cores): SIGNOFF PASS, 29 checks; the bench figures are those of the top RTL at ee7708c
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0
+     - 542,830
+     - :doc:`closure_13`
+   * - sim-9a
+     - f432f61 with the bench of 4cc35e3
+     - ftrk
+     - ``make sim`` with the new runs on release 1.1's RTL: instep 90,576 round cycles, 2,952 for the longest feature, 291 for the longest iteration with its waits; moveup 91,269, 2,996, 306; wrap loses the wrapping frame's round
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - sim-9
+     - df62e4c
+     - ftrk
+     - ``make sim``: 13 of 13 runs pass; workload 89,288 / 2,764 / 159, instep 89,279 / 2,759 / 158, moveup 89,293 / 2,765 / 159
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - trace-5
+     - df62e4c
+     - ftrk
+     - ``make trace``: workload medians 2,745 and 2,744 cycles, no wait in a first iteration, first commands 682 to 1,405 cycles into the round
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - fn-top-1
+     - df62e4c
+     - ftrk
+     - ``signoff run --only lock,design,bench,coverage``: 4 passed; the bench's runs take 55 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - fetch-flow-1
+     - df62e4c
+     - ftrk
+     - ``make final-top`` in a clean clone on lane-eco-9's views, stopped in the clock tree stage: placement setup -1.133 ns from ``u_fetch.start_age`` through the lanes' start grants
+     - -1.133 (placement)
+     - -95.5
+     - -0.458 (placement)
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - sim-10
+     - b9ecb88
+     - ftrk
+     - ``make sim``: 13 of 13 runs pass; workload 89,342 / 2,759 / 158, instep 89,270 / 2,758 / 158, moveup 89,378 / 2,771 / 159
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - trace-6
+     - b9ecb88
+     - ftrk
+     - ``make trace``: workload median 2,746 cycles, longest 2,762, switches 143 to 183 cycles, first commands 683 to 1,409 cycles into the round
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
