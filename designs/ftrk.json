@@ -88,6 +88,7 @@
       "+test=ring",
       "+test=extremes",
       "+test=lift",
+      "+test=rise",
       "+test=relay",
       "+test=instep"
     ]

@@ -15,6 +15,7 @@ SIM_RUNS := \
   +test=ring \
   +test=extremes \
   +test=lift \
+  +test=rise \
   +test=relay \
   +test=aligned \
   +test=instep \

@@ -662,32 +662,31 @@ def paint_blob(scene, cx, cy, sigma, height):
             line[x + MARGIN] = min(255.0, line[x + MARGIN] + height * math.exp(-((x - cx) ** 2 + (y - cy) ** 2) / (2 * sigma ** 2)))
 
 
-# Broad blobs with a faint dot at each centre, 28 rows higher in frame N-1. A smooth blob keeps the
-# update nearly linear over a large shift. Level 2 converges after its first step, so level 1 starts
-# about 5 rows below the blob and its first step lifts the patch from window row 8 to row 3. The
-# second step then reads row pairs 1 and 2, which the window writes 14th and 15th of 16.
-def lift():
-    rows = 128
-    cfg = model.Config(rows=rows, corner_threshold=1, epsilon=255, max_iterations=2, hypotheses=4)
+# Seven blobs of the given spread with a faint 3 x 3 dot at each centre, and the previous frame with
+# them the given number of rows higher. Return the frames, packets and each feature's level-1 patch
+# row before and after its first step.
+def blob_round(sigma, rise, cfg):
+    rows = cfg.rows
     det_min = cfg.lane_settings()[0]
     centres = [(60 + 64 * n, 84) for n in range(7)]
     scene = scene_lib.flat(50, rows, MARGIN)
     for x, y in centres:
-        paint_blob(scene, x, y, 16.0, 120.0)
+        paint_blob(scene, x, y, sigma, 120.0)
         for row in range(y - 1, y + 2):
             for column in range(x - 1, x + 2):
                 scene[row + MARGIN][column + MARGIN] += 40.0
-    frames = [scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows, tx=0.6, ty=28.0)),
+    frames = [scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows, tx=0.6, ty=rise)),
               scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows))]
     packets, summaries = run_rounds(rows, frames, cfg)
     entries = summaries[0]["entries"]
     traces = summaries[0]["traces"]
     tracked = [i for i, entry in enumerate(entries) if entry[0] != model.NO_CORNER]
-    require(len(tracked) == len(centres), f"lift round tracks {len(tracked)} features, not {len(centres)}")
+    require(len(tracked) == len(centres), f"blob round tracks {len(tracked)} features, not {len(centres)}")
 
     # Find each feature's patch row after the first step at level 1
     levels_n = model.pyramid(frames[1], rows)
     levels_prev = model.pyramid(frames[0], rows)
+    steps = []
     for i in tracked:
         x, y = entries[i][1:3]
         _, _, iterations, wx, wy, start_x, start_y, _, _ = traces[i][1]
@@ -697,8 +696,34 @@ def lift():
         rows_seen = (start_y >> 6, first[3] >> 6)
         print(f"    feature {i} at {(x, y)}: level 1 patch row {rows_seen[0]} before its first step, "
               f"{rows_seen[1]} after it, {iterations} steps, {STATUS_NAMES[entries[i][0]]}", flush=True)
+        steps.append((i, rows_seen, iterations))
+    return frames, packets, steps
+
+
+# Broad blobs with a faint dot at each centre, 28 rows higher in frame N-1. A smooth blob keeps the
+# update nearly linear over a large shift. Level 2 converges after its first step, so level 1 starts
+# about 5 rows below the blob and its first step lifts the patch from window row 8 to row 3. The
+# second step then reads row pairs 1 and 2, which the window writes 12th and 11th of 16.
+def lift():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=1, epsilon=255, max_iterations=2, hypotheses=4)
+    frames, packets, steps = blob_round(16.0, 28.0, cfg)
+    for i, rows_seen, iterations in steps:
         require(rows_seen[0] >= 8 and rows_seen[1] <= 3 and iterations == 2,
                 f"lift feature {i} moves from row {rows_seen[0]} to {rows_seen[1]} in {iterations} steps at level 1")
+    return rows, frames, cfg, packets, None
+
+
+# Narrower blobs that rise 22 rows, so each level-1 patch lifts from window row 8 to row 4 in its
+# first step. The second step then starts on row pair 2, which the window writes 11th, and reads no
+# pair above it.
+def rise():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=1, epsilon=255, max_iterations=2, hypotheses=4)
+    frames, packets, steps = blob_round(12.0, 22.0, cfg)
+    for i, rows_seen, iterations in steps:
+        require(rows_seen[0] == 8 and rows_seen[1] in (4, 5) and iterations == 2,
+                f"rise feature {i} moves from row {rows_seen[0]} to {rows_seen[1]} in {iterations} steps at level 1")
     return rows, frames, cfg, packets, None
 
 
@@ -943,6 +968,7 @@ CASES = {
     "instep": instep,
     "moveup": moveup,
     "lift": lift,
+    "rise": rise,
     "relay": relay,
     "threshold": threshold,
     "ties": ties,

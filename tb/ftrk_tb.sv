@@ -10,6 +10,7 @@ module ftrk_tb;
   // Run settings
   string       test_name;
   int          seed;
+  int          read_latency;
   real         clk_period;
   string       case_dir;
   logic [31:0] random_state;
@@ -1427,20 +1428,22 @@ module ftrk_tb;
 
     load_case("relay");
     setup_units(1'b1);
-    frame_store.set_timing(64, 0);
+    frame_store.set_timing(read_latency, 0);
     start_up();
     stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
   endtask
 
-  // Broad blobs that rise 28 rows, so each level-1 patch lifts from window row 8 to row 3 in its first step.
-  // The second step then needs row pairs 1 and 2 while the window is still being written.
-  task automatic run_lift();
+  // Broad blobs that rise 28 rows (lift) or narrower ones that rise 22 (rise), so each level-1 patch
+  // moves up into the row pairs above the first iteration's nine in its first step. The second step
+  // then needs those pairs while the window is still being written. The rise run's memory leaves 60%
+  // of the port's cycles idle, so those pairs arrive after the first step ends.
+  task automatic run_blobs(input string name, input int gap_percent);
     logic [7:0] seen [Stages];
 
-    load_case("lift");
+    load_case(name);
     setup_units(1'b1);
-    frame_store.set_timing(64, 0);
+    frame_store.set_timing(read_latency, gap_percent);
     start_up();
     stream_paced(0, frame_total - 1, 1'b1);
     settle(100000, seen);
@@ -1519,11 +1522,15 @@ module ftrk_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("latency=%d", read_latency)) begin
+      read_latency = 64;
+    end
     random_state = 32'hA5A5_0F0F ^ (seed * 32'h9E37_79B9);
     set_reset_image();
     $timeformat(-9, 1, " ns", 12);
     #0.1;
-    $display("[%0t] bench: test %s, seed %0d, clock %0.2f ns", $time, test_name, seed, clk_period);
+    $display("[%0t] bench: test %s, seed %0d, read latency %0d, clock %0.2f ns", $time, test_name, seed, read_latency,
+             clk_period);
 
     case (test_name)
       "workload": begin
@@ -1556,7 +1563,11 @@ module ftrk_tb;
       end
       "lift": begin
         start_watchdog(400_000);
-        run_lift();
+        run_blobs("lift", 0);
+      end
+      "rise": begin
+        start_watchdog(400_000);
+        run_blobs("rise", 60);
       end
       "aligned": begin
         start_watchdog(400_000);
