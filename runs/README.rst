@@ -1579,3 +1579,58 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_13`
+   * - fn-top-2
+     - ef68dd0
+     - ftrk
+     - ``signoff run --only lock,design,bench,coverage,mutants`` (1,151 s on 6 cores): mutants 23 of 30 in the draw over all modules; survivors 13 and 17 are new
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - fn-lane-1
+     - a9bf9c5
+     - ftrk_lane
+     - ``signoff run --only lock,design,bench,coverage,mutants`` (1,145 s on 4 cores): 5 passed, mutants included
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - mut-check
+     - 9f97106 (branch ``tb-mut``)
+     - ftrk
+     - ``signoff run --only mutants`` with the rise run (1,478 s on 4 cores): 24 of 30 over all modules, 14 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - htree-grt-1
+     - 06af9b1 (branch ``htree-26``)
+     - ftrk
+     - global routing of release 1.1's top RTL without the H-tree hook: 13 of the H-tree's 15 nets leave Metal5 and TopMetal1 (3,701 um on Metal2, 2,369 um on Metal3)
+     - -0.008 (global route)
+     -
+     - +0.009 (fast)
+     - 0
+     -
+     -
+     - :doc:`closure_13`
+   * - htree-route-1
+     - c8c405d (branch ``htree-26``)
+     - ftrk
+     - detailed routing of the same top with ``flow/top/pre_global_route.tcl``: the 15 H-tree nets take 2,576 um of Metal5 and 3,679 um of TopMetal1 and 56 um below Metal5 within a routing cell of their pins; 0 router violations
+     - -0.007 (global route)
+     -
+     - +0.050 (fast)
+     - 0
+     - 0
+     -
+     - :doc:`closure_13`

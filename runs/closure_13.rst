@@ -32,7 +32,7 @@ On the RTL of commit f432f61 (sim-9a):
      - 2,996
      - 306
 
-The wrap run lost the round of the wrapping frame: ``ftrk_fetch_round`` armed the slot swap with ``frames != 16'hffff`` at each marker, which is false at the wrap. The flag is now set by the first marker after reset and held (commit ee7708c).
+The wrap run lost the round of the wrapping frame: ``ftrk_fetch_round`` armed the slot swap with ``frames != 16'hffff`` at each marker, which is false at the wrap. The flag is now set by the first marker after reset and held (commit ee7708c). The other counts that wrap were read for the same fault: ``overruns`` and ``rounds`` only count, and the frame number, the buffer indices taken from ``frames`` and RANSAC's frame field use the count modulo its width, so none of them gates an action on a compare.
 
 Causes
 ------
@@ -137,6 +137,13 @@ sim-10 (``make sim`` at commit b9ecb88): all 13 runs pass.
 trace-6 (``make trace``): the workload's features take 2,746 cycles at the median in both rounds and 2,762 at the longest, with switches of 143 to 183 cycles and no wait in a first iteration. The lanes' first commands go out 683, 925, 1,167 and 1,409 cycles after the round start. The ring run's four rounds of one feature take 2,678 to 2,732 cycles. The aligned run, built to bring the four lanes' level ends together, now reports them 716 cycles apart.
 
 The iteration with its waits has one or two cycles of margin, and the holds above show that it is not monotonic in the fetch engine's settings: it depends on where the lanes' switches fall against each other and against prefetches. The round keeps 622 to 730 cycles and the longest feature 29 to 42. The instep run joined the sign-off bench (``designs/ftrk.json``). The moving-up run, 12.9 s for five rounds, stays in ``make sim``, since the sign-off command repeats every bench run for each mutant and each gate-level start. fn-top-1 (``signoff run --only lock,design,bench,coverage`` at commit df62e4c) passes with the instep run, and notes that the bench's runs take 55 s against the 40 s that keeps gatesim and mutants short.
+
+Mutants
+-------
+
+fn-top-2 (``signoff run --only lock,design,bench,coverage,mutants`` at commit ef68dd0, 1,151 s on 6 cores) caught 23 of 30 in the draw over all modules, against 25 on release 1.1's RTL. Survivors 13 (``u_lane2.u_merge.pick_upstream`` stuck at 1, lane 2's result merge always preferring upstream results) and 17 (a bit of ``u_lane1.u_bus.row_ready`` stuck at 1, so lane 1 may read window buffer 1's pair 2 before it is written) had been caught by the relay and lift runs on the old fetch engine's cycle counts. With the window order of commit ee7708c, the lift run's patch waits for pair 1, and pair 2 is written by then.
+
+The rise run (commit 9f97106, a case made by ``model/gen_cases.py``) puts seven level-1 patches on row pair 2 at the start of their second iteration, with 60% of the read port's cycles left idle, so pair 2 is still being written. It catches 17: feature 124, lane 1's second feature, returns u 24285 and v 3962 against 24282 and 3907. It caught 17 at 50 to 70% idle and with seeds 1 to 5, and not at 30 or 40%, nor without idle cycles at latencies of 32, 64 and 100. mut-check (the same command at commit 9f97106, 1,478 s on 4 cores) catches 24 of 30 in the draw over all modules and 14 of 20 in control logic. A probe of ``make sim`` found no cycle in the relay, lift, workload or backpressure runs in which lane 2's own result and an upstream result wait together, and the relay run at every latency from 2 to 64 cycles, with random latencies and with stalls on the data channel (8 seeds each), did not catch 13. fn-lane-1 (the lane's function checks at commit a9bf9c5) passes, mutants included.
 
 Not run or not covered
 ----------------------
