@@ -266,7 +266,10 @@ puts "fix: $inserted clock buffers inserted"
 set touched [eco_legalize]
 set changed [eco_changed_nets $touched]
 puts "fix: [llength $touched] cells new or resized, [dict size $changed] nets to route again"
-eco_route fix $changed changed
+if {[catch {eco_route fix $changed changed} message]} {
+  design_is_routed -verbose
+  error $message
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_fix_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
