@@ -1634,3 +1634,58 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      -
      - :doc:`closure_13`
+   * - lane-signoff-16
+     - 234d1aa
+     - ftrk_lane
+     - ``make signoff-lane`` on lane-eco-9 (2,089 s on 6 cores): SIGNOFF PASS, 29 checks
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0
+     - 542,830
+     - :doc:`closure_13`
+   * - fetch-flow-2
+     - b9ecb88
+     - ftrk
+     - ``make final-top`` with the H-tree hook, on lane-eco-9's views: no overflow; the ECO round's extraction +0.130 ns setup and +0.071 ns fast hold; the last stage stops on unrouted nets
+     - +0.130 (flow extraction)
+     -
+     - +0.071 (fast)
+     - 0
+     -
+     -
+     - :doc:`closure_13`
+   * - fetch-flow-3
+     - ddcf2d0
+     - ftrk
+     - the last stage again, listing the unrouted net: ``htree_trunk_0_clock``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - htree-check-1
+     - ddcf2d0
+     - ftrk
+     - ``scripts/htree_layers.tcl`` on fetch-flow-2's ECO database: ``htree_trunk_0_clock`` fails with 44.6 um on Metal3, 33.1 um off its pins; 14 nets pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`
+   * - top-signoff-22
+     - ddcf2d0
+     - ftrk
+     - ``signoff run --only logic,layout,timing -D variant=eco`` on fetch-flow-2's ECO database: SIGNOFF FAIL, 17 passed; two H-tree nets open, two ``cfg_clk`` pins at 164 ps of clock slew
+     - +0.130
+     - 0
+     - +0.071 (fast)
+     -
+     - not run
+     - 1,824,700
+     - :doc:`closure_13`

@@ -138,6 +138,15 @@ trace-6 (``make trace``): the workload's features take 2,746 cycles at the media
 
 The iteration with its waits has one or two cycles of margin, and the holds above show that it is not monotonic in the fetch engine's settings: it depends on where the lanes' switches fall against each other and against prefetches. The round keeps 622 to 730 cycles and the longest feature 29 to 42. The instep run joined the sign-off bench (``designs/ftrk.json``). The moving-up run, 12.9 s for five rounds, stays in ``make sim``, since the sign-off command repeats every bench run for each mutant and each gate-level start. fn-top-1 (``signoff run --only lock,design,bench,coverage`` at commit df62e4c) passes with the instep run, and notes that the bench's runs take 55 s against the 40 s that keeps gatesim and mutants short.
 
+H-tree layers
+-------------
+
+The top's global routing took every clock net from Metal2 up, and the H-tree's nets had only a wider rule on Metal5. This OpenROAD has no layer range for one net: a non-default rule sets width and spacing only, and a clock layer range of Metal5 to TopMetal1 held all 3,759 clock nets between buffers there, which overflowed before. ``flow/top/pre_global_route.tcl`` therefore wraps the flow's global route. After the full route it finds the H-tree's 15 nets by walking back from each lane's clock pin to the ``clk`` port, takes up them and the other nets that hold Metal5 or TopMetal1 guides in the H-tree's corridors (781 nets on the trial), routes the H-tree again with both layer ranges at Metal5 to TopMetal1, then restores the ranges and routes the others again. The region branches to the nine region taps are left to the router, as the requirements name the trunk and the branches to the lanes. The H-tree balance (``flow/top/htree.tcl``) estimates the H-tree's own nets with Metal5's and TopMetal1's figures: with the lower layers' figure the regions came out 0.11 to 0.30 ns after the lanes at global route, against the 0.10 ns target, since the higher layers made the lane taps about 0.81 ns earlier.
+
+``make clock-report`` reads the layers of those nets on the final layout (``scripts/htree_layers.tcl``) and fails if a net has wire below Metal5 beyond a routing cell (7.2 um) of a pin, has no wires, or cannot be found. ``make clock-report-broken`` runs it on three broken copies (a trunk net moved to Metal3 and Metal2, the root's net without wires, a lane clock pin taken off its net), and each is rejected.
+
+On release 1.1's RTL (branch ``htree-26``): without the hook, 13 of the 15 nets failed at global route (htree-grt-1). With it, the detailed route had 2,576 um of Metal5 and 3,679 um of TopMetal1, and 56 um below Metal5, all within a routing cell of a pin, with no router or antenna violation (htree-route-1). At global route the lane taps lay within 0.012 ns of each other, insertion was 3.477 ns at most, and the regions lay -0.009 to +0.089 ns from the lanes.
+
 Mutants
 -------
 
@@ -145,8 +154,31 @@ fn-top-2 (``signoff run --only lock,design,bench,coverage,mutants`` at commit ef
 
 The rise run (commit 9f97106, a case made by ``model/gen_cases.py``) puts seven level-1 patches on row pair 2 at the start of their second iteration, with 60% of the read port's cycles left idle, so pair 2 is still being written. It catches 17: feature 124, lane 1's second feature, returns u 24285 and v 3962 against 24282 and 3907. It caught 17 at 50 to 70% idle and with seeds 1 to 5, and not at 30 or 40%, nor without idle cycles at latencies of 32, 64 and 100. mut-check (the same command at commit 9f97106, 1,478 s on 4 cores) catches 24 of 30 in the draw over all modules and 14 of 20 in control logic. A probe of ``make sim`` found no cycle in the relay, lift, workload or backpressure runs in which lane 2's own result and an upstream result wait together, and the relay run at every latency from 2 to 64 cycles, with random latencies and with stalls on the data channel (8 seeds each), did not catch 13. fn-lane-1 (the lane's function checks at commit a9bf9c5) passes, mutants included.
 
+The top's layout
+----------------
+
+fetch-flow-2 (``make final-top`` at commit b9ecb88 in the clean clone ``/var/cache/stanchion-ftrk/clean-1``, on lane-eco-9's views, with the H-tree hook) ran synthesis to the last stage in 6,283 s. Placement met setup at +0.055 ns at the slow corner with ideal clocks (``make place-top``'s report), and global routing had no overflow. The ECO round's own extraction read::
+
+    eco: before       slow  setup   -0.303 ns  hold   -0.036 ns
+    eco: repaired, estimated slow  setup    0.166 ns  hold    0.257 ns
+    eco: 4604 cells new, resized or moved, 9147 nets changed
+    fix: input, extracted   slow  setup    0.130 ns  hold    0.259 ns
+    fix: input, extracted   fast  setup    2.585 ns  hold    0.071 ns
+
+The last stage inserted two clock buffers for ``cfg_clk`` pins 803 and 808 um from their driver and stopped with ``Error: eco_fix.tcl, 269 fix: the design has unrouted nets``. With the stage made to list them (commit ddcf2d0), fetch-flow-3 named ``htree_trunk_0_clock``. htree-check-1 (``scripts/htree_layers.tcl`` on the ECO round's database) fails that net: 44.6 um on Metal3, 33.1 um of it off the pins, while the other 14 H-tree nets pass. The ECO round routes the nets that it changes again in the usual layer ranges, and the hook does not run in its session.
+
+top-signoff-22 (``signoff run --only logic,layout,timing -D variant=eco``, 674 s on 8 cores) judged the ECO round's database: SIGNOFF FAIL with 17 checks passed. Setup holds by +0.130 ns and hold by +0.071 ns over every corner and mode (``slack``, 39 of 39), and equivalence with the RTL, the electrical limits, the grid, power (173.4 mW) and IR drop pass. It fails on:
+
+* ``routing``: ``htree_south_junction_clock`` (``htree_u_lane3_leaf/A`` on Metal1 does not reach ``htree_south_junction/X``) and ``htree_trunk_0_clock`` (``htree_trunk_1/A`` does not reach ``htree_trunk_0/X``) are open, with a Metal5 minimum-area violation at each break;
+* ``parasitics``: the same two nets have partial parasitics at every corner;
+* ``clocks``: 164.03 ps of slew at ``u_ring.status_seen`` and one more ``cfg_clk`` pin against 150 ps, the pins that the last stage would have mended.
+
+Commit fe2792b leaves the hook out of the flow and restores release 1.1's H-tree balance, since the hook's nets cannot pass the ECO stages as they stand. fetch-flow-4 (the same clone at that commit) was started to route the top without the hook.
+
 Not run or not covered
 ----------------------
+
+* The top at the head of ``main`` has no routed database and no whole sign-off run: DRC, LVS, gate-level simulation, the own checks (scan-check, xcheck, flat-timing, clock-report, layout-check) and the hand-off were not run on any top with the new fetch engine.
 
 * Read latencies other than exactly 64 cycles are run only by the existing workload, backpressure and frames512 runs, which do not judge the budgets.
 * The budgets hold in these runs, not for any content by proof. A feature whose patch moves up by more than four rows in the first iteration of a level still waits for the third pair above it.

@@ -2,13 +2,13 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. One `make signoff` from a clean clone at commit 00ca97f, with `build/` linked to an empty folder, rebuilt both levels to GDS and ran the sign-off command at both levels and every own check in 6 hours 54 minutes (make-signoff-8, Closure-10 run record). The lane passes its whole sign-off run (SIGNOFF PASS, lane-signoff-13). The top gives SIGNOFF OPEN: 27 checks pass, with mutants (25 of 30 against 26) and the feature-cycle goal (2,970 cycles against 2,800) open (top-signoff-18). Every own check passes. Release 1.1 is declared on these layouts (see Release).
+The design is **not signed off**, and the RTL at the head of `main` has no routed top. Release 1.1 (below) is the layout of one `make signoff` from a clean clone at commit 00ca97f (make-signoff-8, Closure-10 run record): the lane passed its whole sign-off (SIGNOFF PASS) and the top gave SIGNOFF OPEN, with its mutants and the feature-cycle goal open. Since then the top's fetch engine changed so that a round, a feature and an iteration with its waits for rows meet the requirements' cycle budgets, and so that the frame whose start-of-frame marker wraps the frame count gets its round (commits ee7708c to b9ecb88, Closure-13 run record). Every run of `make sim` passes on it (sim-10), and the lane, whose RTL did not change, passes its whole sign-off on it (lane-signoff-16, on lane-eco-9, the same database as release 1.1's lane by MD5 sum). The top with the new fetch engine was placed and routed (fetch-flow-2) with a global-routing hook that held the H-tree's nets to Metal5 and TopMetal1, but the ECO round's incremental route left two of those nets open, so the last stage stopped and sign-off's extraction failed on them (fetch-flow-3, top-signoff-22). The flow has left the hook out since commit fe2792b, and that top has not been routed.
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
 ## Targets and results
 
-Every figure below comes from make-signoff-8 at commit 00ca97f (the release run), unless another run is named: the layouts are the lane lane-eco-5 (the same database as lane-eco-4, by MD5 sum) and the top top-fix-6 (the same database as the trial of that name in the Closure-9 run record, by MD5 sum). The picture above is that top, drawn by `make pictures-final` (pictures-13).
+Every figure below comes from make-signoff-8 at commit 00ca97f (the release run), on release 1.1's RTL, unless another run is named: the layouts are the lane lane-eco-5 (the same database as lane-eco-4, by MD5 sum) and the top top-fix-6 (the same database as the trial of that name in the Closure-9 run record, by MD5 sum). The rows on cycles and mutants give the RTL at the head of `main` as well, which has not been taken to a routed top. The picture above is that top, drawn by `make pictures-final` (pictures-13).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,10 +22,11 @@ Every figure below comes from make-signoff-8 at commit 00ca97f (the release run)
 | Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | pass; DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-18 |
 | Flat setup and hold across the hierarchy, both modes, every corner | met | setup +0.171 ns (slow), +1.701 ns (typical), +2.527 ns (fast); hold +0.073 ns at the least (fast, inside the lanes); `shift` setup +6.665 ns at the least | flat-timing-13 |
 | Crossings between levels, fast corner | met | lanes' result chain into the top +0.245 ns of hold, the lockup latch of lane 2 +0.129 ns, top-to-lane buses +0.729 ns, lane to lane +1.090 ns | flat-timing-13 |
-| Round of 128 features | under 90,000 cycles | 89,738 | top-signoff-18, lane-signoff-13 |
-| Longest feature | at most 2,800 cycles | **2,970 (missed)** | top-signoff-18 |
-| Iteration beyond streaming the patch | at most 32 cycles | 29 | lane-signoff-13 |
-| Iteration with its waits for rows | 160 cycles | **286** | sim-8 (the RTL and bench have not changed since) |
+| Round of 128 features | under 90,000 cycles | head: 89,342 in the workload run, 89,270 in the in-step run, 89,378 at most in the moving-up run; release 1.1: 89,738 | sim-10; top-signoff-18 |
+| Longest feature | at most 2,800 cycles | head: 2,759, 2,758 and 2,771 in those runs; release 1.1: **2,970 (missed)** | sim-10; top-signoff-18 |
+| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-10, lane-signoff-13 |
+| Iteration with its waits for rows | 160 cycles | head: 158, 158 and 159 in those runs; release 1.1: **286** | sim-10; sim-8 |
+| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-10; sim-9a |
 | Lane utilization on the final layout | 52% (51% to 53%) | 51.9% | layout-check-14 |
 | Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137 | layout-check-14, top-signoff-18 |
 | Plain channels between lanes | at most 40 um | 30 um | layout-check-14 |
@@ -34,10 +35,10 @@ Every figure below comes from make-signoff-8 at commit 00ca97f (the release run)
 | Insertion to any flop or SRAM, flat | 5.1 ns | 3.515 ns at most, mean 3.315 ns (slow corner) | clock-report-14 |
 | Skew over all flops and SRAM clock pins, flat | 0.6 ns | 0.402 ns (slow), 0.240 ns (typical), 0.172 ns (fast) | clock-report-14 |
 | Mean arrival of each top region against the lanes' | 0.10 ns | regions 3.257 to 3.384 ns against the lanes' 3.284 to 3.310 ns (slow corner; the regions' mean 3.327 ns) | clock-report-14 |
-| H-tree layers | Metal5 and TopMetal1, to one tap per lane | the trunk and the branches to the four lane clock pins, 15 nets: 2,576 um on Metal5 and 3,679 um on TopMetal1, and 56 um below Metal5, all of it within a routing cell (7.2 um) of the nets' pins; the layer check of `make clock-report` passes (the top's detailed route on branch `htree-26`, before the ECO stages, not the release layout) | htree-route-1 |
+| H-tree layers | Metal5 and TopMetal1, to one tap per lane | **not met** on a routed top. With the hook of `flow/top/pre_global_route.tcl`, the trunk and the branches to the four lane clock pins (15 nets) took 2,576 um of Metal5, 3,679 um of TopMetal1 and 56 um below Metal5 within a routing cell of their pins on a trial route (htree-route-1); on fetch-flow-2 the ECO round moved 44.6 um of `htree_trunk_0_clock` to Metal3 and left it open, and the layer check of `make clock-report` fails there. The flow leaves the hook out, so the H-tree routes as in release 1.1, where the layer check was not run | htree-route-1, htree-check-1 |
 | Skew inside a lane | 0.30 ns | 0.295 ns (slow corner) | lane-signoff-13 |
 | Top cells | planned 62,000, ceiling 93,000 | 61,895 logic cells; size passes | top-signoff-18 |
-| Mutants caught | 26 of 30 | **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | top-signoff-18, lane-signoff-13 |
+| Mutants caught | 26 of 30 | head: **top 24 of 30**, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | mut-check, lane-signoff-16; top-signoff-18, lane-signoff-13 |
 | Coverage, lines and branches | 90% | passes at both levels (top 99.6% and 99.1%, lane 99.4% and 99.6%) | top-signoff-18, lane-signoff-13 |
 | Scan shift and four-state reset | pass | pass | scan-check-14, xcheck-14 |
 | Hand-off views built and read back | every view | every view of both levels, 10 sessions | handoff-8 |
@@ -81,15 +82,17 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-10 run record unless another record is named.
 
-- Feature cycles: the longest feature takes 2,970 cycles against 2,800 (top-signoff-18, as in sim-8 and top-signoff-13), and an iteration with its waits for rows up to 286 cycles against the requirements' 160 (sim-8, Closure-6 run record, design review D1). Three attempts have missed the limit: the prefetch of 12 of 24 outstanding bursts (3,250, bench-1), the registered lane asks with level switches granted oldest first (2,970, bench-4), and a window order that fetches the nine row pairs of the first iteration first (2,934 cycles and 267 for the iteration in bench-8 on branch rtl-8, which is not merged, since it would change the RTL under the signed layout). The limit needs the next window fetched before a level ends, which needs a third window buffer in the lane (design review C3, D1, D2).
-- Mutants: the bench catches 25 of 30 at the top against 26 (top-signoff-18; mutants-7-top, mutants-8-top, top-signoff-13 and top-signoff-17 before it). The five survivors left change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. The tests that catch mutants 2 and 13 depend on the present cycle counts of their rounds. The lane reaches 26 of 30 only with its own testbench, which does not count at a release (23 of 30 otherwise, lane-signoff-13), so `signoff run --release` fails at both levels.
-- Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change is on branch `runtime-3` and not on `main`, since it changes the lane under the signed top. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
+- Layout of the head: the top with the new fetch engine has not been routed through every stage. fetch-flow-2 (with the H-tree hook) met setup and hold in the ECO round's extraction (+0.130 ns slow, +0.071 ns fast hold), and sign-off's logic, layout and timing checks on that round's database pass but for two open H-tree nets and two `cfg_clk` pins at 164 ps of clock slew against 150 ps, which the last stage exists to mend and did not reach (top-signoff-22, Closure-13 run record). The next clean `make signoff` rebuilds both levels with the hook left out.
+- H-tree layers: `flow/top/pre_global_route.tcl` holds the H-tree's trunk and lane branches to Metal5 and TopMetal1 in the flow's global route, but the ECO round routes the nets it changes again in the usual layer ranges, which moved part of `htree_trunk_0_clock` to Metal3 and left it and `htree_south_junction_clock` open (fetch-flow-2). The ECO stages must route those nets in the hook's ranges, or keep their wires, before the hook can go back into the flow (`htree_layers` in `signoff/pending`).
+- Mutants: the bench catches 24 of 30 at the top against 26 at commit 9f97106 (mut-check, Closure-13 run record); it caught 25 on release 1.1's RTL (top-signoff-18). Five survivors change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. Survivor 13 (lane 2's result merge always preferring upstream results) was caught by the relay run only on the cycle counts of the fetch engine before commit 699dd2b; with the lanes' starts spaced, no run makes a result of lane 2 meet one from upstream. The rise run catches survivor 17 again. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
+- Cycle budgets: the round, feature and iteration budgets are met in every run of `make sim` (sim-10), with one or two cycles of margin on the iteration with its waits (159 against 160 in the moving-up run). The margin depends on where the lanes' switches fall: holding switch commands 20 or 24 cycles after the second written pair, not 18, gave 166 and 162 in that run (Closure-13 run record). The budgets are met in these runs, not for any content by proof, and a patch that moves up by more than four rows in a level's first iteration still waits for a row pair. The moving-up run stays in `make sim`, outside the sign-off bench, for its 12.9 s.
+- Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On release 1.1's layout flat hold from top registers into the lanes is +0.729 ns at the least (flat-timing-13).
-- The round start takes up to 997 cycles, which the round's budget does not bound (design review D2).
+- The lanes' first commands in a round go out up to 1,409 cycles after its start, 240 cycles apart (trace-6), which the round's budget does not bound: the round meets its budget because a feature takes about 2,746 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
-- The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passes its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
+- The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passed its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`, whose commits are not in this repository: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6, in make-signoff-8 as in its trial); the split was not changed, since it would change the lane's ECO.
-- The top's reset distribution in release 1.1 is the fanout tree that placement repair builds: 654 `sg13g2_buf_1` and ten larger buffers on the core reset, eleven in series on its longest branch, slews up to 0.95 ns at the reset pins, and recovery at +0.49 ns at the slow corner (reset-place-1, Closure-12 run record). It meets recovery and removal. Branch `reset-1` builds each reset's tree by place instead (`flow/top/reset_tree.tcl`): fanout 8, a repeater every 500 um, each buffer sized for 0.2 ns of output transition. reset-flow-1 took the top through its whole flow with it on release 1.1's lane: recovery +3.95 ns, reset-pin slews up to 0.52 ns, and in `shift` the ports reach their farthest reset pins after 4.9 and 4.1 ns against 7.8 and 8.4 ns. On that top the sign-off command's logic, layout and timing groups pass (top-signoff-19, setup +0.138 ns, hold +0.107 ns), and so do its gate-level simulation (top-signoff-20), its LVS (top-signoff-21) and the own checks (flat-timing-14, clock-report-15, layout-check-15, scan-check-15, xcheck-15). Its DRC and a whole sign-off run were not made, so the branch is not on `main` and is not in a release.
+- The top's reset distribution in release 1.1 is the fanout tree that placement repair builds: 654 `sg13g2_buf_1` and ten larger buffers on the core reset, eleven in series on its longest branch, slews up to 0.95 ns at the reset pins, and recovery at +0.49 ns at the slow corner (reset-place-1, Closure-12 run record). It meets recovery and removal. Branch `reset-1` builds each reset's tree by place instead (`flow/top/reset_tree.tcl`): fanout 8, a repeater every 500 um, each buffer sized for 0.2 ns of output transition. reset-flow-1 took the top through its whole flow with it on release 1.1's lane: recovery +3.95 ns, reset-pin slews up to 0.52 ns, and in `shift` the ports reach their farthest reset pins after 4.9 and 4.1 ns against 7.8 and 8.4 ns. On that top the sign-off command's logic, layout and timing groups pass (top-signoff-19, setup +0.138 ns, hold +0.107 ns), and so do its gate-level simulation (top-signoff-20), its LVS (top-signoff-21) and the own checks (flat-timing-14, clock-report-15, layout-check-15, scan-check-15, xcheck-15). Its DRC and a whole sign-off run were not made, and the branch's commits are not in this repository; the Closure-12 run record describes the stage.
 
 ## Release
 
