@@ -1,5 +1,5 @@
 Closure-13: cycle budgets met in the fetch engine, the frame count's wrap, H-tree layers
-=======================================================================================
+========================================================================================
 
 Three new bench runs showed the round, feature and iteration budgets missed at a read latency of 64 cycles, and a fourth showed a lost round at the frame count's wrap. This record gives the causes found in traces of those runs, the fetch engine changes that meet the budgets in every run of ``make sim``, the flow change that holds the H-tree's nets to Metal5 and TopMetal1, and the top's layout with both. The lane's RTL, flow and layout did not change: lane-eco-9 (``make final-lane`` from an empty folder, 33 minutes alone on the machine) rebuilt its ECO output ``6_1_fill.odb`` with the MD5 sum of lane-eco-5 (``8f91fe626699eee70c18e5e7252e90d7``).
 
