@@ -64,7 +64,7 @@ Other targets:
 | `make place-lane`, `make place-top` | synthesis, floorplan, scan, power grid and placement of each level |
 | `make pictures`, `make pictures-final` | layout pictures of both levels, placed and routed |
 | `make floorplan-check` | both placed levels against the floorplan and scan targets |
-| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read. The top's ECO round and last stage read their parasitics from an extraction in a session of its own and route only the nets that they change; the lane's round extracts in its own session and routes every net again, which keeps its layout. Each stage writes its final database, DEF and netlist with `flow/common/final_db.tcl`, without the flow's final report. The steps that the ECO stages share, the sizing of buffers and slow drivers among them, are in `flow/common/eco_steps.tcl`; with them the stages build the same databases as before, by MD5 sum (lane-eco-8, top-eco-12 and top-fix-7, Closure-11 run record). The top's clock has nine regional taps on its H-tree, and global routing holds the H-tree's trunk and its branches to the lane clock pins to Metal5 and TopMetal1 (`flow/top/pre_global_route.tcl`) |
+| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read. The top's ECO round and last stage read their parasitics from an extraction in a session of its own and route only the nets that they change; the lane's round extracts in its own session and routes every net again, which keeps its layout. Each stage writes its final database, DEF and netlist with `flow/common/final_db.tcl`, without the flow's final report. The steps that the ECO stages share, the sizing of buffers and slow drivers among them, are in `flow/common/eco_steps.tcl`; with them the stages build the same databases as before, by MD5 sum (lane-eco-8, top-eco-12 and top-fix-7, Closure-11 run record). The top's clock has nine regional taps on its H-tree. `flow/top/pre_global_route.tcl` holds the H-tree's trunk and its branches to the lane clock pins to Metal5 and TopMetal1 in global routing when given as `PRE_GLOBAL_ROUTE_TCL`, which the flow leaves out (see Open items) |
 | `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off and its parasitics for the own checks beside the top's flow, and the top's parasitics for the own checks and then the own checks beside the top's sign-off (since commit de85b27; make-signoff-8 ran the top's parasitics, 497 s, before the sign-off); each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. From an empty folder it took 6 hours 54 minutes in make-signoff-8 (Closure-10 run record): the lane's flow 69 minutes beside the top's synthesis and placement, the top's flow 3 hours 9 minutes beside the lane's sign-off, and the top's sign-off 8,868 s. Run nothing heavy beside the top's sign-off: its DRC decks alone took the machine to 47.8 of its 48 GB in top-signoff-17, and top-signoff-16 was stopped by the kernel for want of memory beside two flow runs |
 | `make scan-check`, `make scan-check-broken` | scan shift simulation of the lane, the top and the flat block; the broken copies must be rejected |
 | `make xcheck`, `make xcheck-broken` | four-state reset simulation in Icarus; the run without reset must fail |
