@@ -1689,3 +1689,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - 1,824,700
      - :doc:`closure_13`
+   * - ci-17
+     - 7884597
+     - both
+     - ``.ci/run`` in a clean clone with an environment of only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, beside fetch-flow-4 on 8 threads: passes in 1,213 s; the top's mutants OPEN on the pending list, the lane's pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`

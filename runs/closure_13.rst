@@ -175,6 +175,8 @@ top-signoff-22 (``signoff run --only logic,layout,timing -D variant=eco``, 674 s
 
 Commit fe2792b leaves the hook out of the flow and restores release 1.1's H-tree balance, since the hook's nets cannot pass the ECO stages as they stand. fetch-flow-4 (the same clone at that commit) was started to route the top without the hook.
 
+ci-17 (``.ci/run`` in a clean clone at commit 7884597, beside fetch-flow-4) passed in 1,213 s: the physical stream's early checks of the placed lane and the synthesised top pass, the lane's function checks pass, and the top's end OPEN on its mutants, which the pending list carries.
+
 Not run or not covered
 ----------------------
 
