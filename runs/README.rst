@@ -1700,3 +1700,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_13`
+   * - fetch-flow-4
+     - fe2792b
+     - ftrk
+     - ``make final-top`` without the H-tree hook, on lane-eco-9's views: through global routing into the antenna rounds of detailed routing; not finished in the session
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_13`

@@ -173,7 +173,7 @@ top-signoff-22 (``signoff run --only logic,layout,timing -D variant=eco``, 674 s
 * ``parasitics``: the same two nets have partial parasitics at every corner;
 * ``clocks``: 164.03 ps of slew at ``u_ring.status_seen`` and one more ``cfg_clk`` pin against 150 ps, the pins that the last stage would have mended.
 
-Commit fe2792b leaves the hook out of the flow and restores release 1.1's H-tree balance, since the hook's nets cannot pass the ECO stages as they stand. fetch-flow-4 (the same clone at that commit) was started to route the top without the hook.
+Commit fe2792b leaves the hook out of the flow and restores release 1.1's H-tree balance, since the hook's nets cannot pass the ECO stages as they stand. fetch-flow-4 (the same clone at that commit, from synthesis at 04:56) routes the top without the hook. It had passed the clock tree and global routing and was in the antenna rounds of its detailed route when this record was written, and it has no result here.
 
 ci-17 (``.ci/run`` in a clean clone at commit 7884597, beside fetch-flow-4) passed in 1,213 s: the physical stream's early checks of the placed lane and the synthesised top pass, the lane's function checks pass, and the top's end OPEN on its mutants, which the pending list carries.
 
