@@ -202,7 +202,7 @@ $(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb flow/common/report_place.tcl
 place-top: $(TOP_WORK)/place_timing.rpt
 
 # Top clock tree with the H-tree, routing, fill and GDS, on the routed lane's views
-$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/common/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/top/pre_global_route.tcl flow/common/fastroute.tcl FORCE
+$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/common/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/top/pre_global_route.tcl flow/top/htree_route.tcl flow/common/fastroute.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_WORK)/route.inputs $(LANE_VIEWS)
@@ -229,7 +229,7 @@ include flow/top/fix.mk
 TOP_ECO = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/eco
 TOP_ECO_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_ECO_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_GDS=$(LANE_ECO)/6_final.gds
 
-$(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/common/eco_steps.tcl flow/common/extract.tcl flow/top/eco_regions.tcl flow/top/eco.mk flow/top/config.mk FORCE
+$(TOP_WORK)/eco.inputs: flow/common/eco.tcl flow/common/eco_steps.tcl flow/common/extract.tcl flow/top/htree_mend.tcl flow/top/htree_route.tcl flow/top/eco_regions.tcl flow/top/eco.mk flow/top/config.mk FORCE
 	$(stamp)
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb $(TOP_WORK)/eco.inputs $(LANE_VIEWS)
@@ -255,7 +255,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(LANE_ECO)/6_final.gds
 TOP_FIX = $(TOP_WORK)/$(ORFS_RESULTS)/ftrk/fix
 TOP_FIX_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_FIX_THREADS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=fix LANE_GDS=$(LANE_ECO)/6_final.gds
 
-$(TOP_WORK)/fix.inputs: flow/top/eco_fix.tcl flow/common/eco_steps.tcl flow/common/extract.tcl flow/top/fix.mk flow/top/config.mk FORCE
+$(TOP_WORK)/fix.inputs: flow/top/eco_fix.tcl flow/common/eco_steps.tcl flow/common/extract.tcl flow/top/htree_mend.tcl flow/top/htree_route.tcl flow/top/fix.mk flow/top/config.mk FORCE
 	$(stamp)
 
 $(TOP_FIX)/6_1_fill.odb: $(TOP_ECO)/6_final.odb $(TOP_WORK)/fix.inputs $(LANE_VIEWS)

@@ -123,8 +123,16 @@ proc eco_changed_nets {touched} {
 # routed again, and every other wire stays; with "all", every signal wire is removed and the
 # whole level is routed again along the guides. Antennas are repaired in up to three rounds,
 # and then fill and the supply connections go in. The stage's name prefixes its reports.
+#
+# Where ECO_HTREE_TCL names the top's H-tree procedures (flow/top/htree_mend.tcl), the
+# H-tree's own nets whose wires the route changed are routed again on Metal5 and TopMetal1
+# after the antenna rounds.
 proc eco_route {stage changed scope} {
   set block [ord::get_db_block]
+  if {[info exists ::env(ECO_HTREE_TCL)]} {
+    source $::env(ECO_HTREE_TCL)
+    set htree_record [htree_route_snapshot]
+  }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
   set wires 0
   if {$scope eq "all"} {
@@ -149,12 +157,19 @@ proc eco_route {stage changed scope} {
   puts "$stage: $wires signal wires removed, to be routed again"
   set drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt
   set maze $::env(RESULTS_DIR)/${stage}_maze.log
-  detailed_route -output_drc $drc -output_maze $maze -droute_end_iter 64 -verbose 1
+  set detailed_args [list -output_drc $drc -output_maze $maze -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$detailed_args
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $drc -output_maze $maze -droute_end_iter 64 -verbose 1
+    detailed_route {*}$detailed_args
     incr antenna_rounds
+  }
+  if {[info exists ::env(ECO_HTREE_TCL)]} {
+    if {[llength [htree_route_mend $stage $htree_record $detailed_args]] > 0 && [check_antennas]} {
+      repair_antennas
+      detailed_route {*}$detailed_args
+    }
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
   if {![design_is_routed]} {

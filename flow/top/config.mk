@@ -113,9 +113,10 @@ export HTREE_TOLERANCE = 0.08
 
 # Routing, and fill without decap cells. The router takes its clock nets from the timer, so a
 # clock layer range of Metal5 to TopMetal1 held all 3,900 nets of the tree there, not only the
-# H-tree's, and global routing overflowed. The clock range stays wide.
-# flow/top/pre_global_route.tcl, given as PRE_GLOBAL_ROUTE_TCL, routes the H-tree's own nets
-# again on Metal5 and TopMetal1 alone, but the ECO round's incremental route then left two of
-# them open (fetch-flow-2), so the flow does not use it.
+# H-tree's, and global routing overflowed. The clock range stays wide, and
+# flow/top/pre_global_route.tcl routes the H-tree's own nets again on Metal5 and TopMetal1 alone.
+# The ECO stages route those of them again whose wires their detailed route changed
+# (ECO_HTREE_TCL in flow/top/eco.mk and flow/top/fix.mk).
 export MIN_CLOCK_ROUTING_LAYER = Metal2
+export PRE_GLOBAL_ROUTE_TCL = flow/top/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -284,13 +284,35 @@ proc htree_delay {name pin x y} {
 # latest arrival, which every step would move on.
 # Clock wires are estimated with the platform's figure for the lower layers, where the
 # regions' trees run. With Metal5's figure for every clock net, the balanced regions read
-# 0.45 ns apart on the lower layers' figure.
+# 0.45 ns apart on the lower layers' figure. The H-tree's own nets, from the trunk to the lane
+# clock pins, take Metal5's and TopMetal1's figures, since global routing holds them there
+# (flow/top/pre_global_route.tcl): on the lower layers' figure the regions came out 0.11 to
+# 0.30 ns after the lanes at global route.
+proc htree_nets {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set nets {}
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set net [[[$block findInst $lane] findITerm clk] getNet]
+    while {$net ne $port_net && $net ni $nets} {
+      lappend nets $net
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+  }
+  return $nets
+}
 set_propagated_clock [all_clocks]
 set tolerance $::env(HTREE_TOLERANCE)
 set width [$::htree_master getWidth]
 set delays 0
 for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
+  set_wire_rc -clock -layers {Metal5 TopMetal1}
+  foreach net [htree_nets] {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  sta::delays_invalid
   set lanes [expr {[mean_arrival $tap_pins] + $lane_latency}]
   set means [dict create]
   dict for {region pins} $region_pins {
