@@ -228,6 +228,21 @@ def relay():
     return rows, frames, cfg, packets, None
 
 
+# The relay frames twice over, three rounds of one iteration a level without a core reset between
+# them, so that results meet at a merge more than once while its turn runs on. Round 3 repeats
+# round 1's packet, though not its timing, since the fetch engine's turns carry over.
+def repeat():
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=32, epsilon=0, max_iterations=1, hypotheses=4)
+    steps, frames = workload_frames(rows, cfg)
+    frames = [frames[0], frames[1], frames[0], frames[1]]
+    packets, summaries = run_rounds(rows, frames, cfg)
+    for summary in summaries:
+        require(sum(summary["statuses"].values()) - summary["statuses"]["NO_CORNER"] == 128, "repeat round without 128 features")
+    require(packets[0][1:] == packets[2][1:], "repeat rounds 1 and 3 differ beyond their headers")
+    return rows, frames, cfg, packets, None
+
+
 def frames512():
     rows = 512
     cfg = model.Config(rows=rows, hypotheses=4)
@@ -970,6 +985,7 @@ CASES = {
     "lift": lift,
     "rise": rise,
     "relay": relay,
+    "repeat": repeat,
     "threshold": threshold,
     "ties": ties,
 }

@@ -1422,11 +1422,11 @@ module ftrk_tb;
   endtask
 
   // Workload frames with one iteration a level, so that the lanes end levels often and their results
-  // meet on the result chain
-  task automatic run_relay();
+  // meet on the result chain. The repeat case runs the relay round again after a round the other way.
+  task automatic run_relay(input string name);
     logic [7:0] seen [Stages];
 
-    load_case("relay");
+    load_case(name);
     setup_units(1'b1);
     frame_store.set_timing(read_latency, 0);
     start_up();
@@ -1559,7 +1559,11 @@ module ftrk_tb;
       end
       "relay": begin
         start_watchdog(500_000);
-        run_relay();
+        run_relay("relay");
+      end
+      "repeat": begin
+        start_watchdog(900_000);
+        run_relay("repeat");
       end
       "lift": begin
         start_watchdog(400_000);
