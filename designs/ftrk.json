@@ -90,7 +90,8 @@
       "+test=lift",
       "+test=rise",
       "+test=relay",
-      "+test=instep"
+      "+test=instep",
+      "+test=repeat +latency=0 +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

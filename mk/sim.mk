@@ -17,6 +17,7 @@ SIM_RUNS := \
   +test=lift \
   +test=rise \
   +test=relay \
+  +test=repeat,+latency=0,+seed=8 \
   +test=aligned \
   +test=instep \
   +test=moveup \
