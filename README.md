@@ -84,7 +84,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 
 - Layout of the head: the top with the new fetch engine has not been routed through every stage. fetch-flow-2 (with the H-tree hook) met setup and hold in the ECO round's extraction (+0.130 ns slow, +0.071 ns fast hold), and sign-off's logic, layout and timing checks on that round's database pass but for two open H-tree nets and two `cfg_clk` pins at 164 ps of clock slew against 150 ps, which the last stage exists to mend and did not reach (top-signoff-22, Closure-13 run record). The next clean `make signoff` rebuilds both levels with the hook left out.
 - H-tree layers: `flow/top/pre_global_route.tcl` holds the H-tree's trunk and lane branches to Metal5 and TopMetal1 in the flow's global route, but the ECO round routes the nets it changes again in the usual layer ranges, which moved part of `htree_trunk_0_clock` to Metal3 and left it and `htree_south_junction_clock` open (fetch-flow-2). The ECO stages must route those nets in the hook's ranges, or keep their wires, before the hook can go back into the flow (`htree_layers` in `signoff/pending`).
-- Mutants: the bench catches 24 of 30 at the top against 26 at commit 9f97106 (mut-check, Closure-13 run record); it caught 25 on release 1.1's RTL (top-signoff-18). Five survivors change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. Survivor 13 (lane 2's result merge always preferring upstream results) was caught by the relay run only on the cycle counts of the fetch engine before commit 699dd2b; with the lanes' starts spaced, no run makes a result of lane 2 meet one from upstream. The rise run catches survivor 17 again. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
+- Mutants: the bench catches 24 of 30 at the top against 26 at commit 9f97106 (mut-check, Closure-13 run record); it caught 25 on release 1.1's RTL (top-signoff-18). Five survivors change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. Survivor 13 (lane 2's result merge always preferring upstream results) was caught by the relay run only on the cycle counts of the fetch engine before commit 699dd2b; with the lanes' starts spaced, the repeat run (three relay rounds without a core reset, at a random read latency from seed 8) brings such results together twice and catches it on a scratch build of the mutated bench, again only on today's cycle counts (mutants-8 run record). The other five survivors then leave the draw at 25 of 30 at most. The rise run catches survivor 17 again. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
 - Cycle budgets: the round, feature and iteration budgets are met in every run of `make sim` (sim-10), with one or two cycles of margin on the iteration with its waits (159 against 160 in the moving-up run). The margin depends on where the lanes' switches fall: holding switch commands 20 or 24 cycles after the second written pair, not 18, gave 166 and 162 in that run (Closure-13 run record). The budgets are met in these runs, not for any content by proof, and a patch that moves up by more than four rows in a level's first iteration still waits for a row pair. The moving-up run stays in `make sim`, outside the sign-off bench, for its 12.9 s.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On release 1.1's layout flat hold from top registers into the lanes is +0.729 ns at the least (flat-timing-13).
