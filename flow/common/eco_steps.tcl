@@ -126,7 +126,7 @@ proc eco_changed_nets {touched} {
 #
 # Where ECO_HTREE_TCL names the top's H-tree procedures (flow/top/htree_mend.tcl), the
 # H-tree's own nets whose wires the route changed are routed again on Metal5 and TopMetal1
-# after the antenna rounds.
+# after the antenna rounds, and again after each antenna repair that follows, up to three times.
 proc eco_route {stage changed scope} {
   set block [ord::get_db_block]
   if {[info exists ::env(ECO_HTREE_TCL)]} {
@@ -166,9 +166,15 @@ proc eco_route {stage changed scope} {
     incr antenna_rounds
   }
   if {[info exists ::env(ECO_HTREE_TCL)]} {
-    if {[llength [htree_route_mend $stage $htree_record $detailed_args]] > 0 && [check_antennas]} {
-      repair_antennas
-      detailed_route {*}$detailed_args
+    for {set round 0} {$round < 3} {incr round} {
+      if {[llength [htree_route_mend $stage $htree_record $detailed_args]] == 0} {
+        break
+      }
+      set htree_record [htree_route_snapshot]
+      if {[check_antennas]} {
+        repair_antennas
+        detailed_route {*}$detailed_args
+      }
     }
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log

@@ -70,13 +70,26 @@ proc htree_route_mend {stage record detailed_args} {
     puts "$stage: the H-tree's [dict size $now] nets kept their wires"
     return {}
   }
-  foreach net $changed {
+
+  # Take up the other nets in their corridors on Metal5 and TopMetal1 as well. In a trial on
+  # fetch-flow-2's ECO round, with the H-tree's nets routed again alone, the detailed router
+  # found other nets' wires on those layers and put 190 um of a trunk net on Metal4 and Metal2.
+  # The H-tree's other nets keep their wires.
+  set tree [htree_route_nets]
+  set others [lmap net [htree_route_corridor_nets $changed] {
+    if {$net in $tree} {
+      continue
+    }
+    set net
+  }]
+  puts "$stage: [llength $others] other nets with Metal5 or TopMetal1 guides in their corridors, to be routed again after them"
+  foreach net [concat $changed $others] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  htree_route_global global_route $changed {}
+  htree_route_global global_route $changed $others
   htree_route_report_guides $stage $changed
   detailed_route {*}$detailed_args
   set after [htree_route_snapshot]
