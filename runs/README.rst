@@ -1711,3 +1711,135 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_13`
+   * - mendtest-1
+     - fe0797f
+     - ftrk
+     - the ECO mend on fetch-flow-2's ECO database, all 15 H-tree nets routed again alone: ``htree_trunk_3_clock`` 190.3 um below Metal5 off its pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_14`
+   * - mendtest-2
+     - fe0797f
+     - ftrk
+     - the mend with corridor nets, H-tree nets among them: three H-tree nets moved to Metal3 or Metal4
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_14`
+   * - mendtest-3
+     - e8ae54c
+     - ftrk
+     - the mend with corridor nets, no H-tree net among them, and an antenna round: layer check passes, 0 antenna violations
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_14`
+   * - mutants-8
+     - fe0797f
+     - ftrk
+     - ``+test=repeat`` catches survivor 13 on a scratch build of the mutated bench; the other five survivors change no output
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_8`
+   * - fn-top-3
+     - e8ae54c
+     - ftrk
+     - ``signoff run --only design,bench,coverage,mutants``: bench and coverage pass, mutants 25 of 30 (OPEN on the pending list), control 14 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_14`
+   * - lane-eco-10
+     - e8ae54c
+     - ftrk_lane
+     - the lane's ECO round alone in a clean clone: ``6_1_fill.odb`` with lane-eco-9's MD5 sum
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_14`
+   * - lane-signoff-17
+     - e8ae54c
+     - ftrk_lane
+     - whole sign-off with ``--record`` on htree-flow-1's lane (lane-eco-9's database): SIGNOFF PASS, 29 checks
+     - +0.166
+     - 0
+     - +0.073
+     -
+     - 0
+     - 542,830
+     - :doc:`closure_14`
+   * - fetch-flow-5
+     - 10e7ddd
+     - ftrk
+     - ``make final-top`` without the H-tree hook, a fall-back beside htree-flow-1: stopped in detailed routing once mendtest-3 passed; no result
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_14`
+   * - htree-flow-1
+     - fe0797f (ECO stages e8ae54c)
+     - both
+     - ``make -j2 final-top`` with the H-tree hook and the ECO mend: the lane's round rebuilt lane-eco-9's database; the top through its ECO round and last stage to GDS; last stage's own extraction setup +0.125, hold +0.044 (fast)
+     - +0.125
+     - 0
+     - +0.044
+     -
+     -
+     - 1,825,820
+     - :doc:`closure_14`
+   * - top-signoff-23
+     - e8ae54c
+     - ftrk
+     - whole sign-off with ``--record`` on htree-flow-1's top: antenna FAIL (2 nets), mutants OPEN, DRC not ended when stopped at landing, every other check passes
+     - +0.125
+     - 0
+     - +0.044
+     -
+     - not ended
+     - 1,825,820
+     - :doc:`closure_14`
+   * - flat-timing-15, clock-report-16, layout-check-16, scan-check-16, xcheck-16
+     - e8ae54c
+     - both
+     - the own checks on htree-flow-1's layouts: all pass, the H-tree layer check among them
+     - +0.125
+     - 0
+     - +0.044
+     -
+     -
+     -
+     - :doc:`closure_14`
+   * - pictures-15
+     - e8ae54c
+     - ftrk
+     - ``make pictures-final`` on htree-flow-1
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_14`

@@ -2,46 +2,46 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**, and the RTL at the head of `main` has no routed top. Release 1.1 (below) is the layout of one `make signoff` from a clean clone at commit 00ca97f (make-signoff-8, Closure-10 run record): the lane passed its whole sign-off (SIGNOFF PASS) and the top gave SIGNOFF OPEN, with its mutants and the feature-cycle goal open. Since then the top's fetch engine changed so that a round, a feature and an iteration with its waits for rows meet the requirements' cycle budgets, and so that the frame whose start-of-frame marker wraps the frame count gets its round (commits ee7708c to b9ecb88, Closure-13 run record). Every run of `make sim` passes on it (sim-10), and the lane, whose RTL did not change, passes its whole sign-off on it (lane-signoff-16, on lane-eco-9, the same database as release 1.1's lane by MD5 sum). The top with the new fetch engine was placed and routed (fetch-flow-2) with a global-routing hook that held the H-tree's nets to Metal5 and TopMetal1, but the ECO round's incremental route left two of those nets open, so the last stage stopped and sign-off's extraction failed on them (fetch-flow-3, top-signoff-22). The flow has left the hook out since commit fe2792b, and that top has not been routed.
+The design is **not signed off**. The head of `main` was laid out once at both levels (htree-flow-1, Closure-14 run record): the lane's database is the same as release 1.1's by MD5 sum and passes its whole sign-off again (SIGNOFF PASS, lane-signoff-17), and the top, with the fetch engine that meets the requirements' cycle budgets and the H-tree's 15 nets on Metal5 and TopMetal1, passes setup and hold in every mode and corner, flat timing and every own check. The top's sign-off (top-signoff-23) fails its antenna check on two nets at ratios of 212.91 and 215.06 against 200, and its mutants stay at 25 of 30; its DRC had not ended when this state was landed. Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
 ## Targets and results
 
-Every figure below comes from make-signoff-8 at commit 00ca97f (the release run), on release 1.1's RTL, unless another run is named: the layouts are the lane lane-eco-5 (the same database as lane-eco-4, by MD5 sum) and the top top-fix-6 (the same database as the trial of that name in the Closure-9 run record, by MD5 sum). The rows on cycles and mutants give the RTL at the head of `main` as well, which has not been taken to a routed top. The picture above is that top, drawn by `make pictures-final` (pictures-13).
+Figures marked "head" come from the layout of the head, htree-flow-1 (`make -j2 final-top` at commit fe0797f, with the ECO stages of commit e8ae54c, on lane-eco-9's lane), and from the runs named on it. The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is htree-flow-1's top, drawn by `make pictures-final` (pictures-15).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | **PASS**, 28 checks (lock is not applicable in a clone outside the checkout, and passes in it); mutants 26 of 30 with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-13 |
-| Lane setup and hold, routed, every corner and mode | met | setup +0.166 ns (slow), hold +0.073 ns (fast) | lane-signoff-13 |
+| Lane sign-off | SIGNOFF PASS | head: **PASS**, 29 checks; release 1.1: **PASS**, 28 checks. Mutants 26 of 30 with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-17; lane-signoff-13 |
+| Lane setup and hold, routed, every corner and mode | met | setup +0.166 ns (slow), hold +0.073 ns (fast), the same at the head | lane-signoff-17 |
 | Lane die area (goal) | 1,324,000 to 1,378,000 um2 | 1,350,775 um2 (1,164.00 x 1,160.46 um) | lane-signoff-13 |
-| Top sign-off | SIGNOFF PASS | **OPEN**: 27 checks pass, DRC and LVS among them; mutants and the feature-cycle goal open, as listed in `signoff/pending` | top-signoff-18 |
-| Top setup, routed, every corner and mode | met | +0.171 ns (slow corner, `func`); +1.702 ns typical, +2.533 ns fast; `shift` +6.665 ns | top-signoff-18 |
-| Top hold, routed, every corner and mode | met | +0.080 ns (fast corner); +0.172 ns typical, +0.278 ns slow | top-signoff-18 |
-| Top electrical limits, clock slew, port skew | met; 150 ps, 0.5 ns | met; worst capacitance 56.93 fF against 64 fF (an SRAM output, slow corner), worst slew 0.520 ns against 0.595 ns, clock slew 141.0 ps, port skew 0.236 ns at the slow corner | top-signoff-18 |
-| Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | pass; DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-18 |
-| Flat setup and hold across the hierarchy, both modes, every corner | met | setup +0.171 ns (slow), +1.701 ns (typical), +2.527 ns (fast); hold +0.073 ns at the least (fast, inside the lanes); `shift` setup +6.665 ns at the least | flat-timing-13 |
-| Crossings between levels, fast corner | met | lanes' result chain into the top +0.245 ns of hold, the lockup latch of lane 2 +0.129 ns, top-to-lane buses +0.729 ns, lane to lane +1.090 ns | flat-timing-13 |
-| Round of 128 features | under 90,000 cycles | head: 89,342 in the workload run, 89,270 in the in-step run, 89,378 at most in the moving-up run; release 1.1: 89,738 | sim-10; top-signoff-18 |
+| Top sign-off | SIGNOFF PASS | head: **FAIL** on antenna (2 nets over 200, `ftrk:antenna:nets`), mutants OPEN; DRC not ended at landing, every other check passes, LVS and routing among them; release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-23; top-signoff-18 |
+| Top setup, routed, every corner and mode | met | head: +0.125 ns (slow corner, `func`); +1.780 ns typical, +2.582 ns fast; `shift` +6.820 ns; release 1.1: +0.171 ns | top-signoff-23; top-signoff-18 |
+| Top hold, routed, every corner and mode | met | head: +0.044 ns (fast corner); +0.154 ns typical, +0.263 ns slow; release 1.1: +0.080 ns | top-signoff-23; top-signoff-18 |
+| Top electrical limits, clock slew, port skew | met; 150 ps, 0.5 ns | head: the electrical and clock checks pass (top-signoff-23); release 1.1: met; worst capacitance 56.93 fF against 64 fF (an SRAM output, slow corner), worst slew 0.520 ns against 0.595 ns, clock slew 141.0 ps, port skew 0.236 ns at the slow corner | top-signoff-18 |
+| Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head: antennas **fail** on 2 nets (212.91 and 215.06 against 200); routing, IR drop (0.24%, 2.90 mV), power, equivalence, gate simulation and LVS pass; DRC not ended at landing. Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-23; top-signoff-18 |
+| Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.125 ns (slow), +1.791 ns (typical), +2.589 ns (fast); hold +0.044 ns at the least (fast); `shift` setup +6.820 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-15; flat-timing-13 |
+| Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.239 ns of hold, the lockup latch of lane 2 +0.124 ns, top-to-lane buses +0.754 ns, lane to lane +1.024 ns | flat-timing-15 |
+| Round of 128 features | under 90,000 cycles | head: 89,342 in the workload run, 89,270 in the in-step run, 89,378 at most in the moving-up run; the same RTL passes the gate-level bench on htree-flow-1 (top-signoff-23); release 1.1: 89,738 | sim-10; top-signoff-18 |
 | Longest feature | at most 2,800 cycles | head: 2,759, 2,758 and 2,771 in those runs; release 1.1: **2,970 (missed)** | sim-10; top-signoff-18 |
 | Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-10, lane-signoff-13 |
 | Iteration with its waits for rows | 160 cycles | head: 158, 158 and 159 in those runs; release 1.1: **286** | sim-10; sim-8 |
 | Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-10; sim-9a |
-| Lane utilization on the final layout | 52% (51% to 53%) | 51.9% | layout-check-14 |
-| Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137 | layout-check-14, top-signoff-18 |
-| Plain channels between lanes | at most 40 um | 30 um | layout-check-14 |
-| Hold cells | at most 10% of cell area | lane 4.66%, top 3.98% | layout-check-14 |
-| Lane tap spread | 0.15 ns | 0.023 ns (slow), 0.014 ns (typical), 0.008 ns (fast) | clock-report-14 |
-| Insertion to any flop or SRAM, flat | 5.1 ns | 3.515 ns at most, mean 3.315 ns (slow corner) | clock-report-14 |
-| Skew over all flops and SRAM clock pins, flat | 0.6 ns | 0.402 ns (slow), 0.240 ns (typical), 0.172 ns (fast) | clock-report-14 |
-| Mean arrival of each top region against the lanes' | 0.10 ns | regions 3.257 to 3.384 ns against the lanes' 3.284 to 3.310 ns (slow corner; the regions' mean 3.327 ns) | clock-report-14 |
-| H-tree layers | Metal5 and TopMetal1, to one tap per lane | **not met** on a routed top. With the hook of `flow/top/pre_global_route.tcl`, the trunk and the branches to the four lane clock pins (15 nets) took 2,576 um of Metal5, 3,679 um of TopMetal1 and 56 um below Metal5 within a routing cell of their pins on a trial route (htree-route-1); on fetch-flow-2 the ECO round moved 44.6 um of `htree_trunk_0_clock` to Metal3 and left it open, and the layer check of `make clock-report` fails there. The flow leaves the hook out, so the H-tree routes as in release 1.1, where the layer check was not run | htree-route-1, htree-check-1 |
+| Lane utilization on the final layout | 52% (51% to 53%) | 51.9% | layout-check-16 |
+| Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137, at the head as in release 1.1 | layout-check-16 |
+| Plain channels between lanes | at most 40 um | 30 um | layout-check-16 |
+| Hold cells | at most 10% of cell area | head: lane 4.66%, top 4.40%; release 1.1: top 3.98% | layout-check-16; layout-check-14 |
+| Lane tap spread | 0.15 ns | head: 0.008 ns (slow), 0.007 ns (typical), 0.007 ns (fast); release 1.1: 0.023 ns (slow) | clock-report-16; clock-report-14 |
+| Insertion to any flop or SRAM, flat | 5.1 ns | head: 3.419 ns at most, mean 3.235 ns (slow corner); release 1.1: 3.515 ns | clock-report-16; clock-report-14 |
+| Skew over all flops and SRAM clock pins, flat | 0.6 ns | head: 0.385 ns (slow), 0.256 ns (typical), 0.176 ns (fast); release 1.1: 0.402 ns (slow) | clock-report-16; clock-report-14 |
+| Mean arrival of each top region against the lanes' | 0.10 ns | head: regions 3.220 to 3.281 ns against the lanes' 3.205 to 3.226 ns (slow corner); release 1.1: regions 3.257 to 3.384 ns against 3.284 to 3.310 ns | clock-report-16; clock-report-14 |
+| H-tree layers | Metal5 and TopMetal1, to one tap per lane | head: **met**. The trunk and the branches to the four lane clock pins (15 nets) take 2,575 um of Metal5 and 3,670 um of TopMetal1, and 56 um below Metal5, all within a routing cell (7.2 um) of their pins, which the layer check of `make clock-report` allows. Release 1.1's flow did not hold them, and its layers were not checked | clock-report-16 |
 | Skew inside a lane | 0.30 ns | 0.295 ns (slow corner) | lane-signoff-13 |
-| Top cells | planned 62,000, ceiling 93,000 | 61,895 logic cells; size passes | top-signoff-18 |
-| Mutants caught | 26 of 30 | head: **top 24 of 30**, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | mut-check, lane-signoff-16; top-signoff-18, lane-signoff-13 |
-| Coverage, lines and branches | 90% | passes at both levels (top 99.6% and 99.1%, lane 99.4% and 99.6%) | top-signoff-18, lane-signoff-13 |
-| Scan shift and four-state reset | pass | pass | scan-check-14, xcheck-14 |
-| Hand-off views built and read back | every view | every view of both levels, 10 sessions | handoff-8 |
+| Top cells | planned 62,000, ceiling 93,000 | size passes at the head (top-signoff-23); release 1.1: 61,895 logic cells | top-signoff-23; top-signoff-18 |
+| Mutants caught | 26 of 30 | head: **top 25 of 30**, control 14 of 20, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | fn-top-3, lane-signoff-17; top-signoff-18, lane-signoff-13 |
+| Coverage, lines and branches | 90% | passes at both levels at the head; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | top-signoff-23, lane-signoff-17; top-signoff-18, lane-signoff-13 |
+| Scan shift and four-state reset | pass | pass at the head | scan-check-16, xcheck-16 |
+| Hand-off views built and read back | every view | release 1.1: every view of both levels, 10 sessions; not built at the head | handoff-8 |
 
 Release 1.0's top, top-fix-2 (commit 899580e), gave SIGNOFF OPEN with the same two open checks in top-signoff-13, but failed the layout check on a 50 um empty square (layout-check-9); its figures stay in the Closure-6 run record.
 
@@ -64,7 +64,7 @@ Other targets:
 | `make place-lane`, `make place-top` | synthesis, floorplan, scan, power grid and placement of each level |
 | `make pictures`, `make pictures-final` | layout pictures of both levels, placed and routed |
 | `make floorplan-check` | both placed levels against the floorplan and scan targets |
-| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read. The top's ECO round and last stage read their parasitics from an extraction in a session of its own and route only the nets that they change; the lane's round extracts in its own session and routes every net again, which keeps its layout. Each stage writes its final database, DEF and netlist with `flow/common/final_db.tcl`, without the flow's final report. The steps that the ECO stages share, the sizing of buffers and slow drivers among them, are in `flow/common/eco_steps.tcl`; with them the stages build the same databases as before, by MD5 sum (lane-eco-8, top-eco-12 and top-fix-7, Closure-11 run record). The top's clock has nine regional taps on its H-tree. `flow/top/pre_global_route.tcl` holds the H-tree's trunk and its branches to the lane clock pins to Metal5 and TopMetal1 in global routing when given as `PRE_GLOBAL_ROUTE_TCL`, which the flow leaves out (see Open items) |
+| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read. The top's ECO round and last stage read their parasitics from an extraction in a session of its own and route only the nets that they change; the lane's round extracts in its own session and routes every net again, which keeps its layout. Each stage writes its final database, DEF and netlist with `flow/common/final_db.tcl`, without the flow's final report. The steps that the ECO stages share, the sizing of buffers and slow drivers among them, are in `flow/common/eco_steps.tcl`; with them the stages build the same databases as before, by MD5 sum (lane-eco-8, top-eco-12 and top-fix-7, Closure-11 run record). The top's clock has nine regional taps on its H-tree. `flow/top/pre_global_route.tcl` (`PRE_GLOBAL_ROUTE_TCL`) routes the H-tree's trunk and its branches to the lane clock pins again on Metal5 and TopMetal1 after each full global route, and the top's ECO stages route again, in the same way, each of those nets whose wire their detailed route changed (`flow/top/htree_mend.tcl`, named by `ECO_HTREE_TCL`) |
 | `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off and its parasitics for the own checks beside the top's flow, and the top's parasitics for the own checks and then the own checks beside the top's sign-off (since commit de85b27; make-signoff-8 ran the top's parasitics, 497 s, before the sign-off); each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. From an empty folder it took 6 hours 54 minutes in make-signoff-8 (Closure-10 run record): the lane's flow 69 minutes beside the top's synthesis and placement, the top's flow 3 hours 9 minutes beside the lane's sign-off, and the top's sign-off 8,868 s. Run nothing heavy beside the top's sign-off: its DRC decks alone took the machine to 47.8 of its 48 GB in top-signoff-17, and top-signoff-16 was stopped by the kernel for want of memory beside two flow runs |
 | `make scan-check`, `make scan-check-broken` | scan shift simulation of the lane, the top and the flat block; the broken copies must be rejected |
 | `make xcheck`, `make xcheck-broken` | four-state reset simulation in Icarus; the run without reset must fail |
@@ -82,12 +82,14 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-10 run record unless another record is named.
 
-- Layout of the head: the top with the new fetch engine has not been routed through every stage. fetch-flow-2 (with the H-tree hook) met setup and hold in the ECO round's extraction (+0.130 ns slow, +0.071 ns fast hold), and sign-off's logic, layout and timing checks on that round's database pass but for two open H-tree nets and two `cfg_clk` pins at 164 ps of clock slew against 150 ps, which the last stage exists to mend and did not reach (top-signoff-22, Closure-13 run record). The next clean `make signoff` rebuilds both levels with the hook left out.
-- H-tree layers: `flow/top/pre_global_route.tcl` holds the H-tree's trunk and lane branches to Metal5 and TopMetal1 in the flow's global route, but the ECO round routes the nets it changes again in the usual layer ranges, which moved part of `htree_trunk_0_clock` to Metal3 and left it and `htree_south_junction_clock` open (fetch-flow-2). The ECO stages must route those nets in the hook's ranges, or keep their wires, before the hook can go back into the flow (`htree_layers` in `signoff/pending`).
-- Mutants: the bench catches 24 of 30 at the top against 26 at commit 9f97106 (mut-check, Closure-13 run record); it caught 25 on release 1.1's RTL (top-signoff-18). Five survivors change no output, as runs/mutants_4.rst and runs/mutants_7.rst argue, but sign-off proves none of them. Survivor 13 (lane 2's result merge always preferring upstream results) was caught by the relay run only on the cycle counts of the fetch engine before commit 699dd2b; with the lanes' starts spaced, the repeat run (three relay rounds without a core reset, at a random read latency from seed 8) brings such results together twice and catches it on a scratch build of the mutated bench, again only on today's cycle counts (mutants-8 run record). The other five survivors then leave the draw at 25 of 30 at most. The rise run catches survivor 17 again. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
+- Layout of the head: htree-flow-1 was built by one `make -j2 final-top` in the working folder at commit fe0797f, whose ECO stages read commit e8ae54c's mend, committed before they started; the stage stamps were then rewritten with e8ae54c's checksums, and lane-eco-10 rebuilt the lane's round at e8ae54c with the same MD5 sum (Closure-14 run record). It is not a clean `make signoff`: the lane's sign-off, the top's sign-off and the own checks ran as separate make targets, and `make handoff` was not run on it.
+- Antennas at the top: two nets of the top's last stage break the antenna rule (`ftrk:antenna:nets`). The stage's H-tree mend routed 206 corridor nets again and repaired antennas once after them, and `eco_route` repairs no further antennas after the mend. The next change is to run the usual antenna rounds after the mend as well; it has not been laid out.
+- DRC of the head's top: top-signoff-23 was stopped in its DRC deck, which ran 8,838 s on release 1.1, when this state was landed.
+- H-tree layers: the ECO stages find a changed H-tree net by comparing its whole wire with the one before their route, which is stricter than needed. In htree-flow-1's round, 11 of the 15 nets differed after the route and were routed again with 601 nets from their corridors, followed by 173 antenna diodes and another detailed route (Closure-14 run record). A layer check of their own, as `make clock-report` makes, would route fewer nets again.
+- Mutants: the bench catches 25 of 30 at the top against 26 (fn-top-3 at commit e8ae54c). The repeat run (three relay rounds without a core reset, at a random read latency from seed 8) brings a result of lane 2 and one from upstream together at lane 2's merge twice, and so catches survivor 13, lane 2's merge taking its upstream word on its own turn; the meetings follow today's cycle counts, and the bench, which sees only the ports, does not report them (mutants-8 run record). The five survivors 12, 15, 18, 24 and 26 change no output, as that record argues for each, but sign-off proves none of them, so this draw cannot reach 26 by tests. The sign-off bench's eleven runs took 82.8 s of wall time together in fn-top-3, on a machine loaded by a top flow and the lane's sign-off, against the 40 s that the sign-off command asks for. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
 - Cycle budgets: the round, feature and iteration budgets are met in every run of `make sim` (sim-10), with one or two cycles of margin on the iteration with its waits (159 against 160 in the moving-up run). The margin depends on where the lanes' switches fall: holding switch commands 20 or 24 cycles after the second written pair, not 18, gave 166 and 162 in that run (Closure-13 run record). The budgets are met in these runs, not for any content by proof, and a patch that moves up by more than four rows in a level's first iteration still waits for a row pair. The moving-up run stays in `make sim`, outside the sign-off bench, for its 12.9 s.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
-- Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On release 1.1's layout flat hold from top registers into the lanes is +0.729 ns at the least (flat-timing-13).
+- Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
 - The lanes' first commands in a round go out up to 1,409 cycles after its start, 240 cycles apart (trace-6), which the round's budget does not bound: the round meets its budget because a feature takes about 2,746 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passed its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`, whose commits are not in this repository: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
