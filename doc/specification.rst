@@ -284,7 +284,7 @@ The budgets hold for a frame store read latency of at most 64 cycles and for all
 Iteration
 ~~~~~~~~~
 
-An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in each of the nine runs that it measures, at constant and at random latency (sim-12). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in each of the nine runs that it measures, at constant and at random latency (sim-12). The chain runs track frames that move on from one to the next at the lanes' reset settings, and on the fetch engine of commit a51d89c a first iteration after a level switch waits there for rows, 162 cycles in all at 160 rows and the constant latency, and 168 at 128 rows and random latency. The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
 
 An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
 
@@ -304,7 +304,7 @@ At a level switch the result reaches the fetch engine and is applied in about 12
 
 A feature therefore takes about 813 + 2 x 970 = 2,753 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,765 cycles in all. The ring run's four rounds of one feature measure 2,744 to 2,762 cycles, with switches of 151 to 157 cycles and no wait in a first iteration (trace-8).
 
-When lanes share the port, the two oldest switches are served at the write rate and a younger one waits for its first iteration's pairs. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,749 cycles at the median and 2,763 at the longest, with no wait in a first iteration (trace-8). ``FIGURE feature_cycles`` reads at most 2,775 cycles in the runs of ``make sim`` (sim-12).
+When lanes share the port, the two oldest switches are served at the write rate and a younger one waits for its first iteration's pairs. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,749 cycles at the median and 2,763 at the longest, with no wait in a first iteration (trace-8). ``FIGURE feature_cycles`` reads at most 2,775 cycles in the runs of ``make sim`` (sim-12). Two further scenes of the moving-up kind, ``moveup4`` and ``moveup5``, take 2,821 and 2,864 cycles on the fetch engine of commit a51d89c and fail the budget.
 
 Round start
 ~~~~~~~~~~~

@@ -6,9 +6,11 @@ SIM_THREADS ?= 4
 
 # Testbench runs, one plusargs entry each, with commas between the plusargs of an entry.
 # Sign-off runs the entries that the design description lists. Aligned and wrap need the probes that
-# only make sim binds in, and only make sim judges the instep and moveup runs' iterations with waits.
+# only make sim binds in, and only make sim judges the instep, moveup and chain runs' iterations with waits.
 # The moveup test takes another case of its kind with +case, and +latency=0 draws each burst's read
-# latency from 2 to 64 cycles. Every moveup run, and an instep run at another latency, fails without the probe.
+# latency from 2 to 64 cycles. Every moveup and chain run, and an instep run at another latency, fails without
+# the probe. The moveup4, moveup5, chain and chain128 runs fail on the fetch engine of commit a51d89c, the first two
+# over the feature budget and the others over the iteration budget with their waits.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
@@ -27,6 +29,10 @@ SIM_RUNS := \
   +test=moveup,+case=moveup2,+latency=0,+seed=1 \
   +test=moveup,+case=moveup3 \
   +test=moveup,+case=drift,+latency=0,+seed=1 \
+  +test=moveup,+case=moveup4 \
+  +test=moveup,+case=moveup5 \
+  +test=chain \
+  +test=chain,+case=chain128,+latency=0,+seed=3 \
   +test=instep,+latency=0,+seed=2 \
   +test=wrap
 

@@ -33,8 +33,8 @@ def require(condition, message):
 
 # Scenes
 
-# Try texture seeds until every frame gives 128 features
-def textured_frames(rows, motions, seed, cfg, tries=40, edit=None, lattice=None):
+# Try texture seeds until every frame gives the least number of features
+def textured_frames(rows, motions, seed, cfg, tries=40, edit=None, lattice=None, least=128):
     for attempt in range(tries):
         scene = scene_lib.texture(model.WIDTH + 2 * MARGIN, rows + 2 * MARGIN, seed + attempt,
                                   lattice=lattice or (27, model.cell_height(rows)))
@@ -44,13 +44,13 @@ def textured_frames(rows, motions, seed, cfg, tries=40, edit=None, lattice=None)
         for matrix in motions:
             frame = scene_lib.render(scene, MARGIN, rows, matrix)
             features = model.detect(frame, rows, cfg.harris_k, cfg.corner_threshold)
-            if sum(1 for feature in features if feature[0] == model.DETECTED) < 128:
+            if sum(1 for feature in features if feature[0] == model.DETECTED) < least:
                 break
             frames.append(frame)
         else:
-            print(f"  texture seed {seed + attempt} gives 128 features in every frame", flush=True)
+            print(f"  texture seed {seed + attempt} gives {least} features or more in every frame", flush=True)
             return frames
-    raise CaseError(f"no texture seed from {seed} gives 128 features in every frame")
+    raise CaseError(f"no texture seed from {seed} gives {least} features in every frame")
 
 
 # Turn frame-to-frame motions into maps from frame to scene
@@ -670,6 +670,19 @@ def tracked_pairs(name, steps, seeds, least_lifted=0):
     raise CaseError(f"no texture seed from {seeds[0]} to {seeds[-1]} gives the {name} rounds")
 
 
+# Frames of a textured scene, each moved on from the one before by its step and all of them tracked,
+# with the given fields set and every other one at reset
+def moving_chain(name, rows, steps, seed, least=128, **fields):
+    cfg = model.Config(rows=rows, **fields)
+    steps = [scene_lib.homography(rows, **step) for step in steps]
+    frames = textured_frames(rows, chain(rows, steps), seed, cfg, least=least)
+    packets, summaries = run_rounds(rows, frames, cfg, steps)
+    for f, summary in enumerate(summaries, 1):
+        features = sum(summary["statuses"].values()) - summary["statuses"]["NO_CORNER"]
+        require(features >= least, f"{name} round {f} has {features} features, fewer than {least}")
+    return rows, frames, cfg, packets, None
+
+
 # Pull tile levels toward mid-grey
 def soften(scene):
     for line in scene:
@@ -994,6 +1007,10 @@ CASES = {
     "moveup2": lambda: tracked_pairs("moveup2", MOVEUP_STEPS, range(920, 938), 16),
     "moveup3": lambda: tracked_pairs("moveup3", MOVEUP_STEPS, range(960, 978), 16),
     "drift": lambda: tracked_pairs("drift", DRIFT_STEPS, range(1000, 1018)),
+    "moveup4": lambda: tracked_pairs("moveup4", MOVEUP_STEPS, range(1140, 1158), 16),
+    "moveup5": lambda: tracked_pairs("moveup5", MOVEUP_STEPS, range(1220, 1238), 16),
+    "chain": lambda: moving_chain("chain", 160, DRIFT_STEPS, 1323, hypotheses=1),
+    "chain128": lambda: moving_chain("chain128", 128, DRIFT_STEPS, 1400, least=120),
     "lift": lift,
     "rise": rise,
     "relay": relay,

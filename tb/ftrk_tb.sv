@@ -1346,6 +1346,87 @@ module ftrk_tb;
     check_iteration_budget(1'b1);
   endtask
 
+  // Frames that move on from one to the next, each tracked into the one before. Each frame's last pixel waits
+  // for the round before it, so that no frame is an overrun. Every round runs before any is judged.
+  task automatic run_chain(input string name);
+    logic [7:0] seen [Stages];
+    int rounds;
+    int track [16];
+    int feature [16];
+    int worst_track;
+    int worst_feature;
+    int iteration;
+    bit arrived;
+
+    if (probe_lanes != 4) begin
+      fail($sformatf("the %s run needs the lane probe of make sim in all four lanes, %0d found", name, probe_lanes));
+      finish_run();
+    end
+    load_case(name);
+    setup_units(1'b1);
+    frame_store.set_timing(read_latency, 0);
+    start_up();
+    clear_probe();
+    rounds = frame_total - 1;
+    worst_track = 0;
+    worst_feature = 0;
+    camera.queue_frames(0, frame_total - 1);
+    camera.allow_ends(1);
+    camera.set_gate(1'b1);
+    for (int round = 1; round <= rounds; round++) begin
+      camera.allow_ends(round + 1);
+      while (camera.frames_ended < round + 1) begin
+        wait_cycles(100);
+      end
+      wait_packets(round, arrived);
+      if (!arrived) begin
+        fail($sformatf("no packet for frame %0d within %0d cycles", round, round_budget()));
+        return;
+      end
+
+      // Read the round's counters
+      #(10.0 * RingPeriod);
+      read_ring(seen);
+      track[round - 1] = field(seen, 73, 3);
+      feature[round - 1] = field(seen, 76, 2);
+      $display("[%0t] ring: round %0d of %0d took %0d cycles, its longest feature %0d", $time, round, rounds,
+               track[round - 1], feature[round - 1]);
+      if (field(seen, 69, 2) != results.packets) begin
+        fail($sformatf("rounds reads %0d after %0d packets", field(seen, 69, 2), results.packets));
+      end
+      if (feature[round - 1] == 0 || feature[round - 1] > track[round - 1]) begin
+        fail($sformatf("max_feature_cycles %0d lies outside 1 to track_cycles %0d", feature[round - 1],
+                       track[round - 1]));
+      end
+      worst_track = track[round - 1] > worst_track ? track[round - 1] : worst_track;
+      worst_feature = feature[round - 1] > worst_feature ? feature[round - 1] : worst_feature;
+    end
+
+    // Check frames, rounds and overruns
+    while (!camera.idle()) begin
+      wait_cycles(100);
+    end
+    read_ring(seen);
+    if (field(seen, 65, 2) != frame_total || field(seen, 69, 2) != rounds || field(seen, 67, 2) != 0) begin
+      fail($sformatf("frames %0d, rounds %0d, overruns %0d after %0d frames paced by their rounds",
+                     field(seen, 65, 2), field(seen, 69, 2), field(seen, 67, 2), frame_total));
+    end
+    check_lane_status(seen);
+    check_config(seen, run_image, "after the rounds");
+    iteration = 0;
+    for (int n = 0; n < 4; n++) begin
+      iteration = field(seen, 39 + 8 * n, 2) > iteration ? field(seen, 39 + 8 * n, 2) : iteration;
+    end
+    $display("FIGURE track_cycles %0d", worst_track);
+    $display("FIGURE feature_cycles %0d", worst_feature);
+    $display("FIGURE iteration_overhead_cycles %0d", iteration - 128);
+    report_probe(seen);
+    for (int round = 0; round < rounds; round++) begin
+      check_budgets(track[round], feature[round], $sformatf("round %0d", round + 1));
+    end
+    check_iteration_budget(1'b1);
+  endtask
+
   // Rounds of one corner across the wrap of the frame count, which make sim's probe preloads. Both frames
   // run before the wrap frame's round is judged, so that the run shows the frame after it too.
   task automatic run_wrap();
@@ -1610,6 +1691,10 @@ module ftrk_tb;
       "moveup": begin
         start_watchdog(1_300_000);
         run_moveup(case_name);
+      end
+      "chain": begin
+        start_watchdog(1_600_000);
+        run_chain(case_name);
       end
       "wrap": begin
         start_watchdog(700_000);
