@@ -3,13 +3,13 @@
 # TopMetal1 are routed there again (flow/top/htree_route.tcl).
 source flow/top/htree_route.tcl
 
-# The given H-tree nets, which break the layer rule (htree_route_strays), lose their wire and are
-# routed again on Metal5 and TopMetal1 alone, globally and then in detail. In fetch-flow-2 the
-# ECO round's detailed route, after antenna diodes went in, moved 44.6 um of the trunk's first
-# net to Metal3 and left it and a junction net open (top-signoff-22).
+# The given H-tree nets, which break the layer rule or are open (htree_route_strays), lose their
+# wire and are routed again on Metal5 and TopMetal1 alone, globally and then in detail. In
+# fetch-flow-2 the ECO round's detailed route, after antenna diodes went in, moved 44.6 um of the
+# trunk's first net to Metal3 and left it and a junction net open (top-signoff-22).
 proc htree_route_mend {stage nets detailed_args} {
   foreach net $nets {
-    puts "$stage: H-tree net [$net getName] off Metal5 and TopMetal1, to be routed again there"
+    puts "$stage: H-tree net [$net getName] off Metal5 and TopMetal1 or open, to be routed again there"
   }
 
   # Take up the other nets in their corridors on Metal5 and TopMetal1 as well. In a trial on

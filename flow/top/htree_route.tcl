@@ -33,7 +33,9 @@ proc htree_route_nets {} {
 
 # The H-tree nets that break the layer rule of the H-tree layer check (scripts/htree_layers.tcl):
 # no wire, or wire below Metal5 that leaves the box of every pin of the net grown by a routing
-# cell. A net that the router only moved on Metal5 and TopMetal1 passes.
+# cell. A net that the router only moved on Metal5 and TopMetal1 passes. A net whose wire does
+# not join all its pins is open and counts as well: a wire that touches every pin can still be
+# broken between them.
 proc htree_route_strays {} {
   set tile [[ord::get_db_block] getGCellTileSize]
   set strays {}
@@ -49,9 +51,244 @@ proc htree_route_strays {} {
     }]
     if {[htree_route_off_pins $wire $boxes] > 0} {
       lappend strays $net
+      continue
+    }
+    set apart [htree_route_open_pins $net]
+    if {[llength $apart] > 0} {
+      puts "htree_route: [$net getName] open, its wire does not join [join $apart {, }] to the rest of the net"
+      lappend strays $net
     }
   }
   return $strays
+}
+
+# Pins of a net that its wire's shapes do not join to the net's first pin. Shapes join where
+# they overlap or touch on one layer, and through the layers of a via. The wire's own junctions
+# are not taken as joins, nor are its short and virtual connections, since sign-off's routing
+# check sees only the metal.
+proc htree_route_open_pins {net} {
+  set name [$net getName]
+  set shapes [htree_route_wire_shapes $net]
+  set count [llength $shapes]
+  set parent {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend parent $index
+  }
+
+  # Pin shapes
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set boxes [htree_route_iterm_shapes $iterm]
+    if {[llength $boxes] == 0} {
+      error "htree_route: $name pin $label has no shapes to check"
+    }
+    lappend pins $label [llength $shapes] [llength $boxes]
+    lappend shapes {*}$boxes
+  }
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
+      }
+    }
+    if {[llength $boxes] == 0} {
+      error "htree_route: $name port [$bterm getName] has no shapes to check"
+    }
+    lappend pins [$bterm getName] [llength $shapes] [llength $boxes]
+    lappend shapes {*}$boxes
+  }
+  if {[llength $pins] < 6} {
+    return {}
+  }
+  for {set index [llength $parent]} {$index < [llength $shapes]} {incr index} {
+    lappend parent $index
+  }
+
+  # Joins by via and by overlap
+  for {set index 0} {$index < [llength $shapes]} {incr index} {
+    lassign [lindex $shapes $index] layer left bottom right top via
+    if {$via ne ""} {
+      htree_route_join parent $index $via
+    }
+    for {set other [expr {$index + 1}]} {$other < [llength $shapes]} {incr other} {
+      lassign [lindex $shapes $other] other_layer other_left other_bottom other_right other_top
+      if {$layer eq $other_layer && $left <= $other_right && $other_left <= $right && $bottom <= $other_top && $other_bottom <= $top} {
+        htree_route_join parent $index $other
+      }
+    }
+  }
+
+  # Pins apart from the first
+  set roots {}
+  foreach {label first size} $pins {
+    set reached {}
+    for {set index $first} {$index < $first + $size} {incr index} {
+      lappend reached [htree_route_root parent $index]
+    }
+    lappend roots $label $reached
+  }
+  set home [lindex $roots 1]
+  set apart {}
+  foreach {label reached} [lrange $roots 2 end] {
+    set joined 0
+    foreach root $reached {
+      if {$root in $home} {
+        set joined 1
+      }
+    }
+    if {!$joined} {
+      lappend apart $label
+    }
+  }
+  return $apart
+}
+
+proc htree_route_root {parent_name index} {
+  upvar 1 $parent_name parent
+  while {[lindex $parent $index] != $index} {
+    set index [lindex $parent $index]
+  }
+  return $index
+}
+
+proc htree_route_join {parent_name first second} {
+  upvar 1 $parent_name parent
+  set first [htree_route_root parent $first]
+  set second [htree_route_root parent $second]
+  if {$first != $second} {
+    lset parent [expr {max($first, $second)}] [expr {min($first, $second)}]
+  }
+}
+
+# Shapes of a net's wire as {layer left bottom right top via}, where via names another shape of
+# the same via. A segment runs half its width past each end unless the wire gives an extension.
+proc htree_route_wire_shapes {net} {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "htree_route: $name has no wire to check"
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set width 0
+  set last ""
+  set virtual 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $::odb::dbWireDecoder_PATH - \
+      $::odb::dbWireDecoder_JUNCTION - \
+      $::odb::dbWireDecoder_SHORT - \
+      $::odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last ""
+        set virtual [expr {$opcode == $::odb::dbWireDecoder_VWIRE}]
+      } \
+      $::odb::dbWireDecoder_RULE {
+        set width [[$decoder getRule] getWidth]
+      } \
+      $::odb::dbWireDecoder_POINT - \
+      $::odb::dbWireDecoder_POINT_EXT {
+        set half [expr {$width / 2}]
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          set point [list $x $y $half]
+        } else {
+          set point [$decoder getPoint_ext]
+        }
+        if {$last ne "" && !$virtual} {
+          lassign $last x0 y0 ext0
+          lassign $point x1 y1 ext1
+          if {$x0 != $x1 && $y0 != $y1} {
+            error "htree_route: $name has a diagonal segment from $x0 $y0 to $x1 $y1"
+          }
+          if {$x0 > $x1 || $y0 > $y1} {
+            lassign [list $x1 $y1 $ext1 $x0 $y0 $ext0] x0 y0 ext0 x1 y1 ext1
+          }
+          if {$y0 == $y1} {
+            lappend shapes [list [$layer getName] [expr {$x0 - $ext0}] [expr {$y0 - $half}] [expr {$x1 + $ext1}] [expr {$y1 + $half}] {}]
+          } else {
+            lappend shapes [list [$layer getName] [expr {$x0 - $half}] [expr {$y0 - $ext0}] [expr {$x1 + $half}] [expr {$y1 + $ext1}] {}]
+          }
+        }
+        set last $point
+      } \
+      $::odb::dbWireDecoder_VIA - \
+      $::odb::dbWireDecoder_TECH_VIA {
+        set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {$last eq ""} {
+          error "htree_route: $name has via [$via getName] with no point before it"
+        }
+        lassign $last x y
+        set first [llength $shapes]
+        foreach box [$via getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $first]
+        }
+        set layer [$decoder getLayer]
+        set last [list $x $y [expr {[$layer getWidth] / 2}]]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        # The Tcl interface cannot return the rectangle's corners, so they are read from the
+        # wire's data: four offsets from the last point, after the rectangle's opcode.
+        set index [$decoder getJunctionId]
+        if {$last eq "" || [$wire getOpcode [expr {$index + 1}]] != [$wire getOpcode [expr {$index + 2}]] \
+          || [$wire getOpcode [expr {$index + 2}]] != [$wire getOpcode [expr {$index + 3}]]} {
+          error "htree_route: $name has a rectangle at wire index $index that cannot be decoded"
+        }
+        lassign $last x y
+        lassign [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}] left bottom right top
+        lappend shapes [list [$layer getName] [expr {$x + min($left, $right)}] [expr {$y + min($bottom, $top)}] \
+          [expr {$x + max($left, $right)}] [expr {$y + max($bottom, $top)}] {}]
+      } \
+      $::odb::dbWireDecoder_ITERM - \
+      $::odb::dbWireDecoder_BTERM {
+      } \
+      default {
+        $decoder -delete
+        error "htree_route: $name has wire opcode $opcode, which the check does not decode"
+      }
+  }
+  $decoder -delete
+  return $shapes
+}
+
+# An instance pin's shapes in the block: each box of its master pin, mirrored and turned as the
+# instance is, then moved to the instance's origin
+proc htree_route_iterm_shapes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] origin_x origin_y
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box isVia]} {
+        continue
+      }
+      set corners {}
+      foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        switch -- $orient {
+          R0 { set point [list $x $y] }
+          R90 { set point [list [expr {-$y}] $x] }
+          R180 { set point [list [expr {-$x}] [expr {-$y}]] }
+          R270 { set point [list $y [expr {-$x}]] }
+          MY { set point [list [expr {-$x}] $y] }
+          MX { set point [list $x [expr {-$y}]] }
+          MYR90 { set point [list [expr {-$y}] [expr {-$x}]] }
+          MXR90 { set point [list $y $x] }
+          default { error "htree_route: [$inst getName] has orientation $orient" }
+        }
+        lappend corners [expr {[lindex $point 0] + $origin_x}] [expr {[lindex $point 1] + $origin_y}]
+      }
+      lassign $corners x0 y0 x1 y1
+      lappend shapes [list [[$box getTechLayer] getName] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] {}]
+    }
+  }
+  return $shapes
 }
 
 # Length of a wire below Metal5 that no box covers, measured as the layer check measures it
