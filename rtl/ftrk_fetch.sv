@@ -48,10 +48,9 @@ module ftrk_fetch (
   localparam int UNITS          = 12;
   localparam int PREFETCH_UNITS = 6;
   localparam int LANE_UNITS     = 6;
-  localparam int LANE_ENTRIES   = 8;
+  localparam int LANE_ENTRIES   = 10;
   localparam int PACE_SLACK     = 16;
   localparam int URGENT_UNITS   = 9;
-  localparam int SWITCH_LEAD    = 138;
   localparam int START_SPACING  = 240;
 
   // Round state
@@ -89,6 +88,7 @@ module ftrk_fetch (
   logic [3:0]      template_context;
   logic [3:0]      template_generation;
   logic [3:0]      template_critical;
+  logic [3:0]      template_needed;
   logic [3:0]      template_busy;
   logic [3:0]      window_load;
   logic [3:0][1:0] window_level;
@@ -100,7 +100,7 @@ module ftrk_fetch (
   logic [3:0]      oldest;
   logic [3:0][1:0] window_busy;
   logic [3:0]      prefetch_hold;
-  logic [3:0]      switch_paced;
+  logic [3:0]      switch_ready;
 
   // Feature starts
   logic [3:0]      start_allow;
@@ -269,6 +269,7 @@ module ftrk_fetch (
       .template_context    (template_context[lane]),
       .template_generation (template_generation[lane]),
       .template_critical   (template_critical[lane]),
+      .template_needed     (template_needed[lane]),
       .template_busy       (template_busy[lane]),
       .window_load         (window_load[lane]),
       .window_level        (window_level[lane]),
@@ -279,7 +280,7 @@ module ftrk_fetch (
       .window_generation   (window_generation[lane]),
       .oldest              (oldest[lane]),
       .window_busy         (window_busy[lane]),
-      .switch_paced        (switch_paced[lane]),
+      .switch_ready        (switch_ready[lane]),
       .prefetch_hold       (prefetch_hold[lane]),
       .first_write         (first_write[lane]),
       .first_template      (first_template[lane]),
@@ -323,8 +324,7 @@ module ftrk_fetch (
     .PREFETCH_UNITS (PREFETCH_UNITS),
     .LANE_UNITS     (LANE_UNITS),
     .PACE_SLACK     (PACE_SLACK),
-    .URGENT_UNITS   (URGENT_UNITS),
-    .SWITCH_LEAD    (SWITCH_LEAD)
+    .URGENT_UNITS   (URGENT_UNITS)
   ) u_request (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -338,6 +338,7 @@ module ftrk_fetch (
     .template_context    (template_context),
     .template_generation (template_generation),
     .template_critical   (template_critical),
+    .template_needed     (template_needed),
     .template_busy       (template_busy),
     .window_load         (window_load),
     .window_level        (window_level),
@@ -348,7 +349,7 @@ module ftrk_fetch (
     .window_generation   (window_generation),
     .oldest              (oldest),
     .window_busy         (window_busy),
-    .switch_paced        (switch_paced),
+    .switch_ready        (switch_ready),
     .prefetch_hold       (prefetch_hold),
     .unit_end            (unit_end),
     .unit_end_prefetch   (unit_end_prefetch),
@@ -358,7 +359,8 @@ module ftrk_fetch (
     .m_axi_araddr        (m_axi_araddr),
     .m_axi_arlen         (m_axi_arlen),
     .m_axi_arvalid       (m_axi_arvalid),
-    .m_axi_arready       (m_axi_arready)
+    .m_axi_arready       (m_axi_arready),
+    .m_axi_rready        (m_axi_rready)
   );
 
   // Tags of units in flight

@@ -1,10 +1,7 @@
 // Lane feature control
 module ftrk_fetch_lane
   import ftrk_pkg::*;
-#(
-  parameter int COMMAND_PAIRS = 3,
-  parameter int COMMAND_DELAY = 18
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        round_start,
@@ -31,6 +28,7 @@ module ftrk_fetch_lane
   output logic        template_context,
   output logic        template_generation,
   output logic        template_critical,
+  output logic        template_needed,
   input  logic        template_busy,
   output logic        window_load,
   output logic [1:0]  window_level,
@@ -41,7 +39,7 @@ module ftrk_fetch_lane
   output logic        window_generation,
   output logic        oldest,
   input  logic [1:0]  window_busy,
-  input  logic        switch_paced,
+  input  logic        switch_ready,
   output logic        prefetch_hold,
   input  logic        first_write,
   input  logic        first_template,
@@ -94,7 +92,6 @@ module ftrk_fetch_lane
   logic [1:0][1:0]   window_allocated;
   logic [1:0][1:0]   window_written;
   logic [1:0][4:0]   pairs_written;
-  logic [1:0][4:0]   pair_age;
   logic [1:0][2:0]   template_of;
   logic [1:0][3:0]   result_status;
   logic [1:0][11:0]  result_x;
@@ -200,6 +197,12 @@ module ftrk_fetch_lane
                              job_generation == generation[oldest] && job_level == level[oldest] &&
                              !command_sent[oldest];
 
+  // Ask for a template that a sent command waits for ahead of prefetches. A younger
+  // feature's level-2 template still keeps behind a pending switch of the oldest.
+  assign template_needed = template_busy && active[job_context] && job_generation == generation[job_context] &&
+                           job_level == level[job_context] && command_sent[job_context] &&
+                           (job_context == oldest || !prefetch_hold);
+
   // Pick the next window
   assign window_ready_oldest = active[oldest] && !window_issued[oldest] && !result_pending[oldest] && !window_busy[oldest];
   assign window_ready_young  = active[young] && !window_issued[young] && !result_pending[young] && !window_busy[young];
@@ -221,11 +224,9 @@ module ftrk_fetch_lane
   // every 20, so a command waits until the rest of its window will arrive in time and
   // the iteration never waits for a row. A level-2 command waits for its whole window,
   // which was prefetched in normal operation. At a level switch of the oldest feature,
-  // the command goes out once the port has served the window at the write rate for
-  // long enough (switch_paced), which bounds the arrival of the pairs still to come,
-  // and once COMMAND_PAIRS have been written, or one fewer for COMMAND_DELAY cycles,
-  // which bounds the writes queued ahead of them. Otherwise it waits for the first
-  // iteration's nine pairs.
+  // the command goes out once the port has granted the first iteration's nine pairs
+  // and bounds their writes early enough (switch_ready). Otherwise it waits until those
+  // pairs are written.
   assign command_free = !feat_valid || feat_ready;
 
   for (genvar c = 0; c < 2; c++) begin : g_written
@@ -234,10 +235,7 @@ module ftrk_fetch_lane
                               templates_sent[c] > 2'd2 - level[c] &&
                               (units_out[c] == '0 ||
                                (level[c] != 2'd2 &&
-                                (pairs_written[c] >= 5'd9 ||
-                                 (oldest == 1'(c) && switch_paced &&
-                                  (pairs_written[c] >= 5'(COMMAND_PAIRS) ||
-                                   (pairs_written[c] == 5'(COMMAND_PAIRS - 1) && pair_age[c] >= 5'(COMMAND_DELAY)))))));
+                                (pairs_written[c] >= 5'd9 || (oldest == 1'(c) && switch_ready))));
 
     // Hold a feature's start while the fetch engine spaces the lanes' starts
     assign command_written[c] = command_ready[c] && (level[c] != 2'd2 || start_allow);
@@ -323,7 +321,6 @@ module ftrk_fetch_lane
       window_allocated <= '0;
       window_written  <= '0;
       pairs_written   <= '0;
-      pair_age        <= '0;
       template_allocated <= '0;
       template_written   <= '0;
       template_of     <= '0;
@@ -406,15 +403,9 @@ module ftrk_fetch_lane
         end
       end
 
-      // Count written row pairs and the cycles since the last
-      for (int b = 0; b < 2; b++) begin
-        if (pair_age[b] != 5'd31) begin
-          pair_age[b] <= pair_age[b] + 1'b1;
-        end
-      end
+      // Count written row pairs
       if (pair_end && pairs_written[first_buffer] != 5'd16) begin
         pairs_written[first_buffer] <= pairs_written[first_buffer] + 1'b1;
-        pair_age[first_buffer]      <= '0;
       end
 
       // Count returned units

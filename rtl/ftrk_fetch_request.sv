@@ -5,9 +5,10 @@ module ftrk_fetch_request #(
   parameter int LANE_UNITS     = 4,
   parameter int PACE_SLACK     = 16,
   parameter int URGENT_UNITS   = 9,
-  parameter int SWITCH_LEAD    = 138,
-  parameter int RETURN_SLACK   = 8,
-  parameter int RETURN_LEAD    = 16
+  parameter int URGENT_PACE    = 18,
+  parameter int WRITE_DELAY    = 95,
+  parameter int COMMAND_BOUND  = 124,
+  parameter int RETURN_SLACK   = 8
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -21,6 +22,7 @@ module ftrk_fetch_request #(
   input  logic [3:0]      template_context,
   input  logic [3:0]      template_generation,
   input  logic [3:0]      template_critical,
+  input  logic [3:0]      template_needed,
   output logic [3:0]      template_busy,
   input  logic [3:0]      window_load,
   input  logic [3:0][1:0] window_level,
@@ -31,7 +33,7 @@ module ftrk_fetch_request #(
   input  logic [3:0]      window_generation,
   input  logic [3:0]      oldest,
   output logic [3:0][1:0] window_busy,
-  output logic [3:0]      switch_paced,
+  output logic [3:0]      switch_ready,
   input  logic [3:0]      prefetch_hold,
   input  logic            unit_end,
   input  logic            unit_end_prefetch,
@@ -41,7 +43,8 @@ module ftrk_fetch_request #(
   output logic [31:0]     m_axi_araddr,
   output logic [7:0]      m_axi_arlen,
   output logic            m_axi_arvalid,
-  input  logic            m_axi_arready
+  input  logic            m_axi_arready,
+  input  logic            m_axi_rready
 );
 
   localparam logic signed [6:0] PACE_FLOOR = 7'(-PACE_SLACK);
@@ -110,6 +113,7 @@ module ftrk_fetch_request #(
   logic [3:0]      ask_first;
   logic [3:0]      ask_critical;
   logic [3:0]      ask_urgent;
+  logic [3:0]      ask_needed;
   logic [3:0][2:0] ahead;
   logic [3:0]      critical_seen;
   logic [3:0]      critical_settled;
@@ -117,12 +121,14 @@ module ftrk_fetch_request #(
   logic [3:0]      full_rate;
   logic [3:0]      ask_steady;
   logic [3:0]      steady_due;
-  logic [3:0]      steady_room;
-  logic [3:0]      steady_started;
-  logic [3:0][7:0] steady_age;
   logic [6:0]      return_due;
-  logic [6:0]      return_lead;
+  logic [6:0]      return_next;
   logic            others_clear;
+  logic            port_stall;
+  logic [3:0][8:0] write_bound;
+  logic [3:0][8:0] write_next;
+  logic [3:0][8:0] urgent_bound;
+  logic [3:0]      urgent_granted;
   logic [3:0]      candidate;
   logic [3:0]      winner;
 
@@ -149,8 +155,7 @@ module ftrk_fetch_request #(
   // pace counts down to -PACE_SLACK, so a unit that waited for the port lets the
   // lane's next one follow sooner and the lane keeps its write rate.
   for (genvar lane = 0; lane < 4; lane++) begin : g_room
-    assign lane_room[lane] = lane_units[lane] < LANE_UNITS &&
-                             (ask_steady[lane] ? steady_room[lane] : $signed(lane_pace[lane]) <= 7'sd0);
+    assign lane_room[lane] = lane_units[lane] < LANE_UNITS && $signed(lane_pace[lane]) <= 7'sd0;
   end
 
   // Order a window's row pairs. The first iteration's nine pairs come first, from the
@@ -194,6 +199,7 @@ module ftrk_fetch_request #(
       ask_index    <= '0;
       ask_first    <= '0;
       ask_urgent   <= '0;
+      ask_needed   <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         ask[lane]          <= 1'b0;
@@ -203,6 +209,7 @@ module ftrk_fetch_request #(
         ask_index[lane]    <= t_count[lane];
         ask_first[lane]    <= t_count[lane] == '0;
         ask_urgent[lane]   <= 1'b0;
+        ask_needed[lane]   <= 1'b0;
         if (template_busy[lane] && template_critical[lane]) begin
           ask[lane]          <= 1'b1;
           ask_prefetch[lane] <= 1'b0;
@@ -213,6 +220,10 @@ module ftrk_fetch_request #(
           ask_index[lane]    <= w_pair[lane][oldest[lane]];
           ask_first[lane]    <= w_count[lane][oldest[lane]] == '0;
           ask_urgent[lane]   <= w_count[lane][oldest[lane]] < 4'(URGENT_UNITS);
+        end else if (template_busy[lane] && template_needed[lane]) begin
+          ask[lane]          <= 1'b1;
+          ask_prefetch[lane] <= 1'b0;
+          ask_needed[lane]   <= 1'b1;
         end else if (!prefetch_hold[lane] && !template_busy[lane] && window_busy[lane][!oldest[lane]]) begin
           ask[lane]         <= 1'b1;
           ask_window[lane]  <= 1'b1;
@@ -231,7 +242,7 @@ module ftrk_fetch_request #(
   // Lanes in turn would give four lanes that switch together a quarter of the port
   // each, so all of them would wait and they would stay in step.
   for (genvar lane = 0; lane < 4; lane++) begin : g_critical
-    assign ask_critical[lane] = ask[lane] && !ask_prefetch[lane];
+    assign ask_critical[lane] = ask[lane] && !ask_prefetch[lane] && !ask_needed[lane];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,65 +291,23 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Time each steady switch from its first urgent window unit. From then on the port
-  // grants the lane's units on its pacing, at most a grant late, so the first
-  // iteration's pairs are written in time for a command sent SWITCH_LEAD cycles later.
-  // A window's first unit restarts the count, because a level that ends within a few
-  // iterations switches again before the port has taken every unit of the last window.
-  // A template unit of the switch stops it, since it holds back the window's units, and
-  // so does a cycle in which the lane is not among the two oldest switches, which a new
-  // switch can learn a cycle after its first grant. The next urgent window unit granted
-  // at the write rate starts it again.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      steady_started <= '0;
-      steady_age     <= '0;
-      switch_paced   <= '0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (!ask_critical[lane] || (critical_settled[lane] && !full_rate[lane])) begin
-          steady_started[lane] <= 1'b0;
-          steady_age[lane]     <= '0;
-        end else if (grant && grant_lane == 2'(lane) && !grant_window) begin
-          steady_started[lane] <= 1'b0;
-        end else if (grant && grant_lane == 2'(lane) && grant_window && ask_urgent[lane] &&
-                     (ask_first[lane] || !steady_started[lane])) begin
-          steady_started[lane] <= 1'b1;
-          steady_age[lane]     <= '0;
-        end else if (steady_started[lane] && steady_age[lane] != 8'hFF) begin
-          steady_age[lane] <= steady_age[lane] + 1'b1;
-        end
-        switch_paced[lane] <= steady_started[lane] && steady_age[lane] >= 8'(SWITCH_LEAD - 2);
-      end
-    end
-  end
-
-  // Keep the read data of switches served at the write rate (steady switches) on
-  // time. Beats return in order at one a cycle, so a unit waits for the beats that
-  // earlier units still owe. return_due counts the beats owed beyond the latency of
-  // the units in flight, taking every burst at the largest latency. A steady unit is
-  // granted up to RETURN_LEAD cycles ahead of its pacing by what is owed, so that its
-  // data still return on its pacing. Other units are granted only while at most
-  // RETURN_SLACK beats are owed, which keeps the port busy, and never while a steady
-  // unit falls due within the address handshakes of a grant.
-  assign return_lead = (return_due > 7'(RETURN_LEAD)) ? 7'(RETURN_LEAD) : return_due;
-
+  // Hold the other units while beats are owed or a steady unit falls due. Read data
+  // return in order at one beat a cycle, so a unit also waits for the beats that earlier
+  // units still owe. return_due counts those beats beyond the latency of the units in
+  // flight, taking every burst at the largest latency. Other units are granted only
+  // while at most RETURN_SLACK beats are owed and no steady unit is due within the
+  // address handshakes of a grant, so a steady unit finds little owed ahead of it.
   for (genvar lane = 0; lane < 4; lane++) begin : g_steady
     assign ask_steady[lane] = ask_critical[lane] && full_rate[lane];
     assign steady_due[lane] = ask_steady[lane] && $signed(lane_pace[lane]) <= 7'sd5;
   end
 
-  // Register both conditions, judged a cycle ahead. A grant keeps the port busy for
-  // the next cycles, so no grant uses a condition that it has made stale.
+  // Register the hold a cycle ahead, so no grant uses a condition that it has made stale
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       others_clear <= 1'b0;
-      steady_room  <= '0;
     end else begin
       others_clear <= return_due <= 7'(RETURN_SLACK) && steady_due == '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        steady_room[lane] <= $signed(lane_pace[lane]) <= $signed(return_lead + 7'd1);
-      end
     end
   end
 
@@ -476,7 +445,7 @@ module ftrk_fetch_request #(
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (grant && grant_lane == 2'(lane)) begin
-          lane_pace[lane] <= lane_pace[lane] + (grant_window ? 7'd20 : 7'd27);
+          lane_pace[lane] <= lane_pace[lane] + (!grant_window ? 7'd27 : ask_urgent[lane] ? 7'(URGENT_PACE) : 7'd20);
         end else if ($signed(lane_pace[lane]) > PACE_FLOOR) begin
           lane_pace[lane] <= lane_pace[lane] - 7'd1;
         end
@@ -485,8 +454,55 @@ module ftrk_fetch_request #(
                             - ((unit_end && unit_end_lane == 2'(lane)) ? 1'b1 : 1'b0);
       end
       units_out <= units_out + (grant ? 1'b1 : 1'b0) - (unit_end ? 1'b1 : 1'b0);
-      return_due <= return_due - ((return_due != '0) ? 7'd1 : 7'd0) + (grant ? 7'd8 : 7'd0);
+      return_due <= return_next;
       prefetch_out <= prefetch_out + (grant && grant_prefetch ? 1'b1 : 1'b0) - (unit_end && unit_end_prefetch ? 1'b1 : 1'b0);
+    end
+  end
+
+  // Bound the write of each lane's last granted unit, in cycles from now. Its beats
+  // return by WRITE_DELAY less 8 plus the beats owed after its grant, and the lane's
+  // write bus takes 20 cycles for a window row pair and up to 48 for a template row pair
+  // (sixteen writes) after the unit before. The bounds and the beats owed stand still
+  // while the port stalls, since the latency then no longer runs from the address.
+  assign port_stall  = (!m_axi_rready && units_out != '0) || (m_axi_arvalid && !m_axi_arready);
+  assign return_next = return_due - ((return_due != '0 && !port_stall) ? 7'd1 : 7'd0) + (grant ? 7'd8 : 7'd0);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_bound
+    logic [8:0] bound_left;
+    logic [8:0] bound_paced;
+    logic [8:0] bound_return;
+
+    assign bound_left   = write_bound[lane] - ((write_bound[lane] != '0 && !port_stall) ? 9'd1 : 9'd0);
+    assign bound_paced  = bound_left + (grant_window ? 9'd20 : 9'd48);
+    assign bound_return = 9'(WRITE_DELAY - 8) + {2'd0, return_next};
+    assign write_next[lane] = !(grant && grant_lane == 2'(lane)) ? bound_left :
+                              (bound_paced > bound_return) ? bound_paced : bound_return;
+  end
+
+  // Clear a lane's switch state when its oldest feature's window is placed, and take the
+  // bound when the first iteration's last pair is granted. Later pairs are written after
+  // it, and earlier ones at least 20 cycles apart while the iteration reads them 16 apart,
+  // so the last pair's bound covers the rest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bound    <= '0;
+      urgent_bound   <= '0;
+      urgent_granted <= '0;
+      switch_ready   <= '0;
+    end else begin
+      write_bound <= write_next;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (window_load[lane] && window_context[lane] == oldest[lane]) begin
+          urgent_granted[lane] <= 1'b0;
+        end else if (grant && grant_lane == 2'(lane) && grant_window && ask_urgent[lane] &&
+                     w_count[lane][grant_context] == 4'(URGENT_UNITS - 1)) begin
+          urgent_granted[lane] <= 1'b1;
+          urgent_bound[lane]   <= write_next[lane];
+        end else if (urgent_bound[lane] != '0 && !port_stall) begin
+          urgent_bound[lane] <= urgent_bound[lane] - 1'b1;
+        end
+        switch_ready[lane] <= urgent_granted[lane] && urgent_bound[lane] <= 9'(COMMAND_BOUND);
+      end
     end
   end
 

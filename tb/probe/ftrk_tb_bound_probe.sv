@@ -1,0 +1,66 @@
+// Write bound probe
+module ftrk_tb_bound_probe (
+  input logic            clk,
+  input logic            rst_n,
+  input logic            grant,
+  input logic [1:0]      grant_lane,
+  input logic            grant_window,
+  input logic [3:0][8:0] write_next,
+  input logic [3:0]      pair_end
+);
+
+  longint cycle = 0;
+  longint deadlines [4][$];
+  longint smallest = -1;
+  int     pairs = 0;
+  int     misses = 0;
+
+  // Queue each window unit's bound at its grant and check it at its row pair's write
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        deadlines[lane].delete();
+      end
+    end else begin
+      cycle++;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (pair_end[lane]) begin
+          longint deadline;
+          if (deadlines[lane].size() == 0) begin
+            $display("BENCH FAIL: lane %0d wrote a row pair that no granted unit accounts for", lane);
+            misses++;
+          end else begin
+            deadline = deadlines[lane].pop_front();
+            pairs++;
+            if (smallest < 0 || deadline - cycle < smallest) begin
+              smallest = deadline - cycle;
+            end
+            if (cycle > deadline) begin
+              $display("BENCH FAIL: lane %0d wrote a row pair %0d cycles after the fetch engine's bound", lane, cycle - deadline);
+              misses++;
+            end
+          end
+        end
+      end
+      if (grant && grant_window) begin
+        deadlines[grant_lane].push_back(cycle + longint'(write_next[grant_lane]));
+      end
+    end
+  end
+
+  final begin
+    $display("- write bound probe: %0d row pairs, %0d late, smallest margin %0d cycles", pairs, misses, smallest);
+  end
+
+endmodule
+
+// Bind into the fetch engine, whose write bounds time the level commands
+bind ftrk_fetch ftrk_tb_bound_probe u_bound_probe (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .grant        (u_request.grant),
+  .grant_lane   (u_request.grant_lane),
+  .grant_window (u_request.grant_window),
+  .write_next   (u_request.write_next),
+  .pair_end     (pair_end)
+);
