@@ -125,7 +125,12 @@ module ftrk_fetch_request #(
   logic [6:0]      return_next;
   logic            others_clear;
   logic            port_stall;
+  logic            address_wait;
+  logic [6:0]      return_left;
+  logic [8:0]      bound_return;
   logic [3:0][8:0] write_bound;
+  logic [3:0][8:0] window_bound;
+  logic [3:0][8:0] template_bound;
   logic [3:0][8:0] write_next;
   logic [3:0][8:0] urgent_bound;
   logic [3:0]      urgent_granted;
@@ -459,24 +464,38 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Bound the write of each lane's last granted unit, in cycles from now. Its beats
-  // return by WRITE_DELAY less 8 plus the beats owed after its grant, and the lane's
-  // write bus takes 20 cycles for a window row pair and up to 48 for a template row pair
-  // (sixteen writes) after the unit before. The bounds and the beats owed stand still
-  // while the port stalls, since the latency then no longer runs from the address.
-  assign port_stall  = (!m_axi_rready && units_out != '0) || (m_axi_arvalid && !m_axi_arready);
-  assign return_next = return_due - ((return_due != '0 && !port_stall) ? 7'd1 : 7'd0) + (grant ? 7'd8 : 7'd0);
+  // Bound the write of each lane's last granted unit, in cycles from now. Its row pair
+  // is written within WRITE_DELAY cycles plus the beats owed before its grant, and the lane's
+  // write bus takes 20 cycles for a window row pair and up to 36 for a template row pair
+  // after the unit before. The bounds and the beats owed stand still while the port
+  // stalls, since the latency then no longer runs from the address. The address stall is
+  // taken a cycle late, so that m_axi_arready reaches no further than the address state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_wait <= 1'b0;
+    end else begin
+      address_wait <= m_axi_arvalid && !m_axi_arready;
+    end
+  end
 
+  assign port_stall   = (!m_axi_rready && units_out != '0) || address_wait;
+  assign return_left  = return_due - ((return_due != '0 && !port_stall) ? 7'd1 : 7'd0);
+  assign return_next  = return_left + (grant ? 7'd8 : 7'd0);
+  assign bound_return = 9'(WRITE_DELAY) + {2'd0, return_left};
+
+  // Form both bounds ahead of the grant, which only selects one
   for (genvar lane = 0; lane < 4; lane++) begin : g_bound
     logic [8:0] bound_left;
-    logic [8:0] bound_paced;
-    logic [8:0] bound_return;
+    logic [8:0] window_paced;
+    logic [8:0] template_paced;
 
-    assign bound_left   = write_bound[lane] - ((write_bound[lane] != '0 && !port_stall) ? 9'd1 : 9'd0);
-    assign bound_paced  = bound_left + (grant_window ? 9'd20 : 9'd48);
-    assign bound_return = 9'(WRITE_DELAY - 8) + {2'd0, return_next};
-    assign write_next[lane] = !(grant && grant_lane == 2'(lane)) ? bound_left :
-                              (bound_paced > bound_return) ? bound_paced : bound_return;
+    assign bound_left           = write_bound[lane] - ((write_bound[lane] != '0 && !port_stall) ? 9'd1 : 9'd0);
+    assign window_paced         = bound_left + 9'd20;
+    assign template_paced       = bound_left + 9'd36;
+    assign window_bound[lane]   = (window_paced > bound_return) ? window_paced : bound_return;
+    assign template_bound[lane] = (template_paced > bound_return) ? template_paced : bound_return;
+    assign write_next[lane]     = !(grant && grant_lane == 2'(lane)) ? bound_left :
+                                  grant_window ? window_bound[lane] : template_bound[lane];
   end
 
   // Clear a lane's switch state when its oldest feature's window is placed, and take the
@@ -497,7 +516,7 @@ module ftrk_fetch_request #(
         end else if (grant && grant_lane == 2'(lane) && grant_window && ask_urgent[lane] &&
                      w_count[lane][grant_context] == 4'(URGENT_UNITS - 1)) begin
           urgent_granted[lane] <= 1'b1;
-          urgent_bound[lane]   <= write_next[lane];
+          urgent_bound[lane]   <= window_bound[lane];
         end else if (urgent_bound[lane] != '0 && !port_stall) begin
           urgent_bound[lane] <= urgent_bound[lane] - 1'b1;
         end

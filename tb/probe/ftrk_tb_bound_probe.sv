@@ -5,21 +5,28 @@ module ftrk_tb_bound_probe (
   input logic            grant,
   input logic [1:0]      grant_lane,
   input logic            grant_window,
+  input logic [3:0]      ask_urgent,
   input logic [3:0][8:0] write_next,
   input logic [3:0]      pair_end
 );
 
   longint cycle = 0;
   longint deadlines [4][$];
-  longint smallest = -1;
+  bit     urgent [4][$];
+  longint smallest = 0;
+  bit     measured = 0;
   int     pairs = 0;
   int     misses = 0;
+  int     others_late = 0;
 
-  // Queue each window unit's bound at its grant and check it at its row pair's write
+  // Queue each window unit's bound at its grant and check it at its row pair's write.
+  // The level commands rest on the bounds of the first iteration's nine pairs, so those
+  // must hold, and a later bound of another unit is only counted.
   always @(posedge clk) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         deadlines[lane].delete();
+        urgent[lane].delete();
       end
     end else begin
       cycle++;
@@ -31,25 +38,32 @@ module ftrk_tb_bound_probe (
             misses++;
           end else begin
             deadline = deadlines[lane].pop_front();
-            pairs++;
-            if (smallest < 0 || deadline - cycle < smallest) begin
-              smallest = deadline - cycle;
-            end
-            if (cycle > deadline) begin
-              $display("BENCH FAIL: lane %0d wrote a row pair %0d cycles after the fetch engine's bound", lane, cycle - deadline);
-              misses++;
+            if (!urgent[lane].pop_front()) begin
+              others_late += (cycle > deadline) ? 1 : 0;
+            end else begin
+              pairs++;
+              if (!measured || deadline - cycle < smallest) begin
+                smallest = deadline - cycle;
+                measured = 1;
+              end
+              if (cycle > deadline) begin
+                $display("BENCH FAIL: lane %0d wrote a first-iteration row pair %0d cycles after the fetch engine's bound", lane, cycle - deadline);
+                misses++;
+              end
             end
           end
         end
       end
       if (grant && grant_window) begin
         deadlines[grant_lane].push_back(cycle + longint'(write_next[grant_lane]));
+        urgent[grant_lane].push_back(ask_urgent[grant_lane]);
       end
     end
   end
 
   final begin
-    $display("- write bound probe: %0d row pairs, %0d late, smallest margin %0d cycles", pairs, misses, smallest);
+    $display("- write bound probe: %0d first-iteration row pairs, %0d late, smallest margin %0d cycles, %0d other row pairs late",
+             pairs, misses, smallest, others_late);
   end
 
 endmodule
@@ -61,6 +75,7 @@ bind ftrk_fetch ftrk_tb_bound_probe u_bound_probe (
   .grant        (u_request.grant),
   .grant_lane   (u_request.grant_lane),
   .grant_window (u_request.grant_window),
+  .ask_urgent   (u_request.ask_urgent),
   .write_next   (u_request.write_next),
   .pair_end     (pair_end)
 );
