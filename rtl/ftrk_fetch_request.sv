@@ -6,7 +6,7 @@ module ftrk_fetch_request #(
   parameter int PACE_SLACK     = 16,
   parameter int URGENT_UNITS   = 9,
   parameter int URGENT_PACE    = 18,
-  parameter int WRITE_DELAY    = 95,
+  parameter int WRITE_DELAY    = 101,
   parameter int COMMAND_BOUND  = 124,
   parameter int RETURN_SLACK   = 8
 ) (
@@ -520,7 +520,14 @@ module ftrk_fetch_request #(
         end else if (urgent_bound[lane] != '0 && !port_stall) begin
           urgent_bound[lane] <= urgent_bound[lane] - 1'b1;
         end
-        switch_ready[lane] <= urgent_granted[lane] && urgent_bound[lane] <= 9'(COMMAND_BOUND);
+        if (window_load[lane] && window_context[lane] == oldest[lane]) begin
+          switch_ready[lane] <= 1'b0;
+        end else if (grant && grant_lane == 2'(lane) && grant_window && ask_urgent[lane] &&
+                     w_count[lane][grant_context] == 4'(URGENT_UNITS - 1)) begin
+          switch_ready[lane] <= window_bound[lane] <= 9'(COMMAND_BOUND);
+        end else begin
+          switch_ready[lane] <= urgent_granted[lane] && urgent_bound[lane] <= 9'(COMMAND_BOUND);
+        end
       end
     end
   end

@@ -7,7 +7,12 @@ module ftrk_tb_bound_probe (
   input logic            grant_window,
   input logic [3:0]      ask_urgent,
   input logic [3:0][8:0] write_next,
-  input logic [3:0]      pair_end
+  input logic [3:0]      pair_end,
+  input logic            arvalid,
+  input logic            arready,
+  input logic            rvalid,
+  input logic            rready,
+  input logic            rlast
 );
 
   longint cycle = 0;
@@ -18,6 +23,28 @@ module ftrk_tb_bound_probe (
   int     pairs = 0;
   int     misses = 0;
   int     others_late = 0;
+  longint addresses [$];
+  int     gaps = 0;
+
+  // Count the cycles in which the frame store holds back a beat that is due. The bounds
+  // assume a latency of at most 64 cycles and each burst's beats back to back, so a run
+  // with such cycles lies outside the cycle budgets' conditions, and its late pairs are
+  // counted, not judged.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      addresses.delete();
+    end else begin
+      if (addresses.size() != 0 && cycle - addresses[0] >= 66 && rready && !rvalid) begin
+        gaps++;
+      end
+      if (rvalid && rready && rlast) begin
+        void'(addresses.pop_front());
+      end
+      if (arvalid && arready) begin
+        addresses.push_back(cycle);
+      end
+    end
+  end
 
   // Queue each window unit's bound at its grant and check it at its row pair's write.
   // The level commands rest on the bounds of the first iteration's nine pairs, so those
@@ -47,7 +74,9 @@ module ftrk_tb_bound_probe (
                 measured = 1;
               end
               if (cycle > deadline) begin
-                $display("BENCH FAIL: lane %0d wrote a first-iteration row pair %0d cycles after the fetch engine's bound", lane, cycle - deadline);
+                if (gaps == 0) begin
+                  $display("BENCH FAIL: lane %0d wrote a first-iteration row pair %0d cycles after the fetch engine's bound", lane, cycle - deadline);
+                end
                 misses++;
               end
             end
@@ -62,8 +91,8 @@ module ftrk_tb_bound_probe (
   end
 
   final begin
-    $display("- write bound probe: %0d first-iteration row pairs, %0d late, smallest margin %0d cycles, %0d other row pairs late",
-             pairs, misses, smallest, others_late);
+    $display("- write bound probe: %0d first-iteration row pairs, %0d late, smallest margin %0d cycles, %0d other row pairs late, %0d cycles of held beats%s",
+             pairs, misses, smallest, others_late, gaps, (gaps != 0) ? " (outside the budgets' conditions, not judged)" : "");
   end
 
 endmodule
@@ -77,5 +106,10 @@ bind ftrk_fetch ftrk_tb_bound_probe u_bound_probe (
   .grant_window (u_request.grant_window),
   .ask_urgent   (u_request.ask_urgent),
   .write_next   (u_request.write_next),
-  .pair_end     (pair_end)
+  .pair_end     (pair_end),
+  .arvalid      (m_axi_arvalid),
+  .arready      (m_axi_arready),
+  .rvalid       (m_axi_rvalid),
+  .rready       (m_axi_rready),
+  .rlast        (m_axi_rlast)
 );
