@@ -105,8 +105,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - C3
      - The write pacing (runs of 16, 4 idle cycles) delivers a row pair every 20 cycles while the warp uses one every 16. The first iteration of a level then waits about 40 cycles for rows and lasts about 197 cycles, beyond the 160 of the requirements, and the iteration counter leaves those waits out.
      - high
-     - Fixed in the fetch engine. The two oldest switches are granted first, ahead of their pacing by the beats that the port still owes, and other reads are held while more than 8 beats are owed, so the switches' rows come back at the write rate. A switch's command goes out 138 cycles after its first urgent unit was granted, once two or three pairs are written, so the first iteration finds its pairs written. Switches are served two at a time at the write rate, and the lanes' feature starts are spaced. At sim-12 every run of ``make sim`` gives 158 cycles for the longest iteration with its waits, at most 2,775 for the longest feature and at most 89,530 for the round. In the ring run's ties round, outside the budgets' conditions, one first iteration still waits 3 cycles (switch-trace-2).
-     - The workload, in-step, moving-up and drift runs of ``make sim`` at constant and random latency, ``FIGURE feature_cycles`` and ``FIGURE longest_iteration_cycles`` (sim-12), and ``make trace`` for where each long feature's cycles go (trace-8)
+     - Fixed in the fetch engine for the iteration. Each lane keeps a bound on the write of its last granted unit, from the beats that the port owes and the write bus pacing, and a switch's command goes out only once its first nine pairs are granted and the last one's bound falls within 124 cycles, so the first iteration finds its pairs written. The nine pairs are paced at 18 cycles, the two oldest switches are granted first, and other reads are held while more than 8 beats are owed. In sim-16 every run of ``make sim`` gives 158 cycles for the longest iteration with its waits, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions. The feature and round budgets are not met in every run: ``moveup``, ``drift`` and ``moveup2`` at random latency give up to 2,821 cycles for a feature and 90,019 for a round.
+     - The workload, in-step, moving-up, drift and chain runs of ``make sim`` at constant and random latency, ``FIGURE feature_cycles`` and ``FIGURE longest_iteration_cycles`` and the bound probe (sim-16), and ``make trace`` for where each long feature's cycles go (trace-9)
    * - C4
      - With ``m_axi_rready`` held low while a lane's buffer is full, a frame store that returns four of a lane's units back to back (legal at up to 64 cycles of latency) stalls the in-order R channel for about 60 cycles, and the other lanes' level-switch data waits behind it. The round measured 684 cycles under its bound at a constant latency only.
      - medium

@@ -121,25 +121,26 @@ The fetch engine (``ftrk_fetch``) reads the round's features from the table and 
 
 The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. The first iteration's nine row pairs are fetched first, from the pair that holds the patch's first row down, then the pairs above them, nearest first, and then the pairs below them. A patch that moves up in the first iteration needs the pairs above it at the start of the second. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
 
-Level-switch reads go ahead of prefetches, and level switches are served oldest first (see Read arbitration). The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of eight entries of four writes in the fetch engine (two row pairs), where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. A shared pool reserved at request time would keep ``m_axi_rready`` high but cost 6,768 flops. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+Level-switch reads go ahead of prefetches, and level switches are served oldest first (see Read arbitration). The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of ten entries of four writes in the fetch engine (two and a half row pairs), where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), except that the first nine pairs of a level-switch window are spaced by 18 cycles and the buffer takes up the difference, and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. A shared pool reserved at request time would keep ``m_axi_rready`` high but cost 6,768 flops. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
 
 Level commands
 ~~~~~~~~~~~~~~
 
-The write bus brings a lane one window row pair every 20 cycles, and the first iteration reads one every 16. A level command is therefore held until the rest of its window will arrive ahead of the warp.
-
-``SWITCH_LEAD`` follows from the timing of a steady switch at the largest latency. A unit's row pair is written 91 cycles after its grant when nothing is owed ahead of it. The lane's units are granted 20 cycles apart, so the ninth is written 251 cycles after the first grant. The first iteration starts reading 20 cycles after the command and reads a row pair every 16 cycles, so with the command at 139 cycles it reaches the ninth pair about 36 cycles after that pair is written. The iteration waits when this margin falls to about 20 cycles, which leaves about 16 cycles for a grant that is late behind another unit and for beats owed that the lead of the grant does not cover (see Read arbitration). These figures come from a monitor of grants, pair writes, commands and row waits on 11 runs of ``make sim``'s inputs at constant and random latency (switch-trace-2, a monitor that is not kept in the repository), whose smallest margin was 22 cycles. They are measured, not proved for every traffic. In the ring run's ties round, where ``epsilon`` keeps its reset value and many levels end after one or two iterations, the monitor found one first iteration that waited 3 cycles (161 in all): a switch that had just become steady took two units six cycles apart, by its pacing credit and its lead, and 29 beats were owed when another switch's ninth unit was granted.
+The write bus brings a lane one window row pair every 20 cycles, and the first iteration reads one every 16. A level command is therefore held until the rest of its window will arrive ahead of the warp. The fetch engine knows when that is from a bound on each granted unit's write (see Read arbitration), so the rule holds whatever the other lanes read, as long as the frame store meets the conditions of the cycle budgets (see Cycle budgets).
 
 * A level-2 command waits until its whole window has returned. In normal operation that window was prefetched while the feature before it ran, so this holds back only the first feature of each lane at the round start and a feature whose prefetch was not complete.
-* At a level switch of the lane's oldest feature that the port serves at the write rate (a steady switch, see Read arbitration), the command goes out 138 cycles (``SWITCH_LEAD``) after the first of the window's first nine units was granted, and once three row pairs have been written or two for 18 cycles. The first condition bounds the arrival of the pairs that are still to come, and the second the writes queued ahead of the window in the lane's buffer. Any other switch waits until the first iteration's nine pairs have been written.
-* A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two switches at the write rate. A level takes about 965 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart. The first iteration's pairs of a switch are granted within about 180 cycles.
+* At a level switch of the lane's oldest feature, the command goes out once the first iteration's nine pairs have all been granted and the bound on the last of them falls within 124 cycles (``switch_ready``), or once the nine pairs have been written.
+
+The first iteration starts reading 18 cycles after its command and reads a row pair every 16 cycles, and it waits for a row pair that is written later than about 126 cycles after the command. The nine pairs are written at least 20 cycles apart and read 16 apart, so a bound on the last one covers the others, and a command that goes out once that bound is within 124 cycles leaves the iteration no wait. The bound runs from the grant, so it cannot be met before the ninth pair is granted. The nine pairs are paced at 18 cycles, so at a switch that has the port to itself the ninth is granted about 144 cycles after the first, and its bound is then already within the limit.
+
+A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two switches at the write rate. A level takes about 970 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart.
 
 Read arbitration
 ~~~~~~~~~~~~~~~~
 
 The fetch engine reads in units of one row pair, two bursts to consecutive rows of one window or template. Each lane holds one template job and one window job for each of its two features, and the read port grants one unit at a time. The arbitration takes two cycles.
 
-In the first cycle each lane picks its next unit and registers it as its ask. A lane asks, in this order, for its template while its oldest feature's level waits for it, for its oldest feature's window, for its younger feature's window and for a prefetched template. The last two are prefetches, and a lane asks for none while a level switch of its oldest feature is pending, because its writes keep fetch order and a prefetch would be written ahead of the switch window.
+In the first cycle each lane picks its next unit and registers it as its ask. A lane asks, in this order, for its template while its oldest feature's level waits for it, for its oldest feature's window, for a template that a sent level command waits for, for its younger feature's window and for a prefetched template. The last two are prefetches, and a lane asks for none while a level switch of its oldest feature is pending, because its writes keep fetch order and a prefetch would be written ahead of the switch window.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +154,10 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
      - The lane has a unit to read.
    * - ``ask_prefetch``
      - 1 a lane
-     - The unit is a prefetch, and not part of a level switch.
+     - The unit is a prefetch.
+   * - ``ask_needed``
+     - 1 a lane
+     - The unit belongs to a template that a sent level command waits for. It is not a prefetch and not part of a level switch.
    * - ``ask_window``, ``ask_context``
      - 1 + 1 a lane
      - Window or template, and the feature context of a window.
@@ -168,19 +172,27 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
      - Age order of the lanes' level switches. ``older[i][j]`` is set where lane *i* asked for a level-switch unit before lane *j*.
    * - ``full_rate``
      - 1 a lane
-     - Fewer than two older lanes have asked for level-switch units for more than a cycle, so the lane's switch is steady, served at its write rate.
+     - Fewer than two older lanes have asked for level-switch units for more than a cycle, so the lane's switch is steady.
    * - ``return_due``
      - 7
      - Beats owed beyond the largest latency by the units in flight.
-   * - ``steady_age``, ``switch_paced``
-     - 8 + 1 a lane
-     - Cycles since the first urgent window unit of the lane's steady switch, and whether they have reached ``SWITCH_LEAD``. The count restarts at each window's first unit, stops at a template unit of the switch and whenever the lane has asked for two cycles and is not steady, and starts again at the next urgent window unit.
+   * - ``write_bound``
+     - 9 a lane
+     - Cycles within which the lane's last granted unit will be written.
+   * - ``urgent_granted``, ``urgent_bound``
+     - 1 + 9 a lane
+     - The first iteration's nine pairs of the oldest feature's window have been granted, and the cycles within which the last of them will be written.
+   * - ``switch_ready``
+     - 1 a lane
+     - ``urgent_granted`` is set and ``urgent_bound`` is at most 124, so the level command may go out.
 
-In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below, fewer than 6 of the lane's units and fewer than 12 units in all are outstanding and, for a prefetch, fewer than 6 prefetch units are outstanding. The level-switch asks of the two oldest switches (steady switches) go first, then other level-switch asks, then prefetches. Among level-switch asks of the same kind the first nine units of a switch go ahead of its other units and the oldest switch is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order.
+In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below and fewer than 6 of the lane's units and fewer than 12 units in all are outstanding, and a prefetch only while fewer than 6 prefetch units are outstanding. The level-switch asks of the two oldest switches (steady switches) go first, then other asks that are not prefetches, then prefetches. Among asks of the same kind the first nine units of a switch go ahead of other units and the oldest switch is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order.
 
-A grant adds 20 or 27 cycles to the lane's pacing counter, which counts down to -16. A unit that waited for the port, for up to eight cycles behind another lane's unit, then lets the lane's next unit follow sooner, and the lane keeps its write rate on average.
+A grant adds 18, 20 or 27 cycles to the lane's pacing counter, which counts down to -16. A unit that waited for the port, for up to eight cycles behind another lane's unit, then lets the lane's next unit follow sooner, and the lane keeps its write rate on average.
 
-Read data returns in order at one beat a cycle, so a unit's data also wait for the beats that earlier units still owe. ``return_due`` counts the beats owed beyond the latency of the units in flight, with every burst taken at 64 cycles: a grant adds 8 and every cycle takes one away. A steady switch's unit may be granted ahead of its pacing by what is owed, up to 16 cycles, so that its data still come back on its pacing. Other units are granted only while at most 8 beats are owed and no steady unit is due within 5 cycles, so a steady unit finds at most one other grant on the address channel and little owed ahead of it. Two steady switches take 16 beats in 20 cycles, and the other units take the rest.
+Read data return in order at one beat a cycle, so a unit's data also wait for the beats that earlier units still owe. ``return_due`` counts the beats owed beyond the latency of the units in flight, with every burst taken at 64 cycles: a grant adds 8 and every cycle takes one away. Units other than steady ones are granted only while at most 8 beats are owed and no steady unit is due within 5 cycles, so a steady unit finds at most one other grant on the address channel and little owed ahead of it. Two steady switches take 16 beats in 18 cycles, and the other units take the rest.
+
+``write_bound`` follows from the same count. A granted unit's beats have returned, its row pair has been paired and its write run has ended within 101 cycles plus the beats owed before its grant, a figure taken from the probe below with 6 cycles of margin. The lane's write bus also needs 20 cycles for a window row pair and up to 48 for a template row pair (sixteen writes) after the lane's unit before it. The grant therefore sets the bound to the larger of the two, and the bound counts down by one a cycle. While ``m_axi_rready`` is low with units in flight, or an address waits for ``m_axi_arready``, the bounds and ``return_due`` stand still, since the data then come later than the count assumes. The probe that ``make sim`` binds into the fetch engine checks every window row pair against its bound and fails the run if one is written later.
 
 An ask is one cycle old when it is granted, so a job is granted one cycle after it appears and a lane's prefetches can be granted for one cycle after its level switch becomes pending. A grant never acts on an ask that it has itself made stale. The two address handshakes of a unit keep the port busy for at least three cycles after a grant, and by then the ask has been registered again from the updated job. The grant reads only the asks and the port's own counters, so the lanes' feature state (such as ``u_control.oldest``) ends at the ask registers.
 
@@ -279,12 +291,14 @@ Three status counters measure the cycle budgets below in the running design, and
 Cycle budgets
 -------------
 
-The budgets hold for a frame store read latency of at most 64 cycles and for all levels running five iterations, which is the case when ``epsilon`` is 0.
+The budgets are set for a frame store that answers each address within 64 cycles and then returns the burst's beats back to back, and for all levels running five iterations, which is the case when ``epsilon`` is 0. The iteration budget does not need the five iterations.
 
 Iteration
 ~~~~~~~~~
 
-An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in each of the nine runs that it measures, at constant and at random latency (sim-12). The chain runs track frames that move on from one to the next at the lanes' reset settings, and on the fetch engine of commit a51d89c a first iteration after a level switch waits there for rows, 162 cycles in all at 160 rows and the constant latency, and 168 at 128 rows and random latency. The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in every run that it measures, at constant and at random latency and at the lanes' reset settings in the chain runs (sim-16). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+
+A first iteration after a level switch finds its nine row pairs written because its command waits for their write bounds (see Level commands). The bounds are checked against every write by the probe that ``make sim`` binds into the fetch engine. In sim-16 no first-iteration pair of a run within the budgets' conditions came later than its bound, and the smallest margin was 1 cycle (relay and chain runs). The rise, backpressure and degenerate runs' frame stores hold back due beats, and their late pairs are counted, not judged.
 
 An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
 
@@ -296,25 +310,25 @@ P is 2 because the neighbouring choices fail.
 Feature
 ~~~~~~~
 
-A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-8 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-12 (``make sim``), both on the RTL of commit c9b979c.
+A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran, and a template that the sent command still waits for is read ahead of prefetches. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-9 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-16 (``make sim``), both on the RTL of commit 19ddfba.
 
 Level 2 takes 18 cycles to start and five iterations of 159 cycles (157 counted and the two cycles between iterations), or 813 cycles from the command to the end of the level.
 
-At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles and addressed in 2, and its two bursts return after 64 cycles of latency and 8 beats. The rows are paired in about 3 cycles, and the first pair is written about 95 cycles after the level ended. The other pairs follow every 20 cycles, and the level command goes out 138 cycles after the first pair was granted, about 157 cycles after the level ended (see Level commands). The first iteration then finds each of its nine pairs written when it reads it. A level after a switch thus takes about 157 + 813 = 970 cycles from the end of the level before it.
+At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles, and the first iteration's nine pairs are granted 18 cycles apart, the ninth about 144 cycles after the first. The level command follows the ninth grant within a few cycles, about 165 cycles after the level ended (see Level commands). A level after a switch thus takes about 165 + 813 = 978 cycles from the end of the level before it.
 
-A feature therefore takes about 813 + 2 x 970 = 2,753 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,765 cycles in all. The ring run's four rounds of one feature measure 2,744 to 2,762 cycles, with switches of 151 to 157 cycles and no wait in a first iteration (trace-8).
+A feature therefore takes about 813 + 2 x 978 = 2,769 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,781 cycles in all, 19 below the limit. The ring run's four rounds of one feature measure 2,752 to 2,796 cycles, with switches of 155 to 184 cycles and no wait in a first iteration (trace-9). That margin is all that contention for the port may take, because a switch whose units wait behind the other lanes' switches is granted its ninth pair later.
 
-When lanes share the port, the two oldest switches are served at the write rate and a younger one waits for its first iteration's pairs. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,749 cycles at the median and 2,763 at the longest, with no wait in a first iteration (trace-8). ``FIGURE feature_cycles`` reads at most 2,775 cycles in the runs of ``make sim`` (sim-12). Two further scenes of the moving-up kind, ``moveup4`` and ``moveup5``, take 2,821 and 2,864 cycles on the fetch engine of commit a51d89c and fail the budget.
+When lanes share the port, the two oldest switches are served first and a younger one takes the units left over. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,760 cycles at the median and 2,784 at the longest, with no wait in a first iteration (trace-9). ``FIGURE feature_cycles`` reads at most 2,799 cycles in the workload, in-step, chain and most moving-up runs of ``make sim`` (sim-16), and 2,807, 2,806 and 2,821 cycles in the ``moveup``, ``drift`` and ``moveup2`` runs at constant and random latency, which fail the limit (see Known hazards).
 
 Round start
 ~~~~~~~~~~~
 
-At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 631, 873, 1,115 and 1,357 cycles after the round starts (trace-8). This wait lies before the first feature of each lane and is paid once in the round.
+At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 622, 864, 1,106 and 1,348 cycles after the round starts (trace-9). This wait lies before the first feature of each lane and is paid once in the round.
 
 Round of 128 features
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane tracks 32 of the 128 features. At 2,749 cycles a feature (the workload's median) and a start 1,357 cycles into the round, the last lane ends after about 32 x 2,749 + 1,357 = 89,325 cycles, under the 90,000-cycle limit. The workload run measures 89,355 cycles (``FIGURE track_cycles``), the in-step run 89,363, and the moving-up runs at most 89,530 (on ``moveup3``), which leaves 470 cycles (sim-12). The read port carries the following traffic.
+Each lane tracks 32 of the 128 features. At 2,760 cycles a feature (the workload's median) and a start 1,348 cycles into the round, the last lane ends after about 32 x 2,760 + 1,348 = 89,668 cycles, under the 90,000-cycle limit by 332 cycles. The workload run measures 89,697 cycles (``FIGURE track_cycles``), the in-step run 89,700 and at random latency 89,984, and the moving-up runs from 89,740 to 90,019 (sim-16). The ``drift`` and ``moveup2`` runs at random latency, at 90,019 and 90,006 cycles, fail the limit. The read port carries the following traffic.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +588,9 @@ Known hazards
    * - The read port must stay about 80% busy through a round.
      - 24 outstanding bursts with 12 for prefetch, row buffers that pair even and odd rows, and level-switch reads ahead of prefetches.
    * - Four lanes switching levels together ask for twice the port's bandwidth.
-     - The two oldest switches served first and at their write rate, their commands timed from their grants, and the younger ones' commands held until their first nine pairs are written. Measured by the in-step runs of ``make sim`` at constant and random latency.
+     - The two oldest switches served first, every command held until the write bounds of its first nine pairs allow it, and feature starts spaced by 240 cycles. A switch that waits behind two others is still granted its pairs later, which the feature budget does not cover. In sim-16 three runs of ``make sim`` go over the feature or round budget by up to 21 and 19 cycles.
    * - The iteration is a loop from the displacement update to the next warp address, and a first iteration after a switch can wait for rows that the port has not yet brought.
-     - The 160-cycle bound and the switch command timing (see Level commands). ``max_iteration_cycles`` leaves the waits out, so the lane probe of ``make sim`` measures the iteration with them.
+     - The 160-cycle bound and a command that waits for the write bounds of its first nine pairs (see Level commands), which the bound probe of ``make sim`` checks. ``max_iteration_cycles`` leaves the waits out, so the lane probe of ``make sim`` measures the iteration with them. The window's pairs above the first iteration's nine come after them, so a patch that moves up by more than about six rows in its first iteration can still wait in its second.
    * - Continuous frames could keep three feature lists alive, and a round could read a frame that is being overwritten.
      - Backward tracking, two table slots and four frame buffers.
    * - A window that finished early can still receive writes after the next window has been started.

@@ -1,0 +1,79 @@
+Closure-16: switch commands timed by write bounds, open H-tree nets found by connectivity
+========================================================================================
+
+Four new runs of ``make sim`` showed that the fetch engine of commit a51d89c still let a first iteration after a level switch wait for rows, and that its switch timing made some features longer than 2,800 cycles. This record gives the cause, the change to the fetch engine, the variants that were rejected, and the new connectivity test of the H-tree's own nets in the ECO stages.
+
+Cause
+-----
+
+The command of a steady switch went out 138 cycles (``SWITCH_LEAD``) after its first urgent unit was granted, on the assumption that the port would grant and return the remaining pairs on their pacing. Two steady switches, one of which had just become steady and took units on its pacing credit and its lead, left more beats owed than that assumption allowed, so a ninth pair came late and the iteration waited. A switch that was not steady was served only as another unit, and when it became steady its count started again from the unit granted then, whatever had already been written. A template that a sent level-2 command waited for was asked for as a prefetch, which waited behind switches and while more than 8 beats were owed.
+
+Mend
+----
+
+Each lane keeps ``write_bound``, the cycles within which its last granted unit will be written: the larger of 101 cycles plus the beats owed before the grant, and the bound of the lane's unit before it plus 20 cycles for a window row pair or 36 for a template row pair. The bounds and ``return_due`` stand still while ``m_axi_rready`` is low with units in flight, or an address waits for ``m_axi_arready``. A switch's command goes out once its first nine pairs are granted and the last one's bound is within 124 cycles, or once the nine are written. The nine pairs are paced at 18 cycles, and the lane buffers hold 10 entries, so the buffer takes up the two cycles a pair that the write bus is slower. The lead and the ``SWITCH_LEAD`` timer are gone. A template that a sent command waits for is asked for ahead of prefetches.
+
+The figure of 124 cycles comes from a scratch monitor of grants, pair writes, commands and row waits (not kept in the repository): over the debug runs of an earlier variant, a first iteration waited only where its ninth pair was written later than 126 cycles after the command. The figure of 101 cycles comes from the bound probe, which ``make sim`` now binds into the fetch engine. It queues each window unit's bound at its grant and fails the run when a first-iteration pair is written later, unless the frame store has held back a due beat (then the run lies outside the budgets' conditions and its late pairs are only counted).
+
+The probe was seen to fail: at commit 9542fff, with a base of 95 cycles, it failed the ``relay``, ``chain`` and ``chain128`` runs with first-iteration pairs 2 to 5 cycles after their bounds (sim-15). At 101 cycles it passes every run (sim-16), with a smallest margin of 1 cycle in the relay and chain runs.
+
+Rejected variants
+-----------------
+
+These were built into a scratch bench with the monitor and run on the moving-up, drift, chain, in-step, workload and ring inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - First nine pairs at 16 cycles, buffers of 8 entries
+     - Port stalls in 158,000 to 180,000 cycles of a moving-up run, features over 3,400 cycles
+   * - First nine pairs at 16 cycles, buffers of 12 entries
+     - Features up to 2,886 cycles, 11,000 stall cycles, waits where the bound was late
+   * - First nine pairs at 17 cycles, buffers of 10 entries
+     - 6,700 to 79,000 stall cycles, features up to 3,117 cycles
+   * - Template row pairs bounded at 48 cycles (commit 5735ff4)
+     - In-step features of 2,850 cycles (sim-14)
+   * - First two pairs granted together, buffers of 10 or 12 entries
+     - Features up to 2,898 (12 entries) and 3,367 cycles (10 entries), with the command limit at 126 cycles
+
+Results
+-------
+
+.. list-table:: Longest iteration with its waits, longest feature and round in the new runs and the runs that fail
+   :header-rows: 1
+
+   * - Run
+     - Before (a51d89c)
+     - After (19ddfba, sim-16)
+   * - ``+test=moveup +case=moveup4``
+     - 158, **2,821**, 89,705
+     - 158, 2,788, 89,760
+   * - ``+test=moveup +case=moveup5``
+     - 158, **2,864**, 89,517
+     - 158, 2,792, 89,740
+   * - ``+test=chain``
+     - **162** (4 waiting), 2,153, 78,272
+     - 158, 2,161, 78,541
+   * - ``+test=chain +case=chain128 +latency=0 +seed=3``
+     - **168** (10 waiting), 2,259, 77,781
+     - 158, 2,336, 79,473
+   * - ``+test=moveup``
+     - passed (sim-13)
+     - 158, **2,807**, 89,744
+   * - ``+test=moveup +case=moveup2 +latency=0 +seed=1``
+     - passed (sim-13)
+     - 158, **2,821**, **90,006**
+   * - ``+test=moveup +case=drift +latency=0 +seed=1``
+     - passed (sim-13)
+     - 158, **2,806**, **90,019**
+
+sim-16 passes 21 of 24 runs. Every run gives 158 cycles for the longest iteration with its waits. make trace (trace-9) gives the workload's features at 2,760 cycles at the median and 2,784 at the longest, and the ring run's single features at 2,752 to 2,796 cycles with switches of 155 to 184 cycles. A switch now takes about 165 cycles from the end of a level to the command, against 157 before, because its command waits for the ninth grant, and the feature budget has about 19 cycles left for contention. The three failing runs stay in ``make sim`` as listed misses (pending rows ``longest_feature`` and ``round_cycles``).
+
+Not checked: the bound is measured by the probe on the runs of ``make sim``, not proved. A patch that moves up by more than about six rows in a level's first iteration can still wait in its second, since the window's upper pairs come after the first nine (found by reasoning, not seen in a run).
+
+Open H-tree nets
+----------------
+
+The two junction nets that top-signoff-24 found open had a gap in their Metal5 run: a Metal5 path of a single point at x = 1512 um, with the 115.2 um (north) and 173.3 um (south) runs to the lane leaf buffers missing, while the via stacks on the leaf pins were in place. The layer rule and a pin-touch test passed them. ``htree_route_strays`` now also decodes each H-tree net's wire into shapes (segments with their widths and extensions, via boxes, patch rectangles), joins shapes that touch on a layer or belong to one via, and calls a net open when a pin lies outside the group of its first pin. On the ECO and fix databases of switch-flow-2 it flags exactly the two nets, on the antenna database of htree-flow-1 none. Routing the two nets again on a scratch copy of the ECO database connected both.

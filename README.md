@@ -22,11 +22,11 @@ Cycle figures marked "head" come from the RTL of the head (sim-12 at commit c9b9
 | Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head (top-fix-8): no antenna violation, IR drop, power (172.6 mW), equivalence and the electrical checks pass; routing fails on two open H-tree nets; DRC, LVS and gate simulation not run. htree-flow-1: antennas **fail** on 2 nets, routing, IR drop (0.24%, 2.90 mV), equivalence, gate simulation and LVS pass, DRC not ended. Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-24; top-signoff-23; top-signoff-18 |
 | Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.125 ns (slow), +1.791 ns (typical), +2.589 ns (fast); hold +0.044 ns at the least (fast); `shift` setup +6.820 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-15; flat-timing-13 |
 | Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.239 ns of hold, the lockup latch of lane 2 +0.124 ns, top-to-lane buses +0.754 ns, lane to lane +1.024 ns | flat-timing-15 |
-| Round of 128 features | under 90,000 cycles | head: at most 89,530 in the runs of `make sim` (workload 89,355, in-step 89,363, moving-up 89,344 to 89,530, and at random latency at most 89,243); release 1.1: 89,738 | sim-12; top-signoff-18 |
-| Longest feature | at most 2,800 cycles | head: at most 2,775 in those runs; release 1.1: **2,970 (missed)** | sim-12; top-signoff-18 |
-| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-12, lane-signoff-13 |
-| Iteration with its waits for rows | 160 cycles | head: 158, without a wait, in each of the nine runs that the lane probe measures (workload, aligned, in-step and four moving-up runs, three of them at random latency); release 1.1: **286** | sim-12; sim-8 |
-| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-12; sim-9a |
+| Round of 128 features | under 90,000 cycles | head: workload 89,697, in-step 89,700 (89,984 at random latency), moving-up 89,740 to 89,807; **90,019** (drift) and **90,006** (moveup2) at random latency, **missed**; release 1.1: 89,738 | sim-16; top-signoff-18 |
+| Longest feature | at most 2,800 cycles | head: at most 2,799 in 21 of the 24 runs of `make sim`, **2,807** (moveup), **2,806** (drift at random latency) and **2,821** (moveup2 at random latency), **missed**; release 1.1: **2,970 (missed)** | sim-16; top-signoff-18 |
+| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-16, lane-signoff-13 |
+| Iteration with its waits for rows | 160 cycles | head: 158, without a wait, in every run that the lane probe measures (workload, aligned, in-step, seven moving-up and drift runs and two chain runs at the lanes' reset settings, five of them at random latency); release 1.1: **286** | sim-16; sim-8 |
+| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-16; sim-9a |
 | Lane utilization on the final layout | 52% (51% to 53%) | 51.9% | layout-check-16 |
 | Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137, at the head as in release 1.1 | layout-check-16 |
 | Plain channels between lanes | at most 40 um | 30 um | layout-check-16 |
@@ -88,10 +88,10 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - DRC of the last layout's top: top-signoff-23 was stopped in its DRC deck, which ran 8,838 s on release 1.1.
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire or wire below Metal5 beyond a routing cell from their pins, the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
 - Mutants: the bench caught 25 of 30 at the top against 26 (fn-top-3 at commit e8ae54c), and 24 after the fetch engine's change (fn-top-4), since the repeat run at seed 8 no longer brought a result of lane 2 and one from upstream together at lane 2's merge, which survivor 13 (the merge taking its upstream word on its own turn) needs. The repeat run now uses seed 25, one of 2 of 150 random-latency seeds that catch that mutant in a scratch build, so the catch rests on cycle timing (mutants-9 run record); with it the draw is back at 25 of 30 (fn-top-6 at commit c6fcbb2). The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them, so this draw cannot reach 26 by tests. The sign-off bench's eleven runs took 87 s of wall time together in fn-top-6, on a machine loaded by a top flow and the lane's sign-off, against the 40 s that the sign-off command asks for. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
-- Cycle budgets: the round, feature and iteration budgets are met in every run of `make sim` (sim-12), at constant and at random read latency, and no first iteration after a switch waits for a row. They are met in these runs, not for any content by proof. The switch command's lead of 138 cycles leaves about 16 cycles for late data, and the smallest margin measured was 2 cycles above the point where waits begin (switch-trace-2, Closure-15 run record); the round leaves 470 cycles (89,530 in the moving-up run on `moveup3`) and the feature 25 (2,775). In the ring run's ties round, where `epsilon` keeps its reset value and levels end after one or two iterations, one first iteration waited 3 cycles (161 in all): a switch that had just become steady took two units six cycles apart by its pacing credit and its lead, and 29 beats were owed when another switch's ninth unit was granted. The budgets' conditions (five iterations at every level) do not hold there, but the 160-cycle limit does, so this stays open. A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up and drift runs stay in `make sim`, outside the sign-off bench, for their 13 to 21 s each.
+- Cycle budgets (`longest_feature` and `round_cycles` in `signoff/pending`): the head's fetch engine holds a switch's command until the write bounds of its first nine row pairs allow it, so no first iteration waits for a row in any run of `make sim`, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions (sim-16 at commit 19ddfba, Closure-16 run record). The bound is measured on these runs, not proved. Its command now waits for the ninth pair's grant, so a switch takes about 165 cycles against 157 and a feature about 2,781 with the port to itself, and three runs of `make sim` go over the feature limit (2,807, 2,806 and 2,821 cycles) and two of them over the round limit (90,019 and 90,006). Faster pacing of the first nine pairs filled the lanes' buffers and stalled the port (Closure-16 run record). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 7 to 15 s each.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
-- The lanes' first commands in a round go out up to 1,357 cycles after its start, 242 cycles apart (trace-8), which the round's budget does not bound: the round meets its budget because a feature takes about 2,749 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
+- The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-9), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passed its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`, whose commits are not in this repository: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6, in make-signoff-8 as in its trial); the split was not changed, since it would change the lane's ECO.
