@@ -91,7 +91,7 @@
       "+test=rise",
       "+test=relay",
       "+test=instep",
-      "+test=repeat +latency=0 +seed=25"
+      "+test=repeat +latency=0 +seed=61"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,7 @@ SIM_RUNS := \
   +test=lift \
   +test=rise \
   +test=relay \
-  +test=repeat,+latency=0,+seed=25 \
+  +test=repeat,+latency=0,+seed=61 \
   +test=aligned \
   +test=instep \
   +test=moveup \
