@@ -71,7 +71,12 @@ Results
 
 sim-16 passes 21 of 24 runs. Every run gives 158 cycles for the longest iteration with its waits. make trace (trace-9) gives the workload's features at 2,760 cycles at the median and 2,784 at the longest, and the ring run's single features at 2,752 to 2,796 cycles with switches of 155 to 184 cycles. A switch now takes about 165 cycles from the end of a level to the command, against 157 before, because its command waits for the ninth grant, and the feature budget has about 19 cycles left for contention. The three failing runs stay in ``make sim`` as listed misses (pending rows ``longest_feature`` and ``round_cycles``).
 
-Not checked: the bound is measured by the probe on the runs of ``make sim``, not proved. A patch that moves up by more than about six rows in a level's first iteration can still wait in its second, since the window's upper pairs come after the first nine (found by reasoning, not seen in a run).
+Not checked: the bound is measured by the probe on the runs of ``make sim``, not proved. A scan of the repeat run over 200 random-latency seeds found one, seed 7, in which three first-iteration pairs were written 1 cycle after their bounds, with the frame store within the budgets' conditions. The base of 101 cycles is therefore not enough for every traffic; whether those iterations waited was not measured. A patch that moves up by more than about six rows in a level's first iteration can still wait in its second, since the window's upper pairs come after the first nine (found by reasoning, not seen in a run).
+
+Mutants
+-------
+
+On this fetch engine the sign-off bench caught 24 of 30 mutants (fn-top-7 at commit fa83430), since the repeat run at seed 25 no longer brought lane 2's own result and an upstream result together at lane 2's merge, which survivor 13 (the merge taking its upstream word on its own turn) needs. A scratch scan with the mutant built in found 54 of 200 random-latency seeds and 27 of the constant latencies from 2 to 64 that catch it, each by a missing packet, while the design passes. The repeat run moves to seed 61, which catches it earliest and whose design run has 8 cycles of margin on the write bounds.
 
 Open H-tree nets
 ----------------

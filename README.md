@@ -88,7 +88,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - DRC of the last layout's top: top-signoff-23 was stopped in its DRC deck, which ran 8,838 s on release 1.1.
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire or wire below Metal5 beyond a routing cell from their pins, the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
 - Mutants: the bench caught 25 of 30 at the top against 26 (fn-top-3 at commit e8ae54c), and 24 after the fetch engine's change (fn-top-4), since the repeat run at seed 8 no longer brought a result of lane 2 and one from upstream together at lane 2's merge, which survivor 13 (the merge taking its upstream word on its own turn) needs. The repeat run now uses seed 25, one of 2 of 150 random-latency seeds that catch that mutant in a scratch build, so the catch rests on cycle timing (mutants-9 run record); with it the draw is back at 25 of 30 (fn-top-6 at commit c6fcbb2). The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them, so this draw cannot reach 26 by tests. The sign-off bench's eleven runs took 87 s of wall time together in fn-top-6, on a machine loaded by a top flow and the lane's sign-off, against the 40 s that the sign-off command asks for. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
-- Cycle budgets (`longest_feature` and `round_cycles` in `signoff/pending`): the head's fetch engine holds a switch's command until the write bounds of its first nine row pairs allow it, so no first iteration waits for a row in any run of `make sim`, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions (sim-16 at commit 19ddfba, Closure-16 run record). The bound is measured on these runs, not proved. Its command now waits for the ninth pair's grant, so a switch takes about 165 cycles against 157 and a feature about 2,781 with the port to itself, and three runs of `make sim` go over the feature limit (2,807, 2,806 and 2,821 cycles) and two of them over the round limit (90,019 and 90,006). Faster pacing of the first nine pairs filled the lanes' buffers and stalled the port (Closure-16 run record). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 7 to 15 s each.
+- Cycle budgets (`longest_feature` and `round_cycles` in `signoff/pending`): the head's fetch engine holds a switch's command until the write bounds of its first nine row pairs allow it, so no first iteration waits for a row in any run of `make sim`, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions (sim-16 at commit 19ddfba, Closure-16 run record). The bound is measured on these runs, not proved, and a scan of the repeat run over 200 random-latency seeds found one (seed 7) whose first-iteration pairs came up to 1 cycle after their bounds. Its command now waits for the ninth pair's grant, so a switch takes about 165 cycles against 157 and a feature about 2,781 with the port to itself, and three runs of `make sim` go over the feature limit (2,807, 2,806 and 2,821 cycles) and two of them over the round limit (90,019 and 90,006). Faster pacing of the first nine pairs filled the lanes' buffers and stalled the port (Closure-16 run record). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 7 to 15 s each.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
 - The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-9), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
