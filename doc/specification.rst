@@ -522,7 +522,7 @@ In the lane, the even and odd row SRAMs sit side by side along the edge that fac
 Clocking
 --------
 
-``clk`` is distributed by a scripted H-tree (``flow/top/htree.tcl``) whose nets carry a non-default rule of twice the width and spacing on Metal5. TopMetal1 keeps its own rule, since it is 1.64 um wide at its minimum and a wider rule needs more tracks between the power straps than a routing cell of the global router has, so the router could not place it. The H-tree's own nets, from the first buffer after the ``clk`` pin to the four lane clock pins (15 nets), run on Metal5 and TopMetal1, with only the via stacks and short hops within one routing cell of their pins below. The router takes every clock net from the timer, and a clock layer range would hold the whole tree of some 3,900 nets to those layers, so the H-tree's nets are routed again alone after each full global route, with both layer ranges raised to Metal5 and TopMetal1 and the other nets on those layers in their corridors routed after them (``flow/top/pre_global_route.tcl``). After every detailed route the ECO stages route again, in the same way, any H-tree net that has no wire or has wire below Metal5 beyond a routing cell from its pins, and repair antennas, until both hold (``flow/top/htree_mend.tcl``). The region branches and the trees below the taps run on the layers that the router chooses. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at (1,431.36, 1,642.41) um on the built tree. The trunk is then about 1,431 um along the corridor and 1,625 um up the arm (3.06 mm, 3,056 um in the H-tree script's log), and each branch about 1,030 um along an arm and 270 um across it to its tap (1.30 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
+``clk`` is distributed by a scripted H-tree (``flow/top/htree.tcl``) whose nets carry a non-default rule of twice the width and spacing on Metal5. TopMetal1 keeps its own rule, since it is 1.64 um wide at its minimum and a wider rule needs more tracks between the power straps than a routing cell of the global router has, so the router could not place it. The H-tree's own nets, from the first buffer after the ``clk`` pin to the four lane clock pins (15 nets), run on Metal5 and TopMetal1, with only the via stacks and short hops within one routing cell of their pins below. The router takes every clock net from the timer, and a clock layer range would hold the whole tree of some 3,900 nets to those layers, so the H-tree's nets are routed again alone after each full global route, with both layer ranges raised to Metal5 and TopMetal1 and the other nets on those layers in their corridors routed after them (``flow/top/pre_global_route.tcl``). After every detailed route the ECO stages route again, in the same way, any H-tree net that has no wire, has wire below Metal5 beyond a routing cell from its pins, or has a wire whose shapes do not join all of its pins, and repair antennas, until both hold (``flow/top/htree_mend.tcl``). The region branches and the trees below the taps run on the layers that the router chooses. The trunk runs from the ``clk`` pin at the southwest corner east along the south corridor and north up the south vertical arm to the root, which is the point equidistant from the four lane clock pins. From the root one branch goes to each lane's clock pin, which is the lane's tap. With the lane clock pins at the middle of their inner edges, the root lies on the vertical centre line at (1,431.36, 1,642.41) um on the built tree. The trunk is then about 1,431 um along the corridor and 1,625 um up the arm (3.06 mm, 3,056 um in the H-tree script's log), and each branch about 1,030 um along an arm and 270 um across it to its tap (1.30 mm). The plan's figures were 2.4 mm and 0.9 mm. Inside the lane the clock is built by the tree builder, with gated branches balanced against free ones and clock gates placed near the centroid of their registers, to hold the lane's 0.30 ns.
 
 The top's registers, clock gates and SRAM clock pins are divided into nine regions before the tree is built (``flow/top/pre_cts.tcl``): the centre where the arms meet, and an inner and an outer half of each arm, cut at the lanes' inner edges and at the middle of each arm. The few sinks in the south corridor join the south arm. A clock gate whose registers lie in more than one region is first split: it keeps the region with the most of its registers, and each further region gets a copy of the gate on the same clock, enable and test enable, which takes that region's registers. Every gate then moves to the centroid of its own registers, so that the tree below it starts beside it; where that centroid lies in a lane, an SRAM or an SRAM's halo, the gate goes onto the register nearest the centroid instead, and the step stops with an error if a gate is left outside its registers' region or in a lane, SRAM or halo. Each region's sinks then move to a tap buffer (``sg13g2_buf_16``) at their centroid. The tree builder builds one tree below each tap and below each clock gate. A gate moved to the centroid of registers in two arms had landed inside the lane between them, was legalized about 780 um from its region's tree and clocked its registers about 1.0 ns after the region (``u_harris.g_stage_gate[10]``, top-signoff-10); the split leaves no gate with registers outside its own region. On the netlist of that layout the split makes 80 copies of 89 gates, most of them for gates of the fetch engine's write buffers and of Harris's later stages, whose registers run along an arm across a region boundary. After the tree, two hub buffers beside the root drive the nine taps, each along an L-shaped branch with a buffer at most every 600 um. The script then measures each region's mean register arrival at the slow corner on placement parasitics, with Metal5's and TopMetal1's wire figures for the H-tree's own nets, and puts buffers in front of the taps of early regions, about 0.1 ns each, until every region lies within 80 ps of the lanes' mean (``HTREE_TOLERANCE``). That leaves 20 ps of the 0.10 ns budget for the routed wires. A region later than the lanes delays all four lane taps instead. Within each region, the tree builder leaves registers behind a clock gate ahead of the free ones, so before the regions are balanced, each clock gate's clock pin is delayed by a chain of buffers until its registers arrive within 80 ps of the free registers of the same region (``flow/common/gate_balance.tcl``). A region's mean then includes its gated registers in their balanced place, and the padding in front of the tap moves the whole region together. This also clocks the gates later, which their enables need. The lane's flow balances its gated branches with the same script. The top's port registers are on this branch, and port timing is referenced to their mean clock arrival (see :doc:`integration`). The tap arrival report of the flow gives the arrival at each tap and corner, the spread of the taps, the insertion at the port registers and the layers of the H-tree's nets, and fails on H-tree wire below Metal5 more than one routing cell from a pin of its net.
 

@@ -2074,3 +2074,124 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      -
      -
      - :doc:`closure_15`
+   * - sim-14
+     - 5735ff4
+     - ftrk
+     - ``make sim``: 9 of 24 pass; the bound probe fails 11 runs, in-step features 2,850 cycles with template row pairs bounded at 48 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - sim-15
+     - 9542fff
+     - ftrk
+     - ``make sim``: 18 of 24 pass; first-iteration pairs up to 5 cycles after their bounds in relay, chain and chain128 (the probe seen to fail), moveup 2,801 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - sim-16
+     - 19ddfba
+     - ftrk
+     - ``make sim``: 21 of 24 pass; longest iteration 158 in every run, no first-iteration pair after its bound within the budgets' conditions; features 2,807 (moveup), 2,806 (drift), 2,821 and round 90,006 (moveup2 at random latency), round 90,019 (drift)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - trace-9
+     - 19ddfba
+     - ftrk
+     - ``make trace``: workload features 2,760 median, 2,784 longest, first commands 622 to 1,348 cycles; ring single features 2,752 to 2,796, switches 155 to 184
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - fn-top-7
+     - fa83430
+     - ftrk
+     - ``signoff run --only lock,design,bench,coverage,mutants``: bench (728 s on a loaded machine) and coverage pass, mutants 24 of 30 with survivor 13 back
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - ci-18
+     - fa83430
+     - both
+     - ``.ci/run`` on a clean clone: passed in 1,390 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - switch-flow-3 (top-eco-14, top-fix-9)
+     - 19ddfba
+     - ftrk
+     - ``make -j2 final-top``: ECO round clean after two antenna and H-tree rounds, last stage routed two open H-tree nets again
+     - +0.121
+     - 0
+     - +0.107
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - top-signoff-25
+     - 3c9baee
+     - ftrk
+     - every group but DRC on top-fix-9: 25 pass; routing and parasitics fail on stale pending rows, levels on the lane's older report, mutants 24 of 30
+     - +0.121
+     - 0
+     - +0.100
+     -
+     - not run
+     -
+     - :doc:`closure_16`
+   * - own-checks-17
+     - 3c9baee
+     - both
+     - ``make own-checks`` on top-signoff-25: scan-check, xcheck, flat-timing (hold +0.073 ns fast), clock-report and layout-check pass
+     - +0.121
+     - 0
+     - +0.073
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - handoff-9
+     - 3c9baee
+     - both
+     - ``make handoff HANDOFF_ONLY=1`` on top-fix-9 and lane-eco-11: every view read back, 10 sessions
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`
+   * - pictures-17
+     - 3c9baee
+     - ftrk
+     - ``make pictures-final`` on top-fix-9
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_16`

@@ -82,3 +82,44 @@ Open H-tree nets
 ----------------
 
 The two junction nets that top-signoff-24 found open had a gap in their Metal5 run: a Metal5 path of a single point at x = 1512 um, with the 115.2 um (north) and 173.3 um (south) runs to the lane leaf buffers missing, while the via stacks on the leaf pins were in place. The layer rule and a pin-touch test passed them. ``htree_route_strays`` now also decodes each H-tree net's wire into shapes (segments with their widths and extensions, via boxes, patch rectangles), joins shapes that touch on a layer or belong to one via, and calls a net open when a pin lies outside the group of its first pin. On the ECO and fix databases of switch-flow-2 it flags exactly the two nets, on the antenna database of htree-flow-1 none. Routing the two nets again on a scratch copy of the ECO database connected both.
+
+Layout
+------
+
+switch-flow-3 (``make -j2 final-top`` at commit 19ddfba, on lane-eco-11's lane, which the flow left as it was) rebuilt the top. After global routing and its repair the worst setup slack was -0.297 ns. The ECO round (top-eco-14) read -0.156 ns after sizing on the extracted parasitics and +0.103 ns on the placement's estimates after its repairs, and its route tail found 26 antenna nets and two H-tree nets to route again:
+
+.. code-block:: text
+
+   htree_route: htree_south_junction_clock open, its wire does not join htree_u_lane3_leaf/A to the rest of the net
+   eco: 26 nets with antenna violations, 2 H-tree nets off Metal5 and TopMetal1
+   eco: 1 nets with antenna violations, 0 H-tree nets off Metal5 and TopMetal1
+   eco: 0 nets with antenna violations, 0 H-tree nets off Metal5 and TopMetal1
+   eco: antennas and H-tree layers clean after 2 repair rounds
+
+The last stage (top-fix-9) inserted four clock buffers on far ``cfg_clk`` pins, flagged the same two H-tree nets once more after its route, routed them again and ended at setup +0.121 ns and hold +0.107 ns on its own extraction (``fix/6_final.gds`` MD5 e3e98c51c86fe8d939a58743b0226447).
+
+top-signoff-25 ran every group of the sign-off command but DRC on top-fix-9: 25 groups pass, among them slack (setup +0.121 ns, hold +0.100 ns), LVS, gate simulation, equivalence, IR, antennas, power (172.65 mW) and the electrical checks. Routing and parasitics fail only because the pending rows of the open H-tree nets find nothing (``nothing fails under the pending row ftrk:routing:opens: remove the row``), and the rows were removed. Levels fails because the lane's report predates the head's RTL (``build/signoff/ftrk_lane/report.json says PASS, but changed since: rtl/ftrk_fetch.sv``); lane-signoff-19 was started on the unchanged lane. Mutants stay at 24 of 30 with survivor 13 left, though seed 61 caught it in the scratch scan on the RTL bench; the cause was not found. DRC was not run.
+
+own-checks-17 (``make own-checks`` on top-signoff-25's parasitics) passes: scan shift through every chain, the four-state check, flat timing (setup +0.121 ns slow, hold +0.073 ns fast, ``shift`` setup +6.793 ns), the clock report with the H-tree layer check, and the layout check (largest empty square 30 um, hold cells 4.84% of the top's cell area). handoff-9 built and read back every view of both levels.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - top-fix-8 (c9b979c)
+     - top-fix-9 (19ddfba)
+   * - Open nets (sign-off routing)
+     - 2
+     - 0
+   * - Setup, slow corner
+     - +0.151 ns
+     - +0.121 ns
+   * - Hold
+     - +0.116 ns
+     - +0.100 ns
+   * - Power
+     - 172.58 mW
+     - 172.65 mW
+   * - DRC, LVS, gate simulation
+     - not run
+     - LVS and gate simulation pass, DRC not run
