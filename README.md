@@ -23,7 +23,7 @@ Cycle figures marked "head" come from the RTL of commit 19ddfba (sim-16, trace-9
 | Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.121 ns (slow), +1.756 ns (typical), +2.523 ns (fast); hold +0.073 ns at the least (fast); `shift` setup +6.793 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-16; flat-timing-13 |
 | Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.207 ns of hold, the lockup latch of lane 1 +0.321 ns, top-to-lane buses +0.763 ns, lane to lane +1.091 ns | flat-timing-16 |
 | Round of 128 features | under 90,000 cycles | head: workload 89,697, in-step 89,700 (89,984 at random latency), moving-up 89,740 to 89,807; **90,019** (drift) and **90,006** (moveup2) at random latency, **missed**; release 1.1: 89,738 | sim-16; top-signoff-18 |
-| Longest feature | at most 2,800 cycles | head: at most 2,799 in 21 of the 24 runs of `make sim`, **2,807** (moveup), **2,806** (drift at random latency) and **2,821** (moveup2 at random latency), **missed**; release 1.1: **2,970 (missed)** | sim-16; top-signoff-18 |
+| Longest feature | at most 2,800 cycles | head: at most 2,799 in the other runs of `make sim` that measure it, **2,807** (moveup), **2,806** (drift at random latency) and **2,821** (moveup2 at random latency), **missed**; release 1.1: **2,970 (missed)** | sim-16; top-signoff-18 |
 | Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-16, lane-signoff-13 |
 | Iteration with its waits for rows | 160 cycles | head: 158, without a wait, in every run that the lane probe measures (workload, aligned, in-step, seven moving-up and drift runs and two chain runs at the lanes' reset settings, five of them at random latency); release 1.1: **286** | sim-16; sim-8 |
 | Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-16; sim-9a |
