@@ -98,7 +98,7 @@ switch-flow-3 (``make -j2 final-top`` at commit 19ddfba, on lane-eco-11's lane, 
 
 The last stage (top-fix-9) inserted four clock buffers on far ``cfg_clk`` pins, flagged the same two H-tree nets once more after its route, routed them again and ended at setup +0.121 ns and hold +0.107 ns on its own extraction (``fix/6_final.gds`` MD5 e3e98c51c86fe8d939a58743b0226447).
 
-top-signoff-25 ran every group of the sign-off command but DRC on top-fix-9: 25 groups pass, among them slack (setup +0.121 ns, hold +0.100 ns), LVS, gate simulation, equivalence, IR, antennas, power (172.65 mW) and the electrical checks. Routing and parasitics fail only because the pending rows of the open H-tree nets find nothing (``nothing fails under the pending row ftrk:routing:opens: remove the row``), and the rows were removed. Levels fails because the lane's report predates the head's RTL (``build/signoff/ftrk_lane/report.json says PASS, but changed since: rtl/ftrk_fetch.sv``); lane-signoff-19 was started on the unchanged lane. Mutants stay at 24 of 30 with survivor 13 left, though seed 61 caught it in the scratch scan on the RTL bench; the cause was not found. DRC was not run.
+top-signoff-25 ran every group of the sign-off command but DRC on top-fix-9: 25 groups pass, among them slack (setup +0.121 ns, hold +0.100 ns), LVS, gate simulation, equivalence, IR, antennas, power (172.65 mW) and the electrical checks. Routing and parasitics fail only because the pending rows of the open H-tree nets find nothing (``nothing fails under the pending row ftrk:routing:opens: remove the row``), and the rows were removed. Levels fails because the lane's report predates the head's RTL (``build/signoff/ftrk_lane/report.json says PASS, but changed since: rtl/ftrk_fetch.sv``); lane-signoff-19 then signed the unchanged lane off again at the head's RTL: SIGNOFF PASS, 30 checks, setup +0.166 ns, hold +0.073 ns. Mutants stay at 24 of 30 with survivor 13 left, though seed 61 caught it in the scratch scan on the RTL bench; the cause was not found. DRC was not run.
 
 own-checks-17 (``make own-checks`` on top-signoff-25's parasitics) passes: scan shift through every chain, the four-state check, flat timing (setup +0.121 ns slow, hold +0.073 ns fast, ``shift`` setup +6.793 ns), the clock report with the H-tree layer check, and the layout check (largest empty square 30 um, hold cells 4.84% of the top's cell area). handoff-9 built and read back every view of both levels.
 

@@ -2,18 +2,18 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. The head's fetch engine holds a level switch's command until the port has granted the first iteration's nine row pairs and bounds their writes early enough, so that no first iteration after a switch waits for a row in any run of `make sim` (sim-16, Closure-16 run record); three of its runs still go over the feature or round budget by up to 21 and 19 cycles. Its ECO stages now also route again any H-tree net whose wire does not join its pins. switch-flow-3, one `make -j2 final-top` at commit 19ddfba, laid the top out (top-fix-9). Its sign-off without DRC (top-signoff-25) passes setup and hold in every mode and corner, LVS, gate simulation, equivalence, IR drop, antennas and the electrical checks, and finds every net routed; it fails only on the pending rows that no longer find a miss (removed since), on the lane's report, which predates the head's RTL (lane-signoff-19 was started on the same lane), and on the mutants (24 of 30). DRC was not run on it. Every own check passes on it (own-checks-17). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
+The design is **not signed off**. The head's fetch engine holds a level switch's command until the port has granted the first iteration's nine row pairs and bounds their writes early enough, so that no first iteration after a switch waits for a row in any run of `make sim` (sim-16, Closure-16 run record); three of its runs still go over the feature or round budget by up to 21 and 19 cycles. Its ECO stages now also route again any H-tree net whose wire does not join its pins. switch-flow-3, one `make -j2 final-top` at commit 19ddfba, laid the top out (top-fix-9). Its sign-off without DRC (top-signoff-25) passes setup and hold in every mode and corner, LVS, gate simulation, equivalence, IR drop, antennas and the electrical checks, and finds every net routed; it fails only on the pending rows that no longer find a miss (removed since), on the lane's report, which predated the head's RTL, and on the mutants (24 of 30). lane-signoff-19 then signed the unchanged lane off again at the head's RTL (SIGNOFF PASS, 30 checks), which the levels check reads. DRC was not run on it. Every own check passes on it (own-checks-17). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
 ## Targets and results
 
-Cycle figures marked "head" come from the RTL of commit 19ddfba (sim-16, trace-9). Layout figures marked "head" come from switch-flow-3 (`make -j2 final-top` at commit 19ddfba, on lane-eco-11's lane, which the head's ECO stages leave as it is) and the runs named on it: top-signoff-25 (every group of the sign-off command but DRC) and own-checks-17 (`make own-checks` on top-signoff-25's parasitics and the lane's from `make check-parasitics-lane`). lane-signoff-18 signs off the lane. The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-9, drawn by `make pictures-final` (pictures-17).
+Cycle figures marked "head" come from the RTL of commit 19ddfba (sim-16, trace-9). Layout figures marked "head" come from switch-flow-3 (`make -j2 final-top` at commit 19ddfba, on lane-eco-11's lane, which the head's ECO stages leave as it is) and the runs named on it: top-signoff-25 (every group of the sign-off command but DRC) and own-checks-17 (`make own-checks` on top-signoff-25's parasitics and the lane's from `make check-parasitics-lane`). lane-signoff-19 signs off the lane at the head's RTL. The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-9, drawn by `make pictures-final` (pictures-17).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | head: **PASS**, 30 checks, on lane-eco-11, the lane's round rebuilt by the head's ECO stages; release 1.1: **PASS**, 28 checks. Mutants 26 of 30 with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-18; lane-signoff-13 |
-| Lane setup and hold, routed, every corner and mode | met | head: setup +0.166 ns (slow), hold +0.073 ns (fast) | lane-signoff-18 |
+| Lane sign-off | SIGNOFF PASS | head: **PASS**, 30 checks, on lane-eco-11, at the head's RTL; release 1.1: **PASS**, 28 checks. Mutants 26 of 30 with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-19; lane-signoff-13 |
+| Lane setup and hold, routed, every corner and mode | met | head: setup +0.166 ns (slow), hold +0.073 ns (fast) | lane-signoff-19 |
 | Lane die area (goal) | 1,324,000 to 1,378,000 um2 | 1,350,775 um2 (1,164.00 x 1,160.46 um) | lane-signoff-13 |
 | Top sign-off | SIGNOFF PASS | head (top-fix-9): **FAIL**, 25 checks pass; routing and parasitics fail only on the pending rows of the open H-tree nets, which no longer find a net; levels fails on the lane's report, written before the head's RTL; mutants **open** (24 of 30); DRC not run. Release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-25; top-signoff-18 |
 | Top setup, routed, every corner and mode | met | head (top-fix-9): +0.121 ns (slow corner), the slack check passing in every mode and corner; release 1.1: +0.171 ns | top-signoff-25; top-signoff-18 |
