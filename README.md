@@ -86,7 +86,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - Open H-tree nets: on switch-flow-2's layout two junction nets had a gap in their Metal5 run that the layer rule and a pin-touch test passed. `htree_route_strays` now decodes each H-tree net's wire into shapes and calls a net open when a pin lies outside the group of the first pin's shapes (Closure-16 run record). On top-fix-9 the sign-off command finds every net routed and complete parasitics (top-signoff-25), so the rows `ftrk:routing:opens` and `ftrk:parasitics:*` are gone from `signoff/pending`.
 - Antennas at the top: top-fix-9 has no antenna violation (top-signoff-25).
 - DRC of the head's top: not run on top-fix-9, nor ended on the two layouts before it.
-- H-tree layers: the ECO stages mend only the H-tree nets that have no wire or wire below Metal5 beyond a routing cell from their pins, the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
+- H-tree layers: the ECO stages mend only the H-tree nets that have no wire, wire below Metal5 beyond a routing cell from their pins (the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`), or a wire that does not join all of their pins. In switch-flow-3 the ECO round and the last stage each found two such nets after a detailed route, one of them open, and routed them again. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
 - Mutants: the bench catches 24 of 30 at the top (top-signoff-25 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
 - Cycle budgets (`longest_feature` and `round_cycles` in `signoff/pending`): the head's fetch engine holds a switch's command until the write bounds of its first nine row pairs allow it, so no first iteration waits for a row in any run of `make sim`, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions (sim-16 at commit 19ddfba, Closure-16 run record). The bound is measured on these runs, not proved, and a scan of the repeat run over 200 random-latency seeds found one (seed 7) whose first-iteration pairs came up to 1 cycle after their bounds. Its command now waits for the ninth pair's grant, so a switch takes about 165 cycles against 157 and a feature about 2,781 with the port to itself, and three runs of `make sim` go over the feature limit (2,807, 2,806 and 2,821 cycles) and two of them over the round limit (90,019 and 90,006). Faster pacing of the first nine pairs filled the lanes' buffers and stalled the port (Closure-16 run record). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 7 to 15 s each.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
