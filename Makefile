@@ -21,6 +21,7 @@ include mk/flow.mk
 include mk/checks_scan.mk
 include mk/checks_timing.mk
 include mk/handoff.mk
+include mk/checks_kit_rules.mk
 
 # What CI runs on every landing: the model's self-test, then three streams side by side. The
 # function checks of the top and of the lane share the sign-off command's twelve cores, and the
@@ -38,6 +39,7 @@ $(CI_STREAMS): .SHELLFLAGS := -o pipefail -ec
 
 model-check:
 	python3 model/ftrk_model.py --selftest
+	$(MAKE) --no-print-directory antenna-check-selftest tm2-space-check-selftest
 
 ci: model-check
 	@start=$$(date +%s); status=0; \
@@ -68,7 +70,7 @@ ci-physical:
 # build/signoff_steps.log, and the target fails if any step failed.
 SIGNOFF_LOG = build/signoff_steps.log
 SIGNOFF_LANE_CORES = 6
-OWN_CHECKS = scan-check xcheck flat-timing clock-report layout-check
+OWN_CHECKS = scan-check xcheck flat-timing clock-report layout-check antenna-check tm2-space-check
 CHECK_PARASITICS = build/signoff/checks
 
 define signoff_step

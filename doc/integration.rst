@@ -228,10 +228,10 @@ The block's supply is carried on horizontal TopMetal2 straps over the whole die,
      - 8 um at y = 5 um, 10 um elsewhere
    * - VSS
      - 33
-     - y = 17 um, then 60 um to 3,160 um every 100 um
-     - 8 um at y = 17 um, 10 um elsewhere
+     - y = 19 um, then 60 um to 3,160 um every 100 um
+     - 8 um at y = 19 um, 10 um elsewhere
 
-The pair at y = 5 and 17 um runs along the south corridor, which carries the clock trunk. Inside the block the straps join TopMetal1 straps, which join the lanes' TopMetal1 supply pins and the Metal1 rails. TopMetal2 is taken by the straps, and the block's signals use all layers up to TopMetal1, so the abstract blocks every layer over the whole outline and chip signals cannot be routed across the block.
+The pair at y = 5 and 19 um runs along the south corridor, which carries the clock trunk; its straps are 6 um apart, more than the 5 um that the kit's recommended rule TM2.bR asks beside lines wider than 5 um. Inside the block the straps join TopMetal1 straps, which join the lanes' TopMetal1 supply pins and the Metal1 rails. TopMetal2 is taken by the straps, and the block's signals use all layers up to TopMetal1, so the abstract blocks every layer over the whole outline and chip signals cannot be routed across the block.
 
 The static IR drop of each level is measured from its own supply pins with the level's workload power, and the drops add up. The specification's limit is 3% of each rail, divided into 1.5% at each level.
 
@@ -291,6 +291,8 @@ Every signal pin lies on the block's edge, on Metal3 on the west and east edges 
      - west and east
      - TopMetal2
      - the strap ends above
+
+Every input pin of the block, ``clk`` and ``cfg_clk`` among them, has an antenna diode (``sg13g2_antennanp``) joined to it beside the pin, and one beside each gate that the pin's net drives, so a route of the chip to an input charges no gate that a diode does not join from Metal2 up. The lanes and the SRAMs have the same diodes at each of their inputs but their clock pins (``flow/common/pin_diodes.tcl``). Outputs are driven by buffers inside the block.
 
 The lane's 261 signal pins lie on its east edge in ``u_lane0`` (R0), on Metal3, with ``clk`` at y = 567.00 um, the middle of the edge. Its supply pins are 18 VDD and 19 VSS TopMetal1 straps, 6 um wide, across its whole height.
 

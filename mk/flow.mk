@@ -110,7 +110,7 @@ $(LANE_VIEWS) &: $(LANE_ECO)/6_final.odb $(LANE_VIEW_PARASITICS)/slow_1p08V_125C
 abstract-lane: $(LANE_VIEWS)
 
 # Lane clock tree, routing, fill and GDS
-$(LANE_WORK)/route.inputs: flow/lane/config.mk flow/lane/pre_global_route.tcl flow/common/pre_cts.tcl flow/lane/post_cts.tcl flow/common/gate_balance.tcl flow/common/post_cts.tcl flow/common/fastroute.tcl FORCE
+$(LANE_WORK)/route.inputs: flow/lane/config.mk flow/lane/pre_global_route.tcl flow/common/pre_cts.tcl flow/lane/post_cts.tcl flow/common/gate_balance.tcl flow/common/post_cts.tcl flow/common/pin_diodes.tcl flow/common/fastroute.tcl FORCE
 	$(stamp)
 
 $(LANE)/4_cts.odb: $(LANE)/3_place.odb $(LANE_WORK)/route.inputs
@@ -202,7 +202,7 @@ $(TOP_WORK)/place_timing.rpt: $(TOP)/3_place.odb flow/common/report_place.tcl
 place-top: $(TOP_WORK)/place_timing.rpt
 
 # Top clock tree with the H-tree, routing, fill and GDS, on the routed lane's views
-$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/common/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/top/pre_global_route.tcl flow/top/htree_route.tcl flow/common/fastroute.tcl FORCE
+$(TOP_WORK)/route.inputs: flow/top/config.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/common/gate_balance.tcl flow/top/htree.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl flow/common/pin_diodes.tcl flow/top/pre_global_route.tcl flow/top/htree_route.tcl flow/common/fastroute.tcl FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_WORK)/route.inputs $(LANE_VIEWS)

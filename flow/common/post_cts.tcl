@@ -96,8 +96,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners, then legalize the new cells
+# Repair setup and hold at both corners, add the antenna diodes at block and macro inputs
+# (flow/common/pin_diodes.tcl), then legalize the new cells
 repair_timing_helper
+source flow/common/pin_diodes.tcl
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3

@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 60.0
 # Feed the south corridor's rows from a strap pair of their own. The main straps start above it,
 # over the lanes, so the TopMetal1 stubs in the corridor had nothing to join, and the trunk
 # buffers there drew their current along 1.1 mm of Metal1 rail (8.6% drop in the flow's report).
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch 100.0 -offset 5.0 -number_of_straps 1 -starts_with POWER -extend_to_boundary
+# The two straps are wider than 5 um and run the die's width side by side, so the kit's rule
+# TM2.bR asks 5 um between them: they are 6 um apart.
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 6.0 -pitch 100.0 -offset 5.0 -number_of_straps 1 -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
