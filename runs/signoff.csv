@@ -1,20 +1,20 @@
 name,figure,value
-ftrk,bench_feature_cycles,2970
+ftrk,bench_feature_cycles,2777
 ftrk,bench_iteration_overhead_cycles,29
-ftrk,bench_track_cycles,89738
-ftrk,cell_area_um2,1.66736e+06
+ftrk,bench_track_cycles,89697
+ftrk,cell_area_um2,1.99235e+06
 ftrk,core_area_um2,9.31695e+06
 ftrk,die_area_um2,9.31695e+06
-ftrk,excepted_endpoints,10084
+ftrk,excepted_endpoints,10558
 ftrk,exceptions,11
-ftrk,hold_slack_ns,0.080449
+ftrk,hold_slack_ns,0.073143
 ftrk,max_delays_ns,28.5
 ftrk,period_ns,8.5
-ftrk,power_mw,171.715
-ftrk,setup_slack_ns,0.170634
-ftrk,synth_cells,130781
-ftrk,timed_endpoints,63464
-ftrk,wire_length_um,5.52872e+06
+ftrk,power_mw,172.849
+ftrk,setup_slack_ns,0.071116
+ftrk,synth_cells,148583
+ftrk,timed_endpoints,73913
+ftrk,wire_length_um,6.00454e+06
 ftrk_lane,bench_feature_cycles,2777
 ftrk_lane,bench_iteration_overhead_cycles,29
 ftrk_lane,bench_track_cycles,89697

@@ -53,7 +53,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
+It runs the model's self-test and the self-tests of the two kit-rule checks (`make antenna-check-selftest tm2-space-check-selftest`), and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
 
 Other targets:
 
@@ -64,11 +64,14 @@ Other targets:
 | `make place-lane`, `make place-top` | synthesis, floorplan, scan, power grid and placement of each level |
 | `make pictures`, `make pictures-final` | layout pictures of both levels, placed and routed |
 | `make floorplan-check` | both placed levels against the floorplan and scan targets |
-| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read. The top's ECO round and last stage read their parasitics from an extraction in a session of its own and route only the nets that they change; the lane's round extracts in its own session and routes every net again, which keeps its layout. Each stage writes its final database, DEF and netlist with `flow/common/final_db.tcl`, without the flow's final report. The steps that the ECO stages share, the sizing of buffers and slow drivers among them, are in `flow/common/eco_steps.tcl`; with them the stages build the same databases as before, by MD5 sum (lane-eco-8, top-eco-12 and top-fix-7, Closure-11 run record). The top's clock has nine regional taps on its H-tree. `flow/top/pre_global_route.tcl` (`PRE_GLOBAL_ROUTE_TCL`) routes the H-tree's trunk and its branches to the lane clock pins again on Metal5 and TopMetal1 after each full global route, and the top's ECO stages route again, in the same way, each of those nets that their detailed route took off those layers beyond a routing cell from its pins (`flow/top/htree_mend.tcl`, named by `ECO_HTREE_TCL`). After every detailed route the ECO stages check antennas and those layers, repair antennas with 10% of margin and mend the H-tree, for up to four rounds, until both hold |
+| `make final-lane`, `make final-top` | each level through clock tree, routing, fill, one ECO round on the routed layout (`flow/common/eco.tcl`, flow variant `eco`) and GDS; the top then takes a scripted last stage of timing and electrical fixes on its extracted wires (`flow/top/eco_fix.tcl`, flow variant `fix`), whose layout sign-off, the own checks and the hand-off read. The top's ECO round and last stage read their parasitics from an extraction in a session of its own and route only the nets that they change; the lane's round extracts in its own session and routes every net again, which keeps its layout. Each stage writes its final database, DEF and netlist with `flow/common/final_db.tcl`, without the flow's final report. The steps that the ECO stages share, the sizing of buffers and slow drivers among them, are in `flow/common/eco_steps.tcl`; with them the stages build the same databases as before, by MD5 sum (lane-eco-8, top-eco-12 and top-fix-7, Closure-11 run record). The top's clock has nine regional taps on its H-tree. `flow/top/pre_global_route.tcl` (`PRE_GLOBAL_ROUTE_TCL`) routes the H-tree's trunk and its branches to the lane clock pins again on Metal5 and TopMetal1 after each full global route, and the top's ECO stages route again, in the same way, each of those nets that their detailed route took off those layers beyond a routing cell from its pins (`flow/top/htree_mend.tcl`, named by `ECO_HTREE_TCL`). After every detailed route the ECO stages check antennas and those layers, repair antennas with 10% of margin and mend the H-tree, for up to four rounds, until both hold. After the clock tree's timing repair, at both levels, `flow/common/pin_diodes.tcl` puts an antenna diode beside each input port's pin and beside each gate that the port's net drives, and beside each input pin of a lane or SRAM but their clock pins, before legalization: 897 diodes in the lane and 2,626 at the top (lane-eco-12, diode-flow-1) |
 | `make signoff` | both levels to GDS, the sign-off command at both levels with `--record`, and the own checks, with the lane's sign-off and its parasitics for the own checks beside the top's flow, and the top's parasitics for the own checks and then the own checks beside the top's sign-off (since commit de85b27; make-signoff-8 ran the top's parasitics, 497 s, before the sign-off); each step's time goes to `build/signoff_steps.log`, and it fails if any step fails. From an empty folder it took 6 hours 54 minutes in make-signoff-8 (Closure-10 run record): the lane's flow 69 minutes beside the top's synthesis and placement, the top's flow 3 hours 9 minutes beside the lane's sign-off, and the top's sign-off 8,868 s. Run nothing heavy beside the top's sign-off: its DRC decks alone took the machine to 47.8 of its 48 GB in top-signoff-17, and top-signoff-16 was stopped by the kernel for want of memory beside two flow runs |
 | `make scan-check`, `make scan-check-broken` | scan shift simulation of the lane, the top and the flat block; the broken copies must be rejected |
 | `make xcheck`, `make xcheck-broken` | four-state reset simulation in Icarus; the run without reset must fail |
 | `make flat-timing`, `make clock-report`, `make layout-check` | flat timing across the hierarchy, the tap arrival report with the layers of the H-tree's nets on the top's final layout, and utilization, aspect, channel and hold-buffer checks of the final layouts |
+| `make antenna-check`, `make antenna-check-lane` | the kit's antenna rule on the final GDS of the top (lanes and SRAMs included) or of the lane, with the wire and gates inside the macros, and a driver or diode counted only from the metal layer that joins it to the gate: a copy of the kit's antenna deck, changed at run time in three places, run by KLayout (`mk/checks_kit_rules.mk`, `scripts/antenna_report.py`). It fails on a gate over a cumulative metal ratio of 220, on any cumulative via ratio over 20, and on any other antenna marker; gates between the kit's limit of 200 and 220 are listed. The kit's own deck counts a driver whatever layer joins it, and the flow's `check_antennas` sees no gate inside a macro |
+| `make tm2-space-check` | the kit's recommended rule TM2.bR on the top's final GDS: 5 um between TopMetal2 lines beside a line wider than 5 um over a parallel run of more than 50 um (`scripts/tm2_space.py`). The kit's deck, as the sign-off command runs it, finds no such pair of separate lines |
+| `make antenna-check-selftest`, `make tm2-space-check-selftest` | each check on generated layouts (`scripts/antenna_fixture.py`, `scripts/metal_fixture.py`) that it must fail (a gate under a 100 um2 Metal1 plate with no diode, and with a diode that only Metal2 joins; two 8 um straps 4 um apart) and pass (the diode on Metal1; the straps 6 um apart) |
 | `make clock-report-broken` | the H-tree layer check on three broken copies of the top's final layout: a trunk net moved to Metal3 and Metal2, the root's net without wires, and a lane's clock pin taken off its net; each must be rejected |
 | `make handoff` | the hand-off views of both levels from their final layouts (GDS, abstract, netlists, Liberty and SPEF at each corner, an SDC for each mode) in `build/handoff`, which it empties first, each read back in a fresh session (handoff-5); `HANDOFF_ONLY=1` takes the final layouts as they stand |
 
@@ -96,6 +99,14 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passed its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`, whose commits are not in this repository: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6, in make-signoff-8 as in its trial); the split was not changed, since it would change the lane's ECO.
 - The top's reset distribution in release 1.1 is the fanout tree that placement repair builds: 654 `sg13g2_buf_1` and ten larger buffers on the core reset, eleven in series on its longest branch, slews up to 0.95 ns at the reset pins, and recovery at +0.49 ns at the slow corner (reset-place-1, Closure-12 run record). It meets recovery and removal. Branch `reset-1` builds each reset's tree by place instead (`flow/top/reset_tree.tcl`): fanout 8, a repeater every 500 um, each buffer sized for 0.2 ns of output transition. reset-flow-1 took the top through its whole flow with it on release 1.1's lane: recovery +3.95 ns, reset-pin slews up to 0.52 ns, and in `shift` the ports reach their farthest reset pins after 4.9 and 4.1 ns against 7.8 and 8.4 ns. On that top the sign-off command's logic, layout and timing groups pass (top-signoff-19, setup +0.138 ns, hold +0.107 ns), and so do its gate-level simulation (top-signoff-20), its LVS (top-signoff-21) and the own checks (flat-timing-14, clock-report-15, layout-check-15, scan-check-15, xcheck-15). Its DRC and a whole sign-off run were not made, and the branch's commits are not in this repository; the Closure-12 run record describes the stage.
+
+## Known issues
+
+Misses of the kit's rules that the sign-off command does not show stand here, under the names that the own checks give them, and not in `signoff/pending`.
+
+- Antennas over the kit's limit and within the strict check's allowance: `make antenna-check` on top-fix-10 (antenna-top-1) finds no gate over 220 and six gate polygons in three cells between 200 and 220 (the lane's cell once for the four lanes), which pass the check and stay over the kit's limit of 200: the input of hold buffer `hold47072` (`sg13g2_dlygate4sd3_1`, net `u_harris.pyy6[8]`) at 203 from Metal5 on, a gate of `_203206_` (`sg13g2_mux2_1`, inputs on `u_ransac.scratch_rdata[3]`, `net47218` and `net42534`) at 201 from Metal3 on, and, in every lane, a gate of `_61613_` (`sg13g2_mux2_1`, inputs on `u_grad.value[14]`, `u_grad.middle_current[6]` and `net8713`) at 202 from Metal3 on (the same in antenna-lane-1 on lane-eco-12). The flow's `check_antennas` and the sign-off command's antenna check pass these nets.
+- Antenna diodes are placed beside each pin and gate by legalization, which moves them to the nearest free site; the check above measures the result, not a bound on it.
+- The strict antenna check and the TopMetal2 space check read the GDS; neither is part of the sign-off command, and the kit's recommended rules on the other layers are run only as the sign-off command's DRC runs them.
 
 ## Release
 
