@@ -2,46 +2,48 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. The head's fetch engine holds a level switch's command until the port has granted the first iteration's nine row pairs and bounds their writes early enough, so that no first iteration after a switch waits for a row in any run of `make sim` (sim-16, Closure-16 run record); three of its runs still go over the feature or round budget by up to 21 and 19 cycles. Its ECO stages now also route again any H-tree net whose wire does not join its pins. switch-flow-3, one `make -j2 final-top` at commit 19ddfba, laid the top out (top-fix-9). Its sign-off without DRC (top-signoff-25) passes setup and hold in every mode and corner, LVS, gate simulation, equivalence, IR drop, antennas and the electrical checks, and finds every net routed; it fails only on the pending rows that no longer find a miss (removed since), on the lane's report, which predated the head's RTL, and on the mutants (24 of 30). lane-signoff-19 then signed the unchanged lane off again at the head's RTL (SIGNOFF PASS, 30 checks), which the levels check reads. DRC was not run on it. Every own check passes on it (own-checks-17). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
+The design is **not signed off**. The head's layouts, lane-eco-12 and top-fix-10, were built at commit 489c51b in one working folder from an empty build folder (diode-flow-1: `make final-lane abstract-lane`, then `make -j2 final-top`). Every input of both levels, and every input pin of their lanes and SRAMs but the clock pins, has an antenna diode beside it, and each input port also one beside each gate that it drives; the south corridor's two TopMetal2 straps are 6 um apart. The lane passes its whole sign-off (lane-signoff-21, SIGNOFF PASS, 29 checks). At the top the sign-off command passes every group that ran but the mutants (top-signoff-26: 28 groups, setup +0.071 ns, hold +0.073 ns, LVS, gate simulation, equivalence, antennas, IR drop); its DRC is run apart (top-drc-1, below). The own checks of the kit's rules that the sign-off command does not make pass on the top's GDS: no gate over the strict antenna check's allowance (antenna-top-1; three cells between the kit's limit and the allowance are listed under Known issues) and no TopMetal2 space under 5 um beside a wide line (tm2-space-1). Three runs of `make sim` go over the feature or round budget by up to 21 and 19 cycles (sim-16, on the same RTL). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
 ## Targets and results
 
-Cycle figures marked "head" come from the RTL of commit 19ddfba (sim-16, trace-9). Layout figures marked "head" come from switch-flow-3 (`make -j2 final-top` at commit 19ddfba, on lane-eco-11's lane, which the head's ECO stages leave as it is) and the runs named on it: top-signoff-25 (every group of the sign-off command but DRC) and own-checks-17 (`make own-checks` on top-signoff-25's parasitics and the lane's from `make check-parasitics-lane`). lane-signoff-19 signs off the lane at the head's RTL. The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-9, drawn by `make pictures-final` (pictures-17).
+Cycle figures marked "head" come from the RTL of commit 19ddfba, which the head keeps (sim-16, trace-9). Layout figures marked "head" come from diode-flow-1 (commit 489c51b: lane-eco-12 and top-fix-10) and the runs named on it: lane-signoff-21 and top-signoff-26 (every group of the sign-off command but DRC), top-drc-1 (DRC), antenna-top-1 and antenna-lane-1 (`make antenna-check`, `make antenna-check-lane`), tm2-space-1 (`make tm2-space-check`) and own-checks-18 (`make scan-check xcheck flat-timing clock-report layout-check` on the parasitics of `make check-parasitics`). The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-10, drawn by `make pictures-final` (pictures-18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | head: **PASS**, 30 checks, on lane-eco-11, at the head's RTL; release 1.1: **PASS**, 28 checks. Mutants 26 of 30 with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-19; lane-signoff-13 |
-| Lane setup and hold, routed, every corner and mode | met | head: setup +0.166 ns (slow), hold +0.073 ns (fast) | lane-signoff-19 |
+| Lane sign-off | SIGNOFF PASS | head: **PASS**, 29 checks, on lane-eco-12 (with its figures recorded by the same run); release 1.1: **PASS**, 28 checks. Mutants: the lane passes with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-21; lane-signoff-13 |
+| Lane setup and hold, routed, every corner and mode | met | head: setup +0.256 ns (slow), hold +0.055 ns (fast) | lane-signoff-21 |
 | Lane die area (goal) | 1,324,000 to 1,378,000 um2 | 1,350,775 um2 (1,164.00 x 1,160.46 um) | lane-signoff-13 |
-| Top sign-off | SIGNOFF PASS | head (top-fix-9): **FAIL**, 25 checks pass; routing and parasitics fail only on the pending rows of the open H-tree nets, which no longer find a net; levels fails on the lane's report, written before the head's RTL; mutants **open** (24 of 30); DRC not run. Release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-25; top-signoff-18 |
-| Top setup, routed, every corner and mode | met | head (top-fix-9): +0.121 ns (slow corner), the slack check passing in every mode and corner; release 1.1: +0.171 ns | top-signoff-25; top-signoff-18 |
-| Top hold, routed, every corner and mode | met | head (top-fix-9): +0.100 ns; release 1.1: +0.080 ns | top-signoff-25; top-signoff-18 |
-| Top electrical limits, clock slew, port skew | met; 150 ps, 0.5 ns | head: the electrical and clock checks pass (top-signoff-25); release 1.1: met; worst capacitance 56.93 fF against 64 fF (an SRAM output, slow corner), worst slew 0.520 ns against 0.595 ns, clock slew 141.0 ps, port skew 0.236 ns at the slow corner | top-signoff-18 |
-| Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head (top-fix-9): LVS, gate simulation, equivalence, antennas, IR drop and power (172.65 mW) pass, every net routed; DRC **not run**. Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-25; top-signoff-18 |
-| Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.121 ns (slow), +1.756 ns (typical), +2.523 ns (fast); hold +0.073 ns at the least (fast); `shift` setup +6.793 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-16; flat-timing-13 |
-| Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.207 ns of hold, the lockup latch of lane 1 +0.321 ns, top-to-lane buses +0.763 ns, lane to lane +1.091 ns | flat-timing-16 |
+| Top sign-off | SIGNOFF PASS | head (top-fix-10): every group but DRC run: 28 pass, mutants **open** (24 of 30), DRC in top-drc-1 (below). Release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-26, top-drc-1; top-signoff-18 |
+| Top setup, routed, every corner and mode | met | head (top-fix-10): +0.071 ns (slow corner), the slack check passing in every mode and corner; release 1.1: +0.171 ns | top-signoff-26; top-signoff-18 |
+| Top hold, routed, every corner and mode | met | head (top-fix-10): +0.073 ns; release 1.1: +0.080 ns | top-signoff-26; top-signoff-18 |
+| Top electrical limits, clock slew, port skew | met; 150 ps, 0.5 ns | head: the electrical and clock checks pass (top-signoff-26); release 1.1: met; worst capacitance 56.93 fF against 64 fF (an SRAM output, slow corner), worst slew 0.520 ns against 0.595 ns, clock slew 141.0 ps, port skew 0.236 ns at the slow corner | top-signoff-18 |
+| Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head (top-fix-10): LVS, gate simulation, equivalence, the sign-off command's antenna check, IR drop and power (172.85 mW) pass, every net routed (top-signoff-26); DRC: TOPDRC. Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-26, top-drc-1; top-signoff-18 |
+| Antennas with the wire and gates inside the lanes and SRAMs, a driver or diode counted from the layer that joins it (own check) | the kit's limit of 200; the check fails over 220 | head: top (lanes and SRAMs included) no gate over 220, three cells between 200 and 203 (Known issues); lane alone the same lane cell at 202. c60ce32's top had 157 nets over 200, up to 2,368 | antenna-top-1, antenna-lane-1 |
+| TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (kit rule TM2.bR, own check) | 5 um | head: no space under 5 um (66 TopMetal2 shapes); the corridor straps 6 um apart | tm2-space-1 |
+| Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.096 ns (slow), +1.785 ns (typical), +2.582 ns (fast); hold +0.055 ns at the least (fast); `shift` setup +6.761 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-17; flat-timing-13 |
+| Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.231 ns of hold, the lockup latches +0.310 ns at the least, top-to-lane buses +0.782 ns, lane to lane +1.096 ns | flat-timing-17 |
 | Round of 128 features | under 90,000 cycles | head: workload 89,697, in-step 89,700 (89,984 at random latency), moving-up 89,740 to 89,807; **90,019** (drift) and **90,006** (moveup2) at random latency, **missed**; release 1.1: 89,738 | sim-16; top-signoff-18 |
 | Longest feature | at most 2,800 cycles | head: at most 2,799 in the other runs of `make sim` that measure it, **2,807** (moveup), **2,806** (drift at random latency) and **2,821** (moveup2 at random latency), **missed**; release 1.1: **2,970 (missed)** | sim-16; top-signoff-18 |
 | Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-16, lane-signoff-13 |
 | Iteration with its waits for rows | 160 cycles | head: 158, without a wait, in every run that the lane probe measures (workload, aligned, in-step, seven moving-up and drift runs and two chain runs at the lanes' reset settings, five of them at random latency); release 1.1: **286** | sim-16; sim-8 |
 | Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-16; sim-9a |
-| Lane utilization on the final layout | 52% (51% to 53%) | 51.9% | layout-check-16 |
-| Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137, at the head as in release 1.1 | layout-check-16 |
-| Plain channels between lanes | at most 40 um | 30 um | layout-check-16 |
-| Hold cells | at most 10% of cell area | head: lane 4.66%, top 4.40%; release 1.1: top 3.98% | layout-check-16; layout-check-14 |
-| Lane tap spread | 0.15 ns | head: 0.008 ns (slow), 0.007 ns (typical), 0.007 ns (fast); release 1.1: 0.023 ns (slow) | clock-report-16; clock-report-14 |
-| Insertion to any flop or SRAM, flat | 5.1 ns | head: 3.419 ns at most, mean 3.235 ns (slow corner); release 1.1: 3.515 ns | clock-report-16; clock-report-14 |
-| Skew over all flops and SRAM clock pins, flat | 0.6 ns | head: 0.385 ns (slow), 0.256 ns (typical), 0.176 ns (fast); release 1.1: 0.402 ns (slow) | clock-report-16; clock-report-14 |
-| Mean arrival of each top region against the lanes' | 0.10 ns | head: regions 3.220 to 3.281 ns against the lanes' 3.205 to 3.226 ns (slow corner); release 1.1: regions 3.257 to 3.384 ns against 3.284 to 3.310 ns | clock-report-16; clock-report-14 |
-| H-tree layers | Metal5 and TopMetal1, to one tap per lane | head: **met**. The trunk and the branches to the four lane clock pins (15 nets) take 2,575 um of Metal5 and 3,670 um of TopMetal1, and 56 um below Metal5, all within a routing cell (7.2 um) of their pins, which the layer check of `make clock-report` allows. Release 1.1's flow did not hold them, and its layers were not checked | clock-report-16 |
+| Lane utilization on the final layout | 52% (51% to 53%) | 52.4% | layout-check-17 |
+| Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137, at the head as in release 1.1 | layout-check-17 |
+| Plain channels between lanes | at most 40 um | 30 um | layout-check-17 |
+| Hold cells | at most 10% of cell area | head: lane 4.64%, top 4.77%; release 1.1: top 3.98% | layout-check-17; layout-check-14 |
+| Lane tap spread | 0.15 ns | head: 0.011 ns (slow), 0.007 ns (typical), 0.008 ns (fast), measured at each lane's nearest load of the tap, now the diode beside its clock pin; release 1.1: 0.023 ns (slow) | clock-report-17; clock-report-14 |
+| Insertion to any flop or SRAM, flat | 5.1 ns | head: 3.466 ns at most, mean 3.252 ns (slow corner); release 1.1: 3.515 ns | clock-report-17; clock-report-14 |
+| Skew over all flops and SRAM clock pins, flat | 0.6 ns | head: 0.422 ns (slow), 0.270 ns (typical), 0.174 ns (fast); release 1.1: 0.402 ns (slow) | clock-report-17; clock-report-14 |
+| Mean arrival of each top region against the lanes' | 0.10 ns (a budget, without a limit) | head: regions 3.233 to 3.325 ns against the lanes' mean of 3.222 ns (lanes 3.213 to 3.234 ns, slow corner): west_inner **+0.103 ns, over the budget**, north_inner and north_outer +0.096 ns; release 1.1: regions 3.257 to 3.384 ns against 3.284 to 3.310 ns | clock-report-17; clock-report-14 |
+| H-tree layers | Metal5 and TopMetal1, to one tap per lane | head: **met**. The trunk and the branches to the four lane clock pins (15 nets) take 2,601 um of Metal5 and 3,680 um of TopMetal1, and 56 um below Metal5, all within a routing cell (7.2 um) of their pins, which the layer check of `make clock-report` allows. Release 1.1's flow did not hold them, and its layers were not checked | clock-report-17 |
 | Skew inside a lane | 0.30 ns | 0.295 ns (slow corner) | lane-signoff-13 |
-| Top cells | planned 62,000, ceiling 93,000 | size passes at the head (top-signoff-23); release 1.1: 61,895 logic cells | top-signoff-23; top-signoff-18 |
-| Mutants caught | 26 of 30 | head: **top 25 of 30**, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | fn-top-6, lane-signoff-18; top-signoff-18, lane-signoff-13 |
-| Coverage, lines and branches | 90% | passes at both levels at the head; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | top-signoff-23, lane-signoff-17; top-signoff-18, lane-signoff-13 |
-| Scan shift and four-state reset | pass | four-state: pass on the head's synthesised netlists (xcheck-17); scan shift: pass on htree-flow-1, not run on the head | xcheck-17; scan-check-16 |
-| Hand-off views built and read back | every view | head: every view of both levels from top-fix-9 and lane-eco-11, 10 sessions; release 1.1: the same | handoff-9; handoff-8 |
+| Top cells | planned 62,000, ceiling 93,000 | size passes at the head (top-signoff-26); release 1.1: 61,895 logic cells | top-signoff-26; top-signoff-18 |
+| Mutants caught | 26 of 30 | head: **top 24 of 30**, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | top-signoff-26, lane-signoff-21; top-signoff-18, lane-signoff-13 |
+| Coverage, lines and branches | 90% | passes at both levels at the head; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | top-signoff-26, lane-signoff-21; top-signoff-18, lane-signoff-13 |
+| Scan shift and four-state reset | pass | head: scan shift of the lane, the top and the flat block pass on the final netlists (scan-check-17); four-state: pass on the head's synthesised netlists (xcheck-18) | scan-check-17; xcheck-18 |
+| Hand-off views built and read back | every view | head: not built from the head's layouts; handoff-9 built and read back every view of both levels from top-fix-9 and lane-eco-11 (10 sessions); release 1.1: the same | handoff-9; handoff-8 |
 
 Release 1.0's top, top-fix-2 (commit 899580e), gave SIGNOFF OPEN with the same two open checks in top-signoff-13, but failed the layout check on a 50 um empty square (layout-check-9); its figures stay in the Closure-6 run record.
 
@@ -85,12 +87,13 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-10 run record unless another record is named.
 
-- Layout of the head: switch-flow-3 (`make -j2 final-top` in the working folder at commit 19ddfba, on lane-eco-11's lane) built top-fix-9 (`fix/6_final.gds` MD5 e3e98c51c86fe8d939a58743b0226447). The ECO round found 26 antenna nets and two H-tree nets off their layers or open, and was clean after two repair rounds; the last stage routed the same two H-tree nets again once, and ended at setup +0.121 ns and hold +0.107 ns on its own extraction. The sign-off command ran every group but DRC on it (top-signoff-25), and `make handoff` ran on it (handoff-9). Its DRC was not run: the deck took 8,838 s on release 1.1, longer than the session had left.
+- Layout of the head: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff` was not run on these layouts.
 - Open H-tree nets: on switch-flow-2's layout two junction nets had a gap in their Metal5 run that the layer rule and a pin-touch test passed. `htree_route_strays` now decodes each H-tree net's wire into shapes and calls a net open when a pin lies outside the group of the first pin's shapes (Closure-16 run record). On top-fix-9 the sign-off command finds every net routed and complete parasitics (top-signoff-25), so the rows `ftrk:routing:opens` and `ftrk:parasitics:*` are gone from `signoff/pending`.
-- Antennas at the top: top-fix-9 has no antenna violation (top-signoff-25).
-- DRC of the head's top: not run on top-fix-9, nor ended on the two layouts before it.
+- Antennas: the sign-off command's antenna check passes at both levels (top-signoff-26, lane-signoff-21), and the strict own check finds no gate over its allowance; the gates between the kit's limit and the allowance are under Known issues.
+- Clock regions: on top-fix-10 the mean clock arrival of the top's west_inner region is 0.103 ns after the lanes' mean at the slow corner, over the specification's budget of 0.10 ns, which has no limit; the flat skew that the budget serves is 0.422 ns against the limit of 0.6 ns (clock-report-17). The regions' trees were not balanced again for this layout.
+- DRC of the head's top: TOPDRC2
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire, wire below Metal5 beyond a routing cell from their pins (the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`), or a wire that does not join all of their pins. In switch-flow-3 the ECO round and the last stage each found two such nets after a detailed route, one of them open, and routed them again. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
-- Mutants: the bench catches 24 of 30 at the top (top-signoff-25 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
+- Mutants: the bench catches 24 of 30 at the top (top-signoff-25, top-signoff-26 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25, top-signoff-26); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
 - Cycle budgets (`longest_feature` and `round_cycles` in `signoff/pending`): the head's fetch engine holds a switch's command until the write bounds of its first nine row pairs allow it, so no first iteration waits for a row in any run of `make sim`, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions (sim-16 at commit 19ddfba, Closure-16 run record). The bound is measured on these runs, not proved, and a scan of the repeat run over 200 random-latency seeds found one (seed 7) whose first-iteration pairs came up to 1 cycle after their bounds. Its command now waits for the ninth pair's grant, so a switch takes about 165 cycles against 157 and a feature about 2,781 with the port to itself, and three runs of `make sim` go over the feature limit (2,807, 2,806 and 2,821 cycles) and two of them over the round limit (90,019 and 90,006). Faster pacing of the first nine pairs filled the lanes' buffers and stalled the port (Closure-16 run record). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 7 to 15 s each.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
