@@ -48,3 +48,7 @@ All runs below are on commit 489c51b (the flow and checks of this record), in on
      - ``signoff run signoff/ftrk.toml --record -j 7`` with every group but DRC on top-fix-10: 28 groups pass (setup +0.071 ns, hold +0.073 ns, LVS, gate simulation, equivalence, antenna, IR, power 172.85 mW, levels on lane-signoff-21's report); mutants open, 24 of 30, survivor 13 alive with seed 61; figures written to ``runs/signoff.csv``.
    * - own-checks-18 (scan-check-17, xcheck-18, flat-timing-17, clock-report-17, layout-check-17)
      - on the parasitics of ``signoff run --only parasitics`` at both levels: all pass. Flat setup +0.096 ns (slow), hold +0.055 ns (fast); tap spread 0.011 ns; flat skew 0.422 ns; lane utilization 52.4%, hold cells 4.64% (lane) and 4.77% (top). The clock report's region table puts west_inner 0.103 ns after the lanes' mean, over the 0.10 ns budget, which no check judges. Its lane-tap column now names the diode beside each lane's clock pin as the tap's nearest load.
+   * - pictures-18
+     - ``make pictures-final`` on top-fix-10 and lane-eco-12, copied to ``doc/pictures``.
+   * - ci-20
+     - ``.ci/run`` on a clean clone of commit 233edda, with an environment of only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, beside top-drc-1: passed in 1,345 s, the kit-rule self-tests among its steps.
