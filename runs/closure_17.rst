@@ -52,3 +52,7 @@ All runs below are on commit 489c51b (the flow and checks of this record), in on
      - ``make pictures-final`` on top-fix-10 and lane-eco-12, copied to ``doc/pictures``.
    * - ci-20
      - ``.ci/run`` on a clean clone of commit 233edda, with an environment of only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, beside top-drc-1: passed in 1,345 s, the kit-rule self-tests among its steps.
+   * - top-drc-1
+     - ``signoff run signoff/ftrk.toml -j 3 --only drc`` on top-fix-10: the drc check passes, 3 of 3 items, in 5,202 s, beside top-signoff-26, the kit-rule checks, own-checks-18 and ci-20.
+   * - handoff-10
+     - ``make handoff HANDOFF_ONLY=1`` on top-fix-10 and lane-eco-12: every view read back in 10 sessions; the top in ``func`` at the fast corner reads setup 2.647 ns and hold 0.071 ns.

@@ -2,7 +2,7 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. The head's layouts, lane-eco-12 and top-fix-10, were built at commit 489c51b in one working folder from an empty build folder (diode-flow-1: `make final-lane abstract-lane`, then `make -j2 final-top`). Every input of both levels, and every input pin of their lanes and SRAMs but the clock pins, has an antenna diode beside it, and each input port also one beside each gate that it drives; the south corridor's two TopMetal2 straps are 6 um apart. The lane passes its whole sign-off (lane-signoff-21, SIGNOFF PASS, 29 checks). At the top the sign-off command passes every group that ran but the mutants (top-signoff-26: 28 groups, setup +0.071 ns, hold +0.073 ns, LVS, gate simulation, equivalence, antennas, IR drop); its DRC is run apart (top-drc-1, below). The own checks of the kit's rules that the sign-off command does not make pass on the top's GDS: no gate over the strict antenna check's allowance (antenna-top-1; three cells between the kit's limit and the allowance are listed under Known issues) and no TopMetal2 space under 5 um beside a wide line (tm2-space-1). Three runs of `make sim` go over the feature or round budget by up to 21 and 19 cycles (sim-16, on the same RTL). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
+The design is **not signed off**. The head's layouts, lane-eco-12 and top-fix-10, were built at commit 489c51b in one working folder from an empty build folder (diode-flow-1: `make final-lane abstract-lane`, then `make -j2 final-top`). Every input of both levels, and every input pin of their lanes and SRAMs but the clock pins, has an antenna diode beside it, and each input port also one beside each gate that it drives; the south corridor's two TopMetal2 straps are 6 um apart. The lane passes its whole sign-off (lane-signoff-21, SIGNOFF PASS, 29 checks). At the top the sign-off command passes every group that ran but the mutants (top-signoff-26: 28 groups, setup +0.071 ns, hold +0.073 ns, LVS, gate simulation, equivalence, antennas, IR drop); its DRC, run apart on the same layout, passes (top-drc-1). The own checks of the kit's rules that the sign-off command does not make pass on the top's GDS: no gate over the strict antenna check's allowance (antenna-top-1; three cells between the kit's limit and the allowance are listed under Known issues) and no TopMetal2 space under 5 um beside a wide line (tm2-space-1). Three runs of `make sim` go over the feature or round budget by up to 21 and 19 cycles (sim-16, on the same RTL). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -15,11 +15,11 @@ Cycle figures marked "head" come from the RTL of commit 19ddfba, which the head 
 | Lane sign-off | SIGNOFF PASS | head: **PASS**, 29 checks, on lane-eco-12 (with its figures recorded by the same run); release 1.1: **PASS**, 28 checks. Mutants: the lane passes with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-21; lane-signoff-13 |
 | Lane setup and hold, routed, every corner and mode | met | head: setup +0.256 ns (slow), hold +0.055 ns (fast) | lane-signoff-21 |
 | Lane die area (goal) | 1,324,000 to 1,378,000 um2 | 1,350,775 um2 (1,164.00 x 1,160.46 um) | lane-signoff-13 |
-| Top sign-off | SIGNOFF PASS | head (top-fix-10): every group but DRC run: 28 pass, mutants **open** (24 of 30), DRC in top-drc-1 (below). Release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-26, top-drc-1; top-signoff-18 |
+| Top sign-off | SIGNOFF PASS | head (top-fix-10): **OPEN**, every group run on the same layout in two runs: 28 pass in top-signoff-26 and DRC in top-drc-1, mutants **open** (24 of 30). Release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-26, top-drc-1; top-signoff-18 |
 | Top setup, routed, every corner and mode | met | head (top-fix-10): +0.071 ns (slow corner), the slack check passing in every mode and corner; release 1.1: +0.171 ns | top-signoff-26; top-signoff-18 |
 | Top hold, routed, every corner and mode | met | head (top-fix-10): +0.073 ns; release 1.1: +0.080 ns | top-signoff-26; top-signoff-18 |
 | Top electrical limits, clock slew, port skew | met; 150 ps, 0.5 ns | head: the electrical and clock checks pass (top-signoff-26); release 1.1: met; worst capacitance 56.93 fF against 64 fF (an SRAM output, slow corner), worst slew 0.520 ns against 0.595 ns, clock slew 141.0 ps, port skew 0.236 ns at the slow corner | top-signoff-18 |
-| Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head (top-fix-10): LVS, gate simulation, equivalence, the sign-off command's antenna check, IR drop and power (172.85 mW) pass, every net routed (top-signoff-26); DRC: TOPDRC. Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-26, top-drc-1; top-signoff-18 |
+| Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head (top-fix-10): LVS, gate simulation, equivalence, the sign-off command's antenna check, IR drop and power (172.85 mW) pass, every net routed (top-signoff-26); DRC: 0 violations, the drc check passing in 5,202 s (top-drc-1). Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-26, top-drc-1; top-signoff-18 |
 | Antennas with the wire and gates inside the lanes and SRAMs, a driver or diode counted from the layer that joins it (own check) | the kit's limit of 200; the check fails over 220 | head: top (lanes and SRAMs included) no gate over 220, three cells between 200 and 203 (Known issues); lane alone the same lane cell at 202. c60ce32's top had 157 nets over 200, up to 2,368 | antenna-top-1, antenna-lane-1 |
 | TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (kit rule TM2.bR, own check) | 5 um | head: no space under 5 um (66 TopMetal2 shapes); the corridor straps 6 um apart | tm2-space-1 |
 | Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.096 ns (slow), +1.785 ns (typical), +2.582 ns (fast); hold +0.055 ns at the least (fast); `shift` setup +6.761 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-17; flat-timing-13 |
@@ -43,7 +43,7 @@ Cycle figures marked "head" come from the RTL of commit 19ddfba, which the head 
 | Mutants caught | 26 of 30 | head: **top 24 of 30**, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | top-signoff-26, lane-signoff-21; top-signoff-18, lane-signoff-13 |
 | Coverage, lines and branches | 90% | passes at both levels at the head; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | top-signoff-26, lane-signoff-21; top-signoff-18, lane-signoff-13 |
 | Scan shift and four-state reset | pass | head: scan shift of the lane, the top and the flat block pass on the final netlists (scan-check-17); four-state: pass on the head's synthesised netlists (xcheck-18) | scan-check-17; xcheck-18 |
-| Hand-off views built and read back | every view | head: not built from the head's layouts; handoff-9 built and read back every view of both levels from top-fix-9 and lane-eco-11 (10 sessions); release 1.1: the same | handoff-9; handoff-8 |
+| Hand-off views built and read back | every view | head: every view of both levels from top-fix-10 and lane-eco-12, 10 sessions; release 1.1: the same | handoff-10; handoff-8 |
 
 Release 1.0's top, top-fix-2 (commit 899580e), gave SIGNOFF OPEN with the same two open checks in top-signoff-13, but failed the layout check on a 50 um empty square (layout-check-9); its figures stay in the Closure-6 run record.
 
@@ -87,11 +87,11 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-10 run record unless another record is named.
 
-- Layout of the head: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff` was not run on these layouts.
-- Open H-tree nets: on switch-flow-2's layout two junction nets had a gap in their Metal5 run that the layer rule and a pin-touch test passed. `htree_route_strays` now decodes each H-tree net's wire into shapes and calls a net open when a pin lies outside the group of the first pin's shapes (Closure-16 run record). On top-fix-9 the sign-off command finds every net routed and complete parasitics (top-signoff-25), so the rows `ftrk:routing:opens` and `ftrk:parasitics:*` are gone from `signoff/pending`.
+- Layout of the head: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff HANDOFF_ONLY=1` built and read back every view of them (handoff-10).
+- Open H-tree nets: on switch-flow-2's layout two junction nets had a gap in their Metal5 run that the layer rule and a pin-touch test passed. `htree_route_strays` now decodes each H-tree net's wire into shapes and calls a net open when a pin lies outside the group of the first pin's shapes (Closure-16 run record). On top-fix-10 the sign-off command finds every net routed and complete parasitics (top-signoff-26).
 - Antennas: the sign-off command's antenna check passes at both levels (top-signoff-26, lane-signoff-21), and the strict own check finds no gate over its allowance; the gates between the kit's limit and the allowance are under Known issues.
 - Clock regions: on top-fix-10 the mean clock arrival of the top's west_inner region is 0.103 ns after the lanes' mean at the slow corner, over the specification's budget of 0.10 ns, which has no limit; the flat skew that the budget serves is 0.422 ns against the limit of 0.6 ns (clock-report-17). The regions' trees were not balanced again for this layout.
-- DRC of the head's top: TOPDRC2
+- DRC of the head's top: the sign-off command's DRC, run alone on top-fix-10, passes in 5,202 s (top-drc-1). With top-signoff-26 every group of the top's sign-off has run on the same layout; only the mutants stay open, so no run of the whole command gives SIGNOFF PASS.
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire, wire below Metal5 beyond a routing cell from their pins (the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`), or a wire that does not join all of their pins. In switch-flow-3 the ECO round and the last stage each found two such nets after a detailed route, one of them open, and routed them again. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
 - Mutants: the bench catches 24 of 30 at the top (top-signoff-25, top-signoff-26 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25, top-signoff-26); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
 - Cycle budgets (`longest_feature` and `round_cycles` in `signoff/pending`): the head's fetch engine holds a switch's command until the write bounds of its first nine row pairs allow it, so no first iteration waits for a row in any run of `make sim`, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions (sim-16 at commit 19ddfba, Closure-16 run record). The bound is measured on these runs, not proved, and a scan of the repeat run over 200 random-latency seeds found one (seed 7) whose first-iteration pairs came up to 1 cycle after their bounds. Its command now waits for the ninth pair's grant, so a switch takes about 165 cycles against 157 and a feature about 2,781 with the port to itself, and three runs of `make sim` go over the feature limit (2,807, 2,806 and 2,821 cycles) and two of them over the round limit (90,019 and 90,006). Faster pacing of the first nine pairs filled the lanes' buffers and stalled the port (Closure-16 run record). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 7 to 15 s each.
