@@ -45,13 +45,14 @@ module ftrk_fetch (
   output logic [15:0]      max_feature_cycles
 );
 
-  localparam int UNITS          = 12;
-  localparam int PREFETCH_UNITS = 6;
-  localparam int LANE_UNITS     = 6;
-  localparam int LANE_ENTRIES   = 10;
-  localparam int PACE_SLACK     = 16;
-  localparam int URGENT_UNITS   = 9;
-  localparam int START_SPACING  = 240;
+  localparam int UNITS           = 12;
+  localparam int PREFETCH_UNITS  = 6;
+  localparam int LANE_UNITS      = 6;
+  localparam int LANE_ENTRIES    = 10;
+  localparam int PACE_SLACK      = 16;
+  localparam int URGENT_UNITS    = 9;
+  localparam int START_SPACING   = 240;
+  localparam int PREFETCH_CUTOFF = 704;
 
   // Round state
   logic        round_start;
@@ -242,7 +243,9 @@ module ftrk_fetch (
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    ftrk_fetch_lane u_control (
+    ftrk_fetch_lane #(
+      .PREFETCH_CUTOFF (PREFETCH_CUTOFF)
+    ) u_control (
       .clk                 (clk),
       .rst_n               (rst_n),
       .round_start         (round_start),

@@ -1,7 +1,9 @@
 // Lane feature control
 module ftrk_fetch_lane
   import ftrk_pkg::*;
-(
+#(
+  parameter int PREFETCH_CUTOFF = 704
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        round_start,
@@ -97,6 +99,7 @@ module ftrk_fetch_lane
   logic [1:0][11:0]  result_x;
   logic [1:0][11:0]  result_y;
   logic [15:0]       cycles;
+  logic [9:0]        level_cycles;
 
   // Buffer bookkeeping
   logic              young;
@@ -207,10 +210,16 @@ module ftrk_fetch_lane
   assign window_ready_oldest = active[oldest] && !window_issued[oldest] && !result_pending[oldest] && !window_busy[oldest];
   assign window_ready_young  = active[young] && !window_issued[young] && !result_pending[young] && !window_busy[young];
 
-  // Hold this lane's prefetches while a level switch is pending. Writes keep fetch
-  // order, so a prefetch issued now would be written ahead of the switch window.
+  // Hold this lane's prefetches while a level switch is pending, and the younger feature's
+  // from PREFETCH_CUTOFF cycles into a level of the oldest feature that a switch will follow.
+  // Writes keep fetch order, so a prefetch granted late in the level would still be written
+  // ahead of the switch window and hold back its level command. The oldest feature's next
+  // template is not held, because the switch cannot go out without it.
   assign prefetch_hold = result_pending[oldest] || (calc_state != CALC_IDLE && calc_context == oldest) ||
-                         window_ready_oldest || window_busy[oldest];
+                         window_ready_oldest || window_busy[oldest] ||
+                         (active[oldest] && command_sent[oldest] && level[oldest] != 2'd0 &&
+                          level_cycles >= 10'(PREFETCH_CUTOFF) &&
+                          !(template_busy && job_context == oldest && job_generation == generation[oldest]));
 
   // Apply a result only after every unit of its window has returned, because an
   // error on a row the lane never read still ends the feature.
@@ -328,6 +337,7 @@ module ftrk_fetch_lane
       result_x        <= '0;
       result_y        <= '0;
       cycles          <= '0;
+      level_cycles    <= '0;
       oldest          <= 1'b0;
       template_next   <= 1'b0;
       buffer_busy     <= '0;
@@ -434,6 +444,14 @@ module ftrk_fetch_lane
         end
       end
 
+      // Time the oldest feature's running level from its command or from the previous feature's end
+      if (level_cycles != 10'h3FF) begin
+        level_cycles <= level_cycles + 1'b1;
+      end
+      if (feat_valid && feat_ready && command_context == oldest) begin
+        level_cycles <= '0;
+      end
+
       // Send the next level command
       if (feat_valid && feat_ready && feat_data[8:7] == 2'd2) begin
         counting[command_context] <= 1'b1;
@@ -533,6 +551,7 @@ module ftrk_fetch_lane
               end
             end
             cycles                 <= '0;
+            level_cycles           <= '0;
             if (cycles > max_cycles) begin
               max_cycles <= cycles;
             end

@@ -1,14 +1,16 @@
 // AXI read requests
 module ftrk_fetch_request #(
-  parameter int UNITS          = 12,
-  parameter int PREFETCH_UNITS = 6,
-  parameter int LANE_UNITS     = 4,
-  parameter int PACE_SLACK     = 16,
-  parameter int URGENT_UNITS   = 9,
-  parameter int URGENT_PACE    = 18,
-  parameter int WRITE_DELAY    = 101,
-  parameter int COMMAND_BOUND  = 124,
-  parameter int RETURN_SLACK   = 8
+  parameter int UNITS           = 12,
+  parameter int PREFETCH_UNITS  = 6,
+  parameter int LANE_UNITS      = 4,
+  parameter int PACE_SLACK      = 16,
+  parameter int URGENT_UNITS    = 9,
+  parameter int URGENT_PACE     = 18,
+  parameter int WRITE_DELAY     = 101,
+  parameter int COMMAND_BOUND   = 124,
+  parameter int LANDED_WINDOW   = 28,
+  parameter int LANDED_TEMPLATE = 40,
+  parameter int RETURN_SLACK    = 8
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -132,7 +134,11 @@ module ftrk_fetch_request #(
   logic [3:0][8:0] window_bound;
   logic [3:0][8:0] template_bound;
   logic [3:0][8:0] write_next;
-  logic [3:0][8:0] urgent_bound;
+  logic [3:0][LANE_UNITS-1:0][8:0] flight_return;
+  logic [3:0][LANE_UNITS-1:0][8:0] flight_after;
+  logic [3:0][LANE_UNITS-1:0]      flight_window;
+  logic [3:0][8:0] landed_bound;
+  logic [3:0][8:0] urgent_after;
   logic [3:0]      urgent_granted;
   logic [3:0]      candidate;
   logic [3:0]      winner;
@@ -464,12 +470,15 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Bound the write of each lane's last granted unit, in cycles from now. Its row pair
-  // is written within WRITE_DELAY cycles plus the beats owed before its grant, and the lane's
-  // write bus takes 20 cycles for a window row pair and up to 36 for a template row pair
-  // after the unit before. The bounds and the beats owed stand still while the port
-  // stalls, since the latency then no longer runs from the address. The address stall is
-  // taken a cycle late, so that m_axi_arready reaches no further than the address state.
+  // Bound the write of each lane's last granted unit, in cycles from now. A unit's row
+  // pair is written within WRITE_DELAY cycles plus the beats owed before its grant, and
+  // the lane's write bus takes 20 cycles for a window row pair and 36 for a template row
+  // pair after the unit before. Each unit in flight keeps its own term, which stands
+  // still while the port stalls, since its data then come later than the latency assumes.
+  // A unit whose data have all arrived folds its term into the landed bound, which counts
+  // down in every cycle, because the write bus goes on writing from the lane's buffer
+  // whatever the port does. The address stall is taken a cycle late, so that
+  // m_axi_arready reaches no further than the address state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_wait <= 1'b0;
@@ -483,29 +492,108 @@ module ftrk_fetch_request #(
   assign return_next  = return_left + (grant ? 7'd8 : 7'd0);
   assign bound_return = 9'(WRITE_DELAY) + {2'd0, return_left};
 
-  // Form both bounds ahead of the grant, which only selects one
+  // Form every bound ahead of the grant, which only selects one
   for (genvar lane = 0; lane < 4; lane++) begin : g_bound
-    logic [8:0] bound_left;
-    logic [8:0] window_paced;
-    logic [8:0] template_paced;
+    logic                            granted;
+    logic                            ended;
+    logic [$clog2(LANE_UNITS+1)-1:0] kept;
+    logic [LANE_UNITS-1:0][8:0]      flight_left;
+    logic [LANE_UNITS-1:0][8:0]      term;
+    logic [LANE_UNITS-1:0][8:0]      return_shifted;
+    logic [LANE_UNITS-1:0][8:0]      after_shifted;
+    logic [LANE_UNITS-1:0]           window_shifted;
+    logic [8:0]                      flight_top;
+    logic [8:0]                      landed_left;
+    logic [8:0]                      landed_term;
+    logic [8:0]                      landed_folded;
+    logic [8:0]                      bound_left;
+    logic [8:0]                      window_paced;
+    logic [8:0]                      template_paced;
+    logic [8:0]                      pace;
 
-    assign bound_left           = write_bound[lane] - ((write_bound[lane] != '0 && !port_stall) ? 9'd1 : 9'd0);
+    assign granted = grant && grant_lane == 2'(lane);
+    assign ended   = unit_end && unit_end_lane == 2'(lane);
+    assign kept    = lane_units[lane] - (ended ? 1'b1 : 1'b0);
+    assign pace    = grant_window ? 9'd20 : 9'd36;
+
+    // Count the return terms down
+    for (genvar entry = 0; entry < LANE_UNITS; entry++) begin : g_entry
+      assign flight_left[entry] = flight_return[lane][entry] -
+                                  ((flight_return[lane][entry] != '0 && !port_stall) ? 9'd1 : 9'd0);
+      assign term[entry]        = flight_left[entry] + flight_after[lane][entry];
+    end
+    assign landed_left = landed_bound[lane] - ((landed_bound[lane] != '0) ? 9'd1 : 9'd0);
+
+    // Take the largest term of the units in flight
+    always_comb begin
+      flight_top = '0;
+      for (int entry = 0; entry < LANE_UNITS; entry++) begin
+        if (entry < int'(lane_units[lane]) && term[entry] > flight_top) begin
+          flight_top = term[entry];
+        end
+      end
+    end
+
+    // Fold the oldest unit in when its last beat arrives, timed from now
+    assign landed_term = (flight_window[lane][0] ? 9'(LANDED_WINDOW) : 9'(LANDED_TEMPLATE)) + flight_after[lane][0];
+
+    always_comb begin
+      landed_folded = landed_left;
+      if (ended && landed_term > landed_left) begin
+        landed_folded = landed_term;
+      end
+      for (int entry = 0; entry < LANE_UNITS; entry++) begin
+        return_shifted[entry] = '0;
+        after_shifted[entry]  = '0;
+        window_shifted[entry] = 1'b0;
+        if (entry < int'(kept)) begin
+          return_shifted[entry] = ended ? flight_left[(entry + 1) % LANE_UNITS] : flight_left[entry];
+          after_shifted[entry]  = ended ? flight_after[lane][(entry + 1) % LANE_UNITS] : flight_after[lane][entry];
+          window_shifted[entry] = ended ? flight_window[lane][(entry + 1) % LANE_UNITS] : flight_window[lane][entry];
+        end
+      end
+    end
+
+    assign bound_left           = (flight_top > landed_left) ? flight_top : landed_left;
     assign window_paced         = bound_left + 9'd20;
     assign template_paced       = bound_left + 9'd36;
     assign window_bound[lane]   = (window_paced > bound_return) ? window_paced : bound_return;
     assign template_bound[lane] = (template_paced > bound_return) ? template_paced : bound_return;
-    assign write_next[lane]     = !(grant && grant_lane == 2'(lane)) ? bound_left :
-                                  grant_window ? window_bound[lane] : template_bound[lane];
+    assign write_next[lane]     = !granted ? bound_left : grant_window ? window_bound[lane] : template_bound[lane];
+
+    // Step the terms, adding a new unit's write to every earlier one
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        flight_return[lane] <= '0;
+        flight_after[lane]  <= '0;
+        flight_window[lane] <= '0;
+        landed_bound[lane]  <= '0;
+      end else begin
+        landed_bound[lane] <= landed_folded + (granted ? pace : 9'd0);
+        for (int entry = 0; entry < LANE_UNITS; entry++) begin
+          flight_return[lane][entry] <= return_shifted[entry];
+          flight_after[lane][entry]  <= after_shifted[entry] + ((granted && entry < int'(kept)) ? pace : 9'd0);
+          flight_window[lane][entry] <= window_shifted[entry];
+          if (granted && entry == int'(kept)) begin
+            flight_return[lane][entry] <= bound_return;
+            flight_after[lane][entry]  <= '0;
+            flight_window[lane][entry] <= grant_window;
+          end
+        end
+      end
+    end
   end
 
-  // Clear a lane's switch state when its oldest feature's window is placed, and take the
-  // bound when the first iteration's last pair is granted. Later pairs are written after
-  // it, and earlier ones at least 20 cycles apart while the iteration reads them 16 apart,
-  // so the last pair's bound covers the rest.
+  // Clear a lane's switch state when its oldest feature's window is placed, and mark the
+  // grant of the first iteration's last pair. The lane's later window pairs are each
+  // written at least 20 cycles after the one before, so the last pair of the nine is
+  // written within the lane's bound less 20 cycles for each window pair granted since.
+  // Earlier pairs are written at least 20 cycles apart while the iteration reads them 16
+  // apart, so that pair's bound covers the rest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bound    <= '0;
-      urgent_bound   <= '0;
+      urgent_after   <= '0;
       urgent_granted <= '0;
       switch_ready   <= '0;
     end else begin
@@ -513,20 +601,17 @@ module ftrk_fetch_request #(
       for (int lane = 0; lane < 4; lane++) begin
         if (window_load[lane] && window_context[lane] == oldest[lane]) begin
           urgent_granted[lane] <= 1'b0;
+          switch_ready[lane]   <= 1'b0;
         end else if (grant && grant_lane == 2'(lane) && grant_window && ask_urgent[lane] &&
                      w_count[lane][grant_context] == 4'(URGENT_UNITS - 1)) begin
           urgent_granted[lane] <= 1'b1;
-          urgent_bound[lane]   <= window_bound[lane];
-        end else if (urgent_bound[lane] != '0 && !port_stall) begin
-          urgent_bound[lane] <= urgent_bound[lane] - 1'b1;
-        end
-        if (window_load[lane] && window_context[lane] == oldest[lane]) begin
-          switch_ready[lane] <= 1'b0;
-        end else if (grant && grant_lane == 2'(lane) && grant_window && ask_urgent[lane] &&
-                     w_count[lane][grant_context] == 4'(URGENT_UNITS - 1)) begin
-          switch_ready[lane] <= window_bound[lane] <= 9'(COMMAND_BOUND);
+          urgent_after[lane]   <= '0;
+          switch_ready[lane]   <= window_bound[lane] <= 9'(COMMAND_BOUND);
         end else begin
-          switch_ready[lane] <= urgent_granted[lane] && urgent_bound[lane] <= 9'(COMMAND_BOUND);
+          if (grant && grant_lane == 2'(lane) && grant_window && urgent_granted[lane] && urgent_after[lane] < 9'd480) begin
+            urgent_after[lane] <= urgent_after[lane] + 9'd20;
+          end
+          switch_ready[lane] <= urgent_granted[lane] && {1'b0, write_bound[lane]} <= 10'(COMMAND_BOUND) + {1'b0, urgent_after[lane]};
         end
       end
     end
