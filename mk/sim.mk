@@ -7,10 +7,14 @@ SIM_THREADS ?= 4
 # Testbench runs, one plusargs entry each, with commas between the plusargs of an entry.
 # Sign-off runs the entries that the design description lists. Aligned and wrap need the probes that
 # only make sim binds in, and only make sim judges the instep, moveup and chain runs' iterations with waits.
-# The moveup test takes another case of its kind with +case, and +latency=0 draws each burst's read
-# latency from 2 to 64 cycles. Every moveup and chain run, and an instep run at another latency, fails without
-# the probe. The moveup4, moveup5, chain and chain128 runs fail on the fetch engine of commit a51d89c, the first two
-# over the feature budget and the others over the iteration budget with their waits.
+# The workload, instep and moveup tests take another case of their kind with +case, and +latency=0 draws each
+# burst's read latency from 2 to 64 cycles, or from 1 with +least_latency=1. Every moveup and chain run, and an
+# instep run at another latency, fails without the probe. The moveup4, moveup5, chain and chain128 runs fail on the
+# fetch engine of commit a51d89c, the first two over the feature budget and the others over the iteration budget
+# with their waits. The workload160, instep2 and moveup6 runs fail on the fetch engine of commit 638e61b over the
+# feature budget, with features of 2,863, 2,808 and 2,808 cycles. The moveup run and the moveup2 and drift runs at
+# a drawn latency fail there too, with features of 2,807, 2,821 and 2,806 cycles, the last two also with a round
+# of 90,006 and 90,019 cycles.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
@@ -31,9 +35,12 @@ SIM_RUNS := \
   +test=moveup,+case=drift,+latency=0,+seed=1 \
   +test=moveup,+case=moveup4 \
   +test=moveup,+case=moveup5 \
+  +test=moveup,+case=moveup6 \
   +test=chain \
   +test=chain,+case=chain128,+latency=0,+seed=3 \
   +test=instep,+latency=0,+seed=2 \
+  +test=instep,+case=instep2 \
+  +test=workload,+case=workload160,+latency=0,+least_latency=1,+seed=17 \
   +test=wrap
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -554,6 +554,10 @@ INSTEP_RECTANGLES = [(0, 2, 9, 8, 80), (11, 0, 20, 3, 30), (22, 4, 27, 10, 95)]
 INSTEP_BLOCK = (12, 2, 20, 10)
 INSTEP_SHIFT = (1.0, 0.5)
 
+# Second in-step tile, whose corner lies at (10, 8) of the cell
+INSTEP2_RECTANGLES = [(23, 5, 30, 10, 80), (16, 0, 22, 6, 95), (4, 8, 7, 16, 160)]
+INSTEP2_BLOCK = (9, 1, 17, 9)
+
 
 def instep_tile(rows, rectangles, block):
     height = model.cell_height(rows)
@@ -571,10 +575,10 @@ def instep_tile(rows, rectangles, block):
 
 # The same corner in all 128 cells, moved by a fraction of a pixel, so that every feature does the same
 # work and the lanes' level switches meet
-def instep():
+def instep(hypotheses=1, rectangles=INSTEP_RECTANGLES, block=INSTEP_BLOCK):
     rows = 160
-    cfg = model.Config(rows=rows, epsilon=0, hypotheses=1)
-    scene = tiled_scene(rows, instep_tile(rows, INSTEP_RECTANGLES, INSTEP_BLOCK))
+    cfg = model.Config(rows=rows, epsilon=0, hypotheses=hypotheses)
+    scene = tiled_scene(rows, instep_tile(rows, rectangles, block))
     shift_x, shift_y = INSTEP_SHIFT
     frames = [scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows)),
               scene_lib.render(scene, MARGIN, rows, scene_lib.homography(rows, tx=-shift_x, ty=-shift_y))]
@@ -593,6 +597,24 @@ def instep():
     starts = Counter(tuple(step[6] >> 6 for step in trace) for trace in traces)
     print(f"    corner at {next(iter(places))} in every cell, tracked by {dict(moves)}", flush=True)
     print(f"    first patch rows at levels 2, 1 and 0: {dict(starts)}", flush=True)
+    return rows, frames, cfg, packets, None
+
+
+# Two frames of a textured scene at 160 rows, the second moved by a fraction of a pixel, with epsilon = 0 and
+# every other field at reset, so that each of the 128 features runs five iterations at each level
+def textured_pair(name, seed, shift):
+    rows = 160
+    cfg = model.Config(rows=rows, epsilon=0)
+    shift_x, shift_y = shift
+    maps = [scene_lib.homography(rows), scene_lib.homography(rows, tx=-shift_x, ty=-shift_y)]
+    frames = textured_frames(rows, maps, seed, cfg, tries=1)
+    packets, summaries = run_rounds(rows, frames, cfg)
+
+    # Check that every feature tracks through level 0
+    traces = summaries[0]["traces"]
+    full = sum(1 for trace in traces if [step[2] for step in trace] == [5, 5, 5])
+    print(f"    {full} features run five iterations at each level", flush=True)
+    require(full == 128, f"{name} round runs {full} features through five iterations at each level")
     return rows, frames, cfg, packets, None
 
 
@@ -641,7 +663,7 @@ def moved_up(frame_n, frame_prev, rows, cfg, entries, traces):
 # Only the second frame of each pair gets a round, since the bench disables tracking for the first.
 # The lattice is finer than the cells, so that a frame magnified by 4% still has a dot in every cell.
 # The first texture seed that gives every round its features and its lifted patches is taken.
-def tracked_pairs(name, steps, seeds, least_lifted=0):
+def tracked_pairs(name, steps, seeds, least_lifted=0, least_full=124):
     rows = 160
     cfg = model.Config(rows=rows, epsilon=0, hypotheses=1)
     steps = [scene_lib.homography(rows, **step) for step in steps]
@@ -657,7 +679,7 @@ def tracked_pairs(name, steps, seeds, least_lifted=0):
                 f = 2 * pair + 1
                 summary = summaries[f - 1]
                 full = sum(1 for trace in summary["traces"] if [step[2] for step in trace] == [5, 5, 5])
-                require(full >= 124, f"{name} round {f} runs {full} features through five iterations at each level")
+                require(full >= least_full, f"{name} round {f} runs {full} features through five iterations at each level")
                 lifted = moved_up(frames[f], frames[f - 1], rows, cfg, summary["entries"], summary["traces"])
                 print(f"    round {f}: {lifted} patches reach a row pair above their start at level 1 or 0", flush=True)
                 if least_lifted > 0:
@@ -996,6 +1018,7 @@ def lane():
 
 CASES = {
     "workload": workload,
+    "workload160": lambda: textured_pair("workload160", 1520, (1.2, 0.5)),
     "frames512": frames512,
     "degenerate": degenerate,
     "contrast": contrast,
@@ -1003,12 +1026,14 @@ CASES = {
     "single": single,
     "aligned": aligned,
     "instep": instep,
+    "instep2": lambda: instep(2, INSTEP2_RECTANGLES, INSTEP2_BLOCK),
     "moveup": lambda: tracked_pairs("moveup", MOVEUP_STEPS, range(902, 920), 16),
     "moveup2": lambda: tracked_pairs("moveup2", MOVEUP_STEPS, range(920, 938), 16),
     "moveup3": lambda: tracked_pairs("moveup3", MOVEUP_STEPS, range(960, 978), 16),
     "drift": lambda: tracked_pairs("drift", DRIFT_STEPS, range(1000, 1018)),
     "moveup4": lambda: tracked_pairs("moveup4", MOVEUP_STEPS, range(1140, 1158), 16),
     "moveup5": lambda: tracked_pairs("moveup5", MOVEUP_STEPS, range(1220, 1238), 16),
+    "moveup6": lambda: tracked_pairs("moveup6", MOVEUP_STEPS, range(1614, 1632), 16, least_full=128),
     "chain": lambda: moving_chain("chain", 160, DRIFT_STEPS, 1323, hypotheses=1),
     "chain128": lambda: moving_chain("chain128", 128, DRIFT_STEPS, 1400, least=120),
     "lift": lift,

@@ -11,6 +11,7 @@ module ftrk_tb;
   string       test_name;
   int          seed;
   int          read_latency;
+  int          least_latency;
   string       case_name;
   real         clk_period;
   string       case_dir;
@@ -813,23 +814,29 @@ module ftrk_tb;
 
   // R1, R4, R7: back-to-back workload frames.
   // A round outlasts one 128-row frame but not two, so five frames give two overruns and a round after the first.
-  task automatic run_workload();
+  // A case of two frames gives a single round, which is judged against the cycle budgets instead.
+  task automatic run_workload(input string name);
     logic [7:0] seen [Stages];
 
-    load_case("workload");
+    load_case(name);
     setup_units(1'b1);
     start_up();
-    frame_store.set_timing(64, 0);
+    frame_store.set_timing(read_latency, 0);
     stream(0, frame_total - 1);
     settle(400000, seen);
-    if (field(seen, 67, 2) == 0 || results.rounds_after_overrun == 0) begin
+    if (frame_total > 2 && (field(seen, 67, 2) == 0 || results.rounds_after_overrun == 0)) begin
       fail($sformatf("back-to-back frames gave %0d overruns and %0d rounds after one", field(seen, 67, 2),
                      results.rounds_after_overrun));
     end
     if (results.max_detected != 128) begin
-      fail($sformatf("a textured 128-row frame gave %0d features", results.max_detected));
+      fail($sformatf("a textured %0d-row frame gave %0d features", rows, results.max_detected));
     end
     report_figures(seen);
+
+    // Judge a single round
+    if (frame_total == 2) begin
+      check_budgets(field(seen, 73, 3), field(seen, 76, 2), "workload round");
+    end
   endtask
 
   // R9, R2: full-height textured frames with corners in the extreme cells moving outward.
@@ -1207,10 +1214,10 @@ module ftrk_tb;
 
   // One round in which every feature does the same work, at a constant read latency of 64 cycles unless the run
   // sets another
-  task automatic run_instep();
+  task automatic run_instep(input string name);
     logic [7:0] seen [Stages];
 
-    load_case("instep");
+    load_case(name);
     setup_units(1'b1);
     frame_store.set_timing(read_latency, 0);
     start_up();
@@ -1632,6 +1639,9 @@ module ftrk_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = test_name;
     end
+    if (!$value$plusargs("least_latency=%d", least_latency)) begin
+      least_latency = 2;
+    end
     random_state = 32'hA5A5_0F0F ^ (seed * 32'h9E37_79B9);
     set_reset_image();
     $timeformat(-9, 1, " ns", 12);
@@ -1639,10 +1649,20 @@ module ftrk_tb;
     $display("[%0t] bench: test %s, case %s, seed %0d, read latency %0d, clock %0.2f ns", $time, test_name, case_name, seed,
              read_latency, clk_period);
 
+    // Set the least random latency
+    if (least_latency < 1 || least_latency > 64) begin
+      fail($sformatf("least latency %0d lies outside 1 to 64", least_latency));
+      finish_run();
+    end
+    frame_store.set_least_latency(least_latency);
+    if (read_latency == 0) begin
+      $display("[%0t] bench: each burst's read latency drawn from %0d to 64 cycles", $time, least_latency);
+    end
+
     case (test_name)
       "workload": begin
         start_watchdog(1_000_000);
-        run_workload();
+        run_workload(case_name);
       end
       "frames512": begin
         start_watchdog(1_000_000);
@@ -1686,7 +1706,7 @@ module ftrk_tb;
       end
       "instep": begin
         start_watchdog(400_000);
-        run_instep();
+        run_instep(case_name);
       end
       "moveup": begin
         start_watchdog(1_300_000);

@@ -32,6 +32,7 @@ module ftrk_tb_frame_store (
   int          start_delay;
   logic [31:0] base [4];
   int          latency_fixed;
+  int          latency_least;
   int          gap_percent;
   int          hold_until;
   int          stall_per_mille;
@@ -101,6 +102,7 @@ module ftrk_tb_frame_store (
     start_delay = 1024;
     base = '{32'h0000_0000, 32'h0010_0000, 32'h0020_0000, 32'h0030_0000};
     latency_fixed = 0;
+    latency_least = 2;
     gap_percent = 0;
     hold_until = 0;
     stall_per_mille = 0;
@@ -134,10 +136,15 @@ module ftrk_tb_frame_store (
     random_state = 32'h6C07_8965 ^ seed;
   endtask
 
-  // Zero latency picks a random one from 2 to 64 per burst
+  // Zero latency picks a random one per burst, from 2 to 64 unless the least is set lower
   task automatic set_timing(input int latency, input int percent);
     latency_fixed = latency;
     gap_percent = percent;
+  endtask
+
+  // Set the least random latency
+  task automatic set_least_latency(input int least);
+    latency_least = least;
   endtask
 
   task automatic set_error_rule(input int file_index, input int level, input int first_row, input int last_row);
@@ -352,7 +359,9 @@ module ftrk_tb_frame_store (
       end
     end
 
-    latency = latency_fixed > 0 ? latency_fixed : 2 + int'(next_random() % 63);
+    // Draw the latency from the least to 64 cycles.
+    // The first beat is presented one cycle early, so that it is taken latency cycles after the address handshake.
+    latency = latency_fixed > 0 ? latency_fixed : latency_least + int'(next_random() % (65 - latency_least));
     slot = (queue_head + queue_count) % QueueDepth;
     queue_address[slot] = address;
     queue_beats[slot] = int'(length) + 1;
