@@ -52,7 +52,7 @@ module ftrk_fetch (
   localparam int PACE_SLACK      = 16;
   localparam int URGENT_UNITS    = 9;
   localparam int START_SPACING   = 240;
-  localparam int PREFETCH_CUTOFF = 704;
+  localparam int PREFETCH_CUTOFF = 736;
 
   // Round state
   logic        round_start;

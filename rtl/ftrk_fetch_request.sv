@@ -134,9 +134,12 @@ module ftrk_fetch_request #(
   logic [3:0][8:0] window_bound;
   logic [3:0][8:0] template_bound;
   logic [3:0][8:0] write_next;
-  logic [3:0][LANE_UNITS-1:0][8:0] flight_return;
+  logic [3:0][LANE_UNITS-1:0][8:0] flight_term;
   logic [3:0][LANE_UNITS-1:0][8:0] flight_after;
   logic [3:0][LANE_UNITS-1:0]      flight_window;
+  logic [3:0][8:0] flight_late;
+  logic [3:0][8:0] late_pace;
+  logic [3:0][8:0] late_new;
   logic [3:0][8:0] landed_bound;
   logic [3:0][8:0] urgent_after;
   logic [3:0]      urgent_granted;
@@ -492,17 +495,22 @@ module ftrk_fetch_request #(
   assign return_next  = return_left + (grant ? 7'd8 : 7'd0);
   assign bound_return = 9'(WRITE_DELAY) + {2'd0, return_left};
 
-  // Form every bound ahead of the grant, which only selects one
+  // Form every bound ahead of the grant, which only selects one. The largest term in
+  // flight is taken from the registered terms a cycle late, plus the pace and the new
+  // term of a grant in that cycle, which keeps the tree off the grant's path. It is then
+  // at most a cycle too large and never too small.
   for (genvar lane = 0; lane < 4; lane++) begin : g_bound
     logic                            granted;
     logic                            ended;
     logic [$clog2(LANE_UNITS+1)-1:0] kept;
-    logic [LANE_UNITS-1:0][8:0]      flight_left;
-    logic [LANE_UNITS-1:0][8:0]      term;
-    logic [LANE_UNITS-1:0][8:0]      return_shifted;
+    logic [LANE_UNITS-1:0][8:0]      term_left;
+    logic [LANE_UNITS-1:0][8:0]      term_shifted;
     logic [LANE_UNITS-1:0][8:0]      after_shifted;
     logic [LANE_UNITS-1:0]           window_shifted;
+    logic [2:0][8:0]                 pair_top;
     logic [8:0]                      flight_top;
+    logic [8:0]                      flight_paced;
+    logic [8:0]                      flight_bound;
     logic [8:0]                      landed_left;
     logic [8:0]                      landed_term;
     logic [8:0]                      landed_folded;
@@ -516,23 +524,35 @@ module ftrk_fetch_request #(
     assign kept    = lane_units[lane] - (ended ? 1'b1 : 1'b0);
     assign pace    = grant_window ? 9'd20 : 9'd36;
 
-    // Count the return terms down
+    // Count the terms down
     for (genvar entry = 0; entry < LANE_UNITS; entry++) begin : g_entry
-      assign flight_left[entry] = flight_return[lane][entry] -
-                                  ((flight_return[lane][entry] != '0 && !port_stall) ? 9'd1 : 9'd0);
-      assign term[entry]        = flight_left[entry] + flight_after[lane][entry];
+      assign term_left[entry] = flight_term[lane][entry] -
+                                ((flight_term[lane][entry] != '0 && !port_stall) ? 9'd1 : 9'd0);
     end
     assign landed_left = landed_bound[lane] - ((landed_bound[lane] != '0) ? 9'd1 : 9'd0);
 
-    // Take the largest term of the units in flight
+    // Take the largest registered term in pairs, then of the pairs
     always_comb begin
-      flight_top = '0;
-      for (int entry = 0; entry < LANE_UNITS; entry++) begin
-        if (entry < int'(lane_units[lane]) && term[entry] > flight_top) begin
-          flight_top = term[entry];
+      for (int half = 0; half < 3; half++) begin
+        pair_top[half] = '0;
+        for (int entry = 2 * half; entry < 2 * half + 2 && entry < LANE_UNITS; entry++) begin
+          if (entry < int'(lane_units[lane]) && flight_term[lane][entry] > pair_top[half]) begin
+            pair_top[half] = flight_term[lane][entry];
+          end
         end
       end
+      flight_top = pair_top[0];
+      if (pair_top[1] > flight_top) begin
+        flight_top = pair_top[1];
+      end
+      if (pair_top[2] > flight_top) begin
+        flight_top = pair_top[2];
+      end
     end
+
+    // Bring the late maximum up to date
+    assign flight_paced = flight_late[lane] + late_pace[lane];
+    assign flight_bound = (late_new[lane] > flight_paced) ? late_new[lane] : flight_paced;
 
     // Fold the oldest unit in when its last beat arrives, timed from now
     assign landed_term = (flight_window[lane][0] ? 9'(LANDED_WINDOW) : 9'(LANDED_TEMPLATE)) + flight_after[lane][0];
@@ -543,18 +563,18 @@ module ftrk_fetch_request #(
         landed_folded = landed_term;
       end
       for (int entry = 0; entry < LANE_UNITS; entry++) begin
-        return_shifted[entry] = '0;
+        term_shifted[entry]   = '0;
         after_shifted[entry]  = '0;
         window_shifted[entry] = 1'b0;
         if (entry < int'(kept)) begin
-          return_shifted[entry] = ended ? flight_left[(entry + 1) % LANE_UNITS] : flight_left[entry];
+          term_shifted[entry]   = ended ? term_left[(entry + 1) % LANE_UNITS] : term_left[entry];
           after_shifted[entry]  = ended ? flight_after[lane][(entry + 1) % LANE_UNITS] : flight_after[lane][entry];
           window_shifted[entry] = ended ? flight_window[lane][(entry + 1) % LANE_UNITS] : flight_window[lane][entry];
         end
       end
     end
 
-    assign bound_left           = (flight_top > landed_left) ? flight_top : landed_left;
+    assign bound_left           = (flight_bound > landed_left) ? flight_bound : landed_left;
     assign window_paced         = bound_left + 9'd20;
     assign template_paced       = bound_left + 9'd36;
     assign window_bound[lane]   = (window_paced > bound_return) ? window_paced : bound_return;
@@ -564,18 +584,24 @@ module ftrk_fetch_request #(
     // Step the terms, adding a new unit's write to every earlier one
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        flight_return[lane] <= '0;
+        flight_term[lane]   <= '0;
         flight_after[lane]  <= '0;
         flight_window[lane] <= '0;
+        flight_late[lane]   <= '0;
+        late_pace[lane]     <= '0;
+        late_new[lane]      <= '0;
         landed_bound[lane]  <= '0;
       end else begin
+        flight_late[lane]  <= flight_top;
+        late_pace[lane]    <= granted ? pace : 9'd0;
+        late_new[lane]     <= granted ? bound_return : 9'd0;
         landed_bound[lane] <= landed_folded + (granted ? pace : 9'd0);
         for (int entry = 0; entry < LANE_UNITS; entry++) begin
-          flight_return[lane][entry] <= return_shifted[entry];
+          flight_term[lane][entry]   <= term_shifted[entry] + ((granted && entry < int'(kept)) ? pace : 9'd0);
           flight_after[lane][entry]  <= after_shifted[entry] + ((granted && entry < int'(kept)) ? pace : 9'd0);
           flight_window[lane][entry] <= window_shifted[entry];
           if (granted && entry == int'(kept)) begin
-            flight_return[lane][entry] <= bound_return;
+            flight_term[lane][entry]   <= bound_return;
             flight_after[lane][entry]  <= '0;
             flight_window[lane][entry] <= grant_window;
           end
