@@ -121,7 +121,7 @@ The fetch engine (``ftrk_fetch``) reads the round's features from the table and 
 
 The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. The first iteration's nine row pairs are fetched first, from the pair that holds the patch's first row down, then the pairs above them, nearest first, and then the pairs below them. A patch that moves up in the first iteration needs the pairs above it at the start of the second. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
 
-Level-switch reads go ahead of prefetches, and level switches are served oldest first (see Read arbitration). The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of ten entries of four writes in the fetch engine (two and a half row pairs), where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), except that the first nine pairs of a level-switch window are spaced by 18 cycles and the buffer takes up the difference, and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. A shared pool reserved at request time would keep ``m_axi_rready`` high but cost 6,768 flops. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
+Level-switch reads go ahead of prefetches, and level switches are served oldest first (see Read arbitration). The read port keeps up to 24 bursts outstanding, and prefetches hold at most 12 of them. Each lane has a buffer of ten entries of four writes in the fetch engine (two and a half row pairs), where even and odd rows are paired. Requests for a lane are spaced by the rate of its write bus (20 cycles a window row pair, 27 a template row pair), except that the first nine pairs of a level-switch window are spaced by 18 cycles and the buffer takes up the difference, and ``m_axi_rready`` is held low when the next beat belongs to a lane whose buffer is full. Late in a level that a switch follows, a lane stops prefetching for its next feature, so that the switch window finds the lane's write bus free (see Level commands). A shared pool reserved at request time would keep ``m_axi_rready`` high but cost 6,768 flops. A patch that leaves its window, a determinant below ``det_min`` or an error response ends the feature with a status code. RANSAC starts after the last feature's final table write.
 
 Level commands
 ~~~~~~~~~~~~~~
@@ -131,7 +131,9 @@ The write bus brings a lane one window row pair every 20 cycles, and the first i
 * A level-2 command waits until its whole window has returned. In normal operation that window was prefetched while the feature before it ran, so this holds back only the first feature of each lane at the round start and a feature whose prefetch was not complete.
 * At a level switch of the lane's oldest feature, the command goes out once the first iteration's nine pairs have all been granted and the bound on the last of them falls within 124 cycles (``switch_ready``), or once the nine pairs have been written.
 
-The first iteration starts reading 18 cycles after its command and reads a row pair every 16 cycles, and it waits for a row pair that is written later than about 126 cycles after the command. The nine pairs are written at least 20 cycles apart and read 16 apart, so a bound on the last one covers the others, and a command that goes out once that bound is within 124 cycles leaves the iteration no wait. The bound runs from the grant, so it cannot be met before the ninth pair is granted. The nine pairs are paced at 18 cycles, so at a switch that has the port to itself the ninth is granted about 144 cycles after the first, and its bound is then already within the limit.
+The first iteration starts reading 18 cycles after its command and reads a row pair every 16 cycles, and it waits for a row pair that is written later than about 126 cycles after the command. The nine pairs are written at least 20 cycles apart and read 16 apart, so a bound on the last one covers the others, and a command that goes out once that bound is within 124 cycles leaves the iteration no wait. The bound is formed at the grant, so it cannot be met before the ninth pair is granted. The nine pairs are paced at 18 cycles, so at a switch that has the port to itself the ninth is granted about 144 cycles after the first. Its write then ends about 119 cycles later, when the first pair's write has ended about 95 cycles after its grant and each later pair's 20 cycles after the one before, and the bound on it is already within the limit once the data of the earlier pairs have arrived.
+
+That holds only while the lane's write bus is free when the switch begins, because a unit granted before the switch is written ahead of its window and delays every pair of it. A lane therefore holds its younger feature's prefetches (its level-2 window and templates) from 736 cycles into a level 2 or level 1 of its oldest feature, counted from the level command or, for a level-2 command that the lane took early, from the end of the feature before. A level of five iterations ends about 813 cycles after it starts and the switch's first pair is granted about 18 cycles later, so the last such prefetch is granted about 95 cycles before it, and at the constant latency of 64 cycles its write has ended by the time that pair's data arrive. The oldest feature's own next template is not held, since the command waits for it in any case. The cutoff trades the switch against the younger feature's prefetches, which have only the rest of the level: at 704 cycles a lane of the ``moveup3`` run started five features 86 to 185 cycles late for want of their level-2 window, and without the cutoff the ``instep2`` and ``moveup6`` runs give features of 2,816 cycles (cutoff-trial-1).
 
 A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two switches at the write rate. A level takes about 970 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart.
 
@@ -176,15 +178,21 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
    * - ``return_due``
      - 7
      - Beats owed beyond the largest latency by the units in flight.
+   * - ``flight_term``, ``flight_after``, ``flight_window``
+     - 9 + 9 + 1 for each of 6 units a lane
+     - For each of the lane's units in flight, the cycles within which the lane's last granted unit will be written as far as this unit's data set it, the cycles that the lane's units granted after it add to the write bus, and whether it is a window unit.
+   * - ``landed_bound``
+     - 9 a lane
+     - Cycles within which the lane's last granted unit will be written, as far as the units whose data have arrived set it.
    * - ``write_bound``
      - 9 a lane
-     - Cycles within which the lane's last granted unit will be written.
-   * - ``urgent_granted``, ``urgent_bound``
+     - Cycles within which the lane's last granted unit will be written, the larger of ``landed_bound`` and every ``flight_term``.
+   * - ``urgent_granted``, ``urgent_after``
      - 1 + 9 a lane
-     - The first iteration's nine pairs of the oldest feature's window have been granted, and the cycles within which the last of them will be written.
+     - The first iteration's nine pairs of the oldest feature's window have been granted, and 20 cycles for each window pair of the lane granted since the ninth.
    * - ``switch_ready``
      - 1 a lane
-     - ``urgent_granted`` is set and ``urgent_bound`` is at most 124, so the level command may go out.
+     - ``urgent_granted`` is set and ``write_bound`` less ``urgent_after`` is at most 124, so the level command may go out.
 
 In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below and fewer than 6 of the lane's units and fewer than 12 units in all are outstanding, and a prefetch only while fewer than 6 prefetch units are outstanding. The level-switch asks of the two oldest switches (steady switches) go first, then other asks that are not prefetches, then prefetches. Among asks of the same kind the first nine units of a switch go ahead of other units and the oldest switch is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order.
 
@@ -192,7 +200,9 @@ A grant adds 18, 20 or 27 cycles to the lane's pacing counter, which counts down
 
 Read data return in order at one beat a cycle, so a unit's data also wait for the beats that earlier units still owe. ``return_due`` counts the beats owed beyond the latency of the units in flight, with every burst taken at 64 cycles: a grant adds 8 and every cycle takes one away. Units other than steady ones are granted only while at most 8 beats are owed and no steady unit is due within 5 cycles, so a steady unit finds at most one other grant on the address channel and little owed ahead of it. Two steady switches take 16 beats in 18 cycles, and the other units take the rest.
 
-``write_bound`` follows from the same count. A granted unit's beats have returned, its row pair has been paired and its write run has ended within 101 cycles plus the beats owed before its grant, a figure taken from the probe below with 6 cycles of margin. The lane's write bus also needs 20 cycles for a window row pair and up to 48 for a template row pair (sixteen writes) after the lane's unit before it. The grant therefore sets the bound to the larger of the two, and the bound counts down by one a cycle. While ``m_axi_rready`` is low with units in flight, or an address waits for ``m_axi_arready``, the bounds and ``return_due`` stand still, since the data then come later than the count assumes. The probe that ``make sim`` binds into the fetch engine checks every window row pair against its bound and fails the run if one is written later.
+``write_bound`` follows from the same count. A granted unit's beats have returned, its row pair has been paired and its write run has ended within 101 cycles plus the beats owed before its grant, a figure taken from the probe below with 6 cycles of margin. This return term starts the unit's ``flight_term``, which counts down by one a cycle. The lane's write bus also needs 20 cycles for a window row pair (sixteen writes after at least four idle cycles) and at most 29 for a template row pair (nine writes three cycles apart, the first after at most four idle cycles) after the lane's unit before it. The grant adds 36 cycles for a template row pair, which covers the 29 with 7 to spare. A grant therefore sets the new unit's bound to the larger of its return term and the lane's ``write_bound`` plus 20 or 36 cycles, and adds the same 20 or 36 cycles to ``landed_bound`` and to the ``flight_term`` and ``flight_after`` of every unit of the lane in flight. The largest ``flight_term`` is taken from the registers of the cycle before, with that cycle's grant added, which keeps the comparison of six terms off the grant's path and makes the bound at most one cycle larger.
+
+While ``m_axi_rready`` is low with units in flight, or an address waits for ``m_axi_arready``, every ``flight_term`` and ``return_due`` stand still, since the data then come later than the count assumes. ``landed_bound`` counts down in every cycle, because the lane's write bus goes on writing from its buffer whatever the port does. When a unit's last beat arrives, its ``flight_term`` is dropped, and ``landed_bound`` becomes at least 28 cycles for a window row pair or 40 for a template row pair, plus the unit's ``flight_after``. A window row pair is written 17 cycles after its last beat when the write bus is free (measured in ``make sim``), and a template row pair within about 33 (one cycle to extract the bytes, one to stage them, three entries, up to four idle cycles and nine writes three cycles apart), so both figures keep about 7 to 11 cycles of margin. The probe that ``make sim`` binds into the fetch engine checks every window row pair against its bound at the grant, and the first iteration's nine pairs of each switch also against the bound that let its command go out, and fails the run if one is written later.
 
 An ask is one cycle old when it is granted, so a job is granted one cycle after it appears and a lane's prefetches can be granted for one cycle after its level switch becomes pending. A grant never acts on an ask that it has itself made stale. The two address handshakes of a unit keep the port busy for at least three cycles after a grant, and by then the ask has been registered again from the updated job. The grant reads only the asks and the port's own counters, so the lanes' feature state (such as ``u_control.oldest``) ends at the ask registers.
 
@@ -296,9 +306,9 @@ The budgets are set for a frame store that answers each address within 64 cycles
 Iteration
 ~~~~~~~~~
 
-An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in every run that it measures, at constant and at random latency and at the lanes' reset settings in the chain runs (sim-16). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in every run that it measures, at constant and at random latency and at the lanes' reset settings in the chain runs (sim-17). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
 
-A first iteration after a level switch finds its nine row pairs written because its command waits for their write bounds (see Level commands). The bounds are checked against every write by the probe that ``make sim`` binds into the fetch engine. In sim-16 no first-iteration pair of a run within the budgets' conditions came later than its bound, and the smallest margin was 1 cycle (relay and chain runs). The rise, backpressure and degenerate runs' frame stores hold back due beats, and their late pairs are counted, not judged.
+A first iteration after a level switch finds its nine row pairs written because its command waits for their write bounds (see Level commands). The bounds are checked against every write by the probe that ``make sim`` binds into the fetch engine. In sim-17 no first-iteration pair of a run within the budgets' conditions came later than its bound at the grant (smallest margin 3 cycles) or than the bound that let its command go out (smallest margin 7 cycles). The rise, backpressure and degenerate runs' frame stores hold back due beats, and their late pairs are counted, not judged.
 
 An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
 
@@ -310,25 +320,25 @@ P is 2 because the neighbouring choices fail.
 Feature
 ~~~~~~~
 
-A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran, and a template that the sent command still waits for is read ahead of prefetches. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-9 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-16 (``make sim``), both on the RTL of commit 19ddfba.
+A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran, and a template that the sent command still waits for is read ahead of prefetches. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-10 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-17 (``make sim``), both on the RTL of commit c1120a9.
 
 Level 2 takes 18 cycles to start and five iterations of 159 cycles (157 counted and the two cycles between iterations), or 813 cycles from the command to the end of the level.
 
-At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles, and the first iteration's nine pairs are granted 18 cycles apart, the ninth about 144 cycles after the first. The level command follows the ninth grant within a few cycles, about 165 cycles after the level ended (see Level commands). A level after a switch thus takes about 165 + 813 = 978 cycles from the end of the level before it.
+At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles, and the first iteration's nine pairs are granted 18 cycles apart, the ninth about 144 cycles after the first. With the lane's write bus free at the switch, the bound on the ninth pair is then within 124 cycles, or falls there once the earlier pairs' data have arrived, and the level command follows the ninth grant within a few cycles, about 155 cycles after the level ended (see Level commands). A level after a switch thus takes about 155 + 813 = 968 cycles from the end of the level before it.
 
-A feature therefore takes about 813 + 2 x 978 = 2,769 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,781 cycles in all, 19 below the limit. The ring run's four rounds of one feature measure 2,752 to 2,796 cycles, with switches of 155 to 184 cycles and no wait in a first iteration (trace-9). That margin is all that contention for the port may take, because a switch whose units wait behind the other lanes' switches is granted its ninth pair later.
+A feature therefore takes about 813 + 2 x 968 = 2,749 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,761 cycles in all, 39 below the limit. The ring run's four rounds of one feature measure 2,742 to 2,763 cycles, with switches of 150 to 159 cycles and no wait in a first iteration (trace-10). That margin is what contention for the port may take, because a switch whose units wait behind the other lanes' switches is granted its ninth pair later.
 
-When lanes share the port, the two oldest switches are served first and a younger one takes the units left over. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,760 cycles at the median and 2,784 at the longest, with no wait in a first iteration (trace-9). ``FIGURE feature_cycles`` reads at most 2,799 cycles in the workload, in-step, chain and most moving-up runs of ``make sim`` (sim-16), and 2,807, 2,806 and 2,821 cycles in the ``moveup``, ``drift`` and ``moveup2`` runs at constant and random latency, which fail the limit (see Known hazards).
+When lanes share the port, the two oldest switches are served first and a younger one takes the units left over. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,757 and 2,756 cycles at the median and 2,776 at the longest, with switches of 163 to 168 cycles in the longest and no wait in a first iteration (trace-10). ``FIGURE feature_cycles`` reads at most 2,789 cycles over every run of ``make sim`` that measures it (``moveup5``), 2,778 in ``moveup6``, 2,775 in ``instep2`` and 2,765 in ``workload160`` at a latency drawn from 1 to 64 cycles (sim-17).
 
 Round start
 ~~~~~~~~~~~
 
-At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 622, 864, 1,106 and 1,348 cycles after the round starts (trace-9). This wait lies before the first feature of each lane and is paid once in the round.
+At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 622, 864, 1,106 and 1,348 cycles after the round starts (trace-10). This wait lies before the first feature of each lane and is paid once in the round.
 
 Round of 128 features
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane tracks 32 of the 128 features. At 2,760 cycles a feature (the workload's median) and a start 1,348 cycles into the round, the last lane ends after about 32 x 2,760 + 1,348 = 89,668 cycles, under the 90,000-cycle limit by 332 cycles. The workload run measures 89,697 cycles (``FIGURE track_cycles``), the in-step run 89,700 and at random latency 89,984, and the moving-up runs from 89,740 to 90,019 (sim-16). The ``drift`` and ``moveup2`` runs at random latency, at 90,019 and 90,006 cycles, fail the limit. The read port carries the following traffic.
+Each lane tracks 32 of the 128 features. At 2,757 cycles a feature (the workload's median) and a start 1,348 cycles into the round, the last lane ends after about 32 x 2,757 + 1,348 = 89,572 cycles, under the 90,000-cycle limit by 428 cycles. The workload run measures 89,510 cycles (``FIGURE track_cycles``), the in-step run 89,511 and at random latency 89,207, ``instep2`` 89,510, ``workload160`` 89,254, and the moving-up and drift runs from 89,252 to 89,991 (sim-17). The closest, ``moveup5`` at 89,991 cycles in its first round, is set by lane 3, which started six of its features 557 cycles in all after the feature before them had ended (trace-11, the ``moveup5`` run with the monitor of ``make trace``). In the cutoff trials such late starts came from a level-2 window whose prefetch was not complete (see Level commands). The read port carries the following traffic.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +598,7 @@ Known hazards
    * - The read port must stay about 80% busy through a round.
      - 24 outstanding bursts with 12 for prefetch, row buffers that pair even and odd rows, and level-switch reads ahead of prefetches.
    * - Four lanes switching levels together ask for twice the port's bandwidth.
-     - The two oldest switches served first, every command held until the write bounds of its first nine pairs allow it, and feature starts spaced by 240 cycles. A switch that waits behind two others is still granted its pairs later, which the feature budget does not cover. In sim-16 three runs of ``make sim`` go over the feature or round budget by up to 21 and 19 cycles.
+     - The two oldest switches served first, every command held until the write bounds of its first nine pairs allow it, prefetches for the next feature stopped late in a level, and feature starts spaced by 240 cycles. A switch that waits behind two others is still granted its pairs later, which the feature budget covers only by its margin. In sim-17 every run of ``make sim`` meets both budgets, the closest at 2,789 and 89,991 cycles (``moveup5``).
    * - The iteration is a loop from the displacement update to the next warp address, and a first iteration after a switch can wait for rows that the port has not yet brought.
      - The 160-cycle bound and a command that waits for the write bounds of its first nine pairs (see Level commands), which the bound probe of ``make sim`` checks. ``max_iteration_cycles`` leaves the waits out, so the lane probe of ``make sim`` measures the iteration with them. The window's pairs above the first iteration's nine come after them, so a patch that moves up by more than about six rows in its first iteration can still wait in its second.
    * - Continuous frames could keep three feature lists alive, and a round could read a frame that is being overwritten.

@@ -24,11 +24,11 @@ Cycle figures marked "head" come from the RTL of commit 19ddfba, which the head 
 | TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (kit rule TM2.bR, own check) | 5 um | head: no space under 5 um (66 TopMetal2 shapes); the corridor straps 6 um apart | tm2-space-1 |
 | Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.096 ns (slow), +1.785 ns (typical), +2.582 ns (fast); hold +0.055 ns at the least (fast); `shift` setup +6.761 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-17; flat-timing-13 |
 | Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.231 ns of hold, the lockup latches +0.310 ns at the least, top-to-lane buses +0.782 ns, lane to lane +1.096 ns | flat-timing-17 |
-| Round of 128 features | under 90,000 cycles | head: workload 89,697, in-step 89,700 (89,984 at random latency), moving-up 89,740 to 89,807; **90,019** (drift) and **90,006** (moveup2) at random latency, **missed**; release 1.1: 89,738 | sim-16; top-signoff-18 |
-| Longest feature | at most 2,800 cycles | head: at most 2,799 in the other runs of `make sim` that measure it, **2,807** (moveup), **2,806** (drift at random latency) and **2,821** (moveup2 at random latency), **missed**; release 1.1: **2,970 (missed)** | sim-16; top-signoff-18 |
-| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-16, lane-signoff-13 |
-| Iteration with its waits for rows | 160 cycles | head: 158, without a wait, in every run that the lane probe measures (workload, aligned, in-step, seven moving-up and drift runs and two chain runs at the lanes' reset settings, five of them at random latency); release 1.1: **286** | sim-16; sim-8 |
-| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-16; sim-9a |
+| Round of 128 features | under 90,000 cycles | head: met in every run of `make sim`: workload 89,510, in-step 89,511 (89,207 at random latency), instep2 89,510, workload160 at a latency of 1 to 64 cycles 89,254, moving-up and drift runs 89,252 to 89,991 (moveup5); release 1.1: 89,738 | sim-17; top-signoff-18 |
+| Longest feature | at most 2,800 cycles | head: met in every run of `make sim`, at most 2,789 (moveup5); workload 2,776, instep2 2,775, workload160 2,765, moveup6 2,778; release 1.1: **2,970 (missed)** | sim-17; top-signoff-18 |
+| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-17, lane-signoff-13 |
+| Iteration with its waits for rows | 160 cycles | head: 158, without a wait, in every run that the lane probe measures (workload, workload160, aligned, two in-step runs and instep2, eight moving-up and drift runs and two chain runs at the lanes' reset settings, four of them at random latency); release 1.1: **286** | sim-17; sim-8 |
+| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-17; sim-9a |
 | Lane utilization on the final layout | 52% (51% to 53%) | 52.4% | layout-check-17 |
 | Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137, at the head as in release 1.1 | layout-check-17 |
 | Plain channels between lanes | at most 40 um | 30 um | layout-check-17 |
@@ -94,10 +94,10 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - DRC of the head's top: the sign-off command's DRC, run alone on top-fix-10, passes in 5,202 s (top-drc-1). With top-signoff-26 every group of the top's sign-off has run on the same layout; only the mutants stay open, so no run of the whole command gives SIGNOFF PASS.
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire, wire below Metal5 beyond a routing cell from their pins (the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`), or a wire that does not join all of their pins. In switch-flow-3 the ECO round and the last stage each found two such nets after a detailed route, one of them open, and routed them again. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
 - Mutants: the bench catches 24 of 30 at the top (top-signoff-25, top-signoff-26 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25, top-signoff-26); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
-- Cycle budgets (`longest_feature` and `round_cycles` in `signoff/pending`): the head's fetch engine holds a switch's command until the write bounds of its first nine row pairs allow it, so no first iteration waits for a row in any run of `make sim`, and the bound probe finds no first-iteration pair later than its bound in the runs within the budgets' conditions (sim-16 at commit 19ddfba, Closure-16 run record). The bound is measured on these runs, not proved, and a scan of the repeat run over 200 random-latency seeds found one (seed 7) whose first-iteration pairs came up to 1 cycle after their bounds. Its command now waits for the ninth pair's grant, so a switch takes about 165 cycles against 157 and a feature about 2,781 with the port to itself, and three runs of `make sim` go over the feature limit (2,807, 2,806 and 2,821 cycles) and two of them over the round limit (90,019 and 90,006). Faster pacing of the first nine pairs filled the lanes' buffers and stalled the port (Closure-16 run record). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 7 to 15 s each.
+- Cycle budgets: the head's fetch engine holds a switch's command until the write bound of its first nine row pairs allows it, and the bound now counts down through port stalls for the data that have arrived (Closure-18 run record). Every run of `make sim` meets the feature and round budgets and no first iteration waits for a row (sim-17). The margins are small: 11 cycles on the feature (2,789 in moveup5) and 9 on the round (89,991 in moveup5), at the constant latency of 64 cycles; in that round one lane started six features 557 cycles in all after the feature before them had ended (trace-11). The bounds are measured on these runs, not proved: the landed terms of 28 and 40 cycles rest on a write of 17 cycles measured after a window pair's last beat and on a template's count from the data path, and the bound probe's smallest margin against the bound that let a command go out is 7 cycles (sim-17). A scene that was tried while the new runs were chosen (texture seed 1662 of the moving-up kind, in which one feature leaves its window at level 1 after four iterations, so not every level runs five iterations) gave a feature of 3,005 cycles on commit 638e61b and 3,014 on an intermediate fetch engine; it lies outside the budgets' conditions, was not run on the head, and its cause was not looked for. A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 15 to 31 s each.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
-- The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-9), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
+- The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-10), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passed its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`, whose commits are not in this repository: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6, in make-signoff-8 as in its trial); the split was not changed, since it would change the lane's ECO.
