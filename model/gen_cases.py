@@ -692,6 +692,72 @@ def tracked_pairs(name, steps, seeds, least_lifted=0, least_full=124):
     raise CaseError(f"no texture seed from {seeds[0]} to {seeds[-1]} gives the {name} rounds")
 
 
+# Largest drawn steps, as a shift in x and y in pixels, a turn in rad and a change of scale
+SWITCH_LIMITS = dict(shift_x=1.0, shift_y=2.0, turn=0.025, scale=0.04)
+EARLY_LIMITS = dict(shift_x=5.0, shift_y=5.0, turn=0.06, scale=0.08)
+
+
+# Draw each pair's step within the limits, from the seed that also makes the texture
+def drawn_steps(seed, count, shift_x, shift_y, turn, scale):
+    rng = random.Random(seed)
+    steps = []
+    for _ in range(count):
+        steps.append(dict(tx=round(rng.uniform(-shift_x, shift_x), 3), ty=round(rng.uniform(-shift_y, shift_y), 3),
+                          angle=math.degrees(round(rng.uniform(-turn, turn), 4)),
+                          scale=round(1.0 + rng.uniform(-scale, scale), 4)))
+    return steps
+
+
+def show_steps(steps):
+    for pair, step in enumerate(steps, 1):
+        print(f"    pair {pair}: shift ({step['tx']:.3f}, {step['ty']:.3f}), turn {math.radians(step['angle']):.4f} rad, "
+              f"scale {step['scale']:.4f}", flush=True)
+
+
+# Five pairs with small drawn steps, in which every feature of a tracked round runs five iterations at
+# each level, so that the lanes' level switches crowd together
+def switch_pairs(name, seed):
+    steps = drawn_steps(seed, 5, **SWITCH_LIMITS)
+    show_steps(steps)
+    return tracked_pairs(name, steps, [seed], least_full=128)
+
+
+# Features that leave their window at level 2 or 1 after three or more iterations there, by level
+def early_exits(traces):
+    exits = Counter()
+    for trace in traces:
+        level, status, iterations = trace[-1][:3]
+        if status == model.LEFT_WINDOW and level > 0 and iterations >= 3:
+            exits[level] += 1
+    return exits
+
+
+# Four pairs with large drawn steps, in which some features leave their window at level 2 or 1
+# after three or more iterations and the others go on to level 0
+def early_pairs(name, seed, levels=(2,)):
+    rows = 160
+    cfg = model.Config(rows=rows, epsilon=0, hypotheses=1)
+    steps = drawn_steps(seed, 4, **EARLY_LIMITS)
+    show_steps(steps)
+    maps = []
+    for step in steps:
+        maps += [scene_lib.homography(rows), scene_lib.compose(scene_lib.homography(rows, **step), scene_lib.homography(rows))]
+    frames = textured_frames(rows, maps, seed, cfg, tries=1, lattice=(22, 8))
+    packets, summaries = run_rounds(rows, frames, cfg)
+
+    # Count early exits of the tracked rounds
+    total = Counter()
+    for pair in range(len(steps)):
+        f = 2 * pair + 1
+        exits = early_exits(summaries[f - 1]["traces"])
+        total += exits
+        print(f"    round {f}: {exits[2]} features leave their window at level 2 and {exits[1]} at level 1 "
+              f"after three or more iterations", flush=True)
+    for level in levels:
+        require(total[level] > 0, f"{name} rounds have no feature that leaves its window late at level {level}")
+    return rows, frames, cfg, packets, None
+
+
 # Frames of a textured scene, each moved on from the one before by its step and all of them tracked,
 # with the given fields set and every other one at reset
 def moving_chain(name, rows, steps, seed, least=128, **fields):
@@ -1034,6 +1100,8 @@ CASES = {
     "moveup4": lambda: tracked_pairs("moveup4", MOVEUP_STEPS, range(1140, 1158), 16),
     "moveup5": lambda: tracked_pairs("moveup5", MOVEUP_STEPS, range(1220, 1238), 16),
     "moveup6": lambda: tracked_pairs("moveup6", MOVEUP_STEPS, range(1614, 1632), 16, least_full=128),
+    "switch3": lambda: switch_pairs("switch3", 6),
+    "early2": lambda: early_pairs("early2", 20),
     "chain": lambda: moving_chain("chain", 160, DRIFT_STEPS, 1323, hypotheses=1),
     "chain128": lambda: moving_chain("chain128", 128, DRIFT_STEPS, 1400, least=120),
     "lift": lift,
