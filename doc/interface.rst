@@ -180,12 +180,9 @@ Level command
    * - 9
      - ``wbuf``
      - Window buffer that holds this level's window.
-   * - 10
+   * - 11:10
      - ``tbuf``
-     - Template buffer that holds this level's template.
-   * - 11
-     - reserved
-     - Zero.
+     - Template buffer that holds this level's template, 0 to 2.
    * - 23:12
      - ``start_x``
      - Start position of the patch's top-left pixel in window coordinates, signed, 6 fractional bits. The fetch engine saturates a start outside -2048 to 2047 to the nearer end.
@@ -212,23 +209,26 @@ One write carries 32 bits. ``win_addr[10]`` selects the target.
      - Template write (``win_addr[10]`` = 1)
    * - 9
      - ``first``: first write of a window. Clears the row flags of the buffer in bit 8.
-     - ``first``: first write of a template. Clears the write count of the buffer in bit 8.
+     - ``first``: first write of a template. Clears the write count of the buffer in bits 8:7.
    * - 8
      - ``wbuf``
-     - ``tbuf``
-   * - 7:0
-     - row pair *p* (7:4) and word *w* (3:0)
-     - linear word index *j*, even, 0 to 160
+     - ``tbuf`` bit 1
+   * - 7
+     - row pair *p* bit 3
+     - ``tbuf`` bit 0
+   * - 6:0
+     - row pair *p* bits 2:0 (6:4) and word *w* (3:0)
+     - write index *k*, 0 to 80
    * - data 15:0
      - Pixels 2\ *w* (7:0) and 2\ *w*\ +1 (15:8) of window row 2\ *p*
-     - Template word *j*
+     - Template word 2\ *k*
    * - data 31:16
      - The same pixels of window row 2\ *p*\ +1
-     - Template word *j*\ +1
+     - Template word 2\ *k*\ +1
 
 A window is 32 rows of 32 pixels at a level of the pyramid, and its even rows go to the even row SRAM, its odd rows to the odd row SRAM. A row pair is written as 16 writes in order *w* = 0 to 15, and becomes readable to the warp once its write with *w* = 15 has reached the SRAM. Row pairs of a window are written in the order the first iteration reads them, starting with the pair that holds the patch's first row and wrapping round to pair 0.
 
-A template is 18 rows of 18 pixels, stored as 162 16-bit words, word *j* = 9 *r* + *c* holding pixels 2\ *c* and 2\ *c*\ +1 of row *r*. It is written as 81 writes, *j* = 0, 2, ..., 160. A template buffer is complete when 81 writes have reached it since its ``first`` write. When a command ends, the lane also clears the row flags of its window buffer and the write count of its template buffer, so that a later command naming the same buffer never sees the old contents as written.
+A template is 18 rows of 18 pixels, stored as 162 16-bit words, word *j* = 9 *r* + *c* holding pixels 2\ *c* and 2\ *c*\ +1 of row *r*. It is written as 81 writes, *k* = 0 to 80, and template buffer *t* holds it from SRAM word 162 *t*. A template buffer is complete when 81 writes have reached it since its ``first`` write. When a command ends, the lane also clears the row flags of its window buffer and the write count of its template buffer, so that a later command naming the same buffer never sees the old contents as written.
 
 The fetch engine keeps each lane's writes in fetch order and paces them as follows, and the lane stores every write that keeps to this pacing:
 

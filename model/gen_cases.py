@@ -1004,8 +1004,8 @@ def window_lines(window):
     return lines
 
 
-def command_word(index, level, buffer, start_x, start_y):
-    return index | level << 7 | buffer << 9 | buffer << 10 | (start_x & 0xFFF) << 12 | (start_y & 0xFFF) << 24
+def command_word(index, level, buffer, tbuf, start_x, start_y):
+    return index | level << 7 | buffer << 9 | tbuf << 10 | (start_x & 0xFFF) << 12 | (start_y & 0xFFF) << 24
 
 
 def result_word(index, level, status, iterations, pos_x, pos_y):
@@ -1041,7 +1041,7 @@ def lane():
         if index == 6:
             start_x += 6 * 64
             start_y -= 5 * 64
-        commands.append(dict(index=16 + 9 * index, level=index % 3, buffer=index % 2, template=template,
+        commands.append(dict(index=16 + 9 * index, level=index % 3, buffer=index % 2, tbuf=index % 3, template=template,
                              window=window, start_x=start_x, start_y=start_y))
 
     # The last command runs on buffer 0 after the reset, and its stale window is the window of another patch
@@ -1070,7 +1070,7 @@ def lane():
     folder = os.path.join(CASES_DIR, "lane")
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "commands.hex"),
-                [f"{command_word(c['index'], c['level'], c['buffer'], c['start_x'], c['start_y']):012x}"
+                [f"{command_word(c['index'], c['level'], c['buffer'], c['tbuf'], c['start_x'], c['start_y']):012x}"
                  for c in commands])
     write_lines(os.path.join(folder, "templates.hex"), [line for c in commands for line in template_lines(c["template"])])
     write_lines(os.path.join(folder, "windows.hex"),

@@ -85,7 +85,7 @@ module ftrk_fetch (
   logic [3:0][1:0] template_level;
   logic [3:0][8:0] template_column;
   logic [3:0][8:0] template_row;
-  logic [3:0]      template_buffer;
+  logic [3:0][1:0] template_buffer;
   logic [3:0]      template_context;
   logic [3:0]      template_generation;
   logic [3:0]      template_critical;
@@ -112,9 +112,9 @@ module ftrk_fetch (
 
   // Units in flight
   logic        tag_push;
-  logic [16:0] tag_data;
+  logic [17:0] tag_data;
   logic        tag_pop;
-  logic [16:0] tag_head;
+  logic [17:0] tag_head;
   logic        tag_empty;
   logic        unit_end;
   logic        unit_end_prefetch;
@@ -131,7 +131,7 @@ module ftrk_fetch (
   logic [3:0]   entry_pop;
   logic [3:0]   first_write;
   logic [3:0]   first_template;
-  logic [3:0]   first_buffer;
+  logic [3:0][1:0] first_buffer;
   logic [3:0]   pair_end;
 
   // Register chain results
@@ -368,7 +368,7 @@ module ftrk_fetch (
 
   // Tags of units in flight
   ftrk_fetch_fifo #(
-    .WIDTH (17),
+    .WIDTH (18),
     .DEPTH (UNITS)
   ) u_tags (
     .clk       (clk),

@@ -10,7 +10,7 @@ module ftrk_fetch_data #(
   input  logic             m_axi_rlast,
   input  logic             m_axi_rvalid,
   output logic             m_axi_rready,
-  input  logic [16:0]      tag_head,
+  input  logic [17:0]      tag_head,
   input  logic             tag_empty,
   output logic             tag_pop,
   output logic             unit_end,
@@ -32,7 +32,7 @@ module ftrk_fetch_data #(
   logic        accept;
   logic        receive_end;
   logic        receive_valid;
-  logic [16:0] receive_tag;
+  logic [17:0] receive_tag;
   logic        receive_window;
   logic        port_odd;
   logic        port_first;
@@ -49,12 +49,12 @@ module ftrk_fetch_data #(
   logic        beat_last;
   logic        beat_error;
   logic        odd_half;
-  logic [16:0] beat_tag;
+  logic [17:0] beat_tag;
 
   // Beat tag fields
   logic [1:0]  beat_lane;
   logic        beat_template;
-  logic        beat_buffer;
+  logic [1:0]  beat_buffer;
   logic        beat_first;
   logic [3:0]  beat_pair;
   logic [2:0]  beat_offset;
@@ -70,7 +70,7 @@ module ftrk_fetch_data #(
   logic         extract_odd;
   logic [2:0]   extract_offset;
   logic [1:0]   extract_lane;
-  logic         extract_buffer;
+  logic [1:0]   extract_buffer;
   logic         extract_first;
   logic [3:0]   extract_index;
   logic [255:0] extract_shifted;
@@ -81,11 +81,11 @@ module ftrk_fetch_data #(
   logic         staging_gclk;
   logic [1:0]   staging_left;
   logic [1:0]   staging_lane;
-  logic         staging_buffer;
+  logic [1:0]   staging_buffer;
   logic         staging_first;
   logic [3:0]   staging_index;
   logic [1:0]   staging_entry;
-  logic [7:0]   staging_word;
+  logic [6:0]   staging_word;
 
   // Lane buffer write
   logic         window_write;
@@ -171,7 +171,7 @@ module ftrk_fetch_data #(
 
   assign beat_lane     = beat_tag[1:0];
   assign beat_template = beat_tag[2];
-  assign beat_buffer   = beat_tag[3];
+  assign beat_buffer   = {beat_tag[17], beat_tag[3]};
   assign beat_first    = beat_tag[4];
   assign beat_pair    = beat_tag[8:5];
   assign beat_offset   = beat_tag[11:9];
@@ -226,7 +226,7 @@ module ftrk_fetch_data #(
       extract_odd    <= 1'b0;
       extract_offset <= '0;
       extract_lane   <= '0;
-      extract_buffer <= 1'b0;
+      extract_buffer <= '0;
       extract_first  <= 1'b0;
       extract_index  <= '0;
     end else begin
@@ -271,13 +271,13 @@ module ftrk_fetch_data #(
   // They always fit in the cycles while the next unit's even row arrives.
   assign staging_write = staging_left != '0 && !window_write;
   assign staging_entry = 2'd3 - staging_left;
-  assign staging_word  = {staging_index, 4'd0} + {3'd0, staging_index, 1'b0} + {3'd0, staging_entry, 3'd0};
+  assign staging_word  = {staging_index, 3'd0} + {3'd0, staging_index} + {3'd0, staging_entry, 2'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging_left   <= '0;
       staging_lane   <= '0;
-      staging_buffer <= 1'b0;
+      staging_buffer <= '0;
       staging_first  <= 1'b0;
       staging_index  <= '0;
     end else begin
@@ -298,7 +298,7 @@ module ftrk_fetch_data #(
   always_comb begin
     if (window_write) begin
       entry_lane = beat_lane;
-      entry_word = {2'd3, 1'b0, beat_first && beat_index == 2'd0, beat_buffer, beat_pair, beat_index, 2'b00, pair_word};
+      entry_word = {2'd3, 1'b0, beat_first && beat_index == 2'd0, beat_buffer[0], beat_pair, beat_index, 2'b00, pair_word};
     end else begin
       entry_lane = staging_lane;
       case (staging_entry)

@@ -26,7 +26,7 @@ module ftrk_fetch_lane
   output logic [1:0]  template_level,
   output logic [8:0]  template_column,
   output logic [8:0]  template_row,
-  output logic        template_buffer,
+  output logic [1:0]  template_buffer,
   output logic        template_context,
   output logic        template_generation,
   output logic        template_critical,
@@ -45,7 +45,7 @@ module ftrk_fetch_lane
   output logic        prefetch_hold,
   input  logic        first_write,
   input  logic        first_template,
-  input  logic        first_buffer,
+  input  logic [1:0]  first_buffer,
   input  logic        pair_end,
   input  logic        start_allow,
   output logic        start_pending,
@@ -94,7 +94,7 @@ module ftrk_fetch_lane
   logic [1:0][1:0]   window_allocated;
   logic [1:0][1:0]   window_written;
   logic [1:0][4:0]   pairs_written;
-  logic [1:0][2:0]   template_of;
+  logic [1:0][2:0][1:0] template_of;
   logic [1:0][3:0]   result_status;
   logic [1:0][11:0]  result_x;
   logic [1:0][11:0]  result_y;
@@ -103,11 +103,13 @@ module ftrk_fetch_lane
 
   // Buffer bookkeeping
   logic              young;
-  logic              template_next;
-  logic [1:0]        buffer_busy;
-  logic [1:0]        buffer_owner;
-  logic [1:0][1:0]   template_allocated;
-  logic [1:0][1:0]   template_written;
+  logic [1:0]        template_next;
+  logic              template_free;
+  logic              oldest_waiting;
+  logic [2:0]        buffer_busy;
+  logic [2:0]        buffer_owner;
+  logic [2:0][1:0]   template_allocated;
+  logic [2:0][1:0]   template_written;
   logic              job_context;
   logic              job_generation;
   logic [1:0]        job_level;
@@ -166,18 +168,37 @@ module ftrk_fetch_lane
   // Pick the free context
   assign load_context = active[oldest] ? young : oldest;
 
-  // Pick the next template
+  // Pick a free template buffer
+  always_comb begin
+    template_next = 2'd0;
+    if (buffer_busy[0]) begin
+      template_next = buffer_busy[1] ? 2'd2 : 2'd1;
+    end
+  end
+
+  assign template_free = buffer_busy != 3'b111;
+
+  // Pick the next template. The oldest feature's next level comes first, then the younger
+  // feature's level 2, so that a younger feature finds its level-2 template written even
+  // when the oldest ends at level 2 or 1. The oldest's level 0 waits for that while it runs
+  // level 2, because its level-2 buffer frees in time for it.
   always_comb begin
     template_pick         = 1'b0;
     template_context_pick = oldest;
-    if (active[oldest] && templates_sent[oldest] != 2'd3) begin
+    if (active[oldest] && templates_sent[oldest] != 2'd3 && (templates_sent[oldest] != 2'd2 || level[oldest] != 2'd2)) begin
+      template_pick         = 1'b1;
+      template_context_pick = oldest;
+    end else if (active[young] && templates_sent[young] == 2'd0) begin
+      template_pick         = 1'b1;
+      template_context_pick = young;
+    end else if (active[oldest] && templates_sent[oldest] != 2'd3 && active[young]) begin
       template_pick         = 1'b1;
       template_context_pick = oldest;
     end else if (active[young] && templates_sent[young] != 2'd3) begin
       template_pick         = 1'b1;
       template_context_pick = young;
     end
-    if (template_busy || buffer_busy[template_next]) begin
+    if (template_busy || !template_free) begin
       template_pick = 1'b0;
     end
   end
@@ -200,11 +221,13 @@ module ftrk_fetch_lane
                              job_generation == generation[oldest] && job_level == level[oldest] &&
                              !command_sent[oldest];
 
-  // Ask for a template that a sent command waits for ahead of prefetches. A younger
-  // feature's level-2 template still keeps behind a pending switch of the oldest.
+  // Ask for a template that a sent command waits for ahead of prefetches. A younger feature's level-2 template still keeps behind a pending switch of the oldest,
+  // unless the oldest waits for the lane's one template job to ask for a template of its own.
+  assign oldest_waiting  = active[oldest] && templates_sent[oldest] < ((level[oldest] == 2'd2) ? 2'd2 : 2'd3);
   assign template_needed = template_busy && active[job_context] && job_generation == generation[job_context] &&
-                           job_level == level[job_context] && command_sent[job_context] &&
-                           (job_context == oldest || !prefetch_hold);
+                           ((command_sent[job_context] && job_level == level[job_context] &&
+                             (job_context == oldest || !prefetch_hold)) ||
+                            (job_context == young && oldest_waiting));
 
   // Pick the next window
   assign window_ready_oldest = active[oldest] && !window_issued[oldest] && !result_pending[oldest] && !window_busy[oldest];
@@ -339,7 +362,6 @@ module ftrk_fetch_lane
       cycles          <= '0;
       level_cycles    <= '0;
       oldest          <= 1'b0;
-      template_next   <= 1'b0;
       buffer_busy     <= '0;
       buffer_owner    <= '0;
       job_context     <= 1'b0;
@@ -395,7 +417,6 @@ module ftrk_fetch_lane
         job_context         <= template_context_pick;
         job_generation      <= generation[template_context_pick];
         job_level           <= template_level_pick;
-        template_next       <= ~template_next;
         buffer_busy[template_next]  <= 1'b1;
         buffer_owner[template_next] <= template_context_pick;
         template_allocated[template_next] <= template_allocated[template_next] + 1'b1;
@@ -408,14 +429,14 @@ module ftrk_fetch_lane
         if (first_template) begin
           template_written[first_buffer] <= template_written[first_buffer] + 1'b1;
         end else begin
-          window_written[first_buffer] <= window_written[first_buffer] + 1'b1;
-          pairs_written[first_buffer]  <= '0;
+          window_written[first_buffer[0]] <= window_written[first_buffer[0]] + 1'b1;
+          pairs_written[first_buffer[0]]  <= '0;
         end
       end
 
       // Count written row pairs
-      if (pair_end && pairs_written[first_buffer] != 5'd16) begin
-        pairs_written[first_buffer] <= pairs_written[first_buffer] + 1'b1;
+      if (pair_end && pairs_written[first_buffer[0]] != 5'd16) begin
+        pairs_written[first_buffer[0]] <= pairs_written[first_buffer[0]] + 1'b1;
       end
 
       // Count returned units
@@ -464,7 +485,6 @@ module ftrk_fetch_lane
           feat_data <= {12'd0,
                         start_y[command_context_pick],
                         start_x[command_context_pick],
-                        1'b0,
                         template_of[command_context_pick][level[command_context_pick]],
                         command_context_pick,
                         level[command_context_pick],
@@ -545,7 +565,7 @@ module ftrk_fetch_lane
             active[calc_context]   <= 1'b0;
             counting[calc_context] <= 1'b0;
             oldest                 <= ~calc_context;
-            for (int b = 0; b < 2; b++) begin
+            for (int b = 0; b < 3; b++) begin
               if (buffer_busy[b] && buffer_owner[b] == calc_context) begin
                 buffer_busy[b] <= 1'b0;
               end

@@ -20,7 +20,7 @@ module ftrk_fetch_request #(
   input  logic [3:0][1:0] template_level,
   input  logic [3:0][8:0] template_column,
   input  logic [3:0][8:0] template_row,
-  input  logic [3:0]      template_buffer,
+  input  logic [3:0][1:0] template_buffer,
   input  logic [3:0]      template_context,
   input  logic [3:0]      template_generation,
   input  logic [3:0]      template_critical,
@@ -41,7 +41,7 @@ module ftrk_fetch_request #(
   input  logic            unit_end_prefetch,
   input  logic [1:0]      unit_end_lane,
   output logic            tag_push,
-  output logic [16:0]     tag_data,
+  output logic [17:0]     tag_data,
   output logic [31:0]     m_axi_araddr,
   output logic [7:0]      m_axi_arlen,
   output logic            m_axi_arvalid,
@@ -62,7 +62,7 @@ module ftrk_fetch_request #(
   logic [3:0][1:0] t_level;
   logic [3:0][8:0] t_column;
   logic [3:0][8:0] t_row;
-  logic [3:0]      t_buffer;
+  logic [3:0][1:0] t_buffer;
   logic [3:0]      t_context;
   logic [3:0]      t_generation;
   logic [3:0][3:0] t_count;
@@ -114,7 +114,9 @@ module ftrk_fetch_request #(
   logic [3:0][3:0] ask_index;
   logic [3:0]      ask_first;
   logic [3:0]      ask_critical;
+  logic [3:0]      ask_full;
   logic [3:0]      ask_urgent;
+  logic [3:0]      ask_whole;
   logic [3:0]      ask_needed;
   logic [3:0][2:0] ahead;
   logic [3:0]      critical_seen;
@@ -213,6 +215,7 @@ module ftrk_fetch_request #(
       ask_index    <= '0;
       ask_first    <= '0;
       ask_urgent   <= '0;
+      ask_whole    <= '0;
       ask_needed   <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -223,6 +226,7 @@ module ftrk_fetch_request #(
         ask_index[lane]    <= t_count[lane];
         ask_first[lane]    <= t_count[lane] == '0;
         ask_urgent[lane]   <= 1'b0;
+        ask_whole[lane]    <= 1'b0;
         ask_needed[lane]   <= 1'b0;
         if (template_busy[lane] && template_critical[lane]) begin
           ask[lane]          <= 1'b1;
@@ -234,6 +238,7 @@ module ftrk_fetch_request #(
           ask_index[lane]    <= w_pair[lane][oldest[lane]];
           ask_first[lane]    <= w_count[lane][oldest[lane]] == '0;
           ask_urgent[lane]   <= w_count[lane][oldest[lane]] < 4'(URGENT_UNITS);
+          ask_whole[lane]    <= w_level[lane][oldest[lane]] == 2'd2;
         end else if (template_busy[lane] && template_needed[lane]) begin
           ask[lane]          <= 1'b1;
           ask_prefetch[lane] <= 1'b0;
@@ -257,6 +262,12 @@ module ftrk_fetch_request #(
   // each, so all of them would wait and they would stay in step.
   for (genvar lane = 0; lane < 4; lane++) begin : g_critical
     assign ask_critical[lane] = ask[lane] && !ask_prefetch[lane] && !ask_needed[lane];
+
+    // Serve a level-2 window, which its command needs whole, and a template that a level
+    // waits for at the write rate. A level-1 or level-0 switch window goes by its first
+    // iteration's pairs and then by age instead, so that a third switch's first pairs are
+    // granted ahead of the later pairs of the switches before it.
+    assign ask_full[lane] = ask_critical[lane] && (!ask_window[lane] || ask_whole[lane]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -282,13 +293,13 @@ module ftrk_fetch_request #(
     end
   end
 
-  // Tell each lane whether its level switch is one of the two oldest. Two lanes at
-  // their write rate take 16 beats in 20 cycles, so the port serves both at that rate.
+  // Tell each lane whether its full-rate ask is one of the two oldest. Two lanes at their
+  // write rate take 16 beats in 20 cycles, so the port serves both at that rate.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       ahead[lane] = '0;
       for (int other = 0; other < 4; other++) begin
-        if (other != lane && ask_critical[other] && critical_seen[other] && older[other][lane]) begin
+        if (other != lane && ask_full[other] && critical_seen[other] && older[other][lane]) begin
           ahead[lane] = ahead[lane] + 3'd1;
         end
       end
@@ -312,7 +323,7 @@ module ftrk_fetch_request #(
   // while at most RETURN_SLACK beats are owed and no steady unit is due within the
   // address handshakes of a grant, so a steady unit finds little owed ahead of it.
   for (genvar lane = 0; lane < 4; lane++) begin : g_steady
-    assign ask_steady[lane] = ask_critical[lane] && full_rate[lane];
+    assign ask_steady[lane] = ask_full[lane] && full_rate[lane];
     assign steady_due[lane] = ask_steady[lane] && $signed(lane_pace[lane]) <= 7'sd5;
   end
 
@@ -326,8 +337,8 @@ module ftrk_fetch_request #(
   end
 
   // Grant steady switches first, then other level switches before prefetches, the
-  // first iteration's pairs of a switch (URGENT_UNITS) before its other pairs, the
-  // oldest switch first and prefetches lanes in turn. An ask is a cycle old, but
+  // first iteration's pairs of a switch (URGENT_UNITS) before its other pairs, switch
+  // units before needed templates, the oldest switch first and prefetches lanes in turn. An ask is a cycle old, but
   // never stale for its own lane, since the two address handshakes of a grant keep
   // the port busy until the ask has been taken again from the updated job.
   always_comb begin
@@ -342,7 +353,8 @@ module ftrk_fetch_request #(
           if (ask_steady[j] != ask_steady[i] ? ask_steady[j] :
               ask_prefetch[j] != ask_prefetch[i] ? ask_prefetch[i] :
               ask_prefetch[i] ? 2'(j - pointer) < 2'(i - pointer) :
-              ask_urgent[j] != ask_urgent[i] ? ask_urgent[j] : older[j][i]) begin
+              ask_urgent[j] != ask_urgent[i] ? ask_urgent[j] :
+              ask_needed[j] != ask_needed[i] ? ask_needed[i] : older[j][i]) begin
             winner[i] = 1'b0;
           end
         end
@@ -377,10 +389,10 @@ module ftrk_fetch_request #(
     end else begin
       tag_push <= ar_state == AR_ADDRESS;
       tag_data <= ar_window ?
-                  {ar_prefetch, ar_level, w_generation[ar_lane][ar_context], ar_context,
+                  {1'b0, ar_prefetch, ar_level, w_generation[ar_lane][ar_context], ar_context,
                    3'b000, ar_index, ar_first, ar_context, 1'b0, ar_lane} :
-                  {ar_prefetch, ar_level, t_generation[ar_lane], t_context[ar_lane],
-                   ar_column[2:0], ar_index, ar_first, t_buffer[ar_lane], 1'b1, ar_lane};
+                  {t_buffer[ar_lane][1], ar_prefetch, ar_level, t_generation[ar_lane], t_context[ar_lane],
+                   ar_column[2:0], ar_index, ar_first, t_buffer[ar_lane][0], 1'b1, ar_lane};
     end
   end
 

@@ -13,7 +13,7 @@ module ftrk_fetch_write #(
   output logic [31:0]  win_data,
   output logic         first_write,
   output logic         first_template,
-  output logic         first_buffer,
+  output logic [1:0]   first_buffer,
   output logic         pair_end
 );
 
@@ -84,7 +84,7 @@ module ftrk_fetch_write #(
       win_data       <= '0;
       first_write    <= 1'b0;
       first_template <= 1'b0;
-      first_buffer   <= 1'b0;
+      first_buffer   <= '0;
       pair_end       <= 1'b0;
     end else begin
       if (entry_push) begin
@@ -99,12 +99,13 @@ module ftrk_fetch_write #(
       win_we         <= write_now;
       first_write    <= write_now && head_address[9] && word == '0;
       first_template <= head_address[10];
-      first_buffer   <= head_address[8];
+      first_buffer   <= is_window ? {1'b0, head_address[8]} : head_address[8:7];
       pair_end       <= write_now && is_window && run_next == 4'd15;
       run            <= write_now && is_window && run_next != 4'd15;
       if (write_now) begin
-        win_addr    <= {head_address[10], head_address[9] && word == '0, head_address[8],
-                        head_address[7:0] + (is_window ? {6'd0, word} : {5'd0, word, 1'b0})};
+        win_addr    <= {head_address[10], head_address[9] && word == '0,
+                        is_window ? {head_address[8], head_address[7:0] + {6'd0, word}} :
+                                    {head_address[8:7], head_address[6:0] + {5'd0, word}}};
         win_data    <= head[{word, 5'd0} +: 32];
         word        <= entry_pop ? 2'd0 : word + 1'b1;
         gap         <= '0;

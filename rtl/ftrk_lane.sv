@@ -77,7 +77,7 @@ module ftrk_lane (
   logic [8:0]       template_b_read_addr;
   logic             clear_level;
   logic             wbuf;
-  logic             tbuf;
+  logic [1:0]       tbuf;
   logic             even_b_en;
   logic             even_b_we;
   logic [8:0]       even_b_addr;
@@ -91,7 +91,7 @@ module ftrk_lane (
   logic [8:0]       template_b_addr;
   logic [15:0]      template_b_wdata;
   logic [1:0][15:0] row_ready;
-  logic [1:0]       template_complete;
+  logic [2:0]       template_complete;
 
   ftrk_lane_bus u_bus (
     .clk                   (clk),

@@ -14,7 +14,7 @@ module ftrk_lane_bus (
   input  logic             clear_window,
   input  logic             clear_window_buffer,
   input  logic             clear_template,
-  input  logic             clear_template_buffer,
+  input  logic [1:0]       clear_template_buffer,
   output logic             even_b_en,
   output logic             even_b_we,
   output logic [8:0]       even_b_addr,
@@ -28,7 +28,7 @@ module ftrk_lane_bus (
   output logic [8:0]       template_b_addr,
   output logic [15:0]      template_b_wdata,
   output logic [1:0][15:0] row_ready,
-  output logic [1:0]       template_complete
+  output logic [2:0]       template_complete
 );
 
   logic        bus_we;
@@ -112,8 +112,9 @@ module ftrk_lane_bus (
   logic        template_pop;
   logic [41:0] template_head;
   logic        template_first;
-  logic        template_buffer;
-  logic [7:0]  template_word;
+  logic [1:0]  template_buffer;
+  logic [6:0]  template_index;
+  logic [8:0]  template_base;
   logic [31:0] template_data;
   logic [8:0]  template_write_addr;
 
@@ -134,8 +135,10 @@ module ftrk_lane_bus (
     .head      (template_head)
   );
 
-  assign {template_first, template_buffer, template_word, template_data} = template_head;
-  assign template_write_addr = {template_buffer, template_word[7:1], template_half};
+  // Write k of buffer t carries words 2k and 2k+1, stored from word 162 t
+  assign {template_first, template_buffer, template_index, template_data} = template_head;
+  assign template_base       = {template_buffer, 7'd0} + {2'd0, template_buffer, 5'd0} + {6'd0, template_buffer, 1'b0};
+  assign template_write_addr = template_base + {1'b0, template_index, template_half};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +155,7 @@ module ftrk_lane_bus (
   assign template_b_wdata = template_half ? template_data[31:16] : template_data[15:0];
 
   // Count template writes since the first one, and restart the count when the level ends
-  logic [1:0][6:0] template_count;
+  logic [2:0][6:0] template_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,7 +170,8 @@ module ftrk_lane_bus (
     end
   end
 
-  assign template_complete[0] = template_count[0] == 7'd81;
-  assign template_complete[1] = template_count[1] == 7'd81;
+  for (genvar t = 0; t < 3; t++) begin : g_complete
+    assign template_complete[t] = template_count[t] == 7'd81;
+  end
 
 endmodule

@@ -10,7 +10,7 @@ module ftrk_lane_ctrl
   input  logic [47:0] feat_data,
   input  logic [7:0]  epsilon,
   input  logic [7:0]  max_iterations,
-  input  logic [1:0]  template_complete,
+  input  logic [2:0]  template_complete,
   input  logic        stream_busy,
   input  logic        first_read,
   input  logic        solve_done,
@@ -24,7 +24,7 @@ module ftrk_lane_ctrl
   output logic        start_pass,
   output logic        warp_request,
   output logic        wbuf,
-  output logic        tbuf,
+  output logic [1:0]  tbuf,
   output logic [3:0]  base_x,
   output logic [3:0]  base_y,
   output logic [5:0]  fraction_x,
@@ -39,7 +39,7 @@ module ftrk_lane_ctrl
 );
 
   // Command queue of two
-  logic [1:0][34:0] command;
+  logic [1:0][35:0] command;
   logic             write_slot;
   logic             read_slot;
   logic [1:0]       held;
@@ -66,7 +66,7 @@ module ftrk_lane_ctrl
 
   for (genvar i = 0; i < 2; i++) begin : g_command
     logic        command_clk;
-    logic [34:0] stored;
+    logic [35:0] stored;
 
     ftrk_clkgate u_gate (
       .clk     (clk),
@@ -76,7 +76,7 @@ module ftrk_lane_ctrl
     );
 
     always_ff @(posedge command_clk) begin
-      stored <= {feat_data[35:12], feat_data[10:0]};
+      stored <= feat_data[35:0];
     end
 
     assign command[i] = stored;

@@ -7,7 +7,7 @@ module ftrk_lane_stream (
   input  logic             start_pass,
   input  logic             warp_enable,
   input  logic             wbuf,
-  input  logic             tbuf,
+  input  logic [1:0]       tbuf,
   input  logic [3:0]       base_x,
   input  logic [3:0]       base_y,
   input  logic [1:0][15:0] row_ready,
@@ -37,7 +37,8 @@ module ftrk_lane_stream (
   logic       pass_warp;
   logic [3:0] row;
   logic [2:0] beat;
-  logic [7:0] template_row_base;
+  logic [8:0] template_row_base;
+  logic [8:0] template_base;
   logic [4:0] top_row;
   logic [4:0] bottom_row;
   logic [3:0] odd_pair;
@@ -47,6 +48,9 @@ module ftrk_lane_stream (
   logic       issue;
   logic       row_end;
   logic       stream_end;
+
+  // Template buffer t holds its 162 words from word 162 t
+  assign template_base = {tbuf, 7'd0} + {2'd0, tbuf, 5'd0} + {6'd0, tbuf, 1'b0};
 
   // Rows of the current patch row
   assign top_row    = {1'b0, base_y} + {1'b0, row};
@@ -77,19 +81,19 @@ module ftrk_lane_stream (
       pass_warp     <= warp_enable;
       row           <= '0;
       beat          <= '0;
-      template_row_base <= 8'd18;
+      template_row_base <= template_base + 9'd18;
     end else if (start_prologue) begin
       running       <= 1'b1;
       prologue      <= 1'b1;
       pass_warp     <= 1'b0;
       row           <= '0;
       beat          <= '0;
-      template_row_base <= 8'd0;
+      template_row_base <= template_base;
     end else if (issue) begin
       beat <= beat + 3'd1;
       if (row_end) begin
         row           <= row + 4'd1;
-        template_row_base <= template_row_base + 8'd9;
+        template_row_base <= template_row_base + 9'd9;
       end
       if (stream_end && prologue) begin
         running <= 1'b0;
@@ -98,7 +102,7 @@ module ftrk_lane_stream (
         prologue      <= 1'b1;
         pass_warp     <= 1'b0;
         row           <= '0;
-        template_row_base <= 8'd0;
+        template_row_base <= template_base;
       end
     end
   end
@@ -141,8 +145,8 @@ module ftrk_lane_stream (
     odd_a_addr  <= {wbuf, odd_pair, word};
     even_b_addr <= {wbuf, even_pair, 1'b0, base_x[3:1]};
     odd_b_addr  <= {wbuf, odd_pair, 1'b0, base_x[3:1]};
-    template_a_addr <= {tbuf, template_row_base + {5'd0, beat} + 8'd1};
-    template_b_addr <= {tbuf, template_row_base};
+    template_a_addr <= template_row_base + {6'd0, beat} + 9'd1;
+    template_b_addr <= template_row_base;
   end
 
   // Align the beat tags with the read data

@@ -164,5 +164,5 @@ reason = "toggle that acknowledges a status word"
 # Reserved bits of the level command
 [[allow]]
 what = "unread_input"
-names = ["feat_data[11]", "feat_data[36]", "feat_data[37]", "feat_data[38]", "feat_data[39]", "feat_data[40]", "feat_data[41]", "feat_data[42]", "feat_data[43]", "feat_data[44]", "feat_data[45]", "feat_data[46]", "feat_data[47]"]
-reason = "bit 11 and bits 47 to 36 of the level command are reserved and read as zero by the interface's definition"
+names = ["feat_data[36]", "feat_data[37]", "feat_data[38]", "feat_data[39]", "feat_data[40]", "feat_data[41]", "feat_data[42]", "feat_data[43]", "feat_data[44]", "feat_data[45]", "feat_data[46]", "feat_data[47]"]
+reason = "bits 47 to 36 of the level command are reserved and read as zero by the interface's definition"

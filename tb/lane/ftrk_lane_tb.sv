@@ -321,9 +321,9 @@ module ftrk_lane_tb;
   endtask
 
   // Write a template at most once in three cycles
-  task automatic write_template(input int command, input bit buffer);
+  task automatic write_template(input int command, input logic [1:0] buffer);
     for (int k = 0; k < 81; k++) begin
-      write_word({1'b1, k == 0, buffer, 8'(2 * k)}, templates[81 * command + k]);
+      write_word({1'b1, k == 0, buffer, 7'(k)}, templates[81 * command + k]);
       wait_cycles(1 + random_range(0, 2));
     end
   endtask
@@ -347,6 +347,10 @@ module ftrk_lane_tb;
     return commands[command][9];
   endfunction
 
+  function automatic logic [1:0] command_template(input int command);
+    return commands[command][11:10];
+  endfunction
+
   task automatic wait_results(input int count);
     int waited;
 
@@ -366,9 +370,9 @@ module ftrk_lane_tb;
   // Offer every command as soon as the lane is ready, with each buffer written for its next command once the
   // command before on that buffer has sent its result. The lane must hold two commands at most.
   task automatic run_stream(input int last);
-    write_template(0, command_buffer(0));
+    write_template(0, command_template(0));
     write_window(0, command_buffer(0));
-    write_template(1, command_buffer(1));
+    write_template(1, command_template(1));
     write_window(1, command_buffer(1));
     offered_next = 0;
     offered_last = last;
@@ -377,7 +381,7 @@ module ftrk_lane_tb;
       if (command_buffer(k) != command_buffer(k - 2)) begin
         fail($sformatf("commands %0d and %0d of the case use different buffers", k - 2, k));
       end
-      write_template(k, command_buffer(k));
+      write_template(k, command_template(k));
       write_window(k, command_buffer(k));
     end
     wait_results(last + 1);
@@ -393,7 +397,7 @@ module ftrk_lane_tb;
     write_window(stale_window, buffer);
     pulse_reset(1'b0);
     results_since_reset = 0;
-    write_template(command, buffer);
+    write_template(command, command_template(command));
     offered_next = command;
     offered_last = command;
     while (offered_next <= command) begin
