@@ -15,7 +15,9 @@ SIM_THREADS ?= 4
 # feature budget, with features of 2,863, 2,808 and 2,808 cycles. The moveup run and the moveup2 and drift runs at
 # a drawn latency fail there too, with features of 2,807, 2,821 and 2,806 cycles, the last two also with a round
 # of 90,006 and 90,019 cycles. The switch3 and early2 runs fail on the fetch engine of commit 8301e69 over the
-# feature budget, with features of 2,824 and 3,006 cycles.
+# feature budget, with features of 2,824 and 3,006 cycles. On the fetch engine of commit 9290e82 the chain128 run
+# fails the iteration budget with its waits, switch17 the round budget and early53 the feature budget; they are
+# listed misses.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
@@ -39,6 +41,8 @@ SIM_RUNS := \
   +test=moveup,+case=moveup6 \
   +test=moveup,+case=switch3 \
   +test=moveup,+case=early2 \
+  +test=moveup,+case=switch17 \
+  +test=moveup,+case=early53 \
   +test=chain \
   +test=chain,+case=chain128,+latency=0,+seed=3 \
   +test=instep,+latency=0,+seed=2 \

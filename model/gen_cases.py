@@ -1102,6 +1102,8 @@ CASES = {
     "moveup6": lambda: tracked_pairs("moveup6", MOVEUP_STEPS, range(1614, 1632), 16, least_full=128),
     "switch3": lambda: switch_pairs("switch3", 6),
     "early2": lambda: early_pairs("early2", 20),
+    "switch17": lambda: switch_pairs("switch17", 17),
+    "early53": lambda: early_pairs("early53", 53),
     "chain": lambda: moving_chain("chain", 160, DRIFT_STEPS, 1323, hypotheses=1),
     "chain128": lambda: moving_chain("chain128", 128, DRIFT_STEPS, 1400, least=120),
     "lift": lift,
