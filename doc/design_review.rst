@@ -105,8 +105,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - C3
      - The write pacing (runs of 16, 4 idle cycles) delivers a row pair every 20 cycles while the warp uses one every 16. The first iteration of a level then waits about 40 cycles for rows and lasts about 197 cycles, beyond the 160 of the requirements, and the iteration counter leaves those waits out.
      - high
-     - Fixed in the fetch engine. Each lane keeps a bound on the write of its last granted unit, from the beats that the port owes, the write bus pacing and, for the units whose data have arrived, the time since, and a switch's command goes out only once its first nine pairs are granted and the bound on the last of them falls within 124 cycles, so the first iteration finds its pairs written. The nine pairs are paced at 18 cycles, the two oldest switches are granted first, other reads are held while more than 8 beats are owed, and a lane's prefetches for its next feature stop late in a level that a switch follows. In sim-17 every run of ``make sim`` gives 158 cycles for the longest iteration with its waits, the bound probe finds no first-iteration pair later than its bound or than the bound that let its command go out in the runs within the budgets' conditions, and every run meets the feature and round budgets (at most 2,789 and 89,991 cycles).
-     - The workload, in-step, moving-up, drift and chain runs of ``make sim`` at constant and drawn latency, ``FIGURE feature_cycles``, ``FIGURE track_cycles`` and ``FIGURE longest_iteration_cycles`` and the bound probe (sim-17), and ``make trace`` for where each long feature's cycles go (trace-10)
+     - Fixed in the fetch engine. Each lane keeps a bound on the write of its last granted unit, from the beats that the port owes, the write bus pacing and, for the units whose data have arrived, the time since, and a switch's command goes out only once its first nine pairs are granted and the bound on the last of them falls within 124 cycles, so the first iteration finds its pairs written. The nine pairs are paced at 18 cycles, the first nine pairs of every switch are granted ahead of later pairs and the oldest switch first, other reads are held while more than 8 beats are owed, and a lane's prefetches for its next feature stop late in a level that a switch follows. In sim-20 the bound probe finds no first-iteration pair later than its bound or than the bound that let its command go out in the runs within the budgets' conditions. The longest iteration with its waits is 158 cycles in every run but ``chain128`` at a drawn latency (208 cycles, 50 of them waiting for rows in iteration 2 of a level), which stays open.
+     - The workload, in-step, moving-up, drift and chain runs of ``make sim`` at constant and drawn latency, ``FIGURE feature_cycles``, ``FIGURE track_cycles`` and ``FIGURE longest_iteration_cycles`` and the bound probe (sim-20), and ``make trace`` for where each long feature's cycles go (trace-13)
    * - C4
      - With ``m_axi_rready`` held low while a lane's buffer is full, a frame store that returns four of a lane's units back to back (legal at up to 64 cycles of latency) stalls the in-order R channel for about 60 cycles, and the other lanes' level-switch data waits behind it. The round measured 684 cycles under its bound at a constant latency only.
      - medium

@@ -117,7 +117,7 @@ The frame store holds four frame buffers at the base addresses ``base0`` to ``ba
 Tracking round
 ~~~~~~~~~~~~~~
 
-The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. A level command goes out once the first writes of its window and its template have been made, because those writes clear the lane's row flags and template count, and once enough of its window has been written that the first iteration does not wait for a row (see Level commands). Templates and the next feature's coarsest window are fetched ahead into the lane's second buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. Template buffers alternate with every level command.
+The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. A level command goes out once the first writes of its window and its template have been made, because those writes clear the lane's row flags and template count, and once enough of its window has been written that the first iteration does not wait for a row (see Level commands). Templates and the next feature's coarsest window are fetched ahead into the lane's free buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. The lane has three template buffers, and each template is fetched into the lowest-numbered free one.
 
 The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. The first iteration's nine row pairs are fetched first, from the pair that holds the patch's first row down, then the pairs above them, nearest first, and then the pairs below them. A patch that moves up in the first iteration needs the pairs above it at the start of the second. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
 
@@ -135,7 +135,9 @@ The first iteration starts reading 18 cycles after its command and reads a row p
 
 That holds only while the lane's write bus is free when the switch begins, because a unit granted before the switch is written ahead of its window and delays every pair of it. A lane therefore holds its younger feature's prefetches (its level-2 window and templates) from 736 cycles into a level 2 or level 1 of its oldest feature, counted from the level command or, for a level-2 command that the lane took early, from the end of the feature before. A level of five iterations ends about 813 cycles after it starts and the switch's first pair is granted about 18 cycles later, so the last such prefetch is granted about 95 cycles before it, and at the constant latency of 64 cycles its write has ended by the time that pair's data arrive. The oldest feature's own next template is not held, since the command waits for it in any case. The cutoff trades the switch against the younger feature's prefetches, which have only the rest of the level: at 704 cycles a lane of the ``moveup3`` run started five features 86 to 185 cycles late for want of their level-2 window, and without the cutoff the ``instep2`` and ``moveup6`` runs give features of 2,816 cycles (cutoff-trial-1).
 
-A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two switches at the write rate. A level takes about 970 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart.
+Each lane fetches one template at a time, in this order: the oldest feature's template for its next level, the younger feature's level-2 template, the rest of the oldest feature's templates and then the younger feature's. While the oldest feature runs level 2, the three buffers therefore hold its level-2 and level-1 templates and the younger feature's level-2 template, and its level-0 template is fetched into the level-2 buffer once that level ends. A younger feature thus finds its level-2 template written when the feature before it ends at level 2 or level 1, for example because its patch left the window. Without this order its level-2 template was fetched only once the oldest feature's level-1 result had freed a buffer, and a feature that followed one ended at level 2 ran its level 2 about 240 cycles late (up to 3,006 cycles in the ``early2`` run on the fetch engine of commit 8301e69). When the oldest feature has a template still to fetch and the younger feature's template holds the lane's one template job, that job is neither held by a pending switch nor by the cutoff, and it is asked for as a template that a command waits for, so that the oldest's template can follow.
+
+A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two lanes at the write rate. A level takes about 970 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart.
 
 Read arbitration
 ~~~~~~~~~~~~~~~~
@@ -159,7 +161,7 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
      - The unit is a prefetch.
    * - ``ask_needed``
      - 1 a lane
-     - The unit belongs to a template that a sent level command waits for. It is not a prefetch and not part of a level switch.
+     - The unit belongs to a template that a sent level command waits for, or to a younger feature's template that the oldest feature's next template waits behind. It is not a prefetch and not part of a level switch.
    * - ``ask_window``, ``ask_context``
      - 1 + 1 a lane
      - Window or template, and the feature context of a window.
@@ -174,7 +176,7 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
      - Age order of the lanes' level switches. ``older[i][j]`` is set where lane *i* asked for a level-switch unit before lane *j*.
    * - ``full_rate``
      - 1 a lane
-     - Fewer than two older lanes have asked for level-switch units for more than a cycle, so the lane's switch is steady.
+     - Fewer than two older lanes have asked for full-rate units for more than a cycle, so the lane's full-rate ask is steady. A full-rate unit belongs to the oldest feature's level-2 window, which its command waits for whole, or to a template that the oldest feature's level waits for.
    * - ``return_due``
      - 7
      - Beats owed beyond the largest latency by the units in flight.
@@ -194,11 +196,11 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
      - 1 a lane
      - ``urgent_granted`` is set and ``write_bound`` less ``urgent_after`` is at most 124, so the level command may go out.
 
-In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below and fewer than 6 of the lane's units and fewer than 12 units in all are outstanding, and a prefetch only while fewer than 6 prefetch units are outstanding. The level-switch asks of the two oldest switches (steady switches) go first, then other asks that are not prefetches, then prefetches. Among asks of the same kind the first nine units of a switch go ahead of other units and the oldest switch is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order.
+In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below and fewer than 6 of the lane's units and fewer than 12 units in all are outstanding, and a prefetch only while fewer than 6 prefetch units are outstanding. The full-rate asks of the two oldest lanes (steady asks) go first, then other asks that are not prefetches, then prefetches. Among asks of the same kind the first nine units of a switch go ahead of other units, level-switch units go ahead of needed templates and the oldest switch is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order. A level-1 or level-0 switch window is never steady, so the first nine pairs of every such switch go ahead of the later pairs of the switches before it. When the two steady asks were level switches, a third switch got only the units that they left, behind their later pairs, and its ninth pair came 56 to 68 cycles late (up to 2,824 cycles a feature in the ``switch3`` run on the fetch engine of commit 8301e69).
 
 A grant adds 18, 20 or 27 cycles to the lane's pacing counter, which counts down to -16. A unit that waited for the port, for up to eight cycles behind another lane's unit, then lets the lane's next unit follow sooner, and the lane keeps its write rate on average.
 
-Read data return in order at one beat a cycle, so a unit's data also wait for the beats that earlier units still owe. ``return_due`` counts the beats owed beyond the latency of the units in flight, with every burst taken at 64 cycles: a grant adds 8 and every cycle takes one away. Units other than steady ones are granted only while at most 8 beats are owed and no steady unit is due within 5 cycles, so a steady unit finds at most one other grant on the address channel and little owed ahead of it. Two steady switches take 16 beats in 18 cycles, and the other units take the rest.
+Read data return in order at one beat a cycle, so a unit's data also wait for the beats that earlier units still owe. ``return_due`` counts the beats owed beyond the latency of the units in flight, with every burst taken at 64 cycles: a grant adds 8 and every cycle takes one away. Units other than steady ones are granted only while at most 8 beats are owed and no steady unit is due within 5 cycles, so a steady unit finds at most one other grant on the address channel and little owed ahead of it. Two steady lanes take 16 beats in 18 to 27 cycles, and the other units take the rest.
 
 ``write_bound`` follows from the same count. A granted unit's beats have returned, its row pair has been paired and its write run has ended within 101 cycles plus the beats owed before its grant, a figure taken from the probe below with 6 cycles of margin. This return term starts the unit's ``flight_term``, which counts down by one a cycle. The lane's write bus also needs 20 cycles for a window row pair (sixteen writes after at least four idle cycles) and at most 29 for a template row pair (nine writes three cycles apart, the first after at most four idle cycles) after the lane's unit before it. The grant adds 36 cycles for a template row pair, which covers the 29 with 7 to spare. A grant therefore sets the new unit's bound to the larger of its return term and the lane's ``write_bound`` plus 20 or 36 cycles, and adds the same 20 or 36 cycles to ``landed_bound`` and to the ``flight_term`` and ``flight_after`` of every unit of the lane in flight. The largest ``flight_term`` is taken from the registers of the cycle before, with that cycle's grant added, which keeps the comparison of six terms off the grant's path and makes the bound at most one cycle larger.
 
@@ -263,8 +265,8 @@ A lane runs one level command at a time and holds at most two, the running one a
      - {``wbuf``, pair, word}
      - Odd window rows of two windows
    * - ``u_sram_tmpl``
-     - {``tbuf``, *j*}
-     - Two templates of 162 words each
+     - 162 ``tbuf`` + *j*
+     - Three templates of 162 words each
 
 A patch row at a fractional x spans 9 words of a window row, and each output row needs one row from the even SRAM and the next from the odd SRAM. An iteration therefore reads 144 words from each window SRAM, and the gradient unit reads 162 template words. Port A streams 128 of these in the 128 cycles of the patch, and port B takes the rest. Port B also takes the writes, with a read first and the write held in a small write buffer. The fetch engine paces the writes so that the buffer drains in the idle cycles between write runs, because the write bus has no backpressure.
 
@@ -306,9 +308,9 @@ The budgets are set for a frame store that answers each address within 64 cycles
 Iteration
 ~~~~~~~~~
 
-An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in every run that it measures, at constant and at random latency and at the lanes' reset settings in the chain runs (sim-17). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in every run that it measures, at constant and at random latency and at the lanes' reset settings in the ``chain`` run, but for ``chain128`` at a drawn latency, in which iteration 2 of a level takes 208 cycles, 50 of them waiting for rows (sim-20). That run misses the budget, and its cause was not traced. The ring run, which the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
 
-A first iteration after a level switch finds its nine row pairs written because its command waits for their write bounds (see Level commands). The bounds are checked against every write by the probe that ``make sim`` binds into the fetch engine. In sim-17 no first-iteration pair of a run within the budgets' conditions came later than its bound at the grant (smallest margin 3 cycles) or than the bound that let its command go out (smallest margin 7 cycles). The rise, backpressure and degenerate runs' frame stores hold back due beats, and their late pairs are counted, not judged.
+A first iteration after a level switch finds its nine row pairs written because its command waits for their write bounds (see Level commands). The bounds are checked against every write by the probe that ``make sim`` binds into the fetch engine. In sim-20 no first-iteration pair of a run within the budgets' conditions came later than its bound at the grant (smallest margin 2 cycles) or than the bound that let its command go out (smallest margin 11 cycles). The rise, backpressure and degenerate runs' frame stores hold back due beats, and their late pairs are counted, not judged.
 
 An iteration streams 256 patch pixels at P pixels per cycle and then needs at most 32 cycles for the last accumulation, the solve and the next warp address. It therefore takes 256/P + 32 cycles. At P = 2 that is 160 cycles. The loop from the displacement update to the next warp address cannot be pipelined away, and this bound stands whatever the pipelining.
 
@@ -320,25 +322,25 @@ P is 2 because the neighbouring choices fail.
 Feature
 ~~~~~~~
 
-A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its three templates have been prefetched while the feature before it ran, and a template that the sent command still waits for is read ahead of prefetches. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-10 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-17 (``make sim``), both on the RTL of commit c1120a9.
+A feature is timed from the later of its level-2 command and the end of the lane's previous feature, to its level-0 result (or the result that ended it). A lane's next level-2 command goes out once the previous feature's level-0 command has gone out, so most level-2 commands are accepted while the lane still runs the previous feature. In normal operation its level-2 window and its level-2 and level-1 templates have been prefetched while the feature before it ran, and a template that the sent command still waits for is read ahead of prefetches. The figures below are for a lane that has the read port to itself at its level switches, at the constant 64-cycle latency. The measured ones come from trace-13 (``make trace``, which runs the workload and ring runs with a monitor in the lanes and the fetch engine), and the ``FIGURE`` lines from sim-20 (``make sim``), both on the RTL of commit 9290e82.
 
 Level 2 takes 18 cycles to start and five iterations of 159 cycles (157 counted and the two cycles between iterations), or 813 cycles from the command to the end of the level.
 
 At a level switch the result reaches the fetch engine and is applied in about 12 cycles, and the next window is placed in 4 more. Its first row pair is asked for and granted in 2 cycles, and the first iteration's nine pairs are granted 18 cycles apart, the ninth about 144 cycles after the first. With the lane's write bus free at the switch, the bound on the ninth pair is then within 124 cycles, or falls there once the earlier pairs' data have arrived, and the level command follows the ninth grant within a few cycles, about 155 cycles after the level ended (see Level commands). A level after a switch thus takes about 155 + 813 = 968 cycles from the end of the level before it.
 
-A feature therefore takes about 813 + 2 x 968 = 2,749 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,761 cycles in all, 39 below the limit. The ring run's four rounds of one feature measure 2,742 to 2,763 cycles, with switches of 150 to 159 cycles and no wait in a first iteration (trace-10). That margin is what contention for the port may take, because a switch whose units wait behind the other lanes' switches is granted its ninth pair later.
+A feature therefore takes about 813 + 2 x 968 = 2,749 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,761 cycles in all, 39 below the limit. The ring run's four rounds of one feature measure 2,742 to 2,763 cycles, with switches of 150 to 159 cycles and no wait in a first iteration (trace-13). That margin is what contention for the port may take, because a switch whose units wait behind the other lanes' switches is granted its ninth pair later.
 
-When lanes share the port, the two oldest switches are served first and a younger one takes the units left over. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,757 and 2,756 cycles at the median and 2,776 at the longest, with switches of 163 to 168 cycles in the longest and no wait in a first iteration (trace-10). ``FIGURE feature_cycles`` reads at most 2,789 cycles over every run of ``make sim`` that measures it (``moveup5``), 2,778 in ``moveup6``, 2,775 in ``instep2`` and 2,765 in ``workload160`` at a latency drawn from 1 to 64 cycles (sim-17).
+When lanes share the port, the first-iteration pairs of every switch are served first, the oldest switch first, and the later pairs take the units left over. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,754 and 2,756 cycles at the median and 2,776 at the longest, with switches of 159 to 168 cycles in the longest and no wait in a first iteration (trace-13). ``FIGURE feature_cycles`` reads 2,794 cycles in ``early2``, 2,788 in ``moveup5``, 2,776 in ``switch3`` and the workload, 2,775 in ``instep2`` and 2,769 in ``workload160`` at a latency drawn from 1 to 64 cycles, and 2,805 in ``early53``, which misses the budget (sim-20).
 
 Round start
 ~~~~~~~~~~~
 
-At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 622, 864, 1,106 and 1,348 cycles after the round starts (trace-10). This wait lies before the first feature of each lane and is paid once in the round.
+At the start of a round nothing has been prefetched, and each lane's first level-2 command waits for its whole window. A lane needs its level-2 template (9 row pairs at 27 cycles each) and its level-2 window (16 row pairs at 20 cycles each), about 243 + 320 + 64 = 627 cycles when it has the read port to itself. The start rule then spaces the lanes' first commands by 240 cycles (see Level commands). In the workload run they go out 622, 864, 1,106 and 1,348 cycles after the round starts (trace-13). This wait lies before the first feature of each lane and is paid once in the round.
 
 Round of 128 features
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane tracks 32 of the 128 features. At 2,757 cycles a feature (the workload's median) and a start 1,348 cycles into the round, the last lane ends after about 32 x 2,757 + 1,348 = 89,572 cycles, under the 90,000-cycle limit by 428 cycles. The workload run measures 89,510 cycles (``FIGURE track_cycles``), the in-step run 89,511 and at random latency 89,207, ``instep2`` 89,510, ``workload160`` 89,254, and the moving-up and drift runs from 89,252 to 89,991 (sim-17). The closest, ``moveup5`` at 89,991 cycles in its first round, is set by lane 3, which started six of its features 557 cycles in all after the feature before them had ended (trace-11, the ``moveup5`` run with the monitor of ``make trace``). In the cutoff trials such late starts came from a level-2 window whose prefetch was not complete (see Level commands). The read port carries the following traffic.
+Each lane tracks 32 of the 128 features. At 2,755 cycles a feature (the workload's median) and a start 1,348 cycles into the round, the last lane ends after about 32 x 2,755 + 1,348 = 89,508 cycles, under the 90,000-cycle limit by 492 cycles. The workload run measures 89,597 cycles (``FIGURE track_cycles``), the in-step run 89,594 and at random latency 89,537, ``instep2`` 89,641, ``workload160`` 89,339, ``switch3`` 89,747, ``early2`` 89,940, and the moving-up and drift runs from 89,407 to 89,954 (sim-20). ``switch17`` misses the limit with 90,439 cycles in its fourth round, and its cause was not traced. A round also grows when a lane starts features late after the one before them ended, as in ``moveup5`` on commit c1120a9, where lane 3 started six features 557 cycles in all after the feature before them (trace-11). In the cutoff trials such late starts came from a level-2 window whose prefetch was not complete (see Level commands). The read port carries the following traffic.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +365,7 @@ Each lane tracks 32 of the 128 features. At 2,757 cycles a feature (the workload
 
 A round of 128 features reads 70,752 beats, so the read port must be busy for at least 79% of 89,950 cycles (the round at 2,800 cycles a feature and a round start of 350). A burst holds an outstanding slot from its address handshake to its last beat, at most 64 cycles plus its beats. Over the round this averages 14.4 occupied slots, of which 8.3 are prefetches. Prefetches alone would therefore exceed the 8 slots that a limit of 16 outstanding with half for prefetch allows (finding S6). With 24 slots, 12 of them for prefetch, the average occupancy is 60% overall and 69% for prefetch, which leaves room for the bursts of level switches.
 
-The budgets need the lanes' level switches spread in time. If the four lanes switch together, their warps ask for two beats a cycle against the port's one (finding S5). The start rule spreads the switches of lanes that do equal work, and switches that still meet are served two at a time at the write rate, while the younger ones' commands wait. Whether the bounds hold is measured by the workload, in-step and moving-up runs.
+The budgets need the lanes' level switches spread in time. If the four lanes switch together, their warps ask for two beats a cycle against the port's one (finding S5). The start rule spreads the switches of lanes that do equal work, and switches that still meet are served first-iteration pairs first and oldest first, while the younger ones' commands wait. Whether the bounds hold is measured by the workload, in-step and moving-up runs.
 
 RANSAC and output
 ~~~~~~~~~~~~~~~~~
@@ -598,7 +600,7 @@ Known hazards
    * - The read port must stay about 80% busy through a round.
      - 24 outstanding bursts with 12 for prefetch, row buffers that pair even and odd rows, and level-switch reads ahead of prefetches.
    * - Four lanes switching levels together ask for twice the port's bandwidth.
-     - The two oldest switches served first, every command held until the write bounds of its first nine pairs allow it, prefetches for the next feature stopped late in a level, and feature starts spaced by 240 cycles. A switch that waits behind two others is still granted its pairs later, which the feature budget covers only by its margin. In sim-17 every run of ``make sim`` meets both budgets, the closest at 2,789 and 89,991 cycles (``moveup5``).
+     - Level switches served first-iteration pairs first and oldest first, every command held until the write bounds of its first nine pairs allow it, prefetches for the next feature stopped late in a level, and feature starts spaced by 240 cycles. A switch that waits behind two others is still granted its pairs later, which the feature budget covers only by its margin. In sim-20 every run of ``make sim`` but ``early53`` meets the feature budget, at most 2,794 cycles (``early2``), and every run but ``switch17`` the round budget, at most 89,954 cycles (``moveup5``).
    * - The iteration is a loop from the displacement update to the next warp address, and a first iteration after a switch can wait for rows that the port has not yet brought.
      - The 160-cycle bound and a command that waits for the write bounds of its first nine pairs (see Level commands), which the bound probe of ``make sim`` checks. ``max_iteration_cycles`` leaves the waits out, so the lane probe of ``make sim`` measures the iteration with them. The window's pairs above the first iteration's nine come after them, so a patch that moves up by more than about six rows in its first iteration can still wait in its second.
    * - Continuous frames could keep three feature lists alive, and a round could read a frame that is being overwritten.

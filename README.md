@@ -2,13 +2,13 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. The head's layouts, lane-eco-12 and top-fix-10, were built at commit 489c51b in one working folder from an empty build folder (diode-flow-1: `make final-lane abstract-lane`, then `make -j2 final-top`). Every input of both levels, and every input pin of their lanes and SRAMs but the clock pins, has an antenna diode beside it, and each input port also one beside each gate that it drives; the south corridor's two TopMetal2 straps are 6 um apart. The lane passes its whole sign-off (lane-signoff-21, SIGNOFF PASS, 29 checks). At the top the sign-off command passes every group that ran but the mutants (top-signoff-26: 28 groups, setup +0.071 ns, hold +0.073 ns, LVS, gate simulation, equivalence, antennas, IR drop); its DRC, run apart on the same layout, passes (top-drc-1). The own checks of the kit's rules that the sign-off command does not make pass on the top's GDS: no gate over the strict antenna check's allowance (antenna-top-1; three cells between the kit's limit and the allowance are listed under Known issues) and no TopMetal2 space under 5 um beside a wide line (tm2-space-1). Three runs of `make sim` go over the feature or round budget by up to 21 and 19 cycles (sim-16, on the same RTL). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
+The design is **not signed off**. The head's RTL (commit 9290e82) gives each lane three template buffers, so that a feature finds its level-2 template written when the one before it ends at level 2 or 1, and serves the first-iteration pairs of every level-1 and level-0 switch ahead of other switches' later pairs (Closure-19 run record). The head's layouts are being built again from an empty build folder at commit 9290e82 (flow-20). Until they finish and are signed off, the last finished layouts are lane-eco-12 and top-fix-10 of commit 489c51b, whose fetch engine misses the feature and round budgets by up to 21 and 19 cycles (sim-16) and is not the head's; the sign-off, own-check and hand-off figures of the table below are of those layouts. `make sim` on the head passes 28 of its 31 runs (sim-21): the two runs of the inputs that the change was made for pass (`switch3` 2,776 cycles a feature, `early2` 2,794), while `early53` misses the feature budget with 2,805 cycles, `switch17` the round budget with 90,439 and `chain128` at a drawn latency the iteration budget with 208 cycles, 50 of them waiting for rows. Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
 ## Targets and results
 
-Cycle figures marked "head" come from the RTL of commit 19ddfba, which the head keeps (sim-16, trace-9). Layout figures marked "head" come from diode-flow-1 (commit 489c51b: lane-eco-12 and top-fix-10) and the runs named on it: lane-signoff-21 and top-signoff-26 (every group of the sign-off command but DRC), top-drc-1 (DRC), antenna-top-1 and antenna-lane-1 (`make antenna-check`, `make antenna-check-lane`), tm2-space-1 (`make tm2-space-check`) and own-checks-18 (`make scan-check xcheck flat-timing clock-report layout-check` on the parasitics of `make check-parasitics`). The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-10, drawn by `make pictures-final` (pictures-18).
+Cycle figures marked "head" come from the RTL of commit 9290e82, which the head keeps (sim-21, trace-13). Layout figures marked "head" come from diode-flow-1 (commit 489c51b: lane-eco-12 and top-fix-10) and the runs named on it: lane-signoff-21 and top-signoff-26 (every group of the sign-off command but DRC), top-drc-1 (DRC), antenna-top-1 and antenna-lane-1 (`make antenna-check`, `make antenna-check-lane`), tm2-space-1 (`make tm2-space-check`) and own-checks-18 (`make scan-check xcheck flat-timing clock-report layout-check` on the parasitics of `make check-parasitics`). The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-10, drawn by `make pictures-final` (pictures-18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,11 +24,11 @@ Cycle figures marked "head" come from the RTL of commit 19ddfba, which the head 
 | TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (kit rule TM2.bR, own check) | 5 um | head: no space under 5 um (66 TopMetal2 shapes); the corridor straps 6 um apart | tm2-space-1 |
 | Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.096 ns (slow), +1.785 ns (typical), +2.582 ns (fast); hold +0.055 ns at the least (fast); `shift` setup +6.761 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-17; flat-timing-13 |
 | Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.231 ns of hold, the lockup latches +0.310 ns at the least, top-to-lane buses +0.782 ns, lane to lane +1.096 ns | flat-timing-17 |
-| Round of 128 features | under 90,000 cycles | head: met in every run of `make sim`: workload 89,510, in-step 89,511 (89,207 at random latency), instep2 89,510, workload160 at a latency of 1 to 64 cycles 89,254, moving-up and drift runs 89,252 to 89,991 (moveup5); release 1.1: 89,738 | sim-17; top-signoff-18 |
-| Longest feature | at most 2,800 cycles | head: met in every run of `make sim`, at most 2,789 (moveup5); workload 2,776, instep2 2,775, workload160 2,765, moveup6 2,778; release 1.1: **2,970 (missed)** | sim-17; top-signoff-18 |
-| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-17, lane-signoff-13 |
-| Iteration with its waits for rows | 160 cycles | head: 158, without a wait, in every run that the lane probe measures (workload, workload160, aligned, two in-step runs and instep2, eight moving-up and drift runs and two chain runs at the lanes' reset settings, four of them at random latency); release 1.1: **286** | sim-17; sim-8 |
-| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-17; sim-9a |
+| Round of 128 features | under 90,000 cycles | head: **missed in switch17, 90,439**; every other run of `make sim` meets it: workload 89,597, in-step 89,594 (89,537 at random latency), instep2 89,641, workload160 at a latency of 1 to 64 cycles 89,339, switch3 89,747, early2 89,940, moving-up and drift runs 89,407 to 89,954 (moveup5); release 1.1: 89,738 | sim-21; top-signoff-18 |
+| Longest feature | at most 2,800 cycles | head: **missed in early53, 2,805**; every other run of `make sim` meets it, at most 2,794 (early2); switch3 2,776, workload 2,776, moveup5 2,788, instep2 2,775, workload160 2,769; release 1.1: **2,970 (missed)** | sim-21; top-signoff-18 |
+| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-21, lane-signoff-13 |
+| Iteration with its waits for rows | 160 cycles | head: **missed in chain128 at a drawn latency, 208** (50 of them waiting for rows); 158, without a wait, in every other run that the lane probe measures (workload, workload160, aligned, two in-step runs and instep2, twelve moving-up, drift, switch and early runs, and chain at the lanes' reset settings, four of them at random latency); release 1.1: **286** | sim-21; sim-8 |
+| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-21; sim-9a |
 | Lane utilization on the final layout | 52% (51% to 53%) | 52.4% | layout-check-17 |
 | Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137, at the head as in release 1.1 | layout-check-17 |
 | Plain channels between lanes | at most 40 um | 30 um | layout-check-17 |
@@ -94,10 +94,10 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - DRC of the head's top: the sign-off command's DRC, run alone on top-fix-10, passes in 5,202 s (top-drc-1). With top-signoff-26 every group of the top's sign-off has run on the same layout; only the mutants stay open, so no run of the whole command gives SIGNOFF PASS.
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire, wire below Metal5 beyond a routing cell from their pins (the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`), or a wire that does not join all of their pins. In switch-flow-3 the ECO round and the last stage each found two such nets after a detailed route, one of them open, and routed them again. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
 - Mutants: the bench catches 24 of 30 at the top (top-signoff-25, top-signoff-26 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25, top-signoff-26); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
-- Cycle budgets: the head's fetch engine holds a switch's command until the write bound of its first nine row pairs allows it, and the bound now counts down through port stalls for the data that have arrived (Closure-18 run record). Every run of `make sim` meets the feature and round budgets and no first iteration waits for a row (sim-17). The margins are small: 11 cycles on the feature (2,789 in moveup5) and 9 on the round (89,991 in moveup5), at the constant latency of 64 cycles; in that round one lane started six features 557 cycles in all after the feature before them had ended (trace-11). The bounds are measured on these runs, not proved: the landed terms of 28 and 40 cycles rest on a write of 17 cycles measured after a window pair's last beat and on a template's count from the data path, and the bound probe's smallest margin against the bound that let a command go out is 7 cycles (sim-17). A scene that was tried while the new runs were chosen (texture seed 1662 of the moving-up kind, in which one feature leaves its window at level 1 after four iterations, so not every level runs five iterations) gave a feature of 3,005 cycles on commit 638e61b and 3,014 on an intermediate fetch engine; it lies outside the budgets' conditions, was not run on the head, and its cause was not looked for. A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine; no run of `make sim` shows it. The moving-up, drift and chain runs stay in `make sim`, outside the sign-off bench, for their 15 to 31 s each.
+- Cycle budgets: the head's fetch engine holds a switch's command until the write bound of its first nine row pairs allows it (Closure-18 run record), fetches a younger feature's level-2 template into a third buffer while the oldest runs level 2, and grants every level-1 and level-0 switch's first nine pairs ahead of later pairs (Closure-19 run record). In sim-21 three runs of `make sim` miss a budget: `early53` the feature budget (2,805 cycles), `switch17` the round budget (90,439) and `chain128` at a drawn latency the iteration budget with its waits (208 cycles); all three stand in `signoff/pending` (`longest_feature`, `round_cycles`, `iteration_cycles`), and their causes were not traced. The first two passed on commit 8301e69. They come from a probe over 35 scenes of the switch and early kinds (probe-1), of which 33 pass, so other scenes of these kinds can miss too. The ring run, whose iterations the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). No scene was found in which a feature leaves its window at level 1 after three or more iterations (texture seeds 1 to 300 of the early kind), so that input has no run. The margins of the runs that pass are small: 6 cycles on the feature (2,794 in early2) and 46 on the round (89,954 in moveup5). The bounds are measured on these runs, not proved: the landed terms of 28 and 40 cycles rest on a write of 17 cycles measured after a window pair's last beat and on a template's count from the data path, and the bound probe's smallest margin against its bound at the grant is 2 cycles (sim-21). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine. The moving-up, drift, switch, early and chain runs stay in `make sim`, outside the sign-off bench, for their 15 to 35 s each.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
-- The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-10), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
+- The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-13), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
 - The functional comparisons (equiv, rtl) hold the lanes' scan inputs at 0 beside `scan_en`, since the layout feeds each lane's `scan_in[4]` through a lockup latch that the RTL lacks.
 - The lane's ECO round (`flow/common/eco.tcl` without `ECO_INCREMENTAL`) extracts in its own session, and its fast corner carries 0.786 of the extracted capacitance in place of sign-off's 0.88: `adjust_rc` scales by the ratio of its factor to the one that it last applied, and that path divides each factor by the one before (two trials, Closure-8 run record). The top's round and last stage read 1.12 and 0.88 from an extraction in a session of their own (Closure-9 run record). The lane keeps its reading so that its signed-off layout is kept; it also routes every net again, which the top's stages no longer do. With `ECO_INCREMENTAL`, as the top's round runs, the lane's round reads 0.88 at the fast corner and routes only its changed nets, and that lane passed its whole sign-off (lane-eco-7 and lane-signoff-14 on branch `runtime-3`, whose commits are not in this repository: setup +0.160 ns, hold +0.050 ns, Closure-11 run record); the top has not been rebuilt on it.
 - The ECO round's clock split places a driver's copy at the centroid of its far loads, which left one `cfg_clk` flop 1,290 um from its driver (top-signoff-12). The last stage mends such pins after the round (three `cfg_clk` pins 520 to 1,233 um from their drivers on top-fix-6, in make-signoff-8 as in its trial); the split was not changed, since it would change the lane's ECO.
