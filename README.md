@@ -8,19 +8,19 @@ The design is **not signed off**. The head's RTL (commit 9290e82) gives each lan
 
 ## Targets and results
 
-Cycle figures marked "head" come from the RTL of commit 9290e82, which the head keeps (sim-21, trace-13). Layout figures marked "head" come from diode-flow-1 (commit 489c51b: lane-eco-12 and top-fix-10) and the runs named on it: lane-signoff-21 and top-signoff-26 (every group of the sign-off command but DRC), top-drc-1 (DRC), antenna-top-1 and antenna-lane-1 (`make antenna-check`, `make antenna-check-lane`), tm2-space-1 (`make tm2-space-check`) and own-checks-18 (`make scan-check xcheck flat-timing clock-report layout-check` on the parasitics of `make check-parasitics`). The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-10, drawn by `make pictures-final` (pictures-18).
+Cycle figures marked "head" come from the RTL of commit 9290e82, which the head keeps (sim-21, trace-13). Lane layout figures that name lane-eco-14 come from flow-20 (commit 9290e82, `make final-lane abstract-lane` from an empty build folder) and lane-signoff-24. Other layout figures marked "head" come from the last finished top layout, diode-flow-1 (commit 489c51b: lane-eco-12 and top-fix-10), whose fetch engine is not the head's, and the runs named on it: lane-signoff-21 and top-signoff-26 (every group of the sign-off command but DRC), top-drc-1 (DRC), antenna-top-1 and antenna-lane-1 (`make antenna-check`, `make antenna-check-lane`), tm2-space-1 (`make tm2-space-check`) and own-checks-18 (`make scan-check xcheck flat-timing clock-report layout-check` on the parasitics of `make check-parasitics`). The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-10, drawn by `make pictures-final` (pictures-18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | head: **PASS**, 29 checks, on lane-eco-12 (with its figures recorded by the same run); release 1.1: **PASS**, 28 checks. Mutants: the lane passes with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-21; lane-signoff-13 |
-| Lane setup and hold, routed, every corner and mode | met | head: setup +0.256 ns (slow), hold +0.055 ns (fast) | lane-signoff-21 |
+| Lane sign-off | SIGNOFF PASS | head: **PASS**, 29 checks, on lane-eco-14 of commit 9290e82 (with its figures recorded by the same run); release 1.1: **PASS**, 28 checks. Mutants: the lane passes with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-24; lane-signoff-13 |
+| Lane setup and hold, routed, every corner and mode | met | head (lane-eco-14): setup +0.176 ns (slow), hold +0.068 ns (fast) | lane-signoff-24 |
 | Lane die area (goal) | 1,324,000 to 1,378,000 um2 | 1,350,775 um2 (1,164.00 x 1,160.46 um) | lane-signoff-13 |
 | Top sign-off | SIGNOFF PASS | head (top-fix-10): **OPEN**, every group run on the same layout in two runs: 28 pass in top-signoff-26 and DRC in top-drc-1, mutants **open** (24 of 30). Release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-26, top-drc-1; top-signoff-18 |
 | Top setup, routed, every corner and mode | met | head (top-fix-10): +0.071 ns (slow corner), the slack check passing in every mode and corner; release 1.1: +0.171 ns | top-signoff-26; top-signoff-18 |
 | Top hold, routed, every corner and mode | met | head (top-fix-10): +0.073 ns; release 1.1: +0.080 ns | top-signoff-26; top-signoff-18 |
 | Top electrical limits, clock slew, port skew | met; 150 ps, 0.5 ns | head: the electrical and clock checks pass (top-signoff-26); release 1.1: met; worst capacitance 56.93 fF against 64 fF (an SRAM output, slow corner), worst slew 0.520 ns against 0.595 ns, clock slew 141.0 ps, port skew 0.236 ns at the slow corner | top-signoff-18 |
 | Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head (top-fix-10): LVS, gate simulation, equivalence, the sign-off command's antenna check, IR drop and power (172.85 mW) pass, every net routed (top-signoff-26); DRC: 0 violations, the drc check passing in 5,202 s (top-drc-1). Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-26, top-drc-1; top-signoff-18 |
-| Antennas with the wire and gates inside the lanes and SRAMs, a driver or diode counted from the layer that joins it (own check) | the kit's limit of 200; the check fails over 220 | head: top (lanes and SRAMs included) no gate over 220, three cells between 200 and 203 (Known issues); lane alone the same lane cell at 202. c60ce32's top had 157 nets over 200, up to 2,368 | antenna-top-1, antenna-lane-1 |
+| Antennas with the wire and gates inside the lanes and SRAMs, a driver or diode counted from the layer that joins it (own check) | the kit's limit of 200; the check fails over 220 | lane-eco-14 alone: no gate over 200. top-fix-10 (lanes and SRAMs of lane-eco-12 included): no gate over 220, three cells between 200 and 203 (Known issues). c60ce32's top had 157 nets over 200, up to 2,368 | antenna-lane-2; antenna-top-1 |
 | TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (kit rule TM2.bR, own check) | 5 um | head: no space under 5 um (66 TopMetal2 shapes); the corridor straps 6 um apart | tm2-space-1 |
 | Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.096 ns (slow), +1.785 ns (typical), +2.582 ns (fast); hold +0.055 ns at the least (fast); `shift` setup +6.761 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-17; flat-timing-13 |
 | Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.231 ns of hold, the lockup latches +0.310 ns at the least, top-to-lane buses +0.782 ns, lane to lane +1.096 ns | flat-timing-17 |
@@ -40,9 +40,9 @@ Cycle figures marked "head" come from the RTL of commit 9290e82, which the head 
 | H-tree layers | Metal5 and TopMetal1, to one tap per lane | head: **met**. The trunk and the branches to the four lane clock pins (15 nets) take 2,601 um of Metal5 and 3,680 um of TopMetal1, and 56 um below Metal5, all within a routing cell (7.2 um) of their pins, which the layer check of `make clock-report` allows. Release 1.1's flow did not hold them, and its layers were not checked | clock-report-17 |
 | Skew inside a lane | 0.30 ns | 0.295 ns (slow corner) | lane-signoff-13 |
 | Top cells | planned 62,000, ceiling 93,000 | size passes at the head (top-signoff-26); release 1.1: 61,895 logic cells | top-signoff-26; top-signoff-18 |
-| Mutants caught | 26 of 30 | head: **top 24 of 30**, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | top-signoff-26, lane-signoff-21; top-signoff-18, lane-signoff-13 |
-| Coverage, lines and branches | 90% | passes at both levels at the head; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | top-signoff-26, lane-signoff-21; top-signoff-18, lane-signoff-13 |
-| Scan shift and four-state reset | pass | head: scan shift of the lane, the top and the flat block pass on the final netlists (scan-check-17); four-state: pass on the head's synthesised netlists (xcheck-18) | scan-check-17; xcheck-18 |
+| Mutants caught | 26 of 30 | head: **top 24 of 30** on the RTL of 9290e82, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | fn-top-8, lane-signoff-24; top-signoff-18, lane-signoff-13 |
+| Coverage, lines and branches | 90% | passes at both levels on the RTL of 9290e82; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | fn-top-8, lane-signoff-24; top-signoff-18, lane-signoff-13 |
+| Scan shift and four-state reset | pass | scan shift of lane-eco-14 passes on its final netlist (scan-check-lane-19); the top and the flat block pass on top-fix-10's (scan-check-17); four-state: pass on the synthesised netlists of 9290e82 (xcheck-19) | scan-check-lane-19, scan-check-17; xcheck-19 |
 | Hand-off views built and read back | every view | head: every view of both levels from top-fix-10 and lane-eco-12, 10 sessions; release 1.1: the same | handoff-10; handoff-8 |
 
 Release 1.0's top, top-fix-2 (commit 899580e), gave SIGNOFF OPEN with the same two open checks in top-signoff-13, but failed the layout check on a 50 um empty square (layout-check-9); its figures stay in the Closure-6 run record.
