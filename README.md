@@ -2,7 +2,7 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. The head's RTL (commit 9290e82) gives each lane three template buffers, so that a feature finds its level-2 template written when the one before it ends at level 2 or 1, and serves the first-iteration pairs of every level-1 and level-0 switch ahead of other switches' later pairs (Closure-19 run record). The head's layouts are being built again from an empty build folder at commit 9290e82 (flow-20). Until they finish and are signed off, the last finished layouts are lane-eco-12 and top-fix-10 of commit 489c51b, whose fetch engine misses the feature and round budgets by up to 21 and 19 cycles (sim-16) and is not the head's; the sign-off, own-check and hand-off figures of the table below are of those layouts. `make sim` on the head passes 28 of its 31 runs (sim-21): the two runs of the inputs that the change was made for pass (`switch3` 2,776 cycles a feature, `early2` 2,794), while `early53` misses the feature budget with 2,805 cycles, `switch17` the round budget with 90,439 and `chain128` at a drawn latency the iteration budget with 208 cycles, 50 of them waiting for rows. Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
+The design is **not signed off**. The head's RTL (commit 9290e82) gives each lane three template buffers, so that a feature finds its level-2 template written when the one before it ends at level 2 or 1, and serves the first-iteration pairs of every level-1 and level-0 switch ahead of other switches' later pairs (Closure-19 run record). Run flow-20 built the lane of commit 9290e82 from an empty build folder, and it passes its whole sign-off (lane-signoff-24, SIGNOFF PASS, 29 checks). The top of 9290e82 had not finished its flow when the work stopped, so it has no sign-off, own check or hand-off view. The last finished top layout is top-fix-10 of commit 489c51b (with lane-eco-12), whose fetch engine misses the feature and round budgets by up to 21 and 19 cycles (sim-16, without the switch3 and early2 runs) and is not the head's; the top's sign-off, own-check and hand-off figures in the table below are of that layout. `make sim` on the head passes 28 of its 31 runs (sim-21): the two runs of the inputs that the change was made for pass (`switch3` 2,776 cycles a feature, `early2` 2,794), while `early53` misses the feature budget with 2,805 cycles, `switch17` the round budget with 90,439 and `chain128` at a drawn latency the iteration budget with 208 cycles, 50 of them waiting for rows. Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
@@ -87,7 +87,7 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-10 run record unless another record is named.
 
-- Layout of the head: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff HANDOFF_ONLY=1` built and read back every view of them (handoff-10).
+- Layout of the head: flow-20 built the lane of commit 9290e82 (lane-eco-14, SIGNOFF PASS in lane-signoff-24), but its top had not finished its flow when the work stopped (after its global route, setup -0.011 ns and hold +0.050 ns after repair; Closure-19 run record), so no sign-off, own check or hand-off view covers a top of 9290e82, and the strict antenna and TopMetal2 checks of such a top were not run. The last finished layouts: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff HANDOFF_ONLY=1` built and read back every view of them (handoff-10).
 - Open H-tree nets: on switch-flow-2's layout two junction nets had a gap in their Metal5 run that the layer rule and a pin-touch test passed. `htree_route_strays` now decodes each H-tree net's wire into shapes and calls a net open when a pin lies outside the group of the first pin's shapes (Closure-16 run record). On top-fix-10 the sign-off command finds every net routed and complete parasitics (top-signoff-26).
 - Antennas: the sign-off command's antenna check passes at both levels (top-signoff-26, lane-signoff-21), and the strict own check finds no gate over its allowance; the gates between the kit's limit and the allowance are under Known issues.
 - Clock regions: on top-fix-10 the mean clock arrival of the top's west_inner region is 0.103 ns after the lanes' mean at the slow corner, over the specification's budget of 0.10 ns, which has no limit; the flat skew that the budget serves is 0.422 ns against the limit of 0.6 ns (clock-report-17). The regions' trees were not balanced again for this layout.
