@@ -75,5 +75,5 @@ Unchecked and open
 ------------------
 
 * ``chain128`` fails the iteration budget on 9290e82 and stays in ``make sim`` as a listed miss. Its cause was not traced.
-* A probe over 35 scenes of the two kinds (probe-1, the scenes tried while the runs were chosen) passed 33. Texture seed 53 of the early kind gave a feature of 2,805 cycles, and seed 17 of the switch kind a round of 90,439 cycles. Both passed on 8301e69. They were added to ``make sim`` as ``early53`` and ``switch17`` and stay there as listed misses.
+* A probe over 35 scenes of the two kinds (probe-1, the scenes tried while the runs were chosen) passed 33. Texture seed 53 of the early kind gave a feature of 2,805 cycles, and seed 17 of the switch kind a round of 90,439 cycles. Both passed on 8301e69. They were added to ``make sim`` as ``early53`` and ``switch17`` and stay there as listed misses. With the monitor of ``make trace`` (trace-14), the slow feature of ``early53`` is feature 100 on lane 1 in round 3, whose switches take 185 and 174 cycles against about 155 for a switch alone, and in round 4 of ``switch17``, whose features take 2,755 cycles at the median, lane 3 starts its features 1,658 cycles in all after the features before them have ended, in gaps of up to 502 cycles. Why those switches and starts were late was not traced further. In ``chain128`` no feature of the trace is over the budget; the long iteration was not located in it.
 * No scene was found in which a feature leaves its window at level 1 after three or more iterations (texture seeds 1 to 300 of the early kind), so that input has no run. The three-buffer order covers it by the same argument as level 2, which no run checks.

@@ -94,7 +94,7 @@ Every miss of the sign-off command stands as a row in `signoff/pending`, and the
 - DRC of the head's top: the sign-off command's DRC, run alone on top-fix-10, passes in 5,202 s (top-drc-1). With top-signoff-26 every group of the top's sign-off has run on the same layout; only the mutants stay open, so no run of the whole command gives SIGNOFF PASS.
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire, wire below Metal5 beyond a routing cell from their pins (the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`), or a wire that does not join all of their pins. In switch-flow-3 the ECO round and the last stage each found two such nets after a detailed route, one of them open, and routed them again. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
 - Mutants: the bench catches 24 of 30 at the top (top-signoff-25, top-signoff-26 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25, top-signoff-26); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
-- Cycle budgets: the head's fetch engine holds a switch's command until the write bound of its first nine row pairs allows it (Closure-18 run record), fetches a younger feature's level-2 template into a third buffer while the oldest runs level 2, and grants every level-1 and level-0 switch's first nine pairs ahead of later pairs (Closure-19 run record). In sim-21 three runs of `make sim` miss a budget: `early53` the feature budget (2,805 cycles), `switch17` the round budget (90,439) and `chain128` at a drawn latency the iteration budget with its waits (208 cycles); all three stand in `signoff/pending` (`longest_feature`, `round_cycles`, `iteration_cycles`), and their causes were not traced. The first two passed on commit 8301e69. They come from a probe over 35 scenes of the switch and early kinds (probe-1), of which 33 pass, so other scenes of these kinds can miss too. The ring run, whose iterations the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). No scene was found in which a feature leaves its window at level 1 after three or more iterations (texture seeds 1 to 300 of the early kind), so that input has no run. The margins of the runs that pass are small: 6 cycles on the feature (2,794 in early2) and 46 on the round (89,954 in moveup5). The bounds are measured on these runs, not proved: the landed terms of 28 and 40 cycles rest on a write of 17 cycles measured after a window pair's last beat and on a template's count from the data path, and the bound probe's smallest margin against its bound at the grant is 2 cycles (sim-21). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine. The moving-up, drift, switch, early and chain runs stay in `make sim`, outside the sign-off bench, for their 15 to 35 s each.
+- Cycle budgets: the head's fetch engine holds a switch's command until the write bound of its first nine row pairs allows it (Closure-18 run record), fetches a younger feature's level-2 template into a third buffer while the oldest runs level 2, and grants every level-1 and level-0 switch's first nine pairs ahead of later pairs (Closure-19 run record). In sim-21 three runs of `make sim` miss a budget: `early53` the feature budget (2,805 cycles), `switch17` the round budget (90,439) and `chain128` at a drawn latency the iteration budget with its waits (208 cycles); all three stand in `signoff/pending` (`longest_feature`, `round_cycles`, `iteration_cycles`). The trace monitor shows switches of 185 and 174 cycles in early53's slow feature and, in switch17's long round, one lane starting its features 1,658 cycles in all after the ones before them had ended (trace-14); why was not traced further, and chain128's long iteration was not located. The first two passed on commit 8301e69. They come from a probe over 35 scenes of the switch and early kinds (probe-1), of which 33 pass, so other scenes of these kinds can miss too. The ring run, whose iterations the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). No scene was found in which a feature leaves its window at level 1 after three or more iterations (texture seeds 1 to 300 of the early kind), so that input has no run. The margins of the runs that pass are small: 6 cycles on the feature (2,794 in early2) and 46 on the round (89,954 in moveup5). The bounds are measured on these runs, not proved: the landed terms of 28 and 40 cycles rest on a write of 17 cycles measured after a window pair's last beat and on a template's count from the data path, and the bound probe's smallest margin against its bound at the grant is 2 cycles (sim-21). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine. The moving-up, drift, switch, early and chain runs stay in `make sim`, outside the sign-off bench, for their 15 to 35 s each.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
 - The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-13), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
