@@ -69,7 +69,9 @@ Layouts
 
 flow-20 built both levels from an empty build folder at commit 9290e82, the lane first (``make final-lane abstract-lane``, lane-eco-14) and then the top (``make -j2 final-top``). The lane passes its whole sign-off (lane-signoff-24, SIGNOFF PASS, 29 checks: setup +0.176 ns at the slow corner, hold +0.068 ns at the fast corner, 17.23 mW), and its figures are recorded in ``runs/signoff.csv``. ``make antenna-check-lane`` finds no gate over the kit's limit of 200 (antenna-lane-2), and the lane's scan shift passes (scan-check-lane-19). The sign-off command's lock, design, bench, coverage and mutant groups at the top on the same RTL (fn-top-8) pass but for the mutants, 24 of 30 as before.
 
-The top's global route ended with setup at -0.011 ns (``u_ransac.rounds[14]``) and hold at +0.050 ns after repair. Its flow had not finished when the work stopped, so no sign-off, own check or hand-off view covers a top of 9290e82. The last finished top layout is top-fix-10 of commit 489c51b, whose fetch engine misses the feature and round budgets by up to 21 and 19 cycles in sim-16; the switch3 and early2 runs were not run on it.
+The top's global route ended with setup at -0.011 ns (``u_ransac.rounds[14]``) and hold at +0.050 ns after repair, and its detailed route with no violation. Its flow was in the ECO round when the work stopped, so no sign-off, own check or hand-off view covers a top of 9290e82. The last finished top layout is top-fix-10 of commit 489c51b, whose fetch engine misses the feature and round budgets by up to 21 and 19 cycles in sim-16; the switch3 and early2 runs were not run on it.
+
+``.ci/run`` passed on a clean clone of commit 22acbe6 in 2,130 s with an environment of only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, beside the top's flow (ci-21).
 
 Unchecked and open
 ------------------

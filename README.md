@@ -55,7 +55,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and the self-tests of the two kit-rule checks (`make antenna-check-selftest tm2-space-check-selftest`), and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
+It runs the model's self-test and the self-tests of the two kit-rule checks (`make antenna-check-selftest tm2-space-check-selftest`), and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. At commit 22acbe6, with the same environment, it passed in 35 minutes 30 seconds beside the top's flow (ci-21, Closure-19 run record). The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
 
 Other targets:
 
@@ -87,7 +87,7 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-10 run record unless another record is named.
 
-- Layout of the head: flow-20 built the lane of commit 9290e82 (lane-eco-14, SIGNOFF PASS in lane-signoff-24), but its top had not finished its flow when the work stopped (after its global route, setup -0.011 ns and hold +0.050 ns after repair; Closure-19 run record), so no sign-off, own check or hand-off view covers a top of 9290e82, and the strict antenna and TopMetal2 checks of such a top were not run. The last finished layouts: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff HANDOFF_ONLY=1` built and read back every view of them (handoff-10).
+- Layout of the head: flow-20 built the lane of commit 9290e82 (lane-eco-14, SIGNOFF PASS in lane-signoff-24), but its top had not finished its flow when the work stopped: its global route ended at setup -0.011 ns and hold +0.050 ns after repair, its detailed route with no violation, and it was in its ECO round (Closure-19 run record), so no sign-off, own check or hand-off view covers a top of 9290e82, and the strict antenna and TopMetal2 checks of such a top were not run. The last finished layouts: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff HANDOFF_ONLY=1` built and read back every view of them (handoff-10).
 - Open H-tree nets: on switch-flow-2's layout two junction nets had a gap in their Metal5 run that the layer rule and a pin-touch test passed. `htree_route_strays` now decodes each H-tree net's wire into shapes and calls a net open when a pin lies outside the group of the first pin's shapes (Closure-16 run record). On top-fix-10 the sign-off command finds every net routed and complete parasitics (top-signoff-26).
 - Antennas: the sign-off command's antenna check passes at both levels (top-signoff-26, lane-signoff-21), and the strict own check finds no gate over its allowance; the gates between the kit's limit and the allowance are under Known issues.
 - Clock regions: on top-fix-10 the mean clock arrival of the top's west_inner region is 0.103 ns after the lanes' mean at the slow corner, over the specification's budget of 0.10 ns, which has no limit; the flat skew that the budget serves is 0.422 ns against the limit of 0.6 ns (clock-report-17). The regions' trees were not balanced again for this layout.
