@@ -132,6 +132,7 @@ module ftrk_fetch (
   logic [3:0]   first_write;
   logic [3:0]   first_template;
   logic [3:0][1:0] first_buffer;
+  logic [3:0]   last_template;
   logic [3:0]   pair_end;
 
   // Register chain results
@@ -288,6 +289,7 @@ module ftrk_fetch (
       .first_write         (first_write[lane]),
       .first_template      (first_template[lane]),
       .first_buffer        (first_buffer[lane]),
+      .last_template       (last_template[lane]),
       .pair_end            (pair_end[lane]),
       .start_allow         (start_allow[lane]),
       .start_pending       (start_pending[lane]),
@@ -318,6 +320,7 @@ module ftrk_fetch (
       .first_write    (first_write[lane]),
       .first_template (first_template[lane]),
       .first_buffer   (first_buffer[lane]),
+      .last_template  (last_template[lane]),
       .pair_end       (pair_end[lane])
     );
   end

@@ -46,6 +46,7 @@ module ftrk_fetch_lane
   input  logic        first_write,
   input  logic        first_template,
   input  logic [1:0]  first_buffer,
+  input  logic        last_template,
   input  logic        pair_end,
   input  logic        start_allow,
   output logic        start_pending,
@@ -109,7 +110,7 @@ module ftrk_fetch_lane
   logic [2:0]        buffer_busy;
   logic [2:0]        buffer_owner;
   logic [2:0][1:0]   template_allocated;
-  logic [2:0][1:0]   template_written;
+  logic [2:0][1:0]   template_finished;
   logic              job_context;
   logic              job_generation;
   logic [1:0]        job_level;
@@ -248,9 +249,13 @@ module ftrk_fetch_lane
   // error on a row the lane never read still ends the feature.
   assign result_ready = active[oldest] && result_pending[oldest] && units_out[oldest] == '0 && !write_valid;
 
-  // Send a command only after the first writes of its window and template, since
-  // those clear the lane's row flags and template count. Stale flags would let a
-  // command start on the previous contents.
+  // Send a command only after the first write of its window, which clears the lane's
+  // row flags, and the last write of its template. A buffer whose template was never
+  // used, because its feature ended first, keeps a complete count in the lane until the
+  // first write of the next job lands there, and a command that overtook that write
+  // would start on the old template. When the last write leaves, the first has landed,
+  // since the lane's write path holds only a few writes, so the lane's count is complete
+  // only for the new template.
   //
   // The first iteration reads a row pair every 16 cycles and the write bus brings one
   // every 20, so a command waits until the rest of its window will arrive in time and
@@ -263,7 +268,7 @@ module ftrk_fetch_lane
 
   for (genvar c = 0; c < 2; c++) begin : g_written
     assign command_ready[c] = window_written[c] == window_allocated[c] &&
-                              template_written[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
+                              template_finished[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
                               templates_sent[c] > 2'd2 - level[c] &&
                               (units_out[c] == '0 ||
                                (level[c] != 2'd2 &&
@@ -354,7 +359,7 @@ module ftrk_fetch_lane
       window_written  <= '0;
       pairs_written   <= '0;
       template_allocated <= '0;
-      template_written   <= '0;
+      template_finished  <= '0;
       template_of     <= '0;
       result_status   <= '0;
       result_x        <= '0;
@@ -424,14 +429,13 @@ module ftrk_fetch_lane
         templates_sent[template_context_pick] <= templates_sent[template_context_pick] + 1'b1;
       end
 
-      // Count first writes
-      if (first_write) begin
-        if (first_template) begin
-          template_written[first_buffer] <= template_written[first_buffer] + 1'b1;
-        end else begin
-          window_written[first_buffer[0]] <= window_written[first_buffer[0]] + 1'b1;
-          pairs_written[first_buffer[0]]  <= '0;
-        end
+      // Count first window writes and last template writes
+      if (first_write && !first_template) begin
+        window_written[first_buffer[0]] <= window_written[first_buffer[0]] + 1'b1;
+        pairs_written[first_buffer[0]]  <= '0;
+      end
+      if (last_template) begin
+        template_finished[first_buffer] <= template_finished[first_buffer] + 1'b1;
       end
 
       // Count written row pairs

@@ -14,6 +14,7 @@ module ftrk_fetch_write #(
   output logic         first_write,
   output logic         first_template,
   output logic [1:0]   first_buffer,
+  output logic         last_template,
   output logic         pair_end
 );
 
@@ -85,6 +86,7 @@ module ftrk_fetch_write #(
       first_write    <= 1'b0;
       first_template <= 1'b0;
       first_buffer   <= '0;
+      last_template  <= 1'b0;
       pair_end       <= 1'b0;
     end else begin
       if (entry_push) begin
@@ -100,6 +102,7 @@ module ftrk_fetch_write #(
       first_write    <= write_now && head_address[9] && word == '0;
       first_template <= head_address[10];
       first_buffer   <= is_window ? {1'b0, head_address[8]} : head_address[8:7];
+      last_template  <= write_now && !is_window && head_address[6:0] + {5'd0, word} == 7'd80;
       pair_end       <= write_now && is_window && run_next == 4'd15;
       run            <= write_now && is_window && run_next != 4'd15;
       if (write_now) begin
