@@ -110,7 +110,10 @@ module ftrk_fetch_lane
   logic [2:0]        buffer_busy;
   logic [2:0]        buffer_owner;
   logic [2:0][1:0]   template_allocated;
+  logic [2:0][1:0]   template_written;
   logic [2:0][1:0]   template_finished;
+  logic [2:0]        template_cleared;
+  logic [2:0]        template_stale;
   logic              job_context;
   logic              job_generation;
   logic [1:0]        job_level;
@@ -249,13 +252,16 @@ module ftrk_fetch_lane
   // error on a row the lane never read still ends the feature.
   assign result_ready = active[oldest] && result_pending[oldest] && units_out[oldest] == '0 && !write_valid;
 
-  // Send a command only after the first write of its window, which clears the lane's
-  // row flags, and the last write of its template. A buffer whose template was never
-  // used, because its feature ended first, keeps a complete count in the lane until the
-  // first write of the next job lands there, and a command that overtook that write
-  // would start on the old template. When the last write leaves, the first has landed,
-  // since the lane's write path holds only a few writes, so the lane's count is complete
-  // only for the new template.
+  // Send a command only after the first writes of its window and template, since
+  // those clear the lane's row flags and template count. Stale flags would let a
+  // command start on the previous contents.
+  //
+  // A template buffer that no command has used since its last job, because that job's
+  // feature ended first, still counts as complete in the lane until the next job's first
+  // write lands there, and a command that overtakes that write would start on the old
+  // template. A command for such a stale buffer therefore waits for the last write of
+  // its template. The lane's write path holds at most three writes, so the first has
+  // landed by then.
   //
   // The first iteration reads a row pair every 16 cycles and the write bus brings one
   // every 20, so a command waits until the rest of its window will arrive in time and
@@ -268,7 +274,9 @@ module ftrk_fetch_lane
 
   for (genvar c = 0; c < 2; c++) begin : g_written
     assign command_ready[c] = window_written[c] == window_allocated[c] &&
-                              template_finished[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
+                              template_written[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]] &&
+                              (!template_stale[template_of[c][level[c]]] ||
+                               template_finished[template_of[c][level[c]]] == template_allocated[template_of[c][level[c]]]) &&
                               templates_sent[c] > 2'd2 - level[c] &&
                               (units_out[c] == '0 ||
                                (level[c] != 2'd2 &&
@@ -359,7 +367,10 @@ module ftrk_fetch_lane
       window_written  <= '0;
       pairs_written   <= '0;
       template_allocated <= '0;
+      template_written   <= '0;
       template_finished  <= '0;
+      template_cleared   <= '1;
+      template_stale     <= '0;
       template_of     <= '0;
       result_status   <= '0;
       result_x        <= '0;
@@ -425,14 +436,20 @@ module ftrk_fetch_lane
         buffer_busy[template_next]  <= 1'b1;
         buffer_owner[template_next] <= template_context_pick;
         template_allocated[template_next] <= template_allocated[template_next] + 1'b1;
+        template_cleared[template_next]   <= 1'b0;
+        template_stale[template_next]     <= !template_cleared[template_next];
         template_of[template_context_pick][template_level_pick] <= template_next;
         templates_sent[template_context_pick] <= templates_sent[template_context_pick] + 1'b1;
       end
 
-      // Count first window writes and last template writes
-      if (first_write && !first_template) begin
-        window_written[first_buffer[0]] <= window_written[first_buffer[0]] + 1'b1;
-        pairs_written[first_buffer[0]]  <= '0;
+      // Count first writes and last template writes
+      if (first_write) begin
+        if (first_template) begin
+          template_written[first_buffer] <= template_written[first_buffer] + 1'b1;
+        end else begin
+          window_written[first_buffer[0]] <= window_written[first_buffer[0]] + 1'b1;
+          pairs_written[first_buffer[0]]  <= '0;
+        end
       end
       if (last_template) begin
         template_finished[first_buffer] <= template_finished[first_buffer] + 1'b1;
@@ -556,6 +573,7 @@ module ftrk_fetch_lane
           calc_state <= CALC_IDLE;
           result_pending[calc_context] <= 1'b0;
           buffer_busy[template_of[calc_context][apply_level]] <= 1'b0;
+          template_cleared[template_of[calc_context][apply_level]] <= 1'b1;
           if (!apply_final) begin
             level[calc_context]         <= apply_level - 1'b1;
             window_issued[calc_context] <= 1'b0;
