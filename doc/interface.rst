@@ -228,12 +228,13 @@ One write carries 32 bits. ``win_addr[10]`` selects the target.
 
 A window is 32 rows of 32 pixels at a level of the pyramid, and its even rows go to the even row SRAM, its odd rows to the odd row SRAM. A row pair is written as 16 writes in order *w* = 0 to 15, and becomes readable to the warp once its write with *w* = 15 has reached the SRAM. Row pairs of a window are written in the order the first iteration reads them, starting with the pair that holds the patch's first row and wrapping round to pair 0.
 
-A template is 18 rows of 18 pixels, stored as 162 16-bit words, word *j* = 9 *r* + *c* holding pixels 2\ *c* and 2\ *c*\ +1 of row *r*. It is written as 81 writes, *k* = 0 to 80, and template buffer *t* holds it from SRAM word 162 *t*. A template buffer is complete when 81 writes have reached it since its ``first`` write. When a command ends, the lane also clears the row flags of its window buffer and the write count of its template buffer, so that a later command naming the same buffer never sees the old contents as written.
+A template is 18 rows of 18 pixels, stored as 162 16-bit words, word *j* = 9 *r* + *c* holding pixels 2\ *c* and 2\ *c*\ +1 of row *r*. It is written as 81 writes, *k* = 0 to 80, and template buffer *t* holds it from SRAM word 162 *t*. A template buffer is complete when 81 writes have reached it since its ``first`` write. When a command ends, the lane also clears the row flags of its window buffer and the write count of its template buffer, so that a later command naming the same buffer never sees the old contents as written. A buffer whose template no command used keeps its count of 81 until the next template's first write reaches it.
 
 The fetch engine keeps each lane's writes in fetch order and paces them as follows, and the lane stores every write that keeps to this pacing:
 
 * Window writes come in runs of at most 16 on consecutive cycles, with at least 4 idle cycles of that lane's bus between runs.
 * Template writes come at most once in 3 cycles.
+* A level command goes out only after the first write of its template. When no command used the buffer's previous template, it goes out only after the last write, so that the first write has reached the buffer and restarted its count.
 * A window buffer is written only while no accepted command that names it is unfinished, except for the command that the window belongs to, and a template buffer likewise.
 
 Result

@@ -117,7 +117,7 @@ The frame store holds four frame buffers at the base addresses ``base0`` to ``ba
 Tracking round
 ~~~~~~~~~~~~~~
 
-The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. A level command goes out once the first writes of its window and its template have been made, because those writes clear the lane's row flags and template count, and once enough of its window has been written that the first iteration does not wait for a row (see Level commands). Templates and the next feature's coarsest window are fetched ahead into the lane's free buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. The lane has three template buffers, and each template is fetched into the lowest-numbered free one.
+The fetch engine (``ftrk_fetch``) reads the round's features from the table and hands them to the lanes as their ``feat_ready`` rises. A feature is tracked at levels 2, 1 and 0 in turn. For each level the fetch engine fetches the level's template (18 x 18 pixels from frame N) and window (32 x 32 pixels from frame N-1), sends the level command, and waits for the lane's level result on the result chain. It then places the next level's window around twice that result. A level command goes out once the first writes of its window and its template have left the fetch engine, because those writes clear the lane's row flags and template count, and once enough of its window has been written that the first iteration does not wait for a row (see Level commands). A template buffer whose last template no command used, because its feature ended first, still counts as complete in the lane until the next template's first write reaches it. A command that names such a buffer therefore waits until the last write of its template has left the fetch engine. The lane's write path holds at most three writes, so the first write has restarted the count by then. Templates and the next feature's coarsest window are fetched ahead into the lane's free buffers. Each feature uses one window buffer for all of its levels, and consecutive features alternate between the two. The lane has three template buffers, and each template is fetched into the lowest-numbered free one.
 
 The window origin is clamped so that the window lies inside the level's image. Its x origin is a multiple of 8 pixels, which makes a window row one burst of four beats that stays within its row. The first iteration's nine row pairs are fetched first, from the pair that holds the patch's first row down, then the pairs above them, nearest first, and then the pairs below them. A patch that moves up in the first iteration needs the pairs above it at the start of the second. The lane's row scoreboard lets the warp read a row pair as soon as it has been written. A template row of 18 bytes at any byte offset takes three or four beats.
 
@@ -135,9 +135,9 @@ The first iteration starts reading 18 cycles after its command and reads a row p
 
 That holds only while the lane's write bus is free when the switch begins, because a unit granted before the switch is written ahead of its window and delays every pair of it. A lane therefore holds its younger feature's prefetches (its level-2 window and templates) from 736 cycles into a level 2 or level 1 of its oldest feature, counted from the level command or, for a level-2 command that the lane took early, from the end of the feature before. A level of five iterations ends about 813 cycles after it starts and the switch's first pair is granted about 18 cycles later, so the last such prefetch is granted about 95 cycles before it, and at the constant latency of 64 cycles its write has ended by the time that pair's data arrive. The oldest feature's own next template is not held, since the command waits for it in any case. The cutoff trades the switch against the younger feature's prefetches, which have only the rest of the level: at 704 cycles a lane of the ``moveup3`` run started five features 86 to 185 cycles late for want of their level-2 window, and without the cutoff the ``instep2`` and ``moveup6`` runs give features of 2,816 cycles (cutoff-trial-1).
 
-Each lane fetches one template at a time, in this order: the oldest feature's template for its next level, the younger feature's level-2 template, the rest of the oldest feature's templates and then the younger feature's. While the oldest feature runs level 2, the three buffers therefore hold its level-2 and level-1 templates and the younger feature's level-2 template, and its level-0 template is fetched into the level-2 buffer once that level ends. A younger feature thus finds its level-2 template written when the feature before it ends at level 2 or level 1, for example because its patch left the window. Without this order its level-2 template was fetched only once the oldest feature's level-1 result had freed a buffer, and a feature that followed one ended at level 2 ran its level 2 about 240 cycles late (up to 3,006 cycles in the ``early2`` run on the fetch engine of commit 8301e69). When the oldest feature has a template still to fetch and the younger feature's template holds the lane's one template job, that job is neither held by a pending switch nor by the cutoff, and it is asked for as a template that a command waits for, so that the oldest's template can follow.
+Each lane fetches one template at a time, in this order: the oldest feature's template for its next level, the younger feature's level-2 template, the rest of the oldest feature's templates and then the younger feature's. While the oldest feature runs level 2, the three buffers therefore hold its level-2 and level-1 templates and the younger feature's level-2 template, and its level-0 template is fetched into the level-2 buffer once that level ends. A younger feature thus finds its level-2 template written when the feature before it ends at level 2 or level 1, for example because its patch left the window. When the oldest feature has a template still to fetch and the younger feature's template holds the lane's one template job, that job is neither held by a pending switch nor by the cutoff, and it is asked for as a template that a command waits for, so that the oldest's template can follow.
 
-A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two lanes at the write rate. A level takes about 970 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart.
+A level-2 command is also held while any lane has sent one within the last 240 cycles, so the lanes start features at least 240 cycles apart. The turn to start is registered and goes to one waiting lane at a time, the lowest-numbered first. Lanes that run equal features would otherwise switch levels in the same cycles, and the port serves only two lanes at the write rate. A level takes about 970 cycles from one switch to the next, so starts 240 cycles apart keep the switches of equal features at least 240 cycles apart. The spacing applies when a command goes out. A level-2 command that a lane takes while its oldest feature runs level 0 starts only when that level ends, so the starts of such features are not spaced, and after a few features three or four lanes can switch levels within a few tens of cycles (see Read arbitration).
 
 Read arbitration
 ~~~~~~~~~~~~~~~~
@@ -196,7 +196,7 @@ In the first cycle each lane picks its next unit and registers it as its ask. A 
      - 1 a lane
      - ``urgent_granted`` is set and ``write_bound`` less ``urgent_after`` is at most 124, so the level command may go out.
 
-In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below and fewer than 6 of the lane's units and fewer than 12 units in all are outstanding, and a prefetch only while fewer than 6 prefetch units are outstanding. The full-rate asks of the two oldest lanes (steady asks) go first, then other asks that are not prefetches, then prefetches. Among asks of the same kind the first nine units of a switch go ahead of other units, level-switch units go ahead of needed templates and the oldest switch is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order. A level-1 or level-0 switch window is never steady, so the first nine pairs of every such switch go ahead of the later pairs of the switches before it. When the two steady asks were level switches, a third switch got only the units that they left, behind their later pairs, and its ninth pair came 56 to 68 cycles late (up to 2,824 cycles a feature in the ``switch3`` run on the fetch engine of commit 8301e69).
+In the second cycle the arbiter grants one ask. An ask can be granted while the address channel is idle, the lane's pacing counter is at zero or below and fewer than 6 of the lane's units and fewer than 12 units in all are outstanding, and a prefetch only while fewer than 6 prefetch units are outstanding. The full-rate asks of the two oldest lanes (steady asks) go first, then other asks that are not prefetches, then prefetches. Among asks of the same kind the first nine units of a switch go ahead of other units, level-switch units go ahead of needed templates and the oldest switch is granted, and prefetches are granted to the lanes in turn. A lane becomes the youngest in the cycle in which it first asks for a level-switch unit, and lanes that do so in the same cycle keep their order. A level-1 or level-0 switch window is never steady, so the first nine pairs of every such switch go ahead of the later pairs of the switches before it. When three switches meet, the third's first nine pairs are granted only in the gaps that the older two leave at their 18-cycle pacing, and its command goes out up to about 225 cycles after its result, against about 155 cycles for a switch alone. The pairs after the first nine go by age, behind the first nine of every other switch and the templates that a level waits for, the pairs above the first nine before those below.
 
 A grant adds 18, 20 or 27 cycles to the lane's pacing counter, which counts down to -16. A unit that waited for the port, for up to eight cycles behind another lane's unit, then lets the lane's next unit follow sooner, and the lane keeps its write rate on average.
 
@@ -308,7 +308,7 @@ The budgets are set for a frame store that answers each address within 64 cycles
 Iteration
 ~~~~~~~~~
 
-An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in every run that it measures, at constant and at random latency and at the lanes' reset settings in the ``chain`` run, but for ``chain128`` at a drawn latency, in which iteration 2 of a level takes 208 cycles, 50 of them waiting for rows (sim-20). That run misses the budget, and its cause was not traced. The ring run, which the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
+An iteration begins with its first window read and ends in the cycle in which its update is applied, and the cycles in which the warp waits for a row pair that is not yet written are part of it. ``max_iteration_cycles`` leaves those cycles out. The lane probe of ``make sim`` counts them (``FIGURE longest_iteration_cycles``), and gives 158 cycles, without a wait, in every run that it measures, at constant and at random latency and at the lanes' reset settings in the ``chain`` run, but for ``chain128`` at a drawn latency, in which iteration 2 of a level takes 208 cycles, 50 of them waiting for rows (sim-20). That run misses the budget. After switches that meet, a switch window's pairs after the first nine can come late (see Read arbitration), and a later iteration whose patch has moved towards such a pair waits for it. The ring run, which the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). The first iteration of a level begins 18 cycles after the lane takes the level command, once the lane has started the level and read the first two template rows, or later if the row pair that holds the patch's first row has not been written by then. Every later iteration begins in the cycle after the one before it has applied its update.
 
 A first iteration after a level switch finds its nine row pairs written because its command waits for their write bounds (see Level commands). The bounds are checked against every write by the probe that ``make sim`` binds into the fetch engine. In sim-20 no first-iteration pair of a run within the budgets' conditions came later than its bound at the grant (smallest margin 2 cycles) or than the bound that let its command go out (smallest margin 11 cycles). The rise, backpressure and degenerate runs' frame stores hold back due beats, and their late pairs are counted, not judged.
 
@@ -330,7 +330,7 @@ At a level switch the result reaches the fetch engine and is applied in about 12
 
 A feature therefore takes about 813 + 2 x 968 = 2,749 cycles, and its last result needs about 12 more to reach the fetch engine, about 2,761 cycles in all, 39 below the limit. The ring run's four rounds of one feature measure 2,742 to 2,763 cycles, with switches of 150 to 159 cycles and no wait in a first iteration (trace-13). That margin is what contention for the port may take, because a switch whose units wait behind the other lanes' switches is granted its ninth pair later.
 
-When lanes share the port, the first-iteration pairs of every switch are served first, the oldest switch first, and the later pairs take the units left over. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,754 and 2,756 cycles at the median and 2,776 at the longest, with switches of 159 to 168 cycles in the longest and no wait in a first iteration (trace-13). ``FIGURE feature_cycles`` reads 2,794 cycles in ``early2``, 2,788 in ``moveup5``, 2,776 in ``switch3`` and the workload, 2,775 in ``instep2`` and 2,769 in ``workload160`` at a latency drawn from 1 to 64 cycles, and 2,805 in ``early53``, which misses the budget (sim-20).
+When lanes share the port, the first-iteration pairs of every switch are served first, the oldest switch first, and the later pairs take the units left over. In the workload run every one of the 128 features of each of the two rounds reaches level 0. They take 2,754 and 2,756 cycles at the median and 2,776 at the longest, with switches of 159 to 168 cycles in the longest and no wait in a first iteration (trace-13). ``FIGURE feature_cycles`` reads 2,794 cycles in ``early2``, 2,788 in ``moveup5``, 2,776 in ``switch3`` and the workload, 2,775 in ``instep2`` and 2,769 in ``workload160`` at a latency drawn from 1 to 64 cycles, and 2,805 in ``early53``, which misses the budget (sim-20). The slow feature of ``early53`` switches levels in 185 and 174 cycles, because its switches meet those of other lanes (see Read arbitration), and the feature budget leaves about 39 cycles for all contention.
 
 Round start
 ~~~~~~~~~~~
@@ -340,7 +340,7 @@ At the start of a round nothing has been prefetched, and each lane's first level
 Round of 128 features
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each lane tracks 32 of the 128 features. At 2,755 cycles a feature (the workload's median) and a start 1,348 cycles into the round, the last lane ends after about 32 x 2,755 + 1,348 = 89,508 cycles, under the 90,000-cycle limit by 492 cycles. The workload run measures 89,597 cycles (``FIGURE track_cycles``), the in-step run 89,594 and at random latency 89,537, ``instep2`` 89,641, ``workload160`` 89,339, ``switch3`` 89,747, ``early2`` 89,940, and the moving-up and drift runs from 89,407 to 89,954 (sim-20). ``switch17`` misses the limit with 90,439 cycles in its fourth round, and its cause was not traced. A round also grows when a lane starts features late after the one before them ended, as in ``moveup5`` on commit c1120a9, where lane 3 started six features 557 cycles in all after the feature before them (trace-11). In the cutoff trials such late starts came from a level-2 window whose prefetch was not complete (see Level commands). The read port carries the following traffic.
+Each lane tracks 32 of the 128 features. At 2,755 cycles a feature (the workload's median) and a start 1,348 cycles into the round, the last lane ends after about 32 x 2,755 + 1,348 = 89,508 cycles, under the 90,000-cycle limit by 492 cycles. The workload run measures 89,597 cycles (``FIGURE track_cycles``), the in-step run 89,594 and at random latency 89,537, ``instep2`` 89,641, ``workload160`` 89,339, ``switch3`` 89,747, ``early2`` 89,940, and the moving-up and drift runs from 89,407 to 89,954 (sim-20). ``switch17`` misses the limit with 90,439 cycles in its fourth round, because one lane starts features late. A level-2 command waits for its whole window, which is a prefetch, and the lane's template jobs go ahead of it, the younger feature's level-1 template among them while the oldest runs level 0. Prefetches are also held from 736 cycles into levels 2 and 1 and at each switch, and the port grants them to the four lanes in turn, so the window may not be whole when the feature before ends. The read port carries the following traffic.
 
 .. list-table::
    :header-rows: 1
