@@ -74,6 +74,10 @@ module ftrk_tb;
   int  probe_ends [4];
   real probe_end_time [4][ProbeEnds];
 
+  // Template probes and the failures that make sim's probes find
+  int  template_probes = 0;
+  int  probe_errors = 0;
+
   // Frame count preload, make sim only
   int  frame_probes = 0;
   int  frames_preload = -1;
@@ -225,7 +229,7 @@ module ftrk_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + camera.errors + frame_store.errors + results.errors;
+    return errors + camera.errors + frame_store.errors + results.errors + probe_errors;
   endfunction
 
   task automatic wait_cycles(input int count);
