@@ -17,7 +17,9 @@ SIM_THREADS ?= 4
 # of 90,006 and 90,019 cycles. The switch3 and early2 runs fail on the fetch engine of commit 8301e69 over the
 # feature budget, with features of 2,824 and 3,006 cycles. On the fetch engine of commit 9290e82 the chain128 run
 # fails the iteration budget with its waits, switch17 the round budget and early53 the feature budget; they are
-# listed misses.
+# listed misses. The orphan run needs the template probe, which fails a run when a lane starts a level before all
+# 81 writes of its template have reached the lane. It fails on the fetch engine of commit 9290e82, where lane 0
+# starts a level of round 3 when only the first write of its new template has arrived, and passes on commit 77e3856.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
@@ -28,6 +30,7 @@ SIM_RUNS := \
   +test=lift \
   +test=rise \
   +test=relay \
+  +test=orphan,+latency=0,+least_latency=1,+seed=1 \
   +test=repeat,+latency=0,+seed=61 \
   +test=aligned \
   +test=instep \

@@ -137,12 +137,55 @@ def write_case(name, rows, frames, cfg, packets, error_rule):
     write_lines(os.path.join(folder, "levels.hex"), [f"{count:08x}" for count in level_counts])
     if error_rule is None:
         info = [len(frames), rows, 0, 0, 0, 0, 0, 0]
+    elif isinstance(error_rule, TemplateErrors):
+        info = [len(frames), rows, 2, *error_rule.fields(), 0]
     else:
         info = [len(frames), rows, 1, *error_rule, 0]
     write_lines(os.path.join(folder, "info.hex"), [f"{value:08x}" for value in info])
 
     sizes = sum(os.path.getsize(os.path.join(folder, file)) for file in os.listdir(folder))
     print(f"  wrote {os.path.relpath(folder, REPOSITORY)} ({sizes // 1024} KB)", flush=True)
+
+
+# Template errors
+
+# SLVERR on template bursts of one file frame, each burst drawn by a hash of its level, row and column
+# as the frame store draws it
+class TemplateErrors:
+    def __init__(self, frame, per_mille, seed):
+        self.frame = frame
+        self.per_mille = per_mille
+        self.seed = seed
+
+    def fields(self):
+        return [self.frame, self.per_mille, self.seed, 0]
+
+    def drawn(self, level, row, column):
+        value = ((self.seed ^ (level << 24 | row << 12 | column)) * 0x9E3779B1) & 0xFFFFFFFF
+        value ^= value >> 16
+        value = (value * 0x85EBCA6B) & 0xFFFFFFFF
+        value ^= value >> 13
+        return value % 1000 < self.per_mille
+
+    # Tell whether the template of the corner at (x, y) meets an error at the level. Each of its 18 rows
+    # is one burst from the aligned beat that holds its first pixel.
+    def hits(self, x, y, level):
+        column = ((x >> level) - 9) & ~7
+        top = (y >> level) - 9
+        return any(self.drawn(level, row, column) for row in range(top, top + 18))
+
+
+# Track with template errors. The model ends a feature with AXI_ERROR at the first level that it runs
+# with an erroneous read, after the level's own result, so the trace up to that level stands.
+def track_template_errors(rule, *arguments):
+    status, u, v, trace = track_plain(*arguments[:6])
+    for k, step in enumerate(trace):
+        if rule.hits(arguments[0], arguments[1], step[0]):
+            return model.AXI_ERROR, 0, 0, trace[:k + 1]
+    return status, u, v, trace
+
+
+track_plain = model.track_feature
 
 
 # Rounds
@@ -163,11 +206,17 @@ def run_rounds(rows, frames, cfg, steps=None, error_rule=None):
     summaries = []
     for f in range(1, len(frames)):
         side_rule = None
-        if error_rule is not None and error_rule[0] == f:
+        if isinstance(error_rule, TemplateErrors):
+            if error_rule.frame == f:
+                model.track_feature = lambda *arguments: track_template_errors(error_rule, *arguments)
+        elif error_rule is not None and error_rule[0] == f:
             side_rule = ("template", *error_rule[1:])
-        if error_rule is not None and error_rule[0] == f - 1:
+        elif error_rule is not None and error_rule[0] == f - 1:
             side_rule = ("window", *error_rule[1:])
-        entries, traces = model.track_round(frames[f], frames[f - 1], rows, cfg, side_rule)
+        try:
+            entries, traces = model.track_round(frames[f], frames[f - 1], rows, cfg, side_rule)
+        finally:
+            model.track_feature = track_plain
         log = []
         outcome = model.ransac(entries, rows, cfg, log)
         packets.append(model.build_packet(f, rows, entries, outcome))
@@ -758,6 +807,62 @@ def early_pairs(name, seed, levels=(2,)):
     return rows, frames, cfg, packets, None
 
 
+# One saddle point in each cell, a 4 x 4 checker of 2-pixel squares on grey whose crossing lies nearest
+# the cell's centre with both coordinates 2 above a multiple of 4. The checker then fills one 4 x 4 block,
+# which averages to the grey, so every level-2 template is flat and its feature ends with LOW_TEXTURE.
+def saddle_frame(rows, dark, bright, turn):
+    height = model.cell_height(rows)
+    frame = [[120] * model.WIDTH for _ in range(rows)]
+    for row in range(8):
+        for column in range(16):
+            x = nearest_crossing(40 + 27 * column + 1, 40 + 27 * column + 26)
+            y = nearest_crossing(40 + height * row, 40 + height * (row + 1))
+            for dy in range(4):
+                for dx in range(4):
+                    frame[y - 2 + dy][x - 2 + dx] = bright if (dx // 2 + dy // 2 + turn) % 2 else dark
+    return frame
+
+
+def nearest_crossing(low, high):
+    return min((value for value in range(low, high) if value % 4 == 2), key=lambda value: abs(2 * value - low - high))
+
+
+# Two frames of saddle points, whose features all end at level 2, then three textured frames with a
+# corner in each cell, each moved against the one before by a shift drawn from the seed
+def orphan_frames(seed):
+    rows = 128
+    cfg = model.Config(rows=rows, corner_threshold=10, start_delay=100, hypotheses=8)
+    rng = random.Random(seed)
+    steps = [scene_lib.homography(rows, tx=round(rng.uniform(-1.5, 1.5), 3), ty=round(rng.uniform(-1.5, 1.5), 3))
+             for _ in range(2)]
+    for f, step in enumerate(steps, 3):
+        print(f"    file frame {f} moved by ({step[0][2]:.3f}, {step[1][2]:.3f}) against the one before", flush=True)
+    frames = [saddle_frame(rows, 40, 200, 0), saddle_frame(rows, 50, 190, 1)]
+    frames += textured_frames(rows, chain(rows, steps), seed, cfg, tries=1)
+    return rows, cfg, frames
+
+
+# Template bursts of one round answer with SLVERR by chance, so that some features end with AXI_ERROR
+# at level 2 or 1 and leave the templates that their lanes fetched for the next level unused
+def orphan(name, seed, rule):
+    rows, cfg, frames = orphan_frames(seed)
+    packets, summaries = run_rounds(rows, frames, cfg, error_rule=rule)
+
+    # Check that the saddle round ends every feature at level 2
+    early = sum(1 for trace in summaries[0]["traces"] if len(trace) == 1)
+    require(early == 128, f"{name} round 1 ends {early} of 128 features at level 2")
+
+    # Count the features that the rule ends before level 0, whose next templates go unused
+    summary = summaries[rule.frame - 1]
+    ended = Counter(trace[-1][0] for entry, trace in zip(summary["entries"], summary["traces"])
+                    if entry[0] == model.AXI_ERROR)
+    print(f"    round {rule.frame}: {ended[2]} features end with AXI_ERROR at level 2, {ended[1]} at level 1 "
+          f"and {ended[0]} at level 0", flush=True)
+    require(ended[2] > 0 and ended[1] > 0,
+            f"{name} round {rule.frame} ends {ended[2]} features with AXI_ERROR at level 2 and {ended[1]} at level 1")
+    return rows, frames, cfg, packets, rule
+
+
 # Frames of a textured scene, each moved on from the one before by its step and all of them tracked,
 # with the given fields set and every other one at reset
 def moving_chain(name, rows, steps, seed, least=128, **fields):
@@ -1106,6 +1211,7 @@ CASES = {
     "early53": lambda: early_pairs("early53", 53),
     "chain": lambda: moving_chain("chain", 160, DRIFT_STEPS, 1323, hypotheses=1),
     "chain128": lambda: moving_chain("chain128", 128, DRIFT_STEPS, 1400, least=120),
+    "orphan": lambda: orphan("orphan", 5, TemplateErrors(3, 10, 1)),
     "lift": lift,
     "rise": rise,
     "relay": relay,

@@ -527,8 +527,10 @@ module ftrk_tb;
       bases[b] = 32'(field(run_image, 8 + 4 * b, 4));
     end
     frame_store.setup(rows, start_delay, bases, seed);
-    if (info[2] != 0) begin
+    if (info[2] == 1) begin
       frame_store.set_error_rule(int'(info[3]), int'(info[4]), int'(info[5]), int'(info[6]));
+    end else if (info[2] == 2) begin
+      frame_store.set_template_errors(int'(info[3]), int'(info[4]), info[5]);
     end
     results.load(case_dir, frame_total, rows, hypotheses, seed);
     results.compare_ransac = compare_ransac;
@@ -1564,6 +1566,32 @@ module ftrk_tb;
     settle(100000, seen);
   endtask
 
+  // Rounds whose template reads meet error responses by chance, each frame paced by its round. A feature
+  // that ends with AXI_ERROR before its last level leaves templates that it fetched ahead unused in the lane.
+  task automatic run_orphan(input string name);
+    logic [7:0] seen [Stages];
+
+    if (template_probes != 4) begin
+      fail($sformatf("the %s run needs the template probe of make sim in all four lanes, %0d found", name,
+                     template_probes));
+      finish_run();
+    end
+    load_case(name);
+    if (info[2] != 2) begin
+      fail($sformatf("case %s sets no template error rule", name));
+      finish_run();
+    end
+    setup_units(1'b1);
+    frame_store.set_timing(read_latency, 0);
+    start_up();
+    stream_paced(0, frame_total - 1, 1'b1);
+    settle(100000, seen);
+    $display("[%0t] bench: %0d template reads met the case's error rule", $time, frame_store.error_reads);
+    if (frame_store.error_reads == 0) begin
+      fail("no template read met the case's error rule");
+    end
+  endtask
+
   // Sweep resets over an update
   task automatic sweep_update(input bit core, input bit ring_domain, input string label);
     logic [7:0] seen [Stages];
@@ -1695,6 +1723,10 @@ module ftrk_tb;
       "repeat": begin
         start_watchdog(900_000);
         run_relay("repeat");
+      end
+      "orphan": begin
+        start_watchdog(900_000);
+        run_orphan(case_name);
       end
       "lift": begin
         start_watchdog(400_000);

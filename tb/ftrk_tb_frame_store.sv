@@ -43,6 +43,10 @@ module ftrk_tb_frame_store (
   int          error_level;
   int          error_first_row;
   int          error_last_row;
+  bit          template_rule;
+  int          template_file_frame;
+  int          template_chance;
+  logic [31:0] template_seed;
 
   int          errors;
   int          cycle;
@@ -114,6 +118,10 @@ module ftrk_tb_frame_store (
     error_level = 0;
     error_first_row = 0;
     error_last_row = 0;
+    template_rule = 1'b0;
+    template_file_frame = 0;
+    template_chance = 0;
+    template_seed = '0;
     errors = 0;
     cycle = 0;
     random_state = 32'h2545_F491;
@@ -154,6 +162,27 @@ module ftrk_tb_frame_store (
     error_first_row = first_row;
     error_last_row = last_row;
   endtask
+
+  // Answer template bursts of one file frame with SLVERR by chance. The draw is a hash of the burst's
+  // level, row and column, so that the model can tell which templates meet an error whatever the order
+  // of the reads.
+  task automatic set_template_errors(input int file_index, input int per_mille, input logic [31:0] draw_seed);
+    template_rule = 1'b1;
+    template_file_frame = file_index;
+    template_chance = per_mille;
+    template_seed = draw_seed;
+  endtask
+
+  // Draw a template burst's error
+  function automatic bit template_drawn(input int level, input int row, input int column);
+    logic [31:0] hash;
+
+    hash = (template_seed ^ ((32'(level) << 24) | (32'(row) << 12) | 32'(column))) * 32'h9E37_79B1;
+    hash ^= hash >> 16;
+    hash *= 32'h85EB_CA6B;
+    hash ^= hash >> 13;
+    return int'(hash % 1000) < template_chance;
+  endfunction
 
   // Hold back read data until the given cycle
   task automatic hold_data_until(input int last_cycle);
@@ -295,6 +324,7 @@ module ftrk_tb_frame_store (
     int level;
     int first_row;
     int last_row;
+    int column;
     int frame;
     int bytes;
     int latency;
@@ -354,6 +384,14 @@ module ftrk_tb_frame_store (
 
       if (error_rule && buffer_file[buffer] == error_file_frame && level == error_level
           && last_row >= error_first_row && first_row <= error_last_row) begin
+        response = 2'b10;
+        error_reads++;
+      end
+
+      // Draw a template burst's error
+      column = (int'(address - base[buffer]) - plane_offset(level)) % plane_width(level);
+      if (template_rule && buffer_file[buffer] == template_file_frame && frame == round_frame
+          && template_drawn(level, first_row, column)) begin
         response = 2'b10;
         error_reads++;
       end
