@@ -19,9 +19,7 @@ SIM_THREADS ?= 4
 # fails the iteration budget with its waits, switch17 the round budget and early53 the feature budget; they are
 # listed misses. The orphan run needs the template probe, which fails a run when a lane starts a level before all
 # 81 writes of its template have reached the lane. It fails on the fetch engine of commit 9290e82, where lane 0
-# starts a level of round 3 when only the first write of its new template has arrived, and passes on commit 77e3856.
-# On commit 77e3856 the chain run fails the iteration budget with its waits (185 cycles, 27 of them waiting for
-# rows) and chain128 the feature budget (2,870 cycles), where commit 9290e82 gives 158 and 2,693 cycles.
+# starts a level of round 3 when only the first write of its new template has arrived, and passes on commit 1dbbb35.
 SIM_RUNS := \
   +test=workload \
   +test=frames512 \
