@@ -2,33 +2,33 @@
 
 stanchion-ftrk is the feature tracker of a lander's terrain-relative navigation ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It finds up to 128 Harris corners in each 8-bit frame 512 pixels wide and 128 to 512 rows tall, tracks them back into the previous frame with pyramidal Lucas-Kanade in four lanes that read a frame store over a 64-bit AXI4 port, fits a homography with RANSAC, and sends correspondences, inlier mask and homography out on a 64-bit AXI4-Stream. The top level `ftrk` holds detection, the fetch engine, RANSAC and six SRAMs; the lane `ftrk_lane` (three SRAMs) is hardened once and placed four times, mirrored into the quadrants.
 
-The design is **not signed off**. The head's RTL (commit 9290e82) gives each lane three template buffers, so that a feature finds its level-2 template written when the one before it ends at level 2 or 1, and serves the first-iteration pairs of every level-1 and level-0 switch ahead of other switches' later pairs (Closure-19 run record). Run flow-20 built the lane of commit 9290e82 from an empty build folder, and it passes its whole sign-off (lane-signoff-24, SIGNOFF PASS, 29 checks). The top of 9290e82 had not finished its flow when the work stopped, so it has no sign-off, own check or hand-off view. The last finished top layout is top-fix-10 of commit 489c51b (with lane-eco-12), whose fetch engine misses the feature and round budgets by up to 21 and 19 cycles (sim-16, without the switch3 and early2 runs) and is not the head's; the top's sign-off, own-check and hand-off figures in the table below are of that layout. `make sim` on the head passes 28 of its 31 runs (sim-21): the two runs of the inputs that the change was made for pass (`switch3` 2,776 cycles a feature, `early2` 2,794), while `early53` misses the feature budget with 2,805 cycles, `switch17` the round budget with 90,439 and `chain128` at a drawn latency the iteration budget with 208 cycles, 50 of them waiting for rows. Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
+The design is **not signed off**. The head's RTL (commit 1dbbb35) changes only the fetch engine against commit 9290e82: a level command that names a template buffer whose last template no command used, because its feature ended first, waits for the last write of its template, so that no level starts on the template of a feature that has ended (Closure-20 run record). The `orphan` run, in which template reads meet SLVERR by chance and end features before their last level, fails on 9290e82 with a level started on an old template and passes on the head (orphan-1). Run flow-21 built both levels of commit 1dbbb35 from an empty build folder. Its lane, lane-eco-15, passes its whole sign-off (lane-signoff-25, SIGNOFF PASS, 29 checks) with the figures of lane-eco-14. The top of 1dbbb35 had not finished its flow when the work stopped (it was stopped in the detailed route of its ECO round, after a first detailed route with no violation and no antenna net, because neither that round nor the last stage after it could end in the session's time), so it has no sign-off, own check or hand-off view. The last finished top layout is top-fix-10 of commit 489c51b (with lane-eco-12), and the top's sign-off, own-check and hand-off figures in the table below are of it and of the RTL of 489c51b. Its fetch engine, that of commits 19ddfba to 638e61b, is not the head's and misses the cycle budgets under the conditions of the specification's Cycle budgets section: features of 3,013 to 3,016 cycles after a feature that left its window at level 2 or 1 (160 rows, `start_delay` 1024, a constant latency of 64 cycles, the second frame of each pair moved by up to 5 pixels, turned by up to 0.06 rad and scaled by up to 8%), and features of up to 2,822 cycles and rounds of up to 90,044 cycles at a latency drawn from 1 to 64 cycles for each burst (a textured corner in each of the 128 cells, the second frame shifted by up to 1.5 pixels in x and 1 in y, 64 hypotheses). The orphan run was not run on it. `make sim` on the head passes 29 of its 32 runs (sim-22 and orphan-1): `early53` misses the feature budget with 2,805 cycles, `switch17` the round budget with 90,439 and `chain128` at a drawn latency the iteration budget with 208 cycles, 50 of them waiting for rows, because level switches of three lanes can meet (see Open items). Release 1.1 (below) stays the last clean `make signoff` (make-signoff-8 at commit 00ca97f).
 
 ![Top level after routing: four lanes in the quadrants, top logic and SRAMs on the cross](doc/pictures/ftrk_final.png)
 
 ## Targets and results
 
-Cycle figures marked "head" come from the RTL of commit 9290e82, which the head keeps (sim-21, trace-13). Lane layout figures that name lane-eco-14 come from flow-20 (commit 9290e82, `make final-lane abstract-lane` from an empty build folder) and lane-signoff-24. Other layout figures marked "head" come from the last finished top layout, diode-flow-1 (commit 489c51b: lane-eco-12 and top-fix-10), whose fetch engine is not the head's, and the runs named on it: lane-signoff-21 and top-signoff-26 (every group of the sign-off command but DRC), top-drc-1 (DRC), antenna-top-1 and antenna-lane-1 (`make antenna-check`, `make antenna-check-lane`), tm2-space-1 (`make tm2-space-check`) and own-checks-18 (`make scan-check xcheck flat-timing clock-report layout-check` on the parasitics of `make check-parasitics`). The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-10, drawn by `make pictures-final` (pictures-18).
+Cycle figures marked "head" come from the RTL of commit 1dbbb35 (sim-22 and orphan-1), whose cycle counts in `make sim` are those of commit 9290e82 (sim-21, trace-13). Lane layout figures that name lane-eco-15 come from flow-21 (commit 1dbbb35, `make final-lane abstract-lane` from an empty build folder) and lane-signoff-25. Other layout figures marked "head" come from the last finished top layout, diode-flow-1 (commit 489c51b: lane-eco-12 and top-fix-10), whose fetch engine is not the head's, and the runs named on it: lane-signoff-21 and top-signoff-26 (every group of the sign-off command but DRC), top-drc-1 (DRC), antenna-top-1 and antenna-lane-1 (`make antenna-check`, `make antenna-check-lane`), tm2-space-1 (`make tm2-space-check`) and own-checks-18 (`make scan-check xcheck flat-timing clock-report layout-check` on the parasitics of `make check-parasitics`). The others come from make-signoff-8 at commit 00ca97f (release 1.1): the lane lane-eco-5 and the top top-fix-6. The picture above is top-fix-10, drawn by `make pictures-final` (pictures-18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | head: **PASS**, 29 checks, on lane-eco-14 of commit 9290e82 (with its figures recorded by the same run); release 1.1: **PASS**, 28 checks. Mutants: the lane passes with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-24; lane-signoff-13 |
-| Lane setup and hold, routed, every corner and mode | met | head (lane-eco-14): setup +0.176 ns (slow), hold +0.068 ns (fast) | lane-signoff-24 |
+| Lane sign-off | SIGNOFF PASS | head: **PASS**, 29 checks, on lane-eco-15 of commit 1dbbb35 (with its figures recorded by the same run); release 1.1: **PASS**, 28 checks. Mutants: the lane passes with the lane testbench, 23 of 30 by the design's own bench, which binds at a release | lane-signoff-25; lane-signoff-13 |
+| Lane setup and hold, routed, every corner and mode | met | head (lane-eco-15): setup +0.176 ns (slow), hold +0.068 ns (fast) | lane-signoff-25 |
 | Lane die area (goal) | 1,324,000 to 1,378,000 um2 | 1,350,775 um2 (1,164.00 x 1,160.46 um) | lane-signoff-13 |
 | Top sign-off | SIGNOFF PASS | head (top-fix-10): **OPEN**, every group run on the same layout in two runs: 28 pass in top-signoff-26 and DRC in top-drc-1, mutants **open** (24 of 30). Release 1.1: **OPEN**, 27 checks pass, DRC and LVS among them | top-signoff-26, top-drc-1; top-signoff-18 |
 | Top setup, routed, every corner and mode | met | head (top-fix-10): +0.071 ns (slow corner), the slack check passing in every mode and corner; release 1.1: +0.171 ns | top-signoff-26; top-signoff-18 |
 | Top hold, routed, every corner and mode | met | head (top-fix-10): +0.073 ns; release 1.1: +0.080 ns | top-signoff-26; top-signoff-18 |
 | Top electrical limits, clock slew, port skew | met; 150 ps, 0.5 ns | head: the electrical and clock checks pass (top-signoff-26); release 1.1: met; worst capacitance 56.93 fF against 64 fF (an SRAM output, slow corner), worst slew 0.520 ns against 0.595 ns, clock slew 141.0 ps, port skew 0.236 ns at the slow corner | top-signoff-18 |
 | Top DRC, LVS, antennas, IR drop, equivalence, gate simulation | pass | head (top-fix-10): LVS, gate simulation, equivalence, the sign-off command's antenna check, IR drop and power (172.85 mW) pass, every net routed (top-signoff-26); DRC: 0 violations, the drc check passing in 5,202 s (top-drc-1). Release 1.1: pass, DRC 0 violations (ended at 8,838 s), IR drop 0.221% (2.65 mV), power 171.7 mW | top-signoff-26, top-drc-1; top-signoff-18 |
-| Antennas with the wire and gates inside the lanes and SRAMs, a driver or diode counted from the layer that joins it (own check) | the kit's limit of 200; the check fails over 220 | lane-eco-14 alone: no gate over 200. top-fix-10 (lanes and SRAMs of lane-eco-12 included): no gate over 220, three cells between 200 and 203 (Known issues). c60ce32's top had 157 nets over 200, up to 2,368 | antenna-lane-2; antenna-top-1 |
+| Antennas with the wire and gates inside the lanes and SRAMs, a driver or diode counted from the layer that joins it (own check) | the kit's limit of 200; the check fails over 220 | lane-eco-15 alone: no gate over 200. top-fix-10 (lanes and SRAMs of lane-eco-12 included): no gate over 220, three cells between 200 and 203 (Known issues). c60ce32's top had 157 nets over 200, up to 2,368 | antenna-lane-3; antenna-top-1 |
 | TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (kit rule TM2.bR, own check) | 5 um | head: no space under 5 um (66 TopMetal2 shapes); the corridor straps 6 um apart | tm2-space-1 |
 | Flat setup and hold across the hierarchy, both modes, every corner | met | head: setup +0.096 ns (slow), +1.785 ns (typical), +2.582 ns (fast); hold +0.055 ns at the least (fast); `shift` setup +6.761 ns at the least; release 1.1: setup +0.171 ns, hold +0.073 ns | flat-timing-17; flat-timing-13 |
 | Crossings between levels, fast corner | met | head: lanes' result chain into the top +0.231 ns of hold, the lockup latches +0.310 ns at the least, top-to-lane buses +0.782 ns, lane to lane +1.096 ns | flat-timing-17 |
-| Round of 128 features | under 90,000 cycles | head: **missed in switch17, 90,439**; every other run of `make sim` meets it: workload 89,597, in-step 89,594 (89,537 at random latency), instep2 89,641, workload160 at a latency of 1 to 64 cycles 89,339, switch3 89,747, early2 89,940, moving-up and drift runs 89,407 to 89,954 (moveup5); release 1.1: 89,738 | sim-21; top-signoff-18 |
-| Longest feature | at most 2,800 cycles | head: **missed in early53, 2,805**; every other run of `make sim` meets it, at most 2,794 (early2); switch3 2,776, workload 2,776, moveup5 2,788, instep2 2,775, workload160 2,769; release 1.1: **2,970 (missed)** | sim-21; top-signoff-18 |
-| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-21, lane-signoff-13 |
-| Iteration with its waits for rows | 160 cycles | head: **missed in chain128 at a drawn latency, 208** (50 of them waiting for rows); 158, without a wait, in every other run that the lane probe measures (workload, workload160, aligned, two in-step runs and instep2, twelve moving-up, drift, switch and early runs, and chain at the lanes' reset settings, four of them at random latency); release 1.1: **286** | sim-21; sim-8 |
-| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-21; sim-9a |
+| Round of 128 features | under 90,000 cycles | head: **missed in switch17, 90,439**; every other run of `make sim` meets it: workload 89,597, in-step 89,594 (89,537 at random latency), instep2 89,641, workload160 at a latency of 1 to 64 cycles 89,339, switch3 89,747, early2 89,940, moving-up and drift runs 89,407 to 89,954 (moveup5); release 1.1: 89,738 | sim-22; top-signoff-18 |
+| Longest feature | at most 2,800 cycles | head: **missed in early53, 2,805**; every other run of `make sim` meets it, at most 2,794 (early2); switch3 2,776, workload 2,776, moveup5 2,788, instep2 2,775, workload160 2,769; release 1.1: **2,970 (missed)** | sim-22; top-signoff-18 |
+| Iteration beyond streaming the patch | at most 32 cycles | 29 | sim-22, lane-signoff-13 |
+| Iteration with its waits for rows | 160 cycles | head: **missed in chain128 at a drawn latency, 208** (50 of them waiting for rows); 158, without a wait, in every other run that the lane probe measures (workload, workload160, aligned, two in-step runs and instep2, twelve moving-up, drift, switch and early runs, and chain at the lanes' reset settings, four of them at random latency); release 1.1: **286** | sim-22; sim-8 |
+| Round of the frame whose marker wraps the frame count | a round, as for every frame | head: the wrap run passes; release 1.1: **no round** | sim-22; sim-9a |
 | Lane utilization on the final layout | 52% (51% to 53%) | 52.4% | layout-check-17 |
 | Outline | stated at RTL freeze, 2,862.68 x 3,254.74 um | 2,862.72 x 3,254.58 um, 9.32 mm2, aspect 1.137, at the head as in release 1.1 | layout-check-17 |
 | Plain channels between lanes | at most 40 um | 30 um | layout-check-17 |
@@ -40,9 +40,9 @@ Cycle figures marked "head" come from the RTL of commit 9290e82, which the head 
 | H-tree layers | Metal5 and TopMetal1, to one tap per lane | head: **met**. The trunk and the branches to the four lane clock pins (15 nets) take 2,601 um of Metal5 and 3,680 um of TopMetal1, and 56 um below Metal5, all within a routing cell (7.2 um) of their pins, which the layer check of `make clock-report` allows. Release 1.1's flow did not hold them, and its layers were not checked | clock-report-17 |
 | Skew inside a lane | 0.30 ns | 0.295 ns (slow corner) | lane-signoff-13 |
 | Top cells | planned 62,000, ceiling 93,000 | size passes at the head (top-signoff-26); release 1.1: 61,895 logic cells | top-signoff-26; top-signoff-18 |
-| Mutants caught | 26 of 30 | head: **top 24 of 30** on the RTL of 9290e82, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | fn-top-8, lane-signoff-24; top-signoff-18, lane-signoff-13 |
-| Coverage, lines and branches | 90% | passes at both levels on the RTL of 9290e82; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | fn-top-8, lane-signoff-24; top-signoff-18, lane-signoff-13 |
-| Scan shift and four-state reset | pass | scan shift of lane-eco-14 passes on its final netlist (scan-check-lane-19); the top and the flat block pass on top-fix-10's (scan-check-17); four-state: pass on the synthesised netlists of 9290e82 (xcheck-19) | scan-check-lane-19, scan-check-17; xcheck-19 |
+| Mutants caught | 26 of 30 | head: **top 24 of 30** on the RTL of 1dbbb35, lane passes; release 1.1: **top 25 of 30**, lane 26 of 30 (23 by the design's own bench) | fn-top-9, lane-signoff-25; top-signoff-18, lane-signoff-13 |
+| Coverage, lines and branches | 90% | passes at both levels on the RTL of 1dbbb35; release 1.1: top 99.6% and 99.1%, lane 99.4% and 99.6% | fn-top-9, lane-signoff-25; top-signoff-18, lane-signoff-13 |
+| Scan shift and four-state reset | pass | scan shift of lane-eco-15 passes on its final netlist (scan-check-lane-20); the top and the flat block pass on top-fix-10's (scan-check-17); four-state: pass on the synthesised netlists of 1dbbb35 (xcheck-20) | scan-check-lane-20, scan-check-17; xcheck-20 |
 | Hand-off views built and read back | every view | head: every view of both levels from top-fix-10 and lane-eco-12, 10 sessions; release 1.1: the same | handoff-10; handoff-8 |
 
 Release 1.0's top, top-fix-2 (commit 899580e), gave SIGNOFF OPEN with the same two open checks in top-signoff-13, but failed the layout check on a 50 um empty square (layout-check-9); its figures stay in the Closure-6 run record.
@@ -55,7 +55,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and the self-tests of the two kit-rule checks (`make antenna-check-selftest tm2-space-check-selftest`), and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. At commit 22acbe6, with the same environment, it passed in 35 minutes 30 seconds beside the top's flow (ci-21, Closure-19 run record). The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
+It runs the model's self-test and the self-tests of the two kit-rule checks (`make antenna-check-selftest tm2-space-check-selftest`), and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. At commit 22acbe6, with the same environment, it passed in 35 minutes 30 seconds beside the top's flow (ci-21, Closure-19 run record). At commit 022f9c6, beside the top's flow, it failed after 38 minutes 24 seconds (ci-22, Closure-20 run record): the top's control mutants reached 13 of 20 against the bar of 14, because the proof that sets mutant 99 aside did not run, while the same group alone in that clone passed (mut-1). CI_23 The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
 
 Other targets:
 
@@ -87,14 +87,14 @@ The specification is `doc/specification.rst`, with the ports, registers and form
 
 Every miss of the sign-off command stands as a row in `signoff/pending`, and the misses of the own checks under keys without a colon. Figures come from the runs named, recorded in the Closure-10 run record unless another record is named.
 
-- Layout of the head: flow-20 built the lane of commit 9290e82 (lane-eco-14, SIGNOFF PASS in lane-signoff-24), but its top had not finished its flow when the work stopped: its global route ended at setup -0.011 ns and hold +0.050 ns after repair, its detailed route with no violation, and it was in its ECO round (Closure-19 run record), so no sign-off, own check or hand-off view covers a top of 9290e82, and the strict antenna and TopMetal2 checks of such a top were not run. The last finished layouts: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff HANDOFF_ONLY=1` built and read back every view of them (handoff-10).
+- Layout of the head: flow-21 built the lane of commit 1dbbb35 (lane-eco-15, SIGNOFF PASS in lane-signoff-25), but its top had not finished its flow when the work stopped: its global route ended at setup -0.178 ns and hold +0.050 ns after repair, its first detailed route with no violation and no antenna net after its repair rounds, and its ECO round had taken setup from -0.660 ns to an estimated +0.151 ns and was routing its changed nets when it was stopped, since neither that round nor the last stage could end in the session's time (Closure-20 run record). No sign-off, own check or hand-off view covers a top of 1dbbb35 or of 9290e82 (flow-20 stopped in its ECO round), and the strict antenna and TopMetal2 checks of such a top were not run. The last finished layouts: diode-flow-1 (`make final-lane abstract-lane`, then `make -j2 final-top`, in the working folder at commit 489c51b from an empty build folder) built lane-eco-12 and top-fix-10 (`fix/6_final.gds` MD5 87da45e6d903efc8f045148ee178bce2). The top's ECO round found 59 antenna nets and three H-tree nets off their layers or open, and was clean after two repair rounds; the last stage found two antenna nets and two H-tree nets, was clean after two rounds, and ended at setup +0.018 ns and hold +0.073 ns on its own extraction, where sign-off's reads +0.071 ns and +0.073 ns (top-signoff-26). The lane's ECO round found no antenna net. `make handoff HANDOFF_ONLY=1` built and read back every view of them (handoff-10).
 - Open H-tree nets: on switch-flow-2's layout two junction nets had a gap in their Metal5 run that the layer rule and a pin-touch test passed. `htree_route_strays` now decodes each H-tree net's wire into shapes and calls a net open when a pin lies outside the group of the first pin's shapes (Closure-16 run record). On top-fix-10 the sign-off command finds every net routed and complete parasitics (top-signoff-26).
 - Antennas: the sign-off command's antenna check passes at both levels (top-signoff-26, lane-signoff-21), and the strict own check finds no gate over its allowance; the gates between the kit's limit and the allowance are under Known issues.
 - Clock regions: on top-fix-10 the mean clock arrival of the top's west_inner region is 0.103 ns after the lanes' mean at the slow corner, over the specification's budget of 0.10 ns, which has no limit; the flat skew that the budget serves is 0.422 ns against the limit of 0.6 ns (clock-report-17). The regions' trees were not balanced again for this layout.
 - DRC of the head's top: the sign-off command's DRC, run alone on top-fix-10, passes in 5,202 s (top-drc-1). With top-signoff-26 every group of the top's sign-off has run on the same layout; only the mutants stay open, so no run of the whole command gives SIGNOFF PASS.
 - H-tree layers: the ECO stages mend only the H-tree nets that have no wire, wire below Metal5 beyond a routing cell from their pins (the rule of `make clock-report`'s layer check, written again in `flow/top/htree_route.tcl`), or a wire that does not join all of their pins. In switch-flow-3 the ECO round and the last stage each found two such nets after a detailed route, one of them open, and routed them again. In eco-tail-trial-1 the first detailed route took 4 of the 15 nets off Metal5 and TopMetal1 while clearing DRC violations, though no net near the tree had changed, so the mend stays needed.
-- Mutants: the bench catches 24 of 30 at the top (top-signoff-25, top-signoff-26 and fn-top-7) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25, top-signoff-26); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
-- Cycle budgets: the head's fetch engine holds a switch's command until the write bound of its first nine row pairs allows it (Closure-18 run record), fetches a younger feature's level-2 template into a third buffer while the oldest runs level 2, and grants every level-1 and level-0 switch's first nine pairs ahead of later pairs (Closure-19 run record). In sim-21 three runs of `make sim` miss a budget: `early53` the feature budget (2,805 cycles), `switch17` the round budget (90,439) and `chain128` at a drawn latency the iteration budget with its waits (208 cycles); all three stand in `signoff/pending` (`longest_feature`, `round_cycles`, `iteration_cycles`). The trace monitor shows switches of 185 and 174 cycles in early53's slow feature and, in switch17's long round, one lane starting its features 1,658 cycles in all after the ones before them had ended (trace-14); why was not traced further, and chain128's long iteration was not located. The first two passed on commit 8301e69. They come from a probe over 35 scenes of the switch and early kinds (probe-1), of which 33 pass, so other scenes of these kinds can miss too. The ring run, whose iterations the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). No scene was found in which a feature leaves its window at level 1 after three or more iterations (texture seeds 1 to 300 of the early kind), so that input has no run. The margins of the runs that pass are small: 6 cycles on the feature (2,794 in early2) and 46 on the round (89,954 in moveup5). The bounds are measured on these runs, not proved: the landed terms of 28 and 40 cycles rest on a write of 17 cycles measured after a window pair's last beat and on a template's count from the data path, and the bound probe's smallest margin against its bound at the grant is 2 cycles (sim-21). A patch that moves up by more than about six rows in a level's first iteration can still wait for a row pair in its second, since the window's upper pairs come after the first iteration's nine. The moving-up, drift, switch, early and chain runs stay in `make sim`, outside the sign-off bench, for their 15 to 35 s each.
+- Mutants: the bench catches 24 of 30 at the top (top-signoff-25, top-signoff-26 and fn-top-7, and fn-top-9 on the head's RTL) against 25 before the write-bound fetch engine (fn-top-6). Survivor 13 (lane 2's result merge taking its upstream word on its own turn) shows only when lane 2's own result and an upstream result meet at its merge on its own turn, which the repeat run's random latencies must bring about. A scratch scan with the mutant built into the RTL bench found 54 of 200 seeds that catch it, and the repeat run now uses seed 61, but the sign-off command's mutant run still lets it survive with that seed (top-signoff-25, top-signoff-26); the cause was not found. The five survivors 12, 15, 18, 24 and 26 change no output, as the mutants-8 record argues for each, but sign-off proves none of them. The lane reaches 26 of 30 only with its own testbench, which does not count at a release, so `signoff run --release` fails at both levels.
+- Cycle budgets: in sim-22 three runs of `make sim` miss a budget, each standing in `signoff/pending` (`longest_feature`, `round_cycles`, `iteration_cycles`): `early53` the feature budget (2,805 cycles), `switch17` the round budget (90,439) and `chain128` at a drawn latency the iteration budget with its waits (208 cycles). All three come from level switches that meet. Starts are spaced by 240 cycles when their level-2 commands go out, but a command that a lane takes while its oldest feature runs level 0 starts only when that level ends, so three or four lanes can switch levels within a few tens of cycles. A third switch then gets only the gaps between the older two's first nine pairs (switches of 185 and 174 cycles in early53's slow feature, trace-14). A switch window's later pairs go by age, behind the other switches' first nine pairs and the templates that levels wait for, so a later iteration can wait for a pair. A level-2 window, a prefetch that the lane's template jobs go ahead of and that is held late in levels 2 and 1 and at each switch, may not be whole when the feature before ends, so the next feature starts late (1,658 cycles in all in one lane of switch17, trace-14). Spacing the lanes' predicted starts passed every switch, early and moving-up run but failed the chain runs at the lanes' reset settings, where levels end after one to five iterations and the predictions are wrong (Closure-20 trials), so the head keeps the spacing at the command and these causes stand. On the fetch engine of 9290e82, whose cycle counts the head keeps in make sim, 159 further scenes of the switch kind (texture seeds 18 to 501) gave no feature over 2,800 cycles, at most 2,788 (probe-2). The ring run, whose iterations the lane probe does not judge, has one later iteration in its fifth round that waits 202 cycles for rows (trace-13). No scene was found in which a feature leaves its window at level 1 after three or more iterations (texture seeds 1 to 300 of the early kind), so that input has no run. The margins of the runs that pass are small: 6 cycles on the feature (2,794 in early2) and 46 on the round (89,954 in moveup5). The bounds are measured on these runs, not proved: the landed terms of 28 and 40 cycles rest on a write of 17 cycles measured after a window pair's last beat and on a template's count from the data path, and the bound probe's smallest margin against its bound at the grant is 2 cycles (sim-21). The moving-up, drift, switch, early, chain and orphan runs stay in `make sim`, outside the sign-off bench, for their 15 to 35 s each; the template probe that the orphan run needs is bound in only by `make sim`.
 - Time of a clean run: make-signoff-8 took 6 hours 54 minutes against the aim of 6 hours (`clean_run_time` in `signoff/pending`). Three attempts have missed it: the steps side by side (make-signoff-4, about 7 hours 15 minutes by the Closure-9 run record); the top's ECO round and last stage routing only the nets that they change (make-signoff-8); and, in the Closure-11 run record, antenna repairs at a 20% margin, which took the same nets and rounds (top-eco-11), with the lane's round routing only its changed nets (lane-eco-7, 12 minutes against 35) and the top's parasitics for the own checks beside its sign-off, about 6 hours 23 minutes by their parts. The lane's change was made on branch `runtime-3`, whose commits are not in this repository; the Closure-11 run record describes it. What is left is the top's nine detailed routes, each of which starts with pin access over all 90,860 instances (55 minutes in all), six of them antenna rounds (about 78 minutes with their routes), and the sign-off command's DRC, whose maximal rule deck ran 6,477 s on one thread.
 - Design review D7 stays open in the specification: the 0.5 ns hold budget of the lanes' bus inputs does not cover buses launched from top regions. On the head's layout flat hold from top registers into the lanes is +0.754 ns at the least (flat-timing-15), and +0.729 ns on release 1.1's (flat-timing-13).
 - The lanes' first commands in a round go out up to 1,348 cycles after its start, 242 cycles apart (trace-13), which the round's budget does not bound: a round is under its budget only while a feature takes about 2,760 cycles at the median, not because of the 2,800-cycle feature limit (design review D2).
