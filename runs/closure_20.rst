@@ -65,5 +65,5 @@ Unchecked and open
 * No top of 1dbbb35 finished its flow, so the top's sign-off, the own checks at the top and flat (flat timing, clock report, layout check, scan shift of the top and the flat block, strict antenna and TopMetal2 space checks), the hand-off views and the layout picture were not run on the head's RTL. The sign-off command's DRC has not run on a top of 9290e82 or 1dbbb35.
 * The template probe runs only in ``make sim``; the sign-off bench, its gate-level simulation and its mutant runs do not bind it.
 * No run was made of the three literal inputs that showed the stale buffer elsewhere (a chance of 0.3 on one feature's template bursts, 0.05 on any read of one feature, 0.1 at a constant latency). At a chance of 0.3 on one feature's template bursts the bench did not fail at seeds 1 to 4 on 9290e82, so the ``orphan`` case errs template bursts of a whole frame at a lower chance instead.
-* ci-22 (``.ci/run`` on a clean clone of 022f9c6, beside the top's flow on 8 threads) failed: the top's control mutants reached 13 of 20 against the bar of 14, since mutant 99 (lane 0's template FIFO write pointer taken as 0 in its clock gate enables) survived where fn-top-9 had set it aside after a proof that it shows only with the gate's test pin raised. ci-22's mutant folder holds no proof at all. The same mutant group, run alone in the same clone beside the top's flow (mut-1, 1,642 s), set mutant 99 aside again and passed the control bar, so the proof did not run under ci-22's load; why it was left out was not traced further.
+* ci-22 (``.ci/run`` on a clean clone of 022f9c6, beside the top's flow on 8 threads) failed: the top's control mutants reached 13 of 20 against the bar of 14, since mutant 99 (lane 0's template FIFO write pointer taken as 0 in its clock gate enables) survived where fn-top-9 had set it aside after a proof that it shows only with the gate's test pin raised. ci-22's mutant folder holds no proof at all. The same mutant group, run alone in the same clone beside the top's flow (mut-1, 1,642 s), set mutant 99 aside again and passed the control bar, so the proof did not run under ci-22's load; ci-23, on commit de70440 with nothing else running, failed the same way: the yosys model for the proofs was built, but its ABC conversion (``proof.aig``) was not written and every proof log is empty. The top's ``patience`` went from 4 to 8 in commit 2c9a3c5, and ci-24 on a clean clone of that commit it passed in 31 minutes 1 second, with the top's mutant proofs run and mutant 99 set aside.
 

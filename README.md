@@ -55,7 +55,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test and the self-tests of the two kit-rule checks (`make antenna-check-selftest tm2-space-check-selftest`), and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. At commit 22acbe6, with the same environment, it passed in 35 minutes 30 seconds beside the top's flow (ci-21, Closure-19 run record). At commit 022f9c6, beside the top's flow, it failed after 38 minutes 24 seconds (ci-22, Closure-20 run record): the top's control mutants reached 13 of 20 against the bar of 14, because the proof that sets mutant 99 aside did not run, while the same group alone in that clone passed (mut-1). The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
+It runs the model's self-test and the self-tests of the two kit-rule checks (`make antenna-check-selftest tm2-space-check-selftest`), and then three streams side by side: `signoff run --only lock,design,bench,coverage,mutants` at the top (7 cores) and in the lane (5 cores), and the lane through global placement with the flow and floorplan checks, followed by `signoff run --early` on the placed lane and on the synthesised top. The aim of 20 minutes is missed: in a clean clone at commit 7884597, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 20 minutes 13 seconds beside a top flow on 8 threads (ci-17, Closure-13 run record), where the two function streams end with the mutant checks (1,210 s at the top, 1,054 s in the lane). In a clean clone at commit 05e27e5, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 26 minutes 41 seconds on an otherwise idle machine (ci-15, Closure-11 run record), and at commit 1aa5b8c in 28 minutes 44 seconds (ci-16), where the two function streams end with the sign-off command's mutant checks (1,526 s at the top, 1,596 s in the lane) and the physical stream after 16 minutes. At commit 22acbe6, with the same environment, it passed in 35 minutes 30 seconds beside the top's flow (ci-21, Closure-19 run record). At commit 022f9c6, beside the top's flow, it failed after 38 minutes 24 seconds (ci-22, Closure-20 run record): the top's control mutants reached 13 of 20 against the bar of 14, because the proof that sets mutant 99 aside did not run, while the same group alone in that clone passed (mut-1). At commit de70440, on an otherwise idle machine, it failed in the same way (ci-23, 31 minutes 20 seconds): the proofs' model was not built within the time-outs. With the top's `patience` raised from 4 to 8 (commit 2c9a3c5), it passed in 31 minutes 1 second, with the top's mutant proofs run and mutant 99 set aside (ci-24). The same inputs passed in 19 minutes 28 seconds at commit b6699f4 (ci-13), and the cause of the difference was not found. In a clean clone at commit c2d0ea8, with an environment of only `PATH`, `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE`, it passed in 23 minutes 5 seconds beside an LVS run of the sign-off command on 4 cores (ci-14, Closure-9 run record); at commit b6699f4 it passed in 19 minutes 28 seconds on an otherwise idle machine (ci-13, Closure-8 run record); at commit 5398b5b it passed in 26 minutes 28 seconds beside the top's last stage on 8 threads and the lane's sign-off on 6 cores (ci-12, Closure-8 run record). At commit d99c94b it passed in 21 minutes 49 seconds beside the lane's ECO round (ci-11, Closure-7 run record). In a clean clone at commit efb7cfc it passed in 21 minutes 14 seconds beside a DRC run of the sign-off command (ci-10, Closure-6 run record), at commit d58e9ae in 20 minutes 17 seconds beside the top's flow on 8 threads (ci-9), and at commit 80a9ed6 in 18 minutes 47 seconds on an otherwise idle machine (ci-8, Closure-5 run record). At commit 7ad8897 it took 29 minutes beside the top's ECO on 8 threads (ci-6), at commit 6795eb9 it took 33 minutes on a machine as busy (ci-5). The same checks in series took 43 minutes at commit 943e6bf.
 
 Other targets:
 
